@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work, against the requirements alone,
+for ordinary operation, for limits, errors and mode changes, and for the
+budgets. Each finding below was worked as a concrete failing case, and the
+plan was changed as its fix says. A second reading of the plan found the
+cases S1 to S5. The last column names the bench run (``test=NAME``) or
+script that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A ring write completes with request, acknowledge and the core's seen
+       copy all high. ``rst_n`` alone clears the seen copy, and two cycles
+       later the core repeats the old write. A ``ring_rst_n`` during a read
+       makes the core take the falling request as a new one.
+     - serious
+     - Four-phase handshake whose idle state is both sides' reset state,
+       each reset synchronized into the other domain, abandon and report,
+       held data not reset, minimum reset lengths that cover the peer's
+       synchronizer.
+     - ``test=resets``, ``test=reset_min``
+   * - R2
+     - The block takes digest beats 0 to 2, then ``rst_n`` pulses. The next
+       signature uses old beats 3 to 5 and new 0 to 2. The key vault slips
+       the same way, and a reset inside a message leaves a partial message
+       that the next transcript extends.
+     - serious
+     - ``key_first``/``key_last`` and ``sha_dig_last`` framing, discard
+       after reset (S2 below), and ``sha_msg_first`` so that the engine
+       drops a partial message.
+     - ``test=links``
+   * - R3
+     - A 6 KB certificate chain, or nine unsigned measurement pairs, pass
+       the 4,096-byte store, and the signature covers another transcript.
+     - serious
+     - Keep only VCA, the chain hash, the current KEY_EXCHANGE pair and the
+       measurement messages; derive the worst-case fill; answer ERROR on
+       overflow.
+     - ``test=transcript``
+   * - R4
+     - A 510-byte transcript ends in a beat with 6 valid bytes, and the
+       engine pads at the wrong place.
+     - serious
+     - ``sha_msg_bytes[2:0]``, first byte in bits 63:56.
+     - ``test=transcript``
+   * - R5
+     - KEY_EXCHANGE_RSP announces 48 bytes of ResponderVerifyData that
+       nothing returns.
+     - serious
+     - After the signature the transcript is sent again with kind VERIFY,
+       and the key schedule returns the value as the next six digest beats.
+     - ``test=debug`` (verify step), ``make test-long``
+   * - R6
+     - After a signed response, d·R mod n, k⁻¹, e and r sit in slots, and
+       any ring master can read them.
+     - serious
+     - Every program zeroes those words in fixed time; ring access to the
+       field memory only in a debug state entered from idle, which clears
+       the memory and blocks key intake until ``rst_n``.
+     - ``test=debug``
+   * - R7
+     - The points (1, y) on the twist, (x_G, y_G + 1) and (0, √b) give a
+       response whose header has already left.
+     - serious
+     - Check x, y < p and the curve equation before the first response
+       word; additive differential addition.
+     - ``test=points``
+   * - R8
+     - An ephemeral key of n-1 gives (0, 0); a nonce of 0 gives r = s = 0.
+     - serious
+     - DRBG scalars range-checked into [1, n-2] with redraw; nonce redrawn
+       when r or s is 0; vault key outside [1, n-1] answered with ERROR.
+     - ``test=scalars``
+   * - R9
+     - The quotient path runs about 1,270 ps at SS against 970, and the
+       stage spread is 226 ps against 80.
+     - serious
+     - Quotient stages of their own, every stage designed to about 500 ps,
+       a·b products issued before q·m products.
+     - stage-spread and fanout scripts; ``test=modmul``
+   * - R10
+     - At 3 elements q(i) arrives late and stalls 12 to 24 cycles a
+       multiplication.
+     - minor
+     - Issue q(i-1)·m(j ≥ 2) ahead of q(i)·m(0) at 3 elements.
+     - multiplier unit test at 1, 2 and 3 elements
+   * - R11
+     - A 10% derate understates the macros at SS (about 305 ps
+       clock-to-output, not 240).
+     - minor
+     - Derate macros by 1.40 late at SS and 0.75 early at FF; figures marked
+       as estimates.
+     - timing at both corners
+   * - R12
+     - The macros' libraries charge 2.69 mW a clock pin at 1 GHz on top of
+       the specified 1.5 mW.
+     - minor
+     - Every macro clock is gated by its access enable; the drop record
+       states both figures.
+     - power and drop analysis
+   * - S1
+     - No bench run of 50,000 cycles can reach a signed response, so the
+       hand-over from ladder to signature, the DHE secret and
+       ResponderVerifyData go untested.
+     - serious
+     - In the debug state, DOE requests run with a ring-loaded test key,
+       and every ladder and exponentiation loop starts at a step set over
+       the ring. The model does the same.
+     - ``test=debug``
+   * - S2
+     - After power-on the block discards the first digest up to its
+       ``last`` and waits forever; the first key is lost too; the DRBG link
+       has no ``last``.
+     - serious
+     - Digest beats are dropped only until a message has been sent;
+       ``key_first`` starts a key; no discard on the DRBG link.
+     - ``test=links``
+   * - S3
+     - Transcript overflow clears VCA and the chain hash, so a later signed
+       MEASUREMENTS or KEY_EXCHANGE fails to verify.
+     - serious
+     - Overflow clears only the measurement messages and any KEY_EXCHANGE
+       pair.
+     - ``test=transcript``
+   * - S4
+     - The DOE port's byte order is undefined; a block that reads the first
+       byte from the top rejects every request.
+     - serious
+     - First byte of each DOE word in bits 7:0.
+     - every DOE run
+   * - S5
+     - ``doe_abort`` has no defined effect on a KEY_EXCHANGE in flight.
+     - serious
+     - Abort drops the partial request and unsent words, stops the
+       operation, erases its secrets and restores the transcript;
+       ``doe_busy`` stays high until done.
+     - ``test=doe``
