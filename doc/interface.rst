@@ -185,7 +185,8 @@ registers return 0.
    * - 0x002
      - CONTROL
      - write
-     - bit 0 LOCK: lock the certificate store and start the chain hash.
+     - bit 0 LOCK: lock the certificate store, check its layout and start
+       the hashes of the chain and the measurement blocks.
        Bit 1 DEBUG_ENTER: only from idle; clears the field memory and blocks
        key-vault intake until the next ``rst_n``. Bit 2 TEST_KEY (debug only):
        the private-key slot holds a test key written over the ring
@@ -245,9 +246,10 @@ Where requests meet
    * - ring write to CERT or to a layout register after LOCK
      - Refused, and the store is unchanged.
    * - LOCK while a DOE request is in progress
-     - Taken. The chain hash starts after the request ends; GET_DIGESTS,
-       GET_CERTIFICATE and KEY_EXCHANGE are answered with ERROR until it is
-       valid.
+     - Taken. The hashes of the chain and of the measurement blocks start
+       after the request ends. Until both digests are stored
+       (``chain_hash_valid``), GET_DIGESTS, GET_CERTIFICATE, GET_MEASUREMENTS
+       and KEY_EXCHANGE are answered with ERROR.
    * - DEBUG_ENTER while a request is in progress or a program runs
      - Refused.
    * - SEQ_START while the engine is busy

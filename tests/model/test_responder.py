@@ -1,0 +1,370 @@
+import hashlib
+import hmac
+import unittest
+
+from support import ROOT
+from test_microprogram import simple_table
+
+from model import p384
+from model import requests as rq
+from model import spdm
+from model.links import KIND_DHE, KIND_HASH, KIND_VERIFY, Drbg, ShaEngine, doe_words, message_beats, value_beats
+from model.generate import fill_plan
+from model.scenario import ScriptedDrbg, test_store
+
+VAULT_KEY = 0x1D2C3B4A_59687786_95A4B3C2_D1E0F00F_1E2D3C4B_5A697887_96A5B4C3_D2E1F001_12233445_56677889_9AABBCCD_DEEFF001
+
+
+def responder(seed=1, key=VAULT_KEY, store=None, lock=True):
+    drbg = ScriptedDrbg(seed)
+    unit = spdm.Responder(drbg, ShaEngine())
+    if lock:
+        unit.lock(store or test_store())
+    if key is not None:
+        unit.set_key(key)
+    return unit
+
+
+def connect(unit, **options):
+    unit.request(rq.get_version())
+    unit.request(rq.get_capabilities())
+    return unit.request(rq.negotiate_algorithms(**options)).response
+
+
+class Framing(unittest.TestCase):
+    def test_doe_byte_order(self):
+        self.assertEqual(doe_words(rq.get_version()), [0x00010001, 3, 0x00008410])
+        unit = responder()
+        self.assertEqual(unit.doe([0x00010001, 3, 0x00008410]), [0x00010001, 4, 0x00000410, 0x11000100])
+
+    def test_doe_discards(self):
+        unit = responder()
+        for words in ([0x00010002, 3, 0x8410], [0x00020001, 3, 0x8410], [0x00010001, 4, 0x8410],
+                      [0x00010001, 2], [0x00010001, 0, 0x8410]):
+            self.assertIsNone(unit.doe(words))
+        self.assertEqual(unit.state, spdm.NOT_STARTED)
+        self.assertEqual(unit.doe([0xFF010001, 3 | (1 << 18), 0x8410])[2:], [0x00000410, 0x11000100])
+
+    def test_sha_beats(self):
+        beats = message_beats(bytes(range(14)))
+        self.assertEqual(beats, [(0x0001020304050607, True, False, 0), (0x08090A0B0C0D0000, False, True, 6)])
+        self.assertEqual(message_beats(bytes(8)), [(0, True, True, 0)])
+        self.assertEqual(len(message_beats(bytes(510))), 64)
+        self.assertEqual(message_beats(bytes(510))[-1][3], 6)
+
+    def test_drbg_order(self):
+        drbg = Drbg([1, 2, 3, 4, 5, 6, 7, 8, 9, 10])
+        self.assertEqual(drbg.value(), sum(value << (64 * (5 - index)) for index, value in enumerate(range(1, 7))))
+        self.assertEqual(drbg.octets(), b"".join(value.to_bytes(8, "big") for value in (7, 8, 9, 10)))
+
+
+class Connection(unittest.TestCase):
+    def test_vca_responses(self):
+        unit = responder()
+        self.assertEqual(unit.request(rq.get_version()).response.hex(), "1004000000010011")
+        self.assertEqual(unit.request(rq.get_capabilities()).response.hex(), "11610000000e0000d2020000")
+        algorithms = unit.request(rq.negotiate_algorithms()).response
+        self.assertEqual(len(algorithms), 52)
+        self.assertEqual(algorithms[:8].hex(), "1163040034000100")
+        self.assertEqual(algorithms[8:20].hex(), "040000008000000002000000")
+        self.assertEqual(algorithms[36:].hex(), "02201000" "03200200" "04200000" "05200100")
+        self.assertEqual(len(unit.vca), 4 + 8 + 12 + 12 + 48 + 52)
+
+    def test_state_table_of_the_specification(self):
+        text = (ROOT / "doc" / "protocol.rst").read_text()
+        rows = simple_table(text, "GET_VERSION")
+        requests = {
+            "GET_VERSION": rq.get_version(),
+            "GET_CAPABILITIES": rq.get_capabilities(),
+            "NEGOTIATE_ALGORITHMS": rq.negotiate_algorithms(),
+            "GET_DIGESTS": rq.get_digests(),
+            "GET_CERTIFICATE": rq.get_certificate(0, 64),
+            "GET_MEASUREMENTS": rq.get_measurements(1),
+            "KEY_EXCHANGE": rq.key_exchange(rq.review_points()["origin"]),
+            "any other code": bytes([0x11, 0x83, 0, 0]),
+        }
+        answers = {"VERSION": spdm.VERSION, "CAPABILITIES": spdm.CAPABILITIES, "ALGORITHMS": spdm.ALGORITHMS,
+                   "DIGESTS": spdm.DIGESTS, "CERTIFICATE": spdm.CERTIFICATE, "MEASUREMENTS": spdm.MEASUREMENTS,
+                   "Unexpected": spdm.UNEXPECTED_REQUEST, "Unsupported": spdm.UNSUPPORTED_REQUEST}
+        self.assertEqual(len(rows), len(requests))
+        for row in rows:
+            for column, cell in enumerate(row[1:]):
+                unit = responder()
+                for message in rq.vca()[:column]:
+                    unit.request(message)
+                response = unit.request(requests[row[0]]).response
+                if cell == "KEY_EXCHANGE_RSP":
+                    # the request carries a bad point, so the full answer is checked elsewhere
+                    self.assertEqual(response[1:3], bytes([spdm.ERROR, spdm.INVALID_REQUEST]))
+                elif cell in ("Unexpected", "Unsupported"):
+                    self.assertEqual(response[1:3], bytes([spdm.ERROR, answers[cell]]), (row[0], column))
+                else:
+                    self.assertEqual(response[1], answers[cell], (row[0], column))
+
+    def test_get_version_restarts(self):
+        unit = responder()
+        connect(unit)
+        unit.request(rq.get_measurements(1))
+        self.assertTrue(unit.meas_log)
+        response = unit.request(rq.get_version(0x11)).response
+        self.assertEqual(response, bytes([0x10, spdm.ERROR, spdm.VERSION_MISMATCH, 0]))
+        self.assertEqual((unit.state, unit.vca, unit.meas_log), (spdm.NOT_STARTED, b"", b""))
+        self.assertEqual(unit.request(rq.get_version() + bytes(4)).response[:3], bytes([0x10, spdm.ERROR, 1]))
+
+    def test_unsupported_carries_the_code(self):
+        unit = responder()
+        connect(unit)
+        self.assertEqual(unit.request(bytes([0x11, 0xE5, 0, 0])).response, bytes([0x11, 0x7F, 0x07, 0xE5]))
+
+    def test_negotiation_checks(self):
+        bad = [
+            rq.negotiate_algorithms(length=30),
+            rq.negotiate_algorithms(base_asym=0x10),
+            rq.negotiate_algorithms(base_hash=0x01),
+            rq.negotiate_algorithms(structures=((3, 2), (2, 0x10))),
+            rq.negotiate_algorithms(structures=((2, 0x10), (7, 1))),
+            rq.negotiate_algorithms(structures=rq.DEFAULT_STRUCTURES * 7),
+            rq.negotiate_algorithms() + bytes(4),
+        ]
+        for message in bad:
+            unit = responder()
+            unit.request(rq.get_version())
+            unit.request(rq.get_capabilities())
+            self.assertEqual(unit.request(message).response[1:3], bytes([spdm.ERROR, spdm.INVALID_REQUEST]))
+            self.assertEqual(unit.state, spdm.AFTER_CAPABILITIES)
+        unit = responder()
+        response = connect(unit, ext_asym=1, ext_hash=1, structures=((2, 0x10, 2), (5, 1)))
+        self.assertEqual(response[36:].hex(), "02201000" "03200000" "04200000" "05200100")
+        self.assertFalse(unit.exchange_selected)
+
+
+class Certificates(unittest.TestCase):
+    def test_digest_and_portions(self):
+        store = test_store()
+        unit = responder(store=store)
+        connect(unit)
+        chain = store.chain()
+        digest = unit.request(rq.get_digests()).response
+        self.assertEqual(digest, bytes([0x11, 0x01, 0, 1]) + hashlib.sha384(chain).digest())
+        collected = b""
+        while len(collected) < len(chain):
+            response = unit.request(rq.get_certificate(len(collected), 100)).response
+            portion = int.from_bytes(response[4:6], "little")
+            remainder = int.from_bytes(response[6:8], "little")
+            collected += response[8:8 + portion]
+            self.assertEqual(remainder, len(chain) - len(collected))
+        self.assertEqual(collected, chain)
+        self.assertEqual(unit.request(rq.get_certificate(len(chain), 1)).response[2], spdm.INVALID_REQUEST)
+
+    def test_store_checks(self):
+        unit = responder(lock=False)
+        connect(unit)
+        self.assertEqual(unit.request(rq.get_digests()).response[2], spdm.BUSY)
+        for change in ("count", "bytes", "overlap", "short"):
+            store = test_store()
+            if change == "count":
+                store.meas_count = 2
+            elif change == "bytes":
+                store.meas_bytes = 1100
+            elif change == "overlap":
+                store.meas_word = 1
+            else:
+                store.chain_bytes = 52
+            unit = responder(store=store)
+            connect(unit)
+            self.assertEqual(unit.store_state, "invalid", change)
+            self.assertEqual(unit.request(rq.get_digests()).response[2], spdm.UNSPECIFIED, change)
+
+
+class Measurements(unittest.TestCase):
+    def test_layout(self):
+        unit = responder()
+        connect(unit)
+        count = unit.request(rq.get_measurements(0)).response
+        self.assertEqual(count[:8].hex(), "1160030000000000")
+        self.assertEqual(len(count), 42)
+        every = unit.request(rq.get_measurements(0xFF)).response
+        self.assertEqual(every[4], 3)
+        self.assertEqual(int.from_bytes(every[5:8], "little"), 165)
+        self.assertEqual(every[8:8 + 165], unit.store.measurement())
+        self.assertEqual(unit.request(rq.get_measurements(4)).response[2], spdm.INVALID_REQUEST)
+        self.assertEqual(unit.request(rq.get_measurements(1, True, slot=2)).response[2], spdm.INVALID_REQUEST)
+
+    def test_signed_measurement(self):
+        unit = responder()
+        connect(unit)
+        first = unit.request(rq.get_measurements(2))
+        record = unit.request(rq.get_measurements(0xFF, signed=True, nonce=bytes(range(32))))
+        response = record.response
+        self.assertEqual(len(record.rng_beats), 4 + 6)
+        self.assertEqual(response[-96 - 34:-96 - 2], b"".join(value.to_bytes(8, "big") for value in record.rng_beats[:4]))
+        covered = unit.vca + first.request[:4] + first.response + record.request[:37] + response[:-96]
+        self.assertEqual(record.sha_messages, [(KIND_HASH, covered)])
+        signature = (p384.from_bytes(response[-96:-48]), p384.from_bytes(response[-48:]))
+        public = p384.affine_mult(VAULT_KEY, p384.G)
+        self.assertTrue(p384.verify(hashlib.sha384(covered).digest(), public, signature))
+        self.assertEqual(unit.meas_log, b"")
+
+    def test_key_needed_only_to_sign(self):
+        unit = responder(key=None)
+        connect(unit)
+        self.assertEqual(unit.request(rq.get_measurements(1)).response[1], spdm.MEASUREMENTS)
+        self.assertEqual(unit.request(rq.get_measurements(1, True)).response[2], spdm.BUSY)
+        unit.set_key(p384.N)
+        self.assertEqual(unit.request(rq.get_measurements(1, True)).response[2], spdm.UNSPECIFIED)
+
+    def test_nonce_redrawn_when_s_is_zero(self):
+        probe = responder(seed=5)
+        connect(probe)
+        nonce_beats = probe.drbg.random.getstate()
+        record = probe.request(rq.get_measurements(1, signed=True))
+        e = p384.from_bytes(hashlib.sha384(record.sha_messages[0][1]).digest())
+        nonce = sum(beat << (64 * (5 - index)) for index, beat in enumerate(record.rng_beats[4:10]))
+        r = p384.scalar_mult_x(nonce, p384.G) % p384.N
+        crafted = (-e * pow(r, -1, p384.N)) % p384.N
+
+        unit = responder(seed=5, key=crafted)
+        connect(unit)
+        self.assertEqual(unit.drbg.random.getstate(), nonce_beats)
+        record = unit.request(rq.get_measurements(1, signed=True))
+        self.assertEqual(len(record.rng_beats), 4 + 12)
+        response = record.response
+        signature = (p384.from_bytes(response[-96:-48]), p384.from_bytes(response[-48:]))
+        digest = hashlib.sha384(record.sha_messages[0][1]).digest()
+        self.assertTrue(p384.verify(digest, p384.affine_mult(crafted, p384.G), signature))
+
+
+class Transcript(unittest.TestCase):
+    def fill(self, extra_words):
+        unit = responder()
+        connect(unit)
+        sizes = {"all": 46 + 165, "single": 46 + 55, "count": 46}
+        counts = fill_plan(spdm.LOG_WORDS + extra_words, sizes)
+        plan = [0xFF] * counts[0] + [1] * counts[1] + [0] * counts[2]
+        length = sum(sizes[name] * count for name, count in zip(("all", "single", "count"), counts))
+        return unit, plan, length
+
+    def test_exact_fill_and_overflow(self):
+        for extra in (0, 1):
+            unit, plan, length = self.fill(extra)
+            self.assertEqual(spdm.words_of(length), spdm.LOG_WORDS + extra)
+            answers = [unit.request(rq.get_measurements(operation)).response for operation in plan]
+            for answer in answers[:-1]:
+                self.assertEqual(answer[1], spdm.MEASUREMENTS)
+            if extra == 0:
+                self.assertEqual(answers[-1][1], spdm.MEASUREMENTS)
+                self.assertEqual(len(unit.meas_log), length)
+                self.assertEqual(unit.request(rq.get_measurements(0)).response[1:3], bytes([spdm.ERROR, spdm.UNSPECIFIED]))
+            else:
+                self.assertEqual(answers[-1][1:3], bytes([spdm.ERROR, spdm.UNSPECIFIED]))
+            self.assertEqual(unit.meas_log, b"")
+            self.assertEqual(unit.state, spdm.NEGOTIATED)
+            self.assertEqual(unit.request(rq.get_measurements(0)).response[1], spdm.MEASUREMENTS)
+
+    def test_abort_restores(self):
+        unit = responder()
+        connect(unit)
+        unit.request(rq.get_measurements(1))
+        before = unit.snapshot()
+        unit.request(rq.get_measurements(2))
+        unit.abort(before)
+        self.assertEqual(unit.snapshot(), before)
+        unit.request(rq.get_version())
+        unit.abort(before, drawn=4)
+        self.assertEqual(unit.snapshot(), before)
+        self.assertEqual(len(unit.drbg.beats), unit.drbg.position)
+
+
+class KeyExchange(unittest.TestCase):
+    def test_full_exchange(self):
+        unit = responder(seed=3)
+        connect(unit)
+        requester = rq.REQUESTER_KEY
+        opaque = bytes(range(9))
+        record = unit.request(rq.key_exchange(rq.requester_point(), summary_type=0xFF, opaque=opaque))
+        response = record.response
+        self.assertEqual(len(response), 330)
+        self.assertEqual(response[:8].hex(), "1164000001000000")
+        self.assertEqual(len(record.rng_beats), 4 + 6 + 6)
+        self.assertEqual(response[8:40], b"".join(value.to_bytes(8, "big") for value in record.rng_beats[:4]))
+        ephemeral = sum(beat << (64 * (5 - index)) for index, beat in enumerate(record.rng_beats[4:10]))
+        public = (p384.from_bytes(response[40:88]), p384.from_bytes(response[88:136]))
+        self.assertEqual(public, p384.affine_mult(ephemeral, p384.G))
+        self.assertEqual(response[136:184], hashlib.sha384(unit.store.measurement()).digest())
+        self.assertEqual(response[184:186], bytes(2))
+
+        kinds = [kind for kind, _ in record.sha_messages]
+        self.assertEqual(kinds, [KIND_DHE, KIND_HASH, KIND_VERIFY])
+        secret = p384.affine_mult(requester, public)[0]
+        self.assertEqual(record.sha_messages[0][1], p384.to_bytes(secret))
+        transcript = unit.vca + unit.chain_hash + record.request[:138 + len(opaque)] + response[:186]
+        self.assertEqual(record.sha_messages[1][1], transcript)
+        signature = (p384.from_bytes(response[186:234]), p384.from_bytes(response[234:282]))
+        self.assertTrue(p384.verify(hashlib.sha384(transcript).digest(), p384.affine_mult(VAULT_KEY, p384.G), signature))
+        self.assertEqual(record.sha_messages[2][1], transcript + response[186:282])
+        key = hashlib.sha384(p384.to_bytes(secret)).digest()
+        expected = hmac.new(key, hashlib.sha384(transcript + response[186:282]).digest(), hashlib.sha384).digest()
+        self.assertEqual(response[282:], expected)
+
+    def test_drbg_values_out_of_range_are_dropped(self):
+        unit = responder(seed=4)
+        connect(unit)
+        unit.drbg.queue_random(4)
+        for value in (0, p384.N - 1, p384.N, p384.R - 1, p384.N - 2):
+            unit.drbg.queue_value(value)
+        record = unit.request(rq.key_exchange(rq.requester_point()))
+        self.assertEqual(len(record.response), 282)
+        self.assertEqual(len(record.rng_beats), 4 + 30 + 6)
+        public = (p384.from_bytes(record.response[40:88]), p384.from_bytes(record.response[88:136]))
+        self.assertEqual(public, p384.affine_mult(p384.N - 2, p384.G))
+
+    def test_zero_x_requester(self):
+        point = rq.review_points()["zero_x"]
+        unit = responder(seed=6)
+        connect(unit)
+        record = unit.request(rq.key_exchange(point))
+        ephemeral = sum(beat << (64 * (5 - index)) for index, beat in enumerate(record.rng_beats[4:10]))
+        self.assertEqual(record.sha_messages[0], (KIND_DHE, p384.to_bytes(p384.affine_mult(ephemeral, point)[0])))
+
+    def test_checks_before_any_draw(self):
+        points = rq.review_points()
+        for name in ("twist", "off_curve", "origin"):
+            unit = responder()
+            connect(unit)
+            record = unit.request(rq.key_exchange(points[name]))
+            self.assertEqual(record.response, bytes([0x11, 0x7F, spdm.INVALID_REQUEST, 0]), name)
+            self.assertEqual((record.rng_beats, record.sha_messages), ([], []))
+        unit = responder(key=0)
+        connect(unit)
+        self.assertEqual(unit.request(rq.key_exchange(points["zero_x"])).response[2], spdm.UNSPECIFIED)
+        unit = responder()
+        connect(unit, structures=((2, 0x08), (3, 2), (5, 1)))
+        self.assertEqual(unit.request(rq.key_exchange(points["zero_x"])).response[2], spdm.UNEXPECTED_REQUEST)
+
+
+class KeyVault(unittest.TestCase):
+    def frame(self, value):
+        return [(beat, index == 0, index == 5) for index, beat in enumerate(value_beats(value))]
+
+    def test_framing(self):
+        unit = spdm.Responder()
+        beats = self.frame(VAULT_KEY)
+        self.assertEqual(unit.key_beats(beats[2:]), "none")
+        self.assertEqual(unit.key_beats(beats), "valid")
+        self.assertEqual(unit.key, VAULT_KEY)
+        self.assertEqual(unit.key_beats(beats[:2] + beats), "valid")
+        self.assertEqual(unit.key_beats(beats[:2] + [(1, False, True)]), "invalid")
+        self.assertEqual(unit.key_beats([(beat, first, False) for beat, first, _ in beats] + [(1, False, True)]), "invalid")
+        self.assertEqual(unit.key_beats(self.frame(p384.N - 1)), "valid")
+        self.assertEqual(unit.key_beats(self.frame(p384.N)), "invalid")
+        self.assertEqual(unit.key_beats(self.frame(0)), "invalid")
+
+    def test_debug_blocks_intake(self):
+        unit = spdm.Responder()
+        unit.enter_debug(test_key=5, start_step=383)
+        self.assertEqual(unit.key_beats(self.frame(VAULT_KEY)), "valid")
+        self.assertEqual(unit.key, 5)
+
+
+if __name__ == "__main__":
+    unittest.main()

@@ -1,0 +1,83 @@
+import re
+import unittest
+
+from support import CASES
+
+from model import generate
+
+TAGS = {
+    "cert_word": 2, "chain_bytes": 1, "meas_word": 1, "meas_bytes": 1, "meas_count": 1, "lock": 1,
+    "key_beat": 2, "debug_enter": 1, "start_step": 1, "test_key": 1, "core_reset": 1,
+    "exchange": 1, "rng_beat": 1, "request_words": 1, "response_words": 1, "response_none": 1,
+    "abort_request": 2, "word": 1, "sha_message": 2, "sha_beat": 2, "sha_digest": 1,
+}
+COLUMNS = {"modmul_p.txt": 3, "modmul_n.txt": 3, "ladder_step.txt": 11, "programs.txt": 23}
+HEX = re.compile(r"[0-9a-f]+")
+
+
+def check_scenario(test, name, text):
+    lines = [line.split() for line in text.splitlines()]
+    index = 0
+    while index < len(lines):
+        tag, values = lines[index][0], lines[index][1:]
+        test.assertIn(tag, TAGS, "%s:%d" % (name, index + 1))
+        test.assertEqual(len(values), TAGS[tag], "%s:%d" % (name, index + 1))
+        test.assertTrue(all(HEX.fullmatch(value) for value in values), "%s:%d" % (name, index + 1))
+        index += 1
+        if tag in ("request_words", "response_words", "abort_request"):
+            count = int(values[0], 16)
+            for offset in range(count):
+                test.assertEqual(lines[index + offset][0], "word", "%s:%d" % (name, index + offset + 1))
+            index += count
+        elif tag == "sha_message":
+            beats = (int(values[1], 16) + 7) // 8
+            for offset in range(beats):
+                test.assertEqual(lines[index + offset][0], "sha_beat", "%s:%d" % (name, index + offset + 1))
+            index += beats
+            if int(values[0], 16) != 1:
+                for offset in range(6):
+                    test.assertEqual(lines[index + offset][0], "sha_digest", "%s:%d" % (name, index + offset + 1))
+                index += 6
+
+
+class CommittedVectors(unittest.TestCase):
+    def test_bench_vectors_are_current(self):
+        texts = generate.bench_files()
+        folder = CASES / "bench"
+        for name, text in texts.items():
+            self.assertTrue((folder / name).is_file(), name)
+            self.assertEqual((folder / name).read_text(), text, name + " differs from the generator")
+
+    def test_model_cases_are_current(self):
+        for name, text in generate.model_files().items():
+            self.assertEqual((CASES / "model" / name).read_text(), text, name + " differs from the generator")
+
+    def test_bench_format(self):
+        folder = CASES / "bench"
+        files = sorted(folder.glob("*.txt"))
+        self.assertTrue(files)
+        for path in files:
+            text = path.read_text()
+            if path.name in COLUMNS:
+                for number, line in enumerate(text.splitlines(), 1):
+                    fields = line.split()
+                    self.assertEqual(len(fields), COLUMNS[path.name], "%s:%d" % (path.name, number))
+                    self.assertTrue(all(HEX.fullmatch(field) for field in fields))
+            else:
+                check_scenario(self, path.name, text)
+
+    def test_signed_transcripts_of_every_length_mod_8(self):
+        residues = set()
+        for path in (CASES / "bench").glob("debug_measurements_*.txt"):
+            lengths = [int(line.split()[2], 16) for line in path.read_text().splitlines()
+                       if line.startswith("sha_message 0 ")]
+            residues.update(length % 8 for length in lengths[2:])
+        self.assertEqual(residues, set(range(8)))
+
+    def test_format_check_fails_on_a_bad_file(self):
+        with self.assertRaises(AssertionError):
+            check_scenario(self, "bad", "exchange 0\nrequest_words 2\nword 1\nrng_beat 5\n")
+
+
+if __name__ == "__main__":
+    unittest.main()
