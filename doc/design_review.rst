@@ -27,7 +27,8 @@ script that covers each finding.
        each reset synchronized into the other domain, abandon and report,
        held data not reset, minimum reset lengths that cover the peer's
        synchronizer.
-     - ``test=resets``, ``test=reset_min``
+     - ``test=resets``, ``test=reset_min``, ring unit test (core, ring and
+       both resets at every phase)
    * - R2
      - The block takes digest beats 0 to 2, then ``rst_n`` pulses. The next
        signature uses old beats 3 to 5 and new 0 to 2. The key vault slips

@@ -152,7 +152,8 @@ consumed and answered on ``ring_out`` by a response frame: a header
    * - 0
      - done
    * - 1
-     - refused: the access was not allowed and changed nothing
+     - refused: the access was not allowed and changed nothing (the done
+       bit is set too, so a refused access answers 0x003)
    * - 2
      - abandoned: the core was in reset, or went into reset, during the transfer
    * - 3
@@ -272,5 +273,6 @@ Where requests meet
      - The block waits as long as needed with ``doe_busy`` high.
    * - a ring transfer when either side is reset
      - The other side drops to idle, abandons the transfer and reports it
-       in the abandoned bit; a ring write may or may not have taken effect
-       in the core, and a read returns no data.
+       in the abandoned bit. A ring write may or may not have taken effect
+       in the core. A read still returns its four data flits, all zero, so
+       that a response's length depends only on its request.
