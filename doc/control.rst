@@ -1,0 +1,379 @@
+Responder control and response assembly
+=======================================
+
+Two units answer the requests. The responder control (``u_ctrl``,
+``spdm_ctrl``) decides what happens: it takes each request from the
+mailbox, runs its checks, sequences the transcript commands and the
+microprograms, moves scalars, keys and digests into the field memory, and
+owns the key-vault and DRBG links and the core registers. The response
+assembler (``u_asm``, ``spdm_rsp_asm``) moves bytes: it decodes the request
+in the receive buffer, builds each response from templates and sources,
+and streams it to the mailbox, to the transcript and to the SHA pass
+stream. The message layouts, the answer to every request in every state,
+the transcript contents and the DRBG order are those of the protocol
+chapter. This chapter gives how the two units implement them and what they
+add.
+
+Sequencer
+---------
+
+The control is a small sequencer that steps through a hand-written table
+of about a hundred actions. Each request and the store lock have their own
+run of actions, and the signing steps are a subroutine shared by
+MEASUREMENTS and KEY_EXCHANGE_RSP. An action does one thing and waits for
+it to finish.
+
+=================  ==========================================================
+action             what it does
+=================  ==========================================================
+assembler command  hands one command to ``u_asm``, and can wait until the
+                   assembler is idle with every transcript and pass beat
+                   taken
+transcript         waits until the assembler is idle, then issues one
+                   transcript command
+program            starts a microprogram and waits for ``pm_done``
+feed               hands DRBG beats or field-memory words to the assembler
+load               writes the requester's point, the key or the digest into
+                   field-memory slots
+draw               writes six DRBG beats into slot S5 and draws again while
+                   the value is outside [1, n-2]
+digest             waits for ``dig_valid``, or acknowledges it
+jump, call         branches on a flag, or enters the signing subroutine
+dispatch           settles the checks and jumps to the request's run or to
+                   ERROR
+end                waits for the response to leave, commits the connection
+                   state and releases the request
+=================  ==========================================================
+
+A request runs in four phases. The assembler first decodes it. A
+GET_VERSION then clears the transcript and restarts the connection, and
+every request takes a transcript checkpoint. The dispatch step evaluates
+all checks of the protocol chapter in their order and picks either the
+request's run or the ERROR run, so that no response word exists before the
+answer is known. The last phase builds and sends the response. The new
+connection state is committed only when the mailbox reports ``rsp_done``,
+and the request is released in the same cycle.
+
+The requester's point of a KEY_EXCHANGE is checked after the dispatch,
+because it needs the datapath. Its coordinates are loaded into S9 (x) and
+S4 (y), POINT_CHECK runs, and a clear VALID flag turns the answer into
+ERROR InvalidRequest. This still happens before the response starts.
+
+Two checks depend on the certificate store. The block index of
+GET_MEASUREMENTS and the Offset of GET_CERTIFICATE are only checked when
+the store is locked, hashed and valid, since the store checks before them
+answer every other case with ERROR.
+
+Responses
+---------
+
+The assembler builds every response as a sequence of segments. A segment
+takes bytes from one source and delivers them to any set of sinks: the
+response words (through a byte packer), the transcript appends, the SHA
+pass stream and the control itself. The control names the segments in
+order, so the table of the sequencer is also the layout of each response.
+
+==========================  ==========================================  ============
+response                    segments, in order                          kept
+==========================  ==========================================  ============
+ERROR                       template (4 bytes)                          no
+VERSION                     request, template (8)                       yes
+CAPABILITIES                request, template (12)                      yes
+ALGORITHMS                  request, template (52), then VCA_END        yes
+DIGESTS                     header (4), chain hash (48)                 no
+CERTIFICATE                 header (8), chain bytes from Offset         no
+MEASUREMENTS                request, header (8), record, Nonce (4       up to
+                            DRBG beats), OpaqueDataLength (2),          OpaqueData
+                            Signature (r, s) when signed
+KEY_EXCHANGE_RSP            request, header (8), RandomData (4 DRBG     through the
+                            beats), public key (S0, S1), summary hash   Signature
+                            when asked, OpaqueDataLength, Signature,
+                            ResponderVerifyData (digest)
+==========================  ==========================================  ============
+
+"Kept" is what goes to the transcript. A request is appended only once its
+checks have passed, so an ERROR leaves the transcript unchanged except
+where the protocol chapter says otherwise. Field-memory slots are read from
+their most significant word down, which gives the big-endian octet string
+directly.
+
+The response length is known from the template and the decoded request
+before the first segment, so ``rsp_start`` with ``rsp_bytes`` goes to the
+mailbox as soon as ``rsp_idle`` allows. The leading fields then leave while
+the microprograms still run. The packer keeps up to seven bytes between
+segments and flushes the last partial word when the announced length has
+been delivered.
+
+A segment moves one source word per pass of four cycles (read, take, shift
+into place, deliver). A 1,024-byte CERTIFICATE portion therefore needs
+about 520 cycles, against at least 260 for the mailbox to send it, so the
+assembler is the slower side for long portions. The point multiplications
+dominate every signed response by far.
+
+KEY_EXCHANGE_RSP
+~~~~~~~~~~~~~~~~
+
+The exchange runs these steps once its checks and the point check have
+passed.
+
+#. CLEAR_TAIL, then a new CHECKPOINT, since the transcript's session hash
+   covers everything after VCA (see `Open points`_).
+#. Request appended, response started, header sent.
+#. RandomData from four DRBG beats.
+#. k_e drawn into S5, KEYGEN, public key read from S0 and S1.
+#. Summary hash when asked, OpaqueDataLength.
+#. ECDH, the secret read from S0 and sent as a 48-byte DHE pass message,
+   then CLEAR.
+#. HASH_SESSION with kind HASH. The digest goes to S9, the key to S4, a
+   nonce is drawn into S5 and SIGN runs, again with a new nonce while
+   R_ZERO or S_ZERO is set.
+#. Signature read from S0 and S1, appended and sent.
+#. HASH_SESSION with kind VERIFY, the returned beats sent as
+   ResponderVerifyData.
+#. CLEAR_TAIL, which frees the pair.
+
+A signed MEASUREMENTS uses the same signing subroutine after HASH_TAIL, and
+empties the measurement log with CLEAR_TAIL once the signature has been
+sent. Each microprogram erases its own secrets, and the control runs CLEAR
+after reading the DHE secret, so at the end of any request only r and s
+can remain in S0 and S1.
+
+Store lock
+----------
+
+LOCK starts a job that runs as soon as no request is in progress. The
+assembler first checks the layout from the four layout registers.
+
+* CHAIN_BYTES is from 53 to 6,144.
+* MEAS_BYTES is at most 1,016, MEAS_COUNT at most 254, and MEAS_BYTES is 0
+  exactly when MEAS_COUNT is 0.
+* With blocks, MEAS_WORD is at or after the last chain word, and the
+  blocks end within the 768 words.
+* Walking MEAS_COUNT blocks by their MeasurementSize stays inside
+  MEAS_BYTES, meets indices that ascend from 1 to at most 0xFE, and ends
+  exactly at MEAS_BYTES.
+
+A valid layout is hashed. The chain goes out as a HASH pass message, and
+its digest is stored in the transcript with LATCH_CHAIN_HASH. The
+measurement blocks follow as a second HASH message, and their digest is
+held in the assembler as the measurement summary hash (48 zero bytes when
+there are no blocks). An invalid layout sends nothing and makes the store's
+requests answer ERROR Unspecified until ``rst_n``.
+
+Key and nonce intake
+--------------------
+
+Both links enter through a two-entry register slice, so their ready comes
+from a register.
+
+Key-vault beats are written straight into the 384-bit key register as they
+arrive, and each beat is compared with the same word of n, most
+significant first. The comparison takes one step per beat whatever the
+value, so the verdict ``key in [1, n-1]`` is ready one cycle after the
+sixth beat. Beats are dropped after reset until ``key_first``, a
+``key_first`` restarts the frame, and a wrong ``key_last`` ends it with the
+key marked invalid. Because the register is written in place, the old key
+is gone once a new frame starts, and the key counts as not loaded until the
+frame completes. Key beats are not taken while a request is in progress or
+in the debug state, so the slice fills and ``key_ready`` falls.
+
+DRBG beats are used in link order. Four beats make a 32-byte field, which
+goes straight into the response. Six beats make a scalar, which is written
+into S5 word by word while a second comparator checks it against n-1. A
+value outside [1, n-2] is drawn again, with no beat skipped or reused.
+
+Abort
+-----
+
+``abort_req`` outside a request is answered with ``abort_done`` in the next
+cycle. Inside a request the control stops at the next action, with one
+exception. A DHE pass message is always finished, because the transcript
+forwards no other message until it has seen the last beat of a started one.
+The control then
+
+#. stops the assembler, which drops its response words but lets a
+   transcript or pass beat already offered be taken,
+#. waits for a running program and a field-memory access to end,
+#. acknowledges a digest still owed by the SHA engine,
+#. runs CLEAR,
+#. issues RESTORE if the request had taken a checkpoint,
+#. pulses ``abort_done``.
+
+The connection state is only committed at ``rsp_done``, so an aborted
+request leaves it as it was. Two changes are made earlier and stay. A
+GET_VERSION has already restarted the connection, and an accepted
+KEY_EXCHANGE has already emptied the measurement log. DRBG beats taken
+before the abort stay consumed. The mailbox drops the request itself, so
+the control does not release it.
+
+Registers
+---------
+
+The ring node hands each access to the control with ``reg_req`` and holds
+address and data until ``reg_ack``. A plain register answers three cycles
+after ``reg_req``. FIELD, SEQ_START, DEBUG_ENTER and TEST_KEY run as jobs of
+the sequencer and answer when the job ends.
+
+=========  ===============  ===================================================
+address    register         rules in addition to the interface document
+=========  ===============  ===================================================
+0x000      ID               a write is refused
+0x001      STATUS           a write is refused
+0x002      CONTROL          LOCK when locked, DEBUG_ENTER when not idle,
+                            TEST_KEY outside the debug state or when not idle,
+                            and DEBUG_ENTER with TEST_KEY are refused
+0x003-006  layout           bits 15:0 are kept, a write after LOCK is refused
+0x008      START_STEP       refused outside the debug state, a write also when
+                            not idle
+0x009      SEQ_START        refused outside the debug state, a write also when
+                            not idle
+0x00A      CYCLES           a write is refused
+0x040-07F  FIELD            refused outside the debug state or when not idle
+0x400-6FF  CERT             a write after LOCK is refused, a read returns 0
+=========  ===============  ===================================================
+
+"Idle" means no request in progress, no lock job pending and no program
+running. Every other address is refused.
+
+=====  ======================================================================
+bit    STATUS
+=====  ======================================================================
+0      busy: a request, a lock job or a program is in progress
+1      debug state
+2      store locked
+3      chain hash valid (from the transcript)
+4      vault key loaded and in range
+5      key loaded and out of range, or its frame was broken
+6      test key loaded and in range
+7      the last program has ended, and bits 15:8 hold its ``pm_status``
+=====  ======================================================================
+
+Debug state
+-----------
+
+DEBUG_ENTER runs CLEAR, sets the debug state, forgets the vault key and
+blocks key-vault intake until ``rst_n``. We forget the vault key because a
+shortened ladder would otherwise sign with it, and such signatures can
+reveal it. In the debug state the ring can read and write FIELD, set
+START_STEP (``pm_start_step``) and start any program with SEQ_START, whose
+``pm_cycles`` then reads as CYCLES. TEST_KEY reads S4 into the key register
+through the same range check as a vault key, so a test key is loaded by
+writing it into FIELD words 24 to 29 and then setting TEST_KEY. Requests
+run as usual and sign with the test key.
+
+Interface between the units
+---------------------------
+
+================================  ====  ===========================================
+signal                            from  meaning
+================================  ====  ===========================================
+``asm_cmd_valid``, ``_ready``     ctrl  one command, taken when both are high;
+                                        ready only while the assembler is idle
+``asm_cmd[4:0]``                  ctrl  the command (table below)
+``asm_cmd_sink[3:0]``             ctrl  bit 0 response, 1 transcript, 2 pass
+                                        stream, 3 control
+``asm_cmd_kind[1:0]``             ctrl  ``pass_kind`` of a pass segment
+``asm_busy``                      asm   a command runs or a beat waits in a sink
+``asm_rsp_active``                asm   from ``rsp_start`` to ``rsp_done``
+``asm_abort``                     ctrl  pulse: drop everything
+``asm_error[7:0]``                ctrl  ERROR code of the response, 0 if none
+``feed_valid``, ``_ready``,       ctrl  words for a feed segment
+``feed_data[63:0]``
+``word_valid``, ``_ready``,       asm   words of a segment sent to the control
+``word_data[63:0]``
+``cfg_chain_bytes[15:0]``,        ctrl  the layout registers
+``cfg_meas_word[15:0]``,
+``cfg_meas_bytes[15:0]``,
+``cfg_meas_count[15:0]``
+``store_ready``                   ctrl  locked, hashed and valid
+``dec_kind[2:0]``                 asm   request kind: 0 GET_VERSION, 1
+                                        GET_CAPABILITIES, 2 NEGOTIATE_ALGORITHMS,
+                                        3 GET_DIGESTS, 4 GET_CERTIFICATE, 5
+                                        GET_MEASUREMENTS, 6 KEY_EXCHANGE, 7 other
+``dec_version_ok``                asm   SPDMVersion as required
+``dec_early_invalid``             asm   length or parameter fault
+``dec_late_invalid``              asm   Offset or block index fault
+``dec_signed``, ``dec_summary``   asm   signature asked, summary hash asked
+``dec_algorithms_bytes[7:0]``     asm   length of NEGOTIATE_ALGORITHMS
+``dec_kept_bytes[11:0]``          asm   transcript bytes of the exchange
+``dec_meas_offered``,             asm   offers of NEGOTIATE_ALGORITHMS
+``dec_exchange_offered``
+``layout_valid``                  asm   result of the last layout check
+================================  ====  ===========================================
+
+=====  ========================  ================================================
+code   command                   source and length
+=====  ========================  ================================================
+0      DECODE                    the request in the receive buffer
+1      VALIDATE                  the layout registers and the store
+2, 3   SUMMARY_LATCH, _ZERO      the summary hash from ``dig_data``, or zero
+4      START                     ``rsp_start`` with the response length
+5      REQUEST                   the request, its message length
+6      POINT                     request bytes 40 to 135
+7      CERT_PORTION              chain bytes from Offset, PortionLength
+8      MEAS_RECORD               the chosen blocks
+9      CHAIN                     the whole chain
+10     MEAS_ALL                  all blocks
+11-13  FEED32, FEED48, FEED96    feed words
+14-16  CHAIN_HASH, SUMMARY,      48 bytes of ``chain_hash``, the summary hash,
+       DIGEST                    ``dig_data``
+17-25  templates                 ERROR, VERSION, CAPABILITIES, ALGORITHMS,
+                                 DIGESTS header, CERTIFICATE header,
+                                 MEASUREMENTS header, OpaqueDataLength,
+                                 KEY_EXCHANGE_RSP header
+=====  ========================  ================================================
+
+Toward the datapath the control holds ``fm_req`` from the cycle it
+starts an access until ``fm_ack``, and accesses the field memory only
+while no program runs. ``dig_ack`` is given once per digest, after the
+digest has been used. ``engine_busy`` is high from taking a request to
+``abort_done`` or to its release.
+
+Verification
+------------
+
+The unit test in ``tests/unit/proto`` runs both units with the project's
+mailbox, transcript and certificate store. The bench models the
+point-multiply datapath with stand-in arithmetic (the public key is k_e
+XOR a constant, r is e XOR k, s is d XOR k), so that a bad point, r = 0 and
+s = 0 can be forced, and it models the SHA engine, the key vault, the DRBG
+and the register port. The vectors come from the reference model with the
+same stand-in arithmetic, written by ``tests/cases/proto/gen_cases.py``.
+Every response word, every SHA message beat and every register answer is
+compared, and the field memory is checked for secrets after each exchange.
+
+=================  ============================================================
+scenario           covers
+=================  ============================================================
+states             every request in every connection state
+errors             malformed lengths and parameters, selections not made, bad
+                   points
+store              requests before the lock, certificate portions at odd
+                   offsets, every measurement operation
+store_invalid      a lock with a bad layout
+chain_only         a store without measurement blocks
+signing            key none, 0 and n, DRBG values 0, n-1, n and 2^384-1, r = 0
+                   and s = 0
+overflow           measurement pairs up to the transcript limit and past it
+keys               key-vault framing
+abort              abort while receiving, in KEYGEN, in SIGN and while the
+                   response leaves
+debug              debug entry rules, test key, START_STEP, SEQ_START, CYCLES
+kex_log            a measurement log kept across a KEY_EXCHANGE
+=================  ============================================================
+
+Every scenario also checks the register refusals before and after the lock.
+The kex_log scenario fails and is listed as a miss, for the reason given
+below. The arithmetic itself is covered by the datapath's own unit test and
+the top-level bench, not here.
+
+Open points
+-----------
+
+The transcript's HASH_SESSION sends VCA, the chain hash and everything
+after VCA. A measurement log kept across a KEY_EXCHANGE would therefore
+enter its TH, so an accepted KEY_EXCHANGE empties the log first. The
+protocol chapter and the reference model keep the log across the exchange,
+and a later signed MEASUREMENTS then covers a different L1/L2. Either the
+transcript needs a session hash that skips the log, or the protocol drops
+the log on KEY_EXCHANGE.

@@ -1,0 +1,416 @@
+#!/usr/bin/env python3
+"""Writes the vectors of the protocol unit test (tests/unit/proto) from the reference model.
+
+The responder is the model's own, with the point-multiply engine replaced by the
+same stand-in arithmetic that the unit bench's datapath model uses, so that a
+scenario runs in a few thousand cycles and bad points, r = 0 and s = 0 can be
+forced. Run from anywhere: python3 tests/cases/proto/gen_cases.py
+"""
+
+import copy
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.normpath(os.path.join(HERE, "..", "..", ".."))
+sys.path.insert(0, ROOT)
+
+from model import p384, requests  # noqa: E402
+from model.scenario import Scenario, test_store, test_chain  # noqa: E402
+from model.spdm import CertStore  # noqa: E402
+
+MASK = (1 << 384) - 1
+
+# stand-in arithmetic, mirrored in tests/unit/proto/proto_tb.sv
+PUBLIC_X_MIX = int("5A" * 48, 16)
+PUBLIC_Y_MIX = int("C3" * 48, 16)
+SECRET_MIX = int("96" * 48, 16)
+
+
+class StandInEngine:
+    """KEYGEN, ECDH, SIGN and POINT_CHECK as the bench's datapath model computes them."""
+
+    start_step = 0
+
+    def check_point(self, point):
+        x, y = point
+        return x < p384.P and y < p384.P and x != 0
+
+    def public_key(self, scalar):
+        return scalar ^ PUBLIC_X_MIX, scalar ^ PUBLIC_Y_MIX
+
+    def dhe_secret(self, scalar, point):
+        return scalar ^ point[0] ^ SECRET_MIX
+
+    def signature(self, digest, key, nonce):
+        return p384.from_bytes(digest) ^ nonce, key ^ nonce
+
+
+VAULT_KEY = 0x1F2E3D4C5B6A79881F2E3D4C5B6A79881F2E3D4C5B6A79881F2E3D4C5B6A79881F2E3D4C5B6A7988AABB
+TEST_KEY = 0x0DEBC0DE_00000000_11111111_22222222_33333333_44444444_55555555_66666666_77777777_88888888_99999999_AAAAAAAA
+
+
+def new_scenario(seed):
+    scenario = Scenario(seed)
+    scenario.responder.engine = StandInEngine()
+    return scenario
+
+
+def ready(scenario, store=None, key=VAULT_KEY):
+    scenario.load_store(store if store is not None else test_store(seed=3))
+    scenario.lock()
+    if key is not None:
+        scenario.vault_key(key)
+
+
+def negotiate(scenario, algorithms=None):
+    scenario.exchange(requests.get_version())
+    scenario.exchange(requests.get_capabilities())
+    scenario.exchange(algorithms if algorithms is not None else requests.negotiate_algorithms())
+
+
+def first_digest(scenario_builder):
+    """The first HASH digest that a probe run of the builder sends."""
+    probe = scenario_builder()
+    for kind, _, answer in probe.sha.messages:
+        if kind == 0 and answer is not None:
+            last = answer
+    return p384.from_bytes(last)
+
+
+# ----------------------------------------------------------------------
+def states():
+    """Every request in every connection state."""
+    scenario = new_scenario(11)
+    ready(scenario)
+    point = requests.requester_point()
+    every = [
+        requests.get_version(),
+        requests.get_capabilities(),
+        requests.negotiate_algorithms(),
+        requests.get_digests(),
+        requests.get_certificate(0, 64),
+        requests.get_measurements(0xFF),
+        requests.key_exchange(point),
+        bytes([0x11, 0xFE, 0, 0]),
+    ]
+    setups = [[requests.get_version(0x11)], every[:1], every[:2], every[:3]]
+    for setup in setups:
+        for request in every:
+            for earlier in setup:
+                scenario.exchange(earlier)
+            scenario.exchange(request)
+    scenario.exchange(requests.get_version(0x11))
+    scenario.exchange(requests.get_capabilities())
+    return scenario
+
+
+def errors():
+    """Malformed requests and unsupported parameters."""
+    scenario = new_scenario(12)
+    ready(scenario)
+    point = requests.requester_point()
+    scenario.exchange(requests.get_version() + bytes(4))
+    scenario.exchange(requests.get_version())
+    scenario.exchange(requests.get_capabilities()[:8])
+    scenario.exchange(requests.get_capabilities(version=0x10))
+    scenario.exchange(requests.get_capabilities())
+    bad_algorithms = [
+        requests.negotiate_algorithms(length=28),
+        requests.negotiate_algorithms(length=132),
+        requests.negotiate_algorithms(length=52),
+        requests.negotiate_algorithms(structures=((3, 0x0002), (2, 0x0010))),
+        requests.negotiate_algorithms(structures=((2, 0x0010), (6, 0x0001))),
+        requests.negotiate_algorithms(structures=((2, 0x0010), (2, 0x0010))),
+        requests.negotiate_algorithms(base_asym=0x00000010),
+        requests.negotiate_algorithms(base_hash=0x00000001),
+        bytes([0x11, 0xE3, 1, 0]) + (32).to_bytes(2, "little") + bytes(26),
+    ]
+    for request in bad_algorithms:
+        scenario.exchange(request)
+    odd_count = bytearray(requests.negotiate_algorithms())
+    odd_count[33] = 0x30
+    scenario.exchange(bytes(odd_count))
+    scenario.exchange(requests.negotiate_algorithms(ext_asym=1, ext_hash=2,
+                                                    structures=((2, 0x0010, 1), (3, 0x0002), (5, 0x0001, 2))))
+    scenario.exchange(requests.get_digests() + bytes(4))
+    scenario.exchange(requests.get_certificate(0, 16, slot=1))
+    scenario.exchange(requests.get_certificate(len(scenario.store.chain()), 16))
+    scenario.exchange(requests.get_certificate(0, 0))
+    scenario.exchange(requests.get_certificate(len(scenario.store.chain()) - 3, 100))
+    scenario.exchange(requests.get_certificate(13, 37))
+    scenario.exchange(requests.get_certificate(1, 2000))
+    scenario.exchange(requests.get_measurements(0xFF, signed=True, slot=1))
+    scenario.exchange(requests.get_measurements(0x09))
+    scenario.exchange(requests.get_measurements(0x02)[:3] + bytes([0x02]) + bytes(4))
+    scenario.exchange(requests.key_exchange(point, slot=1))
+    scenario.exchange(requests.key_exchange(point, summary_type=2))
+    scenario.exchange(requests.key_exchange(point)[:136])
+    long_opaque = requests.key_exchange(point, opaque=bytes(range(5)))
+    scenario.exchange(long_opaque[:-1] + bytes(4))
+    scenario.exchange(requests.key_exchange(point, opaque=bytes(range(5))))
+    scenario.exchange(requests.key_exchange((0, 0)))
+    scenario.exchange(requests.key_exchange((p384.P, 5)))
+    scenario.exchange(bytes([0x12, 0x81, 0, 0]))
+    # no measurement specification and no AES-256-GCM offered
+    negotiate(scenario, requests.negotiate_algorithms(measurement=0, structures=((2, 0x0010), (3, 0x0001), (5, 0x0001))))
+    scenario.exchange(requests.get_measurements(0))
+    scenario.exchange(requests.key_exchange(point))
+    negotiate(scenario, requests.negotiate_algorithms(measurement=0))
+    scenario.exchange(requests.key_exchange(point, summary_type=1))
+    scenario.exchange(requests.key_exchange(point))
+    return scenario
+
+
+def store():
+    """Store before the lock, certificate portions, measurement operations."""
+    scenario = new_scenario(13)
+    scenario.load_store(test_store(seed=4, blocks=(1, 2, 5, 7)))
+    scenario.vault_key(VAULT_KEY)
+    negotiate(scenario)
+    scenario.exchange(requests.get_digests())
+    scenario.exchange(requests.get_certificate(0, 64))
+    scenario.exchange(requests.get_measurements(0))
+    scenario.lock()
+    scenario.exchange(requests.get_digests())
+    chain = len(scenario.store.chain())
+    for offset, length in ((0, 1024), (5, 11), (chain - 9, 9), (8, 8), (chain - 1, 1)):
+        scenario.exchange(requests.get_certificate(offset, length))
+    for operation in (0, 0xFF, 1, 2, 5, 7, 3, 0xFE):
+        scenario.exchange(requests.get_measurements(operation))
+    scenario.exchange(requests.get_measurements(5, signed=True, nonce=bytes(range(32))))
+    scenario.exchange(requests.key_exchange(requests.requester_point(), summary_type=0xFF))
+    return scenario
+
+
+def store_invalid():
+    """A lock with a bad layout: the store's requests get ERROR Unspecified."""
+    scenario = new_scenario(14)
+    bad = test_store(seed=5, blocks=(1, 2))
+    bad.meas_bytes -= 1
+    scenario.load_store(bad)
+    scenario.lock()
+    scenario.vault_key(VAULT_KEY)
+    negotiate(scenario)
+    scenario.exchange(requests.get_digests())
+    scenario.exchange(requests.get_certificate(0, 8))
+    scenario.exchange(requests.get_measurements(0xFF))
+    scenario.exchange(requests.key_exchange(requests.requester_point()))
+    return scenario
+
+
+def chain_only():
+    """A store without measurement blocks: the summary hash is zero."""
+    scenario = new_scenario(15)
+    scenario.load_store(CertStore(test_chain(6, (200, 333, 90)), []))
+    scenario.lock()
+    scenario.vault_key(VAULT_KEY)
+    negotiate(scenario)
+    scenario.exchange(requests.get_measurements(0))
+    scenario.exchange(requests.get_measurements(0xFF, signed=True))
+    scenario.exchange(requests.key_exchange(requests.requester_point(), summary_type=1))
+    return scenario
+
+
+def signing():
+    """Key status, DRBG redraw of every out-of-range value, r = 0 and s = 0."""
+    nonce_field = [0x0102030405060708, 0x1112131415161718, 0x2122232425262728, 0x3132333435363738]
+    random_data = [0x4142434445464748, 0x5152535455565758, 0x6162636465666768, 0x7172737475767778]
+    ephemeral = 0x1234_5678_9ABC_DEF0 << 200
+    good_nonce = 0x0FEDCBA9_87654321 << 170
+
+    def build(stage):
+        scenario = new_scenario(16)
+        ready(scenario, key=None)
+        negotiate(scenario)
+        scenario.exchange(requests.get_measurements(0xFF, signed=True))
+        scenario.vault_key(0)
+        scenario.exchange(requests.get_measurements(0xFF, signed=True))
+        scenario.vault_key(p384.N)
+        scenario.exchange(requests.get_measurements(0xFF, signed=True))
+        scenario.vault_key(p384.N - 1)
+        scenario.vault_key(VAULT_KEY)
+        scenario.exchange(requests.get_measurements(0x01))
+        for beat in nonce_field:
+            scenario.drbg.queued.append(beat)
+        for value in (0, p384.N - 1, p384.N, MASK):
+            scenario.drbg.queue_value(value)
+        if stage >= 1:
+            scenario.drbg.queue_value(stage_values["e1"])
+            scenario.drbg.queue_value(VAULT_KEY)
+        scenario.drbg.queue_value(good_nonce)
+        scenario.exchange(requests.get_measurements(0x02, signed=True, nonce=bytes(32)))
+        if stage == 0:
+            return scenario
+        for beat in random_data:
+            scenario.drbg.queued.append(beat)
+        for value in (p384.N - 1, 0, p384.N):
+            scenario.drbg.queue_value(value)
+        scenario.drbg.queue_value(ephemeral)
+        if stage >= 2:
+            scenario.drbg.queue_value(stage_values["e2"])
+        scenario.drbg.queue_value(good_nonce + 1)
+        scenario.exchange(requests.key_exchange(requests.requester_point(), summary_type=1))
+        return scenario
+
+    stage_values = {}
+    stage_values["e1"] = first_digest(lambda: build(0))
+    probe = build(1)
+    digests = [p384.from_bytes(answer) for kind, _, answer in probe.sha.messages if kind == 0]
+    stage_values["e2"] = digests[-1]
+    return build(2)
+
+
+def overflow():
+    """Unsigned measurement pairs until the log is full, then one more and a signed one."""
+    scenario = new_scenario(17)
+    ready(scenario, store=test_store(seed=7, blocks=(1, 2, 3, 4, 5, 6, 8, 9)))
+    negotiate(scenario)
+    for _ in range(80):
+        record = scenario.exchange(requests.get_measurements(0xFF))
+        if record.response[1] == 0x7F:
+            break
+    scenario.exchange(requests.get_measurements(0xFF))
+    scenario.exchange(requests.get_measurements(0x03, signed=True))
+    return scenario
+
+
+def keys():
+    """Key-vault framing: beats before key_first, restarts, short and long frames."""
+    scenario = new_scenario(18)
+    ready(scenario, key=None)
+    negotiate(scenario)
+    beats = [(0xAAAA0000 + index, False, index == 2) for index in range(3)]
+    scenario.key(beats)
+    scenario.exchange(requests.get_measurements(0x01, signed=True))
+    words = [(VAULT_KEY >> (64 * (5 - index))) & ((1 << 64) - 1) for index in range(6)]
+    scenario.key([(words[0], True, False), (words[1], False, False), (words[0], True, False)]
+                 + [(word, False, index == 5) for index, word in enumerate(words) if index > 0])
+    scenario.exchange(requests.get_measurements(0x01, signed=True))
+    scenario.key([(words[0], True, False), (words[1], False, True)])
+    scenario.exchange(requests.get_measurements(0x01, signed=True))
+    scenario.vault_key(VAULT_KEY ^ 1)
+    scenario.exchange(requests.get_measurements(0x01, signed=True))
+    scenario.key([(word, index == 0, False) for index, word in enumerate(words)])
+    scenario.exchange(requests.get_measurements(0x01, signed=True))
+    scenario.vault_key(1)
+    scenario.exchange(requests.get_measurements(0x01, signed=True))
+    return scenario
+
+
+def abort():
+    """doe_abort while receiving, while a program runs, and while the response leaves."""
+    scenario = new_scenario(19)
+    ready(scenario)
+    negotiate(scenario)
+    scenario.aborted(requests.get_certificate(0, 64), 2)
+    scenario.exchange(requests.get_certificate(0, 64))
+
+    # KEY_EXCHANGE stopped in KEYGEN, after RandomData and one ephemeral key
+    snapshot = scenario.responder.snapshot()
+    request = requests.key_exchange(requests.requester_point())
+    before = len(scenario.drbg.beats)
+    scenario.responder.abort(snapshot, drawn=10)
+    aborted_abort(scenario, request, 1, 2, scenario.drbg.beats[before:], [])
+    scenario.exchange(requests.get_measurements(0x02))
+
+    # signed MEASUREMENTS stopped in SIGN, after its L1/L2 went out
+    probe = copy.deepcopy(scenario.responder)
+    request = requests.get_measurements(0x01, signed=True)
+    snapshot = scenario.responder.snapshot()
+    probe.log = None
+    record = probe.handle(request + bytes(-len(request) % 4))
+    messages = record.sha_messages[:1]
+    scenario.sha.messages.extend((kind, message, answer) for kind, message, answer in probe.sha.messages[-len(record.sha_messages):])
+    before = len(scenario.drbg.beats)
+    scenario.responder.abort(snapshot, drawn=10)
+    aborted_abort(scenario, request, 1, 4, scenario.drbg.beats[before:], messages)
+    scenario.exchange(requests.get_measurements(0x03, signed=True))
+
+    # CERTIFICATE stopped while its words leave
+    snapshot = scenario.responder.snapshot()
+    request = requests.get_certificate(0, 1024)
+    scenario.responder.abort(snapshot, drawn=0)
+    aborted_abort(scenario, request, 2, 40, [], [])
+    scenario.exchange(requests.get_certificate(0, 1024))
+    scenario.exchange(requests.key_exchange(requests.requester_point()))
+    return scenario
+
+
+def aborted_abort(scenario, payload, mode, point, beats, messages):
+    """An exchange that the bench aborts: mode 1 when program `point` starts, mode 2
+    after `point` response words."""
+    from model.links import doe_words
+    words = doe_words(payload)
+    scenario.emit("exchange", scenario.exchanges)
+    scenario.exchanges += 1
+    for beat in beats:
+        scenario.emit("rng_beat", beat)
+    scenario.emit("abort_exchange", len(words), mode, point)
+    for word in words:
+        scenario.emit("word", word)
+
+    class Record:
+        pass
+    record = Record()
+    record.sha_messages = messages
+    scenario.emit_sha(record)
+
+
+def kex_log():
+    """Unsigned measurements, then KEY_EXCHANGE, then a signed measurement."""
+    scenario = new_scenario(20)
+    ready(scenario)
+    negotiate(scenario)
+    scenario.exchange(requests.get_measurements(0x01))
+    scenario.exchange(requests.key_exchange(requests.requester_point()))
+    scenario.exchange(requests.get_measurements(0x02, signed=True))
+    return scenario
+
+
+def debug():
+    """A signed MEASUREMENTS and a KEY_EXCHANGE with the test key of the debug state."""
+    scenario = new_scenario(21)
+    ready(scenario)
+    negotiate(scenario)
+    scenario.debug(40, TEST_KEY)
+    scenario.exchange(requests.get_measurements(0xFF, signed=True))
+    scenario.exchange(requests.key_exchange(requests.requester_point(), summary_type=0xFF))
+    return scenario
+
+
+SCENARIOS = {
+    "states": states,
+    "errors": errors,
+    "store": store,
+    "store_invalid": store_invalid,
+    "chain_only": chain_only,
+    "signing": signing,
+    "overflow": overflow,
+    "keys": keys,
+    "abort": abort,
+    "kex_log": kex_log,
+    "debug": debug,
+}
+
+
+def main():
+    """Writes every scenario, or with --check only compares them with the files."""
+    check = "--check" in sys.argv[1:]
+    stale = []
+    for name, build in SCENARIOS.items():
+        text = "# generated by gen_cases.py, scenario %s\n" % name + build().text()
+        path = os.path.join(HERE, name + ".txt")
+        if check:
+            if not os.path.exists(path) or open(path).read() != text:
+                stale.append(name)
+        else:
+            with open(path, "w") as output:
+                output.write(text)
+    if stale:
+        print("out of date: " + ", ".join(stale))
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
