@@ -228,8 +228,9 @@ registers return 0.
      - write until LOCK
      - certificate-store words 0 to 767
 
-An access that is not allowed (a write after LOCK, a debug register outside
-the debug state, an unmapped address) is refused. Nothing changes, a read
+An access that is not allowed (a write after LOCK, a read of the CERT
+window, a debug register outside the debug state, an unmapped address) is
+refused. Nothing changes, a read
 returns 0, and the response has its refused bit set.
 
 Where requests meet
@@ -258,9 +259,10 @@ Where requests meet
    * - ``doe_abort`` while a request is being received
      - The partial request is dropped.
    * - ``doe_abort`` while a response is in flight or a program runs
-     - Every unsent response word is dropped, the program stops, its
-       secrets are erased and the transcript returns to its state before
-       the request. ``doe_busy`` stays high and ``doe_req_ready`` low until
+     - Every unsent response word is dropped, the program stops and its
+       secrets are erased. What accepting the request did stays done (an
+       emptied measurement log, a restarted connection), and the aborted
+       request leaves no messages in the transcript. ``doe_busy`` stays high and ``doe_req_ready`` low until
        this is done. The next response word on ``doe_rsp`` begins a new
        data object.
    * - a new DOE request while the engine is busy

@@ -113,9 +113,11 @@ when the DMTF measurement specification was not selected, and KEY_EXCHANGE
 gets it when secp384r1, AES-256-GCM or the SPDM key schedule was not
 selected (see `NEGOTIATE_ALGORITHMS and ALGORITHMS`_).
 
-An ERROR response changes no state and adds nothing to the transcript. The
-two exceptions are a GET_VERSION, which has restarted the connection before
-its ERROR, and a transcript overflow, which clears the measurement log.
+An ERROR response adds nothing to the transcript and changes no connection
+state. It does not undo what accepting the request has already done, though.
+A GET_VERSION has restarted the connection before its ERROR, and every
+request other than GET_MEASUREMENTS has emptied the measurement log (see
+`Measurement log`_).
 
 
 Request checks
@@ -138,7 +140,7 @@ step   check                                             ERROR code
 7      offset or index present in the store              InvalidRequest
 8      signing key loaded (signing requests only)        Busy
 9      signing key in [1, n-1] (signing requests only)   Unspecified
-10     transcript space (GET_MEASUREMENTS, KEY_EXCH.)    Unspecified
+10     transcript space (GET_MEASUREMENTS only)          Unspecified
 11     requester's public key (KEY_EXCHANGE only)        InvalidRequest
 =====  ================================================  ===================
 
@@ -412,57 +414,77 @@ Transcript store
 
 The transcript store holds 4,096 bytes in two 256x64 single-port macros,
 addressed as 512 words of 8 bytes with the first byte in bits 63:56. It
-keeps only what a signature or a digest covers.
+keeps only what a signature or a digest covers, packed with no gap: the VCA
+messages (GET_VERSION to ALGORITHMS) first, then a tail that holds either
+the measurement log or the KEY_EXCHANGE pair, never both. The SHA-384 of the
+certificate chain and the measurement summary hash are held in registers
+beside the store and take none of its room.
 
-=========  =======  ====================================================
-words      bytes    content
-=========  =======  ====================================================
-0-5        48       SHA-384 of the certificate chain
-6-11       48       measurement summary hash
-12-38      216      VCA: GET_VERSION to ALGORITHMS, packed
-39-511     3,784    measurement log from word 39 up, KEY_EXCHANGE pair
-                    from word 511 down, each packed
-=========  =======  ====================================================
+The KEY_EXCHANGE pair is the request and the response through its
+Signature. It is written once the checks and the point check have passed,
+and freed when the response is complete, since no later signature covers
+it. CERTIFICATE and DIGESTS messages, ERROR responses and the requests they
+answer are never kept. The VCA messages stay until the next GET_VERSION, and
+the two hashes until the certificate store is loaded and locked again, which
+needs an ``rst_n``.
 
-Within each region messages follow each other with no gap. The measurement
-log holds every GET_MEASUREMENTS request and MEASUREMENTS response since the
-last signed MEASUREMENTS, the signature excluded. The KEY_EXCHANGE pair is
-the request and the response through its Signature. It is written when a
-KEY_EXCHANGE is accepted and freed when its response is complete, since no
-later signature covers it. CERTIFICATE and DIGESTS messages, ERROR responses
-and the requests they answer are never kept.
+Measurement log
+~~~~~~~~~~~~~~~
 
-The two hashes stay until the certificate store is loaded and locked again,
-which needs an ``rst_n``. The VCA region stays until the next GET_VERSION.
+The measurement log holds the GET_MEASUREMENTS requests and MEASUREMENTS
+responses since it was last emptied, each response without its signature.
+It is emptied
 
-The worst case shows that every normal sequence fits. VCA is at most 4 + 8
-+ 12 + 12 + 128 + 52 = 216 bytes. A KEY_EXCHANGE pair is at most the longest
-request payload (1,016 bytes) and 282 bytes of response, 1,298 bytes or 163
-words. A measurement pair is 46 + R bytes without a signature and 79 + R with
-one, R at most 1,016.
+* when a signed MEASUREMENTS has been sent,
+* when the block accepts any request other than GET_MEASUREMENTS, whatever
+  the answer, ERROR included,
+* when a GET_MEASUREMENTS is refused because its messages would not fit.
 
-===============================  ========  =======
-content                          bytes     words
-===============================  ========  =======
-two hashes                       96        12
-VCA, longest                     216       27
-KEY_EXCHANGE pair, longest       1,298     163
-measurement log, room left       2,480     310
-total                            4,096     512
-===============================  ========  =======
+A request is accepted once its whole data object has arrived and passed the
+DOE checks of `Transport`_. A discarded object, or one cut by ``doe_abort``
+while it arrives, is never accepted and leaves the log alone. A
+GET_MEASUREMENTS answered with ERROR for any other reason leaves the log as
+it was. This follows version 1.1 of the SPDM specification (section
+GET_MEASUREMENTS request and MEASUREMENTS response), in which L1/L2 is a run
+of measurement messages that any other request ends. The rule also keeps a
+KEY_EXCHANGE pair and a measurement log from ever standing in the store
+together.
 
-With the longest KEY_EXCHANGE in progress the log still takes two
-all-block pairs of the largest measurement area (1,062 + 1,095 bytes).
-Without a KEY_EXCHANGE in progress it takes 3,784 bytes, for example 37
-unsigned single-block requests with a 55-byte block (101 bytes each).
+For example, after VCA a requester sends GET_MEASUREMENTS for block 1,
+GET_CERTIFICATE, GET_MEASUREMENTS for block 2 and then a signed
+GET_MEASUREMENTS for all blocks. GET_CERTIFICATE has emptied the log, so the
+signature covers the block 2 pair and the signed request with its response,
+but not the block 1 pair.
 
-A GET_MEASUREMENTS or KEY_EXCHANGE whose messages would not fit is answered
-with ERROR Unspecified. The test is made in whole words: a request fits when
-ceil(log bytes / 8) + ceil(pair bytes / 8) is at most 473, with the new
-request and its response counted (the response up to the signature for
-GET_MEASUREMENTS, through the signature for KEY_EXCHANGE). After such an
-ERROR the measurement log and any KEY_EXCHANGE pair are cleared. The VCA
-messages and the hashes stay.
+Room
+~~~~
+
+The tail may hold at most 3,784 bytes (473 words), whatever the VCA length.
+VCA is at most 4 + 8 + 12 + 12 + 128 + 52 = 216 bytes, so the store never
+fills, and with the longest VCA 96 bytes are left unused.
+
+===============================  ========
+content                          bytes
+===============================  ========
+VCA, longest                     216
+tail, at most                    3,784
+unused                           96
+total                            4,096
+===============================  ========
+
+A KEY_EXCHANGE pair is at most the longest request payload (1,016 bytes)
+and 282 bytes of response, 1,298 bytes in all. It always fits, so
+KEY_EXCHANGE is never refused for room. A measurement pair is 46 + R bytes
+without a signature and 79 + R up to the signature with one, where R is the
+MeasurementRecordLength and at most 1,016. With the largest measurement area
+the log takes two unsigned all-block pairs and a signed one (1,062 + 1,062 +
+1,095 = 3,219 bytes). With 55-byte blocks it takes 37 unsigned single-block
+pairs of 101 bytes.
+
+A GET_MEASUREMENTS fits when the log, with the new request and its response
+up to the signature added, is at most 3,784 bytes. One that does not fit is
+answered with ERROR Unspecified, which empties the log as listed above, while
+the VCA messages and the hashes stay.
 
 Signed transcripts
 ~~~~~~~~~~~~~~~~~~
@@ -470,14 +492,15 @@ Signed transcripts
 =====================  ======================================================
 signature              message hashed, in order
 =====================  ======================================================
-MEASUREMENTS (L1/L2)   VCA, the measurement log (earlier unsigned pairs,
-                       then the signed request and its response up to
-                       OpaqueData)
+MEASUREMENTS (L1/L2)   the measurement log: the unsigned pairs since it was
+                       last emptied, then the signed request and its
+                       response up to OpaqueData
 KEY_EXCHANGE_RSP (TH)  VCA, SHA-384 of the chain, the KEY_EXCHANGE request,
                        KEY_EXCHANGE_RSP up to OpaqueData
 =====================  ======================================================
 
-After a signed MEASUREMENTS is complete the measurement log is emptied.
+L1/L2 holds no VCA messages, which joined it only in version 1.2 of the
+specification. The store keeps VCA for TH.
 
 
 Signing and key exchange
@@ -593,24 +616,31 @@ any digest beats it has collected, and the engine drops any partial message
 and any digest it still owed.
 
 A key-vault key is six beats, ``key_first`` on the first and ``key_last``
-on the sixth, the first beat most significant. After ``rst_n`` the block
-discards key beats until ``key_first``. A ``key_first`` in the middle of a
-key starts a new key. A ``key_last`` on another beat than the sixth, or a
-sixth beat without it, drops the key, and the block waits for the next
-``key_first``. A complete key replaces the stored one, and its value sets
-the key status.
+on the sixth, the first beat most significant. The key register is written
+in place as the beats arrive, so ``key_first`` forgets the stored key at
+once and the key status becomes none. The status becomes valid or invalid
+only when the frame ends with ``key_last`` on its sixth beat and the value
+has been range-checked. A ``key_first`` in the middle of a key starts a new
+key. A ``key_last`` on another beat than the sixth, or a sixth beat without
+it, ends the frame with the status invalid, and the block waits for the next
+``key_first``. After ``rst_n`` there is no key, and the block discards key
+beats until ``key_first``, so a frame cut by a reset is lost whole.
 
-================  ==========================================
+================  ==============================================
 key status        answer to a signing request
-================  ==========================================
-none              ERROR Busy (no complete key since reset)
+================  ==============================================
+none              ERROR Busy (no key since reset or debug entry,
+                  or a frame in progress)
 valid             signs with the key
 invalid           ERROR Unspecified (key 0, or n or above,
-                  or a dropped frame)
-================  ==========================================
+                  or a broken frame)
+================  ==============================================
 
-Key beats are not taken while a signature is in progress, so an operation
-always uses the key it started with.
+Key beats are not taken while a request is in progress, so a request uses
+one key from its checks to its signature. A vault that sends the first
+three beats of a new key and then pauses therefore leaves the block with no
+key, and a signing request in that pause gets ERROR Busy, even though a
+valid key was stored before the frame began.
 
 
 Certificate store
@@ -643,17 +673,24 @@ At LOCK the block checks the layout:
   MEAS_BYTES, and the indices ascend from 1 to at most 0xFE
 
 A valid layout starts the two HASH messages of the store (the chain, then
-the measurement blocks if MEAS_COUNT is not 0). When both digests are in
-the transcript store the store is ready and ``chain_hash_valid`` is set.
+the measurement blocks if MEAS_COUNT is not 0). When both digests have been
+taken the store is ready and ``chain_hash_valid`` is set.
 With an invalid layout nothing is sent, ``chain_hash_valid`` stays clear,
 and the requests that need the store get ERROR Unspecified until the next
 ``rst_n``. A LOCK during a DOE request takes effect, and the hashing starts
 when that request is complete.
 
-A ring write to the store or to a layout register after LOCK is refused as
-the interface document describes: it changes nothing and its ring response
-has the refused bit set. The lock and the two hashes clear only with
-``rst_n``.
+The chain may fill the whole store. A chain of 6,144 bytes leaves no room
+for measurement blocks, so MEAS_COUNT and MEAS_BYTES must then be 0. No
+header or measurement data sits at a fixed word, and the layout registers
+alone say where each part lies.
+
+The ring's CERT window is write-only. A ring read of it is refused and
+returns 0. A ring write to the store or to a layout register after LOCK is
+refused as the interface document describes: it changes nothing and its
+ring response has the refused bit set. A refused access is reported only in
+its own ring response, and no status bit records it. The lock and the two
+hashes clear only with ``rst_n``.
 
 
 Abort
@@ -662,9 +699,14 @@ Abort
 ``doe_abort`` drops the partial request and every response word not yet
 sent, stops the operation in progress and zeroes its secrets in the field
 memory. The connection state, the VCA region and the measurement log return
-to what they were before the aborted request. An aborted KEY_EXCHANGE leaves
-no pair behind. ``doe_error`` is cleared. ``doe_busy`` stays high, and
-``doe_req_ready`` low, until all of this is done.
+to what they were when the request was accepted, so what accepting it did
+stays. An aborted GET_VERSION leaves the connection restarted, and an
+aborted request other than GET_MEASUREMENTS leaves the measurement log
+empty. An aborted GET_MEASUREMENTS leaves the log as it was before it, and
+an aborted KEY_EXCHANGE leaves no pair behind. A request cut while it
+arrives was never accepted and changes nothing. ``doe_error`` is cleared.
+``doe_busy`` stays high, and ``doe_req_ready`` low, until all of this is
+done.
 
 DRBG beats already taken stay consumed, so a test that checks the next
 response must count the beats the aborted request drew. A SHA message cut
@@ -677,10 +719,13 @@ Debug state
 -----------
 
 The debug state is entered over the register ring from idle only. Entry
-clears the field memory, and key-vault intake stays blocked until the next
-``rst_n``. DOE requests run as usual, and signing uses a test key written
+clears the field memory and forgets the vault key (STATUS bit 4 falls), so
+that a shortened ladder can never run on the real key. Key-vault
+intake stays blocked until the next ``rst_n``, and a key frame in progress
+is dropped. DOE requests run as usual, and signing uses a test key written
 over the ring (its range check is the same as for the vault key, and its
-status replaces the vault key status).
+status replaces the vault key status). Until a test key is loaded the key
+status is none, and signing requests get ERROR Busy.
 
 In this state the ring can set a start step (START_STEP) for the ladder and
 exponentiation loops of the microprograms. A loop with start step s begins

@@ -15,7 +15,7 @@ from . import requests as rq
 from .links import value_beats
 from .microprogram import FieldMemory, ListingEngine, Machine, multiply
 from .scenario import Scenario, test_store
-from .spdm import LOG_WORDS, CertStore, words_of
+from .spdm import CERT_WORDS, LOG_WORDS, CertStore, words_of
 
 DEBUG_STEP = 383
 VAULT_KEY = 0x2B1D_5EED_0F0F_0F0F_1234_5678_9ABC_DEF0_1357_9BDF_2468_ACE0_0BAD_F00D_CAFE_BEEF_D00D_FEED_0123_4567_89AB_CDEF_FEDC_BA98
@@ -189,10 +189,19 @@ def store_invalid():
     return scenario
 
 
+def key_frame(value):
+    return [(beat, index == 0, index == 5) for index, beat in enumerate(value_beats(value))]
+
+
 def key_vault():
-    """Key framing, seen through a KEY_EXCHANGE that fails at the point check."""
+    """Key framing, seen through a KEY_EXCHANGE that fails at the point check.
+
+    The probe gets ERROR Busy with no key, Unspecified with a bad one, and
+    InvalidRequest (from the point check) with a good one.
+    """
     scenario = Scenario(seed=16)
-    scenario.load_store(test_store())
+    store = test_store()
+    scenario.load_store(store)
     scenario.lock()
     for message in rq.vca():
         scenario.exchange(message)
@@ -216,6 +225,39 @@ def key_vault():
                  + [(beat, index == 0, index == 5) for index, beat in enumerate(key_beats)])
     scenario.exchange(probe)
     scenario.key([(beat, index == 0, False) for index, beat in enumerate(key_beats)] + [(1, False, True)])
+    scenario.exchange(probe)
+
+    # key_first forgets the stored key before the new one is complete
+    scenario.vault_key(VAULT_KEY)
+    scenario.exchange(probe)
+    scenario.key(key_frame(VAULT_KEY)[:3])
+    scenario.exchange(probe)
+    scenario.key(key_frame(VAULT_KEY)[3:])
+    scenario.exchange(probe)
+
+    # a bad key replaced in mid-frame by a good one, then the reverse
+    scenario.key(key_frame(0)[:4] + key_frame(VAULT_KEY))
+    scenario.exchange(probe)
+    scenario.key(key_frame(VAULT_KEY)[:5] + key_frame(p384.N))
+    scenario.exchange(probe)
+
+    # a frame cut by a core reset: its last beats are dropped
+    scenario.vault_key(VAULT_KEY)
+    scenario.key(key_frame(VAULT_KEY)[:2])
+    scenario.core_reset()
+    scenario.key(key_frame(VAULT_KEY)[2:])
+    scenario.set_layout(store)
+    scenario.lock()
+    for message in rq.vca():
+        scenario.exchange(message)
+    scenario.exchange(probe)
+    scenario.vault_key(VAULT_KEY)
+    scenario.exchange(probe)
+
+    # debug entry forgets the vault key until a test key is loaded
+    scenario.debug(DEBUG_STEP)
+    scenario.exchange(probe)
+    scenario.test_key(TEST_KEY)
     scenario.exchange(probe)
     return scenario
 
@@ -267,15 +309,56 @@ def patterned_chain(length):
     return length.to_bytes(2, "little") + bytes(2) + p384.to_bytes(0x5A5A) + body
 
 
-def debug_measurements(prefixes):
-    """Signed MEASUREMENTS in the debug state, each after some unsigned pairs."""
-    scenario = Scenario(seed=20 + len(prefixes))
+def debug_measurements(prefixes, seed=None):
+    """Signed MEASUREMENTS in the debug state, each after some other requests."""
+    scenario = Scenario(seed=20 + len(prefixes) if seed is None else seed)
     connected(scenario, vault=False)
     scenario.debug(DEBUG_STEP, TEST_KEY)
     for prefix, operation in prefixes:
         for message in prefix:
             scenario.exchange(message)
         scenario.exchange(rq.get_measurements(operation, signed=True, nonce=bytes(range(32))))
+    return scenario
+
+
+def debug_log_reset_a():
+    """GET_CERTIFICATE, GET_DIGESTS and an unsupported request empty the log, a GET_MEASUREMENTS ERROR does not."""
+    return debug_measurements([
+        ([rq.get_measurements(1), rq.get_certificate(0, 64), rq.get_measurements(2)], 3),
+        ([rq.get_measurements(1), rq.get_digests(), rq.get_measurements(0), rq.get_measurements(9)], 2),
+        ([rq.get_measurements(1), bytes([0x11, 0x83, 0, 0]) + bytes(32)], 0xFF),
+    ], seed=45)
+
+
+def debug_log_reset_b():
+    """KEY_EXCHANGE, answered or refused, and an out-of-order GET_CAPABILITIES empty the log."""
+    return debug_measurements([
+        ([rq.get_measurements(1), rq.key_exchange(rq.requester_point()), rq.get_measurements(0)], 0xFF),
+        ([rq.get_measurements(2), rq.key_exchange(bad_point())], 1),
+        ([rq.get_measurements(1), rq.get_capabilities()], 3),
+    ], seed=46)
+
+
+def store_full():
+    """A chain that fills the whole certificate store, then a CHAIN_BYTES one byte over."""
+    scenario = Scenario(seed=44)
+    store = CertStore(patterned_chain(CERT_WORDS * 8), [])
+    scenario.load_store(store)
+    scenario.lock()
+    for message in rq.vca():
+        scenario.exchange(message)
+    scenario.exchange(rq.get_digests())
+    scenario.exchange(rq.get_certificate(CERT_WORDS * 8 - 1024, 1024))
+    scenario.exchange(rq.get_certificate(CERT_WORDS * 8 - 1, 16))
+    scenario.exchange(rq.get_measurements(0))
+
+    scenario.core_reset()
+    store.chain_bytes += 1
+    scenario.set_layout(store)
+    scenario.lock()
+    for message in rq.vca():
+        scenario.exchange(message)
+    scenario.exchange(rq.get_digests())
     return scenario
 
 
@@ -483,6 +566,7 @@ def bench_files():
         "store_not_ready": store_not_ready(),
         "store_invalid": store_invalid(),
         "key_vault": key_vault(),
+        "store_full": store_full(),
         "transcript_full": transcript_fill(0),
         "transcript_over": transcript_fill(1),
         "chain_lengths": chain_lengths(),
@@ -492,6 +576,8 @@ def bench_files():
         "debug_measurements_c": debug_measurements([([rq.get_measurements(0)], 0xFF), ([rq.get_measurements(2)], 1)]),
         "debug_measurements_d": debug_measurements([([rq.get_measurements(0)], 0),
                                                     ([rq.get_measurements(0)] * 2, 0xFF)]),
+        "debug_log_reset_a": debug_log_reset_a(),
+        "debug_log_reset_b": debug_log_reset_b(),
         "debug_key_exchange": debug_key_exchange(0, b""),
         "debug_key_exchange_summary": debug_key_exchange(0xFF, bytes(range(1, 22))),
         "debug_redraw_nonce": debug_redraw(),

@@ -57,6 +57,10 @@ class Scenario:
         used += range(store.meas_word, store.meas_word + words_of(store.meas_bytes))
         for word in used:
             self.emit("cert_word", word, store.words[word])
+        self.set_layout(store)
+
+    def set_layout(self, store):
+        """The layout registers alone, for a store whose words are already written."""
         self.emit("chain_bytes", store.chain_bytes)
         self.emit("meas_word", store.meas_word)
         self.emit("meas_bytes", store.meas_bytes)
@@ -77,11 +81,16 @@ class Scenario:
         beats = value_beats(value)
         self.key([(beat, index == 0, index == 5) for index, beat in enumerate(beats)])
 
-    def debug(self, start_step, test_key):
+    def debug(self, start_step, test_key=None):
         self.emit("debug_enter", 1)
         self.emit("start_step", start_step)
-        self.emit("test_key", test_key)
-        self.responder.enter_debug(test_key, start_step)
+        self.responder.enter_debug(None, start_step)
+        if test_key is not None:
+            self.test_key(test_key)
+
+    def test_key(self, value):
+        self.emit("test_key", value)
+        self.responder.set_key(value)
 
     # traffic
     def emit_sha(self, record):

@@ -53,10 +53,9 @@ DHE_SECP384R1 = 0x0010
 AEAD_AES_256_GCM = 0x0002
 KEY_SCHEDULE_SPDM = 0x0001
 
-# transcript store, in 8-byte words
-STORE_WORDS = 512
-VCA_MAX = 216
-LOG_WORDS = STORE_WORDS - 12 - VCA_MAX // 8
+# transcript store: VCA, then the measurement log or the KEY_EXCHANGE pair
+LOG_BYTES = 3784
+LOG_WORDS = LOG_BYTES // 8
 
 # certificate store
 CERT_WORDS = 768
@@ -168,9 +167,9 @@ class Responder:
         self.summary_hash = bytes(48)
         self.key = None
         self.key_status = "none"
+        self.key_frame = None
         self.debug = False
         self.reset_connection()
-        self.key_frame = None
         self.log = None
 
     # connection
@@ -186,6 +185,13 @@ class Responder:
 
     def restore(self, snapshot):
         self.state, self.vca, self.meas_log, self.meas_selected, self.exchange_selected = snapshot
+
+    def accept(self, code):
+        """What taking a request does before any check; an abort keeps it."""
+        if code == GET_VERSION:
+            self.reset_connection()
+        elif code != GET_MEASUREMENTS:
+            self.meas_log = b""
 
     # certificate store
     def lock(self, store):
@@ -212,7 +218,9 @@ class Responder:
             return self.key_status
         for data, first, last in beats:
             if first:
+                # the key register is written in place, so the old key is gone
                 self.key_frame = []
+                self.forget_key()
             if self.key_frame is None:
                 continue
             self.key_frame.append(data)
@@ -233,22 +241,33 @@ class Responder:
         self.key = value
         self.key_status = "valid" if p384.key_in_range(value) else "invalid"
 
+    def forget_key(self):
+        self.key = None
+        self.key_status = "none"
+
     def enter_debug(self, test_key=None, start_step=0):
-        """Debug entry clears the field memory and stops key-vault intake."""
+        """Debug entry clears the field memory, forgets the vault key and stops key-vault intake."""
         self.debug = True
         self.key_frame = None
+        self.forget_key()
         self.engine.start_step = start_step
         if hasattr(self.engine, "memory"):
             self.engine.memory.clear()
         if test_key is not None:
             self.set_key(test_key)
 
-    def abort(self, snapshot, drawn=0):
-        """doe_abort after a request took `drawn` DRBG beats: everything else as before."""
+    def abort(self, snapshot, drawn=0, request=None):
+        """doe_abort after a request took `drawn` DRBG beats.
+
+        `snapshot` is the state before the request. Pass the request's payload
+        when the block had already taken it, since what taking it did stays.
+        """
         self.log = Exchange(b"")
         if drawn:
             self.draw(drawn)
         self.restore(snapshot)
+        if request is not None:
+            self.accept(request[1])
         if hasattr(self.engine, "memory"):
             self.engine.memory.clear()
 
@@ -297,6 +316,7 @@ class Responder:
         self.log = record
         code = payload[1]
         version = VERSION_10 if code == GET_VERSION else VERSION_11
+        self.accept(code)
         try:
             record.response = self.answer(payload)
         except SpdmError as error:
@@ -307,8 +327,6 @@ class Responder:
         code = payload[1]
         if code not in SUPPORTED:
             raise SpdmError(UNSUPPORTED_REQUEST, code)
-        if code == GET_VERSION:
-            self.reset_connection()
         if payload[0] != (VERSION_10 if code == GET_VERSION else VERSION_11):
             raise SpdmError(VERSION_MISMATCH)
         handler = {
@@ -345,8 +363,8 @@ class Responder:
         if self.key_status != "valid":
             raise SpdmError(UNSPECIFIED)
 
-    def expect_room(self, log_bytes, pair_bytes):
-        if words_of(log_bytes) + words_of(pair_bytes) > LOG_WORDS:
+    def expect_room(self, pair_bytes):
+        if len(self.meas_log) + pair_bytes > LOG_BYTES:
             self.meas_log = b""
             raise SpdmError(UNSPECIFIED)
 
@@ -456,14 +474,15 @@ class Responder:
             self.expect_key()
         record = b"".join(chosen)
         body_length = 42 + len(record)
-        self.expect_room(len(self.meas_log) + len(message) + body_length, 0)
+        self.expect_room(len(message) + body_length)
 
         count = len(blocks) if operation == 0 else 0
         response = bytes([VERSION_11, MEASUREMENTS, count, 0, len(chosen)]) + len(record).to_bytes(3, "little")
         response += record + self.drbg_octets() + bytes(2)
         self.meas_log += message + response
         if signed:
-            digest = self.send(KIND_HASH, self.vca + self.meas_log)
+            # L1/L2 of version 1.1 holds no VCA
+            digest = self.send(KIND_HASH, self.meas_log)
             response += self.sign(digest)
             self.meas_log = b""
         return response
@@ -485,7 +504,6 @@ class Responder:
         self.expect_store()
         self.expect_key()
         summary = self.summary_hash if summary_type else b""
-        self.expect_room(len(self.meas_log), len(message) + 234 + len(summary))
         point = (p384.from_bytes(message[40:88]), p384.from_bytes(message[88:136]))
         if not self.engine.check_point(point):
             raise SpdmError(INVALID_REQUEST)

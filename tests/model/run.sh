@@ -3,7 +3,7 @@
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-scratch="$root/build/model/check"
+scratch=${MODEL_SCRATCH:-$root/build/model/check}
 python=${PYTHON:-python3}
 export PYTHONDONTWRITEBYTECODE=1
 

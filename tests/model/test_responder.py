@@ -4,20 +4,22 @@ import unittest
 
 from support import ROOT
 from test_microprogram import simple_table
+import earlier_rules
 
 from model import p384
 from model import requests as rq
 from model import spdm
+from model.engine import ReferenceEngine
 from model.links import KIND_DHE, KIND_HASH, KIND_VERIFY, Drbg, ShaEngine, doe_words, message_beats, value_beats
-from model.generate import fill_plan
+from model.generate import fill_plan, patterned_chain
 from model.scenario import ScriptedDrbg, test_store
 
 VAULT_KEY = 0x1D2C3B4A_59687786_95A4B3C2_D1E0F00F_1E2D3C4B_5A697887_96A5B4C3_D2E1F001_12233445_56677889_9AABBCCD_DEEFF001
 
 
-def responder(seed=1, key=VAULT_KEY, store=None, lock=True):
+def responder(seed=1, key=VAULT_KEY, store=None, lock=True, kind=spdm.Responder, engine=None):
     drbg = ScriptedDrbg(seed)
-    unit = spdm.Responder(drbg, ShaEngine())
+    unit = kind(drbg, ShaEngine(), engine)
     if lock:
         unit.lock(store or test_store())
     if key is not None:
@@ -29,6 +31,83 @@ def connect(unit, **options):
     unit.request(rq.get_version())
     unit.request(rq.get_capabilities())
     return unit.request(rq.negotiate_algorithms(**options)).response
+
+
+def key_frame(value):
+    return [(beat, index == 0, index == 5) for index, beat in enumerate(value_beats(value))]
+
+
+def signed_part(record):
+    """The request and the response up to the signature, as L1/L2 holds them."""
+    if record.request[2] & 1:
+        return record.request[:37] + record.response[:-96]
+    return record.request[:4] + record.response
+
+
+# requests between two unsigned pairs: the first pair must leave the log or stay
+EMPTYING = {
+    "GET_VERSION": rq.vca(),
+    "GET_CAPABILITIES": [rq.get_capabilities()],
+    "NEGOTIATE_ALGORITHMS": [rq.negotiate_algorithms()],
+    "GET_DIGESTS": [rq.get_digests()],
+    "GET_CERTIFICATE": [rq.get_certificate(0, 64)],
+    "GET_CERTIFICATE with a bad slot": [rq.get_certificate(0, 64, slot=1)],
+    "KEY_EXCHANGE": [rq.key_exchange(rq.requester_point())],
+    "KEY_EXCHANGE with a bad point": [rq.key_exchange(rq.review_points()["origin"])],
+    "unsupported code": [bytes([0x11, 0x83, 0, 0]) + bytes(32)],
+}
+KEEPING = {
+    "nothing": [],
+    "GET_MEASUREMENTS with a bad index": [rq.get_measurements(9)],
+    "GET_MEASUREMENTS with a bad slot": [rq.get_measurements(1, signed=True, slot=1)],
+    "GET_MEASUREMENTS with the wrong version": [bytes([0x10, 0xE0, 0, 0])],
+}
+
+
+def check_measurement_log(test, kind=spdm.Responder):
+    """L1/L2 is the measurement messages since the log was last emptied, and nothing else."""
+    for name, between in list(EMPTYING.items()) + list(KEEPING.items()):
+        unit = responder(kind=kind, engine=ReferenceEngine())
+        connect(unit)
+        first = unit.request(rq.get_measurements(1))
+        for message in between:
+            unit.request(message)
+        second = unit.request(rq.get_measurements(0))
+        signed = unit.request(rq.get_measurements(2, signed=True))
+        test.assertEqual(signed.response[1], spdm.MEASUREMENTS, name)
+        covered = signed_part(second) + signed_part(signed)
+        if name in KEEPING:
+            covered = signed_part(first) + covered
+        test.assertEqual(signed.sha_messages, [(KIND_HASH, covered)], name)
+        test.assertEqual(unit.meas_log, b"", name)
+
+
+def check_key_first_forgets(test, kind=spdm.Responder):
+    unit = responder(kind=kind, key=None, engine=ReferenceEngine())
+    connect(unit)
+    frame = key_frame(VAULT_KEY)
+    test.assertEqual(unit.key_beats(frame), "valid")
+    test.assertEqual(unit.key_beats(frame[:3]), "none")
+    test.assertIsNone(unit.key)
+    test.assertEqual(unit.request(rq.get_measurements(1, True)).response[1:3], bytes([spdm.ERROR, spdm.BUSY]))
+    test.assertEqual(unit.key_beats(frame[3:]), "valid")
+    test.assertEqual(unit.request(rq.get_measurements(1, True)).response[1], spdm.MEASUREMENTS)
+    test.assertEqual(unit.key_beats(frame[:5] + key_frame(p384.N)), "invalid")
+    test.assertEqual(unit.key_beats(key_frame(0)[:4] + frame), "valid")
+    test.assertEqual(unit.key_beats(frame[:4]), "none")
+    test.assertEqual(unit.request(rq.key_exchange(rq.review_points()["origin"])).response[1:3],
+                     bytes([spdm.ERROR, spdm.BUSY]))
+
+
+def check_debug_forgets_vault_key(test, kind=spdm.Responder):
+    unit = responder(kind=kind, engine=ReferenceEngine())
+    connect(unit)
+    unit.enter_debug(start_step=0)
+    test.assertEqual((unit.key, unit.key_status), (None, "none"))
+    test.assertEqual(unit.request(rq.get_measurements(1, True)).response[1:3], bytes([spdm.ERROR, spdm.BUSY]))
+    test.assertEqual(unit.key_beats(key_frame(VAULT_KEY)), "none")
+    unit.set_key(5)
+    test.assertEqual(unit.request(rq.get_measurements(1, True)).response[1], spdm.MEASUREMENTS)
 
 
 class Framing(unittest.TestCase):
@@ -139,6 +218,27 @@ class Connection(unittest.TestCase):
 
 
 class Certificates(unittest.TestCase):
+    def test_chain_fills_the_store(self):
+        chain = patterned_chain(spdm.CERT_WORDS * 8)
+        store = spdm.CertStore(chain, [])
+        unit = responder(store=store)
+        connect(unit)
+        self.assertEqual(unit.store_state, "ready")
+        response = unit.request(rq.get_certificate(len(chain) - 1024, 1024)).response
+        self.assertEqual(response[4:8], bytes([0x00, 0x04, 0, 0]))
+        self.assertEqual(response[8:], chain[-1024:])
+        store.chain_bytes += 1
+        self.assertFalse(store.layout_valid())
+
+    def test_blocks_end_within_the_store(self):
+        block = b"".join(test_store().blocks()[:1])
+        chain = patterned_chain(spdm.CERT_WORDS * 8 - 8 * spdm.words_of(len(block)))
+        store = spdm.CertStore(chain, [block])
+        self.assertEqual(store.meas_word + spdm.words_of(len(block)), spdm.CERT_WORDS)
+        self.assertTrue(store.layout_valid())
+        store.meas_word += 1
+        self.assertFalse(store.layout_valid())
+
     def test_digest_and_portions(self):
         store = test_store()
         unit = responder(store=store)
@@ -198,7 +298,7 @@ class Measurements(unittest.TestCase):
         response = record.response
         self.assertEqual(len(record.rng_beats), 4 + 6)
         self.assertEqual(response[-96 - 34:-96 - 2], b"".join(value.to_bytes(8, "big") for value in record.rng_beats[:4]))
-        covered = unit.vca + first.request[:4] + first.response + record.request[:37] + response[:-96]
+        covered = first.request[:4] + first.response + record.request[:37] + response[:-96]
         self.assertEqual(record.sha_messages, [(KIND_HASH, covered)])
         signature = (p384.from_bytes(response[-96:-48]), p384.from_bytes(response[-48:]))
         public = p384.affine_mult(VAULT_KEY, p384.G)
@@ -261,6 +361,24 @@ class Transcript(unittest.TestCase):
             self.assertEqual(unit.state, spdm.NEGOTIATED)
             self.assertEqual(unit.request(rq.get_measurements(0)).response[1], spdm.MEASUREMENTS)
 
+    def test_key_exchange_needs_no_room(self):
+        unit, plan, length = self.fill(0)
+        unit.engine = ReferenceEngine()
+        for operation in plan:
+            unit.request(rq.get_measurements(operation))
+        self.assertEqual(len(unit.meas_log), length)
+        record = unit.request(rq.key_exchange(rq.requester_point(), opaque=bytes(878)))
+        self.assertEqual(len(record.request), 1016)
+        self.assertEqual(len(record.response), 282)
+        self.assertEqual(unit.meas_log, b"")
+
+    def test_store_never_fills(self):
+        unit = responder()
+        connect(unit, ext_asym=20)
+        self.assertEqual(len(unit.vca), 216)
+        self.assertLessEqual(len(unit.vca) + spdm.LOG_BYTES, 4096)
+        self.assertLessEqual(1016 + 282, spdm.LOG_BYTES)
+
     def test_abort_restores(self):
         unit = responder()
         connect(unit)
@@ -273,6 +391,34 @@ class Transcript(unittest.TestCase):
         unit.abort(before, drawn=4)
         self.assertEqual(unit.snapshot(), before)
         self.assertEqual(len(unit.drbg.beats), unit.drbg.position)
+
+    def test_abort_keeps_what_acceptance_did(self):
+        unit = responder()
+        connect(unit)
+        unit.request(rq.get_measurements(1))
+        before = unit.snapshot()
+        unit.abort(before, drawn=4, request=rq.get_measurements(2, signed=True))
+        self.assertEqual(unit.snapshot(), before)
+        for request in (rq.get_digests(), rq.get_certificate(0, 1024), rq.key_exchange(rq.requester_point())):
+            unit.abort(before, request=request)
+            self.assertEqual((unit.state, unit.vca, unit.meas_log), (before[0], before[1], b""))
+        unit.abort(before, request=rq.get_version())
+        self.assertEqual((unit.state, unit.vca, unit.meas_log), (spdm.NOT_STARTED, b"", b""))
+
+
+class MeasurementLog(unittest.TestCase):
+    def test_log_rules(self):
+        check_measurement_log(self)
+
+    def test_overflow_error_empties_the_log(self):
+        unit = responder()
+        connect(unit)
+        unit.meas_log = bytes(spdm.LOG_BYTES - 45)
+        self.assertEqual(unit.request(rq.get_measurements(0)).response[1:3], bytes([spdm.ERROR, spdm.UNSPECIFIED]))
+        self.assertEqual(unit.meas_log, b"")
+        unit.meas_log = bytes(spdm.LOG_BYTES - 46)
+        self.assertEqual(unit.request(rq.get_measurements(0)).response[1], spdm.MEASUREMENTS)
+        self.assertEqual(len(unit.meas_log), spdm.LOG_BYTES)
 
 
 class KeyExchange(unittest.TestCase):
@@ -364,6 +510,35 @@ class KeyVault(unittest.TestCase):
         unit.enter_debug(test_key=5, start_step=383)
         self.assertEqual(unit.key_beats(self.frame(VAULT_KEY)), "valid")
         self.assertEqual(unit.key, 5)
+
+    def test_key_first_forgets_the_key(self):
+        check_key_first_forgets(self)
+
+    def test_debug_forgets_the_vault_key(self):
+        check_debug_forgets_vault_key(self)
+
+    def test_frame_cut_by_reset(self):
+        frame = self.frame(VAULT_KEY)
+        unit = spdm.Responder()
+        self.assertEqual(unit.key_beats(frame + frame[:2]), "none")
+        unit = spdm.Responder()
+        self.assertEqual(unit.key_beats(frame[2:]), "none")
+        self.assertEqual(unit.key_beats(frame), "valid")
+
+
+class EarlierRules(unittest.TestCase):
+    """Each check of a protocol decision fails on a model of the rule it replaced."""
+
+    def test_checks_fail_on_the_earlier_rules(self):
+        cases = [
+            (check_measurement_log, earlier_rules.VcaInMeasurementSignature),
+            (check_measurement_log, earlier_rules.LogKeptAcrossRequests),
+            (check_key_first_forgets, earlier_rules.KeyKeptUntilFrameEnds),
+            (check_debug_forgets_vault_key, earlier_rules.KeyKeptUntilFrameEnds),
+        ]
+        for check, kind in cases:
+            with self.assertRaises(AssertionError, msg="%s passed on %s" % (check.__name__, kind.__name__)):
+                check(self, kind)
 
 
 if __name__ == "__main__":

@@ -1,7 +1,9 @@
 import re
 import unittest
+from unittest import mock
 
 from support import CASES
+import earlier_rules
 
 from model import generate
 
@@ -40,6 +42,78 @@ def check_scenario(test, name, text):
                 index += 6
 
 
+def scenario_events(text):
+    """Exchanges, resets and locks of a scenario, each with its words and SHA messages."""
+    lines = [line.split() for line in text.splitlines()]
+    events = []
+    index = 0
+    while index < len(lines):
+        tag, values = lines[index][0], [int(value, 16) for value in lines[index][1:]]
+        index += 1
+        if tag in ("exchange", "core_reset", "lock"):
+            events.append({"tag": tag, "number": values[0], "request": None, "response": None, "messages": []})
+        elif tag in ("request_words", "response_words", "abort_request"):
+            words = [int(line[1], 16) for line in lines[index:index + values[0]]]
+            index += values[0]
+            if tag == "response_words":
+                events[-1]["response"] = words
+            elif tag == "request_words":
+                events[-1]["request"] = words
+        elif tag == "sha_message":
+            kind, length = values
+            beats = (length + 7) // 8
+            data = b"".join(int(line[2], 16).to_bytes(8, "big") for line in lines[index:index + beats])
+            index += beats + (6 if kind != 1 else 0)
+            events[-1]["messages"].append((kind, data[:length]))
+    return events
+
+
+def payload(words):
+    return b"".join(word.to_bytes(4, "little") for word in words[2:])
+
+
+def check_measurement_signatures(test, name, text):
+    """Rebuilds every L1/L2 from the exchanges alone, by the log rules; returns how many.
+
+    Any request but GET_MEASUREMENTS empties the log, and so does a signed
+    MEASUREMENTS. ERROR Unspecified to GET_MEASUREMENTS empties it when the log
+    was full, which the file does not show for a signed request, so such a
+    request leaves the log undecided.
+    """
+    log = b""
+    decided = True
+    checked = 0
+    for event in scenario_events(text):
+        if event["tag"] == "core_reset":
+            log = b""
+            decided = True
+        if event["tag"] != "exchange" or event["response"] is None:
+            continue
+        request = payload(event["request"])
+        response = payload(event["response"])
+        if request[1] != 0xE0:
+            log = b""
+            decided = True
+            continue
+        signed = request[2] & 1
+        if response[1] == 0x7F:
+            if response[2] == 0x05 and signed:
+                decided = False
+            elif response[2] == 0x05:
+                log = b""
+                decided = True
+            continue
+        log += request[:37 if signed else 4] + response[:42 + int.from_bytes(response[5:8], "little")]
+        if signed:
+            where = "%s: exchange %d" % (name, event["number"])
+            test.assertTrue(decided, where + " signs an undecided log")
+            test.assertEqual([message for kind, message in event["messages"] if kind == 0], [log], where)
+            log = b""
+            decided = True
+            checked += 1
+    return checked
+
+
 class CommittedVectors(unittest.TestCase):
     def test_bench_vectors_are_current(self):
         texts = generate.bench_files()
@@ -73,6 +147,22 @@ class CommittedVectors(unittest.TestCase):
                        if line.startswith("sha_message 0 ")]
             residues.update(length % 8 for length in lengths[2:])
         self.assertEqual(residues, set(range(8)))
+
+    def test_measurement_signatures_follow_the_log_rules(self):
+        counts = {}
+        for path in sorted((CASES / "bench").glob("*.txt")):
+            if path.name not in COLUMNS:
+                counts[path.stem] = check_measurement_signatures(self, path.name, path.read_text())
+        self.assertEqual(counts["debug_log_reset_a"], 3)
+        self.assertEqual(counts["debug_log_reset_b"], 3)
+        self.assertGreaterEqual(sum(counts.values()), 17)
+
+    def test_signature_check_fails_on_the_earlier_rules(self):
+        for kind in (earlier_rules.LogKeptAcrossRequests, earlier_rules.VcaInMeasurementSignature):
+            with mock.patch("model.scenario.Responder", kind):
+                text = generate.debug_log_reset_b().text()
+            with self.assertRaises(AssertionError, msg=kind.__name__):
+                check_measurement_signatures(self, "debug_log_reset_b", text)
 
     def test_format_check_fails_on_a_bad_file(self):
         with self.assertRaises(AssertionError):
