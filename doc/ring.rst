@@ -305,8 +305,9 @@ Minimum lengths
      - one clean sample by ``u_core_alive_sync``
    * - ``ring_rst_n``
      - 1 ``ring_clk`` cycle (4 ``clk`` cycles)
-     - 2 ``ring_clk`` cycles
-     - one clean sample by ``u_ring_alive_sync``
+     - 3 ``ring_clk`` cycles
+     - one clean sample by ``u_ring_alive_sync``, and the ring outputs
+       reset before the port reset ends
 
 The core reset must be seen by the ring side. If it were missed while
 ``ring_req`` is up, the ring side would keep waiting for the acknowledge and
@@ -321,8 +322,12 @@ stop taking requests, and a 4 ns level holds at least two ``clk`` edges 1 ns
 clear of either end.
 
 At the port each reset needs one cycle more, because its reset synchronizer
-samples it and can shorten it by one cycle. Both clocks must run while a
-reset is applied.
+samples it and can shorten it by one cycle. The ring reset needs a third
+cycle, because the synchronizer delays it by two edges and ``ring_out_valid``
+is only cleared on the edge after that. With two cycles the output would be
+unknown for one cycle after the port reset ends, which the four-state reset
+check showed. The core reset's nine cycles already cover this. Both clocks
+must run while a reset is applied.
 
 These lengths rely on ``ring_clk`` being at least twice as slow as ``clk``
 (it is four times). After a core reset the ring side raises a new request
