@@ -43,16 +43,30 @@ dispatch           settles the checks and jumps to the request's run or to
                    ERROR
 end                waits for the response to leave, commits the connection
                    state and releases the request
+release, finish    as end, but the table goes on after the release, for a
+                   transcript command that an abort must no longer undo,
+                   and finish then returns to idle
 =================  ==========================================================
 
-A request runs in four phases. The assembler first decodes it. A
-GET_VERSION then clears the transcript and restarts the connection, and
-every request takes a transcript checkpoint. The dispatch step evaluates
-all checks of the protocol chapter in their order and picks either the
-request's run or the ERROR run, so that no response word exists before the
-answer is known. The last phase builds and sends the response. The new
-connection state is committed only when the mailbox reports ``rsp_done``,
-and the request is released in the same cycle.
+A request runs in four phases. The assembler first decodes it. Then the
+control does what accepting the request does. A GET_VERSION clears the
+transcript and restarts the connection. In NEGOTIATED, every request other
+than GET_MEASUREMENTS empties the measurement log with CLEAR_TAIL, whatever
+its answer will be. Before NEGOTIATED there is no log, and the tail still
+holds the VCA messages received so far, so nothing is cleared. Every request
+then takes a transcript checkpoint. The dispatch step evaluates all checks
+of the protocol chapter in their order and picks either the request's run
+or the ERROR run, so that no response word exists before the answer is
+known. The last phase builds and sends the response. The new connection
+state is committed only when the mailbox reports ``rsp_done``, and the
+request is released in the same cycle.
+
+The room check of GET_MEASUREMENTS counts the log from the end of VCA. The
+control knows the VCA length from the NEGOTIATE_ALGORITHMS length (88 bytes
+plus that length), takes it from ``tr_fill``, and adds ``dec_kept_bytes``,
+the new request and its response up to OpaqueData. A sum above 3,784 bytes
+gives ERROR Unspecified. KEY_EXCHANGE has no room check, since its pair
+always fits in an empty tail.
 
 The requester's point of a KEY_EXCHANGE is checked after the dispatch,
 because it needs the datapath. Its coordinates are loaded into S9 (x) and
@@ -114,10 +128,9 @@ KEY_EXCHANGE_RSP
 ~~~~~~~~~~~~~~~~
 
 The exchange runs these steps once its checks and the point check have
-passed.
+passed. The tail is already empty, because accepting the request has
+emptied the measurement log.
 
-#. CLEAR_TAIL, then a new CHECKPOINT, since the transcript's session hash
-   covers everything after VCA (see `Open points`_).
 #. Request appended, response started, header sent.
 #. RandomData from four DRBG beats.
 #. k_e drawn into S5, KEYGEN, public key read from S0 and S1.
@@ -130,13 +143,14 @@ passed.
 #. Signature read from S0 and S1, appended and sent.
 #. HASH_SESSION with kind VERIFY, the returned beats sent as
    ResponderVerifyData.
-#. CLEAR_TAIL, which frees the pair.
+#. Release, then CLEAR_TAIL, which frees the pair.
 
-A signed MEASUREMENTS uses the same signing subroutine after HASH_TAIL, and
-empties the measurement log with CLEAR_TAIL once the signature has been
-sent. Each microprogram erases its own secrets, and the control runs CLEAR
-after reading the DHE secret, so at the end of any request only r and s
-can remain in S0 and S1.
+A signed MEASUREMENTS uses the same signing subroutine after HASH_TAIL. Its
+CLEAR_TAIL, and the one after an ERROR for room, also follow the release.
+An abort that comes while such a response is still leaving therefore
+restores the log as it was before the request. Each microprogram
+erases its own secrets, and the control runs CLEAR after reading the DHE
+secret, so at the end of any request only r and s can remain in S0 and S1.
 
 Store lock
 ----------
@@ -174,8 +188,10 @@ sixth beat. Beats are dropped after reset until ``key_first``, a
 ``key_first`` restarts the frame, and a wrong ``key_last`` ends it with the
 key marked invalid. Because the register is written in place, the old key
 is gone once a new frame starts, and the key counts as not loaded until the
-frame completes. Key beats are not taken while a request is in progress or
-in the debug state, so the slice fills and ``key_ready`` falls.
+frame completes. The verdict comes one cycle after the last beat, so a
+``key_first`` taken in that cycle wins over it and the status stays none.
+Key beats are not taken while a request is in progress or in the debug
+state, so the slice fills and ``key_ready`` falls.
 
 DRBG beats are used in link order. Four beats make a 32-byte field, which
 goes straight into the response. Six beats make a scalar, which is written
@@ -185,9 +201,17 @@ value outside [1, n-2] is drawn again, with no beat skipped or reused.
 Abort
 -----
 
-``abort_req`` outside a request is answered with ``abort_done`` in the next
-cycle. Inside a request the control stops at the next action, with one
-exception. A DHE pass message is always finished, because the transcript
+``abort_req`` with no request in hand is answered with ``abort_done`` in
+the next cycle. A request that the mailbox has handed over (``req_valid``)
+counts as accepted even if the control has not started it yet, for example
+because a lock job runs. The mailbox drops ``req_valid`` at the abort but
+keeps the receive buffer and ``req_bytes`` until ``abort_done``, so the
+control still starts the request and aborts it after its accept phase.
+
+Inside a request the control stops at the next action, with two
+exceptions. The accept phase, from the decode to the checkpoint, always
+runs to its end, so that what accepting the request does is never half
+done. A DHE pass message is always finished, because the transcript
 forwards no other message until it has seen the last beat of a started one.
 The control then
 
@@ -196,15 +220,15 @@ The control then
 #. waits for a running program and a field-memory access to end,
 #. acknowledges a digest still owed by the SHA engine,
 #. runs CLEAR,
-#. issues RESTORE if the request had taken a checkpoint,
+#. issues RESTORE, back to the request's checkpoint,
 #. pulses ``abort_done``.
 
 The connection state is only committed at ``rsp_done``, so an aborted
-request leaves it as it was. Two changes are made earlier and stay. A
-GET_VERSION has already restarted the connection, and an accepted
-KEY_EXCHANGE has already emptied the measurement log. DRBG beats taken
-before the abort stay consumed. The mailbox drops the request itself, so
-the control does not release it.
+request leaves it as it was. What the accept phase did comes before the
+checkpoint and stays. A GET_VERSION has restarted the connection, and any
+other request but GET_MEASUREMENTS has emptied the measurement log. DRBG
+beats taken before the abort stay consumed. The mailbox drops the request
+itself, so the control does not release it.
 
 Registers
 ---------
@@ -229,7 +253,7 @@ address    register         rules in addition to the interface document
                             not idle
 0x00A      CYCLES           a write is refused
 0x040-07F  FIELD            refused outside the debug state or when not idle
-0x400-6FF  CERT             a write after LOCK is refused, a read returns 0
+0x400-6FF  CERT             a read, and a write after LOCK, are refused
 =========  ===============  ===================================================
 
 "Idle" means no request in progress, no lock job pending and no program
@@ -241,7 +265,7 @@ bit    STATUS
 0      busy: a request, a lock job or a program is in progress
 1      debug state
 2      store locked
-3      chain hash valid (from the transcript)
+3      chain hash valid: both digests of the lock job have been taken
 4      vault key loaded and in range
 5      key loaded and out of range, or its frame was broken
 6      test key loaded and in range
@@ -295,7 +319,7 @@ signal                            from  meaning
 ``dec_late_invalid``              asm   Offset or block index fault
 ``dec_signed``, ``dec_summary``   asm   signature asked, summary hash asked
 ``dec_algorithms_bytes[7:0]``     asm   length of NEGOTIATE_ALGORITHMS
-``dec_kept_bytes[11:0]``          asm   transcript bytes of the exchange
+``dec_kept_bytes[11:0]``          asm   bytes a measurement pair adds to the log
 ``dec_meas_offered``,             asm   offers of NEGOTIATE_ALGORITHMS
 ``dec_exchange_offered``
 ``layout_valid``                  asm   result of the last layout check
@@ -359,21 +383,19 @@ keys               key-vault framing
 abort              abort while receiving, in KEYGEN, in SIGN and while the
                    response leaves
 debug              debug entry rules, test key, START_STEP, SEQ_START, CYCLES
-kex_log            a measurement log kept across a KEY_EXCHANGE
+kex_log            a measurement log, then a KEY_EXCHANGE that empties it
+log_rules          which requests empty the log and which keep it, aborted
+                   ones included, seen through the room check alone
+key_frames         key framing through a KEY_EXCHANGE probe, a frame cut by a
+                   core reset, debug entry without and with a test key
+store_full         a chain that fills the store, then one byte too long
 =================  ============================================================
 
-Every scenario also checks the register refusals before and after the lock.
-The kex_log scenario fails and is listed as a miss, for the reason given
-below. The arithmetic itself is covered by the datapath's own unit test and
-the top-level bench, not here.
-
-Open points
------------
-
-The transcript's HASH_SESSION sends VCA, the chain hash and everything
-after VCA. A measurement log kept across a KEY_EXCHANGE would therefore
-enter its TH, so an accepted KEY_EXCHANGE empties the log first. The
-protocol chapter and the reference model keep the log across the exchange,
-and a later signed MEASUREMENTS then covers a different L1/L2. Either the
-transcript needs a session hash that skips the log, or the protocol drops
-the log on KEY_EXCHANGE.
+Every scenario also checks the register refusals before and after the lock,
+and that the chain-hash bit of STATUS rises only as the lock job ends. The
+log_rules scenario fills the log until not even a count pair fits, sends
+one request, and then a count GET_MEASUREMENTS, which is answered only if
+the log was emptied. It also fills the tail to exactly 3,784 bytes and to
+one byte over, and aborts requests from one to 13 cycles after their last
+word, while they are being accepted. The arithmetic itself is covered by
+the datapath's own unit test and the top-level bench, not here.

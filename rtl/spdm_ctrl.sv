@@ -189,7 +189,7 @@ module spdm_ctrl (
   localparam logic [7:0] ERR_UNSUPPORTED_REQUEST = 8'h07;
   localparam logic [7:0] ERR_VERSION_MISMATCH = 8'h41;
 
-  // measurement log limit: 473 words of the store are left after the hashes and VCA
+  // tail limit of the transcript, whatever the VCA length
   localparam logic [13:0] LOG_LIMIT = 14'd3784;
 
   // sequencer actions
@@ -212,6 +212,8 @@ module spdm_ctrl (
   localparam logic [4:0] ACT_SET_ERROR = 5'd16;
   localparam logic [4:0] ACT_END = 5'd17;
   localparam logic [4:0] ACT_LOCKED = 5'd18;
+  localparam logic [4:0] ACT_RELEASE = 5'd19;
+  localparam logic [4:0] ACT_FINISH = 5'd20;
 
   // jump conditions
   localparam logic [4:0] IF_ALWAYS = 5'd0;
@@ -222,7 +224,8 @@ module spdm_ctrl (
   localparam logic [4:0] IF_RS_ZERO = 5'd5;
   localparam logic [4:0] IF_POINT_BAD = 5'd6;
   localparam logic [4:0] IF_NOT_VERSION = 5'd7;
-  localparam logic [4:0] IF_NO_ROOM_ERROR = 5'd8;
+  localparam logic [4:0] IF_ROOM_ERROR = 5'd8;
+  localparam logic [4:0] IF_LOG_KEPT = 5'd9;
 
   // entry points of the table
   localparam logic [6:0] AT_LOCK = 7'd0;
@@ -230,16 +233,18 @@ module spdm_ctrl (
   localparam logic [4:0] NO_ARG = 5'd0;
   localparam logic [3:0] NO_SINK = 4'd0;
   localparam logic [6:0] AT_REQUEST = 7'd14;
-  localparam logic [6:0] AT_ERROR = 7'd19;
-  localparam logic [6:0] AT_VERSION = 7'd24;
-  localparam logic [6:0] AT_CAPABILITIES = 7'd28;
-  localparam logic [6:0] AT_ALGORITHMS = 7'd32;
-  localparam logic [6:0] AT_DIGESTS = 7'd37;
-  localparam logic [6:0] AT_CERTIFICATE = 7'd41;
-  localparam logic [6:0] AT_MEASUREMENTS = 7'd45;
-  localparam logic [6:0] AT_KEY_EXCHANGE = 7'd59;
-  localparam logic [6:0] AT_DHE_SEND = 7'd78;
-  localparam logic [6:0] AT_DHE_FEED = 7'd79;
+  localparam logic [6:0] AT_DISPATCH = 7'd20;
+  localparam logic [6:0] AT_ERROR = 7'd21;
+  localparam logic [6:0] AT_VERSION = 7'd25;
+  localparam logic [6:0] AT_CAPABILITIES = 7'd29;
+  localparam logic [6:0] AT_ALGORITHMS = 7'd33;
+  localparam logic [6:0] AT_DIGESTS = 7'd38;
+  localparam logic [6:0] AT_CERTIFICATE = 7'd42;
+  localparam logic [6:0] AT_MEASUREMENTS = 7'd46;
+  localparam logic [6:0] AT_KEY_EXCHANGE = 7'd60;
+  localparam logic [6:0] AT_DHE_SEND = 7'd77;
+  localparam logic [6:0] AT_DHE_FEED = 7'd78;
+  localparam logic [6:0] AT_CLEAR_AFTER = 7'd88;
   localparam logic [6:0] AT_SIGN = 7'd91;
   localparam logic [6:0] AT_POINT_FAIL = 7'd98;
 
@@ -294,13 +299,13 @@ module spdm_ctrl (
   logic        request_active;
   logic        await_low;
   logic        abort_pending;
-  logic        checkpoint_taken;
   logic        digest_owed;
   logic [7:0]  error_code;
   logic        room_error;
   logic [7:0]  check_code;
   logic        check_room;
   logic        abort_pending_now;
+  logic        accepting;
   logic        needs_store;
   logic        signing;
   logic        state_wrong;
@@ -311,8 +316,6 @@ module spdm_ctrl (
   logic        exchange_selected;
   logic [7:0]  algorithms_bytes;
   logic [13:0] log_bytes;
-  logic [13:0] log_words_bytes;
-  logic [13:0] kept_words_bytes;
   logic        room_short;
 
   // store and debug
@@ -386,100 +389,102 @@ module spdm_ctrl (
       7'd12:  table_step = {ACT_ACK_DIGEST, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
       7'd13:  table_step = {ACT_LOCKED, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
 
-      // every request: decode, restart on GET_VERSION, checkpoint, checks
+      // every request: decode, then what accepting it does, checkpoint, checks
       7'd14:  table_step = {ACT_ASM_WAIT, CMD_DECODE, NO_SINK, KIND_HASH, NO_TARGET};
       7'd15:  table_step = {ACT_JUMP, IF_NOT_VERSION, NO_SINK, KIND_HASH, 7'd17};
       7'd16:  table_step = {ACT_TR, {2'd0, TR_CLEAR_ALL}, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd17:  table_step = {ACT_TR, {2'd0, TR_CHECKPOINT}, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd18:  table_step = {ACT_DISPATCH, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd17:  table_step = {ACT_JUMP, IF_LOG_KEPT, NO_SINK, KIND_HASH, 7'd19};
+      7'd18:  table_step = {ACT_TR, {2'd0, TR_CLEAR_TAIL}, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd19:  table_step = {ACT_TR, {2'd0, TR_CHECKPOINT}, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd20:  table_step = {ACT_DISPATCH, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
 
       // ERROR
-      7'd19:  table_step = {ACT_JUMP, IF_NO_ROOM_ERROR, NO_SINK, KIND_HASH, 7'd21};
-      7'd20:  table_step = {ACT_TR, {2'd0, TR_CLEAR_TAIL}, NO_SINK, KIND_HASH, NO_TARGET};
       7'd21:  table_step = {ACT_ASM, CMD_START, NO_SINK, KIND_HASH, NO_TARGET};
       7'd22:  table_step = {ACT_ASM_WAIT, SEG_ERROR, TO_TX, KIND_HASH, NO_TARGET};
-      7'd23:  table_step = {ACT_END, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd23:  table_step = {ACT_JUMP, IF_ROOM_ERROR, NO_SINK, KIND_HASH, AT_CLEAR_AFTER};
+      7'd24:  table_step = {ACT_END, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
 
       // VERSION
-      7'd24:  table_step = {ACT_ASM_WAIT, SEG_REQUEST, TO_TR, KIND_HASH, NO_TARGET};
-      7'd25:  table_step = {ACT_ASM, CMD_START, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd26:  table_step = {ACT_ASM_WAIT, SEG_VERSION, TO_BOTH, KIND_HASH, NO_TARGET};
-      7'd27:  table_step = {ACT_END, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd25:  table_step = {ACT_ASM_WAIT, SEG_REQUEST, TO_TR, KIND_HASH, NO_TARGET};
+      7'd26:  table_step = {ACT_ASM, CMD_START, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd27:  table_step = {ACT_ASM_WAIT, SEG_VERSION, TO_BOTH, KIND_HASH, NO_TARGET};
+      7'd28:  table_step = {ACT_END, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
 
       // CAPABILITIES
-      7'd28:  table_step = {ACT_ASM_WAIT, SEG_REQUEST, TO_TR, KIND_HASH, NO_TARGET};
-      7'd29:  table_step = {ACT_ASM, CMD_START, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd30:  table_step = {ACT_ASM_WAIT, SEG_CAPABILITIES, TO_BOTH, KIND_HASH, NO_TARGET};
-      7'd31:  table_step = {ACT_END, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd29:  table_step = {ACT_ASM_WAIT, SEG_REQUEST, TO_TR, KIND_HASH, NO_TARGET};
+      7'd30:  table_step = {ACT_ASM, CMD_START, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd31:  table_step = {ACT_ASM_WAIT, SEG_CAPABILITIES, TO_BOTH, KIND_HASH, NO_TARGET};
+      7'd32:  table_step = {ACT_END, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
 
       // ALGORITHMS
-      7'd32:  table_step = {ACT_ASM_WAIT, SEG_REQUEST, TO_TR, KIND_HASH, NO_TARGET};
-      7'd33:  table_step = {ACT_ASM, CMD_START, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd34:  table_step = {ACT_ASM_WAIT, SEG_ALGORITHMS, TO_BOTH, KIND_HASH, NO_TARGET};
-      7'd35:  table_step = {ACT_TR, {2'd0, TR_VCA_END}, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd36:  table_step = {ACT_END, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd33:  table_step = {ACT_ASM_WAIT, SEG_REQUEST, TO_TR, KIND_HASH, NO_TARGET};
+      7'd34:  table_step = {ACT_ASM, CMD_START, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd35:  table_step = {ACT_ASM_WAIT, SEG_ALGORITHMS, TO_BOTH, KIND_HASH, NO_TARGET};
+      7'd36:  table_step = {ACT_TR, {2'd0, TR_VCA_END}, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd37:  table_step = {ACT_END, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
 
       // DIGESTS
-      7'd37:  table_step = {ACT_ASM, CMD_START, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd38:  table_step = {ACT_ASM_WAIT, SEG_DIGESTS_HEAD, TO_TX, KIND_HASH, NO_TARGET};
-      7'd39:  table_step = {ACT_ASM_WAIT, SEG_CHAIN_HASH, TO_TX, KIND_HASH, NO_TARGET};
-      7'd40:  table_step = {ACT_END, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd38:  table_step = {ACT_ASM, CMD_START, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd39:  table_step = {ACT_ASM_WAIT, SEG_DIGESTS_HEAD, TO_TX, KIND_HASH, NO_TARGET};
+      7'd40:  table_step = {ACT_ASM_WAIT, SEG_CHAIN_HASH, TO_TX, KIND_HASH, NO_TARGET};
+      7'd41:  table_step = {ACT_END, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
 
       // CERTIFICATE
-      7'd41:  table_step = {ACT_ASM, CMD_START, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd42:  table_step = {ACT_ASM_WAIT, SEG_CERT_HEAD, TO_TX, KIND_HASH, NO_TARGET};
-      7'd43:  table_step = {ACT_ASM_WAIT, SEG_CERT_PORTION, TO_TX, KIND_HASH, NO_TARGET};
-      7'd44:  table_step = {ACT_END, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd42:  table_step = {ACT_ASM, CMD_START, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd43:  table_step = {ACT_ASM_WAIT, SEG_CERT_HEAD, TO_TX, KIND_HASH, NO_TARGET};
+      7'd44:  table_step = {ACT_ASM_WAIT, SEG_CERT_PORTION, TO_TX, KIND_HASH, NO_TARGET};
+      7'd45:  table_step = {ACT_END, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
 
       // MEASUREMENTS
-      7'd45:  table_step = {ACT_ASM_WAIT, SEG_REQUEST, TO_TR, KIND_HASH, NO_TARGET};
-      7'd46:  table_step = {ACT_ASM, CMD_START, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd47:  table_step = {ACT_ASM_WAIT, SEG_MEAS_HEAD, TO_BOTH, KIND_HASH, NO_TARGET};
-      7'd48:  table_step = {ACT_ASM_WAIT, SEG_MEAS_RECORD, TO_BOTH, KIND_HASH, NO_TARGET};
-      7'd49:  table_step = {ACT_ASM, SEG_FEED32, TO_BOTH, KIND_HASH, NO_TARGET};
-      7'd50:  table_step = {ACT_FEED_RNG, 5'd4, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd51:  table_step = {ACT_ASM_WAIT, SEG_OPAQUE, TO_BOTH, KIND_HASH, NO_TARGET};
-      7'd52:  table_step = {ACT_JUMP, IF_UNSIGNED, NO_SINK, KIND_HASH, 7'd58};
-      7'd53:  table_step = {ACT_TR, {2'd0, TR_HASH_TAIL}, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd54:  table_step = {ACT_CALL, NO_ARG, NO_SINK, KIND_HASH, AT_SIGN};
-      7'd55:  table_step = {ACT_ASM, SEG_FEED96, TO_TX, KIND_HASH, NO_TARGET};
-      7'd56:  table_step = {ACT_FEED_FM, 5'd12, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd57:  table_step = {ACT_TR, {2'd0, TR_CLEAR_TAIL}, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd58:  table_step = {ACT_END, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd46:  table_step = {ACT_ASM_WAIT, SEG_REQUEST, TO_TR, KIND_HASH, NO_TARGET};
+      7'd47:  table_step = {ACT_ASM, CMD_START, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd48:  table_step = {ACT_ASM_WAIT, SEG_MEAS_HEAD, TO_BOTH, KIND_HASH, NO_TARGET};
+      7'd49:  table_step = {ACT_ASM_WAIT, SEG_MEAS_RECORD, TO_BOTH, KIND_HASH, NO_TARGET};
+      7'd50:  table_step = {ACT_ASM, SEG_FEED32, TO_BOTH, KIND_HASH, NO_TARGET};
+      7'd51:  table_step = {ACT_FEED_RNG, 5'd4, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd52:  table_step = {ACT_ASM_WAIT, SEG_OPAQUE, TO_BOTH, KIND_HASH, NO_TARGET};
+      7'd53:  table_step = {ACT_JUMP, IF_UNSIGNED, NO_SINK, KIND_HASH, 7'd59};
+      7'd54:  table_step = {ACT_TR, {2'd0, TR_HASH_TAIL}, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd55:  table_step = {ACT_CALL, NO_ARG, NO_SINK, KIND_HASH, AT_SIGN};
+      7'd56:  table_step = {ACT_ASM, SEG_FEED96, TO_TX, KIND_HASH, NO_TARGET};
+      7'd57:  table_step = {ACT_FEED_FM, 5'd12, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd58:  table_step = {ACT_JUMP, IF_ALWAYS, NO_SINK, KIND_HASH, AT_CLEAR_AFTER};
+      7'd59:  table_step = {ACT_END, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
 
       // KEY_EXCHANGE_RSP: point check first, then the response
-      7'd59:  table_step = {ACT_ASM, SEG_POINT, TO_CTRL, KIND_HASH, NO_TARGET};
-      7'd60:  table_step = {ACT_LOAD_POINT, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd61:  table_step = {ACT_PM, PROG_POINT_CHECK, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd62:  table_step = {ACT_JUMP, IF_POINT_BAD, NO_SINK, KIND_HASH, AT_POINT_FAIL};
-      7'd63:  table_step = {ACT_TR, {2'd0, TR_CLEAR_TAIL}, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd64:  table_step = {ACT_TR, {2'd0, TR_CHECKPOINT}, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd65:  table_step = {ACT_ASM_WAIT, SEG_REQUEST, TO_TR, KIND_HASH, NO_TARGET};
-      7'd66:  table_step = {ACT_ASM, CMD_START, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd67:  table_step = {ACT_ASM_WAIT, SEG_KEX_HEAD, TO_BOTH, KIND_HASH, NO_TARGET};
-      7'd68:  table_step = {ACT_ASM, SEG_FEED32, TO_BOTH, KIND_HASH, NO_TARGET};
-      7'd69:  table_step = {ACT_FEED_RNG, 5'd4, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd70:  table_step = {ACT_DRAW, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd71:  table_step = {ACT_PM, PROG_KEYGEN, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd72:  table_step = {ACT_ASM, SEG_FEED96, TO_BOTH, KIND_HASH, NO_TARGET};
-      7'd73:  table_step = {ACT_FEED_FM, 5'd12, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd74:  table_step = {ACT_JUMP, IF_NO_SUMMARY, NO_SINK, KIND_HASH, 7'd76};
-      7'd75:  table_step = {ACT_ASM_WAIT, SEG_SUMMARY, TO_BOTH, KIND_HASH, NO_TARGET};
-      7'd76:  table_step = {ACT_ASM_WAIT, SEG_OPAQUE, TO_BOTH, KIND_HASH, NO_TARGET};
-      7'd77:  table_step = {ACT_PM, PROG_ECDH, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd78:  table_step = {ACT_ASM, SEG_FEED48, TO_PASS, KIND_DHE, NO_TARGET};
-      7'd79:  table_step = {ACT_FEED_FM, 5'd6, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd80:  table_step = {ACT_PM, PROG_CLEAR, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd81:  table_step = {ACT_TR, {2'd0, TR_HASH_SESSION}, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd82:  table_step = {ACT_CALL, NO_ARG, NO_SINK, KIND_HASH, AT_SIGN};
-      7'd83:  table_step = {ACT_ASM, SEG_FEED96, TO_BOTH, KIND_HASH, NO_TARGET};
-      7'd84:  table_step = {ACT_FEED_FM, 5'd12, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd85:  table_step = {ACT_TR, {2'd0, TR_HASH_SESSION}, NO_SINK, KIND_VERIFY, NO_TARGET};
-      7'd86:  table_step = {ACT_WAIT_DIGEST, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd87:  table_step = {ACT_ASM_WAIT, SEG_DIGEST, TO_TX, KIND_HASH, NO_TARGET};
-      7'd88:  table_step = {ACT_ACK_DIGEST, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd60:  table_step = {ACT_ASM, SEG_POINT, TO_CTRL, KIND_HASH, NO_TARGET};
+      7'd61:  table_step = {ACT_LOAD_POINT, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd62:  table_step = {ACT_PM, PROG_POINT_CHECK, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd63:  table_step = {ACT_JUMP, IF_POINT_BAD, NO_SINK, KIND_HASH, AT_POINT_FAIL};
+      7'd64:  table_step = {ACT_ASM_WAIT, SEG_REQUEST, TO_TR, KIND_HASH, NO_TARGET};
+      7'd65:  table_step = {ACT_ASM, CMD_START, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd66:  table_step = {ACT_ASM_WAIT, SEG_KEX_HEAD, TO_BOTH, KIND_HASH, NO_TARGET};
+      7'd67:  table_step = {ACT_ASM, SEG_FEED32, TO_BOTH, KIND_HASH, NO_TARGET};
+      7'd68:  table_step = {ACT_FEED_RNG, 5'd4, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd69:  table_step = {ACT_DRAW, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd70:  table_step = {ACT_PM, PROG_KEYGEN, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd71:  table_step = {ACT_ASM, SEG_FEED96, TO_BOTH, KIND_HASH, NO_TARGET};
+      7'd72:  table_step = {ACT_FEED_FM, 5'd12, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd73:  table_step = {ACT_JUMP, IF_NO_SUMMARY, NO_SINK, KIND_HASH, 7'd75};
+      7'd74:  table_step = {ACT_ASM_WAIT, SEG_SUMMARY, TO_BOTH, KIND_HASH, NO_TARGET};
+      7'd75:  table_step = {ACT_ASM_WAIT, SEG_OPAQUE, TO_BOTH, KIND_HASH, NO_TARGET};
+      7'd76:  table_step = {ACT_PM, PROG_ECDH, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd77:  table_step = {ACT_ASM, SEG_FEED48, TO_PASS, KIND_DHE, NO_TARGET};
+      7'd78:  table_step = {ACT_FEED_FM, 5'd6, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd79:  table_step = {ACT_PM, PROG_CLEAR, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd80:  table_step = {ACT_TR, {2'd0, TR_HASH_SESSION}, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd81:  table_step = {ACT_CALL, NO_ARG, NO_SINK, KIND_HASH, AT_SIGN};
+      7'd82:  table_step = {ACT_ASM, SEG_FEED96, TO_BOTH, KIND_HASH, NO_TARGET};
+      7'd83:  table_step = {ACT_FEED_FM, 5'd12, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd84:  table_step = {ACT_TR, {2'd0, TR_HASH_SESSION}, NO_SINK, KIND_VERIFY, NO_TARGET};
+      7'd85:  table_step = {ACT_WAIT_DIGEST, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd86:  table_step = {ACT_ASM_WAIT, SEG_DIGEST, TO_TX, KIND_HASH, NO_TARGET};
+      7'd87:  table_step = {ACT_ACK_DIGEST, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
+
+      // release, then empty the tail; an abort can no longer bring it back
+      7'd88:  table_step = {ACT_RELEASE, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
       7'd89:  table_step = {ACT_TR, {2'd0, TR_CLEAR_TAIL}, NO_SINK, KIND_HASH, NO_TARGET};
-      7'd90:  table_step = {ACT_END, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
+      7'd90:  table_step = {ACT_FINISH, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
 
       // signature: e, d and a nonce into the slots, redrawn while r or s is 0
       7'd91:  table_step = {ACT_LOAD_DIGEST, NO_ARG, NO_SINK, KIND_HASH, NO_TARGET};
@@ -505,6 +510,7 @@ module spdm_ctrl (
   assign step_kind = step[8:7];
   assign step_target = step[6:0];
 
+  // Until NEGOTIATED the tail holds the VCA messages received so far, so no request empties it.
   always_comb begin
     case (step_arg)
       IF_ALWAYS:        jump_taken = 1'b1;
@@ -515,7 +521,8 @@ module spdm_ctrl (
       IF_RS_ZERO:       jump_taken = pm_status[1] | pm_status[2];
       IF_POINT_BAD:     jump_taken = ~pm_status[0];
       IF_NOT_VERSION:   jump_taken = dec_kind != KIND_VERSION;
-      IF_NO_ROOM_ERROR: jump_taken = ~room_error;
+      IF_ROOM_ERROR:    jump_taken = room_error;
+      IF_LOG_KEPT:      jump_taken = (dec_kind == KIND_MEASUREMENTS) | (connection != NEGOTIATED);
       default:          jump_taken = 1'b0;
     endcase
   end
@@ -570,7 +577,7 @@ module spdm_ctrl (
       check_code = ERR_BUSY;
     end else if (signing && !key_good) begin
       check_code = ERR_UNSPECIFIED;
-    end else if ((dec_kind == KIND_MEASUREMENTS || dec_kind == KIND_KEY_EXCHANGE) && room_short) begin
+    end else if (dec_kind == KIND_MEASUREMENTS && room_short) begin
       check_code = ERR_UNSPECIFIED;
       check_room = 1'b1;
     end else begin
@@ -578,16 +585,10 @@ module spdm_ctrl (
     end
   end
 
-  // room in the store, registered stage by stage; settled long before dispatch
+  // room for a measurement pair, counted from the end of VCA; settled long before dispatch
   always_ff @(posedge clk) begin
     log_bytes <= {1'b0, tr_fill} - {6'd0, algorithms_bytes} - 14'd88;
-    log_words_bytes <= (log_bytes + 14'd7) & 14'h3FF8;
-    kept_words_bytes <= ({2'd0, dec_kept_bytes} + 14'd7) & 14'h3FF8;
-    if (dec_kind == KIND_KEY_EXCHANGE) begin
-      room_short <= log_words_bytes + kept_words_bytes > LOG_LIMIT;
-    end else begin
-      room_short <= log_bytes + {2'd0, dec_kept_bytes} > LOG_LIMIT;
-    end
+    room_short <= log_bytes + {2'd0, dec_kept_bytes} > LOG_LIMIT;
   end
 
   // ------------------------------------------------------------------
@@ -662,7 +663,7 @@ module spdm_ctrl (
   assign tr_cmd = (state == ABORT_RESTORE) ? TR_RESTORE : step_arg[2:0];
   assign tr_cmd_kind = step_kind;
   assign tr_cmd_valid = ((state == RUN) & ~abort_pending_now & (step_action == ACT_TR) & (phase == 2'd1))
-                      | ((state == ABORT_RESTORE) & (phase == 2'd1));
+                      | (state == ABORT_RESTORE);
   assign tr_take = tr_cmd_valid & tr_cmd_ready;
 
   always_comb begin
@@ -691,8 +692,11 @@ module spdm_ctrl (
 
   assign word_ready = (state == RUN) & ~abort_pending_now & (step_action == ACT_LOAD_POINT) & (phase == 2'd0) & word_valid & ~fm_req;
 
-  // a DHE message is never cut, because the transcript would wait for its last beat
-  assign abort_pending_now = abort_pending & (pc != AT_DHE_SEND) & (pc != AT_DHE_FEED);
+  // An abort waits until the request's checkpoint is taken, so that what accepting it does
+  // (the restart of GET_VERSION, the emptied log) always stays. A DHE message is never cut,
+  // because the transcript would wait for its last beat.
+  assign accepting = (pc >= AT_REQUEST) & (pc < AT_DISPATCH);
+  assign abort_pending_now = abort_pending & request_active & ~accepting & (pc != AT_DHE_SEND) & (pc != AT_DHE_FEED);
 
   // field-memory accesses that the sequencer starts
   always_comb begin
@@ -767,7 +771,7 @@ module spdm_ctrl (
 
   // ------------------------------------------------------------------
   // main state machine
-  assign engine_idle = (state == IDLE) & ~program_running & ~lock_pending & ~request_active;
+  assign engine_idle = (state == IDLE) & ~program_running & ~lock_pending & ~request_active & ~abort_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -805,8 +809,9 @@ module spdm_ctrl (
       if (await_low && !req_valid) begin
         await_low <= 1'b0;
       end
+      // a request that the mailbox has handed over counts as accepted, even if not yet started
       if (abort_req) begin
-        if (request_active) begin
+        if (request_active || (req_valid && !await_low)) begin
           abort_pending <= 1'b1;
         end else begin
           abort_done <= 1'b1;
@@ -840,7 +845,7 @@ module spdm_ctrl (
           end else if (lock_pending) begin
             pc <= AT_LOCK;
             state <= RUN;
-          end else if (req_valid && !await_low && !abort_req) begin
+          end else if ((req_valid && !await_low) || abort_pending) begin
             request_active <= 1'b1;
             error_code <= 8'h00;
             room_error <= 1'b0;
@@ -999,7 +1004,8 @@ module spdm_ctrl (
               end
 
               // the connection moves on only once the response has left
-              ACT_END: begin
+              ACT_END,
+              ACT_RELEASE: begin
                 if (!asm_busy && !asm_rsp_active) begin
                   if (error_code == 8'h00) begin
                     case (dec_kind)
@@ -1022,8 +1028,16 @@ module spdm_ctrl (
                   req_release <= 1'b1;
                   request_active <= 1'b0;
                   await_low <= 1'b1;
-                  state <= IDLE;
+                  if (step_action == ACT_END) begin
+                    state <= IDLE;
+                  end else begin
+                    pc <= pc + 7'd1;
+                  end
                 end
+              end
+
+              ACT_FINISH: begin
+                state <= IDLE;
               end
 
               ACT_LOCKED: begin
@@ -1061,14 +1075,12 @@ module spdm_ctrl (
 
         ABORT_CLEAR_WAIT: begin
           if (pm_done) begin
-            phase <= checkpoint_taken ? 2'd1 : 2'd0;
             state <= ABORT_RESTORE;
           end
         end
 
         ABORT_RESTORE: begin
-          if (phase == 2'd0 || tr_cmd_ready) begin
-            phase <= 2'd0;
+          if (tr_cmd_ready) begin
             abort_pending <= 1'b0;
             request_active <= 1'b0;
             abort_done <= 1'b1;
@@ -1140,7 +1152,6 @@ module spdm_ctrl (
     if (!rst_n) begin
       program_running <= 1'b0;
       status_valid <= 1'b0;
-      checkpoint_taken <= 1'b0;
       digest_owed <= 1'b0;
     end else begin
       if (pm_take) begin
@@ -1149,12 +1160,6 @@ module spdm_ctrl (
       end else if (pm_done) begin
         program_running <= 1'b0;
         status_valid <= 1'b1;
-      end
-
-      if (state == IDLE) begin
-        checkpoint_taken <= 1'b0;
-      end else if (tr_take && tr_cmd == TR_CHECKPOINT) begin
-        checkpoint_taken <= 1'b1;
       end
 
       if (tr_take && (tr_cmd == TR_HASH_TAIL || tr_cmd == TR_HASH_SESSION) && tr_cmd_kind != KIND_DHE) begin
@@ -1176,8 +1181,9 @@ module spdm_ctrl (
   assign control_debug = reg_wdata[1];
   assign control_test = reg_wdata[2];
 
+  // the chain hash counts as valid once both digests of the lock job are taken
   assign status_bits = {pm_status, status_valid, debug & key_good, key_loaded & ~key_good, ~debug & key_good,
-                        chain_hash_valid, locked, debug, busy_flag};
+                        chain_hash_valid & store_hashed, locked, debug, busy_flag};
 
   // refused accesses change nothing; jobs need the engine idle
   always_comb begin
@@ -1190,8 +1196,8 @@ module spdm_ctrl (
       refuse = ~debug | ~engine_idle;
       job_needed = 1'b1;
     end else if (in_cert) begin
-      refuse = reg_write & locked;
-      simple_write = reg_write;
+      refuse = ~reg_write | locked;
+      simple_write = 1'b1;
     end else begin
       case (reg_addr)
         12'h000: begin

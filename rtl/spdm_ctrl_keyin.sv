@@ -115,19 +115,20 @@ module spdm_ctrl_keyin (
     .nonzero (key_nonzero)
   );
 
-  // status: the old key is gone once a new frame starts writing over it
+  // Status: the old key is gone once a new frame starts writing over it. A first beat right
+  // after a complete frame wins over that frame's verdict, which is one cycle late.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       status <= KEY_NONE;
       judge <= 1'b0;
     end else begin
       judge <= test_load ? (test_index == 3'd5) : (framed & beat_last & ~frame_error);
-      if (judge) begin
-        status <= (key_below & key_nonzero) ? KEY_VALID : KEY_INVALID;
-      end else if (framed & frame_error) begin
+      if (framed & frame_error) begin
         status <= KEY_INVALID;
       end else if (step & step_first) begin
         status <= KEY_NONE;
+      end else if (judge) begin
+        status <= (key_below & key_nonzero) ? KEY_VALID : KEY_INVALID;
       end
     end
   end

@@ -251,13 +251,9 @@ module spdm_rsp_asm (
   assign dec_algorithms_bytes = message_bytes[7:0];
   assign dec_exchange_offered = dhe_offered & aead_offered & schedule_offered;
 
-  // bytes of the exchange that the transcript must hold (signature excluded)
+  // bytes that a measurement pair adds to the log (signature excluded)
   always_ff @(posedge clk) begin
-    if (dec_kind == KIND_KEY_EXCHANGE) begin
-      dec_kept_bytes <= {1'b0, message_bytes} + (dec_summary ? 12'd282 : 12'd234);
-    end else begin
-      dec_kept_bytes <= {1'b0, message_bytes} + {1'b0, record_bytes} + 12'd42;
-    end
+    dec_kept_bytes <= {1'b0, message_bytes} + {1'b0, record_bytes} + 12'd42;
   end
 
   // response length, known from the template before the first word

@@ -17,7 +17,7 @@ sys.path.insert(0, ROOT)
 
 from model import p384, requests  # noqa: E402
 from model.scenario import Scenario, test_store, test_chain  # noqa: E402
-from model.spdm import CertStore  # noqa: E402
+from model.spdm import LOG_BYTES, CertStore  # noqa: E402
 
 MASK = (1 << 384) - 1
 
@@ -67,6 +67,12 @@ def negotiate(scenario, algorithms=None):
     scenario.exchange(requests.get_version())
     scenario.exchange(requests.get_capabilities())
     scenario.exchange(algorithms if algorithms is not None else requests.negotiate_algorithms())
+
+
+def core_reset(scenario):
+    """rst_n; the model's new responder gets the stand-in engine again."""
+    scenario.core_reset()
+    scenario.responder.engine = StandInEngine()
 
 
 def first_digest(scenario_builder):
@@ -310,7 +316,7 @@ def abort():
     snapshot = scenario.responder.snapshot()
     request = requests.key_exchange(requests.requester_point())
     before = len(scenario.drbg.beats)
-    scenario.responder.abort(snapshot, drawn=10)
+    scenario.responder.abort(snapshot, drawn=10, request=request)
     aborted_abort(scenario, request, 1, 2, scenario.drbg.beats[before:], [])
     scenario.exchange(requests.get_measurements(0x02))
 
@@ -323,14 +329,14 @@ def abort():
     messages = record.sha_messages[:1]
     scenario.sha.messages.extend((kind, message, answer) for kind, message, answer in probe.sha.messages[-len(record.sha_messages):])
     before = len(scenario.drbg.beats)
-    scenario.responder.abort(snapshot, drawn=10)
+    scenario.responder.abort(snapshot, drawn=10, request=request)
     aborted_abort(scenario, request, 1, 4, scenario.drbg.beats[before:], messages)
     scenario.exchange(requests.get_measurements(0x03, signed=True))
 
     # CERTIFICATE stopped while its words leave
     snapshot = scenario.responder.snapshot()
     request = requests.get_certificate(0, 1024)
-    scenario.responder.abort(snapshot, drawn=0)
+    scenario.responder.abort(snapshot, drawn=0, request=request)
     aborted_abort(scenario, request, 2, 40, [], [])
     scenario.exchange(requests.get_certificate(0, 1024))
     scenario.exchange(requests.key_exchange(requests.requester_point()))
@@ -339,7 +345,8 @@ def abort():
 
 def aborted_abort(scenario, payload, mode, point, beats, messages):
     """An exchange that the bench aborts: mode 1 when program `point` starts, mode 2
-    after `point` response words."""
+    after `point` response words, mode 4 `point` cycles after the last request word
+    was taken (1 or more, so the request is always accepted)."""
     from model.links import doe_words
     words = doe_words(payload)
     scenario.emit("exchange", scenario.exchanges)
@@ -368,6 +375,233 @@ def kex_log():
     return scenario
 
 
+# ----------------------------------------------------------------------
+# measurement log rules, seen through the room check alone, so that no
+# signature and no L1/L2 message is involved
+BIG_BLOCK = 855
+SMALL_BLOCK = 45
+ALL_PAIR = 4 + 42 + BIG_BLOCK + SMALL_BLOCK
+COUNT_PAIR = 4 + 42
+
+
+def sized_block(index, size):
+    value = bytes([0x01]) + (size - 7).to_bytes(2, "little") + bytes((index * 37 + offset) & 0xFF for offset in range(size - 7))
+    return bytes([index, 0x01]) + len(value).to_bytes(2, "little") + value
+
+
+def log_store():
+    """Two blocks whose all-block pair is 946 bytes, so four of them fill the tail exactly."""
+    assert 4 * ALL_PAIR == LOG_BYTES
+    return CertStore(test_chain(9, (180, 211)), [sized_block(1, BIG_BLOCK), sized_block(2, SMALL_BLOCK)])
+
+
+def log_bytes(scenario):
+    return len(scenario.responder.meas_log)
+
+
+def fill_log(scenario):
+    """Unsigned pairs, largest first, until not even a count pair fits."""
+    pairs = ((0xFF, ALL_PAIR), (1, 4 + 42 + BIG_BLOCK), (2, 4 + 42 + SMALL_BLOCK), (0, COUNT_PAIR))
+    for operation, size in pairs:
+        while log_bytes(scenario) + size <= LOG_BYTES:
+            record = scenario.exchange(requests.get_measurements(operation))
+            assert record.response[1] == 0x60
+    assert log_bytes(scenario) + COUNT_PAIR > LOG_BYTES
+
+
+def observe(scenario, emptied):
+    """A count pair: answered if the log was emptied, refused for room if it was kept."""
+    assert (log_bytes(scenario) == 0) == emptied
+    record = scenario.exchange(requests.get_measurements(0))
+    assert record.response[1] == (0x60 if emptied else 0x7F)
+
+
+def aborted_accept(scenario, request, delay):
+    """A request aborted `delay` cycles after its last word, while it is being accepted."""
+    snapshot = scenario.responder.snapshot()
+    scenario.responder.abort(snapshot, drawn=0, request=request)
+    aborted_abort(scenario, request, 4, delay, [], [])
+
+
+def log_rules():
+    """Which requests empty the measurement log and which keep it, aborted ones included."""
+    scenario = new_scenario(23)
+    ready(scenario, store=log_store())
+    negotiate(scenario)
+    point = requests.requester_point()
+
+    # the tail limit exactly, then one byte over
+    for _ in range(4):
+        scenario.exchange(requests.get_measurements(0xFF))
+    assert log_bytes(scenario) == LOG_BYTES
+    observe(scenario, emptied=False)
+    observe(scenario, emptied=True)
+    scenario.exchange(requests.get_digests())
+    for operation in (0xFF, 0xFF, 0xFF, 1):
+        scenario.exchange(requests.get_measurements(operation))
+    assert log_bytes(scenario) + COUNT_PAIR == LOG_BYTES + 1
+    observe(scenario, emptied=False)
+
+    # every request but GET_MEASUREMENTS empties the log, whatever its answer
+    emptying = [
+        requests.get_digests(),
+        requests.get_certificate(len(scenario.store.chain()), 16),
+        bytes([0x11, 0x83, 0, 0]),
+        requests.get_capabilities(),
+        requests.get_version(0x12),
+        requests.key_exchange(point, opaque=bytes(range(256)) * 3 + bytes(102)),
+        requests.key_exchange((0, 0)),
+        requests.key_exchange(point, slot=1),
+        requests.key_exchange(point)[:100],
+    ]
+    for request in emptying:
+        fill_log(scenario)
+        scenario.exchange(request)
+        if request[1] == 0x84:
+            scenario.exchange(requests.get_measurements(0))
+            negotiate(scenario)
+        observe(scenario, emptied=True)
+
+    # a refused GET_MEASUREMENTS keeps it, and so does a discarded object
+    keeping = [
+        requests.get_measurements(9),
+        bytes([0x10]) + requests.get_measurements(1)[1:],
+        requests.get_measurements(0xFF, signed=True, slot=1),
+        requests.get_measurements(1) + bytes(4),
+    ]
+    for request in keeping:
+        fill_log(scenario)
+        scenario.exchange(request)
+        observe(scenario, emptied=False)
+    fill_log(scenario)
+    scenario.exchange(words=[0x00010002, 3, 0x0000E011])
+    observe(scenario, emptied=False)
+
+    # aborts: what accepting the request did stays, nothing else does
+    fill_log(scenario)
+    snapshot = scenario.responder.snapshot()
+    request = requests.key_exchange(point)
+    scenario.responder.abort(snapshot, drawn=0, request=request)
+    aborted_abort(scenario, request, 1, 1, [], [])
+    observe(scenario, emptied=True)
+
+    fill_log(scenario)
+    snapshot = scenario.responder.snapshot()
+    request = requests.get_measurements(0)
+    scenario.responder.abort(snapshot, drawn=0, request=request)
+    aborted_abort(scenario, request, 2, 1, [], [])
+    observe(scenario, emptied=False)
+
+    observe(scenario, emptied=True)
+    snapshot = scenario.responder.snapshot()
+    request = requests.get_measurements(0xFF)
+    scenario.responder.abort(snapshot, drawn=0, request=request)
+    aborted_abort(scenario, request, 2, 12, [], [])
+    fill_log(scenario)
+    observe(scenario, emptied=False)
+
+    for delay in (1, 2, 3, 5, 8, 13):
+        fill_log(scenario)
+        aborted_accept(scenario, requests.get_certificate(0, 64), delay)
+        observe(scenario, emptied=True)
+    for delay in (1, 4, 9):
+        fill_log(scenario)
+        aborted_accept(scenario, requests.get_measurements(0), delay)
+        observe(scenario, emptied=False)
+    for delay in (1, 6):
+        aborted_accept(scenario, requests.get_version(), delay)
+        scenario.exchange(requests.get_measurements(0))
+        negotiate(scenario)
+    return scenario
+
+
+def key_frames():
+    """Key framing, seen through a KEY_EXCHANGE that fails at the point check.
+
+    The probe gets ERROR Busy with no key, Unspecified with a bad one and
+    InvalidRequest, from the point check, with a good one.
+    """
+    scenario = new_scenario(24)
+    store = test_store(seed=3)
+    ready(scenario, store=store, key=None)
+    negotiate(scenario)
+    probe = requests.key_exchange((0, 0))
+
+    def frame(value):
+        beats = [(value >> (64 * (5 - index))) & ((1 << 64) - 1) for index in range(6)]
+        return [(beat, index == 0, index == 5) for index, beat in enumerate(beats)]
+
+    scenario.exchange(probe)
+    scenario.vault_key(VAULT_KEY)
+    scenario.exchange(probe)
+
+    # key_first forgets the stored key before the new one is complete
+    scenario.key(frame(VAULT_KEY)[:3])
+    scenario.exchange(probe)
+    scenario.key(frame(VAULT_KEY)[3:])
+    scenario.exchange(probe)
+
+    # a key replaced in mid-frame, and a new frame right behind a complete one
+    scenario.key(frame(0)[:4] + frame(VAULT_KEY))
+    scenario.exchange(probe)
+    scenario.key(frame(VAULT_KEY)[:5] + frame(p384.N))
+    scenario.exchange(probe)
+    scenario.key(frame(VAULT_KEY) + frame(VAULT_KEY)[:2])
+    scenario.exchange(probe)
+    scenario.key(frame(p384.N) + frame(VAULT_KEY))
+    scenario.exchange(probe)
+    scenario.key(frame(VAULT_KEY) + frame(p384.N))
+    scenario.exchange(probe)
+
+    # a frame cut by a core reset is lost whole
+    scenario.vault_key(VAULT_KEY)
+    scenario.key(frame(VAULT_KEY)[:2])
+    core_reset(scenario)
+    scenario.key(frame(VAULT_KEY)[2:])
+    scenario.set_layout(store)
+    scenario.lock()
+    negotiate(scenario)
+    scenario.exchange(probe)
+    scenario.vault_key(VAULT_KEY)
+    scenario.exchange(probe)
+
+    # debug entry forgets the vault key until a test key is loaded
+    scenario.debug(7)
+    scenario.exchange(probe)
+    scenario.test_key(0)
+    scenario.exchange(probe)
+    scenario.test_key(TEST_KEY)
+    scenario.exchange(probe)
+    return scenario
+
+
+def store_full():
+    """A chain that fills the whole certificate store, then a chain length one byte over."""
+    scenario = new_scenario(25)
+    store = CertStore(test_chain(10, (2000, 2000, 2092)), [])
+    chain = len(store.chain())
+    assert chain == 6144
+    ready(scenario, store=store)
+    negotiate(scenario)
+    scenario.exchange(requests.get_digests())
+    scenario.exchange(requests.get_certificate(chain - 1024, 1024))
+    scenario.exchange(requests.get_certificate(chain - 1, 16))
+    scenario.exchange(requests.get_certificate(chain, 16))
+    scenario.exchange(requests.get_measurements(0))
+    scenario.exchange(requests.get_measurements(0xFF))
+    scenario.exchange(requests.get_measurements(1))
+    scenario.exchange(requests.key_exchange(requests.requester_point(), summary_type=1))
+
+    core_reset(scenario)
+    store.chain_bytes += 1
+    scenario.set_layout(store)
+    scenario.lock()
+    negotiate(scenario)
+    scenario.exchange(requests.get_digests())
+    scenario.exchange(requests.get_certificate(0, 16))
+    return scenario
+
+
 def debug():
     """A signed MEASUREMENTS and a KEY_EXCHANGE with the test key of the debug state."""
     scenario = new_scenario(21)
@@ -391,6 +625,9 @@ SCENARIOS = {
     "abort": abort,
     "kex_log": kex_log,
     "debug": debug,
+    "log_rules": log_rules,
+    "key_frames": key_frames,
+    "store_full": store_full,
 }
 
 

@@ -559,6 +559,17 @@ module proto_tb;
     end
   end
 
+  // cycle in which the last word of a request object was taken
+  int cycle_count = 0;
+  int last_word_cycle = 0;
+
+  always @(posedge clk) begin
+    cycle_count <= cycle_count + 1;
+    if (doe_req_valid && doe_req_ready && doe_req_last) begin
+      last_word_cycle <= cycle_count;
+    end
+  end
+
   // ------------------------------------------------------------------
   // DOE ports, key vault and DRBG
   logic [32:0] request_words [$];
@@ -727,6 +738,7 @@ module proto_tb;
     int cycles;
     int abort_mode;
     int abort_point;
+    int last_seen;
     logic no_response;
     logic signing;
     exchange_number = int'(first_values[at]);
@@ -770,6 +782,7 @@ module proto_tb;
     wait_idle(100000);
     signing = 1'b0;
     @(negedge clk);
+    last_seen = last_word_cycle;
     for (int word = 0; word < sent.size(); word++) begin
       if (abort_mode == 3 && word == abort_point) break;
       request_words.push_back({word == sent.size() - 1, sent[word]});
@@ -796,6 +809,18 @@ module proto_tb;
       end
       if (cycles >= 200000) fail("program of the abort never started");
       repeat (7) @(negedge clk);
+      doe_abort = 1'b1;
+      @(negedge clk);
+      doe_abort = 1'b0;
+    end else if (abort_mode == 4) begin
+      // abort_point cycles after the last word, so the request has been accepted
+      cycles = 0;
+      while (last_word_cycle == last_seen && cycles < 10000) begin
+        @(negedge clk);
+        cycles++;
+      end
+      if (cycles >= 10000) fail("last request word never taken");
+      repeat (abort_point - 1) @(negedge clk);
       doe_abort = 1'b1;
       @(negedge clk);
       doe_abort = 1'b0;
@@ -872,7 +897,8 @@ module proto_tb;
     reg_expect(1'b1, 12'h009, 64'd6, 1'b1);
     reg_expect(1'b1, 12'h002, 64'd4, 1'b1);
     reg_expect(1'b1, 12'h002, 64'd6, 1'b1);
-    reg_expect(1'b0, 12'h400, 64'd0, 1'b0);
+    reg_expect(1'b0, 12'h400, 64'd0, 1'b1);
+    reg_expect(1'b0, 12'h6FF, 64'd0, 1'b1);
     reg_read_value(12'h001, value);
     expect_equal(value & 64'h4E, 64'd0, "STATUS before the lock");
   endtask
@@ -885,12 +911,14 @@ module proto_tb;
     reg_expect(1'b1, 12'h6FF, 64'd1, 1'b1);
     reg_expect(1'b1, 12'h002, 64'd1, 1'b1);
     reg_expect(1'b0, 12'h003, 64'd0, 1'b0);
+    reg_expect(1'b0, 12'h400, 64'd0, 1'b1);
+    reg_expect(1'b0, 12'h5A5, 64'd0, 1'b1);
     reg_read_value(12'h001, value);
     expect_equal(value & 64'h4, 64'h4, "STATUS cert_locked");
   endtask
 
-  // debug entry: refused while a request runs, clears the field memory, takes the test key
-  task automatic enter_debug(input logic [8:0] step, input logic [383:0] test_key);
+  // debug entry: refused while a request runs, clears the field memory, forgets the vault key
+  task automatic enter_debug();
     logic [63:0] value;
     logic refused;
     int cycles;
@@ -916,24 +944,6 @@ module proto_tb;
     end
     reg_read_value(12'h001, value);
     expect_equal(value & 64'h72, 64'h02, "STATUS after debug entry");
-    reg_expect(1'b1, 12'h008, {55'd0, step}, 1'b0);
-    reg_read_value(12'h008, value);
-    expect_equal(value, {55'd0, step}, "START_STEP");
-    expect_equal({55'd0, pm_start_step}, {55'd0, step}, "pm_start_step");
-    reg_expect(1'b1, 12'h009, 64'd6, 1'b0);
-    wait_idle(1000);
-    reg_read_value(12'h00A, value);
-    expect_equal(value, 64'(PROGRAM_CYCLES + 1), "CYCLES");
-    reg_read_value(12'h001, value);
-    expect_equal(value & 64'h80, 64'h80, "STATUS program status valid");
-    for (int word = 0; word < 6; word++) begin
-      reg_expect(1'b1, 12'h040 + 12'(24 + word), test_key[64 * word +: 64], 1'b0);
-    end
-    reg_read_value(12'h040 + 12'(29), value);
-    expect_equal(value, test_key[383:320], "FIELD read back");
-    reg_expect(1'b1, 12'h002, 64'd4, 1'b0);
-    reg_read_value(12'h001, value);
-    expect_equal(value & 64'h70, 64'h40, "STATUS test_key_valid");
 
     // key-vault beats are not taken in the debug state
     for (int beat = 0; beat < 6; beat++) begin
@@ -947,17 +957,59 @@ module proto_tb;
     repeat (4) @(negedge clk);
   endtask
 
+  // START_STEP, then a program started over the ring and its cycle count
+  task automatic set_start_step(input logic [8:0] step);
+    logic [63:0] value;
+    reg_expect(1'b1, 12'h008, {55'd0, step}, 1'b0);
+    reg_read_value(12'h008, value);
+    expect_equal(value, {55'd0, step}, "START_STEP");
+    expect_equal({55'd0, pm_start_step}, {55'd0, step}, "pm_start_step");
+    reg_expect(1'b1, 12'h009, 64'd6, 1'b0);
+    wait_idle(1000);
+    reg_read_value(12'h00A, value);
+    expect_equal(value, 64'(PROGRAM_CYCLES + 1), "CYCLES");
+    reg_read_value(12'h001, value);
+    expect_equal(value & 64'h80, 64'h80, "STATUS program status valid");
+  endtask
+
+  // test key through FIELD words 24 to 29 and TEST_KEY, with the vault key's range check
+  task automatic load_test_key(input logic [383:0] test_key);
+    logic [63:0] value;
+    for (int word = 0; word < 6; word++) begin
+      reg_expect(1'b1, 12'h040 + 12'(24 + word), test_key[64 * word +: 64], 1'b0);
+    end
+    reg_read_value(12'h040 + 12'(29), value);
+    expect_equal(value, test_key[383:320], "FIELD read back");
+    reg_expect(1'b1, 12'h002, 64'd4, 1'b0);
+    reg_read_value(12'h001, value);
+    if (test_key != 384'd0 && test_key < spdm_pkg::P384_N) begin
+      expect_equal(value & 64'h70, 64'h40, "STATUS test_key_valid");
+    end else begin
+      expect_equal(value & 64'h70, 64'h20, "STATUS key_range_error");
+    end
+  endtask
+
+  // rst_n alone; the links and the store macros keep their state
+  task automatic core_reset();
+    wait_idle(100000);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (5) @(negedge clk);
+  endtask
+
   // ------------------------------------------------------------------
   task automatic run_scenario(input string path);
     int at;
     logic [63:0] value;
-    logic locked_now;
+    logic hashed;
+    int polls;
     tags.delete();
     first_values.delete();
     second_values.delete();
     third_values.delete();
     load_file(path);
-    locked_now = 1'b0;
     at = 0;
     while (at < tags.size()) begin
       case (tags[at])
@@ -984,10 +1036,20 @@ module proto_tb;
         "lock": begin
           at++;
           queue_sha(at);
+          hashed = sha_expected.size() != 0;
           reg_expect(1'b1, 12'h002, 64'd1, 1'b0);
+          // the chain-hash bit rises as the lock job ends, not with the first digest
+          polls = 0;
+          do begin
+            reg_read_value(12'h001, value);
+            checks++;
+            if (value[3] && value[0]) fail("STATUS chain_hash_valid while the lock job runs");
+            polls++;
+          end while (value[0] && polls < 20000);
           wait_idle(100000);
           if (sha_expected.size() != 0) fail("lock messages never sent");
-          locked_now = 1'b1;
+          reg_read_value(12'h001, value);
+          expect_equal(value & 64'h8, hashed ? 64'h8 : 64'h0, "STATUS chain_hash_valid after the lock");
           check_register_rules_locked();
         end
         "key_beat": begin
@@ -995,13 +1057,19 @@ module proto_tb;
           at++;
         end
         "debug_enter": begin
+          enter_debug();
           at++;
         end
         "start_step": begin
+          set_start_step(first_values[at][8:0]);
           at++;
         end
         "test_key": begin
-          enter_debug(first_values[at - 1][8:0], first_values[at]);
+          load_test_key(first_values[at]);
+          at++;
+        end
+        "core_reset": begin
+          core_reset();
           at++;
         end
         "exchange": begin

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Unit tests of the responder control and the response assembler.
-# PROTO_RTL may point at another copy of rtl/ (used to show that a broken copy fails).
+# PROTO_RTL may point at another copy of rtl/ (used to show that a broken copy fails),
+# and PROTO_OUT at another build folder.
 # A scenario in known_misses.txt still runs and still fails the script; the
 # file only gives the reason why it cannot pass yet.
 set -u
@@ -9,7 +10,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 rtl=${PROTO_RTL:-$root/rtl}
 here=$root/tests/unit/proto
 cases=$root/tests/cases/proto
-out=$root/build/proto/unit
+out=${PROTO_OUT:-$root/build/proto/unit}
 mkdir -p "$out"
 
 passed=0
