@@ -54,18 +54,27 @@ InvalidRequest. The message length comes from the message itself (its fixed
 size, and its length fields where it has them). Padding is never part of a
 transcript or of a hash.
 
-The receive buffer limits a request object to 256 DWORDs, so the longest
-request payload is 1,016 bytes. An object with another vendor ID or type,
-with a length below 3 or above 256 DWORDs (a length field of 0 means
-2^18 DWORDs), or whose ``doe_req_last`` does not fall on the word that the
-length field gives, is discarded without a response and sets ``doe_error``.
+A request object may have up to 258 DWORDs, its two header DWORDs
+included, so the SPDM message may be up to 1,024 bytes and fill the whole
+receive buffer. An object is discarded without a response when one of these
+holds:
+
+* its vendor ID or its type is another,
+* its length field is below 3 or above 258 (a field of 0 stands for 2^18
+  DWORDs and is too long),
+* ``doe_req_last`` does not fall on the DWORD that the length field gives.
+
 Words of a discarded object are taken and dropped up to ``doe_req_last``.
-``doe_error`` stays set until ``doe_abort``.
+``doe_error`` is set from the DWORD at which the fault is found. It is
+cleared by ``doe_abort``, and when the first DWORD of the next object is
+taken, unless that DWORD is itself bad. For example a 259-DWORD object sets
+``doe_error`` at its length DWORD, and a GET_VERSION sent after it clears
+the flag with its first DWORD and is answered as usual.
 
 The mailbox holds ``doe_req_ready`` low from the last word of a request until
-the last word of its response has been accepted on the response port. A
-second request can therefore never arrive while the block works on one, and
-the block has no busy answer for that case.
+its response has left and the request is released, and while an abort is
+being completed. A second request can therefore never arrive while the
+block works on one, and the block has no busy answer for that case.
 
 
 Connection states
@@ -472,14 +481,15 @@ unused                           96
 total                            4,096
 ===============================  ========
 
-A KEY_EXCHANGE pair is at most the longest request payload (1,016 bytes)
-and 282 bytes of response, 1,298 bytes in all. It always fits, so
-KEY_EXCHANGE is never refused for room. A measurement pair is 46 + R bytes
-without a signature and 79 + R up to the signature with one, where R is the
-MeasurementRecordLength and at most 1,016. With the largest measurement area
-the log takes two unsigned all-block pairs and a signed one (1,062 + 1,062 +
-1,095 = 3,219 bytes). With 55-byte blocks it takes 37 unsigned single-block
-pairs of 101 bytes.
+A KEY_EXCHANGE pair is at most the longest request payload (1,024 bytes) and
+282 bytes of response, 1,306 bytes in all. It always fits, so KEY_EXCHANGE
+is never refused for room. A measurement pair is 46 + R bytes without a
+signature and 79 + R up to the signature with one, where R is the
+MeasurementRecordLength and at most 1,016 (the MEAS_BYTES limit of the
+certificate store). With the largest measurement area the log takes two
+unsigned all-block pairs and a signed one (1,062 + 1,062 + 1,095 = 3,219
+bytes). With 55-byte blocks it takes 37 unsigned single-block pairs of 101
+bytes.
 
 A GET_MEASUREMENTS fits when the log, with the new request and its response
 up to the signature added, is at most 3,784 bytes. One that does not fit is
@@ -698,15 +708,17 @@ Abort
 
 ``doe_abort`` drops the partial request and every response word not yet
 sent, stops the operation in progress and zeroes its secrets in the field
-memory. The connection state, the VCA region and the measurement log return
-to what they were when the request was accepted, so what accepting it did
-stays. An aborted GET_VERSION leaves the connection restarted, and an
-aborted request other than GET_MEASUREMENTS leaves the measurement log
-empty. An aborted GET_MEASUREMENTS leaves the log as it was before it, and
-an aborted KEY_EXCHANGE leaves no pair behind. A request cut while it
-arrives was never accepted and changes nothing. ``doe_error`` is cleared.
-``doe_busy`` stays high, and ``doe_req_ready`` low, until all of this is
-done.
+memory. A response DWORD already offered on ``doe_rsp`` is dropped too, so
+``doe_rsp_valid`` can fall without a transfer, and the next DWORD on the
+port is the header of a new object. The connection state, the VCA region and
+the measurement log return to what they were when the request was accepted,
+so what accepting it did stays. An aborted GET_VERSION leaves the connection
+restarted, and an aborted request other than GET_MEASUREMENTS leaves the
+measurement log empty. An aborted GET_MEASUREMENTS leaves the log as it was
+before it, and an aborted KEY_EXCHANGE leaves no pair behind. A request cut
+while it arrives was never accepted and changes nothing. ``doe_error`` is
+cleared. ``doe_busy`` stays high, and ``doe_req_ready`` low, until all of
+this is done.
 
 DRBG beats already taken stay consumed, so a test that checks the next
 response must count the beats the aborted request drew. A SHA message cut

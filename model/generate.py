@@ -12,7 +12,7 @@ from pathlib import Path
 
 from . import p384
 from . import requests as rq
-from .links import value_beats
+from .links import doe_words, value_beats
 from .microprogram import FieldMemory, ListingEngine, Machine, multiply
 from .scenario import Scenario, test_store
 from .spdm import CERT_WORDS, LOG_WORDS, CertStore, words_of
@@ -121,6 +121,15 @@ def errors():
     scenario.exchange(words=[0x00020001, 3, int.from_bytes(good, "little")])
     scenario.exchange(words=[0x00010001, 4, int.from_bytes(good, "little")])
     scenario.exchange(words=[0x00010001, 2])
+    scenario.exchange(good)
+
+    # objects up to 258 DWORDs fill the receive buffer, longer ones are dropped
+    for size in (257, 258):
+        scenario.exchange(rq.key_exchange(bad_point(), opaque=rq.opaque_filling(size)))
+    longest = doe_words(rq.key_exchange(bad_point(), opaque=rq.opaque_filling(258)))
+    scenario.exchange(rq.key_exchange(bad_point(), opaque=rq.opaque_filling(259)))
+    scenario.exchange(words=longest + [0])
+    scenario.exchange(words=longest[:-1])
     scenario.exchange(good)
 
     # GET_VERSION errors restart the connection
@@ -362,7 +371,7 @@ def store_full():
     return scenario
 
 
-def debug_key_exchange(summary_type, opaque, point=None):
+def debug_key_exchange(summary_type, opaque, point=None, longest=False):
     scenario = Scenario(seed=30 + summary_type)
     connected(scenario, vault=False)
     scenario.debug(DEBUG_STEP, TEST_KEY)
@@ -370,6 +379,10 @@ def debug_key_exchange(summary_type, opaque, point=None):
     scenario.exchange(rq.key_exchange(point or rq.requester_point(), summary_type=summary_type,
                                       random_data=bytes(range(32, 64)), opaque=opaque))
     scenario.exchange(rq.get_digests())
+    if longest:
+        # only here, since the plain file must end within the 50,000-cycle bench run
+        scenario.exchange(rq.key_exchange(point or rq.requester_point(), summary_type=summary_type,
+                                          opaque=rq.opaque_filling(258)))
     return scenario
 
 
@@ -579,7 +592,7 @@ def bench_files():
         "debug_log_reset_a": debug_log_reset_a(),
         "debug_log_reset_b": debug_log_reset_b(),
         "debug_key_exchange": debug_key_exchange(0, b""),
-        "debug_key_exchange_summary": debug_key_exchange(0xFF, bytes(range(1, 22))),
+        "debug_key_exchange_summary": debug_key_exchange(0xFF, bytes(range(1, 22)), longest=True),
         "debug_redraw_nonce": debug_redraw(),
         "debug_redraw_exchange": debug_redraw_exchange(),
         "debug_points": debug_points(),

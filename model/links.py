@@ -6,7 +6,8 @@ import hmac
 DOE_VENDOR = 0x0001
 DOE_TYPE_SPDM = 0x01
 DOE_HEADER = DOE_VENDOR | (DOE_TYPE_SPDM << 16)
-DOE_MAX_WORDS = 256
+DOE_MIN_WORDS = 3
+DOE_MAX_WORDS = 258
 
 KIND_HASH = 0
 KIND_DHE = 1
@@ -26,14 +27,58 @@ def doe_words(payload):
     return words
 
 
-def doe_payload(words):
-    """The payload of a request object, or None where the mailbox discards it."""
-    if len(words) < 3 or words[0] & 0xFFFFFF != DOE_HEADER:
-        return None
-    length = words[1] & 0x3FFFF
-    if length < 3 or length > DOE_MAX_WORDS or length != len(words):
-        return None
-    return b"".join(word.to_bytes(4, "little") for word in words[2:])
+class DoeFraming:
+    """The mailbox's request framing, one DWORD at a time, with doe_error."""
+
+    def __init__(self, max_words=DOE_MAX_WORDS):
+        self.max_words = max_words
+        self.abort()
+
+    def abort(self):
+        self.error = False
+        self.next_object()
+
+    def next_object(self):
+        self.position = 0
+        self.length = 0
+        self.dropping = False
+        self.payload = []
+
+    def take(self, word, last):
+        """One request DWORD; returns the payload when it completes a good object."""
+        position = self.position
+        self.position += 1
+        if self.dropping:
+            fault = False
+        elif position == 0:
+            fault = last or word & 0xFFFFFF != DOE_HEADER
+        elif position == 1:
+            self.length = word & 0x3FFFF
+            fault = last or not DOE_MIN_WORDS <= self.length <= self.max_words
+        else:
+            self.payload.append(word)
+            fault = last != (position == self.length - 1)
+
+        # a fault sets doe_error at once, and a good first DWORD clears it
+        if fault:
+            self.error = True
+            self.dropping = True
+        elif position == 0:
+            self.error = False
+
+        if not last:
+            return None
+        complete = not self.dropping
+        payload = b"".join(word.to_bytes(4, "little") for word in self.payload)
+        self.next_object()
+        return payload if complete else None
+
+    def object(self, words):
+        """A whole object, last on its final word; the payload, or None where it is dropped."""
+        payload = None
+        for index, word in enumerate(words):
+            payload = self.take(word, index == len(words) - 1)
+        return payload
 
 
 # 64-bit links

@@ -54,6 +54,11 @@ def key_exchange(point, summary_type=0, slot=0, session_id=0xFFFE, random_data=b
     return message + len(opaque).to_bytes(2, "little") + bytes(opaque)
 
 
+def opaque_filling(object_words):
+    """OpaqueData that makes KEY_EXCHANGE a DOE object of `object_words` DWORDs."""
+    return bytes((index * 5 + 1) & 0xFF for index in range(4 * (object_words - 2) - 138))
+
+
 def vca():
     """The usual VCA sequence."""
     return [get_version(), get_capabilities(), negotiate_algorithms()]

@@ -2,7 +2,7 @@
 
 from . import p384
 from .microprogram import ListingEngine
-from .links import KIND_DHE, KIND_HASH, KIND_VERIFY, Drbg, ShaEngine, doe_payload, doe_words, padded_length
+from .links import KIND_DHE, KIND_HASH, KIND_VERIFY, DoeFraming, Drbg, ShaEngine, doe_words, padded_length
 
 # codes
 VERSION_10 = 0x10
@@ -161,6 +161,7 @@ class Responder:
         self.drbg = drbg if drbg is not None else Drbg([])
         self.sha = sha if sha is not None else ShaEngine()
         self.engine = engine if engine is not None else ListingEngine()
+        self.framing = DoeFraming()
         self.store = CertStore()
         self.store_state = "unlocked"
         self.chain_hash = bytes(48)
@@ -263,6 +264,7 @@ class Responder:
         when the block had already taken it, since what taking it did stays.
         """
         self.log = Exchange(b"")
+        self.framing.abort()
         if drawn:
             self.draw(drawn)
         self.restore(snapshot)
@@ -298,9 +300,13 @@ class Responder:
                 return p384.to_bytes(r) + p384.to_bytes(s)
 
     # DOE level
+    @property
+    def doe_error(self):
+        return self.framing.error
+
     def doe(self, words):
         """Request object words to response object words, or None if discarded."""
-        payload = doe_payload(words)
+        payload = self.framing.object(words)
         if payload is None:
             self.log = Exchange(b"")
             return None

@@ -6,7 +6,7 @@ The checks of those rules must fail on each of them.
 from support import ROOT  # noqa: F401  (puts the repository on the path)
 
 from model import spdm
-from model.links import KIND_HASH
+from model.links import KIND_HASH, DoeFraming
 
 
 class VcaInMeasurementSignature(spdm.Responder):
@@ -31,3 +31,27 @@ class KeyKeptUntilFrameEnds(spdm.Responder):
 
     def forget_key(self):
         pass
+
+
+class ObjectsUpTo256Words(spdm.Responder):
+    """Request objects of at most 256 DWORDs, so messages of at most 1,016 bytes."""
+
+    def __init__(self, *arguments, **options):
+        super().__init__(*arguments, **options)
+        self.framing = DoeFraming(max_words=256)
+
+
+class ErrorUntilAbortFraming(DoeFraming):
+    def take(self, word, last):
+        error = self.error
+        payload = super().take(word, last)
+        self.error = self.error or error
+        return payload
+
+
+class ErrorKeptUntilAbort(spdm.Responder):
+    """doe_error stays set after a discard until doe_abort, whatever arrives next."""
+
+    def __init__(self, *arguments, **options):
+        super().__init__(*arguments, **options)
+        self.framing = ErrorUntilAbortFraming()

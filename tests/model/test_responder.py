@@ -10,7 +10,8 @@ from model import p384
 from model import requests as rq
 from model import spdm
 from model.engine import ReferenceEngine
-from model.links import KIND_DHE, KIND_HASH, KIND_VERIFY, Drbg, ShaEngine, doe_words, message_beats, value_beats
+from model.links import (DOE_HEADER, KIND_DHE, KIND_HASH, KIND_VERIFY, Drbg, ShaEngine, doe_words, message_beats,
+                         value_beats)
 from model.generate import fill_plan, patterned_chain
 from model.scenario import ScriptedDrbg, test_store
 
@@ -110,6 +111,82 @@ def check_debug_forgets_vault_key(test, kind=spdm.Responder):
     test.assertEqual(unit.request(rq.get_measurements(1, True)).response[1], spdm.MEASUREMENTS)
 
 
+def object_payload(words):
+    return b"".join(word.to_bytes(4, "little") for word in words[2:])
+
+
+def check_longest_object(test, kind=spdm.Responder):
+    """Objects of up to 258 DWORDs are taken, so a message may fill the 1,024-byte receive buffer."""
+    unit = responder(kind=kind, engine=ReferenceEngine())
+    connect(unit)
+    point = rq.requester_point()
+    for size in (257, 258):
+        words = doe_words(rq.key_exchange(point, opaque=rq.opaque_filling(size)))
+        test.assertEqual(len(words), size)
+        response = unit.doe(words)
+        test.assertIsNotNone(response, "%d-DWORD object dropped" % size)
+        test.assertFalse(unit.doe_error)
+        test.assertEqual(object_payload(response)[1], spdm.KEY_EXCHANGE_RSP)
+        transcript = [message for message_kind, message in unit.log.sha_messages if message_kind == KIND_HASH][0]
+        test.assertEqual(transcript[len(unit.vca) + 48:][:4 * (size - 2)], object_payload(words))
+
+    longest = doe_words(rq.key_exchange(point, opaque=rq.opaque_filling(258)))
+    dropped = {
+        "259 DWORDs": doe_words(rq.key_exchange(point, opaque=rq.opaque_filling(259))),
+        "length 258, last on DWORD 259": longest + [0],
+        "length 258, last on DWORD 257": longest[:-1],
+        "length 0": [DOE_HEADER, 0] + longest[2:],
+    }
+    for name, words in dropped.items():
+        test.assertIsNone(unit.doe(words), name)
+        test.assertTrue(unit.doe_error, name)
+
+
+def check_doe_error(test, kind=spdm.Responder):
+    """doe_error is set by a discard and cleared by the next object's first DWORD or by doe_abort."""
+    unit = responder(kind=kind)
+    good = doe_words(rq.get_version())
+    too_long = [DOE_HEADER, 259] + [0x8410] * 257
+    bad_vendor = [0x00010002, 3, 0x8410]
+    test.assertFalse(unit.doe_error)
+    test.assertIsNone(unit.doe(too_long))
+    test.assertTrue(unit.doe_error)
+    test.assertIsNotNone(unit.doe(good))
+    test.assertFalse(unit.doe_error)
+
+    # a bad first DWORD keeps it set
+    unit.doe(too_long)
+    test.assertIsNone(unit.doe(bad_vendor))
+    test.assertTrue(unit.doe_error)
+
+    # it falls with the first DWORD and rises at the faulty one, before the last
+    framing = unit.framing
+    framing.take(good[0], False)
+    test.assertFalse(unit.doe_error)
+    framing.take(259, False)
+    test.assertTrue(unit.doe_error)
+    test.assertIsNone(framing.take(0x8410, True))
+    test.assertTrue(unit.doe_error)
+    framing.take(good[0], False)
+    test.assertFalse(unit.doe_error)
+    framing.take(good[1], False)
+    framing.take(good[2], False)
+    test.assertTrue(unit.doe_error)
+    test.assertIsNone(framing.take(0, True))
+
+    # doe_abort clears it, also in the middle of a dropped object
+    before = unit.snapshot()
+    unit.abort(before)
+    test.assertFalse(unit.doe_error)
+    unit.doe(too_long)
+    for word in too_long[:5]:
+        framing.take(word, False)
+    unit.abort(before)
+    test.assertFalse(unit.doe_error)
+    test.assertEqual(unit.doe(good)[2:], [0x00000410, 0x11000100])
+    test.assertFalse(unit.doe_error)
+
+
 class Framing(unittest.TestCase):
     def test_doe_byte_order(self):
         self.assertEqual(doe_words(rq.get_version()), [0x00010001, 3, 0x00008410])
@@ -123,6 +200,12 @@ class Framing(unittest.TestCase):
             self.assertIsNone(unit.doe(words))
         self.assertEqual(unit.state, spdm.NOT_STARTED)
         self.assertEqual(unit.doe([0xFF010001, 3 | (1 << 18), 0x8410])[2:], [0x00000410, 0x11000100])
+
+    def test_longest_object(self):
+        check_longest_object(self)
+
+    def test_doe_error(self):
+        check_doe_error(self)
 
     def test_sha_beats(self):
         beats = message_beats(bytes(range(14)))
@@ -367,8 +450,8 @@ class Transcript(unittest.TestCase):
         for operation in plan:
             unit.request(rq.get_measurements(operation))
         self.assertEqual(len(unit.meas_log), length)
-        record = unit.request(rq.key_exchange(rq.requester_point(), opaque=bytes(878)))
-        self.assertEqual(len(record.request), 1016)
+        record = unit.request(rq.key_exchange(rq.requester_point(), opaque=rq.opaque_filling(258)))
+        self.assertEqual(len(record.request), 1024)
         self.assertEqual(len(record.response), 282)
         self.assertEqual(unit.meas_log, b"")
 
@@ -377,7 +460,7 @@ class Transcript(unittest.TestCase):
         connect(unit, ext_asym=20)
         self.assertEqual(len(unit.vca), 216)
         self.assertLessEqual(len(unit.vca) + spdm.LOG_BYTES, 4096)
-        self.assertLessEqual(1016 + 282, spdm.LOG_BYTES)
+        self.assertLessEqual(1024 + 282, spdm.LOG_BYTES)
 
     def test_abort_restores(self):
         unit = responder()
@@ -535,6 +618,8 @@ class EarlierRules(unittest.TestCase):
             (check_measurement_log, earlier_rules.LogKeptAcrossRequests),
             (check_key_first_forgets, earlier_rules.KeyKeptUntilFrameEnds),
             (check_debug_forgets_vault_key, earlier_rules.KeyKeptUntilFrameEnds),
+            (check_longest_object, earlier_rules.ObjectsUpTo256Words),
+            (check_doe_error, earlier_rules.ErrorKeptUntilAbort),
         ]
         for check, kind in cases:
             with self.assertRaises(AssertionError, msg="%s passed on %s" % (check.__name__, kind.__name__)):

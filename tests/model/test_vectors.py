@@ -15,6 +15,7 @@ TAGS = {
 }
 COLUMNS = {"modmul_p.txt": 3, "modmul_n.txt": 3, "ladder_step.txt": 11, "programs.txt": 23}
 HEX = re.compile(r"[0-9a-f]+")
+LONGEST_OBJECT = 258
 
 
 def check_scenario(test, name, text):
@@ -114,6 +115,21 @@ def check_measurement_signatures(test, name, text):
     return checked
 
 
+def check_object_lengths(test, name, text):
+    """Every object is answered exactly when its framing is good; returns the sizes answered and dropped."""
+    answered, dropped = set(), set()
+    for event in scenario_events(text):
+        words = event["request"]
+        if event["tag"] != "exchange" or words is None:
+            continue
+        length = words[1] & 0x3FFFF if len(words) > 1 else 0
+        good = words[0] & 0xFFFFFF == 0x010001 and 3 <= length <= LONGEST_OBJECT and length == len(words)
+        where = "%s: exchange %d of %d DWORDs" % (name, event["number"], len(words))
+        test.assertEqual(event["response"] is not None, good, where)
+        (answered if good else dropped).add(len(words))
+    return answered, dropped
+
+
 class CommittedVectors(unittest.TestCase):
     def test_bench_vectors_are_current(self):
         texts = generate.bench_files()
@@ -163,6 +179,22 @@ class CommittedVectors(unittest.TestCase):
                 text = generate.debug_log_reset_b().text()
             with self.assertRaises(AssertionError, msg=kind.__name__):
                 check_measurement_signatures(self, "debug_log_reset_b", text)
+
+    def test_objects_up_to_the_receive_buffer(self):
+        sizes = {}
+        for path in sorted((CASES / "bench").glob("*.txt")):
+            if path.name not in COLUMNS:
+                sizes[path.stem] = check_object_lengths(self, path.name, path.read_text())
+        answered, dropped = sizes["errors"]
+        self.assertLessEqual({257, LONGEST_OBJECT}, answered)
+        self.assertIn(LONGEST_OBJECT + 1, dropped)
+        self.assertIn(LONGEST_OBJECT, sizes["debug_key_exchange_summary"][0])
+
+    def test_object_check_fails_on_the_earlier_rule(self):
+        with mock.patch("model.scenario.Responder", earlier_rules.ObjectsUpTo256Words):
+            text = generate.errors().text()
+        with self.assertRaises(AssertionError):
+            check_object_lengths(self, "errors", text)
 
     def test_format_check_fails_on_a_bad_file(self):
         with self.assertRaises(AssertionError):
