@@ -271,7 +271,7 @@ code   name               effect
 4      RESTORE            the fill and the VCA end become the checkpoint, a held or
                           partly collected digest is dropped and digest beats are
                           discarded as after reset
-5      HASH_TAIL          sends the whole log as one message of kind ``tr_cmd_kind``
+5      HASH_TAIL          sends the tail as one message of kind ``tr_cmd_kind``
 6      HASH_SESSION       sends the VCA part, the chain hash and the tail as one
                           message of kind ``tr_cmd_kind``
 7      LATCH_CHAIN_HASH   copies the last complete digest into the chain hash and sets
@@ -314,14 +314,30 @@ A hash command sends one message with ``sha_msg_first`` on its first beat,
 ``sha_msg_last`` on its last and ``tr_cmd_kind`` on every beat.
 ``sha_msg_bytes`` is the number of valid bytes in the last beat (0 for
 eight) and 0 on the others, and the unused bytes of the last beat are 0.
-The first beat is on the link in cycle c+6 after the command is taken, and
-the unit sends a beat in every cycle that the link takes one.
+The first beat is on the link in cycle c+6 after the command is taken, or
+c+7 for a HASH_TAIL whose VCA end is not a multiple of eight, and the unit
+sends a beat in every cycle that the link takes one.
 
-HASH_TAIL sends bytes 0 to ``tr_fill`` - 1. It sends nothing when the log is
-empty. HASH_SESSION sends ``tr_fill`` + 48 bytes: the VCA part, the 48 bytes
-of the chain hash and the tail. Because 48 is a multiple of eight, every
-tail word keeps its alignment, and only the beats that hold the first and
-the last hash bytes mix two sources. For example with a VCA end of 13 and a
+HASH_TAIL sends the tail alone, bytes ``vca_end`` to ``tr_fill`` - 1, which
+is the L1/L2 message of a signed MEASUREMENTS in version 1.1. When the tail
+is empty it sends nothing and finishes like a command without a message.
+The tail seldom starts on a word boundary, so every beat is joined from two
+log words, and the unit reads the first word one cycle ahead for that. For
+example with a VCA end of 13 and a fill of 30 the tail is 17 bytes in three
+beats:
+
+====  ============================================  =================
+beat  log bytes                                     ``sha_msg_bytes``
+====  ============================================  =================
+0     13-15 (word 1), 16-20 (word 2)                0
+1     21-23 (word 2), 24-28 (word 3)                0
+2     29 (word 3), then seven zero bytes            1
+====  ============================================  =================
+
+HASH_SESSION sends ``tr_fill`` + 48 bytes: the VCA part, the 48 bytes of
+the chain hash and the tail. Because 48 is a multiple of eight, every tail
+word keeps its alignment, and only the beats that hold the first and the
+last hash bytes mix two sources. For example with a VCA end of 13 and a
 fill of 20 the message is 68 bytes in nine beats:
 
 ====  ============================================  =================
@@ -338,6 +354,13 @@ The unit also forwards the messages of the protocol units from ``pass_*``
 unchanged. A forwarded beat is taken only while the unit sends no message
 of its own, and a hash command waits until a forwarded message that has
 begun has also ended. Messages are never interleaved on the link.
+
+While ``sha_msg_valid`` is low, ``sha_msg_data``, ``sha_msg_first``,
+``sha_msg_last``, ``sha_msg_bytes`` and ``sha_msg_kind`` are all 0, from
+the second cycle of a reset on. The link's register slice is loaded with
+zeros in every cycle in which no beat is taken, because the ``pass_*``
+inputs are not reset and would otherwise leave the flags unknown after
+reset.
 
 Digests
 ~~~~~~~
@@ -413,9 +436,9 @@ Verification
 ------------
 
 The unit tests are in ``tests/unit/bufs`` and run with ``run.sh``, which
-builds each testbench in Verilator into ``build/bufs`` with 2 threads and
-exits non-zero on any failure. Registers start from random values, so a
-missing reset shows.
+builds each testbench in Verilator into ``build/bufs`` (or ``BUFS_OUT``)
+with 2 threads and exits non-zero on any failure. Registers start from
+random values, so a missing reset shows.
 
 ========================  =============================================================
 test                      what it checks
@@ -432,9 +455,12 @@ lint                      each unit with ``verilator --lint-only -Wall``, no wai
 ``tb_transcript``         replays ``tests/cases/bufs/transcript_ops.txt`` with random
                           gaps and back-pressure and logs the link, and
                           ``check_transcript.py`` compares every message byte for byte
-                          with a Python model: HASH_TAIL of every length modulo 8,
-                          HASH_SESSION with the VCA end at every offset and tails of
-                          every length, checkpoint and restore, overflow at exactly
+                          with a Python model: HASH_TAIL of tails at every start
+                          offset and of every length modulo 8 (the check fails unless
+                          all 64 pairs are sent whole), empty tails, tails that end
+                          on the log's last byte, HASH_SESSION with the VCA end at
+                          every offset and tails of every length, zeros on the link
+                          while it is idle, checkpoint and restore, overflow at exactly
                           4,096 bytes and one word more, byte counts outside 1 to 8,
                           forwarded messages and commands given while one is open,
                           digest discard after reset and after a restore (also with

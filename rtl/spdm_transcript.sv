@@ -1,8 +1,10 @@
 // Transcript store: a 4,096-byte log in two single-port macros, appended byte-packed and sent to
 // the SHA-384 engine on command. The log is the VCA part followed by the tail. HASH_SESSION inserts
 // the stored chain hash between the two, so the beats around it are merged from a log word and a
-// byte-shifted hash word. Commands wait for earlier appends, and the partial last word is kept in
-// a register and written back whenever the port is free.
+// byte-shifted hash word. HASH_TAIL sends the tail alone, which seldom starts on a word boundary, so
+// its first word is read ahead and every beat joins the previous log word with the one just read.
+// Commands wait for earlier appends, and the partial last word is kept in a register and written
+// back whenever the port is free.
 module spdm_transcript (
   input  logic         clk,
   input  logic         rst_n,
@@ -71,6 +73,7 @@ module spdm_transcript (
     EXEC,
     RELOAD,
     HASH_WAIT,
+    PRIME,
     STREAM
   } tr_state_t;
 
@@ -126,16 +129,20 @@ module spdm_transcript (
 
   // stream plan
   logic         session;
+  logic         session_cmd;
+  logic         tail_empty;
   logic [9:0]   split_word;
   logic [2:0]   split_byte;
   logic [9:0]   join_word;
   logic [9:0]   last_beat;
   logic [2:0]   last_bytes;
-  logic [12:0]  split_bytes;
-  logic [12:0]  total_bytes;
+  logic         prime;
+  logic         skip_last_read;
   logic [12:0]  total_less_one;
+  logic [2:0]   fill_last_byte;
   logic [9:0]   beat;
   logic         beats_left;
+  logic         at_last;
   logic         before_split;
   logic         at_split;
   logic         at_join;
@@ -159,8 +166,11 @@ module spdm_transcript (
   logic         pend_first;
   logic         pend_last;
   logic [63:0]  hash_word;
-  logic [63:0]  hash_prev;
-  logic [63:0]  hash_shifted;
+  logic [63:0]  shift_word;
+  logic [63:0]  shift_prev;
+  logic [2:0]   shift_bytes;
+  logic [63:0]  shifted;
+  logic [63:0]  log_beat;
   logic [63:0]  own_data;
   logic         own_push;
 
@@ -204,7 +214,7 @@ module spdm_transcript (
         case (cmd_code)
           CMD_CLEAR_TAIL: state_next = RELOAD;
           CMD_RESTORE: state_next = RELOAD;
-          CMD_HASH_TAIL: state_next = (total_bytes == 13'd0) ? IDLE : HASH_WAIT;
+          CMD_HASH_TAIL: state_next = tail_empty ? IDLE : HASH_WAIT;
           CMD_HASH_SESSION: state_next = HASH_WAIT;
           default: state_next = IDLE;
         endcase
@@ -212,9 +222,10 @@ module spdm_transcript (
       RELOAD: state_next = IDLE;
       HASH_WAIT: begin
         if (!pass_enable) begin
-          state_next = STREAM;
+          state_next = prime ? PRIME : STREAM;
         end
       end
+      PRIME: state_next = STREAM;
       STREAM: begin
         if (own_push && pend_last) begin
           state_next = IDLE;
@@ -327,6 +338,9 @@ module spdm_transcript (
     end else if (state == EXEC && (cmd_code == CMD_CLEAR_TAIL || cmd_code == CMD_RESTORE)) begin
       ram_access = !cut_word[9];
       ram_word = cut_word[8:0];
+    end else if (state == PRIME) begin
+      ram_access = 1'b1;
+      ram_word = split_word[8:0];
     end else if (issue) begin
       ram_access = beat_read;
       ram_word = beat_word;
@@ -364,18 +378,24 @@ module spdm_transcript (
   assign read_word = read_select ? ram1_read_data : ram0_read_data;
 
   // stream plan, taken when the command executes
-  assign split_bytes = (cmd_code == CMD_HASH_SESSION) ? vca_end : fill;
-  assign total_bytes = (cmd_code == CMD_HASH_SESSION) ? fill + HASH_BYTES : fill;
-  assign total_less_one = total_bytes - 13'd1;
+  assign session_cmd = cmd_code == CMD_HASH_SESSION;
+  assign tail_empty = fill == vca_end;
+  assign total_less_one = session_cmd ? fill + HASH_BYTES - 13'd1 : fill + ~vca_end;
+  assign fill_last_byte = fill[2:0] - 3'd1;
 
+  // A tail that starts inside a word needs one read ahead. Its last beat needs no read of its own
+  // when the last byte lies in the word that the beat starts in, which also keeps a full log from
+  // reading past word 511.
   always_ff @(posedge clk) begin
     if (state == EXEC) begin
-      session <= cmd_code == CMD_HASH_SESSION;
-      split_word <= split_bytes[12:3];
-      split_byte <= split_bytes[2:0];
-      join_word <= split_bytes[12:3] + 10'd6;
+      session <= session_cmd;
+      split_word <= vca_end[12:3];
+      split_byte <= vca_end[2:0];
+      join_word <= vca_end[12:3] + 10'd6;
       last_beat <= total_less_one[12:3];
       last_bytes <= total_less_one[2:0] + 3'd1;
+      prime <= !session_cmd && (vca_end[2:0] != 3'd0);
+      skip_last_read <= !session_cmd && (vca_end[2:0] != 3'd0) && (fill_last_byte >= vca_end[2:0]);
     end
   end
 
@@ -388,7 +408,7 @@ module spdm_transcript (
   assign split_lead = leading_bytes({1'b0, split_byte});
 
   always_comb begin
-    if (before_split) begin
+    if (!session || before_split) begin
       prefix_mask = 8'hFF;
     end else if (at_split) begin
       prefix_mask = split_lead;
@@ -419,10 +439,20 @@ module spdm_transcript (
     end
   end
 
-  assign final_mask = (beat == last_beat && last_bytes != 3'd0) ? leading_bytes({1'b0, last_bytes}) : 8'hFF;
+  assign at_last = beat == last_beat;
+  assign final_mask = (at_last && last_bytes != 3'd0) ? leading_bytes({1'b0, last_bytes}) : 8'hFF;
   assign beat_ram_mask = (prefix_mask | suffix_mask) & final_mask;
-  assign beat_read = beat_ram_mask != 8'h00;
-  assign beat_word = (session && (at_join || after_join)) ? 9'(beat - 10'd6) : beat[8:0];
+  assign beat_read = (beat_ram_mask != 8'h00) && !(at_last && skip_last_read);
+
+  always_comb begin
+    if (!session) begin
+      beat_word = 9'(split_word + beat + {9'd0, prime});
+    end else if (at_join || after_join) begin
+      beat_word = 9'(beat - 10'd6);
+    end else begin
+      beat_word = beat[8:0];
+    end
+  end
 
   // beat issue
   assign own_push = pend_valid & msg_in_ready;
@@ -436,7 +466,7 @@ module spdm_transcript (
       beats_left <= 1'b1;
     end else if (issue) begin
       pend_valid <= 1'b1;
-      beats_left <= beat != last_beat;
+      beats_left <= !at_last;
     end else if (own_push) begin
       pend_valid <= 1'b0;
     end
@@ -456,11 +486,11 @@ module spdm_transcript (
       pend_hash_mask <= hash_mask & final_mask;
       pend_hash_index <= beat[2:0] - split_word[2:0];
       pend_first <= beat == 10'd0;
-      pend_last <= beat == last_beat;
+      pend_last <= at_last;
     end
   end
 
-  // chain hash word, shifted by the split offset
+  // chain hash word
   always_comb begin
     case (pend_hash_index)
       3'd0: hash_word = chain_hash[383:320];
@@ -472,14 +502,22 @@ module spdm_transcript (
     endcase
   end
 
+  // One byte shifter serves both streams, since a message is either a session or a tail. A session
+  // shifts the chain hash right by the VCA end's offset. A tail beat starts at that offset in the
+  // word read for the previous beat, which is kept because the macro output moves on with the read
+  // issued for this one.
+  assign shift_word = session ? hash_word : read_word;
+
   always_ff @(posedge clk) begin
-    if (own_push) begin
-      hash_prev <= hash_word;
+    if (session ? own_push : issue && prime) begin
+      shift_prev <= shift_word;
     end
   end
 
-  assign hash_shifted = (hash_word >> {split_byte, 3'b000}) | (hash_prev << (7'd64 - {1'b0, split_byte, 3'b000}));
-  assign own_data = (read_word & byte_lanes(pend_ram_mask)) | (hash_shifted & byte_lanes(pend_hash_mask));
+  assign shift_bytes = session ? split_byte : 3'd0 - split_byte;
+  assign shifted = 64'({shift_prev, shift_word} >> {shift_bytes, 3'b000});
+  assign log_beat = session ? read_word : shifted;
+  assign own_data = (log_beat & byte_lanes(pend_ram_mask)) | (shifted & byte_lanes(pend_hash_mask));
 
   // message link
   assign pass_take = pass_valid & pass_ready;
@@ -498,10 +536,13 @@ module spdm_transcript (
 
   assign msg_in_valid = own_push | pass_take;
 
+  // The slice loads its input whenever it is empty. Zeros go in when no beat is taken, because
+  // the pass_* inputs are not reset and would otherwise reach the SHA port's flags after reset.
   always_comb begin
+    msg_in_data = '0;
     if (own_push) begin
       msg_in_data = {own_data, pend_first, pend_last, pend_last ? last_bytes : 3'd0, cmd_kind};
-    end else begin
+    end else if (pass_take) begin
       msg_in_data = {pass_data, pass_first, pass_last, pass_bytes, pass_kind};
     end
   end

@@ -104,6 +104,28 @@ def build(rng):
     out.command(HASH_TAIL)
     out.plain("F")
 
+    out.plain("# HASH_TAIL of tails at every start offset and of every length modulo 8, empty ones included")
+    for vca in list(range(0, 17)) + [43]:
+        for tail in list(range(0, 18)) + [31, 100]:
+            out.command(CLEAR_ALL)
+            out.append_bytes(vca)
+            out.command(VCA_END)
+            out.append_bytes(tail)
+            out.command(HASH_TAIL, rng.randint(0, 2))
+
+    out.plain("# HASH_TAIL up to the last byte of the log, from every start offset")
+    out.command(CLEAR_ALL)
+    for _ in range(475):
+        out.append(8)
+    out.command(CHECKPOINT)
+    for offset in range(8):
+        out.command(RESTORE)
+        out.append_bytes(offset)
+        out.command(VCA_END)
+        out.append_bytes(4096 - 3800 - offset + rng.randint(0, 9))
+        out.plain("F")
+        out.command(HASH_TAIL, rng.randint(0, 2))
+
     out.plain("# HASH_SESSION with the VCA end at every offset and tails of every length")
     for vca in list(range(0, 17)) + [40, 216]:
         for tail in [0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 17, 100]:
@@ -209,6 +231,7 @@ def build(rng):
     out.plain("F")
     out.command(HASH_TAIL)
     out.command(VCA_END)
+    out.command(HASH_TAIL)
     out.command(HASH_SESSION, 1)
     out.command(CLEAR_ALL)
     out.append_bytes(300)

@@ -3,7 +3,8 @@
 
 Usage: check_transcript.py OPS DUMP
 The model replays the operations in OPS and compares every SHA message (byte-exact, with its
-kind), every logged fill, digest and chain hash with what the testbench wrote to DUMP.
+kind), every logged fill, digest and chain hash with what the testbench wrote to DUMP. OPS must
+also hash, uncut, a tail of every start offset and every length modulo 8.
 """
 
 import sys
@@ -94,7 +95,7 @@ class Transcript:
         return message
 
     def command(self, code, kind):
-        """Returns the message that the command sends, or None."""
+        """Returns the kind, the message and for HASH_TAIL the tail's shape, or None."""
         if code == CLEAR_ALL:
             self.log = bytearray()
             self.vca = 0
@@ -113,13 +114,14 @@ class Transcript:
             self.vca = vca
             self.digest.reset()
         elif code == HASH_TAIL:
-            if self.log:
-                return (kind, self.send(bytes(self.log)))
+            tail = bytes(self.log[self.vca :])
+            if tail:
+                return (kind, self.send(tail), (self.vca % 8, len(tail) % 8))
         elif code == HASH_SESSION:
             if self.chain is None:
                 raise RuntimeError("operations hash a session before any chain hash")
             message = bytes(self.log[: self.vca]) + self.chain + bytes(self.log[self.vca :])
-            return (kind, self.send(message))
+            return (kind, self.send(message), None)
         elif code == LATCH_CHAIN_HASH:
             if self.digest.intact is not None:
                 self.chain = b"".join(w.to_bytes(8, "big") for w in self.digest.intact)
@@ -159,14 +161,14 @@ def expected_events(ops):
             index += beats
             data = b"".join(w.to_bytes(8, "big") for w in words)
             length = 8 * (beats - 1) + (last_bytes if last_bytes else 8)
-            messages.append(("sure", kind, model.send(data[:length])))
+            messages.append(("sure", kind, model.send(data[:length]), None))
         elif name == "PC":
             kind, beats, last_bytes, code, command_kind = (int(f) for f in op[1:6])
             words = [int(ops[index + 1 + b][1], 16) for b in range(beats)]
             index += beats
             data = b"".join(w.to_bytes(8, "big") for w in words)
             length = 8 * (beats - 1) + (last_bytes if last_bytes else 8)
-            messages.append(("sure", kind, model.send(data[:length])))
+            messages.append(("sure", kind, model.send(data[:length]), None))
             sent = model.command(code, command_kind)
             if sent is not None:
                 messages.append(("sure",) + sent)
@@ -277,7 +279,7 @@ def compare(ops_path, dump_path):
                 break
             got.pop(0)
             continue
-        status, kind, data = entry
+        status, kind, data = entry[:3]
         if status == "maybe" and (not got or got[0] == "reset"):
             continue
         if not got or got[0] == "reset":
@@ -305,18 +307,27 @@ def compare(ops_path, dump_path):
         if got_value != want_value:
             problems.append("logged value %d is %s, expected %s" % (position, got_value, want_value))
 
+    # tail shapes, (start offset, length) modulo 8, of messages that no reset may cut
+    shapes = {m[3] for m in want_messages if m[0] == "sure" and m[3] is not None}
+    missing = sorted(set((offset, length) for offset in range(8) for length in range(8)) - shapes)
+    if missing:
+        problems.append("no HASH_TAIL of offset and length %s modulo 8" % ", ".join("%d/%d" % m for m in missing))
+
     messages = sum(1 for m in want_messages if m[0] != "reset")
-    return problems, messages, len(want_logged)
+    return problems, messages, len(want_logged), len(shapes)
 
 
 def main():
     if len(sys.argv) != 3:
         print(__doc__)
         return 2
-    problems, messages, logged = compare(sys.argv[1], sys.argv[2])
+    problems, messages, logged, shapes = compare(sys.argv[1], sys.argv[2])
     for problem in problems[:30]:
         print("ERROR %s" % problem)
-    print("transcript model: %d messages and %d values compared, %d problems" % (messages, logged, len(problems)))
+    print(
+        "transcript model: %d messages and %d values compared, %d of 64 tail shapes, %d problems"
+        % (messages, logged, shapes, len(problems))
+    )
     return 1 if problems else 0
 
 

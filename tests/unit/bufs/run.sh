@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 # Unit tests of the DOE mailbox, the transcript store, the certificate store and the register slice.
-# BUFS_RTL may point at another copy of rtl/ (used to show that a broken copy fails).
+# BUFS_RTL may point at another copy of rtl/ (used to show that a broken copy fails),
+# and BUFS_OUT at another build folder.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 rtl=${BUFS_RTL:-$root/rtl}
 here=$root/tests/unit/bufs
 cases=$root/tests/cases/bufs
-out=$root/build/bufs
+out=${BUFS_OUT:-$root/build/bufs}
 mkdir -p "$out"
 
 passed=0

@@ -140,6 +140,10 @@ module tb_transcript;
         fail("sha_dig_ready in reset");
       end
     end else begin
+      // an idle link shows zeros, so no flag is left unknown after reset
+      if (!sha_msg_valid && {sha_msg_data, sha_msg_first, sha_msg_last, sha_msg_bytes, sha_msg_kind} != 71'd0) begin
+        fail("sha_msg_* not zero while sha_msg_valid is low");
+      end
       sha_msg_ready = ($urandom_range(99) < ready_pct) && sink_quota != 0;
       if (sha_msg_valid && sha_msg_ready) begin
         if (sink_quota > 0) begin
