@@ -1,0 +1,239 @@
+Himachal-SPDM specification
+===========================
+
+Himachal-SPDM is the SPDM responder and ECDSA P-384 engine of a CXL type-3
+memory controller. It takes SPDM requests from the DOE mailbox, builds the
+responses, keeps the transcript that the signatures cover, and signs with a
+P-384 point-multiply datapath. It is hardened as one flat block,
+``spdm_top``, on ASAP7 at 1.0 GHz, with about 50,000 placed cells and nine
+SRAM macros.
+
+The ports and registers are in the interface document. This document is the
+plan of the block: the units, the data flow, clocking and resets, the
+floorplan and power grid, and the main sizes. The chapters at the end give
+each unit in detail.
+
+Units and data flow
+-------------------
+
+Requests arrive as 32-bit words on the DOE request port and are written to
+the receive buffer. The responder control decodes each request, the
+transcript store appends it, and the response assembler builds the response
+into the transmit buffer, from which the mailbox sends it. Responses that
+need a signature or a key exchange start the point-multiply datapath, which
+takes the private key from the key-vault link and nonces from the DRBG
+link. The transcript store streams the covered messages to the chip's
+SHA-384 engine and takes back the 384-bit digest in six 64-bit beats. The
+register ring, on its own clock, gives boot firmware and tests access to
+the control and status registers, the certificate store and, in the debug
+state, the field-element memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - instance
+     - planned cells
+     - macros
+   * - DOE mailbox port
+     - ``spdm_doe_mbox``
+     - ``u_mbox``
+     - 2,500
+     - ``u_rx_ram``, ``u_tx_ram`` (fakeregfile_128x64)
+   * - response assembler
+     - ``spdm_rsp_asm``
+     - ``u_asm``
+     - 9,000
+     -
+   * - transcript store
+     - ``spdm_transcript``
+     - ``u_transcript``
+     - 2,000
+     - ``u_ram0``, ``u_ram1`` (fakeram_256x64)
+   * - certificate store
+     - ``spdm_cert_store``
+     - ``u_cert``
+     - 1,500
+     - ``u_ram0`` to ``u_ram2`` (fakeram_256x64)
+   * - Montgomery multiplier
+     - ``spdm_mont_mul``, ``spdm_mul_pe``
+     - ``u_pmul/u_mul``
+     - 20,000
+     -
+   * - modular add/subtract
+     - ``spdm_mod_addsub``
+     - ``u_pmul/u_addsub``
+     - 3,000
+     -
+   * - ladder sequencer
+     - ``spdm_ladder_seq``
+     - ``u_pmul/u_seq``
+     - 4,000
+     - ``u_pmul/u_fram0``, ``u_fram1`` (fakeregfile_64x64)
+   * - register ring node
+     - ``spdm_ring_node``
+     - ``u_ring``
+     - 3,000
+     -
+   * - responder control, key and nonce intake
+     - ``spdm_ctrl``
+     - ``u_ctrl``
+     - 2,000
+     -
+   * - clock gates, reset synchronizers, scan
+     - wrappers
+     -
+     - 3,000
+     -
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers ``spdm_ram_1r1w_128x64``, ``spdm_ram_sp_256x64``,
+``spdm_ram_1r1w_64x64``, ``spdm_clock_gate``, ``spdm_sync`` and
+``spdm_reset_sync``. Each RAM wrapper gates its macro's clock with its
+access enable, so a macro that is not accessed draws no clock power. The
+macro inside every wrapper is ``u_macro``. The project keeps its own
+behavioural models of the three macros, because the kit's models have other
+ports.
+
+Point-multiply datapath
+-----------------------
+
+The multiplier is a word-serial Montgomery multiplier with 32-bit digits
+and ``MUL_ELEMENTS`` processing elements (2 in this build, 1 to 3
+supported). Its digit schedule, pipeline stages, quotient stages and
+register replication are in the multiplier chapter. The sequencer runs
+fixed microprograms whose listing, slot map and cycle counts are in the
+microprogram chapter. All arithmetic is in the Montgomery domain with
+R = 2^384, and every stored field element is fully reduced.
+
+Every scalar multiplication takes the same number of cycles whatever the
+scalar. The scalar is first made a fixed 385-bit value by adding n or 2n,
+the ladder always runs 384 steps, and the conditional swap selects slot
+addresses from the scalar bit instead of branching.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - functional mode
+     - shift mode
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 4.0 ns, asynchronous to ``clk``
+     - 10 ns
+
+The two modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1
+and both clocks run at 100 MHz. Setup uncertainty is 30 ps on ``clk`` and
+120 ps on ``ring_clk``, and hold uncertainty is 10 ps on both.
+
+Each domain has its own reset, ``rst_n`` and ``ring_rst_n``. Each is
+asynchronous at its port and passes through a reset synchronizer in its
+own domain, whose output is used as a synchronous reset everywhere. The
+ring and the core meet only through the ring node's four-phase handshake.
+What a reset of one domain alone does, and each reset's minimum length, are
+in the ring chapter.
+
+Clock gates with their test enable on ``scan_en`` stop the multiplier's
+pipeline when no multiplication is in flight, each macro's clock when it is
+not accessed, and so the mailbox buffers when no transfer is pending. Full
+scan uses eight chains. Chains 0 to 6 hold the ``clk`` flops and chain 7
+the ``ring_clk`` flops, so no chain mixes clocks. The scan ports stand in
+the RTL with their outputs tied low, and the flops are swapped and stitched
+after placement.
+
+Floorplan
+---------
+
+The outline is an L whose bounding box is 1.6 times as wide as it is high.
+Its upper-right quarter is left to the controller's config-space block,
+which hosts the DOE capability. We build it as a rectangular die with that
+quarter covered by placement and routing blockages on every layer.
+
+The multiplier's elements take the north-west of the upper-left quarter,
+against the west and north edges and away from the inner corner, with the
+field-element macros on the west edge beside them and their pins facing
+east. The sequencer and the add/subtract unit lie south of them, with the
+key and DRBG pins on the west edge next to them. The transcript macros sit
+on the west edge of the lower strip, next to the SHA pins. The mailbox and
+its two buffers hold the inner corner of the L, where both notch edges and
+their pins meet, with the assembler and the responder control just south
+and west of it. The three certificate macros stand against the south-east
+corner with their pins toward the assembler, and the ring node sits at the
+south edge near the ring pins. A channel of at least 10 µm is kept free of
+macros around the inner corner for the mailbox wiring. Macros sit flush
+with the core edges, so no short row is left without a tap, with halos for
+their pin escape and hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - edge
+   * - DOE request
+     - notch, vertical edge
+   * - DOE response
+     - notch, horizontal edge
+   * - DOE control
+     - notch, at the inner corner
+   * - SHA message and digest, key vault, DRBG
+     - west
+   * - register ring, clocks, resets, scan
+     - south
+
+Size of the outline
+~~~~~~~~~~~~~~~~~~~
+
+The L covers three quarters of its bounding box. With W = 1.6 H, the L's
+area is 0.75 x 1.6 H^2 = 1.2 H^2. At a starting utilization u over the L,
+cell area A_cells and macro area A_macros, the L must hold
+(A_cells + A_macros) / u, so H = sqrt((A_cells + A_macros) / (1.2 u)).
+The nine macros take 4,541 µm² (five fakeram_256x64 of 16.72 x 42.0 µm, two
+fakeregfile_128x64 of 8.36 x 33.6 µm and two fakeregfile_64x64 of 8.36 x
+28.0 µm). The plan's first estimate of 7,400 µm² of cells gives, at 54%,
+22,100 µm² of L and a box of about 217 x 136 µm. The synthesized cell area
+sets the real figure; runs/ records it, and the outline is frozen with the
+RTL.
+
+Power grid
+----------
+
+Standard-cell rails are on M1 and M2, straps on M5 and M6, and the top
+mesh on M8 and M9, which carry nothing else. Signals route on M1 to M7.
+The block's supply pins are its M9 straps. The static drop is at most 3% on
+each rail, with each SRAM taken at 1.5 mW.
+
+Timing corners and margins
+--------------------------
+
+Timing is signed off at SS (0.63 V, 100 °C) and FF with extracted
+parasitics and 5% on-chip variation, in both modes. The main threshold
+flavour is LVT, and SLVT is at most 32% of the cells. The macros have only a
+typical view, and the kit's own cells are about 1.40 times slower at SS
+than at typical, so the constraints derate the macros' delays and checks
+late by 1.40 at SS and early by 0.75 at FF. Every figure that rests on the
+macros' views is an estimate.
+
+Port budgets count from the mean clock arrival at the port registers:
+350 ps on the DOE ports, whose neighbour abuts the notch, 550 ps on the
+SHA, key-vault and DRBG links, which cross the die, and 1.8 ns on the ring.
+
+.. include:: multiplier.rst
+
+.. include:: microprograms.rst
+
+.. include:: protocol.rst
+
+.. include:: mailbox.rst
+
+.. include:: control.rst
+
+.. include:: ring.rst

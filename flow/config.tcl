@@ -1,0 +1,54 @@
+# Layout settings of spdm_top, by stage
+
+# kit
+set flow_home /opt/orfs/flow
+if {[info exists ::env(FLOW_HOME)]} {
+  set flow_home $::env(FLOW_HOME)
+}
+set platform_dir $flow_home/platforms/asap7
+set site_name asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_L
+set macro_cells {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+set threads 8
+
+# Layout repairs add LVT cells only, so that the SLVT share stays where synthesis left it. As in
+# synthesis, no quarter-size cells, no flop without a scan twin and no latch.
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL}
+
+# inputs and results
+set netlist build/synth/spdm_top.v
+set sdc_file constraints/spdm_top.sdc
+set result_dir build/flow
+set report_dir build/flow/reports
+
+# floorplan
+set start_utilization 0.54
+set width_over_height 1.6
+set core_margin 1.080
+set macro_halo 2.0
+set macro_channel 8.0
+set corner_channel 10.0
+set notch_margin 0.1
+set tap_distance 25
+set pin_pitch 0.096
+set pin_length 0.192
+set horizontal_pin_layer M4
+set vertical_pin_layer M3
+
+# power grid
+set rail_width 0.018
+set strap_m5 {width 0.120 spacing 0.072 pitch 2.160 offset 1.500}
+set strap_m6 {width 0.288 spacing 0.096 pitch 4.320 offset 1.504}
+set mesh_m8 {width 1.600 spacing 1.200 pitch 20.000 offset 4.000}
+set mesh_m9 {width 1.600 spacing 1.200 pitch 20.000 offset 4.000}
+set supply_pin_layer M9
+
+# placement
+set place_density 0.65
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set scan_chain_count 8

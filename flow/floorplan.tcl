@@ -1,0 +1,178 @@
+# Floorplan: L outline, notch blockages, macros, taps and pins
+
+set stage floorplan
+
+source flow/config.tcl
+source flow/kit.tcl
+read_verilog $netlist
+link_design spdm_top
+read_sdc $sdc_file
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# die size from the netlist's area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# The die is 1.6 times as wide as it is high, its upper-right quarter is the notch, and the core
+# sits a margin inside the outer edges. Rows are added in pairs until cells and macros fill no
+# more than 54% of the core's L. Both halves of each side land on the row and site grids, so the
+# notch edges do too.
+set needed_area [expr {($cell_area + $macro_area) / $start_utilization}]
+set half_rows [expr {int(sqrt($needed_area / (0.75 * $width_over_height)) / 2 / $row_height)}]
+while {1} {
+  set height [expr {2 * $half_rows * $row_height}]
+  set half_sites [expr {int(ceil($width_over_height * $height / 2 / $site_width))}]
+  set width [expr {2 * $half_sites * $site_width}]
+  set l_area [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin)
+                    - ($width / 2 - $core_margin) * ($height / 2 - $core_margin)}]
+  if {$l_area >= $needed_area} break
+  incr half_rows
+}
+set notch_x [expr {$width / 2}]
+set notch_y [expr {$height / 2}]
+set core_right [expr {$width - $core_margin}]
+set core_top [expr {$height - $core_margin}]
+
+# the sizing, for the floorplan check
+file mkdir $report_dir
+set record [open $report_dir/floorplan.txt w]
+puts $record "cell_area_um2 $cell_area"
+puts $record "macro_area_um2 $macro_area"
+puts $record "l_area_um2 $l_area"
+close $record
+
+initialize_floorplan -site $site_name -die_area [list 0 0 $width $height] \
+  -core_area [list $core_margin $core_margin $core_right $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# notch: rows end at the notch's vertical edge
+set notch_x_dbu [expr {round($notch_x * $dbu)}]
+set notch_y_dbu [expr {round($notch_y * $dbu)}]
+set notch_sites [expr {$half_sites - round($core_margin / $site_width)}]
+foreach row [$block getRows] {
+  set origin [$row getOrigin]
+  if {[lindex $origin 1] < $notch_y_dbu} continue
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $notch_sites [$site getWidth]
+}
+
+# notch: blocked for placement and for routing on every layer
+# The routing blockage starts a spacing past the edge, so that the rails and pins on the edge stay legal.
+set width_dbu [expr {round($width * $dbu)}]
+set height_dbu [expr {round($height * $dbu)}]
+odb::dbBlockage_create $block $notch_x_dbu $notch_y_dbu $width_dbu $height_dbu
+set margin_dbu [expr {round($notch_margin * $dbu)}]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  odb::dbObstruction_create $block $layer [expr {$notch_x_dbu + $margin_dbu}] [expr {$notch_y_dbu + $margin_dbu}] \
+    $width_dbu $height_dbu
+}
+
+# macros
+# Field memory on the west edge beside the multiplier, transcript at the west end of the lower
+# strip, certificate store in the south-east corner, mailbox buffers on the notch edges. The
+# macros' pins are on their west side, so those on the west edge are mirrored to face east.
+# Placement snaps each macro onto its pin tracks, which can move it up by a few tens of nm, so
+# the stacked field-memory macro and the one under the notch keep a gap of that size.
+set ram_width 16.720
+set regfile_width 8.360
+set fram_height 28.000
+set mbox_ram_height 33.600
+set cert_pitch [expr {$ram_width + $macro_channel}]
+set left $core_margin
+set bottom $core_margin
+set macro_places [list \
+  u_pmul.u_fram0.u_macro      $left [expr {$core_top - $fram_height}] MY \
+  u_pmul.u_fram1.u_macro      $left [expr {$core_top - 2 * $fram_height - 0.1}] MY \
+  u_transcript.u_ram0.u_macro $left $bottom MY \
+  u_transcript.u_ram1.u_macro [expr {$left + $cert_pitch}] $bottom MY \
+  u_cert.u_ram2.u_macro       [expr {$core_right - $ram_width}] $bottom R0 \
+  u_cert.u_ram1.u_macro       [expr {$core_right - $ram_width - $cert_pitch}] $bottom R0 \
+  u_cert.u_ram0.u_macro       [expr {$core_right - $ram_width - 2 * $cert_pitch}] $bottom R0 \
+  u_mbox.u_rx_ram.u_macro     [expr {$notch_x - $regfile_width}] [expr {$core_top - $mbox_ram_height}] R0 \
+  u_mbox.u_tx_ram.u_macro     [expr {$notch_x + $corner_channel + $macro_halo}] [expr {$notch_y - $mbox_ram_height - 0.05}] R0]
+foreach {name x y orient} $macro_places {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins
+# Spread a group of ports at the pin pitch along one edge, centred on a span of it.
+proc ports_of {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  lsort -dictionary $names
+}
+
+proc spread_pins {names edge position from to layer} {
+  global pin_pitch pin_length
+  set length [expr {$pin_pitch * ([llength $names] - 1)}]
+  set along [expr {($from + $to - $length) / 2}]
+  foreach name $names {
+    if {$edge eq "vertical"} {
+      place_pin -pin_name $name -layer $layer -location [list $position $along] -pin_size [list $pin_length 0.024]
+    } else {
+      place_pin -pin_name $name -layer $layer -location [list $along $position] -pin_size [list 0.018 $pin_length]
+    }
+    set along [expr {$along + $pin_pitch}]
+  }
+}
+
+# west edge, between the transcript and field-memory macros: SHA, key vault, DRBG
+set west_from [expr {$bottom + 42.0 + $macro_halo}]
+set west_to [expr {$core_top - 2 * $fram_height - $macro_halo}]
+set west_ports [concat \
+  [ports_of {sha_msg_*}] [ports_of {sha_dig_*}] [ports_of {key_*}] [ports_of {rng_*}]]
+set edge_position [expr {$pin_length / 2}]
+spread_pins $west_ports vertical $edge_position $west_from $west_to $horizontal_pin_layer
+
+# south edge, between the transcript and certificate macros: clocks, resets and scan, then the ring
+set south_from [expr {$left + $cert_pitch + $ram_width + $macro_halo}]
+set south_to [expr {$core_right - $ram_width - 2 * $cert_pitch - $macro_halo}]
+set south_middle [expr {($south_from + $south_to) / 2}]
+spread_pins [ports_of {clk rst_n ring_clk ring_rst_n scan_en scan_in* scan_out*}] horizontal $edge_position \
+  $south_from $south_middle $vertical_pin_layer
+spread_pins [ports_of {ring_in_* ring_out_*}] horizontal $edge_position $south_middle $south_to $vertical_pin_layer
+
+# notch: control at the inner corner, requests up the vertical edge, responses along the horizontal edge
+set corner_x [expr {$notch_x - $pin_length / 2 - $notch_margin}]
+set corner_y [expr {$notch_y - $pin_length / 2 - $notch_margin}]
+spread_pins [ports_of {doe_abort doe_busy doe_error}] vertical $corner_x \
+  [expr {$notch_y + 0.5}] [expr {$notch_y + 0.5}] $horizontal_pin_layer
+spread_pins [ports_of {doe_req_*}] vertical $corner_x \
+  [expr {$notch_y + 1.0}] [expr {$core_top - $mbox_ram_height - $macro_halo}] $horizontal_pin_layer
+spread_pins [ports_of {doe_rsp_*}] horizontal $corner_y \
+  [expr {$notch_x + 1.0}] [expr {$notch_x + $corner_channel}] $vertical_pin_layer
+
+file mkdir $result_dir
+write_db $result_dir/1_floorplan.odb
+
+# the layout tool's own end-of-stage checks, where it has them
+if {[info exists ::env(FLOW_STAGE_CHECKS)]} {
+  source $::env(FLOW_STAGE_CHECKS)
+}

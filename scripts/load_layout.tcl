@@ -1,0 +1,79 @@
+# Reads the placed layout for the project's checks: kit views, then the DEF that the flow wrote
+
+source flow/config.tcl
+set layout_def $result_dir/6_place.def
+if {[info exists ::env(LAYOUT_DEF)]} {
+  set layout_def $::env(LAYOUT_DEF)
+}
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro $macro_cells {
+  read_lef $platform_dir/lef/$macro.lef
+}
+if {[info exists load_timing]} {
+  foreach flavour {LVT SLVT} {
+    foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz
+                   OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+      read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $flavour]
+    }
+  }
+  foreach macro $macro_cells {
+    read_liberty $platform_dir/lib/NLDM/$macro.lib
+  }
+}
+read_def $layout_def
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set failures 0
+
+proc fail {text} {
+  global failures
+  puts "FAIL $text"
+  incr failures
+}
+
+proc pass {text} {
+  puts "pass $text"
+}
+
+proc finish {name} {
+  global failures
+  if {$failures} {
+    puts "$name: $failures failed"
+    exit 1
+  }
+  puts "$name: all passed"
+  exit 0
+}
+
+# The clock port that reaches a pin, through buffers, inverters and clock gates.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
