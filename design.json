@@ -60,6 +60,12 @@
   "bench": {
     "top": "spdm_tb",
     "files": [
+      "tb/spdm_tb_pkg.sv",
+      "tb/spdm_tb_beat_source.sv",
+      "tb/spdm_tb_sha_engine.sv",
+      "tb/spdm_tb_doe_host.sv",
+      "tb/spdm_tb_ring_master.sv",
+      "tb/spdm_tb_port_checks.sv",
       "tb/spdm_tb.sv"
     ],
     "inc": [
@@ -70,7 +76,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ladder",
+      "+test=modmul",
+      "+test=doe",
+      "+test=resets",
+      "+test=reset_min",
+      "+test=links",
+      "+test=transcript",
+      "+test=debug",
+      "+test=points",
+      "+test=scalars",
+      "+test=exchange"
     ]
   },
   "spec": "doc/spec.rst",
