@@ -52,14 +52,16 @@ script that covers each finding.
        engine pads at the wrong place.
      - serious
      - ``sha_msg_bytes[2:0]``, first byte in bits 63:56.
-     - ``test=transcript``
+     - transcript unit test (every start offset and length modulo 8),
+       ``test=debug``, ``make test-long``
    * - R5
      - KEY_EXCHANGE_RSP announces 48 bytes of ResponderVerifyData that
        nothing returns.
      - serious
      - After the signature the transcript is sent again with kind VERIFY,
        and the key schedule returns the value as the next six digest beats.
-     - ``test=debug`` (verify step), ``make test-long``
+     - ``test=exchange`` (a whole KEY_EXCHANGE_RSP with ResponderVerifyData),
+       ``make test-long``
    * - R6
      - After a signed response, d·R mod n, k⁻¹, e and r sit in slots, and
        any ring master can read them.
@@ -116,7 +118,7 @@ script that covers each finding.
      - In the debug state, DOE requests run with a ring-loaded test key,
        and every ladder and exponentiation loop starts at a step set over
        the ring. The model does the same.
-     - ``test=debug``
+     - ``test=debug``, ``test=exchange``
    * - S2
      - After power-on the block discards the first digest up to its
        ``last`` and waits forever; the first key is lost too; the DRBG link
@@ -131,7 +133,7 @@ script that covers each finding.
      - serious
      - Overflow clears only the measurement messages and any KEY_EXCHANGE
        pair.
-     - ``test=transcript``
+     - ``test=transcript``, responder unit test (``log_rules``)
    * - S4
      - The DOE port's byte order is undefined; a block that reads the first
        byte from the top rejects every request.
@@ -144,4 +146,5 @@ script that covers each finding.
      - Abort drops the partial request and unsent words, stops the
        operation, erases its secrets and restores the transcript;
        ``doe_busy`` stays high until done.
-     - ``test=doe``
+     - ``test=doe``, ``test=links``, responder unit test (aborts at every
+       point of a request)
