@@ -230,6 +230,56 @@ other request but GET_MEASUREMENTS has emptied the measurement log. DRBG
 beats taken before the abort stay consumed. The mailbox drops the request
 itself, so the control does not release it.
 
+Every ``abort_req`` also empties the two-entry DRBG slice, whether a request
+is in hand or not. The slice takes beats ahead of the draw, so without this
+a beat taken on the link for the aborted request would come back in the
+next Nonce or scalar. After an abort a response therefore draws only beats
+taken on the link after the cycle of ``abort_req``.
+
+Abort time
+~~~~~~~~~~
+
+An abort ends when ``doe_busy`` falls, and most of it is CLEAR, which takes
+100 cycles. The point-multiply datapath has no abort input, so a program
+that is running always runs to its end, and the control starts CLEAR only
+after its ``pm_done``. With ``doe_abort`` high in cycle c, ``doe_busy`` is
+low again from the cycle in the table.
+
+============================================  =============================================
+the abort finds                               ``doe_busy`` low from
+============================================  =============================================
+no request in hand                            c+4
+a request and no running program              c+108
+a request still in its accept phase           up to 15 cycles later than c+108
+a running POINT_CHECK, KEYGEN, ECDH or CLEAR  106 cycles after that program's ``pm_done``
+a running SIGN                                107 cycles after its ``pm_done``, because the
+                                              digest it signs is acknowledged first
+============================================  =============================================
+
+The longest abort is one that meets a SIGN started in cycle c+1, the last
+cycle in which the control still starts a program. SIGN takes 1,242,200
+cycles with two processing elements (microprogram chapter, "Cycle counts"),
+so that abort ends at c+1,242,308, about 1.24 ms at 1 GHz. With another
+element count the figure follows SIGN's cycle count.
+
+A request that the mailbox has handed over but the control has not yet
+started also waits for what delays its start, a lock job or, in the debug
+state, a program started over the ring. Three more waits depend on the SHA
+engine and have no bound in the block. A transcript or pass beat already
+offered must be taken, a DHE message once started is sent whole, and a
+digest that the engine still owes (from HASH_TAIL or HASH_SESSION up to its
+use) is awaited and acknowledged. Each adds the engine's own latency to the
+figures above.
+
+The c+4, c+108 and 106-cycle figures were measured on the doe, links and
+debug runs of the top-level testbench, with the real datapath and a
+temporary monitor of ``doe_abort``, ``pm_done`` and ``doe_busy``. The
+106 cycles come from the KEY_EXCHANGE that the debug run aborts in KEYGEN.
+The accept-phase figure and the extra cycle of SIGN come from the abort,
+log_rules and abort_draw scenarios of the unit test, whose datapath model
+takes 61 cycles for CLEAR instead of 100, so only the differences carry
+over.
+
 Registers
 ---------
 
@@ -382,6 +432,9 @@ overflow           measurement pairs up to the transcript limit and past it
 keys               key-vault framing
 abort              abort while receiving, in KEYGEN, in SIGN and while the
                    response leaves
+abort_draw         abort in every cycle of an unsigned MEASUREMENTS from its
+                   last request word to past its last response word, with
+                   the DRBG at full rate, slow, and stalled after 0 to 3 beats
 debug              debug entry rules, test key, START_STEP, SEQ_START, CYCLES
 kex_log            a measurement log, then a KEY_EXCHANGE that empties it
 log_rules          which requests empty the log and which keep it, aborted
@@ -397,5 +450,19 @@ log_rules scenario fills the log until not even a count pair fits, sends
 one request, and then a count GET_MEASUREMENTS, which is answered only if
 the log was emptied. It also fills the tail to exactly 3,784 bytes and to
 one byte over, and aborts requests from one to 13 cycles after their last
-word, while they are being accepted. The arithmetic itself is covered by
-the datapath's own unit test and the top-level bench, not here.
+word, while they are being accepted.
+
+In abort_draw every aborted request is followed by a MEASUREMENTS and a
+GET_DIGESTS, which must both be answered. From the second cycle after
+``doe_abort`` until the next request word no response word may be offered,
+in any scenario. Where the DRBG keeps offering beats, the beats that an
+abort consumes depend on its cycle, so the Nonce of the next MEASUREMENTS is
+compared with the link instead of the model. It must be four consecutive
+beats, all taken after the abort. In the stalled sweep the bench withdraws
+the beats not yet taken when it aborts, and the next Nonce must be exactly
+the next four beats. The scenario fails unless its aborts reached the
+control while it fed each of the four Nonce beats, and came after every
+count of response words from 0 to 12.
+
+The arithmetic itself is covered by the datapath's own unit test and the
+top-level bench, not here.

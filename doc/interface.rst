@@ -115,7 +115,9 @@ starts in mid-frame, and the first value after power-on is taken. After a
 core reset the block drops digest beats until it has sent a complete
 message (``sha_msg_last`` accepted). A message beat with ``sha_msg_first``
 also cancels any partly collected digest. The DRBG link has no framing and
-nothing is dropped there, since every beat is independent.
+nothing is dropped after a reset, since every beat is independent. Beats
+that the block has taken stay consumed: an abort drops the (at most two)
+beats it holds but has not used, and never reuses them.
 
 Register ring
 -------------

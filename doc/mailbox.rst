@@ -183,6 +183,14 @@ high, ``tx_ready`` low), so the protocol units can finish their own abort
 without waiting for the port. A second ``doe_abort`` before ``abort_done``
 adds nothing.
 
+The response side also stays closed until ``abort_done``. An ``rsp_start``
+from cycle c+1 up to the cycle before ``abort_done`` is ignored, and one in
+the cycle of ``abort_done`` is taken. This matters because the units see
+``abort_req`` a cycle late and the assembler's ``rsp_start`` comes from a
+register. A start issued for the aborted request just after the flush would
+otherwise open a new object, send its two header DWORDs and then wait for
+words that never come, so that no later response could start.
+
 Reset
 ~~~~~
 
@@ -450,8 +458,9 @@ lint                      each unit with ``verilator --lint-only -Wall``, no wai
                           under back-pressure, 5,000- and 4,093-byte responses through
                           a full FIFO, both directions at once, abort in mid-request
                           (with a second pulse), in mid-response and with a held
-                          request, a release with nothing held, ``engine_busy``,
-                          reset in mid-traffic
+                          request, ``rsp_start`` in every cycle from ``abort_req``
+                          to the one before ``abort_done``, a release with nothing
+                          held, ``engine_busy``, reset in mid-traffic
 ``tb_transcript``         replays ``tests/cases/bufs/transcript_ops.txt`` with random
                           gaps and back-pressure and logs the link, and
                           ``check_transcript.py`` compares every message byte for byte

@@ -618,10 +618,12 @@ module spdm_ctrl (
   assign key_clear = (state == JOB_DEBUG_WAIT) & pm_done;
   assign test_load = (state == JOB_TEST_KEY) & fm_ack;
 
+  // Every abort empties the slice. Beats taken on the link before the abort count as
+  // consumed, so they must not come back in the next response.
   spdm_skid #(.WIDTH(64)) u_rng_skid (
     .clk       (clk),
     .rst_n     (rst_n),
-    .flush     (1'b0),
+    .flush     (abort_req),
     .in_valid  (rng_valid),
     .in_ready  (rng_ready),
     .in_data   (rng_data),

@@ -84,6 +84,7 @@ module spdm_doe_mbox (
   logic [31:0] send_data;
   logic        send_last;
   logic        rsp_port_done;
+  logic        rsp_begin;
 
   // abort
   always_ff @(posedge clk) begin
@@ -184,11 +185,16 @@ module spdm_doe_mbox (
   assign doe_busy = busy_q | ~rst_n;
 
   // response
+  // The protocol units see abort_req a cycle late and the assembler's rsp_start is registered,
+  // so a start can still arrive after the flush. It is ignored until abort_done, because
+  // otherwise it would open a new object for the aborted response.
+  assign rsp_begin = rsp_start & ~aborting_next;
+
   spdm_mbox_tx u_tx (
     .clk            (clk),
     .rst_n          (rst_n),
     .flush          (flush),
-    .rsp_start      (rsp_start),
+    .rsp_start      (rsp_begin),
     .rsp_bytes      (rsp_bytes),
     .rsp_idle       (rsp_idle),
     .rsp_finished   (rsp_done),

@@ -364,6 +364,60 @@ def aborted_abort(scenario, payload, mode, point, beats, messages):
     scenario.emit_sha(record)
 
 
+def abort_draw():
+    """doe_abort in every cycle of an unsigned MEASUREMENTS, from the last request word on.
+
+    Three sweeps: the DRBG at full rate, the DRBG with 12 idle cycles after
+    every beat, and a draw that stalls after 0, 1, 2 or 3 beats because no
+    more are offered. The first two run past the last response word. In them
+    the beats that an abort consumes depend on its cycle, so the next
+    MEASUREMENTS has its Nonce compared with the DRBG link instead of the model.
+    In the third the bench withdraws the beats not yet taken when it aborts,
+    so the next Nonce must be exactly the next four beats. A GET_DIGESTS after
+    each pair empties the log again.
+    """
+    scenario = new_scenario(26)
+    ready(scenario)
+    negotiate(scenario)
+    request = requests.get_measurements(0)
+
+    def aborted(delay, drawn):
+        snapshot = scenario.responder.snapshot()
+        before = len(scenario.drbg.beats)
+        scenario.responder.abort(snapshot, drawn=drawn, request=request)
+        aborted_abort(scenario, request, 4, delay, scenario.drbg.beats[before:], [])
+
+    def measure(drawn_field):
+        record = scenario.exchange(request)
+        assert record.response[1] == 0x60 and not record.sha_messages
+        if drawn_field:
+            scenario.emit("drawn_field", NONCE_WORD)
+        scenario.exchange(requests.get_digests())
+
+    for gap, sweep in ((0, 64), (12, 72)):
+        scenario.emit("rng_gap", gap)
+        for delay in range(1, sweep + 1):
+            aborted(delay, 4)
+            measure(True)
+        scenario.emit("abort_cover", RESPONSE_WORDS)
+
+    scenario.emit("rng_gap", 0)
+    scenario.emit("rng_withdraw", 1)
+    for offered in range(4):
+        for delay in range(1, 49):
+            aborted(delay, offered)
+            measure(False)
+    scenario.emit("rng_withdraw", 0)
+    scenario.emit("abort_cover", HEADER_WORDS + 1)
+    return scenario
+
+
+# the count-only MEASUREMENTS: 2 DOE header DWORDs, 42 bytes, the Nonce from byte 8
+HEADER_WORDS = 2 + 8 // 4
+NONCE_WORD = HEADER_WORDS
+RESPONSE_WORDS = 2 + 11
+
+
 def kex_log():
     """Unsigned measurements, then KEY_EXCHANGE, then a signed measurement."""
     scenario = new_scenario(20)
@@ -623,6 +677,7 @@ SCENARIOS = {
     "overflow": overflow,
     "keys": keys,
     "abort": abort,
+    "abort_draw": abort_draw,
     "kex_log": kex_log,
     "debug": debug,
     "log_rules": log_rules,

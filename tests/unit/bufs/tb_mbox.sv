@@ -414,15 +414,16 @@ module tb_mbox;
     end
   endtask
 
-  // abort model: report the operation stopped after a while
+  // abort model: report the operation stopped after a while, or after abort_hold cycles
   int abort_count = 0;
+  int abort_hold = 0;
 
   always @(negedge clk) begin
     if (rst_n && abort_req) begin
       abort_count++;
       fork
         begin
-          automatic int delay = $urandom_range(2, 12);
+          automatic int delay = (abort_hold != 0) ? abort_hold : $urandom_range(2, 12);
           repeat (delay) begin
             @(negedge clk);
             if (doe_req_ready) begin
@@ -670,6 +671,27 @@ module tb_mbox;
       wait_response_done(2000);
     end
     scenario_end("abort_mid_response");
+
+    // The units see the abort late, so rsp_start can come in any cycle from abort_req to the
+    // cycle before abort_done. It must open no object.
+    rsp_ready_pct = 100;
+    abort_hold = 6;
+    for (int offset = 0; offset < 6; offset++) begin
+      pulse_abort();
+      repeat (offset) @(negedge clk);
+      rsp_start = 1'b1;
+      rsp_bytes = 16'd24;
+      @(negedge clk);
+      rsp_start = 1'b0;
+      repeat (20) @(negedge clk);
+      if (!rsp_idle || tx_ready || doe_busy) begin
+        fail($sformatf("rsp_start %0d cycles after abort_req opened a response", offset));
+      end
+    end
+    abort_hold = 0;
+    send_response(21);
+    wait_response_done(2000);
+    scenario_end("start_during_abort");
 
     // abort while a complete request waits in the buffer
     release_delay_max = 200;

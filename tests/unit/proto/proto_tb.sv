@@ -578,6 +578,10 @@ module proto_tb;
   logic [63:0] rng_beats [$];
   logic        response_stall = 1'b0;
   int          rng_taken = 0;
+  int          rng_gap = 0;
+  int          rng_wait = 0;
+  logic        rng_withdraw = 1'b0;
+  logic [63:0] rng_stream [$];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -602,16 +606,107 @@ module proto_tb;
         {key_first, key_last, key_data} <= key_beats[0];
       end
 
+      // rng_gap idle cycles after every beat taken
       if (rng_valid && rng_ready) begin
-        void'(rng_beats.pop_front());
+        rng_stream.push_back(rng_beats.pop_front());
         rng_taken <= rng_taken + 1;
+        rng_wait = rng_gap;
+      end else if (rng_wait != 0) begin
+        rng_wait = rng_wait - 1;
       end
-      rng_valid <= rng_beats.size() != 0;
+      // with rng_withdraw, beats not yet taken are withdrawn at doe_abort
+      if (doe_abort && rng_withdraw) begin
+        rng_beats.delete();
+      end
+      rng_valid <= rng_beats.size() != 0 && rng_wait == 0;
       if (rng_beats.size() != 0) begin
         rng_data <= rng_beats[0];
       end
     end
   end
+
+  // ------------------------------------------------------------------
+  // aborts: the port stays silent from the second cycle after doe_abort until
+  // the next request word, and beats taken before it never come back
+  logic        abort_delayed;
+  logic        abort_flushed;
+  logic        response_closed = 1'b0;
+  logic        closed_fault_seen = 1'b0;
+  int          abort_mark = 0;
+  int          abort_at_beat [0:4];
+  int          abort_at_words [0:15];
+
+  task automatic clear_abort_cover();
+    for (int bin = 0; bin <= 4; bin++) abort_at_beat[bin] = 0;
+    for (int bin = 0; bin <= 15; bin++) abort_at_words[bin] = 0;
+  endtask
+
+  initial clear_abort_cover();
+
+  always @(posedge clk) begin
+    abort_delayed <= doe_abort;
+    abort_flushed <= abort_delayed;
+    if (abort_delayed) begin
+      abort_mark <= rng_stream.size();
+    end
+    if ((abort_flushed || response_closed) && doe_rsp_valid && !closed_fault_seen) begin
+      fail("a response word is offered after doe_abort");
+      closed_fault_seen = 1'b1;
+    end
+    if (abort_flushed) begin
+      response_closed <= 1'b1;
+    end
+    if (doe_req_valid && doe_req_ready) begin
+      response_closed <= 1'b0;
+      closed_fault_seen = 1'b0;
+    end
+
+    // where the abort reaches the control, for the coverage check
+    if (abort_req) begin
+      if (u_ctrl.state == 1 && u_ctrl.step_action == 5'd4) begin
+        abort_at_beat[u_ctrl.index[2:0]]++;
+      end
+      if (response_words.size() <= 15) begin
+        abort_at_words[response_words.size()]++;
+      end
+    end
+  end
+
+  // every DRBG beat of a draw, and every response word count below `words`, met by an abort
+  task automatic check_abort_cover(input int words);
+    string counts;
+    counts = "";
+    for (int bin = 0; bin <= 4; bin++) counts = {counts, $sformatf(" %0d", abort_at_beat[bin])};
+    counts = {counts, " /"};
+    for (int bin = 0; bin <= words; bin++) counts = {counts, $sformatf(" %0d", abort_at_words[bin])};
+    $display("aborts by DRBG beat 0 to 4 and by response words 0 to %0d:%s", words, counts);
+    for (int bin = 0; bin < 4; bin++) begin
+      checks++;
+      if (abort_at_beat[bin] == 0) fail($sformatf("no abort reached the control while it fed DRBG beat %0d", bin));
+    end
+    for (int bin = 0; bin < words; bin++) begin
+      checks++;
+      if (abort_at_words[bin] == 0) fail($sformatf("no abort came after exactly %0d response words", bin));
+    end
+    clear_abort_cover();
+  endtask
+
+  // A field drawn after the last abort: `offset` is its first response DWORD. It must be four
+  // consecutive beats of the link, all taken after the abort.
+  task automatic check_drawn_field(input logic [31:0] words [$], input int offset);
+    logic [255:0] field;
+    logic found;
+    for (int word = 0; word < 8; word++) begin
+      field[255 - 32 * word -: 32] = {words[offset + word][7:0], words[offset + word][15:8],
+                                      words[offset + word][23:16], words[offset + word][31:24]};
+    end
+    found = 1'b0;
+    for (int first = abort_mark; first + 4 <= rng_stream.size(); first++) begin
+      found |= field == {rng_stream[first], rng_stream[first + 1], rng_stream[first + 2], rng_stream[first + 3]};
+    end
+    checks++;
+    if (!found) fail($sformatf("drawn field %h is not four consecutive DRBG beats taken after the abort", field));
+  endtask
 
   // ------------------------------------------------------------------
   // register port
@@ -741,6 +836,7 @@ module proto_tb;
     int last_seen;
     logic no_response;
     logic signing;
+    int drawn_offset;
     exchange_number = int'(first_values[at]);
     at++;
     while (tags[at] == "rng_beat") begin
@@ -775,6 +871,11 @@ module proto_tb;
           at++;
         end
       end
+    end
+    drawn_offset = -1;
+    if (tags[at] == "drawn_field") begin
+      drawn_offset = int'(first_values[at]);
+      at++;
     end
     queue_sha(at);
 
@@ -850,7 +951,12 @@ module proto_tb;
         fail($sformatf("response has %0d words, expected %0d", response_words.size(), expected.size()));
       end
       for (int word = 0; word < expected.size() && word < response_words.size(); word++) begin
-        expect_equal({32'd0, response_words[word]}, {32'd0, expected[word]}, $sformatf("response word %0d", word));
+        if (drawn_offset < 0 || word < drawn_offset || word >= drawn_offset + 8) begin
+          expect_equal({32'd0, response_words[word]}, {32'd0, expected[word]}, $sformatf("response word %0d", word));
+        end
+      end
+      if (drawn_offset >= 0 && response_words.size() >= drawn_offset + 8) begin
+        check_drawn_field(response_words, drawn_offset);
       end
     end
     wait_idle(400000);
@@ -1070,6 +1176,18 @@ module proto_tb;
         end
         "core_reset": begin
           core_reset();
+          at++;
+        end
+        "rng_gap": begin
+          rng_gap = int'(first_values[at]);
+          at++;
+        end
+        "rng_withdraw": begin
+          rng_withdraw = first_values[at][0];
+          at++;
+        end
+        "abort_cover": begin
+          check_abort_cover(int'(first_values[at]));
           at++;
         end
         "exchange": begin
