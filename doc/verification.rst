@@ -131,11 +131,25 @@ by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
      - the requester's point is checked before any response word leaves
    * - ``scalars``
      - range checks of vault keys and DRBG candidates
+   * - ``ladder``
+     - single ladder steps from the model's states, for scalar bits 0 and 1,
+       bit-exact and of constant cycle count
+   * - ``reset_min``
+     - both resets at their minimum length, alone and together, in each
+       phase of a ring read and write, and an access right after
+   * - ``links``
+     - framing of the key, digest and DRBG links across resets and aborts,
+       the first values after power-on, and a stray digest beat
+   * - ``debug``
+     - a signed MEASUREMENTS from the debug state against the model, what
+       the ring can read after it, debug entry and an abort in KEY_EXCHANGE
+   * - ``exchange``
+     - a whole KEY_EXCHANGE_RSP from the debug state, ResponderVerifyData
+       included
 
-The runs ``ladder``, ``reset_min``, ``links``, ``debug`` and ``exchange`` are
-named in the testbench but have no body yet, and each fails until it is
-written. The runs that sign-off executes are the ``bench`` entry of
-``design.json``.
+The runs that sign-off executes are the ``bench`` entry of ``design.json``.
+All twelve together simulate for about 5 s, and the longest takes about
+46,000 cycles.
 
 Sign-off checks
 ---------------
