@@ -60,38 +60,93 @@ product cycles against 144 for two and 288 for one.
 Pipeline
 --------
 
-Every multiplier pipeline register carries its stage in its name. The
-estimates below use 40 to 60 ps a full adder, 25 to 35 ps a 2:1 mux and
-70 ps for clock-to-output and setup at SS, and the macros' derated 305 ps.
-The last column is the worst setup slack of an unplaced run at two elements
-(see Verification), with ideal clocks and no wires, so it only ranks the
-stages.
+Every register of the product and quotient pipelines carries its stage in
+its name, from ``st1_`` to ``st6_`` and ``stq1_``, ``stq2_``. The port and
+issue registers before st1 (``rd0_*``, ``rd1_*``, ``a_odd_copy``,
+``issue_*``), the b buffer, the control counters and the final passes are not
+pipeline stages and carry no such prefix.
 
-======  ========================================================  ========  =========
-stage   contents                                                  estimate  unplaced
-                                                                            slack
-======  ========================================================  ========  =========
-st1     a digit from the macro (digit select), or the Booth code  360 ps    569 ps
-        of each element's b or m digit, selected from the b
-        buffer or the modulus constants
-st2     broadcast digit, a(i) from st1 or q from the quotient     360 ps    526 ps
-        stages through a 32-bit prefix adder; Booth selects
-st3     Booth rows 0 to 5 and their sum in two rows               340 ps    555 ps
-st4     rows 6 to 11 added, from the digit and selects passed on  340 ps    578 ps
-st5     rows 12 to 16 and the sign constant added; the product    340 ps    592 ps
-        in two rows
-st6     accumulator: keep or drop the low digit, place the        250 ps    607 ps
-        product at its digit, 4:2 compression
-stq1    new low digit (carry-propagate add of two accumulator     400 ps    485 ps
-        rows and the low product digit)
-stq2    times n' as nine shifted rows, or times 1 for p, in two   350 ps    557 ps
-        rows
-======  ========================================================  ========  =========
+Each element multiplies its own digit b(j) or m(j) by the broadcast digit
+a(i) or q(i). The broadcast digit is Booth-recoded (radix 4) by every element
+in st2, and the element's digit is the multiplicand of the rows. Recoding in
+st2 rather than st1 puts it behind the quotient adder, where the stage has
+room, and leaves st1 with the operand selection alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - contents
+     - worst path at placement
+     - slack
+   * - st1
+     - a's digit from the read word (digit select), or each element's digit
+       from the b buffer or the modulus constants
+     - the sequencer's constant index through the point-multiply unit's
+       constant table into ``st1_a``
+     - 324.6 ps
+   * - st2
+     - broadcast digit, a(i) from st1 or q(i) as the sum of stq2's two rows
+       (Brent-Kung); its Booth code in each element
+     - ``stq2_carry`` through the adder and the recoding into
+       ``st2_two_later``
+     - 342.5 ps
+   * - st3
+     - Booth rows 0 to 5 and their sum in two rows
+     - ``st2_neg_copy`` into ``st3_sum``
+     - 312.9 ps
+   * - st4
+     - rows 6 to 11 added, from the digit and selects passed on
+     - ``st3_neg_copy`` into ``st4_sum``
+     - 295.7 ps
+   * - st5
+     - rows 12 to 16 and the sign constant added; the product in two rows
+     - ``st4_neg_copy`` into ``st5_sum``
+     - 329.7 ps
+   * - st6
+     - accumulator: keep or drop the low digit, place the product at its
+       digit, 4:2 compression; in element 0 the carry out of the low digit's
+       next value
+     - ``st5_sum`` through the compression and the carry tree into
+       ``st6_drop_carry``
+     - 246.4 ps
+   * - stq1
+     - new low digit: two compression levels of the accumulator's digit 1,
+       the product's low digit and the drop carry, then a Kogge-Stone adder
+     - ``st5_sum`` into ``stq1_value_copy``
+     - 308.3 ps
+   * - stq2
+     - times n' as nine shifted rows and the frame's constant, in two rows;
+       for p the low digit and the constant
+     - ``stq1_value_copy`` through five compression levels into
+       ``stq2_sum``
+     - 348.4 ps
+
+The slacks are the worst setup slack at the data pins of each stage's
+registers, at two elements, from the placement described under
+Verification. Apart from st6, every stage's worst path arrives 587 to 637 ps
+after the clock edge, and those slacks lie within 52.7 ps of each other. In
+that placement st6's worst path starts at a product bit of element 0 whose
+st5 register stands about 50 µm from the accumulator columns that it feeds,
+which costs it about 100 ps, so the stages span 102.1 ps and the spread check
+fails.
+
+Synthesis builds each path only as fast as the clock asks and spends the
+rest on area, so a carry chain written as gates comes out as a ripple chain
+as long as the whole stage. The first placements showed st2 and stq1 about
+200 ps behind the other stages for that reason. The three carry trees of the
+quotient path therefore keep their group signals (``(* keep *)``), and each
+is the form that fits the time left in its stage: Kogge-Stone in stq1, after
+two compression levels, Brent-Kung in st2, ahead of the recoding, and a
+binary carry tree in st6, after the 4:2 compression. The last two rows of
+stq2's tree are kept as well, so that the frame's constant, which comes from
+a table about as deep as four compression levels, joins the tree at its last
+level.
 
 Each element spreads its 17 radix-4 Booth rows over three stages, six rows a
 stage, so st3 to st5 each hold a partial-product group and four levels of
-3:2 compression. The digit and the selects of the later rows travel along
-with the sums. A row carries its inverted sign bit in place of its sign
+3:2 compression. The multiplicand and the selects of the later rows travel
+along with the sums. A row carries its inverted sign bit in place of its sign
 extension, and the sixteen constants this leaves are folded into one,
 0x5555_5556 · 2^32, so that the two product rows out of st5 always sum to
 exactly a·b + 2^64. Nothing negative ever reaches the accumulator, and no
@@ -109,21 +164,23 @@ Quotient digit
 --------------
 
 The accumulate of a(i)·b(0) in cycle t+3 also loads stq1 with the new low
-digit. stq2 multiplies it by m' at the end of t+4, st2 adds stq2's two rows
-and holds q(i) at the end of t+5, and q(i)·m(0) starts its partial products
-in cycle t+6. Since the p and n paths take the same stages, the schedule is
-the same for both moduli. With two elements the six a(i)·b products fill
-exactly the cycles t to t+5, so the eighth latency cycle is not spent. With
-one element q(i) waits six cycles, and with three elements the deferred
-products fill the gap.
+digit t, the dropped digit's carry included. stq2 multiplies it by m' at the
+end of t+4, st2 adds stq2's two rows and holds q(i) at the end of t+5, and
+q(i)·m(0) starts its partial products in cycle t+6. Since the p and n paths
+take the same stages, the schedule is the same for both moduli. With two
+elements the six a(i)·b products fill exactly the cycles t to t+5, so the
+eighth latency cycle is not spent. With one element q(i) waits six cycles,
+and with three elements the deferred products fill the gap.
 
-The accumulator's low digit includes the bias described below, and the carry
-out of the dropped digit is not yet in stq1. stq2 adds both as constants and
-a single bit, so
+The accumulator's low digit includes the bias described below, so
 
-   q(i) = (stq1 + c - 2(i-1))·m' mod 2^32
+   q(i) = (t - 2(i-1))·m' mod 2^32
 
-where c is the carry out of the dropped digit (frame 0 has neither term).
+(frame 0 has no bias term). For n the three negative terms of
+n' = 2^0 + 2^2 + 2^6 - 2^10 - 2^13 + 2^20 + 2^23 + 2^27 - 2^29 are inverted
+rows, and their +1s and the bias term make one constant per frame. For p,
+stq2 holds t and the constant -2(i-1) as its two rows. The bias digits are
+even, so that constant fits the carry row, whose bit 0 is always clear.
 
 Accumulator
 -----------
@@ -143,10 +200,16 @@ bias: 2 at every digit from 2 to 13 of each frame, moved down with the
 drops. Its low digit in frame i is 2(i-1) for i ≥ 1 and 0 in frame 0. The
 value stays below 2^419 (T below 2^417 within a frame, the bias below
 2^418), so the rows are exact. When the low digit is dropped at the start of
-frame i, its two rows sum to d = 2(i-2) (0 for frame 1), or to d + 2^32 if a
-carry belongs to the next digit. An equality test of the rows against d,
-which needs no carry chain, gives that carry, and it goes into bit 0 of the
-carry row.
+frame i, its two rows sum to 2(i-2) (0 for frame 1), or to that plus 2^32 if
+a carry belongs to the next digit. That carry is the carry out of the 32-bit
+sum of the two rows.
+
+Element 0 finds it a cycle ahead. In every accumulate cycle a carry tree over
+the low digit's next value, as the 4:2 compression leaves it, loads
+``st6_drop_carry``. In the cycle that drops the digit, that register goes
+into bit 0 of the carry row, which is free, and into stq1's low digit. Both
+uses are gated with the drop of that cycle, so a value left by a
+multiplication that a reset cut short never enters the next one.
 
 The first product of each frame drops the previous frame's low digit. With
 one or two elements the last product of frame 11 drops it together with its
@@ -244,7 +307,8 @@ gate                    enabled
 ``u_pipeline_gate``     while ``busy``, for st1 to st5, the copies and
                         the final passes
 ``u_accumulator_gate``  from the clear in cycle 7 to the last accumulate,
-                        so the accumulator holds still for the passes
+                        for st6, so the accumulator holds still for the
+                        passes
 ``u_operand_gate``      the cycle a's word arrives, for ``st1_a``
 ``u_quotient1_gate``    the accumulate of each a(i)·b(0), for stq1
 ``u_quotient2_gate``    the cycle after, for stq2, so that q(i-1) stays
@@ -255,10 +319,14 @@ gate                    enabled
 Register replication
 --------------------
 
-No register of the multiplier may drive more than 24 loads. The broadcast
-digit, the Booth selects and the accumulator controls would drive hundreds,
-so each is held in copies with a fixed group of loads, and every such
-register's name ends in ``_copy``. Synthesis must keep them.
+No register of the multiplier may drive more than 24 loads after placement.
+The broadcast digit's code, the element's digit, the operand selects and the
+accumulator controls would drive hundreds, so each is held in copies with a
+fixed group of loads, and every such register's name ends in ``_copy``.
+Synthesis keeps every register as written, copies included. In the placed
+netlist a multiplexer's select often reaches two or three pins of one cell,
+and scan stitching adds a load to every flop, so a copy is sized for about
+eight multiplexers or sixteen AND terms.
 
 .. list-table::
    :header-rows: 1
@@ -266,12 +334,15 @@ register's name ends in ``_copy``. Synthesis must keep them.
    * - register
      - copies
      - loads of a copy
-   * - ``st2_digit_copy``, ``st3_digit_copy``, ``st4_digit_copy``
-     - one per element and stage
-     - 13 (six rows, 2 each, and the next copy)
+   * - ``st2_operand_copy``, ``st3_operand_copy``
+     - 2 per element and stage
+     - three rows and the next copy
+   * - ``st4_operand_copy``
+     - one per element
+     - rows 12 to 16
    * - ``st2_one_copy``, ``st2_two_copy``, ``st2_neg_copy``, and likewise in st3 and st4
      - 2 per row, one per half row
-     - up to 19
+     - up to 17 bits
    * - ``st5_low_copy``, ``st5_high_copy``
      - 4 per digit
      - 16 (8 bits of 2 rows)
@@ -281,24 +352,37 @@ register's name ends in ``_copy``. Synthesis must keep them.
    * - ``st4_keep_copy``, ``st4_shift_copy``
      - one per 16 st5 copies
      - 16
-   * - ``issue_b_select_copy``, ``issue_p_select_copy``, ``issue_n_select_copy``
+   * - ``issue_b_select_copy``
+     - 4 per element and digit, one per byte
+     - 8
+   * - ``issue_p_select_copy``, ``issue_n_select_copy``
      - 2 per element and digit
-     - 16
-   * - ``st1_use_a_copy``, ``a_odd_copy``
-     - 4
-     - 8 muxes
+     - up to 16, fewer where the constant has zeros
+   * - ``a_odd_copy``, ``st1_use_a_copy``
+     - 8
+     - 4 multiplexers
    * - ``stq1_value_copy``
      - 2
      - about 15
+   * - ``stq1_frame_copy``
+     - 4, one for each third of n's constant table and one for p's
+     - a third of n's table, or p's whole table, which is simple
    * - ``quotient_modulus_copy``
-     - 8
-     - 8 muxes
-   * - ``final_select_copy``
-     - 8 per word
      - 16
+     - 4 multiplexers
+   * - ``final_select_copy``
+     - 16 per word
+     - 8 (4 bits of 2 rows)
    * - ``final_reduce_copy``
      - 8
-     - 8 muxes
+     - 8 multiplexers
+
+At placement the most loads on any of these is 22, on the ``neg`` selects.
+The frame copies first split each table in halves, and synthesis then moved
+most of n's decoding onto one copy, which reached 25 loads. The one register
+over the limit is ``wr_en``, with 144 loads: it is an output port, and its
+loads are the write multiplexers of the field memory in the point-multiply
+unit, so it cannot be replicated inside the multiplier.
 
 Verification
 ------------
@@ -318,18 +402,32 @@ the first idle cycle, and resets in the middle of a multiplication.
 
 The run of this revision passed all 99 checks at each element count (96
 cases, a rerun after the reset and two reset checks), with ``done`` in cycles
-309, 165 and 120. The same bench also passed in the four-state simulator.
-Three deliberately broken copies of the RTL (a wrong quotient constant, no
-carry out of the dropped digit, the writes one cycle late) each made it fail.
-A Yosys 0.69 ``synth`` of ``spdm_mont_mul`` alone, mapped to the ASAP7 LVT
-cells, gave about 14,900, 19,200 and 23,800 cells at 1, 2 and 3 elements,
-with about 2,860 registers at 2 elements. The slacks in the stage table come
-from a second Yosys run at 2 elements that maps the logic without
-restructuring it (the default run turns the prefix adders into ripple
-chains), timed by OpenSTA 3.1.0 with the SS LVT libraries, a 1 ns clock and
-the macros' read data 305 ps after the edge. The final passes had 383 ps of
-slack. Yosys merges equal registers, copies included, so that run can not
-check the fanout limit, and st6's slack leaves out paths from the merged
-accumulate controls. The stage slacks there spread over about 120 ps, from
-stq1 to st6, against the 80 ps allowed, and the placed fanout and
-stage-spread checks decide both limits.
+309, 165 and 120. The same bench passed in the four-state simulator at all
+three counts. Four deliberately broken copies of the RTL each failed between
+87 and 97 of the 99 checks at every count: a wrong quotient constant, no
+carry out of the dropped digit, the writes one cycle late, and the st2 adder
+without its last level. The point-multiply unit's test
+(``tests/unit/pmul/run.sh``) passed all 24 cases with this multiplier.
+
+The placed figures come from one run of this revision at two elements, with
+the layout scripts as they stood in the work tree: synthesis of the whole
+block, the layout stages through detailed placement on four threads, and
+``scripts/check_multiplier.tcl``. Synthesis gave the multiplier 15,010
+cells, 3,522 of them registers (``scripts/count_cells.py``). The block placed
+with no failing setup endpoint (worst slack +57.7 ps), and the equivalence
+checker proved the placed netlist equal to the RTL. The check failed its
+fanout on ``wr_en`` alone and its spread on st6 (102.1 ps, table above).
+
+Placement moves these slacks more than the logic does, because the stage
+paths have some 300 ps of slack and the placer keeps only late paths short.
+One long wire is the product bit into st6 described above. The other is the
+end of a scan chain: the chains are stitched so that they end in the north
+of the die, where the multiplier lies, and the last flop of a chain drives
+the ``scan_out`` pin on the south edge over about 80 µm of wire with no
+repeater, which adds about 80 ps to any path that starts there. Where that
+flop was an stq2 register, st2 lost 80 to 100 ps. In eight placements of
+this netlist and of one that differed only in how the frame copies split n's
+table, the spread was 32.2 to 45.7 ps in three and 77.3 to 102.1 ps in the
+other five. We traced three of those five, and each had one of these two
+wires on a stage's worst path. The multiplier was not synthesized at 1 or 3
+elements for this revision.

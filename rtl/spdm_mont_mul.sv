@@ -104,8 +104,9 @@ module spdm_mont_mul #(
     return (frame < 1) ? 32'd0 : 32'(2 * frame - 2);
   endfunction
 
-  // q(i) = (t + drop carry - bias digit) * n' with n' as 2^0 + 2^2 + 2^6 - 2^10 - 2^13 + 2^20 + 2^23
-  // + 2^27 - 2^29; the three negative rows are inverted, and their +1s go into this constant
+  // q(i) = (t - bias digit) * n' with n' as 2^0 + 2^2 + 2^6 - 2^10 - 2^13 + 2^20 + 2^23 + 2^27 - 2^29,
+  // where t already holds the dropped digit's carry; the three negative rows are inverted, and their
+  // +1s go into this constant
   function automatic logic [511:0] quotient_constants(input bit use_n);
     logic [511:0] table_value;
     for (int frame = 0; frame < 16; frame++) begin
@@ -127,7 +128,7 @@ module spdm_mont_mul #(
   localparam logic [384:0] PASS_P = PASS_PLAIN + ((385'd1 << 384) - {1'b0, P384_P});
   localparam logic [384:0] PASS_N = PASS_PLAIN + ((385'd1 << 384) - {1'b0, P384_N});
 
-  // Sklansky prefix adders: 64 bits with carry in and out, and 32 bits modulo 2^32
+  // Sklansky prefix adder, 64 bits with carry in and out
   function automatic logic [64:0] prefix_add(input logic [63:0] a, input logic [63:0] b, input logic carry);
     logic [63:0] generate_bits;
     logic [63:0] propagate_bits;
@@ -145,24 +146,6 @@ module spdm_mont_mul #(
       end
     end
     return {generate_bits[63], half_sum ^ {generate_bits[62:0], carry}};
-  endfunction
-
-  function automatic logic [31:0] prefix_add32(input logic [31:0] a, input logic [31:0] b);
-    logic [31:0] generate_bits;
-    logic [31:0] propagate_bits;
-    logic [31:0] half_sum;
-    half_sum = a ^ b;
-    generate_bits = a & b;
-    propagate_bits = half_sum;
-    for (int level = 0; level < 5; level++) begin
-      for (int i = 0; i < 32; i++) begin
-        if (((i >> level) & 1) == 1) begin
-          generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[((i >> level) << level) - 1]);
-          propagate_bits[i] = propagate_bits[i] & propagate_bits[((i >> level) << level) - 1];
-        end
-      end
-    end
-    return half_sum ^ {generate_bits[30:0], 1'b0};
   endfunction
 
   function automatic logic [31:0] csa32(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c,
@@ -201,18 +184,18 @@ module spdm_mont_mul #(
   end
 
   // operands held from start
-  logic       mod_n_held;
-  logic [7:0] quotient_modulus_copy;
-  logic [3:0] issue_modulus_copy;
-  logic [3:0] final_modulus_copy;
-  logic [5:0] a_base;
-  logic [5:0] b_base;
-  logic [5:0] r_base;
+  logic        mod_n_held;
+  logic [15:0] quotient_modulus_copy;
+  logic [3:0]  issue_modulus_copy;
+  logic [3:0]  final_modulus_copy;
+  logic [5:0]  a_base;
+  logic [5:0]  b_base;
+  logic [5:0]  r_base;
 
   always_ff @(posedge clk) begin
     if (start_accept) begin
       mod_n_held <= mod_n;
-      quotient_modulus_copy <= {8{mod_n}};
+      quotient_modulus_copy <= {16{mod_n}};
       issue_modulus_copy <= {4{mod_n}};
       final_modulus_copy <= {4{mod_n}};
       a_base <= a_addr;
@@ -374,7 +357,7 @@ module spdm_mont_mul #(
   logic       quotient1_enable;
   logic       quotient2_enable;
   logic [5:0] b_word_enable;
-  logic [3:0] a_odd_copy;
+  logic [7:0] a_odd_copy;
   logic       st4_stq;
   logic       st5_stq;
 
@@ -400,7 +383,7 @@ module spdm_mont_mul #(
   end
 
   always_ff @(posedge clk) begin
-    a_odd_copy <= {4{rd1_odd}};
+    a_odd_copy <= {8{rd1_odd}};
   end
 
   logic pipeline_clk;
@@ -471,12 +454,12 @@ module spdm_mont_mul #(
 
   always_ff @(posedge operand_clk) begin
     for (int b = 0; b < 32; b++) begin
-      st1_a[b] <= a_odd_copy[b/8] ? rd1_data[32+b] : rd1_data[b];
+      st1_a[b] <= a_odd_copy[b/4] ? rd1_data[32+b] : rd1_data[b];
     end
   end
 
-  // issue stage: operand selects for every element, two copies each
-  logic [DIGITS-1:0] issue_b_select_copy [ELEMENTS][2];
+  // issue stage: operand selects for every element, b in a copy per byte and the constants per half
+  logic [DIGITS-1:0] issue_b_select_copy [ELEMENTS][4];
   logic [DIGITS-1:0] issue_p_select_copy [ELEMENTS][2];
   logic [DIGITS-1:0] issue_n_select_copy [ELEMENTS][2];
   logic              issue_use_a;
@@ -488,9 +471,11 @@ module spdm_mont_mul #(
 
   always_ff @(posedge pipeline_clk) begin
     for (int e = 0; e < ELEMENTS; e++) begin
-      for (int h = 0; h < 2; h++) begin
-        for (int x = 0; x < DIGITS; x++) begin
-          issue_b_select_copy[e][h][x] <= slot_valid && slot_ab && int'(slot_digit) == x;
+      for (int x = 0; x < DIGITS; x++) begin
+        for (int q = 0; q < 4; q++) begin
+          issue_b_select_copy[e][q][x] <= slot_valid && slot_ab && int'(slot_digit) == x;
+        end
+        for (int h = 0; h < 2; h++) begin
           issue_p_select_copy[e][h][x] <= slot_valid && !slot_ab && int'(slot_digit) == x && !issue_modulus_copy[2*h];
           issue_n_select_copy[e][h][x] <= slot_valid && !slot_ab && int'(slot_digit) == x && issue_modulus_copy[2*h+1];
         end
@@ -511,10 +496,13 @@ module spdm_mont_mul #(
   always_comb begin
     for (int e = 0; e < ELEMENTS; e++) begin
       operand[e] = '0;
-      for (int h = 0; h < 2; h++) begin
-        for (int x = 0; x < DIGITS; x++) begin
+      for (int x = 0; x < DIGITS; x++) begin
+        for (int q = 0; q < 4; q++) begin
+          operand[e][8*q +: 8] = operand[e][8*q +: 8]
+                               | ({8{issue_b_select_copy[e][q][x]}} & b_digit[DIGITS*e+x][8*q +: 8]);
+        end
+        for (int h = 0; h < 2; h++) begin
           operand[e][16*h +: 16] = operand[e][16*h +: 16]
-                                 | ({16{issue_b_select_copy[e][h][x]}} & b_digit[DIGITS*e+x][16*h +: 16])
                                  | ({16{issue_p_select_copy[e][h][x]}} & P384_P[32*(DIGITS*e+x) + 16*h +: 16])
                                  | ({16{issue_n_select_copy[e][h][x]}} & P384_N[32*(DIGITS*e+x) + 16*h +: 16]);
         end
@@ -523,7 +511,7 @@ module spdm_mont_mul #(
   end
 
   // accumulate control down to st3, where the elements take it
-  logic [3:0]        st1_use_a_copy;
+  logic [7:0]        st1_use_a_copy;
   logic [DIGITS-1:0] st1_position;
   logic              st1_keep;
   logic              st1_shift;
@@ -539,13 +527,11 @@ module spdm_mont_mul #(
   logic              st3_shift;
   logic              st3_stq;
   logic [3:0]        st3_frame;
-  logic              st4_shift;
   logic [3:0]        st4_frame;
-  logic              st5_shift;
   logic [3:0]        st5_frame;
 
   always_ff @(posedge pipeline_clk) begin
-    st1_use_a_copy <= {4{issue_use_a}};
+    st1_use_a_copy <= {8{issue_use_a}};
     st1_position <= issue_position;
     st1_keep <= issue_keep;
     st1_shift <= issue_shift;
@@ -561,10 +547,8 @@ module spdm_mont_mul #(
     st3_shift <= st2_shift;
     st3_stq <= st2_stq;
     st3_frame <= st2_frame;
-    st4_shift <= st3_shift;
     st4_stq <= st3_stq;
     st4_frame <= st3_frame;
-    st5_shift <= st4_shift;
     st5_stq <= st4_stq;
     st5_frame <= st4_frame;
   end
@@ -578,9 +562,15 @@ module spdm_mont_mul #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic                product_top [ELEMENTS];
   /* verilator lint_on UNUSEDSIGNAL */
+  // Only the lowest element finds the dropped digit's carry.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                element_drop [ELEMENTS];
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]          element_carry [ELEMENTS];
   logic [31:0]         digit_next;
   logic                drop_carry;
+
+  assign drop_carry = element_drop[0];
 
   for (genvar e = 0; e < ELEMENTS; e++) begin : g_element
     localparam int BASE = 32 * DIGITS * e;
@@ -616,7 +606,8 @@ module spdm_mont_mul #(
 
     spdm_mul_pe #(
       .DIGITS   (DIGITS),
-      .TOP_BITS (LAST * TOP_BITS)
+      .TOP_BITS (LAST * TOP_BITS),
+      .LOWEST   (e == 0)
     ) u_pe (
       .clk             (pipeline_clk),
       .acc_clk         (accumulator_clk),
@@ -635,6 +626,7 @@ module spdm_mont_mul #(
       .product_carry   (product_carry[e]),
       .product_top     (product_top[e]),
       .carry_out       (element_carry[e]),
+      .drop_carry      (element_drop[e]),
       .acc_sum         (acc_sum[BASE +: WIDTH]),
       .acc_carry       (acc_carry[BASE +: WIDTH])
     );
@@ -643,50 +635,65 @@ module spdm_mont_mul #(
   // The accumulator is exact and stays below 2^419, so nothing leaves its top.
   assert property (@(posedge accumulator_clk) (|element_carry[ELEMENTS-1]) !== 1'b1);
 
-  // Carry out of the dropped low digit. That digit's two rows sum to its bias digit or to that
-  // plus 2^32, so an equality test with the bias digit replaces an adder.
-  logic [32:0] drop_expected;
-  logic [32:0] drop_sum;
-  logic [31:0] drop_majority;
-
-  always_comb begin
-    drop_expected = (st5_frame < 4'd2) ? 33'd0 : 33'(2 * int'(st5_frame) - 4);
-    drop_sum = {1'b0, acc_sum[31:0]} ^ {1'b0, acc_carry[31:0]} ^ ~drop_expected;
-    drop_majority = (acc_sum[31:0] & acc_carry[31:0])
-                  | (acc_sum[31:0] & ~drop_expected[31:0])
-                  | (acc_carry[31:0] & ~drop_expected[31:0]);
-    drop_carry = st5_shift & ~&(drop_sum ^ {drop_majority, 1'b0});
-  end
-
-  // stq1: the new low digit, without the dropped digit's carry, which travels beside it
+  // stq1: the new low digit, the dropped digit's carry included. The adders of stq1 and st2 are kept
+  // as written: synthesis would otherwise trade each stage's spare time for a ripple chain and leave
+  // the quotient stages well behind the others after placement.
   logic [31:0] stq1_value_copy [2];
-  logic        stq1_drop_carry;
-  logic [3:0]  stq1_frame;
+  logic [3:0]  stq1_frame_copy [4];
   logic [31:0] low_sum1;
   logic [31:0] low_carry1;
   logic [31:0] low_sum2;
   logic [31:0] low_carry2;
+  logic [31:0] low_addend;
+  logic [31:0] low_half;
+  (* keep *) logic [30:0] low_generate [6];
+  (* keep *) logic [30:0] low_propagate [5];
   logic [31:0] low_total;
 
+  // Kogge-Stone tree over bits 0 to 30, so that no node drives more than two others. A group that
+  // starts at bit 0 needs no propagate term, so that one keeps the value of the level below, which
+  // nothing reads.
   always_comb begin
     low_sum1 = csa32(acc_sum[63:32], acc_carry[63:32], product_sum[0][31:0], low_carry1);
     low_sum2 = csa32(low_sum1, low_carry1, product_carry[0][31:0], low_carry2);
-    low_total = prefix_add32(low_sum2, low_carry2);
+    low_addend = low_carry2 | 32'(drop_carry);
+    low_half = low_sum2 ^ low_addend;
+    low_generate[0] = low_sum2[30:0] & low_addend[30:0];
+    low_propagate[0] = low_half[30:0];
+    for (int level = 0; level < 5; level++) begin
+      low_generate[level+1] = low_generate[level];
+      if (level < 4) begin
+        low_propagate[level+1] = low_propagate[level];
+      end
+      for (int i = 1 << level; i < 31; i++) begin
+        low_generate[level+1][i] = low_generate[level][i]
+                                 | (low_propagate[level][i] & low_generate[level][i-(1<<level)]);
+        if (level < 4 && i >= (2 << level)) begin
+          low_propagate[level+1][i] = low_propagate[level][i] & low_propagate[level][i-(1<<level)];
+        end
+      end
+    end
+    low_total = low_half ^ {low_generate[5], 1'b0};
   end
 
   always_ff @(posedge quotient1_clk) begin
     stq1_value_copy[0] <= low_total;
     stq1_value_copy[1] <= low_total;
-    stq1_drop_carry <= drop_carry;
-    stq1_frame <= st5_frame;
+    for (int c = 0; c < 4; c++) begin
+      stq1_frame_copy[c] <= st5_frame;
+    end
   end
 
-  // stq2: times n' as nine shifted rows, or times 1 for p, less the bias digit
-  logic [31:0] n_rows [11];
-  logic [31:0] n_sum [9];
-  logic [31:0] n_carry [9];
-  logic [31:0] p_sum;
-  logic [31:0] p_carry;
+  // stq2: times n' as nine shifted rows and the frame's constant, or plus the constant for p. The
+  // constant comes from a table of the frame, as deep as four levels of the tree, so it joins last,
+  // and the two rows before it are kept so that synthesis does not move it up the tree.
+  logic [31:0] n_rows [9];
+  logic [31:0] n_constant;
+  logic [31:0] n_sum [8];
+  logic [31:0] n_carry [8];
+  (* keep *) logic [31:0] n_product_sum;
+  (* keep *) logic [31:0] n_product_carry;
+  logic [31:0] p_constant;
 
   always_comb begin
     n_rows[0] = stq1_value_copy[0];
@@ -698,40 +705,78 @@ module spdm_mont_mul #(
     n_rows[6] = stq1_value_copy[1] << 23;
     n_rows[7] = stq1_value_copy[1] << 27;
     n_rows[8] = ~stq1_value_copy[1] << 29;
-    n_rows[9] = {32{stq1_drop_carry}} & N_PRIME_N;
-    n_rows[10] = QUOTIENT_N[32*stq1_frame +: 32];
+    n_constant = {QUOTIENT_N[32*stq1_frame_copy[2] + 22 +: 10],
+                  QUOTIENT_N[32*stq1_frame_copy[1] + 11 +: 11],
+                  QUOTIENT_N[32*stq1_frame_copy[0] +: 11]};
     n_sum[0] = csa32(n_rows[0], n_rows[1], n_rows[2], n_carry[0]);
     n_sum[1] = csa32(n_rows[3], n_rows[4], n_rows[5], n_carry[1]);
     n_sum[2] = csa32(n_rows[6], n_rows[7], n_rows[8], n_carry[2]);
     n_sum[3] = csa32(n_sum[0], n_carry[0], n_sum[1], n_carry[3]);
     n_sum[4] = csa32(n_carry[1], n_sum[2], n_carry[2], n_carry[4]);
-    n_sum[5] = csa32(n_rows[9], n_rows[10], n_sum[3], n_carry[5]);
-    n_sum[6] = csa32(n_carry[3], n_sum[4], n_carry[4], n_carry[6]);
-    n_sum[7] = csa32(n_sum[5], n_carry[5], n_sum[6], n_carry[7]);
-    n_sum[8] = csa32(n_sum[7], n_carry[7], n_carry[6], n_carry[8]);
-    p_sum = csa32(stq1_value_copy[1], {31'd0, stq1_drop_carry}, QUOTIENT_P[32*stq1_frame +: 32], p_carry);
+    n_sum[5] = csa32(n_sum[3], n_carry[3], n_sum[4], n_carry[5]);
+    n_sum[6] = csa32(n_sum[5], n_carry[5], n_carry[4], n_carry[6]);
+    n_product_sum = n_sum[6];
+    n_product_carry = n_carry[6];
+    n_sum[7] = csa32(n_product_sum, n_product_carry, n_constant, n_carry[7]);
+    p_constant = QUOTIENT_P[32*stq1_frame_copy[3] +: 32];
   end
 
+  // The bias digits are even, so p's constant has bit 0 clear and fits the carry row.
   logic [31:0] stq2_sum;
   logic [31:1] stq2_carry;
 
   always_ff @(posedge quotient2_clk) begin
     for (int b = 0; b < 32; b++) begin
-      stq2_sum[b] <= quotient_modulus_copy[b/4] ? n_sum[8][b] : p_sum[b];
+      stq2_sum[b] <= quotient_modulus_copy[b/2] ? n_sum[7][b] : stq1_value_copy[1][b];
     end
     for (int b = 1; b < 32; b++) begin
-      stq2_carry[b] <= quotient_modulus_copy[b/4] ? n_carry[8][b] : p_carry[b];
+      stq2_carry[b] <= quotient_modulus_copy[b/2] ? n_carry[7][b] : p_constant[b];
     end
   end
 
-  // st2 input: a(i) during a*b slots, otherwise the quotient digit
+  // st2 input: a(i) during a*b slots, otherwise the quotient digit from a Brent-Kung tree over bits
+  // 0 to 30, since nothing needs the carry out of bit 31.
+  logic [31:0] quotient_addend;
+  logic [31:0] quotient_half;
+  (* keep *) logic [30:0] quotient_generate [9];
+  (* keep *) logic [30:0] quotient_propagate [4];
   logic [31:0] quotient_digit;
 
-  assign quotient_digit = prefix_add32(stq2_sum, {stq2_carry, 1'b0});
+  always_comb begin
+    quotient_addend = {stq2_carry, 1'b0};
+    quotient_half = stq2_sum ^ quotient_addend;
+    quotient_generate[0] = stq2_sum[30:0] & quotient_addend[30:0];
+    quotient_propagate[0] = quotient_half[30:0];
+
+    // up the tree: groups of 2^(level+1) bits
+    for (int level = 0; level < 4; level++) begin
+      quotient_generate[level+1] = quotient_generate[level];
+      if (level < 3) begin
+        quotient_propagate[level+1] = quotient_propagate[level];
+      end
+      for (int i = (2 << level) - 1; i < 31; i += 2 << level) begin
+        quotient_generate[level+1][i] = quotient_generate[level][i]
+                                      | (quotient_propagate[level][i] & quotient_generate[level][i-(1<<level)]);
+        if (level < 3 && i >= (2 << level)) begin
+          quotient_propagate[level+1][i] = quotient_propagate[level][i] & quotient_propagate[level][i-(1<<level)];
+        end
+      end
+    end
+
+    // down the tree: the prefixes that fall between those groups
+    for (int level = 3; level >= 0; level--) begin
+      quotient_generate[8-level] = quotient_generate[7-level];
+      for (int i = (3 << level) - 1; i < 31; i += 2 << level) begin
+        quotient_generate[8-level][i] = quotient_generate[7-level][i]
+                                      | (quotient_propagate[level][i] & quotient_generate[7-level][i-(1<<level)]);
+      end
+    end
+    quotient_digit = quotient_half ^ {quotient_generate[8], 1'b0};
+  end
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
-      digit_next[b] = st1_use_a_copy[b/8] ? st1_a[b] : quotient_digit[b];
+      digit_next[b] = st1_use_a_copy[b/4] ? st1_a[b] : quotient_digit[b];
     end
   end
 
@@ -753,7 +798,7 @@ module spdm_mont_mul #(
     end
   end
 
-  logic [7:0]  final_select_copy [6];
+  logic [15:0] final_select_copy [6];
   logic [63:0] final_plain;
   logic [63:0] final_reduce;
   logic [7:0]  final_reduce_copy;
@@ -773,8 +818,8 @@ module spdm_mont_mul #(
     tap_carry = '0;
     for (int w = 0; w < 6; w++) begin
       for (int i = 0; i < 64; i++) begin
-        tap_sum[i] = tap_sum[i] | (final_select_copy[w][i/8] & acc_sum[64*w+i]);
-        tap_carry[i] = tap_carry[i] | (final_select_copy[w][i/8] & acc_carry[64*w+i]);
+        tap_sum[i] = tap_sum[i] | (final_select_copy[w][i/4] & acc_sum[64*w+i]);
+        tap_carry[i] = tap_carry[i] | (final_select_copy[w][i/4] & acc_carry[64*w+i]);
       end
     end
     for (int i = 0; i < 64; i++) begin
@@ -789,7 +834,7 @@ module spdm_mont_mul #(
 
   always_ff @(posedge pipeline_clk) begin
     for (int w = 0; w < 6; w++) begin
-      final_select_copy[w] <= {8{final_window && int'(final_word) == w}};
+      final_select_copy[w] <= {16{final_window && int'(final_word) == w}};
     end
     final_plain <= PASS_PLAIN[64*final_word +: 64];
     for (int q = 0; q < 4; q++) begin

@@ -1,16 +1,18 @@
 // One processing element of the Montgomery multiplier.
-// It multiplies the broadcast digit a(i) or q(i) by its own digit b(j) or m(j) in radix-4 Booth rows,
-// six rows a stage over st3 to st5, and adds the product into its share of the carry-save accumulator
-// in st6. The rows' sign constants are folded into one, so the two product rows always sum to exactly
-// a*b + 2^64 and the accumulator never holds a negative value.
+// It multiplies its own digit b(j) or m(j) by the broadcast digit a(i) or q(i), which it recodes in st2,
+// in radix-4 Booth rows, six rows a stage over st3 to st5, and adds the product into its share of the
+// carry-save accumulator in st6. The rows' sign constants are folded into one, so the two product rows
+// always sum to exactly a*b + 2^64 and the accumulator never holds a negative value. The lowest element
+// also finds the carry out of its low digit one cycle before that digit is dropped.
 module spdm_mul_pe #(
   parameter int DIGITS = 6,
-  parameter int TOP_BITS = 0
+  parameter int TOP_BITS = 0,
+  parameter bit LOWEST = 1'b0
 ) (
   input  logic                          clk,
   input  logic                          acc_clk,
 
-  // multiplier digit for st1, broadcast digit for st2
+  // own digit for st1, broadcast digit for st2
   input  logic [31:0]                   operand,
   input  logic [31:0]                   digit,
 
@@ -30,6 +32,9 @@ module spdm_mul_pe #(
   output logic [63:0]                   product_carry,
   output logic                          product_top,
   output logic [1:0]                    carry_out,
+
+  // lowest element: carry out of the digit that this cycle drops
+  output logic                          drop_carry,
 
   // accumulator share
   output logic [32*DIGITS+TOP_BITS-1:0] acc_sum,
@@ -83,17 +88,21 @@ module spdm_mul_pe #(
     return 65'(row) << (2 * r);
   endfunction
 
-  // st1: Booth code of the multiplier digit
-  logic [16:0] st1_one;
-  logic [15:0] st1_two;
-  logic [15:0] st1_neg;
+  // st1: own digit, the multiplicand of every row
+  logic [31:0] st1_operand;
 
   always_ff @(posedge clk) begin
-    {st1_neg, st1_two, st1_one} <= booth_code(operand);
+    st1_operand <= operand;
   end
 
-  // st2: digit copy and selects, rows 0 to 5 in two copies
-  logic [31:0] st2_digit_copy;
+  // st2: Booth code of the broadcast digit; operand and selects of rows 0 to 5 in two copies
+  logic [16:0] digit_one;
+  logic [15:0] digit_two;
+  logic [15:0] digit_neg;
+
+  assign {digit_neg, digit_two, digit_one} = booth_code(digit);
+
+  logic [31:0] st2_operand_copy [2];
   logic [5:0]  st2_one_copy [2];
   logic [5:0]  st2_two_copy [2];
   logic [5:0]  st2_neg_copy [2];
@@ -102,15 +111,15 @@ module spdm_mul_pe #(
   logic [15:6] st2_neg_later;
 
   always_ff @(posedge clk) begin
-    st2_digit_copy <= digit;
     for (int h = 0; h < 2; h++) begin
-      st2_one_copy[h] <= st1_one[5:0];
-      st2_two_copy[h] <= st1_two[5:0];
-      st2_neg_copy[h] <= st1_neg[5:0];
+      st2_operand_copy[h] <= st1_operand;
+      st2_one_copy[h] <= digit_one[5:0];
+      st2_two_copy[h] <= digit_two[5:0];
+      st2_neg_copy[h] <= digit_neg[5:0];
     end
-    st2_one_later <= st1_one[16:6];
-    st2_two_later <= st1_two[15:6];
-    st2_neg_later <= st1_neg[15:6];
+    st2_one_later <= digit_one[16:6];
+    st2_two_later <= digit_two[15:6];
+    st2_neg_later <= digit_neg[15:6];
   end
 
   // st3: rows 0 to 5
@@ -125,7 +134,7 @@ module spdm_mul_pe #(
   always_comb begin
     negs_a = '0;
     for (int r = 0; r < 6; r++) begin
-      rows_a[r] = placed_row(st2_digit_copy, r,
+      rows_a[r] = placed_row(st2_operand_copy[r/3], r,
                              {st2_one_copy[1][r], st2_one_copy[0][r]},
                              {st2_two_copy[1][r], st2_two_copy[0][r]},
                              {st2_neg_copy[1][r], st2_neg_copy[0][r]});
@@ -140,7 +149,7 @@ module spdm_mul_pe #(
 
   logic [44:0]  st3_sum;
   logic [44:1]  st3_carry;
-  logic [31:0]  st3_digit_copy;
+  logic [31:0]  st3_operand_copy [2];
   logic [11:6]  st3_one_copy [2];
   logic [11:6]  st3_two_copy [2];
   logic [11:6]  st3_neg_copy [2];
@@ -151,8 +160,8 @@ module spdm_mul_pe #(
   always_ff @(posedge clk) begin
     st3_sum <= tree_a5[44:0];
     st3_carry <= tree_a5[109:66];
-    st3_digit_copy <= st2_digit_copy;
     for (int h = 0; h < 2; h++) begin
+      st3_operand_copy[h] <= st2_operand_copy[h];
       st3_one_copy[h] <= st2_one_later[11:6];
       st3_two_copy[h] <= st2_two_later[11:6];
       st3_neg_copy[h] <= st2_neg_later[11:6];
@@ -176,7 +185,7 @@ module spdm_mul_pe #(
   always_comb begin
     negs_b = '0;
     for (int r = 6; r < 12; r++) begin
-      rows_b[r-6] = placed_row(st3_digit_copy, r,
+      rows_b[r-6] = placed_row(st3_operand_copy[(r-6)/3], r,
                                {st3_one_copy[1][r], st3_one_copy[0][r]},
                                {st3_two_copy[1][r], st3_two_copy[0][r]},
                                {st3_neg_copy[1][r], st3_neg_copy[0][r]});
@@ -193,7 +202,7 @@ module spdm_mul_pe #(
 
   logic [56:0]  st4_sum;
   logic [56:1]  st4_carry;
-  logic [31:0]  st4_digit_copy;
+  logic [31:0]  st4_operand_copy;
   logic [16:12] st4_one_copy [2];
   logic [15:12] st4_two_copy [2];
   logic [15:12] st4_neg_copy [2];
@@ -201,7 +210,7 @@ module spdm_mul_pe #(
   always_ff @(posedge clk) begin
     st4_sum <= tree_b7[56:0];
     st4_carry <= tree_b7[121:66];
-    st4_digit_copy <= st3_digit_copy;
+    st4_operand_copy <= st3_operand_copy[0];
     for (int h = 0; h < 2; h++) begin
       st4_one_copy[h] <= st3_one_later;
       st4_two_copy[h] <= st3_two_later;
@@ -222,14 +231,14 @@ module spdm_mul_pe #(
   always_comb begin
     negs_c = ROW_CONSTANT;
     for (int r = 12; r < 16; r++) begin
-      rows_c[r-12] = placed_row(st4_digit_copy, r,
+      rows_c[r-12] = placed_row(st4_operand_copy, r,
                                 {st4_one_copy[1][r], st4_one_copy[0][r]},
                                 {st4_two_copy[1][r], st4_two_copy[0][r]},
                                 {st4_neg_copy[1][r], st4_neg_copy[0][r]});
       negs_c[2*r] = st4_neg_copy[0][r];
     end
-    rows_c[4] = {1'b0, st4_digit_copy[31:16] & {16{st4_one_copy[1][16]}},
-                 st4_digit_copy[15:0] & {16{st4_one_copy[0][16]}}, 32'b0};
+    rows_c[4] = {1'b0, st4_operand_copy[31:16] & {16{st4_one_copy[1][16]}},
+                 st4_operand_copy[15:0] & {16{st4_one_copy[0][16]}}, 32'b0};
     tree_c1 = csa(65'(st4_sum), 65'({st4_carry, 1'b0}), negs_c);
     tree_c2 = csa(rows_c[0], rows_c[1], rows_c[2]);
     tree_c3 = csa(tree_c1[64:0], tree_c1[129:65], rows_c[3]);
@@ -338,19 +347,68 @@ module spdm_mul_pe #(
   logic [SHARE-1:0] level_majority;
   logic [SHARE-1:0] level_carry;
   logic [SHARE-1:0] next_majority;
+  logic [SHARE-1:0] next_sum;
+  logic [SHARE-1:0] next_carry;
 
   always_comb begin
     level_sum = source_sum ^ source_carry ^ add_sum;
     level_majority = (source_sum & source_carry) | (source_sum & add_sum) | (source_carry & add_sum);
     level_carry = {level_majority[SHARE-2:0], carry_in[0]};
     next_majority = (level_sum & level_carry) | (level_sum & add_carry) | (level_carry & add_carry);
+    next_sum = level_sum ^ level_carry ^ add_carry;
+    next_carry = {next_majority[SHARE-2:0], carry_in[1]};
   end
 
   assign carry_out = {next_majority[SHARE-1], level_majority[SHARE-1]};
 
+  logic [SHARE-1:0] st6_sum;
+  logic [SHARE-1:0] st6_carry;
+
   always_ff @(posedge acc_clk) begin
-    acc_sum <= level_sum ^ level_carry ^ add_carry;
-    acc_carry <= {next_majority[SHARE-2:0], carry_in[1]};
+    st6_sum <= next_sum;
+    st6_carry <= next_carry;
+  end
+
+  assign acc_sum = st6_sum;
+  assign acc_carry = st6_carry;
+
+  // The low digit's two rows sum to its bias digit, or to that plus 2^32 when a carry belongs to the
+  // digit above. The lowest element takes that carry out of the next value of its low digit, a cycle
+  // before the drop, so that the drop and the quotient read it from a register. The carry tree is kept
+  // as written because synthesis would otherwise fold it into a ripple chain as long as the stage.
+  if (LOWEST) begin : g_drop
+    (* keep *) logic [31:0] drop_generate [6];
+    (* keep *) logic [31:1] drop_propagate [5];
+    logic                   st6_drop_carry;
+
+    // Groups of 2^(level+1) bits end at every such boundary. A group that starts at bit 0 needs no
+    // propagate term, so that one keeps the value of the level below, which nothing reads.
+    always_comb begin
+      drop_generate[0] = next_sum[31:0] & next_carry[31:0];
+      drop_propagate[0] = next_sum[31:1] | next_carry[31:1];
+      for (int level = 0; level < 5; level++) begin
+        drop_generate[level+1] = drop_generate[level];
+        if (level < 4) begin
+          drop_propagate[level+1] = drop_propagate[level];
+        end
+        for (int i = (2 << level) - 1; i < 32; i += 2 << level) begin
+          drop_generate[level+1][i] = drop_generate[level][i]
+                                    | (drop_propagate[level][i] & drop_generate[level][i-(1<<level)]);
+          if (level < 4 && i >= (2 << level)) begin
+            drop_propagate[level+1][i] = drop_propagate[level][i] & drop_propagate[level][i-(1<<level)];
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge acc_clk) begin
+      st6_drop_carry <= drop_generate[5][31];
+    end
+
+    // taken only in the cycle that drops the digit, so nothing stale leaks in after a reset
+    assign drop_carry = st6_drop_carry & st5_shift_copy[0];
+  end else begin : g_no_drop
+    assign drop_carry = 1'b0;
   end
 
   // Rows are below 2^34 whatever the selects, so the partial sums fit their stage registers.
