@@ -245,6 +245,17 @@ idle cycle on ``ring_in``. The core side is idle with ``core_ack`` and
 ``reg_req`` low, and it will not take a request before it has seen
 ``ring_req`` low. The held registers keep their contents.
 
+A reset reaches the logic two edges after it is applied at the port,
+because it passes through the reset synchronizer of its domain. Until then
+the domain keeps running, at power-on from whatever state its flops came up
+in, so a transfer on its ports at the first two edges of a reset is
+undefined and must be ignored by the neighbours and the testbench. From all
+ones, for example, the SHA port offers a one-beat message of kind 3 until
+the second ``clk`` edge. From the third edge on, every valid and ready of
+the ``clk`` ports is low, since each is gated by the synchronized reset.
+``ring_out_valid`` is a register that is cleared at the third ``ring_clk``
+edge, so it is low from the fourth.
+
 A ring reset alone
 ~~~~~~~~~~~~~~~~~~
 
