@@ -379,10 +379,16 @@ eight multiplexers or sixteen AND terms.
 
 At placement the most loads on any of these is 22, on the ``neg`` selects.
 The frame copies first split each table in halves, and synthesis then moved
-most of n's decoding onto one copy, which reached 25 loads. The one register
-over the limit is ``wr_en``, with 144 loads: it is an output port, and its
-loads are the write multiplexers of the field memory in the point-multiply
-unit, so it cannot be replicated inside the multiplier.
+most of n's decoding onto one copy, which reached 25 loads. At that placement
+the one register over the limit was ``wr_en``, with 144 loads, because the
+point-multiply unit used it as the select of its write multiplexers. The
+multiplier now drives ``wr_addr`` and ``wr_data`` to zero outside its write
+cycles, gated by five copies of the write enable (``wr_enable_copy``, 16 or
+6 loads each), and the field-memory port merges its three writers with an
+OR, so ``wr_en`` itself has only the port's enable and the add/subtract
+unit's ``wr_free``. An assertion in the point-multiply unit checks that the
+writers never meet and that the multiplier's write data is zero when idle.
+The placed fanout after this change is not yet measured.
 
 Verification
 ------------

@@ -330,24 +330,38 @@ module spdm_mont_mul #(
     end
   end
 
+  // The write port's data and address are zero outside write cycles, so the
+  // field-memory port can merge its sources with an OR. The enable is held in
+  // copies of at most 16 loads each for that gating.
+  logic [4:0]  wr_enable_copy;
+  logic [5:0]  write_addr;
+  logic [63:0] write_word;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd0_en <= 1'b0;
       rd1_en <= 1'b0;
       wr_en <= 1'b0;
+      wr_enable_copy <= '0;
     end else begin
       rd0_en <= b_read0_next;
       rd1_en <= b_read1_next | a_read_next;
       wr_en <= write_next;
+      wr_enable_copy <= {5{write_next}};
     end
   end
+
+  for (genvar q = 0; q < 4; q++) begin : g_write_gate
+    assign wr_data[16*q +: 16] = write_word[16*q +: 16] & {16{wr_enable_copy[q]}};
+  end
+  assign wr_addr = write_addr & {6{wr_enable_copy[4]}};
 
   always_ff @(posedge clk) begin
     rd0_addr <= b_address + 6'(b_word0_next);
     rd1_addr <= a_read_next ? a_base + 6'(frame_index[3:1]) : b_address + 6'(b_word1_next);
     rd1_a <= a_read_next;
     rd1_odd <= frame_index[0];
-    wr_addr <= r_base + 6'(next_count - 9'(WRITE_FIRST));
+    write_addr <= r_base + 6'(next_count - 9'(WRITE_FIRST));
   end
 
   // clock enables
@@ -847,7 +861,7 @@ module spdm_mont_mul #(
     end
     final_carry_sum <= (final_word != 3'd0) & pass_majority[63];
     final_carry_add <= (final_word != 3'd0) & pass_total[64];
-    wr_data <= pass_total[63:0];
+    write_word <= pass_total[63:0];
   end
 
 endmodule

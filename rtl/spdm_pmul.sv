@@ -302,22 +302,19 @@ module spdm_pmul #(
     end
   end
 
-  always_comb begin
-    fram_write = 1'b0;
-    fram_write_addr = add_wr_addr;
-    fram_write_data = add_wr_data;
-    if (mul_wr_en) begin
-      fram_write = 1'b1;
-      fram_write_addr = mul_wr_addr;
-      fram_write_data = mul_wr_data;
-    end else if (add_wr_en) begin
-      fram_write = 1'b1;
-    end else if (fm_take & fm_write) begin
-      fram_write = 1'b1;
-      fram_write_addr = fm_addr;
-      fram_write_data = fm_wdata;
-    end
-  end
+  // The three writers never write in the same cycle: the add/subtract unit
+  // waits for wr_free and the access port for an idle sequencer. The
+  // multiplier's address and data are zero outside its writes, so its
+  // write enable needs no fanout to the data multiplexer.
+  logic fm_write_take;
+
+  assign fm_write_take = fm_take & fm_write;
+  assign fram_write = mul_wr_en | add_wr_en | fm_write_take;
+  assign fram_write_addr = mul_wr_addr | (add_wr_en ? add_wr_addr : 6'd0) | (fm_write_take ? fm_addr : 6'd0);
+  assign fram_write_data = mul_wr_data | (add_wr_en ? add_wr_data : 64'd0) | (fm_write_take ? fm_wdata : 64'd0);
+
+  assert property (@(posedge clk) disable iff (!rst_n) mul_wr_en |-> !add_wr_en && !fm_write_take);
+  assert property (@(posedge clk) disable iff (!rst_n) !mul_wr_en |-> mul_wr_addr == 6'd0 && mul_wr_data == 64'd0);
 
   spdm_ram_1r1w_64x64 u_fram0 (
     .clk        (clk),
