@@ -9,12 +9,17 @@ SDC := $(wildcard constraints/*.sdc)
 FLOW_SETTINGS := flow/config.tcl flow/kit.tcl
 SIGNOFF_CONFIG := signoff/spdm_top.toml
 PLACED_DEF := build/flow/6_place.def
+FINAL_DEF := build/flow/final.def
+FINAL_NETLIST := build/flow/final.v
+FINAL_GDS := build/flow/final.gds
+VIEW_CORNERS := slow typical fast
 OPENROAD := openroad -no_init -no_splash -exit
 SIGNOFF_JOBS := 8
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place ci lock function signoff-early check-floorplan check-multiplier check-slvt \
-	checks equivalence cell-counts layout-picture test-long model clean
+.PHONY: synth floorplan place layout views ci lock function signoff-early check-floorplan check-multiplier \
+	check-slvt checks xprop equivalence signoff signoff-run final-floorplan final-multiplier final-slvt \
+	final-xprop final-scan cell-counts layout-picture test-long model clean
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -27,6 +32,8 @@ build/synth/spdm_top.v: $(RTL) $(SDC) tools/synth.tcl
 floorplan: build/flow/2_pdn.odb
 
 place: $(PLACED_DEF)
+
+layout: $(FINAL_GDS)
 
 build/flow/1_floorplan.odb: build/synth/spdm_top.v flow/floorplan.tcl $(FLOW_SETTINGS) $(SDC)
 	mkdir -p build/flow
@@ -47,6 +54,34 @@ build/flow/5_scan_stitch.odb: build/flow/4_global_place.odb flow/scan_stitch.tcl
 $(PLACED_DEF): build/flow/5_scan_stitch.odb flow/detail_place.tcl
 	$(call layout_stage,detail_place)
 
+build/flow/7_cts.odb: $(PLACED_DEF) flow/cts.tcl flow/timing_report.tcl
+	$(call layout_stage,cts)
+
+build/flow/8_global_route.odb: build/flow/7_cts.odb flow/global_route.tcl
+	$(call layout_stage,global_route)
+
+build/flow/9_detail_route.odb: build/flow/8_global_route.odb flow/detail_route.tcl
+	$(call layout_stage,detail_route)
+
+build/flow/10_eco.odb: build/flow/9_detail_route.odb flow/eco.tcl
+	$(call layout_stage,eco)
+
+$(FINAL_DEF): build/flow/10_eco.odb flow/finish.tcl
+	$(call layout_stage,finish)
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
+	python3 scripts/merge_gds.py $(FINAL_DEF) $@ > build/flow/merge_gds.log 2>&1 || (tail -5 build/flow/merge_gds.log; exit 1)
+	tail -1 build/flow/merge_gds.log
+
+# hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of both modes
+views: $(FINAL_GDS) flow/views.tcl
+	rm -rf build/views
+	mkdir -p build/views
+	for corner in $(VIEW_CORNERS); do $(call layout_view,$${corner},func) || exit 1; done
+	$(call layout_view,slow,shift)
+	cp $(FINAL_GDS) build/views/spdm_top.gds
+	ls build/views
+
 # equivalence of the placed netlist with the RTL
 equivalence: $(PLACED_DEF)
 	$(PROVE_EQUIVALENCE) build/flow/6_place.v build/synth/stages
@@ -55,8 +90,9 @@ equivalence: $(PLACED_DEF)
 lock:
 	signoff lock
 
+# The bench passes, so its mutants run at every landing too.
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
 
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
@@ -73,14 +109,50 @@ check-slvt: $(PLACED_DEF)
 
 checks: check-floorplan check-multiplier check-slvt
 
+xprop: build/synth/spdm_top.v
+	bash scripts/own_check.sh reset_xprop bash tests/xprop/run.sh build/synth/spdm_top.v
+
+# sign-off of the final layout: the command, then the project's own checks, all run before the verdict
+SIGNOFF_STEPS := signoff-run final-floorplan final-multiplier final-slvt final-xprop final-scan
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== signoff: $$step"; \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  echo "== signoff: $$step done in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: $(words $(SIGNOFF_STEPS)) passed, 0 failed"
+
+signoff-run: $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+final-floorplan: $(FINAL_DEF)
+	LAYOUT_DEF=$(FINAL_DEF) bash scripts/own_check.sh floorplan_scan $(OPENROAD) scripts/check_floorplan.tcl
+
+final-multiplier: $(FINAL_DEF)
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=build/flow/final.spef \
+	  bash scripts/own_check.sh multiplier_fanout_spread $(OPENROAD) scripts/check_multiplier.tcl
+
+final-slvt: $(FINAL_DEF)
+	bash scripts/own_check.sh slvt_share python3 scripts/check_slvt.py $(FINAL_NETLIST)
+
+final-xprop: $(FINAL_DEF)
+	bash scripts/own_check.sh reset_xprop bash tests/xprop/run.sh build/synth/spdm_top.v $(FINAL_NETLIST)
+
+final-scan: $(FINAL_DEF)
+	bash scripts/own_check.sh scan_shift bash tests/scan/run.sh $(FINAL_NETLIST)
+
 cell-counts: build/synth/spdm_top.v
 	python3 scripts/count_cells.py build/synth/spdm_top.v
 
-layout-picture: $(PLACED_DEF)
-	python3 scripts/layout_picture.py $(PLACED_DEF) doc/layout.png
+layout-picture: $(FINAL_DEF)
+	python3 scripts/layout_picture.py $(FINAL_DEF) doc/layout.png
 
-# CI: the function checks, then the flow through placement with its proof and checks
-CI_STEPS := lock function place equivalence signoff-early check-floorplan check-multiplier check-slvt
+# CI: the function and model checks, then the flow through placement with its proof and checks
+CI_STEPS := lock function model place equivalence signoff-early check-floorplan check-multiplier check-slvt xprop
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -98,4 +170,4 @@ model:
 	bash tests/model/run.sh
 
 clean:
-	rm -rf build/synth build/flow build/equivalence build/signoff
+	rm -rf build/synth build/flow build/equivalence build/signoff build/views

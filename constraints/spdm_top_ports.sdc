@@ -1,8 +1,12 @@
 # Ports, crossings and derates of spdm_top, shared by both modes
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# The block's timing views are written without the drivers, because the parent times its own cells
+# at the ports, and a driver kept in the view would be counted twice.
+if {![info exists ::views_without_drivers]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+}
 set_load 2 [get_ports {doe_req_ready doe_rsp_valid doe_rsp_data* doe_rsp_last doe_busy doe_error}]
 set_load 4 [get_ports {sha_msg_valid sha_msg_data* sha_msg_first sha_msg_last sha_msg_bytes* sha_msg_kind* sha_dig_ready key_ready rng_ready}]
 set_load 4 [get_ports {ring_out_valid ring_out_data* scan_out*}]
@@ -79,16 +83,18 @@ set_timing_derate -late 1.05 -net_delay
 # The SRAM macros have only a typical view, and the kit's cells are about 1.40 times slower at SS and
 # 0.75 times as fast at FF. Derate the macros' delays by that ratio at the matching corner and by 10%
 # elsewhere. Their setup and hold checks take only the late factor, which can only lengthen them.
-set corner_role slow
+# The layout flow times SS and FF in one session, where a derate holds for both corners, so without a
+# named corner role the macros get the slow late factor and the fast early one together.
+set corner_role both
 if {[info exists ::env(SIGNOFF_ROLE)]} {
   set corner_role $::env(SIGNOFF_ROLE)
 }
 set macro_late 1.10
 set macro_early 0.90
-if {$corner_role eq "slow"} {
+if {$corner_role in {slow both}} {
   set macro_late 1.40
 }
-if {$corner_role eq "fast"} {
+if {$corner_role in {fast both}} {
   set macro_early 0.75
 }
 set macro_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeregfile_64x64}]

@@ -12,6 +12,7 @@ set site_width 0.054
 set tap_cell TAPCELL_ASAP7_75t_L
 set macro_cells {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
 set threads 8
+set corner_tags {slow SS fast FF typical TT}
 
 # Layout repairs add LVT cells only, so that the SLVT share stays where synthesis left it. As in
 # synthesis, no quarter-size cells, no flop without a scan twin and no latch.
@@ -20,6 +21,7 @@ set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DL
 # inputs and results
 set netlist build/synth/spdm_top.v
 set sdc_file constraints/spdm_top.sdc
+set shift_sdc_file constraints/spdm_top_shift.sdc
 set result_dir build/flow
 set report_dir build/flow/reports
 
@@ -52,3 +54,26 @@ set clock_layers M4-M7
 
 # scan
 set scan_chain_count 8
+
+# clock tree
+set clock_estimate_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 50
+set clock_cluster_size 24
+
+# routing: capacity kept back for pin access and vias, less on the layers above the macros
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.10 M6 0.10 M7 0.10}
+set congestion_iterations 100
+
+# fill, and the cells that carry no logic
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# timing repair after the tree, routing and the ECO
+# Before routing the wires are estimated, so hold keeps 10 ps in hand. The ECO times the extracted
+# wires, which sign-off's extraction matched within 0.4 ps (run 007), and keeps 2 ps.
+set setup_margin 10
+set hold_margin 10
+set eco_hold_margin 2

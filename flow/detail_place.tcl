@@ -9,6 +9,9 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Sign-off asks for a buffer between every switching port and the logic, placed at the pin.
+buffer_ports
+
 detailed_placement
 check_placement -verbose
 

@@ -105,7 +105,32 @@ set macro_places [list \
   u_cert.u_ram0.u_macro       [expr {$core_right - $ram_width - 2 * $cert_pitch}] $bottom R0 \
   u_mbox.u_rx_ram.u_macro     [expr {$notch_x - $regfile_width}] [expr {$core_top - $mbox_ram_height}] R0 \
   u_mbox.u_tx_ram.u_macro     [expr {$notch_x + $corner_channel + $macro_halo}] [expr {$notch_y - $mbox_ram_height - 0.05}] R0]
+
+# Track grid of a layer across its direction, as {origin step} in microns.
+proc track_grid {layer_name} {
+  global block dbu
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    set tracks [$grid getGridX]
+  } else {
+    set tracks [$grid getGridY]
+  }
+  list [expr {double([lindex $tracks 0]) / $dbu}] [expr {double([lindex $tracks 1] - [lindex $tracks 0]) / $dbu}]
+}
+
+# The macros' M4 pins are 24 nm squares at the edge, beside M4 supply bars that start 48 nm in.
+# Where an M5 track runs over that column, the router drops a via onto each pin, and the via's M4
+# enclosure comes too close to the bars. Such a macro moves half an M5 pitch toward the side that
+# holds its pins, away from the edge that it stands against, so that its pins are reached along M4.
+lassign [track_grid M5] m5_origin m5_pitch
 foreach {name x y orient} $macro_places {
+  set master [[$block findInst $name] getMaster]
+  set pin_centre [expr {$orient eq "MY" ? $x + [$master getWidth] / double($dbu) - 0.012 : $x + 0.012}]
+  set offset [expr {fmod($pin_centre - $m5_origin, $m5_pitch)}]
+  if {$offset < $m5_pitch / 4 || $offset > 3 * $m5_pitch / 4} {
+    set x [expr {$x + ($orient eq "MY" ? 1 : -1) * $m5_pitch / 2}]
+  }
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
   [$block findInst $name] setPlacementStatus FIRM
 }
@@ -129,17 +154,21 @@ proc ports_of {patterns} {
   lsort -dictionary $names
 }
 
+# Pins sit on the layer's tracks, at the first whole number of tracks from the pin pitch up.
 proc spread_pins {names edge position from to layer} {
   global pin_pitch pin_length
-  set length [expr {$pin_pitch * ([llength $names] - 1)}]
+  lassign [track_grid $layer] origin step
+  set pitch [expr {ceil($pin_pitch / $step - 1e-6) * $step}]
+  set length [expr {$pitch * ([llength $names] - 1)}]
   set along [expr {($from + $to - $length) / 2}]
+  set along [expr {$origin + ceil(($along - $origin) / $step - 1e-6) * $step}]
   foreach name $names {
     if {$edge eq "vertical"} {
       place_pin -pin_name $name -layer $layer -location [list $position $along] -pin_size [list $pin_length 0.024]
     } else {
       place_pin -pin_name $name -layer $layer -location [list $along $position] -pin_size [list 0.018 $pin_length]
     }
-    set along [expr {$along + $pin_pitch}]
+    set along [expr {$along + $pitch}]
   }
 }
 

@@ -19,11 +19,15 @@ foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M8 $mesh_m8 M9 $mesh_m9] {
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
 
-# Via pitches above M6 follow the kit's cut spacing rules.
+# The mesh is reached from the M5 straps, which cross the M8 straps. M6 runs the same way as M8,
+# and a connection between them fills every overlap with a via array and a long M7 pad, which
+# break the kit's V6 spacing and M7 width rules. Via pitches above M5 follow the cut spacing rules.
+# The stack from M5 to M8 leaves an M6 pad as tall as its via array, and M6 may be at most
+# 0.64 um wide across its direction, so the array has at most six rows.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The macros' supply pins are M4 bars across their width, reached by the M5 straps above them.
@@ -31,7 +35,47 @@ define_pdn_grid -name macros -macro -cells $macro_cells -halo [list $macro_halo 
   -voltage_domains CORE
 add_pdn_connect -grid macros -layers {M4 M5}
 
+# Over a macro and its halo the M6 straps feed nothing, and M6 is the only horizontal layer left
+# for the wires that cross the macro. M6 obstructions there keep the straps out, and go again once
+# the grid is built. They leave out the bands under each pair of M8 straps, where the via stacks
+# from the M5 straps up to the mesh pass, and which feed the macro.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set m6 [[ord::get_db_tech] findLayer M6]
+set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set band_margin 0.2
+set band_low [expr {$core_bottom + [dict get $mesh_m8 offset] - [dict get $mesh_m8 width] / 2 - $band_margin}]
+set band_height [expr {2 * [dict get $mesh_m8 width] + [dict get $mesh_m8 spacing] + 2 * $band_margin}]
+set strap_gaps {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - round($macro_halo * $dbu)}]
+  set x1 [expr {[$box xMax] + round($macro_halo * $dbu)}]
+  set y0 [expr {double([$box yMin]) / $dbu - $macro_halo}]
+  set y1 [expr {double([$box yMax]) / $dbu + $macro_halo}]
+  # from the macro's bottom up, a gap below each band
+  set pitch [dict get $mesh_m8 pitch]
+  set band [expr {int(floor(($y0 - $band_low) / $pitch))}]
+  set gap_low $y0
+  while {$gap_low < $y1} {
+    set band_start [expr {$band_low + $band * $pitch}]
+    if {$band_start > $gap_low} {
+      set gap_high [expr {min($band_start, $y1)}]
+      lappend strap_gaps [odb::dbObstruction_create $block $m6 $x0 [expr {round($gap_low * $dbu)}] \
+        $x1 [expr {round($gap_high * $dbu)}]]
+    }
+    set gap_low [expr {max($gap_low, $band_start + $band_height)}]
+    incr band
+  }
+}
+puts "pdn: [llength $strap_gaps] M6 strap gaps over the macros"
+
 pdngen
+
+foreach gap $strap_gaps {
+  odb::dbObstruction_destroy $gap
+}
 
 write_db $result_dir/2_pdn.odb
 

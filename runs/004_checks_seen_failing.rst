@@ -60,3 +60,33 @@ cause was mended as described. Stage messages are in ``tools/excerpts/stage_chec
 The last case matters in a working checkout, where the RTL can change while a build
 runs. CI starts from a clean clone, so its netlist and reference always come from the
 same sources.
+
+The checks that ``make signoff`` adds on the final layout were seen to fail
+the same way (run 007).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it reported
+     - after
+   * - floorplan and scan, on the routed DEF
+     - the receive buffer moved 24 nm east, into the notch, by a first rule
+       for the macros' M5 alignment
+     - one instance in the notch
+     - the rule moves a macro toward its pin side; passes
+   * - floorplan and scan, on the routed DEF
+     - hold buffers and inverter pairs on the scan links, which the chain
+       trace did not pass through
+     - chains 0, 1, 2, 4 and 7 not reaching their ports, 2,570 flops on no
+       chain
+     - the trace follows buffers and inverters; eight chains found
+   * - four-state reset check (``tests/xprop/run.sh``)
+     - a copy of the final netlist with an unknown D on ``u_mbox.busy_q``
+     - ``doe_busy`` unknown in 4,858 cycles, the netlist run failed
+     - copy removed
+   * - scan shift (``tests/scan/run.sh``)
+     - a copy of the final netlist with one SI pin in chain 4 tied low
+     - chain 4 with a constant input, 1,191 flops on no chain
+     - copy removed

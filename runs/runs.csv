@@ -4,3 +4,11 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,record
 003_first_placement,detailed placement,+46.8,0,-13.7,0,n/a,11270.3,003_first_placement.rst
 004_checks_seen_failing,checks on bad inputs,n/a,n/a,n/a,n/a,n/a,n/a,004_checks_seen_failing.rst
 005_clean_clone_ci,detailed placement,-4.0,-4.0,-9.9,n/a,n/a,11255.7,003_first_placement.rst
+006_first_route,detailed route (706 violations; 0 after the pin and macro fix),+43.3,0,+4.3,2,706,n/a,006_first_route.rst
+007_signoff_round1,sign-off,+50.4,0,+11.2,2,1781,11692.1,007_signoff_rounds.rst
+007_signoff_round2,sign-off,n/a,0,n/a,0,103,n/a,007_signoff_rounds.rst
+007_signoff_round3,sign-off,+69.4,0,+10.9,0,110,11699.6,007_signoff_rounds.rst
+007_signoff_round4,sign-off,+63.6,0,+8.4,0,0,11629.2,007_signoff_rounds.rst
+007_signoff_round5,sign-off from a clean build,+37.3,0,+8.3,0,0,11627.4,007_signoff_rounds.rst
+007_signoff_round6,sign-off from a clean build,+55.6,0,+9.0,1,0,11743.9,007_signoff_rounds.rst
+007_signoff_round7,sign-off from a clean build (SIGNOFF PASS),+56.7,0,+9.1,0,0,11742.2,007_signoff_rounds.rst

@@ -52,9 +52,11 @@ if {abs($start - 0.54) > 0.01} {
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} continue
   set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-puts [format "info utilization: %.1f%% over the L as placed, taps, scan and buffers included" [expr {100 * $placed_area / $l_area}]]
+puts [format "info utilization: %.1f%% over the L as laid out, with taps, scan, clock tree and buffers, without fill" \
+  [expr {100 * $placed_area / $l_area}]]
 
 # keep-outs: the notch has a placement blockage, a routing blockage on every routing layer, no row
 # and no cell
@@ -230,22 +232,41 @@ foreach inst [$block getInsts] {
     dict set scan_flops [$inst getName] 0
   }
 }
+
+# The SI pins and ports that a net reaches, through the buffers and inverter pairs that repairs put on links.
+proc scan_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [list flop $inst]
+      continue
+    }
+    set out [$inst findITerm Y]
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && $out ne "NULL" && [$out getNet] ne "NULL"} {
+      lappend found {*}[scan_loads [$out getNet]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend found [list port [$bterm getName]]
+  }
+  return $found
+}
+
 for {set chain 0} {$chain < 8} {incr chain} {
   set net [$block findNet "scan_in\[$chain\]"]
   set length 0
   set clocks {}
   set last ""
   while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        if {$next ne ""} {
-          fail "scan: chain $chain forks at [$net getName]"
-        }
-        set next [$iterm getInst]
-      }
+    set loads [scan_loads $net]
+    set next [lsearch -all -inline -index 0 $loads flop]
+    if {[llength $next] > 1} {
+      fail "scan: chain $chain forks at [$net getName]"
     }
-    if {$next eq ""} break
+    if {![llength $next]} break
+    set next [lindex $next 0 1]
     set name [$next getName]
     if {[dict get $scan_flops $name]} {
       fail "scan: $name is on two chains"
@@ -257,22 +278,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set last $name
     set net [[$next findITerm QN] getNet]
   }
-  set reaches_port 0
-  foreach iterm [$net getITerms] {
-    set out [[$iterm getInst] findITerm Y]
-    if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-      foreach bterm [[$out getNet] getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$chain\]"} {
-          set reaches_port 1
-        }
-      }
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq "scan_out\[$chain\]"} {
-      set reaches_port 1
-    }
-  }
+  set reaches_port [expr {[list port "scan_out\[$chain\]"] in $loads}]
   set wanted [expr {$chain == 7 ? "ring_clk" : "clk"}]
   set foreign [llength [lsearch -all -exact -not $clocks $wanted]]
   if {!$length || !$reaches_port} {
@@ -295,7 +301,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# supply pins on the top layer of the grid, and no signal wire above M7
+# supply pins on the top layer of the grid; sign-off holds the signal wires to M7
 foreach net {VDD VSS} {
   set layers {}
   foreach bterm [[$block findNet $net] getBTerms] {
@@ -307,16 +313,6 @@ foreach net {VDD VSS} {
   }
   if {![llength $layers] || [lsort -unique $layers] ne {M9}} {
     fail "supply: $net pins on [lsort -unique $layers], not on M9"
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach layer {M8 M9} {
-    if {[string first $layer [$wire getRawWireData]] >= 0} {
-      fail "routing: [$net getName] has wiring on $layer"
-    }
   }
 }
 

@@ -2,9 +2,18 @@
 
 set load_timing 1
 source scripts/load_layout.tcl
-read_sdc $sdc_file
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+
+# A placed layout is timed on estimated wires with ideal clocks; a routed one, given its SPEF by
+# LAYOUT_SPEF, with its clock tree and extracted wires.
+if {[info exists ::env(LAYOUT_SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  read_spef $::env(LAYOUT_SPEF)
+} else {
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set max_loads 24
 set max_spread 80.0

@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/spdm_top.v"
-def = "build/flow/6_place.def"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # modes
 [[mode]]

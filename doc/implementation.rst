@@ -1,0 +1,332 @@
+Implementation
+==============
+
+The block is laid out flat, from the synthesized netlist to a GDS, by the
+Tcl stages in ``flow/``. Each stage reads the database that the one before
+it wrote, does one job and writes its own, so that ``make`` rebuilds only
+what a change touches. The stages keep to OpenROAD's commands. Which tool
+runs each of them, with its version, is in ``tools/README.rst``. All
+settings are in ``flow/config.tcl``, grouped by stage, and the kit's views
+are read by ``flow/kit.tcl``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - stage
+     - database
+     - work
+   * - floorplan
+     - ``1_floorplan.odb``
+     - die and core from the netlist's area, the notch, macros, taps, pins
+   * - pdn
+     - ``2_pdn.odb``
+     - rails, straps and the top mesh
+   * - scan_swap
+     - ``3_scan_swap.odb``
+     - every flop becomes its scan twin
+   * - global_place
+     - ``4_global_place.odb``
+     - timing-driven global placement
+   * - scan_stitch
+     - ``5_scan_stitch.odb``
+     - eight chains stitched by location
+   * - detail_place
+     - ``6_place.odb``
+     - port buffers, legal placement
+   * - cts
+     - ``7_cts.odb``
+     - clock tree, then setup and hold repair at SS and FF
+   * - global_route
+     - ``8_global_route.odb``
+     - global routes, repair on them, incremental routes of the repaired nets
+   * - detail_route
+     - ``9_detail_route.odb``
+     - detailed routes and their extraction
+   * - eco
+     - ``10_eco.odb``
+     - the last setup, hold and limit repairs on extracted wires
+   * - finish
+     - ``11_final.odb``
+     - fill, the final DEF, netlist and SPEF
+   * - GDS merge
+     - ``final.gds``
+     - KLayout streams the DEF with the kit's cell layouts
+       (``scripts/merge_gds.py``)
+
+From the clock tree on, every stage times SS and FF in one session. A
+library can be read only once in a session, so the macros' typical view is
+read a second time for FF from a copy under another library name. The SDC
+derates the macros by 1.40 late at SS and 0.75 early at FF. In a session
+with both corners a derate holds for both, so without a corner named by
+sign-off the SDC takes both factors at once, which is pessimistic for setup
+at FF and for hold at SS only.
+
+Every stage ends with the layout tool's own checks (``tools/``), which stop
+a stage at an unconstrained endpoint, a constraint that matches nothing, an
+illegal placement or an unconnected supply. ``make layout`` runs all stages
+to the GDS. In the clean build of run 007 (round 7), with 8 threads,
+synthesis took 9 s, the stages up to detailed placement 11 s, the clock
+tree 12 s, global routing 10 s, detailed routing 10 s, the ECO 9 s, the
+finish 6 s and the GDS merge 29 s.
+
+Floorplan
+---------
+
+.. image:: layout.png
+
+The picture (``make layout-picture``) shows the final layout of run 007
+(round 7), one colour a unit: the multiplier in red, the add/subtract unit
+and the sequencer in orange and yellow, the assembler in light blue, the
+responder control in dark blue, the transcript store in green, the mailbox
+in cyan and the ring in purple, with the macros in black and the notch
+hatched.
+
+The die is 1.6 times as wide as it is high, and its upper-right quarter is
+the notch. With the core 1.08 µm inside the outer edges, the L of a die W by
+H is (W - 2.16)(H - 2.16) - (W/2 - 1.08)(H/2 - 1.08). The synthesized
+netlist of run 007 (round 7) has 6,040 µm² of cells and the macros
+4,541 µm², so 54% over the L asks for 19,595 µm². Rounding H up to whole
+row pairs and each half of W to whole sites gives a die of 207.468 by
+129.600 µm, whose L is 19,623 µm², and the starting utilization is 53.9%.
+Taps, scan, the clock tree, port and repair buffers then bring the cells
+without fill to 60.3% of the L.
+
+The macros stand where the specification's floorplan puts them, flush with
+an edge of the L. Their pins are 24 nm squares on M4 at one edge, next to
+M4 supply bars that start 48 nm in. Where an M5 track runs over that column
+of pins, the router reaches each pin with a via from M5, whose M4 enclosure
+comes too close to the supply bars. The first detailed route left 706
+violations, most of them there and at pins that were off their tracks
+(run 006). Each macro is now moved half an M5 pitch (24 nm) toward its pin
+side when its pin column lies under an M5 track, and every pin is placed on
+its layer's tracks, at 0.096 µm on M4 (two tracks) and 0.108 µm on M3
+(three tracks).
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width
+     - pitch
+   * - M1, M2
+     - rails on every row
+     - 0.018 µm
+     - 0.270 µm
+   * - M5
+     - vertical straps, also over the macros' M4 supply bars
+     - 0.120 µm
+     - 2.16 µm
+   * - M6
+     - horizontal straps
+     - 0.288 µm
+     - 4.32 µm
+   * - M8
+     - horizontal mesh
+     - 1.6 µm
+     - 20 µm
+   * - M9
+     - vertical mesh, the block's supply pins
+     - 1.6 µm
+     - 20 µm
+
+The M5 straps reach the mesh where they cross the M8 straps. A connection
+from M6 to M8, which run the same way, filled every overlap with a via
+array and a long M7 pad and broke the V6 spacing and M7 width rules 1,781
+times in the first sign-off run. The M5 to M8 stacks have at most six rows
+of cuts, since their M6 pads may be at most 0.64 µm tall, and all via
+arrays above M5 keep the kit's cut spacing.
+
+Over each macro and its 2 µm halo the M6 straps are left out, because they
+feed nothing there and M6 is the only horizontal layer above a macro's
+obstruction. The gaps stop at the bands under each pair of M8 straps, so
+that the stacks from the M5 straps over a macro still reach the mesh. When
+the gaps covered those bands too, the drop at the field-memory macros was
+14.6% on VDD and 20.9% on VSS. With the bands kept it is 2.5 to 2.8%
+(run 007).
+
+Clock tree
+----------
+
+The tree of ``clk`` drives 8,543 sinks (registers, clock gates and the
+macros' clock pins behind their gates) and that of ``ring_clk`` 297. It is
+built from LVT buffers (x4 to x12, a x16 root) with a skew limit of 25 ps,
+a slew aim of 50 ps at SS and clusters of at most 24 sinks. Clock wires are
+estimated as M5 wires, whose resistance is about a third of the platform's
+average for clock wires, since the trunks route on M4 to M7. The layout
+tool prices the trunks by the layers they will take in any case.
+
+The tree builder balances the branches behind clock gates against the rest,
+so the macros' clock pins are on the register tree and no separate macro
+tree is built. In run 007 (round 7) their arrival lies within 5.3 ps of
+the registers' mean of 176 ps at SS, and the multiplier's and the buffers'
+gated branches are balanced the same way. With the tree built the SDC is
+sourced again, so that the port budgets count from the registers' mean
+arrival.
+
+The SDC sets no slew limit on clock paths, so the project has no script of
+its own for clock slew. Sign-off holds clock pins to 60 ps at the typical
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run 007, round 7, sign-off)
+     - value
+   * - ``clk`` latency at SS
+     - 176 ps
+   * - skew of ``clk``
+     - 12.4 ps
+   * - port registers, farthest from the mean
+     - 3.5 ps (window 5% of the period or 30 ps)
+   * - worst clock-pin slew at typical
+     - 28.2 ps (limit 60 ps)
+
+Repair and routing
+------------------
+
+Setup and hold are repaired after the tree, again on the global routes and
+once more in the ECO, always at SS and FF together. Layout repairs use LVT
+cells only, so that the SLVT share stays where synthesis left it. Before
+routing the wires are estimated, and hold keeps 10 ps in hand. The ECO
+times the extracted wires, whose hold slack sign-off's own extraction
+matched within 0.4 ps, and keeps 2 ps, which avoids about 900 hold buffers
+that the 10 ps margin added there. Of the 2,978 hold buffers in the final
+layout, 1,785 stand on the scan links from one flop's output to the next
+one's scan input, which shift mode needs as well. Sign-off asks for a
+buffer between every port and its logic, so each switching port gets one at
+its pin before detailed placement.
+
+Signals route on M2 to M7, and clock trunks on M4 to M7. Global routing
+keeps back 25% of M2 to M4 for pin access and vias, and 10% of M5 to M7,
+which carry long straight wires, few vias and no cell pin. The inner corner
+is the tightest spot. With 25% on every layer, 12 gcell edges over the
+transmit buffer there had one M6 track too many, since M6 is the only
+horizontal layer above a macro. With the M6 straps left out over the
+macros and 15% on the upper layers, one edge was still over on the larger
+die of the committed multiplier, where the buffer's pin column fell on a
+gcell boundary and its pin access was counted on M6 (run 007, round 6). With 10% the global route has no overflow, and 22.9% of
+the tracks are used (M4 most, at 35.4%). The kit has no antenna rules and no diode cell, so there is no
+antenna repair, and sign-off's antenna check has nothing to judge.
+
+The ECO stage (``flow/eco.tcl``) works on the routed database with its
+extracted parasitics. It repairs limits, setup and hold, legalizes the new
+cells, routes the touched nets again from updated global routes and
+extracts once more. The finish stage fills every gap in the rows with LVT
+or SLVT filler cells, to match the implant of the row, and keeps the taps.
+
+The GDS is merged by KLayout from the final DEF with the platform's layer
+map, with every LEF named by its full path. The cells' abstracts are
+replaced by their layouts, and the SRAM macros, which have no layout in the
+kit, stay empty cells that sign-off treats as black boxes. Pin shapes are
+streamed on datatype 251 and copied to the drawing datatype, which the DRC
+deck reads as metal.
+
+Hand-off views
+--------------
+
+``make views`` writes them to ``build/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``spdm_top.gds``
+   * - abstract
+     - ``spdm_top.lef``
+   * - timing, one a corner
+     - ``spdm_top_slow.lib``, ``spdm_top_typical.lib``, ``spdm_top_fast.lib``
+   * - netlist
+     - ``spdm_top.v``
+   * - parasitics, one a corner
+     - ``spdm_top_slow.spef``, ``spdm_top_typical.spef``, ``spdm_top_fast.spef``
+   * - constraints
+     - ``spdm_top_func.sdc``, ``spdm_top_shift.sdc``
+
+Each Liberty view is written in a session with one corner, because with
+several corners loaded every view takes the slow clock-to-output. The SDC of
+that session has no driving cells, since the parent times its own cells at
+the ports. The model leaves out the clock-to-clock bounds of the crossings,
+so its crossing arcs are tighter than the SDC's. The kit has one set of
+extraction rules, so the three SPEF files are the same extraction. The SDC
+views are written from the final layout with the clock tree built, so their
+port delays name the reference register at the mean arrival.
+
+Sign-off
+--------
+
+``make signoff`` rebuilds the layout from a clean checkout, runs the
+sign-off command on both modes at SS, TT and FF, and then the project's own
+checks on the final layout: floorplan and scan targets with the utilization
+over the L, the multiplier's fanout and stage spread on the routed database
+with its extracted parasitics, the SLVT share, the four-state reset check on
+the synthesized and final netlists, and the scan shift through every chain.
+All steps run before the verdict. A failure listed in ``signoff/pending``
+counts as open work.
+
+In run 007 (round 7, a clean build of the committed RTL) the verdict was
+SIGNOFF PASS, and every check of the project's own passed, so
+``signoff/pending`` is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+     - limit
+   * - setup slack, func: SS, TT, FF
+     - +56.7, +177.3, +232.3 ps
+     - 0
+   * - setup slack, shift: SS
+     - +744.1 ps
+     - 0
+   * - hold slack, both modes: SS, TT, FF
+     - +26.7, +14.8, +9.1 ps
+     - 0
+   * - global route overflow
+     - 0
+     - 0
+   * - DRC markers beyond a stock block's
+     - 0, in 55 of 273 windows
+     - 0
+   * - static IR drop, worst rail
+     - 2.74%
+     - 3%
+   * - cell area without fill and taps, macros
+     - 7,201 µm², 4,541 µm²
+     -
+   * - utilization over the L, at the start and as laid out
+     - 53.9%, 60.3%
+     - 54% at the start
+   * - SLVT share of the final netlist
+     - 0.1%
+     - 32%
+   * - power on the bench's workload
+     - 31.3 mW, of which the macros 15.9 mW
+     -
+   * - mutants caught, over all and in control logic
+     - 26 of 30, 18 of 20
+     - 26 of 30, 14 of 20
+   * - multiplier registers over 24 loads
+     - none (22 at most)
+     - 0
+   * - spread of the multiplier stages' worst setup slacks
+     - 69.9 ps (st1 245.1 ps to st3 315.0 ps)
+     - 80 ps
+
+The scan shift through all eight chains, the four-state reset check on the
+RTL and both netlists, and the floorplan and scan targets pass as well.
+Timing figures that touch an SRAM rest on its typical view and are
+estimates, and so is the drop, which takes each SRAM at the specified
+1.5 mW on top of its library's clock-pin energy. The DRC deck runs on 55 of
+the die's 273 windows, drawn by sign-off. On the round 5 layout three draws
+found no marker, and the windows that none of them drew were not checked.

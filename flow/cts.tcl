@@ -1,0 +1,44 @@
+# Clock tree, then setup and hold repair at SS and FF
+
+set stage cts
+
+source flow/config.tcl
+set corners {slow fast}
+source flow/kit.tcl
+read_db $result_dir/6_place.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The trunks route on M4 to M7, so clock wires are estimated as M5, whose resistance is about a
+# third of the platform's average for clock wires.
+set_wire_rc -clock -layer $clock_estimate_layer
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size
+
+# port delays against the registers' mean arrival, now that the tree exists
+set ::clock_tree_built 1
+source $sdc_file
+estimate_parasitics -placement
+
+set report_name cts_before_repair
+source flow/timing_report.tcl
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set report_name cts
+source flow/timing_report.tcl
+report_cts -out_file $report_dir/cts_tree.rpt
+
+write_db $result_dir/7_cts.odb
+
+# the layout tool's own end-of-stage checks, where it has them
+if {[info exists ::env(FLOW_STAGE_CHECKS)]} {
+  source $::env(FLOW_STAGE_CHECKS)
+}
