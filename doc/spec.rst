@@ -237,3 +237,5 @@ SHA, key-vault and DRBG links, which cross the die, and 1.8 ns on the ring.
 .. include:: control.rst
 
 .. include:: ring.rst
+
+.. include:: implementation.rst
