@@ -199,9 +199,26 @@ cell area A_cells and macro area A_macros, the L must hold
 The nine macros take 4,541 µm² (five fakeram_256x64 of 16.72 x 42.0 µm, two
 fakeregfile_128x64 of 8.36 x 33.6 µm and two fakeregfile_64x64 of 8.36 x
 28.0 µm). The plan's first estimate of 7,400 µm² of cells gives, at 54%,
-22,100 µm² of L and a box of about 217 x 136 µm. The synthesized cell area
-sets the real figure; runs/ records it, and the outline is frozen with the
-RTL.
+22,100 µm² of L and a box of about 217 x 136 µm.
+
+The synthesized netlist at RTL freeze has 6,040.2 µm² of cells, so the L
+must hold (6,040.2 + 4,541.2) / 0.54 = 19,595 µm². The core sits 1.08 µm
+inside the die, so a die of W by H has an L of
+(W - 2.16)(H - 2.16) - (W/2 - 1.08)(H/2 - 1.08). The height is a whole
+number of row pairs (0.540 µm) and each half of the width a whole number of
+sites (0.054 µm), so that the notch's edges fall on the row and site grids.
+The smallest such die with W = 1.6 H whose L holds 19,595 µm² is 240 row
+pairs high and 2 x 1,921 sites wide, 207.468 x 129.600 µm, with an L of
+19,623 µm² and a starting utilization of 53.9%. This outline is frozen with
+the RTL, and ``flow/config.tcl`` gives it as those two counts.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 6babba0, whose RTL passed the whole sign-off
+in round 7 (``runs/007_signoff_rounds.rst``). From then on an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit.
 
 Power grid
 ----------

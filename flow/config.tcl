@@ -28,6 +28,9 @@ set report_dir build/flow/reports
 # floorplan
 set start_utilization 0.54
 set width_over_height 1.6
+# outline frozen with the RTL: 240 row pairs high, 1,921 site pairs wide (207.468 x 129.600 um)
+set frozen_half_rows 240
+set frozen_half_sites 1921
 set core_margin 1.080
 set macro_halo 2.0
 set macro_channel 8.0

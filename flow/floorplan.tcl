@@ -25,20 +25,16 @@ foreach inst [$block getInsts] {
 }
 
 # The die is 1.6 times as wide as it is high, its upper-right quarter is the notch, and the core
-# sits a margin inside the outer edges. Rows are added in pairs until cells and macros fill no
-# more than 54% of the core's L. Both halves of each side land on the row and site grids, so the
-# notch edges do too.
+# sits a margin inside the outer edges. The outline was frozen with the RTL as the smallest one
+# whose L held the netlist at 54%; both halves of each side land on the row and site grids, so the
+# notch edges do too. The area the netlist needs is still reported for the floorplan check.
 set needed_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set half_rows [expr {int(sqrt($needed_area / (0.75 * $width_over_height)) / 2 / $row_height)}]
-while {1} {
-  set height [expr {2 * $half_rows * $row_height}]
-  set half_sites [expr {int(ceil($width_over_height * $height / 2 / $site_width))}]
-  set width [expr {2 * $half_sites * $site_width}]
-  set l_area [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin)
-                    - ($width / 2 - $core_margin) * ($height / 2 - $core_margin)}]
-  if {$l_area >= $needed_area} break
-  incr half_rows
-}
+set half_rows $frozen_half_rows
+set half_sites $frozen_half_sites
+set height [expr {2 * $half_rows * $row_height}]
+set width [expr {2 * $half_sites * $site_width}]
+set l_area [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin)
+                  - ($width / 2 - $core_margin) * ($height / 2 - $core_margin)}]
 set notch_x [expr {$width / 2}]
 set notch_y [expr {$height / 2}]
 set core_right [expr {$width - $core_margin}]

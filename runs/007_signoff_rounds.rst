@@ -221,3 +221,24 @@ path touches a macro. The DRC deck runs on 55 of the die's 273 windows of
 165 windows were checked there, and the rest of the die was not. Rebuilt
 with the final versions of the scripts of that round, whose last edits
 touched comments only, the layout gave the same DEF byte for byte.
+
+Round 8: from the checkout
+--------------------------
+
+Round 7 ran in a copy of the tree, where the lock check prints N/A. Round 8
+is the same ``make signoff`` run from the checkout itself, at commit
+6973dc1 (the RTL of 6babba0, the flow of bcdcc4d):
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 132 s
+    PASS  drc          3 of 3 items passed, 667 s
+    PASS  ir           2 of 2 items passed, 670 s
+    SIGNOFF PASS spdm_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: 6 passed, 0 failed
+
+Every figure equalled round 7's (setup +56.7 ps, hold +9.1 ps, IR drop
+2.74%, 46,326 placed cells). Afterwards the outline was frozen as fixed
+row and site counts in ``flow/config.tcl``; the placed DEF built with them
+is byte for byte the one of round 8.

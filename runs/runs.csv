@@ -13,3 +13,4 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,record
 007_signoff_round6,sign-off from a clean build,+55.6,0,+9.0,1,0,11743.9,007_signoff_rounds.rst
 007_signoff_round7,sign-off from a clean build (SIGNOFF PASS),+56.7,0,+9.1,0,0,11742.2,007_signoff_rounds.rst
 element_count,synthesis at 3 multiplier elements,n/a,n/a,n/a,n/a,n/a,n/a,element_count.rst
+007_signoff_round8,sign-off from the checkout (SIGNOFF PASS),+56.7,0,+9.1,0,0,11742.2,007_signoff_rounds.rst

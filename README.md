@@ -15,6 +15,8 @@ The picture shows the final layout of round 7: the L outline with the config-spa
 
 Figures are from sign-off round 7 (`runs/007_signoff_rounds.rst`), a clean `make signoff`
 of commit 6babba0's RTL with the flow of commit bcdcc4d, unless the row names another run.
+Round 8, the same `make signoff` run from the checkout at commit 6973dc1, gave the same
+figures with the lock check passing.
 Timing rests on the SRAMs' typical-only views, derated, so every figure that touches a macro
 is an estimate.
 
@@ -39,16 +41,17 @@ is an estimate.
 | static IR drop 3% per rail, 1.5 mW per SRAM | 2.74% (estimate: SRAM power from the specification) | round 7 |
 | coverage 90% of lines and branches | 97.9% of lines, 95.9% of branches | round 7 |
 | mutants 85% and 70% caught | 26 of 30 (86.7%), 18 of 20 in control logic (90%) | round 7 |
-| sign-off at both corners, both modes | SIGNOFF PASS; own checks 6 passed, 0 failed | round 7 |
+| sign-off at both corners, both modes | SIGNOFF PASS; own checks 6 passed, 0 failed | rounds 7 and 8 |
 
 ## Status
 
-The design is signed off by round 7: the whole `signoff run` gave SIGNOFF PASS, and the
-project's own checks (utilization and floorplan targets, SLVT share, the multiplier's fanout
-and stage spread on the routed database, the four-state reset check on the synthesized and
-final netlists, and the scan shift through all eight chains) passed. That run was made in a
-copy of the tree outside the checkout, where the sign-off command's lock check prints N/A;
-`signoff lock` passes on the checkout itself and in CI. `signoff/pending` is empty.
+The design is signed off. Round 8, a clean `make signoff` from the checkout at commit
+6973dc1, gave SIGNOFF PASS (29 checks passed, the lock among them), and the project's own
+checks (utilization and floorplan targets, SLVT share, the multiplier's fanout and stage
+spread on the routed database, the four-state reset check on the synthesized and final
+netlists, and the scan shift through all eight chains) passed. `signoff/pending` is empty.
+The RTL is frozen at commit 6babba0 and the outline at 207.468 x 129.600 um
+(`doc/spec.rst`, "RTL freeze").
 
 Open or thin, as the records say:
 
@@ -61,7 +64,6 @@ Open or thin, as the records say:
   elements would miss the throughput limit (`runs/element_count.rst`).
 - An abort waits for a running point-multiply program to end, up to about 1.24 ms.
 - The SDC sets no clock-path slew limit, so no clock-slew script of our own runs.
-- RTL freeze is not declared yet, and the outline is still derived from the netlist.
 
 ## Building and testing
 
