@@ -100,7 +100,7 @@ def ladder_form(k):
     return fixed & MASK
 
 
-# field memory helpers
+# field memory access
 
 def words_of(value, count=6):
     return [(value >> (64 * i)) & (2**64 - 1) for i in range(count)]
