@@ -113,7 +113,7 @@ directly.
 
 The response length is known from the template and the decoded request
 before the first segment, so ``rsp_start`` with ``rsp_bytes`` goes to the
-mailbox as soon as ``rsp_idle`` allows. The leading fields then leave while
+mailbox as soon as ``rsp_idle`` allows. The first fields then leave while
 the microprograms still run. The packer keeps up to seven bytes between
 segments and flushes the last partial word when the announced length has
 been delivered.

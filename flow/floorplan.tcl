@@ -27,8 +27,7 @@ foreach inst [$block getInsts] {
 # The die is 1.6 times as wide as it is high, its upper-right quarter is the notch, and the core
 # sits a margin inside the outer edges. The outline was frozen with the RTL as the smallest one
 # whose L held the netlist at 54%; both halves of each side land on the row and site grids, so the
-# notch edges do too. The area the netlist needs is still reported for the floorplan check.
-set needed_area [expr {($cell_area + $macro_area) / $start_utilization}]
+# notch edges do too. The floorplan check holds the netlist's areas against this L.
 set half_rows $frozen_half_rows
 set half_sites $frozen_half_sites
 set height [expr {2 * $half_rows * $row_height}]
