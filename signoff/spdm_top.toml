@@ -90,7 +90,3 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 workload = "test=workload"
 
-# outline frozen with the RTL (specification, "Size of the outline")
-[[goal]]
-figure = "die_area_um2"
-max = 26888.0
