@@ -1,17 +1,40 @@
 #!/usr/bin/env bash
-# Four-state simulation in Poppy: simulate.sh [--gates] FILES.f TOP SEED
+# Simulation in Poppy: simulate.sh [--gates] [--random-start MODULE DRAW] FILES.f TOP SEED [+PLUSARG ...]
 # --gates: a netlist on the kit's cell models, with their specify blocks off.
+# --random-start: every register and memory word of MODULE starts at a random two-state value
+# drawn from DRAW, where the run is otherwise in four states.
 set -euo pipefail
 
 gate_options=()
-if [ "${1:-}" = "--gates" ]; then
-  gate_options=(-nospecify)
-  shift
-fi
-if [ $# -ne 3 ]; then
-  echo "usage: simulate.sh [--gates] FILES.f TOP SEED" >&2
+start_options=()
+while [ $# -gt 0 ]; do
+  case $1 in
+    --gates)
+      gate_options=(-nospecify)
+      shift
+      ;;
+    --random-start)
+      if [ $# -lt 3 ]; then
+        echo "simulate.sh: --random-start needs MODULE and DRAW" >&2
+        exit 2
+      fi
+      start_options=(--two-state="random:$3" --two-state-module "$2")
+      shift 3
+      ;;
+    *)
+      break
+      ;;
+  esac
+done
+if [ $# -lt 3 ]; then
+  echo "usage: simulate.sh [--gates] [--random-start MODULE DRAW] FILES.f TOP SEED [+PLUSARG ...]" >&2
   exit 2
 fi
 
+files=$1
+top=$2
+seed=$3
+shift 3
 threads=${SIMULATION_THREADS:-2}
-exec poppy sim -f "$1" --top "$2" --seed "$3" --threads "$threads" --build-threads "$threads" "${gate_options[@]}"
+exec poppy sim -f "$files" --top "$top" --seed "$seed" --threads "$threads" --build-threads "$threads" \
+  "${gate_options[@]}" "${start_options[@]}" "$@"
