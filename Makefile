@@ -18,8 +18,8 @@ SIGNOFF_JOBS := 8
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place layout views ci lock function signoff-early check-floorplan check-multiplier \
-	check-slvt checks xprop equivalence signoff signoff-run final-floorplan final-multiplier final-slvt \
-	final-xprop final-scan cell-counts layout-picture test-long model clean
+	check-slvt checks xprop formal reset-random equivalence signoff signoff-run final-floorplan final-multiplier \
+	final-slvt final-xprop final-scan cell-counts layout-picture test-long model clean
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -112,6 +112,14 @@ checks: check-floorplan check-multiplier check-slvt
 xprop: build/synth/spdm_top.v
 	bash scripts/own_check.sh reset_xprop bash tests/xprop/run.sh build/synth/spdm_top.v
 
+# proofs that settle surviving mutants, each beside a broken variant that must fail
+formal:
+	bash scripts/own_check.sh formal_proofs bash tests/formal/run.sh
+
+# the bench's reset runs from random start states of every register and memory word
+reset-random:
+	bash scripts/own_check.sh reset_random bash tests/reset_random/run.sh
+
 # sign-off of the final layout: the command, then the project's own checks, all run before the verdict
 SIGNOFF_STEPS := signoff-run final-floorplan final-multiplier final-slvt final-xprop final-scan
 
@@ -152,7 +160,8 @@ layout-picture: $(FINAL_DEF)
 	python3 scripts/layout_picture.py $(FINAL_DEF) doc/layout.png
 
 # CI: the function and model checks, then the flow through placement with its proof and checks
-CI_STEPS := lock function model place equivalence signoff-early check-floorplan check-multiplier check-slvt xprop
+CI_STEPS := lock function model formal reset-random place equivalence signoff-early check-floorplan check-multiplier \
+	check-slvt xprop
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -170,4 +179,4 @@ model:
 	bash tests/model/run.sh
 
 clean:
-	rm -rf build/synth build/flow build/equivalence build/signoff build/views
+	rm -rf build/synth build/flow build/equivalence build/signoff build/views build/formal build/reset_random

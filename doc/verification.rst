@@ -10,9 +10,10 @@ our own cover what none of these can see: unknown values after reset, and the
 scan chains that only exist after placement.
 
 The simulator commands are kept in ``tools/``. Verilator runs the unit
-testbenches and the sign-off testbench. The four-state reset check and the
-scan shift run in the team's four-state simulator, started through
-``tools/simulate.sh``.
+testbenches and the sign-off testbench. The four-state reset check, the
+random-start reset runs and the scan shift run in the team's four-state
+simulator, started through ``tools/simulate.sh``. SymbiYosys runs the formal
+proofs of ``tests/formal``.
 
 Reference model
 ---------------
@@ -120,7 +121,9 @@ by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
    * - ``modmul``
      - one multiplication mod p and one mod n, checked and timed
    * - ``doe``
-     - back-pressure, discarded objects, errors and aborts
+     - back-pressure, discarded objects, errors and aborts, the log filled to
+       its limit after an aborted GET_CERTIFICATE, and store writes after LOCK
+       refused while a slow response reads the store
    * - ``resets``
      - each reset alone in mid-traffic, and an access in the first cycle
        after it
@@ -136,7 +139,9 @@ by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
        bit-exact and of constant cycle count
    * - ``reset_min``
      - both resets at their minimum length, alone and together, in each
-       phase of a ring read and write, and an access right after
+       phase of a ring read and write, and an access right after.
+       ``+power_on=core`` or ``+power_on=ring`` holds the other reset 40 ns
+       longer at power-on, so that one reset alone has its minimum length
    * - ``links``
      - framing of the key, digest and DRBG links across resets and aborts,
        the first values after power-on, and a stray digest beat
@@ -148,8 +153,59 @@ by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
        included
 
 The runs that sign-off executes are the ``bench`` entry of ``design.json``.
-All twelve together simulate for about 5 s, and the longest takes about
-46,000 cycles.
+Twelve is the most that sign-off takes, so new checks go into the run whose
+subject they share. In the bench check of this revision all twelve together
+simulated for 6.2 s in Verilator, and the longest, ``modmul``, took about
+46,000 cycles (``doe`` 39,000).
+
+Checks in the RTL
+~~~~~~~~~~~~~~~~~
+
+The end of ``spdm_top`` holds assertions on the units of the core domain.
+The testbench exercises them in every run, and so do the four-state reset
+check and the random-start runs below. Each is gated on both the port reset
+and the synchronized one. The synchronizer's two flops have no reset of
+their own, so from a random start the synchronized reset can read high at
+the first two ``clk`` edges, while every unit still holds its start state.
+The port reset is low from power-on, and at the port a reset lasts at least
+nine cycles, so the gate covers those edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - check
+     - why
+   * - a multiplication starts only when none runs, the three field-memory
+       writers never meet, and the multiplier's write address and data are
+       zero outside its writes
+     - the field memory merges its writers with an OR
+   * - nothing leaves the accumulator's top, and at most one row of a placed
+       product has bit 64 set
+     - the accumulator is exact (multiplier chapter)
+   * - the receive buffer is read only while a request is held or being
+       aborted, no request word is taken then, and every read but the
+       decoder's lies within the request
+     - with the mailbox and decoder proofs below, no word of a dropped
+       object reaches a response
+   * - the certificate store is never written and read in one cycle
+     - its read data select follows the last read
+   * - no b operand word of an addition is taken before its a word
+     - the add/subtract unit pairs the two by arrival
+   * - test keys load only while the vault link is held, and a key goes into
+       S4 only while it is good
+     - with the key-register proof below
+
+The multiplier's checks sat in ``spdm_pmul``, ``spdm_mont_mul`` and
+``spdm_mul_pe`` before, gated on the synchronized reset or on nothing, and
+from random starts they fired at the first edge. The unit testbenches of
+the multiplier and the point-multiply unit carry the same checks on their
+own reset. The unit lint there waives two signals that only these checks
+read (``lint.vlt``). Synthesis of the RTL before and after the move gave the
+same netlist, byte for byte.
+
+Every check was seen to fail on a broken copy of the RTL (run record
+"Checks seen to fail").
 
 Sign-off checks
 ---------------
@@ -166,6 +222,94 @@ of the placed netlist against the RTL runs in CI beside it.
 None of these runs in four states. A register that is never reset but feeds
 a control output shows up there only as a random difference between starts,
 if at all, which is what the reset check below is for.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Round 8's draw, with the default seed, left six survivors. One is now
+caught by the bench. Three are shown to have no effect by a proof on their
+unit, with the proof's assumptions about the neighbouring units held by
+checks in the RTL. For the last two, a check in the RTL shows that the case
+the mutant changes never occurs in any bench run, which is weaker than a
+proof. The draw and the RTL's logic are unchanged. The mutant check of this
+revision (``signoff run signoff/spdm_top.toml --only mutants``, default
+seed, the same 50 mutants) caught 26 of 30, and 19 of 20 in control logic,
+against 26 and 18 before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - settled by
+   * - 90
+     - ``tr_cmd_ready`` of the transcript store always high out of reset
+     - the ``doe`` run, which catches it. A command is then taken while the
+       one before still runs. In the accept phase of a request that empties
+       the log, CHECKPOINT follows CLEAR_TAIL two cycles later and is lost,
+       so an abort restores an older checkpoint, cuts the VCA messages from
+       the log, and leaves the room check with the NEGOTIATE_ALGORITHMS pair's
+       bytes more than the tail has (100 in the bench). After an aborted GET_CERTIFICATE the run fills the log to its
+       limit, and the mutant answers the count request that must be refused.
+   * - 3
+     - ``write_now`` of the add/subtract unit without ``state == WRITE``
+     - the proof ``addsub_write``: from reset, ``out_valid`` is high only in
+       WRITE, whatever the inputs, and only there does the mutant differ
+   * - 0
+     - ``ram_write_en`` of the mailbox with ``word_last`` taken as 1, which
+       also writes the last DWORD of an object that is dropped because its
+       last flag comes later
+     - the proofs ``mbox_hold`` and ``decode_reads`` and the receive buffer
+       checks in the RTL. While a request is held, every buffer word within
+       its length is the same with and without the extra write, and the
+       decoder takes a word from beyond the request only when the request's
+       lengths already refuse it. The checks show that the buffer is read
+       only while a request is held, that no word enters then, and that only
+       the decoder reads beyond the request.
+   * - 13
+     - the match of word 2 stuck at 0 in the logic of ``key_value``
+     - the proof ``keyin_words`` and the key checks in the RTL. The key
+       register is built as six 64-bit slices, each with its own compare of
+       the step index, and this is the compare in the low word's slice: the
+       beat of word 2 is also written there, and the beat of word 5 writes
+       over it. While the key is good the low word is the same. (A copy of
+       the RTL with the compare of the word-2 slice stuck fails the
+       ``debug`` and ``exchange`` runs, while a copy with the extra write
+       passes all twelve, as the survivor did.) The proof assumes the
+       control's test-key job: words 0 to 5 in order, in the debug state,
+       where the vault link stays held until a reset. The checks show that
+       test keys load only while the link is held and that a key goes into
+       S4 only while it is good.
+   * - 24
+     - the read select of the certificate store updated in a cycle that
+       also writes
+     - the check that the store is never written and read in one cycle, in
+       every run. ``doe`` comes closest, with refused store writes during a
+       slow certificate read. The reason it holds is that store writes are
+       refused from LOCK on, and the store is read only from LOCK on, by the
+       lock job and by requests once the store is ready. That reason was
+       read in the control and the assembler, not proved.
+   * - 98
+     - ``a_need`` of the add/subtract unit without ``state == READ``
+     - the check that no b operand word of an addition is taken before its
+       a word, in every run. The mutant also reads the a operand during CLR
+       and FETCH, which leaves ``a_valid`` set into the next operation. That
+       changes a result only if the next operation's b word arrives before
+       its a word, which the unit allows when b is a constant and a waits
+       for a port. The programs never branch on data, so the timing of their
+       operations depends only on the program and the start step. The bench
+       runs the looping programs at start steps 382 and 383. The three long
+       scenarios of ``make test-long`` run KEYGEN, ECDH, SIGN and
+       POINT_CHECK at start step 0, and passed with the check on in the
+       four-state simulator in this revision (12.8 s, 5.6 s and 12.3 s).
+       Other start steps are not checked.
+
+The proofs assume things that only the checks in the RTL hold, and those
+are checked in the bench's traffic, not proved. Where a mutant's effect
+was worked out, a copy of the RTL with the same change was simulated; the
+reproduction command of each survivor is in
+``build/signoff/<out>/mutants/runs/NUMBER.log.cmd``.
 
 Four-state reset check
 ----------------------
@@ -242,6 +386,102 @@ What this check does not cover:
   runs, so the multiplier's pipeline is only seen idle after reset.
 * Only one unknown start is simulated, with the clocks at their nominal
   ratio.
+
+Formal proofs
+-------------
+
+``tests/formal/run.sh`` (``make formal``) proves properties of single units
+with SymbiYosys, reading the RTL through Yosys's SystemVerilog frontend. The
+engine is ABC's PDR, which gives an unbounded proof, and never Yices, which
+can pass a false property on wide sums. Each proof
+starts from a reset in the first cycle and then takes any inputs, except
+where its assumptions say otherwise. Beside each proof runs a broken
+variant that must fail, so that a proof which has become vacuous shows.
+The whole script takes about 20 s and closes with a count line. A missing
+tool, an error, a time-out or an undecided engine fails it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - proof
+     - property, and assumptions
+     - broken variant that must fail
+   * - ``addsub_write``
+     - in ``spdm_mod_addsub``, ``out_valid`` is high only in the WRITE state
+     - a copy without the reset of ``out_valid``
+   * - ``mbox_hold``
+     - ``spdm_mbox_rx`` beside a follower of one buffer word at any address.
+       From the completion of a request until the next word is taken, every
+       word within its length is the same whether or not the writes that
+       take ``word_last`` as 1 are made, and the request is 4 to 1,024 bytes,
+       a multiple of four
+     - the same, without the condition that a request is held
+   * - ``decode_reads``
+     - in ``spdm_asm_decode``, a word read from beyond the request is taken
+       only if the request is already refused, or, for NEGOTIATE_ALGORITHMS,
+       if its length checks refuse it without that word. Assumed: the
+       request length as the mailbox proof gives it, unchanged while the
+       decoder is busy
+     - a copy that does not check the length of a signed GET_MEASUREMENTS
+   * - ``keyin_words``
+     - in ``spdm_ctrl_keyin``, while the key is good its low word equals the
+       low word as written when the beat of word 2 also lands there.
+       Assumed: test-key loads of words 0 to 5 in order, and the vault link
+       held from the first test-key load until a reset
+     - the same, with test-key loads in any order
+
+.. code-block:: sh
+
+   bash tests/formal/run.sh                  # all four, with their broken variants
+   bash tests/formal/run.sh mbox_hold        # one of them
+
+Random-start reset runs
+-----------------------
+
+``tests/reset_random/run.sh`` (``make reset-random``) runs the bench's
+reset runs in the four-state simulator with every register and memory word
+of ``spdm_top`` started at a random two-state value (``tools/simulate.sh
+--random-start``). The runs are ``resets``, ``reset_min``, and
+``reset_min`` with ``+power_on=core`` and ``+power_on=ring``, so that each
+reset is applied at its minimum length alone and together, from the start
+state and in each phase of a ring transfer. The seeds are 1 to 8 by default
+(``RESET_RANDOM_SEEDS``). A seed draws the start state and is also the
+bench's ``+seed``, which sets the phase of ``ring_clk`` and the traffic. A
+run passes only on a clean exit, which a failed assertion prevents, with
+``BENCH PASS`` as its last line and no ``BENCH FAIL``.
+
+As a control, the script then runs ``reset_min`` from the same starts on a
+copy of ``spdm_top`` whose checks are gated on the synchronized reset alone.
+That copy must fail from at least one start, which shows that the starts
+are not all zeros, from which the synchronized reset would hide nothing.
+``RESET_RANDOM_FILE_LIST`` runs the reset runs on a copy of the RTL instead.
+
+The run of this revision passed all 32 runs and the control (its checks
+fired from 5 of 8 starts), in about 20 s. On the RTL as it stood before the
+checks moved to ``spdm_top``, 24 of the 32 runs failed, from 6 of the 8
+starts, each at the first ``clk`` edge. Over 40 starts of ``reset_min`` on
+that RTL, four checks fired: in ``spdm_pmul`` the check that a
+multiplication starts only when none runs and the check that the
+multiplier's write is zero outside its writes, both gated on the
+synchronized reset, and the checks of the accumulator's top and of the
+product rows in ``spdm_mont_mul`` and ``spdm_mul_pe``, which were not gated
+and run on the accumulator's gated clock, whose enable latch also starts at
+random. None of them is a fault of the design: as the ring chapter says, a
+domain keeps its start state until its reset has passed the synchronizer,
+two edges later.
+
+The runs use two-state values only, so unknowns are left to the four-state
+reset check, and each seed gives one start state. The bench is not meant
+for a start from unknowns: run that way in the four-state simulator, its
+check that the control outputs are known failed in ``reset_min`` from two of
+three seeds within a cycle of the core reset's end. That was seen in a probe
+and not traced further.
+
+.. code-block:: sh
+
+   bash tests/reset_random/run.sh            # seeds 1 to 8
+   bash tests/reset_random/run.sh 11 12      # other seeds
 
 Scan shift check
 ----------------

@@ -646,9 +646,6 @@ module spdm_mont_mul #(
     );
   end
 
-  // The accumulator is exact and stays below 2^419, so nothing leaves its top.
-  assert property (@(posedge accumulator_clk) (|element_carry[ELEMENTS-1]) !== 1'b1);
-
   // stq1: the new low digit, the dropped digit's carry included. The adders of stq1 and st2 are kept
   // as written: synthesis would otherwise trade each stage's spare time for a ripple chain and leave
   // the quotient stages well behind the others after placement.

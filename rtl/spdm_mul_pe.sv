@@ -417,16 +417,4 @@ module spdm_mul_pe #(
   assert property (@(posedge clk) ((|tree_b7[64:57]) | (|tree_b7[129:122]) | tree_b7[65]) !== 1'b1);
   assert property (@(posedge clk) tree_c6[65] !== 1'b1);
 
-  // an accumulated product is exactly a*b + 2^64, so at most one row has bit 64 set
-  logic placed;
-
-  always_comb begin
-    placed = 1'b0;
-    for (int d = 0; d < DIGITS; d++) begin
-      placed = placed | st5_low_copy[d][0];
-    end
-  end
-
-  assert property (@(posedge acc_clk) (placed & st5_sum[64] & st5_carry[64]) !== 1'b1);
-
 endmodule

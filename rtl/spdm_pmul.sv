@@ -193,9 +193,6 @@ module spdm_pmul #(
   assign mul_rd1_data = const1 ? const1_value : fram1_data;
   assign mul_rd0_data = const0 ? const0_value : fram0_data;
 
-  // the sequencer starts a multiplication only after the previous one is done
-  assert property (@(posedge clk) disable iff (!rst_n) mul_start |-> !mul_busy);
-
   // add/subtract unit
   logic        rd0_free;
   logic        rd1_free;
@@ -312,9 +309,6 @@ module spdm_pmul #(
   assign fram_write = mul_wr_en | add_wr_en | fm_write_take;
   assign fram_write_addr = mul_wr_addr | (add_wr_en ? add_wr_addr : 6'd0) | (fm_write_take ? fm_addr : 6'd0);
   assign fram_write_data = mul_wr_data | (add_wr_en ? add_wr_data : 64'd0) | (fm_write_take ? fm_wdata : 64'd0);
-
-  assert property (@(posedge clk) disable iff (!rst_n) mul_wr_en |-> !add_wr_en && !fm_write_take);
-  assert property (@(posedge clk) disable iff (!rst_n) !mul_wr_en |-> mul_wr_addr == 6'd0 && mul_wr_data == 64'd0);
 
   spdm_ram_1r1w_64x64 u_fram0 (
     .clk        (clk),

@@ -442,4 +442,51 @@ module spdm_top #(
     .reg_error             (reg_error)
   );
 
+  // Checks of the core domain. The synchronized reset starts at random for its first two edges,
+  // so the port reset gates them too.
+
+  // multiplications one at a time
+  assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    u_pmul.mul_start |-> !u_pmul.mul_busy);
+
+  // field-memory writers never meet, and the multiplier's write is zero outside its writes
+  assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    u_pmul.mul_wr_en |-> !u_pmul.add_wr_en && !u_pmul.fm_write_take);
+  assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    !u_pmul.mul_wr_en |-> u_pmul.mul_wr_addr == 6'd0 && u_pmul.mul_wr_data == 64'd0);
+
+  // The accumulator is exact and stays below 2^419, so nothing leaves its top. An accumulated
+  // product is exactly a*b + 2^64, so at most one of its rows has bit 64 set.
+  assert property (@(posedge u_pmul.u_mul.accumulator_clk) disable iff (!rst_n || !core_rst_n)
+    (|u_pmul.u_mul.element_carry[MUL_ELEMENTS-1]) !== 1'b1);
+
+  for (genvar e = 0; e < MUL_ELEMENTS; e++) begin : g_element_check
+    assert property (@(posedge u_pmul.u_mul.accumulator_clk) disable iff (!rst_n || !core_rst_n)
+      ((u_pmul.u_mul.g_element[e].u_pe.st5_low_copy.or() with (item[0]))
+       & u_pmul.u_mul.g_element[e].u_pe.st5_sum[64] & u_pmul.u_mul.g_element[e].u_pe.st5_carry[64]) !== 1'b1);
+  end
+
+  // Receive buffer reads: only while a request is held and no word can enter, and within the
+  // request but for the decoder's.
+  assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    rx_rd_en |-> req_valid || u_mbox.aborting);
+  assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    req_valid || u_mbox.aborting |-> !doe_req_ready);
+  assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    rx_rd_en && !u_asm.decoder_rx_en |-> {rx_rd_addr, 3'b000} < req_bytes);
+
+  // the certificate store is never written and read in one cycle
+  assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    !(cs_wr_en && cs_rd_en));
+
+  // no b operand word of an addition is taken before its a word
+  assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    u_pmul.u_addsub.b_valid |-> u_pmul.u_addsub.a_valid);
+
+  // test keys load while the vault link is held, and a key is put in S4 only when it is good
+  assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    u_ctrl.test_load |-> u_ctrl.key_hold);
+  assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    u_ctrl.fm_go && u_ctrl.state == u_ctrl.RUN && u_ctrl.step_action == u_ctrl.ACT_LOAD_KEY |-> u_ctrl.key_good);
+
 endmodule

@@ -90,3 +90,106 @@ the same way (run 007).
      - a copy of the final netlist with one SI pin in chain 4 tied low
      - chain 4 with a constant input, 1,191 flops on no chain
      - copy removed
+
+Checks of the surviving mutants and of random starts
+----------------------------------------------------
+
+The checks added for round 8's surviving mutants and for the random-start
+reset runs were each seen to fail on a broken copy of the RTL before they
+were trusted. Each copy changed one or two lines and ran one bench run in
+the four-state simulator, or was a broken variant of a formal proof. The
+line numbers are those of ``rtl/spdm_top.sv`` in this revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it reported
+     - after
+   * - a multiplication starts only when none runs (line 449)
+     - the sequencer's ``mul_free`` tied high
+     - ``ladder``: 85 assertion failures, 16 bench problems
+     - copy removed
+   * - the field-memory writers never meet (line 453)
+     - the multiplier's write enable held for its whole run and the
+       add/subtract unit writing without ``wr_free``
+     - ``ladder``: 864 assertion failures
+     - copy removed
+   * - the multiplier's write is zero outside its writes (line 455)
+     - the multiplier's write data not gated by its enable
+     - ``modmul``: 43,416 assertion failures
+     - copy removed
+   * - nothing leaves the accumulator's top (line 460)
+     - the top element's carry out forced by a product row's bit 64
+     - ``modmul``: 2,693 assertion failures
+     - copy removed
+   * - at most one product row has bit 64 set (line 464)
+     - bit 64 of the carry row always set in st5
+     - ``modmul``: 1,722 assertion failures
+     - copy removed
+   * - receive buffer read only while a request is held (line 471)
+     - ``req_valid`` of the mailbox a one-cycle pulse
+     - ``doe``: 2 assertion failures
+     - copy removed
+   * - no request word enters while a request is held (line 473)
+     - ``doe_req_ready`` without the hold and the control's busy flag
+     - ``doe``: 15,644 assertion failures, while the bench passed
+     - copy removed
+   * - reads beyond the request only by the decoder (line 475)
+     - the REQUEST segment eight bytes longer
+     - ``doe``: 120 assertion failures
+     - copy removed
+   * - the certificate store never written and read in one cycle (line 479)
+     - store writes accepted after LOCK
+     - ``doe``: 3 assertion failures, 18 bench problems
+     - copy removed
+   * - no b word of an addition before its a word (line 483)
+     - the a operand restricted to read port 1
+     - ``ladder``: 30 assertion failures, while the bench passed
+     - copy removed
+   * - test keys load only while the vault link is held (line 487)
+     - ``key_hold`` without the debug state
+     - ``debug``: 12 assertion failures, while the bench passed
+     - copy removed
+   * - a key goes into S4 only while it is good (line 489)
+     - every key judged out of range, and the control signing anyway
+     - ``debug``: 6 assertion failures, while the bench passed
+     - copies removed
+   * - proof ``addsub_write`` (``make formal``)
+     - a copy without the reset of ``out_valid``
+     - counterexample at step 2
+     - kept as the proof's broken variant
+   * - proof ``mbox_hold``
+     - the property without the condition that a request is held
+     - counterexample: a word of a dropped object within an older length
+     - kept as the broken variant
+   * - proof ``decode_reads``
+     - a copy without the length check of a signed GET_MEASUREMENTS
+     - counterexample: the word beyond a short request taken
+     - kept as the broken variant
+   * - proof ``keyin_words``
+     - test-key loads in any order
+     - counterexample: a lone load of word 2 while the key is good
+     - kept as the broken variant
+   * - random-start reset runs (``make reset-random``)
+     - the RTL of commit b37cef0, before the checks moved to ``spdm_top``
+     - 24 of 32 runs failed, from 6 of 8 starts, at the first ``clk`` edge
+       (``spdm_pmul`` lines 197 and 317, ``spdm_mul_pe`` line 430)
+     - checks gated on both resets, 32 of 32 pass
+   * - random-start reset runs
+     - a copy of ``spdm_skid`` without the reset of its occupancy
+     - ``resets`` failed from starts 2 and 3: the Nonce after ``rst_n``
+       took beats left in the DRBG link's slice
+     - copy removed
+   * - random-start control
+     - a copy of ``tools/simulate.sh`` that starts every register at 0
+       instead of at random, through ``SIMULATE_SCRIPT``
+     - the copy gated on the synchronized reset passed from every start, and
+       the run failed
+     - copy removed
+
+The bench's new check in ``doe``, the log filled to its limit after an
+aborted GET_CERTIFICATE, was seen to fail on mutant 90 itself: its last
+count request was answered with a 44-byte MEASUREMENTS instead of the
+4-byte ERROR.

@@ -30,7 +30,8 @@ for elements in 1 2 3; do
   # lint of the multiplier's own files; the package's unused constants are not counted here
   log=$out/lint_e$elements.log
   lint_status=0
-  verilator --lint-only -Wall -GMUL_ELEMENTS="$elements" --top-module spdm_mont_mul "${design[@]}" > "$log" 2>&1 || lint_status=$?
+  verilator --lint-only -Wall -GMUL_ELEMENTS="$elements" --top-module spdm_mont_mul "$here/lint.vlt" "${design[@]}" \
+    > "$log" 2>&1 || lint_status=$?
   own=$(grep -v -E "^%Warning-UNUSEDPARAM: .*rtl/spdm_pkg\.sv|^%Error: Exiting due to|^ " "$log" || true)
   if [ -n "$own" ] || { [ "$lint_status" -ne 0 ] && ! grep -q "^%Warning-UNUSEDPARAM" "$log"; }; then
     echo "$own" | head -20

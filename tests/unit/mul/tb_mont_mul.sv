@@ -48,6 +48,16 @@ module tb_mont_mul;
     .wr_data  (wr_data)
   );
 
+  // the multiplier's own checks, which spdm_top holds
+  assert property (@(posedge u_mul.accumulator_clk) disable iff (!rst_n)
+    (|u_mul.element_carry[MUL_ELEMENTS-1]) !== 1'b1);
+
+  for (genvar e = 0; e < MUL_ELEMENTS; e++) begin : g_element_check
+    assert property (@(posedge u_mul.accumulator_clk) disable iff (!rst_n)
+      ((u_mul.g_element[e].u_pe.st5_low_copy.or() with (item[0]))
+       & u_mul.g_element[e].u_pe.st5_sum[64] & u_mul.g_element[e].u_pe.st5_carry[64]) !== 1'b1);
+  end
+
   // Field memory: both macros are written together. In the cycles the multiplier leaves a read
   // port free, the bench reads other words there, as the add/subtract unit does.
   logic        other_read0 = 1'b0;

@@ -44,7 +44,7 @@ sources=(
 )
 
 # lint of the unit's own files; warnings in other files are listed but not counted here
-verilator --lint-only -Wall --top-module spdm_pmul "${sources[@]}" > "$out/lint.log" 2>&1 || true
+verilator --lint-only -Wall --top-module spdm_pmul "$here/lint.vlt" "${sources[@]}" > "$out/lint.log" 2>&1 || true
 own='rtl/(spdm_pmul|spdm_pmul_const|spdm_mod_addsub|spdm_ladder_seq)\.sv'
 if grep -E "^%(Warning|Error)" "$out/lint.log" | grep -Eq "$own"; then
   grep -E "^%(Warning|Error)" "$out/lint.log" | grep -E "$own"

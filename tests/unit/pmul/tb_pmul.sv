@@ -46,6 +46,21 @@ module tb_pmul #(
     .fm_rdata      (fm_rdata)
   );
 
+  // the unit's own checks, which spdm_top holds
+  assert property (@(posedge clk) disable iff (!rst_n) dut.mul_start |-> !dut.mul_busy);
+  assert property (@(posedge clk) disable iff (!rst_n) dut.mul_wr_en |-> !dut.add_wr_en && !dut.fm_write_take);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !dut.mul_wr_en |-> dut.mul_wr_addr == 6'd0 && dut.mul_wr_data == 64'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) dut.u_addsub.b_valid |-> dut.u_addsub.a_valid);
+  assert property (@(posedge dut.u_mul.accumulator_clk) disable iff (!rst_n)
+    (|dut.u_mul.element_carry[ELEMENTS-1]) !== 1'b1);
+
+  for (genvar e = 0; e < ELEMENTS; e++) begin : g_element_check
+    assert property (@(posedge dut.u_mul.accumulator_clk) disable iff (!rst_n)
+      ((dut.u_mul.g_element[e].u_pe.st5_low_copy.or() with (item[0]))
+       & dut.u_mul.g_element[e].u_pe.st5_sum[64] & dut.u_mul.g_element[e].u_pe.st5_carry[64]) !== 1'b1);
+  end
+
   // multiplier issue interval within a program, from the starts the sequencer gives
   longint cycle = 0;
   longint last_start = -1;

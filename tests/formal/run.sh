@@ -1,0 +1,80 @@
+#!/usr/bin/env bash
+# Formal proofs of units, each with a broken variant that must fail: run.sh [NAME ...]
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+out=$root/build/formal
+names=("$@")
+if [ ${#names[@]} -eq 0 ]; then
+  names=(addsub_write mbox_hold decode_reads keyin_words)
+fi
+
+passed=0
+failed=0
+
+record() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "pass  $1"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $1"
+  fi
+}
+
+finish() {
+  echo "$passed passed, $failed failed"
+  [ $failed -eq 0 ] && [ $passed -gt 0 ]
+  exit $?
+}
+
+if ! command -v sby > /dev/null; then
+  record "sby is not installed" 1
+  finish
+fi
+
+# Broken copies of the RTL for the variants that must fail. A pattern that no longer matches
+# fails the run rather than testing an unbroken copy.
+mkdir -p "$out/broken"
+break_copy() {
+  python3 - "$root/rtl/$1" "$out/broken/$1" "$2" "$3" <<'PY'
+import sys
+source, target, old, new = sys.argv[1:]
+text = open(source).read()
+if text.count(old) != 1:
+    sys.exit(f"{source}: the text to break is found {text.count(old)} times")
+open(target, "w").write(text.replace(old, new))
+PY
+}
+
+# out_valid without its reset
+break_copy spdm_mod_addsub.sv $'    if (!rst_n) begin\n      out_valid <= 1\'b0;\n    end else if (produce) begin' \
+  '    if (produce) begin'
+record "broken copy of spdm_mod_addsub.sv" $?
+
+# a signed GET_MEASUREMENTS of any length
+break_copy spdm_asm_decode.sv "            early_invalid <= req_bytes != (rx_rd_data[40] ? 11'd40 : 11'd4);" \
+  "            early_invalid <= !rx_rd_data[40] && req_bytes != 11'd4;"
+record "broken copy of spdm_asm_decode.sv" $?
+
+# Each proof task must end PASS and each broken task FAIL. An error, a time-out or an
+# undecided engine fails the check.
+for name in "${names[@]}"; do
+  for task in proof broken; do
+    want=PASS
+    [ "$task" = broken ] && want=FAIL
+    log=$out/${name}_$task.log
+    rm -rf "$out/${name}_$task"
+    (cd "$here/$name" && timeout 1200 sby -f "$name.sby" "$task" -d "$out/${name}_$task") > "$log" 2>&1
+    status=$?
+    done_line=$(grep -o 'DONE ([A-Z]*' "$log" | tail -1)
+    if [ $status -eq 0 ] && [ "$done_line" = "DONE ($want" ]; then
+      record "$name $task: $want" 0
+    else
+      record "$name $task: ${done_line:-no result}, exit $status, log $log" 1
+    fi
+  done
+done
+
+finish
