@@ -386,8 +386,9 @@ multiplier now drives ``wr_addr`` and ``wr_data`` to zero outside its write
 cycles, gated by five copies of the write enable (``wr_enable_copy``, 16 or
 6 loads each), and the field-memory port merges its three writers with an
 OR, so ``wr_en`` itself has only the port's enable and the add/subtract
-unit's ``wr_free``. An assertion in the point-multiply unit checks that the
-writers never meet and that the multiplier's write data is zero when idle.
+unit's ``wr_free``. Assertions in ``spdm_top``, gated on both resets, check
+that the writers never meet and that the multiplier's write data is zero when
+idle.
 The placed fanout after this change is not yet measured.
 
 Verification
