@@ -19,7 +19,7 @@ SIGNOFF_JOBS := 8
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place layout views ci lock function signoff-early check-floorplan check-multiplier \
 	check-slvt checks xprop formal reset-random equivalence signoff signoff-run final-floorplan final-multiplier \
-	final-slvt final-xprop final-scan cell-counts layout-picture test-long model clean
+	final-slvt final-xprop final-scan final-clock-slew cell-counts layout-picture test-long model clean
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -121,7 +121,7 @@ reset-random:
 	bash scripts/own_check.sh reset_random bash tests/reset_random/run.sh
 
 # sign-off of the final layout: the command, then the project's own checks, all run before the verdict
-SIGNOFF_STEPS := signoff-run final-floorplan final-multiplier final-slvt final-xprop final-scan
+SIGNOFF_STEPS := signoff-run final-floorplan final-multiplier final-slvt final-xprop final-scan final-clock-slew
 
 signoff:
 	@failed=""; \
@@ -152,6 +152,9 @@ final-xprop: $(FINAL_DEF)
 
 final-scan: $(FINAL_DEF)
 	bash scripts/own_check.sh scan_shift bash tests/scan/run.sh $(FINAL_NETLIST)
+
+final-clock-slew: $(FINAL_DEF)
+	bash scripts/own_check.sh clock_slew $(OPENROAD) scripts/check_clock_slew.tcl
 
 cell-counts: build/synth/spdm_top.v
 	python3 scripts/count_cells.py build/synth/spdm_top.v

@@ -75,29 +75,43 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # on-chip variation, 5%
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
+set ocv_early 0.95
+set ocv_late 1.05
+set_timing_derate -early $ocv_early -cell_delay
+set_timing_derate -late $ocv_late -cell_delay
+set_timing_derate -early $ocv_early -net_delay
+set_timing_derate -late $ocv_late -net_delay
 
-# The SRAM macros have only a typical view, and the kit's cells are about 1.40 times slower at SS and
-# 0.75 times as fast at FF. Derate the macros' delays by that ratio at the matching corner and by 10%
-# elsewhere. Their setup and hold checks take only the late factor, which can only lengthen them.
+# SRAM macros
+# The macros have only a typical view, and the kit's cells are about 1.40 times slower at SS and 0.75
+# times as fast at FF. A derate on a lib cell replaces the design-wide one on its instances, so the
+# corner ratio is multiplied by the on-chip variation here: 1.47 late at SS, 0.7125 early at FF, and
+# sign-off's 10% for a typical-only view with the 5% on top at TT and on the other side of each corner.
+# The macros' setup and hold checks take only the late factor, which can only lengthen them.
 # The layout flow times SS and FF in one session, where a derate holds for both corners, so without a
 # named corner role the macros get the slow late factor and the fast early one together.
 set corner_role both
 if {[info exists ::env(SIGNOFF_ROLE)]} {
   set corner_role $::env(SIGNOFF_ROLE)
 }
-set macro_late 1.10
-set macro_early 0.90
+set macro_late_ratio 1.10
+set macro_early_ratio 0.90
 if {$corner_role in {slow both}} {
-  set macro_late 1.40
+  set macro_late_ratio 1.40
 }
 if {$corner_role in {fast both}} {
-  set macro_early 0.75
+  set macro_early_ratio 0.75
 }
+set macro_late [expr {$macro_late_ratio * $ocv_late}]
+set macro_early [expr {$macro_early_ratio * $ocv_early}]
 set macro_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeregfile_64x64}]
 set_timing_derate -late $macro_late -cell_delay $macro_cells
 set_timing_derate -late $macro_late -cell_check $macro_cells
 set_timing_derate -early $macro_early -cell_delay $macro_cells
+
+# slew limits, at every corner
+# Data edges are held to 12% of the core period and clock edges to 6%, as the specification derives
+# them from the slow corner's tables. The timer holds the clock tree's pins to the data limit, not to
+# the clock-path one, so the project's own clock-slew check reads the latter from here.
+set_max_transition 120 [current_design]
+set_max_transition -clock_path 60 [all_clocks]

@@ -100,9 +100,12 @@ script that covers each finding.
      - A 10% derate understates the macros at SS (about 305 ps
        clock-to-output, not 240).
      - minor
-     - Derate macros by 1.40 late at SS and 0.75 early at FF; figures marked
-       as estimates.
-     - timing at both corners
+     - Derate macros by 1.40 late at SS and 0.75 early at FF times the 5%
+       on-chip variation, since a derate on the macros' cells replaces it
+       (1.47 and 0.7125, and 1.155 and 0.855 at TT). Figures marked as
+       estimates.
+     - timing at every corner, with the derates that sign-off reads back
+       (run 008)
    * - R12
      - The macros' libraries charge 2.69 mW a clock pin at 1 GHz on top of
        the specified 1.5 mW.

@@ -60,10 +60,11 @@ Stages
 From the clock tree on, every stage times SS and FF in one session. A
 library can be read only once in a session, so the macros' typical view is
 read a second time for FF from a copy under another library name. The SDC
-derates the macros by 1.40 late at SS and 0.75 early at FF. In a session
-with both corners a derate holds for both, so without a corner named by
-sign-off the SDC takes both factors at once, which is pessimistic for setup
-at FF and for hold at SS only.
+derates the macros by 1.47 late at SS and 0.7125 early at FF, the corner
+ratios with the on-chip variation on top, as the specification derives
+them. In a session with both corners a derate holds for both, so without a
+corner named by sign-off the SDC takes both factors at once, which is
+pessimistic for setup at FF and for hold at SS only.
 
 Every stage ends with the layout tool's own checks (``tools/``), which stop
 a stage at an unconstrained endpoint, a constraint that matches nothing, an
@@ -152,6 +153,91 @@ the gaps covered those bands too, the drop at the field-memory macros was
 14.6% on VDD and 20.9% on VSS. With the bands kept it is 2.5 to 2.8%
 (run 007).
 
+Slew limits
+-----------
+
+The SDC holds every data edge to 120 ps and every clock edge to 60 ps, at
+every corner, which is 12% and 6% of the core period. The slow corner
+binds, so both limits come from the SS tables of the kit's LVT cells, whose
+input slews step through 5, 10, 20, 40, 80, 160 and 320 ps. Liberty's own
+limit is 320 ps, the end of its tables, and the layout of round 8 had
+edges of up to 294 ps on the scan enable's tree.
+
+A slow data edge costs delay in the gate that receives it and setup time
+at the flop that captures it. The table gives both at SS against the input
+slew (AOI22x1 and NAND2x1 at 2.88 fF and 0.72 fF, the scan flop's D pin
+with a 40 ps clock edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - input slew
+     - AOI22x1 rising delay
+     - NAND2x1 falling delay
+     - SDFHx1 setup
+   * - 20 ps
+     - 26.6 ps
+     - 10.2 ps
+     - 23.0 ps
+   * - 80 ps
+     - 40.6 ps
+     - 12.3 ps
+     - 30.2 ps
+   * - 160 ps
+     - 53.2 ps
+     - 11.1 ps
+     - 38.6 ps
+   * - 320 ps
+     - 72.2 ps
+     - 5.5 ps
+     - 48.5 ps
+
+Up to 160 ps the tables rise smoothly. Beyond it they bend, and the
+NAND2x1's falling delay at a light load even drops, because its output
+starts to switch before its input reaches mid-rail, so the 50% delay no
+longer describes the stage. We chose 120 ps, inside the smooth part. There a
+receiving gate loses at most about 20 ps and a flop about 11 ps of setup
+against a 20 ps edge, about 3% of the period together, which a stage
+designed to about 500 ps at SS absorbs.
+
+A clock edge sets the clock-to-output of every register that it reaches.
+The scan flop's CLK to QN at 2.88 fF takes 72.9 ps after a 20 ps clock
+edge, 77.5 ps after 40 ps and 83.5 ps after 80 ps, so a 60 ps edge adds
+about 7.6 ps. Two registers whose clock edges differ that much launch
+7.6 ps apart, most of the 10 ps of hold uncertainty, so clock edges are held
+to 60 ps at SS, which is also the figure that sign-off holds clock pins to
+at TT. The tree is built to 50 ps at the registers, which leaves 10 ps for
+the routed wires.
+
+Slews are repaired after the tree, on the global routes and in the ECO, at
+SS and FF, with 10% of the limit in hand on estimated wires and 5% on
+extracted ones. The scan enable is held at 0 by case analysis in the
+functional SDC, and the repair leaves a net that case analysis holds alone,
+although the enable switches whenever shift starts or ends. Each stage
+therefore lifts the case while it repairs slews.
+
+The limits sped up the multiplier's compression stages, whose replicated
+registers had driven their loads with edges of up to 166 ps, by up to
+95 ps, and left the stages' worst setup slacks 155 ps apart (run 008). The
+repair after the tree therefore times the multiplier's stage registers with
+350 ps of setup uncertainty in place of the clock's 30 ps, so that with
+its 10 ps margin every stage keeps at least 330 ps at SS, within 80 ps of
+the fastest stage (about 405 ps). The registers that the port budgets
+count from keep the clock's uncertainty, and the extra uncertainty is taken
+off again before hold repair.
+
+The timer that sign-off runs holds the pins of a built tree to the data
+limit and does not apply the SDC's clock-path limit there. The project's
+own check (``scripts/check_clock_slew.tcl``, ``make final-clock-slew``)
+applies it. It reads the limit back from the
+SDC, walks both clocks' networks from their ports through buffers,
+inverters and clock gates to the clock pins of flops and macros, and reads
+the slew at every pin at SS, TT and FF in both modes, each in a session of
+its own, on the final DEF and SPEF. The flow writes one SPEF, since the kit
+has one set of extraction rules, and the check reads it for every corner.
+A pin over the limit, a pin without a slew, an empty network, a missing
+file or a session that ends without a result fails it.
+
 Clock tree
 ----------
 
@@ -171,9 +257,8 @@ gated branches are balanced the same way. With the tree built the SDC is
 sourced again, so that the port budgets count from the registers' mean
 arrival.
 
-The SDC sets no slew limit on clock paths, so the project has no script of
-its own for clock slew. Sign-off holds clock pins to 60 ps at the typical
-corner.
+Clock edges are held to 60 ps at every corner (see "Slew limits"), and
+sign-off holds the registers' clock pins to 60 ps at TT.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +354,8 @@ sign-off command on both modes at SS, TT and FF, and then the project's own
 checks on the final layout: floorplan and scan targets with the utilization
 over the L, the multiplier's fanout and stage spread on the routed database
 with its extracted parasitics, the SLVT share, the four-state reset check on
-the synthesized and final netlists, and the scan shift through every chain.
+the synthesized and final netlists, the scan shift through every chain, and
+the slew at every pin of both clock trees at SS, TT and FF in both modes.
 All steps run before the verdict. A failure listed in ``signoff/pending``
 counts as open work.
 

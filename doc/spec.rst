@@ -234,10 +234,32 @@ Timing corners and margins
 Timing is signed off at SS (0.63 V, 100 °C) and FF with extracted
 parasitics and 5% on-chip variation, in both modes. The main threshold
 flavour is LVT, and SLVT is at most 32% of the cells. The macros have only a
-typical view, and the kit's own cells are about 1.40 times slower at SS
-than at typical, so the constraints derate the macros' delays and checks
-late by 1.40 at SS and early by 0.75 at FF. Every figure that rests on the
-macros' views is an estimate.
+typical view. The kit's own cells are about 1.40 times slower at SS than at
+typical and 0.75 times as fast at FF (the scan flop's clock-to-output, for
+example, is 72.9, 52.0 and 38.9 ps at 20 ps and 2.88 fF), so the
+constraints derate the macros' delays and checks by those ratios, with the
+5% on-chip variation on top. A derate on the macros' cells replaces the
+design-wide one on their instances, so the SDC multiplies the two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - late
+     - early
+   * - SS
+     - 1.40 x 1.05 = 1.47
+     - 0.90 x 0.95 = 0.855
+   * - TT
+     - 1.10 x 1.05 = 1.155
+     - 0.90 x 0.95 = 0.855
+   * - FF
+     - 1.10 x 1.05 = 1.155
+     - 0.75 x 0.95 = 0.7125
+
+At TT, and on the side of each corner that its ratio does not cover, the
+macros take sign-off's 10% for a typical-only view. Every figure that rests
+on the macros' views is an estimate.
 
 Port budgets count from the mean clock arrival at the port registers:
 350 ps on the DOE ports, whose neighbour abuts the notch, 550 ps on the

@@ -74,6 +74,17 @@ set congestion_iterations 100
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set physical_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# slew repair after the tree, routing and the ECO
+# The SDC's limits are met with a share in hand (percent of the limit), more on estimated wires.
+set slew_margin 10
+set eco_slew_margin 5
+
+# multiplier stages after the tree
+# The stages' worst setup slacks must lie within 80 ps of each other, and with the slew limits the
+# fastest stage has about 405 ps at SS. Timed with 350 ps of setup uncertainty in place of the clock's
+# 30, and with the 10 ps setup margin, every stage register is repaired to 330 ps.
+set multiplier_stage_uncertainty 350
+
 # timing repair after the tree, routing and the ECO
 # Before routing the wires are estimated, so hold keeps 10 ps in hand. The ECO times the extracted
 # wires, which sign-off's extraction matched within 0.4 ps (run 007), and keeps 2 ps.

@@ -1,4 +1,4 @@
-# Clock tree, then setup and hold repair at SS and FF
+# Clock tree, then slew, setup and hold repair at SS and FF
 
 set stage cts
 
@@ -25,7 +25,35 @@ estimate_parasitics -placement
 set report_name cts_before_repair
 source flow/timing_report.tcl
 
+# The scan enable switches between capture and shift, but a net that case analysis holds is left
+# out of slew repair, so the case is lifted while the nets are repaired.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
+
+# The multiplier's stage registers are timed with a setup uncertainty of their own while setup is
+# repaired, so that every stage keeps the slack that the stage spread asks for. The registers that
+# port budgets count from keep the clock's.
+set reference_pins {}
+foreach edge [list $core_edge $ring_edge] {
+  set at [lsearch -exact $edge -reference_pin]
+  if {$at >= 0} {
+    lappend reference_pins [get_full_name [lindex $edge $at+1]]
+  }
+}
+set stage_clock_pins {}
+foreach cell [get_cells -quiet u_pmul.u_mul.*] {
+  if {![regexp {\.(st[1-6]|stq[12])_[^.]*$} [get_full_name $cell]]} continue
+  foreach pin [get_pins -quiet -of_objects $cell -filter "name == CLK"] {
+    if {[get_full_name $pin] ni $reference_pins} {
+      lappend stage_clock_pins $pin
+    }
+  }
+}
+set_clock_uncertainty -setup $multiplier_stage_uncertainty $stage_clock_pins
 repair_timing -setup -setup_margin $setup_margin
+unset_clock_uncertainty -setup $stage_clock_pins
+
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

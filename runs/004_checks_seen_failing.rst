@@ -193,3 +193,31 @@ The bench's new check in ``doe``, the log filled to its limit after an
 aborted GET_CERTIFICATE, was seen to fail on mutant 90 itself: its last
 count request was answered with a 44-byte MEASUREMENTS instead of the
 4-byte ERROR.
+
+Clock-slew check
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it reported
+     - after
+
+   * - clock slew (``make final-clock-slew``, run 008)
+     - a copy of the final DEF in which the clock buffer
+       ``clkbuf_2_2__f_u_pmul_u_mul__01943_``, x12 on 16 leaf buffers of the
+       multiplier's gated tree, is a BUFx2
+     - 17 pins over 60 ps at every corner and mode, 203.3 ps at SS at worst,
+       and ``clock slew: FAIL, 6 of 6 corners and modes``
+     - copy removed
+   * - clock slew
+     - the final SPEF cut off after 30 MB
+     - every session stopped at the SPEF's syntax error and ended without a
+       result, ``clock slew: FAIL, 6 of 6 corners and modes``
+     - copy removed
+   * - clock slew
+     - a SPEF that does not exist
+     - ``FAIL cannot read build/flow/missing.spef`` before any session
+     - none

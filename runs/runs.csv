@@ -14,3 +14,6 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,record
 007_signoff_round7,sign-off from a clean build (SIGNOFF PASS),+56.7,0,+9.1,0,0,11742.2,007_signoff_rounds.rst
 element_count,synthesis at 3 multiplier elements,n/a,n/a,n/a,n/a,n/a,n/a,element_count.rst
 007_signoff_round8,sign-off from the checkout (SIGNOFF PASS),+56.7,0,+9.1,0,0,11742.2,007_signoff_rounds.rst
+008_closure1,sign-off slack and electrical (285 slew misses on the scan enable),+47.0,0,+8.9,n/a,n/a,12297.2,008_closure_constraints.rst
+008_closure2,sign-off slack and electrical (multiplier stage spread 155.4 ps),+64.0,0,+8.7,n/a,n/a,12305.1,008_closure_constraints.rst
+008_closure3,sign-off slack electrical and DRC (all pass),+59.4,0,+8.2,0,0,12376.9,008_closure_constraints.rst
