@@ -35,7 +35,8 @@ set core_margin 1.080
 set macro_halo 2.0
 set macro_channel 8.0
 set corner_channel 10.0
-set notch_margin 0.1
+set notch_pin_gap 0.1
+set notch_row_gap_sites 2
 set tap_distance 25
 set pin_pitch 0.096
 set pin_length 0.192

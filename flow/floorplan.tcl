@@ -51,13 +51,17 @@ initialize_floorplan -site $site_name -die_area [list 0 0 $width $height] \
   -core_area [list $core_margin $core_margin $core_right $core_top]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# notch: rows end at the notch's vertical edge
+# notch: rows end short of its vertical edge
+# The row under the notch's horizontal edge ends there too, since its cells' rails, implants and
+# gates reach a few nm past the row's top. The rail on that edge then ends a line-end spacing
+# short of the notch's routing blockage.
 set notch_x_dbu [expr {round($notch_x * $dbu)}]
 set notch_y_dbu [expr {round($notch_y * $dbu)}]
-set notch_sites [expr {$half_sites - round($core_margin / $site_width)}]
+set notch_sites [expr {$half_sites - round($core_margin / $site_width) - $notch_row_gap_sites}]
+set row_height_dbu [expr {round($row_height * $dbu)}]
 foreach row [$block getRows] {
   set origin [$row getOrigin]
-  if {[lindex $origin 1] < $notch_y_dbu} continue
+  if {[lindex $origin 1] < $notch_y_dbu - $row_height_dbu} continue
   set name [$row getName]
   set site [$row getSite]
   set orient [$row getOrient]
@@ -65,18 +69,10 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $notch_sites [$site getWidth]
 }
 
-# notch: blocked for placement and for routing on every layer
-# The routing blockage starts a spacing past the edge, so that the rails and pins on the edge stay legal.
+# notch: blocked for placement and for routing on every layer, from its edges on
 set width_dbu [expr {round($width * $dbu)}]
 set height_dbu [expr {round($height * $dbu)}]
 odb::dbBlockage_create $block $notch_x_dbu $notch_y_dbu $width_dbu $height_dbu
-set margin_dbu [expr {round($notch_margin * $dbu)}]
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] ne "ROUTING"} continue
-  odb::dbObstruction_create $block $layer [expr {$notch_x_dbu + $margin_dbu}] [expr {$notch_y_dbu + $margin_dbu}] \
-    $width_dbu $height_dbu
-}
-
 # macros
 # Field memory on the west edge beside the multiplier, transcript at the west end of the lower
 # strip, certificate store in the south-east corner, mailbox buffers on the notch edges. The
@@ -184,14 +180,31 @@ spread_pins [ports_of {clk rst_n ring_clk ring_rst_n scan_en scan_in* scan_out*}
 spread_pins [ports_of {ring_in_* ring_out_*}] horizontal $edge_position $south_middle $south_to $vertical_pin_layer
 
 # notch: control at the inner corner, requests up the vertical edge, responses along the horizontal edge
-set corner_x [expr {$notch_x - $pin_length / 2 - $notch_margin}]
-set corner_y [expr {$notch_y - $pin_length / 2 - $notch_margin}]
+set corner_x [expr {$notch_x - $pin_length / 2}]
+set corner_y [expr {$notch_y - $pin_length / 2}]
 spread_pins [ports_of {doe_abort doe_busy doe_error}] vertical $corner_x \
   [expr {$notch_y + 0.5}] [expr {$notch_y + 0.5}] $horizontal_pin_layer
 spread_pins [ports_of {doe_req_*}] vertical $corner_x \
   [expr {$notch_y + 1.0}] [expr {$core_top - $mbox_ram_height - $macro_halo}] $horizontal_pin_layer
 spread_pins [ports_of {doe_rsp_*}] horizontal $corner_y \
   [expr {$notch_x + 1.0}] [expr {$notch_x + $corner_channel}] $vertical_pin_layer
+
+# notch: routing blocked on every layer from its edges on, once the pins stand on them
+# On the pin layers the blockage keeps a spacing from the pins' ends: M4 off the vertical edge and
+# M3 off the horizontal one. Those layers run across that gap, so only a pin's own wire reaches it.
+set pin_gap_dbu [expr {round($notch_pin_gap * $dbu)}]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set x0 $notch_x_dbu
+  set y0 $notch_y_dbu
+  if {[$layer getName] eq $horizontal_pin_layer} {
+    incr x0 $pin_gap_dbu
+  }
+  if {[$layer getName] eq $vertical_pin_layer} {
+    incr y0 $pin_gap_dbu
+  }
+  odb::dbObstruction_create $block $layer $x0 $y0 $width_dbu $height_dbu
+}
 
 file mkdir $result_dir
 write_db $result_dir/1_floorplan.odb

@@ -18,6 +18,8 @@ config.lef_files = [os.path.join(platform, "lef", name) for name in (
     "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")]
 config.lef_files += [os.path.join(platform, "lef", f"{macro}.lef") for macro in macros]
 config.read_lef_with_def = False
+# The notch's placement blockage is the floorplan's, not a drawn shape.
+config.produce_placement_blockages = False
 options.lefdef_config = config
 
 layout = db.Layout()
@@ -38,6 +40,15 @@ missing = [cell.name for cell in layout.each_cell()
            if cell.is_empty() and cell.name not in macros and cell.cell_index() != top.cell_index()]
 if missing:
     sys.exit(f"merge_gds: no layout for {', '.join(sorted(missing))}")
+
+# The outline marker is the L: the die without its upper-right quarter, the notch.
+outline = layout.layer(235, 0)
+die = top.bbox_per_layer(outline)
+if die.empty():
+    sys.exit("merge_gds: the DEF gave no die outline")
+top.shapes(outline).clear()
+notch = db.Box(die.center().x, die.center().y, die.right, die.top)
+top.shapes(outline).insert((db.Region(die) - db.Region(notch)).merged())
 
 # Pins are streamed on datatype 251, which the DRC deck does not read as metal. Copy them to the
 # drawing datatype so that the pin metal is checked and traced with its wires.
