@@ -19,7 +19,8 @@ SIGNOFF_JOBS := 8
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place layout views ci lock function signoff-early check-floorplan check-multiplier \
 	check-slvt checks xprop formal reset-random equivalence signoff signoff-run final-floorplan final-multiplier \
-	final-slvt final-xprop final-scan final-clock-slew cell-counts layout-picture test-long model clean
+	final-slvt final-xprop final-scan final-clock-slew cell-counts layout-picture test-long model clean \
+	check-abstract check-gds-notch handoff
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -74,13 +75,36 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 	tail -1 build/flow/merge_gds.log
 
 # hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of both modes
-views: $(FINAL_GDS) flow/views.tcl
+views: $(FINAL_GDS) flow/views.tcl scripts/abstract_lef.py scripts/check_abstract.py
 	rm -rf build/views
 	mkdir -p build/views
 	for corner in $(VIEW_CORNERS); do $(call layout_view,$${corner},func) || exit 1; done
 	$(call layout_view,slow,shift)
+	$(call layout_view,slow,abstract)
+	python3 scripts/abstract_lef.py build/flow/11_final_bloated.lef build/views/spdm_top.lef
+	python3 scripts/check_abstract.py build/views/spdm_top.lef build/views/spdm_top.v
 	cp $(FINAL_GDS) build/views/spdm_top.gds
 	ls build/views
+
+# the abstract of the placed database, which is as far as CI builds
+check-abstract: $(PLACED_DEF) flow/views.tcl scripts/abstract_lef.py scripts/check_abstract.py
+	mkdir -p build/views
+	$(call layout_view,slow,placed_abstract)
+	python3 scripts/abstract_lef.py build/flow/6_place_bloated.lef build/flow/6_place.lef
+	python3 scripts/check_abstract.py build/flow/6_place.lef build/flow/6_place.v
+
+check-gds-notch: $(FINAL_GDS)
+	python3 scripts/check_gds_notch.py $(FINAL_GDS)
+
+# hand-off: the views, the timing views read back against the flat layout, the pin table, sign-off's
+# own timing reports with a manifest, and the GDS clear of the notch
+handoff: views
+	python3 scripts/liberty_readback.py "$(OPENROAD)" $(VIEW_CORNERS) > build/views/readback.txt || (cat build/views/readback.txt; exit 1)
+	cat build/views/readback.txt
+	python3 scripts/pin_table.py build/views/spdm_top.lef build/views/pins.rst
+	cmp -s build/views/pins.rst doc/pins.rst || (echo "handoff: doc/pins.rst is not the pin table of this abstract"; exit 1)
+	python3 scripts/handoff_manifest.py
+	python3 scripts/check_gds_notch.py build/views/spdm_top.gds
 
 # equivalence of the placed netlist with the RTL
 equivalence: $(PLACED_DEF)

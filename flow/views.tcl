@@ -1,5 +1,5 @@
-# Hand-off views of the final layout for one corner (VIEW_CORNER) and mode (VIEW_MODE), in a
-# session of its own
+# Hand-off views of the final layout for one corner (VIEW_CORNER) and mode (VIEW_MODE: func, shift,
+# abstract or placed_abstract), in a session of its own
 
 set stage views
 
@@ -8,12 +8,50 @@ set view_corner $::env(VIEW_CORNER)
 set view_mode $::env(VIEW_MODE)
 set corners [list $view_corner]
 source flow/kit.tcl
-read_db $result_dir/11_final.odb
 set ::env(SIGNOFF_ROLE) $view_corner
-set ::clock_tree_built 1
 set view_dir build/views
 
-if {$view_mode eq "shift"} {
+# CI builds no further than placement, so it checks an abstract of the placed database.
+set database $result_dir/11_final.odb
+set layout_def $result_dir/final.def
+if {$view_mode eq "placed_abstract"} {
+  set database $result_dir/6_place.odb
+  set layout_def $result_dir/6_place.def
+}
+read_db $database
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+
+if {$view_mode in {abstract placed_abstract}} {
+  # The database must give back, byte for byte, the DEF that the flow wrote beside it and that
+  # sign-off or the early check read.
+  set written $view_dir/database.def
+  write_def $written
+  set files {}
+  foreach name [list $written $layout_def] {
+    set channel [open $name rb]
+    lappend files [read $channel]
+    close $channel
+  }
+  file delete $written
+  if {[lindex $files 0] ne [lindex $files 1]} {
+    error "views: $database does not give back $layout_def"
+  }
+
+  # The notch's routing obstructions lie inside its placement blockage. They are left out, so that
+  # the parent can route there, and scripts/abstract_lef.py draws the obstructions over the L.
+  foreach blockage [$block getBlockages] {
+    set notch [$blockage getBBox]
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box xMin] >= [$notch xMin] && [$box yMin] >= [$notch yMin]
+          && [$box xMax] <= [$notch xMax] && [$box yMax] <= [$notch yMax]} {
+        odb::dbObstruction_destroy $obstruction
+      }
+    }
+  }
+  write_abstract_lef -bloat_occupied_layers [file rootname $database]_bloated.lef
+} elseif {$view_mode eq "shift"} {
   # the constraints of the shift mode, as the parent reads them
   source $shift_sdc_file
   write_sdc $view_dir/spdm_top_shift.sdc
@@ -29,7 +67,6 @@ if {$view_mode eq "shift"} {
 
   # the corner-free views, from the slow session
   if {$view_corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/spdm_top.lef
     write_verilog -remove_cells $physical_cells $view_dir/spdm_top.v
     unset ::views_without_drivers
     source $sdc_file

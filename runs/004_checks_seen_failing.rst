@@ -221,3 +221,85 @@ Clock-slew check
      - a SPEF that does not exist
      - ``FAIL cannot read build/flow/missing.spef`` before any session
      - none
+
+Hand-off checks
+---------------
+
+The checks of the hand-off views were seen to fail on round 8's layout in the
+same way. The abstracts with the notch obstructed were written from round 8's
+final database, the other bad inputs were scratch copies, and all were
+removed afterwards. The old abstract failed like this:
+
+::
+
+    FAIL notch: obstruction on LVTN at [0.0, 0.0, 207.468, 129.6] um
+    FAIL pins: VDD on M9 at [187.08, 1.071, 188.68, 63.9] um is covered by an obstruction
+    FAIL notch: 9 more of this kind
+    FAIL pins: 418 more of this kind
+    abstract check: 437 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it reported
+     - after
+   * - abstract (``scripts/check_abstract.py``)
+     - the abstract as the views wrote it before, with
+       ``-bloat_occupied_layers`` and the notch's routing obstructions in
+     - all 14 obstructed layers over the whole box, the notch included, and
+       all 423 pin shapes under an obstruction
+     - obstructions over the L only, drawn by ``scripts/abstract_lef.py``.
+       Passes with 66 rectangles on 13 layers.
+   * - abstract
+     - the same, with the notch's routing obstructions taken out first
+     - 13 layers still over the notch (Pad no longer obstructed), every pin
+       shape under an obstruction
+     - as above
+   * - abstract
+     - a copy without the pin of ``doe_abort``
+     - the port with no pin, and the part of the M4 obstruction left open
+     - copy removed
+   * - abstract
+     - a copy with ``doe_req_data[0]`` moved 1 µm west
+     - the pin off the vertical notch edge and under the M4 obstruction
+     - copy removed
+   * - abstract
+     - a copy with an ``ANTENNAGATEAREA`` line in a pin
+     - the line, as a kind that the check does not read
+     - copy removed
+   * - abstract
+     - a copy with the lower M5 obstruction raised 1 µm into the notch
+     - the obstruction in the notch
+     - copy removed
+   * - abstract
+     - a LEF path that does not exist
+     - the missing input
+     -
+   * - views, database against DEF
+     - a scratch copy of the views script that compares the final database
+       with the placed DEF
+     - the database does not give back that DEF, and the session stopped
+     - copy removed
+   * - GDS notch (``scripts/check_gds_notch.py``)
+     - round 8's signed-off GDS
+     - 16 of 44 layers with shapes in the notch, up to 77 nm deep, and the
+       die-area outline and placement blockage over all of it
+     - open, for the layout to mend. A scratch copy cut back to the L passes.
+   * - hand-off manifest (``scripts/handoff_manifest.py``)
+     - ``build/flow/final.gds`` merged again by ``make`` from the same DEF,
+       which differs from the signed-off GDS in 1,144 bytes of time stamps
+     - the GDS is not the file that sign-off read
+     - the signed-off GDS copied back from round 8's build
+   * - pin table (``make handoff``)
+     - ``doc/pins.rst`` with one pitch changed
+     - the table is not the pin table of this abstract
+     - restored
+   * - Liberty read-back (``scripts/liberty_readback.py``)
+     - a corner that does not exist
+     - the flat session ended with an error, and the read-back with it
+     -
+
+The GDS check has not passed on a GDS of the flow, so ``make handoff`` ends
+with a failure until the layout keeps its shapes out of the notch.
