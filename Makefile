@@ -15,6 +15,8 @@ FINAL_GDS := build/flow/final.gds
 VIEW_CORNERS := slow typical fast
 OPENROAD := openroad -no_init -no_splash -exit
 SIGNOFF_JOBS := 8
+# --record renews runs/signoff.csv, --release applies the release bars
+SIGNOFF_FLAGS ?=
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place layout views ci lock function signoff-early check-floorplan check-multiplier \
@@ -159,7 +161,7 @@ signoff:
 	echo "signoff: $(words $(SIGNOFF_STEPS)) passed, 0 failed"
 
 signoff-run: $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 final-floorplan: $(FINAL_DEF)
 	LAYOUT_DEF=$(FINAL_DEF) bash scripts/own_check.sh floorplan_scan $(OPENROAD) scripts/check_floorplan.tcl
@@ -187,7 +189,7 @@ layout-picture: $(FINAL_DEF)
 	python3 scripts/layout_picture.py $(FINAL_DEF) doc/layout.png
 
 # CI: the function and model checks, then the flow through placement with its proof and checks
-CI_STEPS := lock function model formal reset-random place equivalence signoff-early check-floorplan check-multiplier \
+CI_STEPS := lock function model formal reset-random place check-abstract equivalence signoff-early check-floorplan check-multiplier \
 	check-slvt xprop
 
 ci:

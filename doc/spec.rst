@@ -35,57 +35,94 @@ state, the field-element memory.
      - module
      - instance
      - planned cells
+     - measured cells
      - macros
    * - DOE mailbox port
      - ``spdm_doe_mbox``
      - ``u_mbox``
      - 2,500
+     - 1,557
      - ``u_rx_ram``, ``u_tx_ram`` (fakeregfile_128x64)
    * - response assembler
      - ``spdm_rsp_asm``
      - ``u_asm``
      - 9,000
+     - 6,541
      -
    * - transcript store
      - ``spdm_transcript``
      - ``u_transcript``
      - 2,000
+     - 4,938
      - ``u_ram0``, ``u_ram1`` (fakeram_256x64)
    * - certificate store
      - ``spdm_cert_store``
      - ``u_cert``
      - 1,500
+     - 75
      - ``u_ram0`` to ``u_ram2`` (fakeram_256x64)
    * - Montgomery multiplier
      - ``spdm_mont_mul``, ``spdm_mul_pe``
      - ``u_pmul/u_mul``
      - 20,000
+     - 15,388
      -
    * - modular add/subtract
      - ``spdm_mod_addsub``
      - ``u_pmul/u_addsub``
      - 3,000
+     - 3,818
      -
    * - ladder sequencer
      - ``spdm_ladder_seq``
      - ``u_pmul/u_seq``
      - 4,000
+     - 2,107, with the point-multiply unit's own 498
      - ``u_pmul/u_fram0``, ``u_fram1`` (fakeregfile_64x64)
    * - register ring node
      - ``spdm_ring_node``
      - ``u_ring``
      - 3,000
+     - 1,274
      -
    * - responder control, key and nonce intake
      - ``spdm_ctrl``
      - ``u_ctrl``
      - 2,000
+     - 4,513
      -
    * - clock gates, reset synchronizers, scan
      - wrappers
      -
      - 3,000
+     - 1,384 at the top level; scan comes with the layout
      -
+
+The measured cells are those of the synthesized netlist at ``MUL_ELEMENTS = 2``,
+counted by ``scripts/count_cells.py`` (``make cell-counts``) from the instance paths
+that synthesis keeps, macros left out. Their sum, 41,595, is the figure that the
+sign-off command reports as ``synth_cells`` (run 009), and the measured column
+stands as the corrected planned size. The top level holds the cells that synthesis
+leaves without a unit's name, mostly inverters behind flops that have only an
+inverted output. Scan flops, the clock tree, port and repair buffers and taps come
+with the layout (54,780 placed cells in run 009). The large differences from the
+first plan:
+
+- transcript store: it keeps two 384-bit values in flops, the digest of the last
+  hash message and the certificate chain's hash, 768 of its 1,182 registers.
+- certificate store: the store is its three macros with an address and a read
+  select. Its loading, locking and hashing run in the responder control and the
+  transcript store.
+- responder control: the private key, 384 bits, is held in flops from intake to
+  signing, and the key and DRBG links each have a skid buffer of two 64-bit words.
+- Montgomery multiplier and add/subtract unit: the multiplier is 23% under the plan
+  and the add/subtract unit 27% over; together they are 17% under the 23,000 planned.
+- ladder sequencer: the microprograms are a constant table and the slot map a few
+  adders, about half the plan.
+- register ring node: one 16-bit link with a single transfer held on each side,
+  447 registers.
+- mailbox and response assembler: 38% and 27% under the plan. Each moves one 64-bit
+  word a cycle through skid buffers, with the words themselves in the macros.
 
 SRAMs, clock gates and synchronizers are instantiated only through the
 wrappers ``spdm_ram_1r1w_128x64``, ``spdm_ram_sp_256x64``,
