@@ -71,14 +71,14 @@ def main(source, target, config_path=CONFIG):
     # die and notch from the frozen outline
     width = round(2 * config["frozen_half_sites"] * config["site_width"] * units)
     height = round(2 * config["frozen_half_rows"] * config["row_height"] * units)
-    clearance = round(config["notch_margin"] * units)
+    clearance = round(config["notch_pin_gap"] * units)
     outline = [(0, 0, width, height // 2), (0, height // 2, width // 2, height)]
 
     size = [line.split() for line in lines if line.split()[:1] == ["SIZE"]]
     if len(size) != 1 or (dbu(size[0][1], units), dbu(size[0][3], units)) != (width, height):
         sys.exit(f"abstract_lef: {source} has SIZE {size}, the outline is {width / units} x {height / units} um")
 
-    # pin shapes by layer, each kept clear by the notch margin
+    # pin shapes by layer, each kept clear by the pin gap of the notch
     holes = {}
     layer = None
     in_port = False

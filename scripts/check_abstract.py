@@ -156,7 +156,7 @@ def main(lef_path, netlist_path, config_path=CONFIG):
     notch_x, notch_y = width // 2, height // 2
     notch = (notch_x, notch_y, width, height)
     outline = [(0, 0, width, notch_y), (0, notch_y, notch_x, height)]
-    margin = round(config["notch_margin"] * units)
+    margin = round(config["notch_pin_gap"] * units)
     if size != (width, height):
         fail(f"outline: SIZE {size} nm, the floorplan's die is {width} x {height} nm")
     else:
