@@ -17,3 +17,4 @@ element_count,synthesis at 3 multiplier elements,n/a,n/a,n/a,n/a,n/a,n/a,element
 008_closure1,sign-off slack and electrical (285 slew misses on the scan enable),+47.0,0,+8.9,n/a,n/a,12297.2,008_closure_constraints.rst
 008_closure2,sign-off slack and electrical (multiplier stage spread 155.4 ps),+64.0,0,+8.7,n/a,n/a,12305.1,008_closure_constraints.rst
 008_closure3,sign-off slack electrical and DRC (all pass),+59.4,0,+8.2,0,0,12376.9,008_closure_constraints.rst
+009_closing_signoff,whole sign-off from a clean clone (SIGNOFF PASS),+44.4,0,+8.5,0,0,12375.7,009_closing_signoff.rst
