@@ -69,18 +69,17 @@ pessimistic for setup at FF and for hold at SS only.
 Every stage ends with the layout tool's own checks (``tools/``), which stop
 a stage at an unconstrained endpoint, a constraint that matches nothing, an
 illegal placement or an unconnected supply. ``make layout`` runs all stages
-to the GDS. In the clean build of run 007 (round 7), with 8 threads,
-synthesis took 9 s, the stages up to detailed placement 11 s, the clock
-tree 12 s, global routing 10 s, detailed routing 10 s, the ECO 9 s, the
-finish 6 s and the GDS merge 29 s.
+to the GDS. In the clean build of run 009, with 8 threads, the stages up
+to detailed placement took 11 s, the clock tree 15 s, global routing 9 s,
+detailed routing 12 s, the ECO 9 s and the finish 7 s.
 
 Floorplan
 ---------
 
 .. image:: layout.png
 
-The picture (``make layout-picture``) shows the final layout of run 007
-(round 7), one colour a unit: the multiplier in red, the add/subtract unit
+The picture (``make layout-picture``) shows the final layout of run 009,
+one colour a unit: the multiplier in red, the add/subtract unit
 and the sequencer in orange and yellow, the assembler in light blue, the
 responder control in dark blue, the transcript store in green, the mailbox
 in cyan and the ring in purple, with the macros in black and the notch
@@ -92,9 +91,11 @@ H is (W - 2.16)(H - 2.16) - (W/2 - 1.08)(H/2 - 1.08). The synthesized
 netlist of run 007 (round 7) has 6,040 µm² of cells and the macros
 4,541 µm², so 54% over the L asks for 19,595 µm². Rounding H up to whole
 row pairs and each half of W to whole sites gives a die of 207.468 by
-129.600 µm, whose L is 19,623 µm², and the starting utilization is 53.9%.
-Taps, scan, the clock tree, port and repair buffers then bring the cells
-without fill to 60.3% of the L.
+129.600 µm, whose L is 19,623 µm², and the starting utilization was 53.9%.
+The outline was frozen there. With the slew limits synthesis gives more
+cells, and in run 009 the starting utilization is 54.3%; taps, scan, the
+clock tree, port and repair buffers bring the cells without fill to 63.5%
+of the L.
 
 The macros stand where the specification's floorplan puts them, flush with
 an edge of the L. Their pins are 24 nm squares on M4 at one edge, next to
@@ -251,8 +252,8 @@ tool prices the trunks by the layers they will take in any case.
 
 The tree builder balances the branches behind clock gates against the rest,
 so the macros' clock pins are on the register tree and no separate macro
-tree is built. In run 007 (round 7) their arrival lies within 5.3 ps of
-the registers' mean of 176 ps at SS, and the multiplier's and the buffers'
+tree is built. In run 009 their mean arrival at SS is 185.0 ps, 2.0 ps
+after the registers' mean of 183.0 ps, and the multiplier's and the buffers'
 gated branches are balanced the same way. With the tree built the SDC is
 sourced again, so that the port budgets count from the registers' mean
 arrival.
@@ -263,16 +264,18 @@ sign-off holds the registers' clock pins to 60 ps at TT.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 007, round 7, sign-off)
+   * - figure (run 009, sign-off)
      - value
    * - ``clk`` latency at SS
-     - 176 ps
-   * - skew of ``clk``
-     - 12.4 ps
+     - 183 ps
+   * - clock skew
+     - 19.5 ps
    * - port registers, farthest from the mean
-     - 3.5 ps (window 5% of the period or 30 ps)
+     - 12.1 ps (window 5% of the period or 30 ps)
    * - worst clock-pin slew at typical
-     - 28.2 ps (limit 60 ps)
+     - 31.3 ps (limit 60 ps)
+   * - worst slew on the clock trees at SS, the project's check
+     - 49.1 ps (limit 60 ps)
 
 Repair and routing
 ------------------
@@ -284,7 +287,7 @@ routing the wires are estimated, and hold keeps 10 ps in hand. The ECO
 times the extracted wires, whose hold slack sign-off's own extraction
 matched within 0.4 ps, and keeps 2 ps, which avoids about 900 hold buffers
 that the 10 ps margin added there. Of the 2,978 hold buffers in the final
-layout, 1,785 stand on the scan links from one flop's output to the next
+layout of run 007, 1,785 stood on the scan links from one flop's output to the next
 one's scan input, which shift mode needs as well. Sign-off asks for a
 buffer between every port and its logic, so each switching port gets one at
 its pin before detailed placement.
@@ -298,7 +301,7 @@ horizontal layer above a macro. With the M6 straps left out over the
 macros and 15% on the upper layers, one edge was still over on the larger
 die of the committed multiplier, where the buffer's pin column fell on a
 gcell boundary and its pin access was counted on M6 (run 007, round 6). With 10% the global route has no overflow, and 22.9% of
-the tracks are used (M4 most, at 35.4%). The kit has no antenna rules and no diode cell, so there is no
+the tracks were used in run 007 (M4 most, at 35.4%) and 23.8% in run 008. The kit has no antenna rules and no diode cell, so there is no
 antenna repair, and sign-off's antenna check has nothing to judge.
 
 The ECO stage (``flow/eco.tcl``) works on the routed database with its
@@ -317,7 +320,10 @@ deck reads as metal.
 Hand-off views
 --------------
 
-``make views`` writes them to ``build/views``.
+``make views`` writes them to ``build/views``, and ``make handoff`` adds the
+sign-off command's timing reports, the read-back of the Liberty views, the
+pin table and a manifest. The integration notes describe the set for the
+engineer who places the block.
 
 .. list-table::
    :header-rows: 1
@@ -359,9 +365,9 @@ the slew at every pin of both clock trees at SS, TT and FF in both modes.
 All steps run before the verdict. A failure listed in ``signoff/pending``
 counts as open work.
 
-In run 007 (round 7, a clean build of the committed RTL) the verdict was
-SIGNOFF PASS, and every check of the project's own passed, so
-``signoff/pending`` is empty.
+In run 009 (a clean build of commit d4b3a9a) the verdict was SIGNOFF PASS,
+and every check of the project's own passed, so ``signoff/pending`` is
+empty.
 
 .. list-table::
    :header-rows: 1
@@ -370,13 +376,13 @@ SIGNOFF PASS, and every check of the project's own passed, so
      - result
      - limit
    * - setup slack, func: SS, TT, FF
-     - +56.7, +177.3, +232.3 ps
+     - +44.4, +158.9, +217.4 ps
      - 0
    * - setup slack, shift: SS
-     - +744.1 ps
+     - +695.3 ps
      - 0
    * - hold slack, both modes: SS, TT, FF
-     - +26.7, +14.8, +9.1 ps
+     - +29.5, +16.5, +8.5 ps
      - 0
    * - global route overflow
      - 0
@@ -388,31 +394,33 @@ SIGNOFF PASS, and every check of the project's own passed, so
      - 2.74%
      - 3%
    * - cell area without fill and taps, macros
-     - 7,201 µm², 4,541 µm²
+     - 7,835 µm², 4,541 µm²
      -
    * - utilization over the L, at the start and as laid out
-     - 53.9%, 60.3%
+     - 54.3%, 63.5%
      - 54% at the start
    * - SLVT share of the final netlist
      - 0.1%
      - 32%
    * - power on the bench's workload
-     - 31.3 mW, of which the macros 15.9 mW
+     - 31.4 mW, of which the macros 15.9 mW
      -
    * - mutants caught, over all and in control logic
-     - 26 of 30, 18 of 20
+     - 26 of 30, 19 of 20
      - 26 of 30, 14 of 20
    * - multiplier registers over 24 loads
-     - none (22 at most)
+     - none (21 at most)
      - 0
    * - spread of the multiplier stages' worst setup slacks
-     - 69.9 ps (st1 245.1 ps to st3 315.0 ps)
+     - 50.8 ps (st6 354.0 ps to st5 404.8 ps)
      - 80 ps
 
 The scan shift through all eight chains, the four-state reset check on the
-RTL and both netlists, and the floorplan and scan targets pass as well.
+RTL and both netlists, the floorplan and scan targets and the clock-slew
+check pass as well.
 Timing figures that touch an SRAM rest on its typical view and are
 estimates, and so is the drop, which takes each SRAM at the specified
 1.5 mW on top of its library's clock-pin energy. The DRC deck runs on 55 of
-the die's 273 windows, drawn by sign-off. On the round 5 layout three draws
-found no marker, and the windows that none of them drew were not checked.
+the die's 273 windows, drawn by sign-off, and the other windows of the
+final layout were not checked. (On the round 5 layout three draws found no
+marker.)

@@ -12,9 +12,9 @@ resets, eight scan chains, and its supply pins are M9 straps.
 a SPEF for each of SS, TT and FF, and the SDC of both modes. ``make handoff``
 adds sign-off's own timing reports, reads the Liberty views back against flat
 timing, checks the pin table below and the GDS, and writes a manifest. The
-figures here come from sign-off round 8 (run record "Sign-off rounds",
-section "Round 8: from the checkout") or from ``make handoff`` on round 8's
-layout, as each section says.
+figures here come from run 009, the closing sign-off (run record "Closing
+sign-off"), or from ``make views`` and ``make handoff`` on run 009's build,
+as each section says.
 
 Outline and notch
 -----------------
@@ -40,9 +40,10 @@ All coordinates are in µm from the south-west corner of the box.
      - (103.734, 64.800)
      - (207.468, 129.600)
 
-The core lies 1.08 µm inside the outer edges of the box. The rows end at the
-notch edges, and the notch holds no cell of the block (specification,
-section Floorplan).
+The core lies 1.08 µm inside the outer edges of the box. The notch is
+covered by placement and routing blockages (specification, section
+Floorplan), and the layout draws nothing in it (section Shapes at the notch
+edges).
 
 The abstract
 ~~~~~~~~~~~~
@@ -52,10 +53,10 @@ cannot carry the L as an outline. It gives the box as its ``SIZE`` and
 obstructs only the L, on every layer that the block uses: M1 to M9 and the
 four threshold implants. Around each pin shape on M3, M4 and M9 the
 obstruction stands back by 0.1 µm, so that an edge pin is reached from its
-edge and a supply strap from above. The pins on the notch edges stand 0.1 µm
-inside the L, and the gap between them and the notch is free too. Nothing of
-the abstract lies in the notch. The abstract of round 8 has 66 obstruction
-rectangles on 13 layers and 65,837 bytes.
+edge and a supply strap from above. The pins on the notch edges end on the
+edges, so the parent reaches them from the notch. Nothing of the abstract
+lies in the notch. The abstract of run 009 (``make views`` on run 009's
+build) has 66 obstruction rectangles on 13 layers and 65,863 bytes.
 
 The layout tool writes the abstract with every used layer obstructed over the
 whole box, after the notch's routing obstructions have been taken out of the
@@ -104,6 +105,8 @@ With the OVERLAP layer switched on in a scratch copy of the technology LEF,
 and the L added to a copy of the abstract as two OVERLAP rectangles,
 detailed placement kept 211 cells in the notch and ``check_placement``
 passed. ``tapcell``, ``cut_rows`` and ``place_macro`` behaved as without it.
+This was not repeated with the abstract of run 009, whose notch pins end on
+the notch edges where round 8's stood 0.1 µm inside the L.
 
 The parent therefore needs nothing for routing in the notch. A hard block in
 the notch, such as the config-space block, is placed through odb
@@ -121,94 +124,29 @@ notch made again after ``tapcell`` or ``cut_rows``, with their taps:
 Shapes at the notch edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The floorplan keeps the drawn layout out of the notch. The rows beside the
+vertical notch edge, and the top row of the lower strip, which lies under
+the horizontal edge, end two sites (0.108 µm) short of the vertical edge,
+because the cells' rails, implants and gates reach past their row.
+The notch's placement blockage and its routing blockages start at the notch
+edges. The exception is the pin layer of each edge, where the routing
+blockage keeps 0.1 µm (``notch_pin_gap`` in the layout settings) from the
+pins' ends: M4 east of the vertical edge and M3 north of the horizontal
+edge. The GDS merge writes the L as the outline marker (235/0) and writes
+no shape for the placement blockage.
+
 ``scripts/check_gds_notch.py`` counts, layer by layer, the shapes of a GDS
-that reach into the notch. On round 8's GDS it fails on 16 of 44 layers, and
-``make handoff`` stops there. The cells of the rows along the notch put their
-rails, contacts, gates and implants up to 22 nm over the notch edges, since
-the rows end at the edges, and the grid's M5 straps and via stacks end up to
-24 nm past the lower notch edge. The router drew M2 and M3
-wires up to 77 nm into the notch, within the 0.1 µm by which the floorplan's
-routing blockage stands off the notch edge. Two markers cover the whole
-notch: the die-area outline of the top cell, which is the box, and the
-placement blockage, which the GDS merge writes on a layer number of its own.
+that reach into the notch, and ``make handoff`` fails on any. On the GDS of
+run 009 all 43 layers are clear of the notch.
 
-.. list-table::
-   :header-rows: 1
-
-   * - GDS layer
-     - kit name
-     - shapes in the notch
-     - deepest, from the nearer notch edge
-   * - 7/0
-     - GATE
-     - 1,673
-     - 5 nm
-   * - 10/0
-     -
-     - 756
-     - 22 nm
-   * - 16/0
-     -
-     - 756
-     - 8 nm
-   * - 18/0
-     - V0
-     - 918
-     - 9 nm
-   * - 19/0
-     - M1
-     - 760
-     - 9 nm
-   * - 20/0
-     - M2
-     - 67
-     - 77 nm
-   * - 21/0
-     - V1
-     - 2,506
-     - 9 nm
-   * - 25/0
-     - V2
-     - 136
-     - 72 nm
-   * - 30/0
-     - M3
-     - 147
-     - 72 nm
-   * - 35/0
-     - V3
-     - 85
-     - 24 nm
-   * - 40/0
-     - M4
-     - 86
-     - 24 nm
-   * - 45/0
-     - V4
-     - 84
-     - 12 nm
-   * - 50/0
-     - M5
-     - 90
-     - 23 nm
-   * - 60/0
-     - M6
-     - 1
-     - 4 nm
-   * - 31/0
-     - placement blockage
-     - 1
-     - the whole notch
-   * - 235/0
-     - DIEAREA
-     - 1
-     - the whole notch
-
-Until the layout keeps these shapes out of the notch, the parent must keep
-its own shapes on these layers 0.1 µm away from both notch edges, and must
-remove or ignore the two markers. The abstract does not show the band,
-because it obstructs the L exactly. A scratch copy of the GDS with every
-shape cut back to the L passes the check.
+Round 8's GDS failed the check on 16 of 44 layers. Its rows reached the
+notch edges, so their cells drew rails, contacts, gates and implants up to
+22 nm into the notch. The grid's M5 straps and via stacks ended up to 24 nm
+past the lower edge. The routing blockage stood 0.1 µm off the edges on
+every layer, and the router drew M2 and M3 wires up to 77 nm into that band.
+The outline marker and a placement-blockage shape each covered the whole
+notch. The shorter rows, the blockages from the edges, the pins ending on
+the edges and the L as the outline cleared every layer.
 
 Pins
 ----
@@ -250,7 +188,7 @@ Clocks
 Both clocks enter on the south edge and are balanced inside the block. The
 insertion delay below runs from the clock pin to the clock pins of the
 registers and of the SRAM macros, midway between the early and late
-arrival, with sign-off's parasitics (``make handoff`` on round 8's layout).
+arrival, with sign-off's parasitics (``make handoff`` on run 009's build).
 The mean over the registers is the reference of every port budget.
 
 .. list-table::
@@ -261,17 +199,17 @@ The mean over the registers is the reference of every port budget.
      - TT min / mean / max (ps)
      - FF min / mean / max (ps)
    * - ``clk``, 8,539 registers
-     - 172.0 / 176.3 / 183.4
-     - 126.1 / 130.1 / 137.3
-     - 99.5 / 104.4 / 111.9
+     - 170.4 / 183.0 / 189.9
+     - 126.8 / 134.0 / 140.2
+     - 100.5 / 106.6 / 112.8
    * - ``clk``, 13 macro clock pins
-     - 172.0 / 177.2 / 181.9
-     - 126.1 / 130.6 / 133.6
-     - 100.3 / 104.5 / 106.7
+     - 178.9 / 185.0 / 188.9
+     - 130.2 / 135.2 / 139.6
+     - 102.1 / 107.5 / 112.4
    * - ``ring_clk``, 297 registers
-     - 106.1 / 109.2 / 111.0
-     - 79.7 / 82.9 / 84.8
-     - 65.0 / 68.4 / 70.3
+     - 111.5 / 113.4 / 115.3
+     - 84.8 / 86.7 / 88.5
+     - 69.5 / 71.6 / 73.2
 
 The Liberty views carry the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on both clock pins. Whether the parent's tree
@@ -281,10 +219,14 @@ neighbour clocked earlier by some amount gains it on input setup and output
 hold and loses it on input hold and output setup.
 
 The block was signed off with a setup uncertainty of 30 ps on ``clk`` and
-120 ps on ``ring_clk``, a hold uncertainty of 10 ps on both, and 5% on-chip
-variation. In round 8 the skew of ``clk`` was 12.4 ps, the port registers
-lay within 3.5 ps of the mean, and the worst clock-pin slew at TT was
-28.2 ps.
+120 ps on ``ring_clk``, a hold uncertainty of 10 ps on both, 5% on-chip
+variation, and slew limits of 120 ps on data and 60 ps on clock paths at
+every corner. In run 009 the clock skew was 19.5 ps, the port registers of
+``clk`` lay within 12.1 ps of the mean at SS, and the worst data slew was
+95.9 ps at SS. The project's clock-slew check, over every pin of both trees,
+read 49.1 ps at SS at worst, at the input of a leaf buffer of the
+multiplier's gated clock, and 38.7 ps at TT and 34.9 ps at FF. Sign-off read
+31.3 ps at TT on the registers' clock pins.
 
 Port budgets
 ------------
@@ -303,7 +245,7 @@ clocks, 2 fF on the DOE outputs and 4 fF on the other outputs. The views
 leave the drivers out, so the parent times its own cells at the ports.
 
 The block's own slack at its budgets is from flat timing of the final layout
-with sign-off's parasitics (``make handoff`` on round 8's layout, equal to
+with sign-off's parasitics (``make handoff`` on run 009's build, equal to
 sign-off's figures where sign-off names the port).
 
 .. list-table::
@@ -319,62 +261,62 @@ sign-off's figures where sign-off names the port).
        ``doe_rsp_ready``, ``doe_abort``
      - ``clk``
      - 350 ps
-     - 219.5 ps
-     - 14.6 ps
+     - 247.3 ps
+     - 20.3 ps
    * - DOE outputs: ``doe_req_ready``, ``doe_rsp_valid``, ``doe_rsp_data``,
        ``doe_rsp_last``, ``doe_busy``, ``doe_error``
      - ``clk``
      - 350 ps
-     - 285.3 ps
-     - 41.4 ps
+     - 253.6 ps
+     - 44.8 ps
    * - link inputs: ``sha_msg_ready``, ``sha_dig_valid``, ``sha_dig_data``,
        ``sha_dig_last``, ``key_valid``, ``key_data``, ``key_first``,
        ``key_last``, ``rng_valid``, ``rng_data``
      - ``clk``
      - 550 ps
-     - 77.0 ps
-     - 17.3 ps
+     - 44.4 ps
+     - 16.2 ps
    * - link outputs: ``sha_msg_valid``, ``sha_msg_data``, ``sha_msg_first``,
        ``sha_msg_last``, ``sha_msg_bytes``, ``sha_msg_kind``,
        ``sha_dig_ready``, ``key_ready``, ``rng_ready``
      - ``clk``
      - 550 ps
-     - 122.2 ps
-     - 43.6 ps
+     - 163.0 ps
+     - 41.5 ps
    * - ring inputs: ``ring_in_valid``, ``ring_in_data``
      - ``ring_clk``
      - 1.8 ns
-     - 1948.2 ps
-     - 10.8 ps
+     - 1948.8 ps
+     - 11.5 ps
    * - ring outputs: ``ring_out_valid``, ``ring_out_data``
      - ``ring_clk``
      - 1.8 ns
-     - 1881.6 ps
-     - 40.1 ps
+     - 1886.2 ps
+     - 47.5 ps
    * - ``scan_in[6:0]``
      - ``clk``
      - 550 ps
-     - 221.1 ps
-     - 19.6 ps
+     - 189.6 ps
+     - 19.4 ps
    * - ``scan_out[6:0]``
      - ``clk``
      - 550 ps
-     - 214.1 ps
-     - 66.7 ps
+     - 169.1 ps
+     - 57.1 ps
    * - ``scan_in[7]``
      - ``ring_clk``
      - 1.8 ns
-     - 1960.8 ps
-     - 12.8 ps
+     - 1949.7 ps
+     - 14.6 ps
    * - ``scan_out[7]``
      - ``ring_clk``
      - 1.8 ns
-     - 1916.4 ps
-     - 68.0 ps
+     - 1833.1 ps
+     - 99.7 ps
    * - ``rst_n``, ``ring_rst_n``
      - none
      - 1.0 ns to the synchronizers
-     - 942.7 ps
+     - 938.6 ps
      - no hold check
 
 The resets are asynchronous at the pins, and inside the block they reach
@@ -418,7 +360,7 @@ Scan
 Full scan uses eight chains, stitched by location after placement. In shift
 mode ``scan_en`` is 1, both clocks run at 100 MHz, and the clock gates are
 open. The chain lengths are from the floorplan and scan check on the final
-DEF of round 8.
+DEF of run 009.
 
 .. list-table::
    :header-rows: 1
@@ -444,28 +386,30 @@ Supply
 
 ``VDD`` has 10 and ``VSS`` 11 straps on M9, 1.6 µm wide at a 20 µm pitch. The
 five of each net in the left half run from 1.071 µm up to the top of the L,
-and those in the right half end at 63.900 µm, under the notch. The pin table
-gives each strap.
+and those in the right half end at 63.800 µm, 1 µm under the notch. The pin
+table gives each strap.
 
-On the bench's workload (``test=workload``, 42.8 µs) sign-off round 8 read
-31.3 mW at TT (0.7 V), about 44.7 mA from ``VDD``. Of this the nine SRAM
-macros take 15.9 mW, an estimate, and leakage 1.2 mW. The static drop was
-2.54% on ``VDD`` and 2.74% on ``VSS`` of the 3% that the specification
-allows each rail, with ideal supplies on every M9 strap. The drops of the
-block and the parent add, so the parent's grid may drop at most 0.46% (3.2 mV)
-on ``VDD`` and 0.26% (1.8 mV) on ``VSS`` up to the straps, and it must feed
-each strap along its length, since the block's analysis took every strap as
-an ideal source.
+On the bench's workload (``test=workload``, 42.8 µs) run 009 read 31.4 mW
+at TT (0.7 V), about 44.8 mA from ``VDD``. Of this the nine SRAM macros take
+15.9 mW, an estimate, and leakage 1.2 mW. The static drop was 2.46%
+(17.2 mV) on ``VDD`` and 2.74% (19.2 mV) on ``VSS`` of the 3% that the
+specification allows each rail, with ideal supplies on every M9 strap. The
+drops of the block and the parent add, so the parent's grid may drop at
+most 0.54% (3.8 mV) on ``VDD`` and 0.26% (1.8 mV) on ``VSS`` up to the
+straps, and it must feed each strap along its length, since the block's
+analysis took every strap as an ideal source.
 
 SRAM estimates
 --------------
 
 The SRAM macros have only a typical Liberty view and no power view of their
-own. The constraints derate them by 1.40 late at SS, 0.75 early at FF and by
-10% otherwise, and the block's Liberty views carry these derates in every arc
-through a macro. Every timing figure that involves a macro, and the drop,
-which takes each SRAM at the specified 1.5 mW on top of its library's
-clock-pin energy, is an estimate.
+own. The constraints derate them by 1.47 late and 0.855 early at SS, 1.155
+late and 0.855 early at TT, and 1.155 late and 0.7125 early at FF, each a
+corner ratio with the 5% on-chip variation on top (specification, section
+Timing corners and margins). The block's Liberty views carry these derates
+in every arc through a macro. Every timing figure that involves a macro is
+an estimate, and so are the power and the drop, which take each SRAM at the
+specified 1.5 mW on top of its library's clock-pin energy.
 
 Timing views
 ------------
@@ -483,9 +427,10 @@ serve flat timing of the parent with the block's netlist and SPEF.
 the block, with the block's functional constraints, and compares each port
 group's worst slack with flat timing of the final layout under sign-off's
 parasitics (``scripts/liberty_readback.py``, with ``scripts/liberty_readback.tcl``
-run by OpenROAD, one corner a session). The table shows SS on round 8's
-layout. "Shifted" moves the view's slack by the mean register arrival
-(176.3 ps for ``clk``, 109.2 ps for ``ring_clk``), and the last column takes
+run by OpenROAD, one corner a session). The table shows SS from ``make
+views`` and ``make handoff`` on run 009's build. "Shifted" moves the view's
+slack by the mean register arrival (183.0 ps for ``clk``, 113.4 ps for
+``ring_clk``), and the last column takes
 the constraints' derates off the view as well. TT and FF show the same
 pattern with smaller figures, and all three corners are in
 ``build/views/readback.txt``.
@@ -503,151 +448,151 @@ pattern with smaller figures, and all three corners are in
      - shifted, not derated again, less flat
    * - DOE in
      - setup
-     - 219.5
-     - 398.0
-     - +178.5
-     - +2.2
-     - +2.9
+     - 247.3
+     - 442.5
+     - +195.2
+     - +12.2
+     - +13.0
    * - DOE in
      - hold
-     - 40.9
-     - -120.7
-     - -161.6
-     - +14.7
-     - +15.4
+     - 51.5
+     - -114.4
+     - -165.9
+     - +17.1
+     - +17.9
    * - DOE out
      - setup
-     - 285.3
-     - 91.2
-     - -194.1
-     - -17.8
-     - +7.4
+     - 253.6
+     - 50.1
+     - -203.5
+     - -20.5
+     - +6.7
    * - DOE out
      - hold
-     - 89.2
-     - 249.7
-     - +160.5
-     - -15.8
-     - -2.1
+     - 94.3
+     - 262.7
+     - +168.4
+     - -14.6
+     - -0.3
    * - links in
      - setup
-     - 77.0
-     - 264.5
-     - +187.5
-     - +11.2
-     - +12.0
+     - 44.4
+     - 243.9
+     - +199.5
+     - +16.5
+     - +17.2
    * - links in
      - hold
-     - 40.0
-     - -120.3
-     - -160.3
-     - +16.0
-     - +16.9
+     - 38.7
+     - -129.4
+     - -168.1
+     - +14.9
+     - +15.9
    * - links out
      - setup
-     - 122.2
-     - -75.6
-     - -197.8
-     - -21.5
+     - 163.0
+     - -39.8
+     - -202.8
+     - -19.8
      - +2.1
    * - links out
      - hold
-     - 91.0
-     - 254.3
-     - +163.3
-     - -13.0
-     - +0.9
-   * - ring in
-     - setup
-     - 1948.2
-     - 2065.7
-     - +117.5
-     - +8.3
-     - +8.6
-   * - ring in
-     - hold
-     - 36.9
-     - -61.4
-     - -98.3
-     - +10.9
-     - +11.2
-   * - ring out
-     - setup
-     - 1881.6
-     - 1759.4
-     - -122.2
-     - -13.0
-     - +2.2
-   * - ring out
-     - hold
-     - 86.7
-     - 187.0
-     - +100.3
-     - -8.9
-     - +1.5
-   * - scan in, chains 0 to 6
-     - setup
-     - 221.1
-     - 409.0
-     - +187.9
-     - +11.6
-     - +12.4
-   * - scan in, chains 0 to 6
-     - hold
-     - 41.5
-     - -119.1
-     - -160.6
-     - +15.7
-     - +16.4
-   * - scan out, chains 0 to 6
-     - setup
-     - 214.1
-     - 17.8
-     - -196.3
-     - -20.0
-     - -0.8
-   * - scan out, chains 0 to 6
-     - hold
-     - 129.3
-     - 290.1
-     - +160.8
-     - -15.5
+     - 88.0
+     - 257.2
+     - +169.2
+     - -13.8
      - +0.3
+   * - ring in
+     - setup
+     - 1948.8
+     - 2070.5
+     - +121.7
+     - +8.3
+     - +8.5
+   * - ring in
+     - hold
+     - 36.3
+     - -68.6
+     - -104.9
+     - +8.5
+     - +9.0
+   * - ring out
+     - setup
+     - 1886.2
+     - 1762.9
+     - -123.3
+     - -9.9
+     - +5.2
+   * - ring out
+     - hold
+     - 101.6
+     - 205.0
+     - +103.4
+     - -10.0
+     - +1.3
+   * - scan in, chains 0 to 6
+     - setup
+     - 189.6
+     - 385.3
+     - +195.7
+     - +12.7
+     - +13.4
+   * - scan in, chains 0 to 6
+     - hold
+     - 49.0
+     - -117.7
+     - -166.7
+     - +16.3
+     - +17.1
+   * - scan out, chains 0 to 6
+     - setup
+     - 169.1
+     - -33.4
+     - -202.5
+     - -19.5
+     - +2.1
+   * - scan out, chains 0 to 6
+     - hold
+     - 118.6
+     - 287.3
+     - +168.7
+     - -14.3
+     - +1.4
    * - scan in, chain 7
      - setup
-     - 1960.8
-     - 2075.3
-     - +114.5
-     - +5.3
-     - +5.6
+     - 1949.7
+     - 2071.0
+     - +121.3
+     - +7.9
+     - +8.2
    * - scan in, chain 7
      - hold
-     - 38.0
-     - -58.7
-     - -96.7
-     - +12.5
-     - +12.8
+     - 47.3
+     - -54.7
+     - -102.0
+     - +11.4
+     - +11.7
    * - scan out, chain 7
      - setup
-     - 1916.4
-     - 1802.1
-     - -114.3
-     - -5.1
-     - +8.1
+     - 1833.1
+     - 1705.3
+     - -127.8
+     - -14.4
+     - +3.5
    * - scan out, chain 7
      - hold
-     - 132.3
-     - 228.0
-     - +95.7
-     - -13.5
-     - -1.0
+     - 200.3
+     - 307.6
+     - +107.3
+     - -6.1
+     - +10.6
    * - resets
      - setup
-     - 942.7
-     - 1036.7
-     - +94.0
-     - +94.0
-     - +94.1
+     - 938.6
+     - 1052.0
+     - +113.4
+     - +113.4
+     - +113.6
 
 The differences have these causes:
 
@@ -657,29 +602,35 @@ The differences have these causes:
   then gain the mean arrival on setup and lose it on hold, and outputs the
   other way round. This is the bulk of every difference.
 - **Derates timed twice.** The view's arcs already hold the 5% derates, and the
-  constraints derate them again. The outputs read 8 to 22 ps worse than flat
-  at SS. Without the second derate they lie within 2.2 ps of flat, except
-  ``scan_out[7]`` setup at 8.1 ps better.
+  constraints derate them again. The outputs read 6 to 21 ps worse than flat
+  at SS. Without the second derate the link outputs and the scan outputs of
+  chains 0 to 6 lie within 2.1 ps of flat, and DOE output hold within
+  0.3 ps. The setup of the DOE and ring outputs and both checks of
+  ``scan_out[7]`` then read 3.5 to 10.6 ps better than flat, which was not
+  traced further.
 - **The reference register of the inputs.** Flat timing launches an input
   from the reference register's early arrival for hold and its late arrival
-  for setup. For ``doe_abort`` at SS that register's early arrival is
-  161.7 ps, 14.6 ps under the mean. The view has no such register, so it
-  reads input hold 11 to 16 ps better than flat at SS (10 to 11 ps at TT,
-  7 to 8 ps at FF) and input setup 2 to 12 ps better. This is the only
-  optimistic difference. A parent that times the block through its views
-  should keep that much in hand on hold into the block, or time it flat.
+  for setup. For ``doe_req_data[28]``, the worst DOE input for hold at SS,
+  that register's early arrival is 167.0 ps, 16.0 ps under the mean. The
+  view has no such register, so it reads input hold 8.5 to 17.1 ps better
+  than flat at SS (6.8 to 11.2 ps at TT, 6.2 to 8.5 ps at FF) and input
+  setup 7.9 to 16.5 ps better. Apart from the reset bound below, this is the
+  only optimistic difference of the view under the constraints' derates. A
+  parent that times the block through its views should keep that much in
+  hand on hold into the block, or time it flat.
 - **The reset bound.** The 1.0 ns bound on the reset wires ignores clock
   latency in flat timing. The view folds the insertion delay into the reset
   pins' setup arcs, where the bound cannot take it out, so the view reads it
-  94 ps looser at SS (72 ps at TT, 60 ps at FF).
+  113 ps looser at SS (85 ps at TT, 67 ps at FF).
 - **Drivers and crossings.** Both sessions apply the constraints' port
   drivers, so the table does not measure them. The view holds no driver of
   its own. The crossings between ``clk`` and ``ring_clk`` have clock-to-clock
   bounds, which the view leaves out (the layout tool warns of it when it
   writes the views). No port lies on two clocks, so no group shows them.
 - **Extraction.** The view was written with the flow's parasitics, and flat
-  timing read sign-off's. Where nothing else differs, as on the outputs
-  without the second derate, the two agree within 2.2 ps.
+  timing read sign-off's, which add the vias' resistance. Where nothing else
+  differs, as on the link outputs without the second derate, the two agree
+  within 2.1 ps.
 
 Hand-off set
 ------------
@@ -739,14 +690,12 @@ Known limitations
   add/subtract unit's operand register among them, which also takes the
   scalar word of each ladder step. They can be read only through the scan
   chains, so whoever controls ``scan_en`` and the chains can read them.
-- The GDS of round 8 draws up to 77 nm into the notch, and holds two markers
-  over it (section Shapes at the notch edges).
 - The DRC deck runs on 55 of the die's 273 windows a run. The other windows of
-  round 8 were not checked.
+  run 009 were not checked.
 - Timing figures that touch an SRAM, the power and the drop are estimates.
-- The Liberty views read input hold up to 16 ps better than flat timing at
-  SS (section Timing views).
-- The margins are small: hold at FF is +9.1 ps inside the block, and the drop
+- The Liberty views read input hold up to 17 ps better than flat timing at
+  SS, and the reset bound 113 ps looser (section Timing views).
+- The margins are small: hold at FF is +8.5 ps inside the block, and the drop
   leaves the parent 0.26% on ``VSS``.
 - Sign-off's report records the two top-level SDC files but not the port
   constraints that they source, so the manifest cannot show that those are
