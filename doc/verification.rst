@@ -475,8 +475,15 @@ The runs use two-state values only, so unknowns are left to the four-state
 reset check, and each seed gives one start state. The bench is not meant
 for a start from unknowns: run that way in the four-state simulator, its
 check that the control outputs are known failed in ``reset_min`` from two of
-three seeds within a cycle of the core reset's end. That was seen in a probe
-and not traced further.
+three seeds at 9.5 ns, the first ``clk`` edge after the core reset's end.
+Traced with the seed-2 run: the unknown output is ``ring_out_valid``, which
+belongs to the ring domain, while ``ring_rst_n`` is still low (both resets
+start together, and the ring's minimum of 12 ns outlasts the core's 9 ns).
+It turns 0 at the third ``ring_clk`` edge of its reset, before the ring
+reset ends, as the ring chapter's minimum lengths say. The bench's check
+gates every control output on the core reset alone, which holds in
+two-state runs only; the design is not at fault, and the check was left as
+it is.
 
 .. code-block:: sh
 
