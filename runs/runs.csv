@@ -18,3 +18,4 @@ element_count,synthesis at 3 multiplier elements,n/a,n/a,n/a,n/a,n/a,n/a,element
 008_closure2,sign-off slack and electrical (multiplier stage spread 155.4 ps),+64.0,0,+8.7,n/a,n/a,12305.1,008_closure_constraints.rst
 008_closure3,sign-off slack electrical and DRC (all pass),+59.4,0,+8.2,0,0,12376.9,008_closure_constraints.rst
 009_closing_signoff,whole sign-off from a clean clone (SIGNOFF PASS),+44.4,0,+8.5,0,0,12375.7,009_closing_signoff.rst
+010_release,release 1.0 from a clean clone (SIGNOFF PASS with --release),+44.4,0,+8.5,0,0,12375.7,010_release.rst
