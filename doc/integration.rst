@@ -14,7 +14,9 @@ adds sign-off's own timing reports, reads the Liberty views back against flat
 timing, checks the pin table below and the GDS, and writes a manifest. The
 figures here come from run 009, the closing sign-off (run record "Closing
 sign-off"), or from ``make views`` and ``make handoff`` on run 009's build,
-as each section says.
+as each section says. Release 1.0 (run record "Release 1.0") rebuilt the
+same layout from a clean clone, byte for byte in its DEF, and its sign-off
+and read-back gave the same figures.
 
 Outline and notch
 -----------------
