@@ -14,6 +14,30 @@ set macro_cells {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
 set threads 8
 set corner_tags {slow SS fast FF typical TT}
 
+# the kit's abstracts, the macros' among them
+proc kit_lef_files {} {
+  set files {}
+  foreach name {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef} {
+    lappend files $::platform_dir/lef/$name
+  }
+  foreach macro $::macro_cells {
+    lappend files $::platform_dir/lef/$macro.lef
+  }
+  return $files
+}
+
+# the kit's Liberty at one corner (SS, TT or FF), LVT then SLVT
+proc kit_liberty_files {tag} {
+  set files {}
+  foreach flavour {LVT SLVT} {
+    foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_[format $group $flavour $tag]
+    }
+  }
+  return $files
+}
+
 # Layout repairs add LVT cells only, so that the SLVT share stays where synthesis left it. As in
 # synthesis, no quarter-size cells, no flop without a scan twin and no latch.
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL}

@@ -86,18 +86,11 @@ set corner $::env(CLOCK_SLEW_CORNER)
 set mode $::env(CLOCK_SLEW_MODE)
 
 # views of the corner, the layout and its parasitics
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach macro $macro_cells {
-  read_lef $platform_dir/lef/$macro.lef
+foreach lef [kit_lef_files] {
+  read_lef $lef
 }
-foreach flavour {LVT SLVT} {
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+foreach lib [kit_liberty_files $corner] {
+  read_liberty $lib
 }
 foreach macro $macro_cells {
   read_liberty $platform_dir/lib/NLDM/$macro.lib

@@ -6,18 +6,12 @@ if {[info exists ::env(LAYOUT_DEF)]} {
   set layout_def $::env(LAYOUT_DEF)
 }
 
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach macro $macro_cells {
-  read_lef $platform_dir/lef/$macro.lef
+foreach lef [kit_lef_files] {
+  read_lef $lef
 }
 if {[info exists load_timing]} {
-  foreach flavour {LVT SLVT} {
-    foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz
-                   OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-      read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $flavour]
-    }
+  foreach lib [kit_liberty_files SS] {
+    read_liberty $lib
   }
   foreach macro $macro_cells {
     read_liberty $platform_dir/lib/NLDM/$macro.lib
