@@ -25,11 +25,7 @@ estimate_parasitics -placement
 set report_name cts_before_repair
 source flow/timing_report.tcl
 
-# The scan enable switches between capture and shift, but a net that case analysis holds is left
-# out of slew repair, so the case is lifted while the nets are repaired.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $slew_margin
-set_case_analysis 0 [get_ports scan_en]
+repair_slews $slew_margin
 
 # The multiplier's stage registers are timed with a setup uncertainty of their own while setup is
 # repaired, so that every stage keeps the slack that the stage spread asks for. The registers that

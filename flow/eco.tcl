@@ -21,11 +21,7 @@ source flow/timing_report.tcl
 # routes, and detailed routing then mends only those.
 file delete $report_dir/congestion_eco.rpt
 global_route -start_incremental
-# The scan enable switches between capture and shift, but a net that case analysis holds is left
-# out of slew repair, so the case is lifted while the nets are repaired.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $eco_slew_margin
-set_case_analysis 0 [get_ports scan_en]
+repair_slews $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement

@@ -28,11 +28,7 @@ estimate_parasitics -global_routing
 set report_name global_route_before_repair
 source flow/timing_report.tcl
 
-# The scan enable switches between capture and shift, but a net that case analysis holds is left
-# out of slew repair, so the case is lifted while the nets are repaired.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $slew_margin
-set_case_analysis 0 [get_ports scan_en]
+repair_slews $slew_margin
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -42,3 +42,12 @@ foreach corner $corners {
 }
 
 set_dont_use $layout_dont_use
+
+# Slew repair, with a share of the limit in hand (percent). The scan enable switches between
+# capture and shift, but a net that case analysis holds is left out of the repair, so the case is
+# lifted while the nets are repaired.
+proc repair_slews {margin} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $margin
+  set_case_analysis 0 [get_ports scan_en]
+}
