@@ -10,24 +10,7 @@ if [ ${#names[@]} -eq 0 ]; then
   names=(addsub_write mbox_hold decode_reads keyin_words)
 fi
 
-passed=0
-failed=0
-
-record() {
-  if [ "$2" -eq 0 ]; then
-    passed=$((passed + 1))
-    echo "pass  $1"
-  else
-    failed=$((failed + 1))
-    echo "FAIL  $1"
-  fi
-}
-
-finish() {
-  echo "$passed passed, $failed failed"
-  [ $failed -eq 0 ] && [ $passed -gt 0 ]
-  exit $?
-}
+source "$root/tests/tally.sh" || exit 1
 
 if ! command -v sby > /dev/null; then
   record "sby is not installed" 1

@@ -19,24 +19,7 @@ fi
 runs=("+test=resets" "+test=reset_min" "+test=reset_min +power_on=core" "+test=reset_min +power_on=ring")
 
 mkdir -p "$out"
-passed=0
-failed=0
-
-record() {
-  if [ "$2" -eq 0 ]; then
-    passed=$((passed + 1))
-    echo "pass  $1"
-  else
-    failed=$((failed + 1))
-    echo "FAIL  $1"
-  fi
-}
-
-finish() {
-  echo "$passed passed, $failed failed"
-  [ $failed -eq 0 ] && [ $passed -gt 0 ]
-  exit $?
-}
+source "$root/tests/tally.sh" || exit 1
 
 for needed in "$simulate" "$file_list" "$root/tb/bench.f"; do
   if [ ! -f "$needed" ]; then

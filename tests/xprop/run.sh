@@ -25,24 +25,7 @@ if [ $rtl_only -eq 0 ] && [ ${#netlists[@]} -eq 0 ]; then
 fi
 
 mkdir -p "$out"
-passed=0
-failed=0
-
-record() {
-  if [ "$2" -eq 0 ]; then
-    passed=$((passed + 1))
-    echo "pass  $1"
-  else
-    failed=$((failed + 1))
-    echo "FAIL  $1"
-  fi
-}
-
-finish() {
-  echo "$passed passed, $failed failed"
-  [ $failed -eq 0 ] && [ $passed -gt 0 ]
-  exit $?
-}
+source "$root/tests/tally.sh" || exit 1
 
 if [ ! -f "$simulate" ]; then
   record "simulator script $simulate is missing" 1
