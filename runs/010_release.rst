@@ -54,9 +54,10 @@ sign-off report recorded them, which equal those of the build:
 
 The read-back of the Liberty views equalled run 009's line for line, so the
 table and its causes in the integration notes hold for the release. The
-commits after f35e0c1 change records and documents, and two of them merge
+commits after f35e0c1 change records and documents, and three of them merge
 repeated script text: the kit's LEF and Liberty lists now come from one
-place in the flow settings, and the three slew repairs call one procedure.
+place in the flow settings, the three slew repairs call one procedure, and
+three test scripts source one pass and fail tally.
 Rebuilt with those two from an empty build folder, the placed and final DEF,
 the SPEF, the final netlist and every hand-off view were byte for byte those
 of the release, and the own checks, the path report and the read-back
