@@ -70,6 +70,17 @@ A program starts when ``pm_cmd_valid`` and ``pm_cmd_ready`` are both high.
 after the last instruction has finished, erasure included. Numbers 8 to 15
 run CLEAR.
 
+CLEAR and SIGN end with the subroutine WIPE, one multiplication and one
+addition whose operands are both the constant ZERO. Both write 0 to S2, which
+is already clear, and their real purpose is the datapath itself: every
+operand, pipeline and accumulator register of the multiplier and every
+operand, buffer and result register of the add/subtract unit is loaded with
+a word computed from zeros, so that at ``pm_done`` none of them holds a word
+of the program that ran before. KEYGEN, ECDH, POINT_CHECK, LADDER and the
+MODMUL programs do not wipe, since the controller always runs CLEAR after
+them or they only handle public values. The sequencer also clears its copy
+of the ladder's scalar bit once the ladder loop has ended.
+
 ====  ===========  =====================  ==================  ====================  ==========================
 prog  name         inputs                 outputs             left unchanged        cleared at the end
 ====  ===========  =====================  ==================  ====================  ==========================
@@ -86,7 +97,8 @@ prog  name         inputs                 outputs             left unchanged    
 KEYGEN keeps k_e in S5 on purpose, because ECDH needs it next. ECDH erases
 it together with every temporary, and leaves only the shared secret in S0.
 The controller reads the secret over the access port and then runs CLEAR, so
-after a KEY_EXCHANGE no word holds d, k, k⁻¹, k_e or the secret. The scalars
+after a KEY_EXCHANGE no word holds d, k, k⁻¹, k_e or the secret, and WIPE
+leaves none in the datapath's registers either. The scalars
 of KEYGEN, ECDH and SIGN must lie in [1, n-2], and d in [1, n-1]. The
 controller checks this at intake (an ephemeral key of n-1 would put R1 at
 infinity and break the y-recovery).
@@ -340,7 +352,7 @@ address. Text after ``#`` is a comment.
    008  CLR   S8
    009  CLR   S9
    010  CLR   SP
-   011  END
+   011  CALL  WIPE, -
    POINT_CHECK:
    012  CMP   S9, P          V=             # x < p
    013  CMP   S4, P          V&             # y < p
@@ -464,7 +476,7 @@ address. Text after ``#`` is a comment.
    128  CLR   S7
    129  CLR   S8
    130  CLR   S9
-   131  END
+   131  CALL  WIPE, -
    LADDER:
    132  CALL  SMUL_LOOP, S4
    133  CLR   S6
@@ -592,6 +604,10 @@ address. Text after ``#`` is a comment.
    250  MUL   S2, S2, S2, p
    251  MUL   S2, S2, S1, p                 # z^(p-2)
    252  RET
+   WIPE:
+   253  MUL   S2, ZERO, ZERO, p              # flush the multiplier
+   254  ADD   S2, ZERO, ZERO, p              # flush the add/subtract unit
+   255  END
 
 Cycle counts
 ------------
@@ -603,7 +619,9 @@ multiplier waits for an addition or for the sequencer. The table gives the
 multiplications that each program issues (from the listing, with
 ``pm_start_step`` = 0) and the cycles from the accepted command to
 ``pm_done``, as the unit test (``tests/unit/pmul/run.sh``) measured them
-with the RTL multiplier at two elements.
+with the RTL multiplier at two elements, on the RTL of release 1.1 (with the
+erasure change of ``eco/rtl.patch``). Release 1.0 had no WIPE, and there SIGN
+took 1,242,200 cycles and CLEAR 100. The other programs are unchanged.
 
 ===================  ======  ==========  =============================================
 part                 issues  cycles      made of
@@ -617,8 +635,9 @@ y-recovery           13
 POINT_CHECK          5       969
 KEYGEN               6,947   1,162,941   set-up, ladder, y-recovery, INVP, 3 to affine
 ECDH                 6,934   1,160,782   base conversion, set-up, ladder, INVP, 2 to affine
-SIGN                 7,424   1,242,200   set-up, ladder, INVP, 2 to affine, 491 mod n
-CLEAR                0       100         64 words through the add/subtract unit
+SIGN                 7,425   1,242,380   set-up, ladder, INVP, 2 to affine, 491 mod n, WIPE
+CLEAR                1       282         64 words through the add/subtract unit, WIPE
+WIPE                 1       180, 182    after SIGN and after CLEAR's last CLR
 ===================  ======  ==========  =============================================
 
 A ladder step takes 25 cycles more than its 17 multiplications. About 20 of
@@ -633,7 +652,8 @@ or not.
 A scalar multiplication is the set-up, 384 steps (1,093,248 cycles) and the
 conversion back, so KEYGEN with its y-recovery and inversion stays under
 1.2 M cycles against the budget of 1.5 M. A KEY_EXCHANGE runs POINT_CHECK,
-KEYGEN, ECDH and SIGN, 3,566,892 cycles or 3.57 ms at 1 GHz. The two
+KEYGEN, ECDH and SIGN, 3,567,072 cycles, and CLEAR once more after ECDH, 282
+cycles, or 3.57 ms at 1 GHz in all. The two
 SHA-384 round trips and the mailbox traffic add a few microseconds, which
 leaves more than a millisecond of the 5 ms. At one element every figure
 doubles and KEY_EXCHANGE no longer fits.

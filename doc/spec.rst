@@ -8,6 +8,12 @@ P-384 point-multiply datapath. It is hardened as one flat block,
 ``spdm_top``, on ASAP7 at 1.0 GHz, with about 50,000 placed cells and nine
 SRAM macros.
 
+This specification describes release 1.1. Its RTL is release 1.0's, which
+stays in ``rtl/`` exactly as it was signed off, with the erasure change of
+``eco/rtl.patch`` applied to a copy. The change was made as a functional ECO
+on release 1.0's routed layout (implementation chapter, "Erasure ECO"), and
+the control chapter's section "Erasure" describes it.
+
 The ports and registers are in the interface document. This document is the
 plan of the block: the units, the data flow, clocking and resets, the
 floorplan and power grid, and the main sizes. The chapters at the end give
