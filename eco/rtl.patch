@@ -164,6 +164,45 @@ index fd19785..68ea87f 100644
    end
  
    // field memory ports
+diff --git a/rtl/spdm_rsp_asm.sv b/rtl/spdm_rsp_asm.sv
+index b108760..762e94e 100644
+--- a/rtl/spdm_rsp_asm.sv
++++ b/rtl/spdm_rsp_asm.sv
+@@ -458,11 +458,14 @@ module spdm_rsp_asm (
+   assign asm_cmd_ready = (state == IDLE) & ~asm_busy;
+   assign asm_busy = (state != IDLE) | decoder_busy | tr_valid | pass_valid | word_valid;
+ 
+-  // segment engine
++  // Segment engine. The word registers return to zero at the end of each segment and at an
++  // abort, since a DHE segment carries words of the shared secret.
+   always_ff @(posedge clk) begin
+     if (!rst_n || asm_abort) begin
+       state <= IDLE;
+       rsp_start <= 1'b0;
++      raw <= 64'd0;
++      piece <= 64'd0;
+     end else begin
+       rsp_start <= 1'b0;
+       case (state)
+@@ -532,6 +535,10 @@ module spdm_rsp_asm (
+         DELIVER: begin
+           if (sinks_free) begin
+             state <= piece_last ? IDLE : ISSUE;
++            if (piece_last) begin
++              raw <= 64'd0;
++              piece <= 64'd0;
++            end
+           end
+         end
+ 
+@@ -573,6 +580,7 @@ module spdm_rsp_asm (
+       end
+       if (pass_valid && pass_ready) begin
+         pass_valid <= 1'b0;
++        pass_data <= 64'd0;
+       end
+       if (word_valid && (word_ready || asm_abort)) begin
+         word_valid <= 1'b0;
 diff --git a/rtl/spdm_skid.sv b/rtl/spdm_skid.sv
 index de2620e..bf4c36f 100644
 --- a/rtl/spdm_skid.sv
@@ -196,3 +235,17 @@ index de2620e..bf4c36f 100644
      end
    end
  
+diff --git a/rtl/spdm_transcript.sv b/rtl/spdm_transcript.sv
+index d80886a..c40c4e5 100644
+--- a/rtl/spdm_transcript.sv
++++ b/rtl/spdm_transcript.sv
+@@ -548,7 +548,8 @@ module spdm_transcript (
+   end
+ 
+   spdm_skid #(
+-    .WIDTH (71)
++    .WIDTH      (71),
++    .CLEAR_DATA (1'b1)
+   ) u_msg_slice (
+     .clk       (clk),
+     .rst_n     (rst_n),

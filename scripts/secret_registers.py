@@ -10,7 +10,8 @@ Data is followed from the key-vault and DRBG data inputs and from the field memo
 ports, through moves, the data inputs of multiplexers, arithmetic and bitwise logic, register
 data inputs and the field memory itself. It is not followed through one-bit decisions
 (comparisons and reductions), through selects and enables, or into the units named in STOPS,
-whose reasons are printed with the list.
+whose reasons are printed with the list. The transcript store's message slice, which carries
+the pass messages to the SHA link, is followed.
 """
 import collections
 import json
@@ -25,13 +26,16 @@ FIELD_MEMORY = "fakeregfile_64x64"
 
 # registers whose values are not followed further, with the reason
 STOPS = [
-    ("u_asm.", "response assembly: carries r, s and the public key to the response and the "
-               "shared secret to the SHA link, values that leave the block by design"),
-    ("u_transcript.", "transcript store: forwards the pass messages to the SHA link"),
+    ("u_asm.tr_", "transcript appends: the request and response bytes, all public"),
+    ("u_asm.word_", "words handed to the control: fields of the request"),
+    ("u_asm.u_pack.", "response words on their way to the mailbox: r, s and the public key"),
+    ("u_asm.u_decode.", "request decoder: reads only the receive buffer"),
+    ("u_transcript.", "transcript log; its message slice to the SHA link is followed"),
     ("u_mbox.", "mailbox: holds the response, which is public"),
     ("u_ring.", "register ring: reads of the field memory exist only in the debug state"),
     ("u_ctrl.reg_rdata", "register read data: the field memory is readable only in the debug state"),
 ]
+FOLLOWED = ("u_transcript.u_msg_slice.",)
 
 WORD_CELLS_PER_BIT = {"$and", "$or", "$xor", "$xnor", "$not", "$pos", "$mux"}
 WORD_CELLS_CARRY = {"$add", "$sub", "$mul", "$neg"}
@@ -145,7 +149,7 @@ def trace(top):
     for cell_name, cell in registers:
         for position, bit in enumerate(cell["connections"]["Q"]):
             name = register_bit(cell_name, position, bit)[0]
-            if any(name.startswith(prefix) for prefix, _ in STOPS):
+            if any(name.startswith(prefix) for prefix, _ in STOPS) and not name.startswith(FOLLOWED):
                 stopped.add(bit)
 
     reached = set(bit for bit in sources if isinstance(bit, int))
