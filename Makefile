@@ -179,8 +179,11 @@ final-xprop: $(FINAL_DEF)
 final-scan: $(FINAL_DEF)
 	bash scripts/own_check.sh scan_shift bash tests/scan/run.sh $(FINAL_NETLIST)
 
+# the clock trees on the parasitics that sign-off extracted, from its run on this layout
+SIGNOFF_OUT ?= build/signoff/spdm_top
+
 final-clock-slew: $(FINAL_DEF)
-	bash scripts/own_check.sh clock_slew $(OPENROAD) scripts/check_clock_slew.tcl
+	LAYOUT_DEF=$(FINAL_DEF) SIGNOFF_DIR=$(SIGNOFF_OUT) bash scripts/own_check.sh clock_slew $(OPENROAD) scripts/check_clock_slew.tcl
 
 cell-counts: build/synth/spdm_top.v
 	python3 scripts/count_cells.py build/synth/spdm_top.v

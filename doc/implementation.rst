@@ -83,7 +83,10 @@ one colour a unit: the multiplier in red, the add/subtract unit
 and the sequencer in orange and yellow, the assembler in light blue, the
 responder control in dark blue, the transcript store in green, the mailbox
 in cyan and the ring in purple, with the macros in black and the notch
-hatched.
+hatched. The legend beside the die names each colour. The script can also
+draw a set of cells on top in magenta, by name pattern (``--mark``) or from
+a list of instance names (``--mark-list``), so that the cells an ECO adds
+stand out.
 
 The die is 1.6 times as wide as it is high, and its upper-right quarter is
 the notch. With the core 1.08 µm inside the outer edges, the L of a die W by
@@ -234,10 +237,17 @@ applies it. It reads the limit back from the
 SDC, walks both clocks' networks from their ports through buffers,
 inverters and clock gates to the clock pins of flops and macros, and reads
 the slew at every pin at SS, TT and FF in both modes, each in a session of
-its own, on the final DEF and SPEF. The flow writes one SPEF, since the kit
-has one set of extraction rules, and the check reads it for every corner.
-A pin over the limit, a pin without a slew, an empty network, a missing
-file or a session that ends without a result fails it.
+its own. It judges the parasitics that sign-off extracted, because the
+flow's own SPEF leaves out the via resistance that sign-off's extraction
+adds. The check therefore runs after sign-off and takes the sign-off output
+folder (``SIGNOFF_OUT``, by default ``build/signoff/spdm_top``), from which it
+reads the layout database and one SPEF for each corner
+(``parasitics/SS.spef`` and so on). That run must have read the final DEF
+that ``make`` built, as its ``report.json`` shows by the file's SHA-256. A
+pin over the limit, a pin without a slew, a network net without
+parasitics, an empty network, a missing file (a corner's SPEF among them), a
+sign-off run of another layout or a session that ends without a result
+fails it.
 
 Clock tree
 ----------

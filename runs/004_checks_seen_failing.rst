@@ -221,6 +221,25 @@ Clock-slew check
      - a SPEF that does not exist
      - ``FAIL cannot read build/flow/missing.spef`` before any session
      - none
+   * - clock slew on sign-off's parasitics (run 011)
+     - the sign-off output of release 1.0's layout without
+       ``parasitics/TT.spef``
+     - ``FAIL cannot read build/signoff/missing_tt/parasitics/TT.spef`` and
+       ``clock slew: FAIL, 1 of its inputs missing`` before any session
+     - copy removed
+   * - clock slew on sign-off's parasitics
+     - release 1.0's final DEF against the sign-off output of an earlier
+       layout
+     - ``FAIL the sign-off run in build/signoff/spdm_top did not read
+       build/flow/final.def`` with the DEF's SHA-256
+     - none
+   * - clock slew on sign-off's parasitics
+     - a sign-off output whose TT SPEF lacks the net
+       ``clknet_leaf_3_ring_clk``
+     - ``unannotated func TT: clkbuf_leaf_3_ring_clk/Y drives a net without
+       parasitics``, the same in shift, and ``clock slew: FAIL, 2 of 6
+       corners and modes``
+     - copy removed
 
 Hand-off checks
 ---------------

@@ -19,3 +19,4 @@ element_count,synthesis at 3 multiplier elements,n/a,n/a,n/a,n/a,n/a,n/a,element
 008_closure3,sign-off slack electrical and DRC (all pass),+59.4,0,+8.2,0,0,12376.9,008_closure_constraints.rst
 009_closing_signoff,whole sign-off from a clean clone (SIGNOFF PASS),+44.4,0,+8.5,0,0,12375.7,009_closing_signoff.rst
 010_release,release 1.0 from a clean clone (SIGNOFF PASS with --release),+44.4,0,+8.5,0,0,12375.7,010_release.rst
+011_clock_slew_signoff_parasitics,release 1.0's layout: sign-off slack clocks and electrical and the clock-slew check on sign-off's parasitics,+44.4,0,+8.5,n/a,n/a,n/a,011_clock_slew_signoff_parasitics.rst

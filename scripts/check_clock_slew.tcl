@@ -3,18 +3,27 @@
 source flow/config.tcl
 set corners {SS slow TT typical FF fast}
 set modes {func constraints/spdm_top.sdc shift constraints/spdm_top_shift.sdc}
+
+# Sign-off's run on the layout: its own copy of the database and its extraction for each corner
+# (parasitics/SS.spef and so on), which adds the via resistance that the flow's SPEF leaves out.
+set signoff_dir build/signoff/spdm_top
+if {[info exists ::env(SIGNOFF_DIR)]} {
+  set signoff_dir $::env(SIGNOFF_DIR)
+}
+set layout_db $signoff_dir/layout/final.odb
+set signoff_report $signoff_dir/report.json
+
+# the layout that make built, which the sign-off run must have read
 set layout_def $result_dir/final.def
 if {[info exists ::env(LAYOUT_DEF)]} {
   set layout_def $::env(LAYOUT_DEF)
 }
-# The flow writes one extraction, since the kit has one set of rules, and reads it for every corner.
-set layout_spef $result_dir/final.spef
-if {[info exists ::env(LAYOUT_SPEF)]} {
-  set layout_spef $::env(LAYOUT_SPEF)
+if {[info exists ::env(CLOCK_SLEW_REPORTS)]} {
+  set report_dir $::env(CLOCK_SLEW_REPORTS)
 }
 
 # A session a corner and mode: this script again, with CLOCK_SLEW_CORNER and CLOCK_SLEW_MODE set.
-# The three corners of a mode run side by side, and each prints one result line, which this session
+# The three corners of a mode run side by side, and each prints its result lines, which this session
 # gathers from their logs.
 proc drain {channel} {
   global sessions running
@@ -31,13 +40,36 @@ proc drain {channel} {
 }
 
 if {![info exists ::env(CLOCK_SLEW_CORNER)]} {
-  foreach file [list $layout_def $layout_spef {*}[dict values $modes]] {
+  set missing 0
+  set spefs [lmap corner [dict keys $corners] {string cat $signoff_dir/parasitics/$corner.spef}]
+  foreach file [list $layout_def $layout_db $signoff_report {*}$spefs {*}[dict values $modes]] {
     if {![file readable $file]} {
       puts "FAIL cannot read $file"
-      puts "clock slew: FAIL"
-      exit 1
+      incr missing
     }
   }
+  if {$missing} {
+    puts "clock slew: FAIL, $missing of its inputs missing"
+    exit 1
+  }
+
+  # A stale sign-off folder would judge an older layout.
+  set stream [open $signoff_report]
+  set report [read $stream]
+  close $stream
+  set layout_hash [lindex [exec sha256sum $layout_def] 0]
+  if {![regexp {"inputs":\s*\{([^\}]*)\}} $report -> inputs]} {
+    puts "FAIL $signoff_report lists no inputs"
+    puts "clock slew: FAIL"
+    exit 1
+  }
+  if {![regexp "\"$layout_hash\"" $inputs]} {
+    puts "FAIL the sign-off run in $signoff_dir did not read $layout_def (sha256 $layout_hash)"
+    puts "clock slew: FAIL"
+    exit 1
+  }
+  puts "parasitics of the sign-off run in $signoff_dir, which read $layout_def"
+
   file mkdir $report_dir
   set script [file normalize [info script]]
   set failures 0
@@ -62,7 +94,7 @@ if {![info exists ::env(CLOCK_SLEW_CORNER)]} {
       set stream [open [dict get $session file]]
       set lines [split [read $stream] \n]
       close $stream
-      set results [lsearch -all -inline -regexp $lines {^(result|over|untimed|FAIL) }]
+      set results [lsearch -all -inline -regexp $lines {^(result|sinks|over|untimed|unannotated|FAIL) }]
       foreach line $results {
         puts $line
       }
@@ -86,16 +118,14 @@ set corner $::env(CLOCK_SLEW_CORNER)
 set mode $::env(CLOCK_SLEW_MODE)
 
 # views of the corner, the layout and its parasitics
-foreach lef [kit_lef_files] {
-  read_lef $lef
-}
 foreach lib [kit_liberty_files $corner] {
   read_liberty $lib
 }
 foreach macro $macro_cells {
   read_liberty $platform_dir/lib/NLDM/$macro.lib
 }
-read_def $layout_def
+read_db $layout_db
+set layout_spef $signoff_dir/parasitics/$corner.spef
 
 # The SDC asks for clock arrivals, so the parasitics are read before it and again after, when the
 # port loads are known.
@@ -138,6 +168,7 @@ foreach cell [all_registers -edge_triggered -cells] {
   dict set sinks [get_full_name $cell] 1
 }
 set network {}
+set clock_pins {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set limit [dict get $limits $name]
@@ -160,7 +191,10 @@ foreach clock [all_clocks] {
         set load_name [get_full_name $load]
         dict set network $load_name [list $load $name $limit]
         set cell [get_cells -of_objects $load]
-        if {[dict exists $sinks [get_full_name $cell]]} continue
+        if {[dict exists $sinks [get_full_name $cell]]} {
+          dict set clock_pins $load_name 1
+          continue
+        }
         lappend next {*}[get_pins -quiet -of_objects $cell -filter "direction == output"]
       }
     }
@@ -171,9 +205,36 @@ if {![dict size $network]} {
   fail "no clock network found"
 }
 
+# parasitics on every net of it
+sta::with_output_to_variable annotation {
+  report_parasitic_annotation -report_unannotated
+}
+set unannotated {}
+foreach line [split $annotation \n] {
+  if {$line eq "" || [regexp {^Found [0-9]+ (partially )?unannotated drivers\.$} $line]} continue
+  if {![regexp {^\s+(\S+)$} $line -> pin_name]} {
+    fail "unread line of the annotation report: $line"
+  }
+  dict set unannotated [string map {\\ {}} $pin_name] 1
+}
+set bare 0
+foreach pin_name [dict keys $network] {
+  if {[dict exists $unannotated $pin_name]} {
+    incr bare
+    if {$bare <= 20} {
+      puts "unannotated $mode $corner: $pin_name drives a net without parasitics"
+    }
+  }
+}
+if {$bare} {
+  fail "$bare pins of the clock network drive nets that [file tail $layout_spef] leaves out"
+}
+
 # slew at every pin of it
 set worst ""
 set worst_slew -1.0
+set worst_sink ""
+set worst_sink_slew -1.0
 set over 0
 set untimed 0
 dict for {pin_name entry} $network {
@@ -190,6 +251,10 @@ dict for {pin_name entry} $network {
     set worst_slew $slew
     set worst [list $pin_name $clock $limit]
   }
+  if {[dict exists $clock_pins $pin_name] && $slew > $worst_sink_slew} {
+    set worst_sink_slew $slew
+    set worst_sink $pin_name
+  }
   if {$slew > $limit} {
     incr over
     if {$over <= 20} {
@@ -200,6 +265,8 @@ dict for {pin_name entry} $network {
 lassign $worst worst_pin worst_clock worst_limit
 puts [format "result %-5s %s: %d pins, worst %.1f ps at %s (%s, limit %.1f ps), %d over, %d untimed" \
   $mode $corner [dict size $network] $worst_slew $worst_pin $worst_clock $worst_limit $over $untimed]
+puts [format "sinks  %-5s %s: %d clock pins of flops and macros, worst %.1f ps at %s" \
+  $mode $corner [dict size $clock_pins] $worst_sink_slew $worst_sink]
 if {$over || $untimed} {
   fail "$over pins over the limit, $untimed without a slew"
 }
