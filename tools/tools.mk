@@ -18,7 +18,7 @@ layout_stage = start=$$(date +%s); FLOW_STAGE_CHECKS=tools/hooks/stage_checks.tc
 # LPN-0006: the timing model leaves out the clock-to-clock exceptions of the crossings, so the
 # crossings' arcs in it are tighter than the SDC's bound.
 layout_view = VIEW_CORNER=$(1) VIEW_MODE=$(2) laypnr --no-guess --allow DRT-9890,LPN-0006 -exit flow/views.tcl \
-	> build/views/$(1)_$(2).log 2>&1 || (tail -30 build/views/$(1)_$(2).log; exit 1)
+	> $(VIEW_DIR)/$(1)_$(2).log 2>&1 || (tail -30 $(VIEW_DIR)/$(1)_$(2).log; exit 1)
 
 # equivalence of the placed netlist with the RTL
 PROVE_EQUIVALENCE = FILE_LIST=$(FILE_LIST) bash tools/equivalence.sh
