@@ -13,6 +13,14 @@ FINAL_DEF := build/flow/final.def
 FINAL_NETLIST := build/flow/final.v
 FINAL_GDS := build/flow/final.gds
 VIEW_CORNERS := slow typical fast
+# hand-off set of one layout, release 1.0's unless views-eco or handoff-eco sets them
+VIEW_LAYOUT_DIR ?= build/flow
+VIEW_DATABASE ?= 11_final.odb
+VIEW_DIR ?= build/views
+VIEW_SIGNOFF_CONFIG ?= $(SIGNOFF_CONFIG)
+VIEW_SIGNOFF_DIR ?= build/signoff/spdm_top
+VIEW_SYNTH_NETLIST ?= build/synth/spdm_top.v
+export VIEW_LAYOUT_DIR VIEW_DATABASE VIEW_DIR VIEW_SIGNOFF_CONFIG VIEW_SIGNOFF_DIR VIEW_SYNTH_NETLIST
 OPENROAD := openroad -no_init -no_splash -exit
 SIGNOFF_JOBS := 8
 # --record renews runs/signoff.csv, --release applies the release bars
@@ -22,7 +30,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: synth floorplan place layout views ci lock function signoff-early check-floorplan check-multiplier \
 	check-slvt checks xprop formal reset-random equivalence signoff signoff-run final-floorplan final-multiplier \
 	final-slvt final-xprop final-scan final-clock-slew cell-counts layout-picture test-long model clean \
-	check-abstract check-gds-notch handoff
+	check-abstract check-gds-notch handoff views-eco handoff-eco compare-views
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -77,20 +85,20 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 	tail -1 build/flow/merge_gds.log
 
 # hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of both modes
-views: $(FINAL_GDS) flow/views.tcl scripts/abstract_lef.py scripts/check_abstract.py
-	rm -rf build/views
-	mkdir -p build/views
+views: $(VIEW_LAYOUT_DIR)/final.gds flow/views.tcl scripts/abstract_lef.py scripts/check_abstract.py
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)
 	for corner in $(VIEW_CORNERS); do $(call layout_view,$${corner},func) || exit 1; done
 	$(call layout_view,slow,shift)
 	$(call layout_view,slow,abstract)
-	python3 scripts/abstract_lef.py build/flow/11_final_bloated.lef build/views/spdm_top.lef
-	python3 scripts/check_abstract.py build/views/spdm_top.lef build/views/spdm_top.v
-	cp $(FINAL_GDS) build/views/spdm_top.gds
-	ls build/views
+	python3 scripts/abstract_lef.py $(VIEW_LAYOUT_DIR)/$(basename $(VIEW_DATABASE))_bloated.lef $(VIEW_DIR)/spdm_top.lef
+	python3 scripts/check_abstract.py $(VIEW_DIR)/spdm_top.lef $(VIEW_DIR)/spdm_top.v
+	cp $(VIEW_LAYOUT_DIR)/final.gds $(VIEW_DIR)/spdm_top.gds
+	ls $(VIEW_DIR)
 
 # the abstract of the placed database, which is as far as CI builds
 check-abstract: $(PLACED_DEF) flow/views.tcl scripts/abstract_lef.py scripts/check_abstract.py
-	mkdir -p build/views
+	mkdir -p $(VIEW_DIR)
 	$(call layout_view,slow,placed_abstract)
 	python3 scripts/abstract_lef.py build/flow/6_place_bloated.lef build/flow/6_place.lef
 	python3 scripts/check_abstract.py build/flow/6_place.lef build/flow/6_place.v
@@ -101,12 +109,29 @@ check-gds-notch: $(FINAL_GDS)
 # hand-off: the views, the timing views read back against the flat layout, the pin table, sign-off's
 # own timing reports with a manifest, and the GDS clear of the notch
 handoff: views
-	python3 scripts/liberty_readback.py "$(OPENROAD)" $(VIEW_CORNERS) > build/views/readback.txt || (cat build/views/readback.txt; exit 1)
-	cat build/views/readback.txt
-	python3 scripts/pin_table.py build/views/spdm_top.lef build/views/pins.rst
-	cmp -s build/views/pins.rst doc/pins.rst || (echo "handoff: doc/pins.rst is not the pin table of this abstract"; exit 1)
+	python3 scripts/liberty_readback.py "$(OPENROAD)" $(VIEW_CORNERS) > $(VIEW_DIR)/readback.txt || (cat $(VIEW_DIR)/readback.txt; exit 1)
+	cat $(VIEW_DIR)/readback.txt
+	python3 scripts/pin_table.py $(VIEW_DIR)/spdm_top.lef $(VIEW_DIR)/pins.rst
+	cmp -s $(VIEW_DIR)/pins.rst doc/pins.rst || (echo "handoff: doc/pins.rst is not the pin table of this abstract"; exit 1)
 	python3 scripts/handoff_manifest.py
-	python3 scripts/check_gds_notch.py build/views/spdm_top.gds
+	python3 scripts/check_gds_notch.py $(VIEW_DIR)/spdm_top.gds
+
+# The ECO keeps release 1.0's pins, so its set is checked against doc/pins.rst as well.
+# Its final database is 11_final.odb or final.odb, whichever is there when the views start. A wrong
+# pick stops the abstract session, whose database must give back the signed-off DEF.
+ECO_FLOW_DIR := build/eco/flow
+ECO_DATABASE ?= $(if $(wildcard $(ECO_FLOW_DIR)/11_final.odb),11_final.odb,final.odb)
+ECO_SIGNOFF_CONFIG ?= signoff/spdm_top_eco.toml
+ECO_VIEW_SETTINGS = VIEW_LAYOUT_DIR=$(ECO_FLOW_DIR) VIEW_DATABASE=$(ECO_DATABASE) \
+	VIEW_DIR=build/eco/views VIEW_SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
+	VIEW_SIGNOFF_DIR=build/signoff/spdm_top_eco VIEW_SYNTH_NETLIST=build/eco/synth/spdm_top.v
+
+views-eco handoff-eco: $(ECO_FLOW_DIR)/final.gds
+	$(MAKE) --no-print-directory $(@:-eco=) $(ECO_VIEW_SETTINGS)
+
+# two hand-off sets side by side: pins, abstract and each corner's timing view
+compare-views:
+	python3 scripts/compare_views.py build/views build/eco/views
 
 # equivalence of the placed netlist with the RTL
 equivalence: $(PLACED_DEF)

@@ -680,6 +680,55 @@ layout that sign-off judged. Files that sign-off read and the views do not,
 such as the testbench, are listed in the manifest when they have changed
 since.
 
+Hand-off set of the erasure ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is release 1.0's routed database with the erasure ECO applied.
+``make views-eco`` and ``make handoff-eco`` build its set in
+``build/eco/views`` in the same steps, from the ECO's layout in
+``build/eco/flow``, its synthesized netlist ``build/eco/synth/spdm_top.v`` and
+its own sign-off (``signoff/spdm_top_eco.toml``, reported in
+``build/signoff/spdm_top_eco``). The abstract check, the Liberty read-back,
+the GDS notch check and the manifest run as for release 1.0. The ECO moves no
+pin, so ``make handoff-eco`` compares its pin table with the one above, which
+is release 1.0's. The manifest also fails when sign-off's report is not the
+run of the configuration given, or when that configuration signs off other
+layout or netlist files than the views were written from. Sign-off records
+the digest of the GDS only when it runs a check that reads the GDS (DRC or
+LVS), so a run of the timing checks alone does not serve the hand-off.
+
+Since the ECO only changes logic inside the block, the two sets should
+differ as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - view
+     - release 1.1 against 1.0
+   * - ``pins.rst``, ``spdm_top.lef``
+     - the same, since the pins, the outline and the layers in use are kept
+   * - ``spdm_top.gds``, ``spdm_top.v``, the three SPEF files
+     - different wherever the ECO changed cells and wires
+   * - ``spdm_top_CORNER.lib``
+     - the same arcs, with values that move where the ECO touched the port
+       registers, the clock trees or their loads
+   * - ``spdm_top_func.sdc``, ``spdm_top_shift.sdc``
+     - the same, unless the ECO renamed a reference register of the budgets
+   * - ``timing/``, ``readback.txt``, ``manifest.json``
+     - the new sign-off's and read-back's figures
+
+``make compare-views`` runs ``scripts/compare_views.py`` on both sets once
+they exist. It prints for every view whether it is the same file, whether the
+abstract's size, pins and obstructions and the pin table are the same, and
+for each corner and each group of timing arcs (setup, hold, clock to output
+and its transition, clock tree path, pulse width and period, pin
+capacitance) the number of tables and the smallest and largest change of a
+value, 1.1 less 1.0, with the arc that changed most. ``--by-port`` splits
+the groups by port. Its table is meant for the integration notes of
+release 1.1, so that the parent sees which views it must take again and how
+far each corner's timing moved.
+
 Known limitations
 -----------------
 

@@ -9,11 +9,24 @@ set view_mode $::env(VIEW_MODE)
 set corners [list $view_corner]
 source flow/kit.tcl
 set ::env(SIGNOFF_ROLE) $view_corner
-set view_dir build/views
 
-# CI builds no further than placement, so it checks an abstract of the placed database.
-set database $result_dir/11_final.odb
-set layout_def $result_dir/final.def
+# layout and views folders, release 1.0's unless the make targets of another layout set them
+set layout_dir $result_dir
+if {[info exists ::env(VIEW_LAYOUT_DIR)]} {
+  set layout_dir $::env(VIEW_LAYOUT_DIR)
+}
+set database_name 11_final.odb
+if {[info exists ::env(VIEW_DATABASE)]} {
+  set database_name $::env(VIEW_DATABASE)
+}
+set view_dir build/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir $::env(VIEW_DIR)
+}
+
+# CI builds no further than placement, so it checks an abstract of release 1.0's placed database.
+set database $layout_dir/$database_name
+set layout_def $layout_dir/final.def
 if {$view_mode eq "placed_abstract"} {
   set database $result_dir/6_place.odb
   set layout_def $result_dir/6_place.def
@@ -61,9 +74,9 @@ if {$view_mode in {abstract placed_abstract}} {
   # corner has its own session.
   set ::views_without_drivers 1
   source $sdc_file
-  read_spef $result_dir/final.spef
+  read_spef $layout_dir/final.spef
   write_timing_model -library_name spdm_top_$view_corner $view_dir/spdm_top_$view_corner.lib
-  file copy -force $result_dir/final.spef $view_dir/spdm_top_$view_corner.spef
+  file copy -force $layout_dir/final.spef $view_dir/spdm_top_$view_corner.spef
 
   # the corner-free views, from the slow session
   if {$view_corner eq "slow"} {

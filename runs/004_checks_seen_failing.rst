@@ -311,14 +311,53 @@ removed afterwards. The old abstract failed like this:
        which differs from the signed-off GDS in 1,144 bytes of time stamps
      - the GDS is not the file that sign-off read
      - the signed-off GDS copied back from round 8's build
+   * - hand-off manifest, ECO set
+     - release 1.0's sign-off report copied to the folder of the ECO's
+       configuration
+     - the report is the run of ``spdm_top``, not of the ECO's configuration
+     - scratch copy removed
+   * - hand-off manifest, ECO set
+     - the ECO's views with release 1.0's sign-off configuration
+     - the configuration signs off ``build/flow/final.def``, not the ECO's
+       DEF
+     - none
+   * - hand-off manifest, ECO set
+     - a copy of the ECO's sign-off report without the digest of its GDS,
+       as a run of the timing checks alone writes it
+     - the report records no digest of ``build/eco/flow/final.gds``
+     - scratch copy removed
+   * - hand-off manifest, ECO set
+     - an ECO sign-off configuration that does not exist
+     - the missing configuration
+     -
+   * - views, ECO set
+     - a database name that the ECO's layout folder does not hold
+     - the session stopped at the missing database
+     -
+   * - views, ECO set
+     - a scratch layout folder whose database is release 1.0's and whose
+       DEF is that of an older layout, as a wrong pick of the ECO's
+       database would give
+     - the database does not give back that DEF, and the session stopped
+     - scratch folder removed
    * - pin table (``make handoff``)
      - ``doc/pins.rst`` with one pitch changed
      - the table is not the pin table of this abstract
      - restored
+   * - pin table, ECO set
+     - a copy of the ECO's abstract with ``doe_req_data[0]`` moved one
+       pitch north
+     - the table is not the pin table of this abstract
+     - scratch copy removed
    * - Liberty read-back (``scripts/liberty_readback.py``)
      - a corner that does not exist
      - the flat session ended with an error, and the read-back with it
      -
+
+The rows of the ECO set ran before the ECO's layout existed, on a stand-in:
+release 1.0's layout and synthesized netlist copied into the ECO's paths, and
+a sign-off of its timing and LVS under a scratch configuration named
+``spdm_top_eco``.
 
 The GDS check has not passed on a GDS of the flow, so ``make handoff`` ends
 with a failure until the layout keeps its shapes out of the notch.

@@ -6,9 +6,14 @@ import os
 import shutil
 import subprocess
 import sys
+import tomllib
 
-SIGNOFF = "build/signoff/spdm_top"
-VIEWS = "build/views"
+# release 1.0's set unless the make targets of another layout set these
+LAYOUT = os.environ.get("VIEW_LAYOUT_DIR", "build/flow")
+SYNTH_NETLIST = os.environ.get("VIEW_SYNTH_NETLIST", "build/synth/spdm_top.v")
+SIGNOFF_CONFIG = os.environ.get("VIEW_SIGNOFF_CONFIG", "signoff/spdm_top.toml")
+SIGNOFF = os.environ.get("VIEW_SIGNOFF_DIR", "build/signoff/spdm_top")
+VIEWS = os.environ.get("VIEW_DIR", "build/views")
 MANIFEST = f"{VIEWS}/manifest.json"
 # The views are written from these files, so each must be the one that sign-off read.
 VIEW_SOURCES = ("build/", "constraints/")
@@ -26,11 +31,35 @@ def git(*arguments):
     return subprocess.run(["git", *arguments], capture_output=True, text=True, check=True).stdout
 
 
+def signed_files():
+    """The layout, netlist and SDC files that the sign-off configuration names, and its name."""
+    if not os.path.isfile(SIGNOFF_CONFIG):
+        sys.exit(f"handoff: {SIGNOFF_CONFIG} does not exist")
+    with open(SIGNOFF_CONFIG, "rb") as source:
+        config = tomllib.load(source)
+    named = config.get("files", {})
+    expected = {"def": f"{LAYOUT}/final.def", "gds": f"{LAYOUT}/final.gds", "synth": SYNTH_NETLIST}
+    for key, path in expected.items():
+        if named.get(key) != path:
+            sys.exit(f"handoff: {SIGNOFF_CONFIG} gives {key} = {named.get(key)!r}, the views are of {path}")
+    sdc = [path for mode in config.get("mode", []) for path in mode.get("sdc", [])]
+    if not sdc:
+        sys.exit(f"handoff: {SIGNOFF_CONFIG} gives no SDC of any mode")
+    name = config.get("name", os.path.splitext(os.path.basename(SIGNOFF_CONFIG))[0])
+    return name, sorted(expected.values()) + sdc
+
+
 def main():
+    config_name, needed = signed_files()
     report_path = f"{SIGNOFF}/report.json"
     if not os.path.isfile(report_path):
         sys.exit(f"handoff: {report_path} does not exist; the hand-off needs a finished sign-off run")
     report = json.load(open(report_path))
+    if report.get("name") != config_name:
+        sys.exit(f"handoff: {report_path} is sign-off's run of {report.get('name')!r}, not of {SIGNOFF_CONFIG}")
+    unread = [path for path in needed if path not in report["inputs"]]
+    if unread:
+        sys.exit(f"handoff: sign-off's report records no digest of {', '.join(unread)}")
     if not os.path.isfile(f"{VIEWS}/spdm_top.lef"):
         sys.exit(f"handoff: {VIEWS} holds no views; run make views first")
 
@@ -45,8 +74,9 @@ def main():
                 sys.exit(f"handoff: {path} is not the file that sign-off read ({now} against {signed})")
         elif now != signed:
             changed.append(path)
-    if "build/flow/final.gds" not in layout or sha256(f"{VIEWS}/spdm_top.gds") != layout["build/flow/final.gds"]["sha256"]:
-        sys.exit("handoff: the view's GDS is not the signed-off build/flow/final.gds")
+    gds = f"{LAYOUT}/final.gds"
+    if gds not in layout or sha256(f"{VIEWS}/spdm_top.gds") != layout[gds]["sha256"]:
+        sys.exit(f"handoff: the view's GDS is not the signed-off {gds}")
 
     # timing reports of every mode and corner that sign-off timed
     timed = sorted({tuple(item["name"].split("/")[1:]) for item in report["checks"]["slack"]["items"]

@@ -9,7 +9,7 @@ GROUPS = ["doe_in", "doe_out", "link_in", "link_out", "ring_in", "ring_out", "sc
           "ring_scan_out", "resets"]
 # the clock whose mean register arrival the group's budget counts from
 GROUP_CLOCKS = {group: "ring_clk" if group.startswith("ring") else "clk" for group in GROUPS}
-LOG_DIR = "build/views/readback"
+LOG_DIR = os.path.join(os.environ.get("VIEW_DIR", "build/views"), "readback")
 
 
 def session(timer, corner, part, derates=True):

@@ -8,6 +8,20 @@ set tag [dict get $corner_tags $corner]
 set_thread_count 4
 suppress_message STA 1212
 
+# layout, sign-off and views folders, release 1.0's unless the make targets of another layout set them
+set layout_dir $result_dir
+if {[info exists ::env(VIEW_LAYOUT_DIR)]} {
+  set layout_dir $::env(VIEW_LAYOUT_DIR)
+}
+set signoff_dir build/signoff/spdm_top
+if {[info exists ::env(VIEW_SIGNOFF_DIR)]} {
+  set signoff_dir $::env(VIEW_SIGNOFF_DIR)
+}
+set view_dir build/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir $::env(VIEW_DIR)
+}
+
 # kit cells at the corner, and the macros' typical views
 foreach lef [kit_lef_files] {
   read_lef $lef
@@ -20,14 +34,14 @@ foreach macro $macro_cells {
 }
 
 if {$part eq "flat"} {
-  read_def $result_dir/final.def
-  read_spef build/signoff/spdm_top/parasitics/$tag.spef
+  read_def $layout_dir/final.def
+  read_spef $signoff_dir/parasitics/$tag.spef
 } else {
   # The view stands alone under a top of the same ports, written from the view's netlist.
-  read_lef build/views/spdm_top.lef
-  read_liberty build/views/spdm_top_$corner.lib
+  read_lef $view_dir/spdm_top.lef
+  read_liberty $view_dir/spdm_top_$corner.lib
   set declarations {}
-  set netlist [open build/views/spdm_top.v]
+  set netlist [open $view_dir/spdm_top.v]
   while {[gets $netlist line] >= 0} {
     if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $line]} {
       lappend declarations [string trim $line]
@@ -37,8 +51,8 @@ if {$part eq "flat"} {
   }
   close $netlist
   set names [lmap declaration $declarations { string trimright [lindex $declaration end] ";" }]
-  file mkdir build/views/readback
-  set wrapper [open build/views/readback/spdm_readback.v w]
+  file mkdir $view_dir/readback
+  set wrapper [open $view_dir/readback/spdm_readback.v w]
   puts $wrapper "module spdm_readback ([join $names {, }]);"
   foreach declaration $declarations {
     puts $wrapper "  $declaration"
@@ -46,7 +60,7 @@ if {$part eq "flat"} {
   puts $wrapper "  spdm_top u_block ([join [lmap name $names { format .%s(%s) $name $name }] {, }]);"
   puts $wrapper "endmodule"
   close $wrapper
-  read_verilog build/views/readback/spdm_readback.v
+  read_verilog $view_dir/readback/spdm_readback.v
   link_design spdm_readback
 }
 

@@ -107,7 +107,8 @@ sign-off and the project's own seven checks; `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`), `make views` (GDS, LEF, Liberty and SPEF per corner, netlist and SDC
 in `build/views/`, with the abstract checked), `make handoff` (the views with the sign-off
 command's timing reports, the Liberty read-back, the pin table, the GDS notch check and a
-manifest), `make test-long` (a full KEY_EXCHANGE and a signed MEASUREMENTS end to end
+manifest), `make views-eco` and `make handoff-eco` (the same set of the erasure ECO's
+layout in `build/eco/views`), `make compare-views` (the two sets side by side), `make test-long` (a full KEY_EXCHANGE and a signed MEASUREMENTS end to end
 against the model) and `make model`.
 
 The project needs the machine's EDA tools (among them OpenROAD, SymbiYosys for the proofs
