@@ -240,7 +240,7 @@ Abort time
 ~~~~~~~~~~
 
 An abort ends when ``doe_busy`` falls, and most of it is CLEAR, which takes
-100 cycles. The point-multiply datapath has no abort input, so a program
+282 cycles (100 for the words and 182 for WIPE). The point-multiply datapath has no abort input, so a program
 that is running always runs to its end, and the control starts CLEAR only
 after its ``pm_done``. With ``doe_abort`` high in cycle c, ``doe_busy`` is
 low again from the cycle in the table.
@@ -249,17 +249,19 @@ low again from the cycle in the table.
 the abort finds                               ``doe_busy`` low from
 ============================================  =============================================
 no request in hand                            c+4
-a request and no running program              c+108
-a request still in its accept phase           up to 15 cycles later than c+108
-a running POINT_CHECK, KEYGEN, ECDH or CLEAR  106 cycles after that program's ``pm_done``
-a running SIGN                                107 cycles after its ``pm_done``, because the
+a request and no running program              c+290
+a request still in its accept phase           up to 15 cycles later than c+290
+a running POINT_CHECK, KEYGEN, ECDH or CLEAR  288 cycles after that program's ``pm_done``
+a running SIGN                                289 cycles after its ``pm_done``, because the
                                               digest it signs is acknowledged first
+a request handed over during the CLEAR        up to 282 cycles later than the rows above,
+after a core reset                            since the request starts only after that CLEAR
 ============================================  =============================================
 
 The longest abort is one that meets a SIGN started in cycle c+1, the last
-cycle in which the control still starts a program. SIGN takes 1,242,200
+cycle in which the control still starts a program. SIGN takes 1,242,380
 cycles with two processing elements (microprogram chapter, "Cycle counts"),
-so that abort ends at c+1,242,308, about 1.24 ms at 1 GHz. With another
+so that abort ends at c+1,242,670, about 1.24 ms at 1 GHz. With another
 element count the figure follows SIGN's cycle count.
 
 A request that the mailbox has handed over but the control has not yet
@@ -271,14 +273,74 @@ digest that the engine still owes (from HASH_TAIL or HASH_SESSION up to its
 use) is awaited and acknowledged. Each adds the engine's own latency to the
 figures above.
 
-The c+4, c+108 and 106-cycle figures were measured on the doe, links and
-debug runs of the top-level testbench, with the real datapath and a
-temporary monitor of ``doe_abort``, ``pm_done`` and ``doe_busy``. The
-106 cycles come from the KEY_EXCHANGE that the debug run aborts in KEYGEN.
-The accept-phase figure and the extra cycle of SIGN come from the abort,
-log_rules and abort_draw scenarios of the unit test, whose datapath model
-takes 61 cycles for CLEAR instead of 100, so only the differences carry
-over.
+On release 1.0, whose CLEAR took 100 cycles, the c+4, c+108 and 106-cycle
+figures were measured on the doe, links and debug runs of the top-level
+testbench, with the real datapath and a temporary monitor of
+``doe_abort``, ``pm_done`` and ``doe_busy``. The accept-phase figure and the
+extra cycle of SIGN come from the abort, log_rules and abort_draw scenarios
+of the unit test, whose datapath model takes 61 cycles for CLEAR, so only
+the differences carry over. On release 1.1 the testbench's erasure run
+(``make erasure``) measured the aborts again: 288 cycles after the
+``pm_done`` of KEYGEN, ECDH and the CLEAR after ECDH, 289 after SIGN's, and
+182 cycles more than release 1.0 for an abort with no program running. Its
+monitor counts from the cycle after c, so it prints 3 and 291 where the
+table says c+4 and c+290.
+
+Erasure
+-------
+
+In release 1.1 no register keeps a word of d, k, k⁻¹, k_e or the shared
+secret once a request has ended. The interface document lists the
+registers that such a word can reach and what each holds after every way
+in which a request can end. This section gives the mechanism.
+
+The datapath's registers are erased by running zeros through them. CLEAR
+and SIGN end with the microprogram WIPE, a multiplication and an addition
+of the constant ZERO, which leaves every operand, pipeline and accumulator
+register of both units at zero (microprogram chapter, "Programs"). The
+control reaches those registers only through programs, so it erases them by
+running CLEAR or SIGN last, which it already did at the end of every
+request and every abort.
+
+The control's own copies are cleared where they are written.
+
+- ``fm_wdata`` returns to zero when the datapath acknowledges the write, so
+  a key, nonce or digest word stays in it for two cycles.
+- ``fm_rdata`` in the datapath holds a read word only in the cycle of its
+  acknowledge.
+- ``feed_data`` returns to zero when the assembler takes it, or when an
+  abort drops it.
+- The assembler's ``raw`` and ``piece`` return to zero at the end of every
+  segment and at an abort, and ``pass_data`` when the transcript store
+  takes it. The transcript store's message slice to the SHA link clears
+  its entries once their beat has moved on. Without this the last eight
+  bytes of the shared secret stayed in ``pass_data`` after every
+  KEY_EXCHANGE, since no pass message follows the DHE message.
+- The key and DRBG slices clear an entry once its beat has moved on, so a
+  beat leaves the slice when it is used. Beats taken ahead of their use stay
+  until then (interface document, "Erasure").
+- A core reset can cut a program short. The control therefore starts CLEAR
+  in the first cycle after ``rst_n`` and becomes idle only at its
+  ``pm_done``, 285 cycles after ``rst_n`` rises. In that time it takes no request and no
+  ring job, and STATUS bit 0 reads 1.
+
+Clearing every listed register at its data input would have touched about
+4,200 flip-flops, most of them in the multiplier's pipeline, for a change
+that had to go into a routed layout. Running zeros through the existing
+datapath costs only the three ROM words of WIPE and two changed ROM words.
+Only the copies in the control, the assembler and the transcript store's
+slice, about 770 flip-flops, got a clear at their inputs, because no
+program passes through them.
+
+The erasure adds cycles to every request that runs a program. A signed
+MEASUREMENTS takes 180 cycles more (SIGN's WIPE), a KEY_EXCHANGE 547 more
+(the WIPEs of POINT_CHECK and SIGN, 185 and 180, and the 182 that WIPE adds
+to the CLEAR after ECDH), and an abort 182 more. Scalar multiplication is unchanged: KEYGEN and ECDH take
+exactly the cycles they took before, and SIGN adds WIPE after its ladder
+and inversion. Every program still takes the same count for every scalar,
+key and point, as the unit test of the point-multiply datapath measured
+(microprogram chapter, "Cycle counts"). A KEY_EXCHANGE's programs take
+3,567,539 cycles in all, 3.57 ms at 1 GHz, against the 5 ms allowed.
 
 Registers
 ---------

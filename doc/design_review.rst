@@ -151,3 +151,98 @@ script that covers each finding.
        ``doe_busy`` stays high until done.
      - ``test=doe``, ``test=links``, responder unit test (aborts at every
        point of a request)
+
+Review of the erasure change
+----------------------------
+
+The erasure change of release 1.1 changed what the sequencer and the
+control do, so its plan was reviewed again, from the requirements and the
+changed chapters alone (control, microprograms, interface and the register
+list). The review worked aborts in the last cycle of a program, resets
+during the clearing, requests and ring jobs that arrive while it runs, and
+a scan read in the first cycle after it. The findings E1 to E10 follow.
+``make erasure`` runs the bench's erasure run with its register checks, and
+``make scan-dump`` the scan read of the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A KEY_EXCHANGE is aborted during or after its DHE message. The last
+       beat of the shared secret stays in the assembler's word registers,
+       in ``pass_data`` and in the SHA message slice. No pass message
+       follows the DHE message, so ``pass_data`` keeps it even after a
+       normal end.
+     - serious
+     - ``raw`` and ``piece`` return to zero at the end of each segment and
+       at an abort, ``pass_data`` when taken, and the message slice clears
+       used entries. The register trace follows that path.
+     - ``make erasure`` (aborts around the DHE message), ``make scan-dump``
+   * - E2
+     - DEBUG_ENTER only marks the vault key as not loaded, so d stays in the
+       key register, and the key slice can fill with two beats of a frame
+       that the vault offers in the debug state.
+     - moderate
+     - None in 1.1: a clear of the key register reaches all 384 of its
+       flip-flops. The interface document states it, and that the parent
+       must keep scan access from a block that has taken a key.
+     - interface document, "Erasure"
+   * - E3
+     - While ``rst_n`` is low and until the CLEAR after it ends, the field
+       memory and the datapath keep the words of the cut program, and d
+       stays in the key register through the reset.
+     - minor
+     - Stated, with the rule that scan shift must not start in that window.
+     - interface document, "Erasure"
+   * - E4
+     - No test checked the listed registers after each ending, nor aborts
+       around the DHE message or during CLEAR, nor resets during CLEAR or
+       WIPE.
+     - moderate
+     - The bench's erasure run ends requests in each way and checks every
+       listed register.
+     - ``make erasure``
+   * - E5
+     - The reset row said no DOE request is taken during the CLEAR after a
+       reset, while "Where requests meet" said one is held in the buffer,
+       and ``doe_busy`` can be low then.
+     - minor
+     - The reset row now says that a request is received but starts only
+       after CLEAR, and when ``doe_busy`` is high.
+     - interface document
+   * - E6
+     - The abort-time table had no row for a request handed over during the
+       CLEAR after a reset.
+     - minor
+     - Row added: up to 282 cycles later.
+     - control chapter, "Abort time"
+   * - E7
+     - The interface said an abort stops the program, the control chapter
+       that a program always runs to its end, and the erasure table did not
+       cover an abort between programs.
+     - minor
+     - Both now say the running program finishes, and the abort row covers
+       any started request.
+     - interface document
+   * - E8
+     - The abort figures of release 1.1 were release 1.0's measurements
+       plus 182 cycles, not measurements.
+     - minor
+     - Measured again on the patched RTL.
+     - ``make erasure``
+   * - E9
+     - The figures at one and three elements were release 1.0's.
+     - minor
+     - Labelled as release 1.0's.
+     - microprogram chapter, "Cycle counts"
+   * - E10
+     - The effect of a ``doe_abort`` during an abort was not defined.
+     - minor
+     - Merged into the running abort, one ``abort_done``.
+     - interface document, "Where requests meet"

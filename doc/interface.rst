@@ -235,6 +235,78 @@ window, a debug register outside the debug state, an unmapped address) is
 refused. Nothing changes, a read
 returns 0, and the response has its refused bit set.
 
+Erasure
+-------
+
+The private key d, a nonce k, its inverse, the ephemeral key k_e and the
+shared secret pass through the field memory and the registers listed below.
+In release 1.1, every way in which a request can end leaves each of them at
+zero, with the exceptions that the table gives. r and s are public and stay
+in field-memory slots S0 and S1 after a signed response. The control and
+microprogram chapters of the specification give the mechanism and its cycle
+counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - a request ends with
+     - what is erased, and when
+   * - a signed response (MEASUREMENTS, KEY_EXCHANGE_RSP)
+     - Before ``doe_busy`` falls. SIGN has cleared S2 to S9 and run WIPE, so
+       the datapath's registers are zero. Only r and s remain, in S0 and S1.
+       For KEY_EXCHANGE the control ran CLEAR after reading the shared
+       secret, before the SIGN, and the assembler's and the transcript
+       store's word registers returned to zero after the DHE message.
+   * - any other response, ERROR included
+     - Nothing to erase: no program that handles a secret has run, or the
+       rows above and below apply to it.
+   * - an abort of a request that has started
+     - Before ``doe_busy`` falls. A running program finishes, then CLEAR
+       runs (every word of the field memory, then WIPE), so S0 and S1 are
+       cleared as well. This also holds between programs, for example with
+       d and k loaded before SIGN or k_e in S5 between KEYGEN and ECDH.
+   * - a core reset (``rst_n``), during a program or not
+     - The program is cut short. Registers without a reset keep their words
+       while ``rst_n`` is low. In the first cycle with ``rst_n`` high the
+       control starts CLEAR, and it is idle again 285 cycles after ``rst_n`` rises. Until
+       then STATUS bit 0 (busy) reads 1 and ring jobs are refused. A DOE
+       request can be received into the buffer in that time, but it starts
+       only after CLEAR, and ``doe_busy`` then stays high until its response
+       has been sent.
+
+The registers that a secret can reach were found by tracing the RTL
+(``scripts/secret_registers.py``): data is followed from ``key_data``,
+``rng_data`` and the field memory's read ports through moves, the data
+inputs of multiplexers, arithmetic and bitwise logic, register inputs and
+the field memory itself. It is not followed through one-bit decisions
+(comparisons, reductions) or the selects and enables they drive. It
+follows the assembler's path to the SHA link, which carries the shared
+secret as the DHE message, but not its transcript appends, its response
+words to the mailbox, the transcript log, the mailbox or the register
+ring. Those carry only r, s, the public key and the messages, which are
+public, and the ring reads the field memory only in the debug state.
+
+.. include:: secret_registers.rst
+
+What the erasure does not cover:
+
+- The key register holds d from the end of its key frame until the next
+  frame. It has no reset, and DEBUG_ENTER only marks the key as not loaded,
+  so d stays in it through ``rst_n`` and in the debug state until a test
+  key overwrites it. In the debug state the key slice can also hold two
+  beats of a frame that the vault offers. The scan chains reach all of
+  these, so the parent must keep scan access from a block that has ever
+  taken a key since power-on.
+- While ``rst_n`` is low, and until the CLEAR after it ends, the field
+  memory and the datapath keep what the program that the reset cut short
+  left in them. Scan shift must not start in that window.
+- The DRBG slice takes up to two beats ahead of the next draw. They are not
+  a secret of any request that has ended, but they become words of the next
+  nonce or random field.
+- A scan shift during a request reads whatever the request is using at
+  that moment.
+
 Where requests meet
 -------------------
 
@@ -258,11 +330,25 @@ Where requests meet
      - Refused.
    * - SEQ_START while the engine is busy
      - Refused.
+   * - a ring job (FIELD, SEQ_START, DEBUG_ENTER, TEST_KEY) in the erasure
+       after a core reset
+     - Refused, as while the engine is busy.
+   * - a DOE request during the erasure after a core reset
+     - Held in the receive buffer and started once CLEAR has ended.
+   * - ``doe_abort`` or ``rst_n`` during CLEAR
+     - An abort waits for CLEAR to end, like any running program. A core
+       reset cuts CLEAR short, and CLEAR starts again from its first word
+       after the reset.
+   * - ``doe_abort`` during the CLEAR after a core reset, with no request in
+       hand
+     - Answered at once (``doe_busy`` low from c+4). CLEAR goes on.
+   * - ``doe_abort`` while an abort is in progress
+     - Merged into it: one ``abort_done``, at the end of the first abort.
    * - ``doe_abort`` while a request is being received
      - The partial request is dropped.
    * - ``doe_abort`` while a response is in flight or a program runs
-     - Every unsent response word is dropped, the program stops and its
-       secrets are erased. What accepting the request did stays done (an
+     - Every unsent response word is dropped, the running program finishes
+       and then every secret is erased. What accepting the request did stays done (an
        emptied measurement log, a restarted connection), and the aborted
        request leaves no messages in the transcript. ``doe_busy`` stays high and ``doe_req_ready`` low until
        this is done. The next response word on ``doe_rsp`` begins a new

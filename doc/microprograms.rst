@@ -70,16 +70,21 @@ A program starts when ``pm_cmd_valid`` and ``pm_cmd_ready`` are both high.
 after the last instruction has finished, erasure included. Numbers 8 to 15
 run CLEAR.
 
-CLEAR and SIGN end with the subroutine WIPE, one multiplication and one
-addition whose operands are both the constant ZERO. Both write 0 to S2, which
-is already clear, and their real purpose is the datapath itself: every
-operand, pipeline and accumulator register of the multiplier and every
-operand, buffer and result register of the add/subtract unit is loaded with
-a word computed from zeros, so that at ``pm_done`` none of them holds a word
-of the program that ran before. KEYGEN, ECDH, POINT_CHECK, LADDER and the
-MODMUL programs do not wipe, since the controller always runs CLEAR after
-them or they only handle public values. The sequencer also clears its copy
-of the ladder's scalar bit once the ladder loop has ended.
+CLEAR, POINT_CHECK and SIGN end with the subroutine WIPE, one
+multiplication and one addition whose operands are both the constant ZERO.
+Both write 0 to S8, which these programs have already cleared, and their
+real purpose is the datapath itself: every operand, pipeline and
+accumulator register of the multiplier and every operand, buffer and result
+register of the add/subtract unit is loaded with a word computed from
+zeros, so that at ``pm_done`` none of them holds a word of the program that
+ran before. Some of them then hold a fixed value rather than zero (the
+multiplier's sign and quotient constants and the comparison flag of the
+add/subtract unit), the same after every WIPE. KEYGEN and ECDH do not wipe,
+since the controller always runs CLEAR after them, and LADDER and the
+MODMUL programs serve the testbench only. POINT_CHECK wipes because the
+controller answers a failed check with ERROR without running CLEAR. The
+sequencer also clears its copy of the ladder's scalar bit once the ladder
+loop has ended, and at a core reset.
 
 ====  ===========  =====================  ==================  ====================  ==========================
 prog  name         inputs                 outputs             left unchanged        cleared at the end
@@ -369,7 +374,7 @@ address. Text after ``#`` is a comment.
    024  CLR   S6
    025  CLR   S7
    026  CLR   S8
-   027  END
+   027  CALL  WIPE, -
    KEYGEN:
    028  CALL  SMUL, GXM
    029  MUL   S6, GXM, S1, p                # x Z0
@@ -605,8 +610,8 @@ address. Text after ``#`` is a comment.
    251  MUL   S2, S2, S1, p                 # z^(p-2)
    252  RET
    WIPE:
-   253  MUL   S2, ZERO, ZERO, p              # flush the multiplier
-   254  ADD   S2, ZERO, ZERO, p              # flush the add/subtract unit
+   253  MUL   S8, ZERO, ZERO, p              # flush the multiplier
+   254  ADD   S8, ZERO, ZERO, p              # flush the add/subtract unit
    255  END
 
 Cycle counts
@@ -621,7 +626,8 @@ multiplications that each program issues (from the listing, with
 ``pm_done``, as the unit test (``tests/unit/pmul/run.sh``) measured them
 with the RTL multiplier at two elements, on the RTL of release 1.1 (with the
 erasure change of ``eco/rtl.patch``). Release 1.0 had no WIPE, and there SIGN
-took 1,242,200 cycles and CLEAR 100. The other programs are unchanged.
+took 1,242,200 cycles, CLEAR 100 and POINT_CHECK 969. The other programs
+are unchanged.
 
 ===================  ======  ==========  =============================================
 part                 issues  cycles      made of
@@ -632,12 +638,12 @@ SMUL set-up          5                   Z0 = R mod p, x², b·x, (x² + 3)², x
 INVP                 398                 383 squarings, 15 multiplications
 inversion mod n      487                 383 squarings, 104 multiplications
 y-recovery           13
-POINT_CHECK          5       969
+POINT_CHECK          6       1,154       5 multiplications, WIPE
 KEYGEN               6,947   1,162,941   set-up, ladder, y-recovery, INVP, 3 to affine
 ECDH                 6,934   1,160,782   base conversion, set-up, ladder, INVP, 2 to affine
 SIGN                 7,425   1,242,380   set-up, ladder, INVP, 2 to affine, 491 mod n, WIPE
 CLEAR                1       282         64 words through the add/subtract unit, WIPE
-WIPE                 1       180, 182    after SIGN and after CLEAR's last CLR
+WIPE                 1       180 to 185  after SIGN, CLEAR and POINT_CHECK
 ===================  ======  ==========  =============================================
 
 A ladder step takes 25 cycles more than its 17 multiplications. About 20 of
@@ -652,13 +658,13 @@ or not.
 A scalar multiplication is the set-up, 384 steps (1,093,248 cycles) and the
 conversion back, so KEYGEN with its y-recovery and inversion stays under
 1.2 M cycles against the budget of 1.5 M. A KEY_EXCHANGE runs POINT_CHECK,
-KEYGEN, ECDH and SIGN, 3,567,072 cycles, and CLEAR once more after ECDH, 282
+KEYGEN, ECDH and SIGN, 3,567,257 cycles, and CLEAR once more after ECDH, 282
 cycles, or 3.57 ms at 1 GHz in all. The two
 SHA-384 round trips and the mailbox traffic add a few microseconds, which
 leaves more than a millisecond of the 5 ms. At one element every figure
 doubles and KEY_EXCHANGE no longer fits.
 
-The same test at other element counts gave 310 cycles per multiplication and
+On release 1.0's RTL, before WIPE, the same test at other element counts gave 310 cycles per multiplication and
 6,635,532 cycles for the four programs of a KEY_EXCHANGE at one element, which
 misses the 5 ms, and 121 cycles and 2,612,550 at three. At three elements the
 interval is above the 114 cycles that scaling 170 inversely would give.

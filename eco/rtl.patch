@@ -100,7 +100,7 @@ index 0fcdeb8..6c63232 100644
      .rst_n     (rst_n),
      .flush     (1'b0),
 diff --git a/rtl/spdm_ladder_seq.sv b/rtl/spdm_ladder_seq.sv
-index 5ec9466..ba310b3 100644
+index 5ec9466..808611a 100644
 --- a/rtl/spdm_ladder_seq.sv
 +++ b/rtl/spdm_ladder_seq.sv
 @@ -122,6 +122,7 @@ module spdm_ladder_seq (
@@ -120,6 +120,15 @@ index 5ec9466..ba310b3 100644
        // POINT_CHECK
        8'd012: rom_word = cmp(S9, P, F_VALID_SET);
        8'd013: rom_word = cmp(S4, P, F_VALID_AND);
+@@ -207,7 +208,7 @@ module spdm_ladder_seq (
+       8'd024: rom_word = clr(S6);
+       8'd025: rom_word = clr(S7);
+       8'd026: rom_word = clr(S8);
+-      8'd027: rom_word = stop();
++      8'd027: rom_word = call(L_WIPE, NONE);
+       // KEYGEN
+       8'd028: rom_word = call(L_SMUL, GXM);
+       8'd029: rom_word = mul(S6, GXM, S1, MOD_P);
 @@ -314,7 +315,7 @@ module spdm_ladder_seq (
        8'd128: rom_word = clr(S7);
        8'd129: rom_word = clr(S8);
@@ -134,8 +143,8 @@ index 5ec9466..ba310b3 100644
        8'd251: rom_word = mul(S2, S2, S1, MOD_P);
        8'd252: rom_word = ret();
 +      // WIPE
-+      8'd253: rom_word = mul(S2, ZERO, ZERO, MOD_P);
-+      8'd254: rom_word = add(S2, ZERO, ZERO, MOD_P);
++      8'd253: rom_word = mul(S8, ZERO, ZERO, MOD_P);
++      8'd254: rom_word = add(S8, ZERO, ZERO, MOD_P);
 +      8'd255: rom_word = stop();
        default: rom_word = stop();
      endcase
@@ -144,7 +153,7 @@ index 5ec9466..ba310b3 100644
      end
      if ((state == BIT_WAIT) & op_done) begin
        ladder_bit <= fetch_word[loop_position[5:0]];
-+    end else if (state == DRAIN) begin
++    end else if ((state == DRAIN) || !rst_n) begin
 +      ladder_bit <= 1'b0;
      end
    end

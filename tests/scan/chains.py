@@ -96,7 +96,8 @@ def parse(path):
 
 
 def trace(ports, instances, assigns, chain):
-    """Flops of one chain from scan_in to scan_out, and the chain's inversion."""
+    """Flops of one chain from scan_in to scan_out, the chain's inversion, and for each flop
+    whether its state reaches scan_out inverted."""
     drivers = {}
     for name, (cell, pins) in instances.items():
         for pin, words in pins.items():
@@ -108,6 +109,7 @@ def trace(ports, instances, assigns, chain):
     start = f"scan_in[{chain}]"
     net = f"scan_out[{chain}]"
     flops = []
+    flop_inversions = []
     inverted = False
     visited = set()
     while net != start:
@@ -125,6 +127,7 @@ def trace(ports, instances, assigns, chain):
             if SCAN_FLOP.match(cell):
                 flops.append(name)
                 inverted = not inverted
+                flop_inversions.append(inverted)
                 net = net_name(pins.get("SI", []))
             elif BUFFER.match(cell):
                 net = net_name(pins.get("A", []))
@@ -140,7 +143,8 @@ def trace(ports, instances, assigns, chain):
             raise ValueError(f"chain {chain} starts at port {net}, not {start}")
         raise ValueError(f"chain {chain} has no driver for {net}")
     flops.reverse()
-    return flops, inverted
+    flop_inversions.reverse()
+    return flops, inverted, flop_inversions
 
 
 def main():
@@ -165,7 +169,7 @@ def main():
     on_chains = set()
     for chain in range(chain_count):
         try:
-            flops, inverted = trace(ports, instances, assigns, chain)
+            flops, inverted, _ = trace(ports, instances, assigns, chain)
         except ValueError as error:
             problems.append(str(error))
             lengths.append(0)

@@ -1,0 +1,269 @@
+#!/usr/bin/env python3
+"""Scan-chain contents after a request, mapped to registers and searched for secrets.
+
+    check_dump.py NETLIST SECRET_REGISTERS BITS SECRETS REFERENCE_BITS
+
+REFERENCE_BITS is a dump taken after the erasure that follows power-on, before any key, nonce
+or request entered the block. The multiplier and the add/subtract unit must hold what they held
+there: the fixed values that the wipe's zero operands leave in some of their registers.
+"""
+
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scan"))
+from chains import ANY_FLOP, parse, trace  # noqa: E402
+
+KEY_REGISTER = "u_ctrl.u_keyin.key_value"
+WIPED_UNITS = ("u_pmul.u_mul.", "u_pmul.u_addsub.")
+WORD_BITS = 32
+
+# Names of the register list that are nets, not registers. The trace names a flop output by
+# the deepest net that carries it, and these carry the outputs of the neg_copy and
+# stq1_value_copy arrays, which are checked whole.
+NET_NAMES = re.compile(r"^u_pmul\.u_mul\.(g_element\[\d+\]\.u_pe\.negs_[abc]|n_rows)$")
+
+# pieces that any idle register may hold
+TRIVIAL_PIECES = {0, (1 << WORD_BITS) - 1}
+
+passed = 0
+failed = 0
+
+
+def record(ok, text):
+    global passed, failed
+    if ok:
+        passed += 1
+        print(f"pass  {text}")
+    else:
+        failed += 1
+        print(f"FAIL  {text}")
+
+
+def register_of(flop):
+    """RTL register and bit of a synthesized flop name, such as buffer[3][17]$_DFFE_PP_."""
+    name = re.sub(r"\$_\w+$", "", flop)
+    match = re.match(r"^(.*)\[(\d+)\]$", name)
+    if match:
+        return match.group(1), int(match.group(2))
+    return name, 0
+
+
+def read_bits(path):
+    shifts = None
+    scanned_in = {}
+    scanned_out = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) == 2 and words[0] == "shifts":
+                shifts = int(words[1])
+            elif len(words) == 3 and words[0] in ("in", "out") and re.fullmatch(r"[01xXzZ]+", words[2]):
+                (scanned_in if words[0] == "in" else scanned_out)[int(words[1])] = words[2].lower()
+            else:
+                raise ValueError(f"{path} line {number} unreadable: {line.strip()[:60]}")
+    if shifts is None:
+        raise ValueError(f"{path} has no shift count")
+    for chain, bits in list(scanned_in.items()) + list(scanned_out.items()):
+        if len(bits) != shifts:
+            raise ValueError(f"{path}: chain {chain} has {len(bits)} bits for {shifts} shifts")
+    return shifts, scanned_in, scanned_out
+
+
+def read_secrets(path):
+    secrets = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) != 2 or not re.fullmatch(r"[0-9a-fA-F]{96}", words[1]):
+                raise ValueError(f"{path} line {number} unreadable: {line.strip()[:60]}")
+            secrets[words[0]] = int(words[1], 16)
+    for name in ("key", "ephemeral", "nonce_exchange", "nonce_measurements", "secret"):
+        if name not in secrets:
+            raise ValueError(f"{path} lacks {name}")
+    return secrets
+
+
+def read_register_list(path):
+    entries = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            if len(words) != 4:
+                raise ValueError(f"{path} line {number} unreadable: {line.strip()[:60]}")
+            entries.append((words[0], int(words[1]), int(words[2]), int(words[3])))
+    if not entries:
+        raise ValueError(f"{path} lists no register")
+    return entries
+
+
+def value_text(bits):
+    """Bits from the lowest index up, as hex, or as a bit string where any is unknown."""
+    if any(bit not in (0, 1) for bit in bits):
+        return "bits " + "".join("x" if bit not in (0, 1) else str(bit) for bit in reversed(bits))
+    return "%0*x" % ((len(bits) + 3) // 4, sum(bit << position for position, bit in enumerate(bits)))
+
+
+def secret_flops(entry, registers):
+    """Bits of a listed register, LOW to HIGH from its lowest bit. An array (NAME[0]) is taken
+    whole, since the list counts its bits as one vector and names some of them by the nets
+    that they drive."""
+    name, _, low, high = entry
+    if name.endswith("[0]"):
+        base = name[:-3]
+        elements = sorted((int(match.group(1)), key) for key in registers
+                          for match in [re.fullmatch(re.escape(base) + r"\[(\d+)\]", key)] if match)
+        if elements:
+            return [(key, index) for _, key in elements for index in sorted(registers[key])]
+    if name in registers:
+        first = min(registers[name])
+        return [(name, index) for index in sorted(registers[name]) if low <= index - first <= high]
+    return None
+
+
+def main():
+    if len(sys.argv) != 6:
+        print(__doc__.strip())
+        return 2
+    netlist, register_list, bits_path, secrets_path, reference_path = sys.argv[1:]
+
+    try:
+        ports, instances, assigns = parse(netlist)
+        shifts, scanned_in, scanned_out = read_bits(bits_path)
+        secrets = read_secrets(secrets_path)
+        entries = read_register_list(register_list)
+    except (OSError, ValueError) as error:
+        record(False, f"inputs: {error}")
+        print(f"{passed} passed, {failed} failed")
+        return 1
+    chain_count = ports.get("scan_out", ("", 0))[1]
+
+    registers, state = unload(ports, instances, assigns, chain_count, shifts, scanned_in, scanned_out, True)
+    try:
+        reference_shifts, reference_in, reference_out = read_bits(reference_path)
+    except (OSError, ValueError) as error:
+        record(False, f"reference dump: {error}")
+        reference_shifts = None
+    reference = {}
+    if reference_shifts is not None:
+        reference, _ = unload(ports, instances, assigns, chain_count, reference_shifts, reference_in,
+                              reference_out, False)
+    if chain_count == 0:
+        record(False, "the netlist has no scan_out port")
+    unchained = [name for name, (cell, _) in instances.items() if ANY_FLOP.match(cell) and name not in state]
+    if unchained:
+        record(False, f"{len(unchained)} flops not read from a chain, such as {' '.join(unchained[:3])}")
+    check_registers(entries, registers, reference, secrets)
+    search_pieces(registers, secrets)
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+def unload(ports, instances, assigns, chain_count, shifts, scanned_in, scanned_out, report):
+    """Each flop's state from the bits shifted out of its chain."""
+    state = {}
+    registers = {}
+    for chain in range(chain_count):
+        try:
+            flops, inverted, inversions = trace(ports, instances, assigns, chain)
+        except ValueError as error:
+            record(False, f"chain {chain}: {error}")
+            continue
+        if chain not in scanned_out:
+            record(False, f"chain {chain}: not unloaded")
+            continue
+        length = len(flops)
+        out = scanned_out[chain]
+        tail = shifts - length
+        if tail < 16:
+            record(False, f"chain {chain}: {shifts} shifts leave {tail} bits past its {length} flops, 16 needed")
+            continue
+        # bits shifted in come out after exactly as many shifts as the netlist has flops
+        expected = "".join(str(int(bit) ^ int(inverted)) if bit in "01" else "x" for bit in scanned_in[chain][:tail])
+        wrong = sum(1 for seen, want in zip(out[length:], expected) if seen != want)
+        if report or wrong:
+            record(wrong == 0, f"chain {chain}{'' if report else ' of the reference'}: {length} flops, "
+                               f"{wrong} of {tail} bits shifted through wrong")
+        for position, flop in enumerate(flops):
+            seen = out[length - 1 - position]
+            bit = int(seen) ^ int(inversions[position]) if seen in "01" else None
+            register, index = register_of(flop)
+            registers.setdefault(register, {})[index] = bit
+            state[flop] = bit
+    return registers, state
+
+
+def check_registers(entries, registers, reference, secrets):
+    """(a) every listed register reads zero, the wiped units' registers what they read in the
+    reference, and the key register d"""
+    for entry in entries:
+        name = entry[0]
+        if NET_NAMES.match(name):
+            print(f"note  {name}: a net of the list, not a register; its bits are held by registers checked "
+                  f"under their own names")
+            continue
+        flops = secret_flops(entry, registers)
+        if not flops:
+            record(False, f"{name}: listed with {entry[1]} bits, no flop of that name on the chains")
+            continue
+        bits = [registers[register][index] for register, index in flops]
+        if name == KEY_REGISTER:
+            holds = value_text(bits)
+            key = "%096x" % secrets["key"]
+            print(f"note  {name} holds {'d, by design' if holds == key else holds}")
+            continue
+        if name.startswith(WIPED_UNITS):
+            wanted = [reference.get(register, {}).get(index) for register, index in flops]
+            if any(bit is None for bit in wanted):
+                record(False, f"{name}: not in the reference dump")
+            elif bits != wanted:
+                record(False, f"{name}: {value_text(bits)}, after the power-on erasure {value_text(wanted)}")
+            elif any(wanted):
+                record(True, f"{name}: {len(bits)} bits as after the power-on erasure, {value_text(bits)}")
+            else:
+                record(True, f"{name}: {len(bits)} bits zero")
+            continue
+        nonzero = [bit for bit in bits if bit != 0]
+        unknown = sum(1 for bit in bits if bit is None)
+        if nonzero:
+            record(False, f"{name}: {len(nonzero)} of {len(bits)} bits not zero ({unknown} unknown), "
+                          f"{value_text(bits)}")
+        else:
+            record(True, f"{name}: {len(bits)} bits zero")
+
+
+def search_pieces(registers, secrets):
+    """(b) no register word equals a 32-bit piece of a secret"""
+    pieces = {}
+    for label, value in secrets.items():
+        for piece in range(384 // WORD_BITS):
+            word = (value >> (WORD_BITS * piece)) & ((1 << WORD_BITS) - 1)
+            if word not in TRIVIAL_PIECES:
+                pieces.setdefault(word, []).append(f"{label}[{WORD_BITS * piece + WORD_BITS - 1}:{WORD_BITS * piece}]")
+    found = {label: [] for label in secrets}
+    for register in sorted(registers):
+        if register == KEY_REGISTER:
+            continue
+        indices = sorted(registers[register])
+        for start in range(0, len(indices) - WORD_BITS + 1, WORD_BITS):
+            bits = [registers[register][index] for index in indices[start:start + WORD_BITS]]
+            if any(bit is None for bit in bits):
+                continue
+            word = sum(bit << position for position, bit in enumerate(bits))
+            for piece in pieces.get(word, []):
+                found[piece.split("[")[0]].append(
+                    f"{register}[{indices[start + WORD_BITS - 1]}:{indices[start]}] = {word:08x} = {piece}")
+    for label, places in found.items():
+        if places:
+            record(False, f"{label}: {len(places)} register words hold its pieces")
+            for place in places:
+                print(f"      {place}")
+        else:
+            record(True, f"{label}: in no register word outside {KEY_REGISTER}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())

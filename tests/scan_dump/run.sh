@@ -1,0 +1,122 @@
+#!/usr/bin/env bash
+# Scan dump after a request: run.sh NETLIST [FILE_LIST] [BENCH_DIR], by default on the ECO's layout
+# SCAN_DUMP_VAULT=1 runs the requests at full length with the vault's key instead of from the
+# debug state, which takes minutes rather than seconds.
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+simulate=$(realpath -ms "${SIMULATE_SCRIPT:-$root/tools/simulate.sh}")
+python=${PYTHON:-python3}
+seed=${SCAN_DUMP_SEED:-1}
+out=$root/build/scan_dump/debug
+mode=(+watchdog=400000)
+if [ "${SCAN_DUMP_VAULT:-0}" = 1 ]; then
+  out=$root/build/scan_dump/vault
+  mode=(+scan_dump_vault +watchdog=20000000 +response_cycles=8000000)
+fi
+
+if [ $# -gt 3 ]; then
+  echo "usage: run.sh NETLIST [FILE_LIST] [BENCH_DIR]" >&2
+  exit 2
+fi
+netlist=$(realpath -ms "${1:-$root/build/eco/flow/final.v}")
+file_list=$(realpath -ms "${2:-$root/build/eco/files.f}")
+bench=$(realpath -ms "${3:-$root/build/eco/tb}")
+
+mkdir -p "$out"
+source "$root/tests/tally.sh" || exit 1
+
+for input in "$simulate" "$netlist" "$file_list" "$bench/bench.f"; do
+  if [ ! -f "$input" ]; then
+    record "$input is missing" 1
+    finish
+  fi
+done
+
+# registers that a secret can reach, from the RTL of the file list
+registers=$out/secret_registers.txt
+rm -f "$registers"
+(cd "$root" && "$python" scripts/secret_registers.py "$file_list" "$registers") > "$out/secret_registers.log" 2>&1
+if [ ! -s "$registers" ]; then
+  tail -5 "$out/secret_registers.log"
+  record "register list from $file_list" 1
+  finish
+fi
+
+# Every chain is shifted out whole, then 64 shifts more, whose bits must be those shifted in.
+if ! "$python" "$root/tests/scan/chains.py" "$netlist" "$out/scan_chains_pkg.sv" > "$out/chains.txt"; then
+  cat "$out/chains.txt"
+  record "scan chains of $netlist" 1
+  finish
+fi
+longest=$(sed -n 's/^chain [0-9]*: \([0-9]*\) flops.*/\1/p' "$out/chains.txt" | sort -n | tail -1)
+if [ -z "$longest" ]; then
+  record "chain lengths of $netlist" 1
+  finish
+fi
+shifts=$((longest + 64))
+
+if ! bash "$root/tests/xprop/cell_models.sh" "$out/cells" > "$out/cells.f"; then
+  record "cell models" 1
+  finish
+fi
+files=$out/scan_dump.f
+{
+  cat "$out/cells.f"
+  ls "$root"/sim/fake*.sv
+  echo "$netlist"
+  echo "+incdir+$bench"
+  grep -v '^ *$' "$bench/bench.f" | while read -r path; do
+    echo "$bench/$(basename "$path")"
+  done
+} > "$files"
+
+# The bench reads its scenarios from tests/cases/bench below the folder it runs in.
+mkdir -p "$out/tests/cases"
+ln -sfn "$root/tests/cases/bench" "$out/tests/cases/bench"
+
+# Registers start at zero, so that a bit the run never wrote reads 0 rather than unknown, and
+# only what the run left behind shows in the dump. The reference dump follows the erasure after
+# power-on, before anything has entered the block.
+reference=$out/reference_bits.txt
+log=$out/scan_dump_reference.log
+rm -f "$reference"
+(cd "$out" && timeout 600 bash "$simulate" --gates --zero-start "$files" spdm_tb "$seed" +test=scan_dump \
+  +scan_dump_reference +scan_shifts=$shifts +secrets_out=reference_secrets.txt +scan_out="$reference") > "$log" 2>&1
+status=$?
+last=$(grep -v '^- ' "$log" | tail -1)
+if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
+  grep 'BENCH FAIL' "$log" | head -5
+  record "reference dump on $netlist (exit $status), log $log" 1
+  finish
+fi
+record "reference dump after the power-on erasure" 0
+
+bits=$out/bits.txt
+secrets=$out/secrets.txt
+log=$out/scan_dump.seed$seed.log
+rm -f "$bits" "$secrets"
+start=$(date +%s)
+(cd "$out" && timeout 3600 bash "$simulate" --gates --zero-start "$files" spdm_tb "$seed" +test=scan_dump \
+  "${mode[@]}" +scan_shifts=$shifts +secrets_out="$secrets" +scan_out="$bits") > "$log" 2>&1
+status=$?
+echo "      simulation took $(( $(date +%s) - start )) s, log $log"
+last=$(grep -v '^- ' "$log" | tail -1)
+if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
+  grep 'BENCH FAIL' "$log" | head -5
+  grep -q 'BENCH \(PASS\|FAIL\)' "$log" || tail -20 "$log"
+  record "bench run scan_dump on $netlist (exit $status)" 1
+  finish
+fi
+record "bench run scan_dump on $netlist, $shifts shifts" 0
+
+"$python" "$here/check_dump.py" "$netlist" "$registers" "$bits" "$secrets" "$reference" > "$out/check.txt" 2>&1
+status=$?
+grep -v '^[0-9]* passed, [0-9]* failed$' "$out/check.txt"
+passed=$((passed + $(grep -c '^pass ' "$out/check.txt")))
+failed=$((failed + $(grep -c '^FAIL ' "$out/check.txt")))
+if [ $status -ne 0 ] && ! grep -q '^FAIL ' "$out/check.txt"; then
+  record "check_dump.py ended with exit $status" 1
+fi
+finish
