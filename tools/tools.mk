@@ -1,18 +1,22 @@
 # Tool commands for the Makefile. gatesyn synthesizes, laypnr runs the layout stages in flow/,
 # eqcheck proves the last netlist against the RTL, and Poppy is the team's simulator.
 
-# synthesis: tools/synth.tcl, with a run record, so that a failed SDC command fails the run
-SYNTHESIZE = gatesyn --run-record build/synth/run.json tools/synth.tcl $(FILE_LIST) build/synth > build/synth/synth.log 2>&1 \
-	|| (tail -30 build/synth/synth.log; exit 1)
+# synthesis of file list $(1) into folder $(2): tools/synth.tcl, with a run record, so that a failed
+# SDC command fails the run
+synthesize = gatesyn --run-record $(2)/run.json tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1 \
+	|| (tail -30 $(2)/synth.log; exit 1)
+SYNTHESIZE = $(call synthesize,$(FILE_LIST),build/synth)
 
-# layout stage NAME: flow/NAME.tcl, ended by the checks of tools/hooks/stage_checks.tcl
+# layout stage NAME: flow/NAME.tcl, ended by the checks of tools/hooks/stage_checks.tcl; layout_stage_in
+# takes the result folder first (build/eco/flow for the ECO stages)
 # DRT-9890: the kit's technology LEF gives M5 and Pad density limits without a window step, which
 # the router reports as an error and then leaves to the DRC deck.
-# Each stage's wall time is appended to build/flow/stage_times.txt.
-layout_stage = start=$$(date +%s); FLOW_STAGE_CHECKS=tools/hooks/stage_checks.tcl \
-	laypnr --no-guess --allow DRT-9890 --run-record build/flow/$(1).json -exit flow/$(1).tcl > build/flow/$(1).log 2>&1 \
-	|| { tail -30 build/flow/$(1).log; exit 1; }; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" >> build/flow/stage_times.txt
+# Each stage's wall time is appended to stage_times.txt in its result folder.
+layout_stage_in = start=$$(date +%s); FLOW_STAGE_CHECKS=tools/hooks/stage_checks.tcl \
+	laypnr --no-guess --allow DRT-9890 --run-record $(1)/$(2).json -exit flow/$(2).tcl > $(1)/$(2).log 2>&1 \
+	|| { tail -30 $(1)/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(1)/stage_times.txt
+layout_stage = $(call layout_stage_in,build/flow,$(1))
 
 # hand-off views of one corner and mode: flow/views.tcl in a session of its own
 # LPN-0006: the timing model leaves out the clock-to-clock exceptions of the crossings, so the
