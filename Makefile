@@ -30,7 +30,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: synth floorplan place layout views ci lock function signoff-early check-floorplan check-multiplier \
 	check-slvt checks xprop formal reset-random equivalence signoff signoff-run final-floorplan final-multiplier \
 	final-slvt final-xprop final-scan final-clock-slew cell-counts layout-picture test-long model clean \
-	check-abstract check-gds-notch handoff views-eco handoff-eco compare-views
+	check-abstract check-gds-notch handoff views-eco handoff-eco compare-views eco-sources eco-synth eco-layout
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -216,6 +216,67 @@ cell-counts: build/synth/spdm_top.v
 layout-picture: $(FINAL_DEF)
 	python3 scripts/layout_picture.py $(FINAL_DEF) doc/layout.png
 
+# release 1.1: the erasure change, as patches on a copy of the RTL and bench and an ECO on the routed
+# database of release 1.0
+ECO_DIR := build/eco
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_PATCHES := eco/rtl.patch eco/tb.patch $(wildcard eco/design.patch)
+ECO_FINAL_DEF := $(ECO_FLOW)/final.def
+ECO_FINAL_GDS := $(ECO_FLOW)/final.gds
+
+eco-sources: $(ECO_DIR)/files.f $(ECO_DIR)/design.json
+
+eco-synth: $(ECO_DIR)/synth/spdm_top.v
+
+eco-layout: $(ECO_FINAL_GDS)
+
+$(ECO_DIR)/files.f: $(RTL) rtl/files.f $(wildcard tb/*) eco/rtl.patch eco/tb.patch
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	mkdir -p $(ECO_DIR)
+	cp -r rtl tb $(ECO_DIR)/
+	patch -p1 -F0 -N --batch --no-backup-if-mismatch -d $(ECO_DIR) < eco/rtl.patch
+	patch -p1 -F0 -N --batch --no-backup-if-mismatch -d $(ECO_DIR) < eco/tb.patch
+	sed 's|^rtl/|$(ECO_DIR)/rtl/|' rtl/files.f > $@
+
+$(ECO_DIR)/design.json: design.json $(ECO_PATCHES) scripts/eco_design.py
+	mkdir -p $(ECO_DIR)
+	cp design.json $(ECO_DIR)/design.base.json
+	if [ -f eco/design.patch ]; then \
+	  patch -F0 -N --batch --no-backup-if-mismatch $(ECO_DIR)/design.base.json < eco/design.patch || exit 1; fi
+	python3 scripts/eco_design.py $(ECO_DIR)/design.base.json $(ECO_DIR) $@
+	rm $(ECO_DIR)/design.base.json
+
+$(ECO_DIR)/synth/spdm_top.v: $(ECO_DIR)/files.f $(SDC) tools/synth.tcl
+	mkdir -p $(ECO_DIR)/synth
+	$(call synthesize,$(ECO_DIR)/files.f,$(ECO_DIR)/synth)
+
+# the netlist change, found by function between the two syntheses
+$(ECO_DIR)/change.txt: build/synth/spdm_top.v $(ECO_DIR)/synth/spdm_top.v $(FINAL_DEF) scripts/eco_netlist.py
+	python3 scripts/eco_netlist.py build/synth/spdm_top.v $(ECO_DIR)/synth/spdm_top.v $(FINAL_NETLIST) $@ \
+	  $(ECO_DIR)/change_report.txt
+
+# ECO stages on the routed database of release 1.0, one database a stage
+ECO_SETTINGS := flow/eco_common.tcl $(FLOW_SETTINGS)
+
+$(ECO_FLOW)/1_netlist.odb: build/flow/11_final.odb $(ECO_DIR)/change.txt flow/eco_netlist.tcl scripts/eco_frozen.py \
+	$(ECO_SETTINGS)
+	mkdir -p $(ECO_FLOW)
+	$(call layout_stage_in,$(ECO_FLOW),eco_netlist)
+
+$(ECO_FLOW)/2_route.odb: $(ECO_FLOW)/1_netlist.odb flow/eco_route.tcl $(ECO_SETTINGS)
+	$(call layout_stage_in,$(ECO_FLOW),eco_route)
+
+$(ECO_FLOW)/3_repair.odb: $(ECO_FLOW)/2_route.odb flow/eco_repair.tcl $(ECO_SETTINGS)
+	$(call layout_stage_in,$(ECO_FLOW),eco_repair)
+
+$(ECO_FINAL_DEF): $(ECO_FLOW)/3_repair.odb flow/eco_finish.tcl $(ECO_SETTINGS)
+	$(call layout_stage_in,$(ECO_FLOW),eco_finish)
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) scripts/merge_gds.py
+	python3 scripts/merge_gds.py $(ECO_FINAL_DEF) $@ > $(ECO_FLOW)/merge_gds.log 2>&1 \
+	  || (tail -5 $(ECO_FLOW)/merge_gds.log; exit 1)
+	tail -1 $(ECO_FLOW)/merge_gds.log
+
 # CI: the function and model checks, then the flow through placement with its proof and checks
 CI_STEPS := lock function model formal reset-random place check-abstract equivalence signoff-early check-floorplan check-multiplier \
 	check-slvt xprop
@@ -236,4 +297,4 @@ model:
 	bash tests/model/run.sh
 
 clean:
-	rm -rf build/synth build/flow build/equivalence build/signoff build/views build/formal build/reset_random
+	rm -rf build/synth build/flow build/equivalence build/signoff build/views build/formal build/reset_random build/eco
