@@ -30,7 +30,9 @@ SIGNOFF_FLAGS ?=
 .PHONY: synth floorplan place layout views ci lock function signoff-early check-floorplan check-multiplier \
 	check-slvt checks xprop formal reset-random equivalence signoff signoff-run final-floorplan final-multiplier \
 	final-slvt final-xprop final-scan final-clock-slew cell-counts layout-picture test-long model clean \
-	check-abstract check-gds-notch handoff views-eco handoff-eco compare-views eco-sources eco-synth eco-layout
+	check-abstract check-gds-notch handoff views-eco handoff-eco compare-views eco-sources eco-synth eco-layout \
+	eco-signoff-run eco-secret-list eco-erasure eco-scan-dump eco-final-floorplan eco-final-multiplier eco-final-slvt \
+	eco-final-xprop eco-final-scan eco-final-clock-slew
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -171,8 +173,11 @@ formal:
 reset-random:
 	bash scripts/own_check.sh reset_random bash tests/reset_random/run.sh
 
-# sign-off of the final layout: the command, then the project's own checks, all run before the verdict
-SIGNOFF_STEPS := signoff-run final-floorplan final-multiplier final-slvt final-xprop final-scan final-clock-slew
+# sign-off of both final layouts, release 1.0's and the erasure ECO's: the command, then the project's
+# own checks on each, all run before the verdict
+SIGNOFF_STEPS := signoff-run final-floorplan final-multiplier final-slvt final-xprop final-scan final-clock-slew \
+	eco-signoff-run eco-secret-list eco-erasure eco-final-floorplan eco-final-multiplier eco-final-slvt \
+	eco-final-xprop eco-final-scan eco-final-clock-slew eco-scan-dump
 
 signoff:
 	@failed=""; \
@@ -276,6 +281,52 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) scripts/merge_gds.py
 	python3 scripts/merge_gds.py $(ECO_FINAL_DEF) $@ > $(ECO_FLOW)/merge_gds.log 2>&1 \
 	  || (tail -5 $(ECO_FLOW)/merge_gds.log; exit 1)
 	tail -1 $(ECO_FLOW)/merge_gds.log
+
+# the same for the erasure ECO's layout
+ECO_SIGNOFF_CONFIG ?= signoff/spdm_top_eco.toml
+ECO_NETLIST := $(ECO_FLOW)/final.v
+ECO_SECRETS := $(ECO_DIR)/secret_registers.txt
+
+eco-signoff-run: $(ECO_FINAL_GDS) $(ECO_DIR)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# the registers that a secret can reach, traced in the patched RTL; the interface document's table
+$(ECO_SECRETS): $(ECO_DIR)/files.f scripts/secret_registers.py
+	python3 scripts/secret_registers.py $(ECO_DIR)/files.f $@ $(ECO_DIR)/secret_registers.rst
+
+eco-secret-list: $(ECO_SECRETS)
+	cmp -s $(ECO_DIR)/secret_registers.rst doc/secret_registers.rst \
+	  || { echo "eco-secret-list: doc/secret_registers.rst is not the table of the patched RTL"; exit 1; }
+	echo "eco-secret-list: doc/secret_registers.rst is the table of the patched RTL"
+
+# the bench's erasure run with its register checks, and the scan chains read after two requests
+eco-erasure: $(ECO_SECRETS)
+	SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh erasure bash tests/erasure/run.sh \
+	  $(ECO_DIR)/files.f $(ECO_DIR)/tb
+
+eco-scan-dump: $(ECO_FINAL_DEF) $(ECO_DIR)/files.f
+	bash scripts/own_check.sh scan_dump bash tests/scan_dump/run.sh $(ECO_NETLIST) $(ECO_DIR)/files.f $(ECO_DIR)/tb
+
+eco-final-floorplan: $(ECO_FINAL_DEF)
+	LAYOUT_DEF=$(ECO_FINAL_DEF) bash scripts/own_check.sh floorplan_scan $(OPENROAD) scripts/check_floorplan.tcl
+
+eco-final-multiplier: $(ECO_FINAL_DEF)
+	LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_SPEF=$(ECO_FLOW)/final.spef \
+	  bash scripts/own_check.sh multiplier_fanout_spread $(OPENROAD) scripts/check_multiplier.tcl
+
+eco-final-slvt: $(ECO_FINAL_DEF)
+	bash scripts/own_check.sh slvt_share python3 scripts/check_slvt.py $(ECO_NETLIST)
+
+eco-final-xprop: $(ECO_FINAL_DEF)
+	XPROP_FILE_LIST=$(ECO_DIR)/files.f bash scripts/own_check.sh reset_xprop bash tests/xprop/run.sh \
+	  $(ECO_DIR)/synth/spdm_top.v $(ECO_NETLIST)
+
+eco-final-scan: $(ECO_FINAL_DEF)
+	bash scripts/own_check.sh scan_shift bash tests/scan/run.sh $(ECO_NETLIST)
+
+eco-final-clock-slew: $(ECO_FINAL_DEF)
+	LAYOUT_DEF=$(ECO_FINAL_DEF) SIGNOFF_DIR=build/signoff/spdm_top_eco CLOCK_SLEW_REPORTS=$(ECO_FLOW)/reports \
+	  bash scripts/own_check.sh clock_slew $(OPENROAD) scripts/check_clock_slew.tcl
 
 # CI: the function and model checks, then the flow through placement with its proof and checks
 CI_STEPS := lock function model formal reset-random place check-abstract equivalence signoff-early check-floorplan check-multiplier \
