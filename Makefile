@@ -233,7 +233,7 @@ eco-sources: $(ECO_DIR)/files.f $(ECO_DIR)/design.json
 
 eco-synth: $(ECO_DIR)/synth/spdm_top.v
 
-eco-layout: $(ECO_FINAL_GDS)
+eco-layout: $(ECO_FINAL_GDS) $(ECO_DIR)/design.json
 
 $(ECO_DIR)/files.f: $(RTL) rtl/files.f $(wildcard tb/*) eco/rtl.patch eco/tb.patch
 	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
