@@ -13,11 +13,11 @@ gds = "build/eco/flow/final.gds"
 start = "build/flow/final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# The computed change adds 1,002 cells and the ECO's slew, setup and hold repair 33 more (run of
-# the ECO flow on release 1.0); the bound leaves about 6% for the repair.
+# The computed change adds 1,243 cells (build/eco/change_report.txt) and the ECO's slew, setup
+# and hold repair 33 more; the bound leaves about 6% for the repair.
 [[goal]]
 figure = "cells_added"
-max = 1100
+max = 1350
 
 [[goal]]
 figure = "cells_moved"
