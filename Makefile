@@ -32,7 +32,7 @@ SIGNOFF_FLAGS ?=
 	final-slvt final-xprop final-scan final-clock-slew cell-counts layout-picture test-long model clean \
 	check-abstract check-gds-notch handoff views-eco handoff-eco compare-views eco-sources eco-synth eco-layout \
 	eco-signoff-run eco-secret-list eco-erasure eco-scan-dump eco-final-floorplan eco-final-multiplier eco-final-slvt \
-	eco-final-xprop eco-final-scan eco-final-clock-slew
+	eco-final-xprop eco-final-scan eco-final-clock-slew eco-unit-pmul
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -281,6 +281,17 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) scripts/merge_gds.py
 	python3 scripts/merge_gds.py $(ECO_FINAL_DEF) $@ > $(ECO_FLOW)/merge_gds.log 2>&1 \
 	  || (tail -5 $(ECO_FLOW)/merge_gds.log; exit 1)
 	tail -1 $(ECO_FLOW)/merge_gds.log
+
+# the datapath's unit test on the patched RTL, in a copy of the folders it reads, since the
+# microprogram chapter's listing and cycle counts are release 1.1's
+eco-unit-pmul: $(ECO_DIR)/files.f eco/tests.patch
+	rm -rf $(ECO_DIR)/unit
+	mkdir -p $(ECO_DIR)/unit/tests/unit $(ECO_DIR)/unit/tests/cases
+	cp -r $(ECO_DIR)/rtl sim doc model $(ECO_DIR)/unit/
+	cp -r tests/unit/pmul $(ECO_DIR)/unit/tests/unit/
+	cp -r tests/cases/pmul $(ECO_DIR)/unit/tests/cases/
+	patch -p1 -F0 -N --batch --no-backup-if-mismatch -d $(ECO_DIR)/unit < eco/tests.patch
+	bash $(ECO_DIR)/unit/tests/unit/pmul/run.sh
 
 # the same for the erasure ECO's layout
 ECO_SIGNOFF_CONFIG ?= signoff/spdm_top_eco.toml

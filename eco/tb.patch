@@ -510,9 +510,20 @@ index 0000000..4f61163
 +`endif
 +  endtask
 diff --git a/tb/spdm_tb_runs.svh b/tb/spdm_tb_runs.svh
-index e730dd6..72df67d 100644
+index e730dd6..a857a9b 100644
 --- a/tb/spdm_tb_runs.svh
 +++ b/tb/spdm_tb_runs.svh
+@@ -26,8 +26,8 @@
+   localparam longint ISSUES_INVP_LOOPS = 371;
+   localparam longint ISSUES_KEYGEN = 6947;
+   localparam longint ISSUES_ECDH = 6934;
+-  localparam longint ISSUES_SIGN = 7424;
+-  localparam longint ISSUES_POINT_CHECK = 5;
++  localparam longint ISSUES_SIGN = 7425;
++  localparam longint ISSUES_POINT_CHECK = 6;
+   localparam longint MODMUL_START_END = 3;
+ 
+   task automatic run_workload();
 @@ -1076,3 +1076,229 @@
      play_through("debug_key_exchange", 5);
      expect_field_clear(12, "after KEY_EXCHANGE_RSP");
