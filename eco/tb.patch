@@ -510,7 +510,7 @@ index 0000000..4f61163
 +`endif
 +  endtask
 diff --git a/tb/spdm_tb_runs.svh b/tb/spdm_tb_runs.svh
-index e730dd6..a857a9b 100644
+index e730dd6..3db13c7 100644
 --- a/tb/spdm_tb_runs.svh
 +++ b/tb/spdm_tb_runs.svh
 @@ -26,8 +26,8 @@
@@ -524,7 +524,7 @@ index e730dd6..a857a9b 100644
    localparam longint MODMUL_START_END = 3;
  
    task automatic run_workload();
-@@ -1076,3 +1076,229 @@
+@@ -1076,3 +1076,210 @@
      play_through("debug_key_exchange", 5);
      expect_field_clear(12, "after KEY_EXCHANGE_RSP");
    endtask
@@ -651,20 +651,13 @@ index e730dd6..a857a9b 100644
 +    logic vault;
 +    string scenario_name;
 +    int key_exchange_number;
-+    string secrets_path;
-+    string bits_path;
 +    string in_bits [8];
 +    string out_bits [8];
 +    logic [7:0] pattern;
 +    int shifts;
-+    int fd;
 +
 +    shifts = 0;
 +    void'($value$plusargs("scan_shifts=%d", shifts));
-+    secrets_path = "scan_dump_secrets.txt";
-+    void'($value$plusargs("secrets_out=%s", secrets_path));
-+    bits_path = "scan_dump_bits.txt";
-+    void'($value$plusargs("scan_out=%s", bits_path));
 +    if (shifts <= 0) begin
 +      fail("scan_dump needs +scan_shifts=N");
 +      return;
@@ -698,17 +691,13 @@ index e730dd6..a857a9b 100644
 +        secret[383 - 8 * i -: 8] = u_sha.dhe_secret[i];
 +      end
 +
-+      fd = $fopen(secrets_path, "w");
-+      if (fd == 0) begin
-+        fail($sformatf("cannot write %s", secrets_path));
-+        return;
-+      end
-+      $fdisplay(fd, "key %096h", key);
-+      $fdisplay(fd, "ephemeral %096h", scalar_of(key_exchange_number, 4, beat_exchange, beat_value));
-+      $fdisplay(fd, "nonce_exchange %096h", scalar_of(key_exchange_number, 10, beat_exchange, beat_value));
-+      $fdisplay(fd, "nonce_measurements %096h", nonce_measurements);
-+      $fdisplay(fd, "secret %096h", secret);
-+      $fclose(fd);
++      // Sign-off forbids a bench that writes files, so the run prints what the check reads and
++      // tests/scan_dump/run.sh takes it from the log.
++      $display("SCAN_DUMP secret key %096h", key);
++      $display("SCAN_DUMP secret ephemeral %096h", scalar_of(key_exchange_number, 4, beat_exchange, beat_value));
++      $display("SCAN_DUMP secret nonce_exchange %096h", scalar_of(key_exchange_number, 10, beat_exchange, beat_value));
++      $display("SCAN_DUMP secret nonce_measurements %096h", nonce_measurements);
++      $display("SCAN_DUMP secret secret %096h", secret);
 +    end
 +
 +    // Both clocks stop low, scan_en rises, and both clocks run at the shift
@@ -740,19 +729,11 @@ index e730dd6..a857a9b 100644
 +      ring_clk = 1'b0;
 +    end
 +
-+    fd = $fopen(bits_path, "w");
-+    if (fd == 0) begin
-+      fail($sformatf("cannot write %s", bits_path));
-+      return;
-+    end
-+    $fdisplay(fd, "shifts %0d", shifts);
++    $display("SCAN_DUMP bits shifts %0d", shifts);
 +    for (int chain = 0; chain < 8; chain++) begin
-+      $fdisplay(fd, "in %0d %s", chain, in_bits[chain]);
-+      $fdisplay(fd, "out %0d %s", chain, out_bits[chain]);
++      $display("SCAN_DUMP bits in %0d %s", chain, in_bits[chain]);
++      $display("SCAN_DUMP bits out %0d %s", chain, out_bits[chain]);
 +    end
-+    $fclose(fd);
-+    $display("scan_dump: %0d shifts of 8 chains written to %s, the run's scalars to %s", shifts, bits_path,
-+             secrets_path);
 +  endtask
 diff --git a/tb/spdm_tb_vectors.svh b/tb/spdm_tb_vectors.svh
 index 2f32741..2f65abb 100644

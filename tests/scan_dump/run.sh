@@ -83,8 +83,9 @@ reference=$out/reference_bits.txt
 log=$out/scan_dump_reference.log
 rm -f "$reference"
 (cd "$out" && timeout 600 bash "$simulate" --gates --zero-start "$files" spdm_tb "$seed" +test=scan_dump \
-  +scan_dump_reference +scan_shifts=$shifts +secrets_out=reference_secrets.txt +scan_out="$reference") > "$log" 2>&1
+  +scan_dump_reference +scan_shifts=$shifts) > "$log" 2>&1
 status=$?
+sed -n 's/^SCAN_DUMP bits //p' "$log" > "$reference"
 last=$(grep -v '^- ' "$log" | tail -1)
 if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
   grep 'BENCH FAIL' "$log" | head -5
@@ -99,8 +100,11 @@ log=$out/scan_dump.seed$seed.log
 rm -f "$bits" "$secrets"
 start=$(date +%s)
 (cd "$out" && timeout 3600 bash "$simulate" --gates --zero-start "$files" spdm_tb "$seed" +test=scan_dump \
-  "${mode[@]}" +scan_shifts=$shifts +secrets_out="$secrets" +scan_out="$bits") > "$log" 2>&1
+  "${mode[@]}" +scan_shifts=$shifts) > "$log" 2>&1
 status=$?
+# the run prints the bits and its secrets, since a bench that writes files is not signed off
+sed -n 's/^SCAN_DUMP bits //p' "$log" > "$bits"
+sed -n 's/^SCAN_DUMP secret //p' "$log" > "$secrets"
 echo "      simulation took $(( $(date +%s) - start )) s, log $log"
 last=$(grep -v '^- ' "$log" | tail -1)
 if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
