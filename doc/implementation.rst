@@ -434,3 +434,57 @@ estimates, and so is the drop, which takes each SRAM at the specified
 the die's 273 windows, drawn by sign-off, and the other windows of the
 final layout were not checked. (On the round 5 layout three draws found no
 marker.)
+
+Erasure ECO
+-----------
+
+Release 1.1 adds the erasure (control chapter, "Erasure") to release 1.0's
+routed layout as a functional ECO. The RTL, the bench and the flow scripts
+of release 1.0 stay as they are, so ``make`` still rebuilds its database;
+``make eco-sources`` patches copies of ``rtl/`` and ``tb/`` with
+``eco/rtl.patch`` and ``eco/tb.patch``, ``make eco-synth`` synthesizes the
+patched RTL with the same script, and ``make eco-layout`` changes release
+1.0's final database in four stages of its own (``flow/eco_*.tcl``, results
+in ``build/eco/flow``).
+
+Synthesis does not keep names across a change: a changed ROM word renumbers
+the cells of its whole unit. ``scripts/eco_netlist.py`` therefore compares
+the two syntheses by function. Every register output, port and macro output
+gets the same random patterns in both netlists, each netlist is evaluated
+with its cells' Liberty functions, and a register whose next state differs
+is a changed register. Where the new next state is the old one gated by a
+shared condition (a clear, for instance), the register gets one AND or OR
+gate on its routed D net. Otherwise its new cone is copied, up to nets that
+equal a net of the routed netlist or its complement. Every such cut and
+condition is proved with an SMT solver before it is used, and an undecided
+proof counts as refuted. Nets are taken from the routed netlist, since
+release 1.0's repair changed the function at some of the names it kept.
+
+For the final change the script found 797 changed register bits in 23
+groups: the sequencer's registers that the changed ROM words reach, the
+control's copies and slices, the assembler's word registers and the
+transcript store's message slice. It gated 763 of them on their old D net
+and copied 409 cells for the rest, 1,243 cells in all with the conditions
+and inverters. Clearing by running zeros through the datapath costs only
+the sequencer's ROM cone here. A clear at the data input of each of the
+4,520 traced register bits, most of them in the multiplier's pipeline,
+would have put a gate on each of those flip-flops instead.
+
+The first ECO stage applies the change by name, removes the 1.0 logic that
+no longer drives anything (213 cells), places each new cell at the mean of
+its pins and legalizes with every released cell locked. The stage fails if a
+released cell moved. The other stages route the changed nets, repair slew,
+setup and hold at SS and FF with released cells held and untouched, fill
+and extract. In the sign-off of run 012 the ECO added 1,276 cells (the
+change and 33 repair buffers), removed 213, resized and moved none, and
+rerouted 2,986 nets. The configuration ``signoff/spdm_top_eco.toml`` keeps
+pins, pin order, outline, clock tree and placement frozen against release
+1.0's DEF, excepts the removed cells from a list that the first stage
+writes, and bounds the cells added at 1,350 and the cells moved at 0.
+
+Before repair the new gates cost 169 ps of setup at SS, mostly as slew on
+the nets of the shared conditions. After it the worst path runs from
+``key_valid`` through the key slice's new clear to one of its spare
+entries, with 18.4 ps of slack at SS against 44.4 ps in release 1.0. Hold
+at FF is unchanged at 8.5 ps.
+

@@ -736,11 +736,17 @@ Known limitations
   started in the last possible cycle it ends after about 1.24 ms at 1 GHz
   (specification, Responder control and response assembly, section Abort
   time).
-- Erasure clears the field memory, but the datapath's operand and pipeline
-  registers have no clear and keep the last words that they handled, the
-  add/subtract unit's operand register among them, which also takes the
-  scalar word of each ladder step. They can be read only through the scan
-  chains, so whoever controls ``scan_en`` and the chains can read them.
+- The key register holds the signing key d from its frame until the next
+  one. It has no reset, debug entry only marks the key as not loaded, and
+  it is on the scan chains like every other core flip-flop, so whoever
+  controls ``scan_en`` and the chains while the block has a key can read d.
+  Keep scan access locked from the first key frame after power-on.
+- Release 1.1 erases every other register that a secret reaches once a
+  request has ended (interface document, "Erasure"), but not while
+  ``rst_n`` is low or during the 285 cycles of erasure after it, and not
+  during a request. The DRBG slice can hold up to two beats taken ahead of
+  the next draw. Release 1.0 kept the datapath's last words after every
+  request.
 - The DRC deck runs on 55 of the die's 273 windows a run. The other windows of
   run 009 were not checked.
 - Timing figures that touch an SRAM, the power and the drop are estimates.

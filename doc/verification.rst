@@ -150,11 +150,17 @@ by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
        the ring can read after it, debug entry and an abort in KEY_EXCHANGE
    * - ``exchange``
      - a whole KEY_EXCHANGE_RSP from the debug state, ResponderVerifyData
-       included
+       included (release 1.0; in release 1.1 the erasure run contains it)
+   * - ``erasure``
+     - release 1.1 only: requests ended in eleven ways, each followed by its
+       response checks (section "Erasure run")
 
 The runs that sign-off executes are the ``bench`` entry of ``design.json``.
 Twelve is the most that sign-off takes, so new checks go into the run whose
-subject they share. In the bench check of this revision all twelve together
+subject they share. Release 1.1's bench (``eco/tb.patch``) runs ``erasure``
+in place of ``exchange`` (``eco/design.patch``), and its erasure run plays
+the exchange run's KEY_EXCHANGE, the GET_DIGESTS after it and the check that
+only r and s remain in the field memory. In the bench check of this revision all twelve together
 simulated for 6.2 s in Verilator, and the longest, ``modmul``, took about
 46,000 cycles (``doe`` 39,000).
 
@@ -527,3 +533,93 @@ The scan shift does not cover capture, so it gives no fault coverage, and it
 runs without delays, so shift timing and the ``scan_en`` tree are left to
 sign-off timing in the shift mode. The order of the flops along a chain is
 the flow's choice and is not checked here.
+
+Erasure run
+-----------
+
+Release 1.1 erases every register that a secret can reach once a request
+has ended (control chapter, "Erasure"). The bench's run ``erasure`` ends
+requests in eleven ways and checks each response. In normal mode it answers
+an ERROR without a program, an ERROR after a failed POINT_CHECK, an abort
+during a CERTIFICATE response and a core reset in the middle of a KEYGEN
+ladder (with the ephemeral key n-2, so that the ladder bit left behind is
+1). From the debug state at start step 383, and checked against the model,
+it completes a signed MEASUREMENTS and a KEY_EXCHANGE, and aborts the
+signed MEASUREMENTS in its SIGN and the KEY_EXCHANGE in KEYGEN, in ECDH,
+right after the DHE message and in its SIGN. The key and DRBG sources leave
+their last beat on the link between beats in this run, as a real vault or
+DRBG may, so that a slice which took an idle bus would show it.
+
+Built with ``ERASURE_CHECKS``, the run also reads, after every ending, each
+register of the trace (``scripts/secret_registers.py``), through checks that
+``tests/erasure/checks.py`` writes from the trace. Every register must read
+zero, the key register the key loaded, and the registers of the multiplier
+and the add/subtract unit what they read after the erasure that follows
+power-on, before any key, nonce or request entered the block: the wipe's
+zero operands leave the multiplier's sign and quotient constants and the
+adder's comparison flag in a few of them. A monitor of the programs also
+confirms which program each abort met, and prints the abort and erasure
+figures. ``make eco-erasure`` builds and runs it on the patched copy
+(``tests/erasure/run.sh``), and it is a step of ``make signoff``.
+
+Without ``ERASURE_CHECKS`` the run refers to nothing inside the design, so
+sign-off runs it on the RTL and the netlists like every other run.
+
+The run was seen to fail on release 1.0's RTL, which keeps the words in
+every group of the trace, and it passes all 144 checks on release 1.1
+(run 012 of ``runs/``).
+
+Scan dump after a request
+-------------------------
+
+``tests/scan_dump/run.sh`` reads the scan chains of a netlist the way an
+attacker with the scan ports would. The testbench run ``scan_dump`` plays a
+KEY_EXCHANGE and a signed MEASUREMENTS to their end, stops both clocks low,
+raises ``scan_en`` and shifts every chain out at the shift mode's 100 MHz,
+64 shifts past the longest chain. It writes the bits seen on ``scan_out``
+and the run's private key d, the ephemeral key k_e, the nonce k of each
+signature and the shared secret. A second run of the same netlist shifts
+the chains out right after the erasure that follows power-on, as the
+reference. Neither run is in ``design.json``, because the RTL has no chains.
+
+By default the requests are those of the scenario ``debug_log_reset_b`` up
+to its first signed MEASUREMENTS, from the debug state with start step 383
+and the test key, which takes seconds. With ``SCAN_DUMP_VAULT=1`` they run
+at full length with the vault's key (about seven minutes).
+
+``tests/scan_dump/check_dump.py`` traces every chain of the netlist as the
+scan shift check does, keeping the inversion from each flop to ``scan_out``,
+and maps the bits back to registers by the synthesized flop names. It fails
+on a chain whose bits do not come through after exactly its flop count, on
+a register of the trace that does not read zero (the multiplier's and the
+adder's: what they read in the reference), and on any aligned 32-bit word
+of a register outside the key register that equals a 32-bit piece of d,
+k_e, either k or the shared secret. The key register is reported: it holds
+d by design (interface document, "Erasure"). Every register starts at zero
+in these runs, so only what a run left behind shows. ``make eco-scan-dump``
+runs it on the ECO's final netlist, as a step of ``make signoff``.
+
+On release 1.0's final netlist, with release 1.1's bench, it fails: data of
+the last operations is found in 62 registers of the trace, the low 64 bits
+of the signed MEASUREMENTS' nonce in the DRBG slice, and the low 64 bits of
+the shared secret in the assembler's ``pass_data``. On the ECO's netlist it
+passes (run 012).
+
+What it does not cover:
+
+* Only flops on the chains are read. The field memory and the other macros
+  are not scanned, and their erasure is checked by the testbench.
+* The word search finds a value only where a register holds it as plain
+  aligned 32-bit pieces. Values in Montgomery form, shifted, split between
+  registers or in carry-save form are caught only by the register rule, and
+  only in registers of the trace.
+* Its link models drive 0 on ``key_data`` and ``rng_data`` between beats,
+  which the erasure run does not.
+* The chains are read once, after the requests have ended. A scan entered
+  during a request sees whatever is in flight, which is out of the erasure's
+  scope.
+* The default run skips all ladder steps but one, so its scalars and secret
+  are not valid ones, although the registers it leaves behind are those of
+  the same final operations. The full-length run with the vault's key was
+  run by hand (run 012).
+
