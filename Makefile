@@ -339,9 +339,10 @@ eco-final-clock-slew: $(ECO_FINAL_DEF)
 	LAYOUT_DEF=$(ECO_FINAL_DEF) SIGNOFF_DIR=build/signoff/spdm_top_eco CLOCK_SLEW_REPORTS=$(ECO_FLOW)/reports \
 	  bash scripts/own_check.sh clock_slew $(OPENROAD) scripts/check_clock_slew.tcl
 
-# CI: the function and model checks, then the flow through placement with its proof and checks
+# CI: the function and model checks, then the flow through placement with its proof and checks, and the
+# erasure ECO's register trace and the bench's erasure run on the patched RTL
 CI_STEPS := lock function model formal reset-random place check-abstract equivalence signoff-early check-floorplan check-multiplier \
-	check-slvt xprop
+	check-slvt xprop eco-secret-list eco-erasure
 
 ci:
 	@for step in $(CI_STEPS); do \

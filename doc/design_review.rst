@@ -60,8 +60,8 @@ script that covers each finding.
      - serious
      - After the signature the transcript is sent again with kind VERIFY,
        and the key schedule returns the value as the next six digest beats.
-     - ``test=exchange`` (a whole KEY_EXCHANGE_RSP with ResponderVerifyData),
-       ``make test-long``
+     - ``test=exchange`` (a whole KEY_EXCHANGE_RSP with ResponderVerifyData;
+       in release 1.1's bench ``test=erasure`` plays it), ``make test-long``
    * - R6
      - After a signed response, d·R mod n, k⁻¹, e and r sit in slots, and
        any ring master can read them.
@@ -121,7 +121,7 @@ script that covers each finding.
      - In the debug state, DOE requests run with a ring-loaded test key,
        and every ladder and exponentiation loop starts at a step set over
        the ring. The model does the same.
-     - ``test=debug``, ``test=exchange``
+     - ``test=debug``, ``test=exchange`` (release 1.1: ``test=erasure``)
    * - S2
      - After power-on the block discards the first digest up to its
        ``last`` and waits forever; the first key is lost too; the DRBG link
