@@ -20,3 +20,4 @@ element_count,synthesis at 3 multiplier elements,n/a,n/a,n/a,n/a,n/a,n/a,element
 009_closing_signoff,whole sign-off from a clean clone (SIGNOFF PASS),+44.4,0,+8.5,0,0,12375.7,009_closing_signoff.rst
 010_release,release 1.0 from a clean clone (SIGNOFF PASS with --release),+44.4,0,+8.5,0,0,12375.7,010_release.rst
 011_clock_slew_signoff_parasitics,release 1.0's layout: sign-off slack clocks and electrical and the clock-slew check on sign-off's parasitics,+44.4,0,+8.5,n/a,n/a,n/a,011_clock_slew_signoff_parasitics.rst
+012_erasure_eco,ECO on release 1.0's routed layout; make signoff of both configurations from a clean clone (SIGNOFF PASS both),+18.4,0,+8.5,0,0,12468.8,012_erasure_eco.rst
