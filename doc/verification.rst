@@ -311,6 +311,16 @@ against 26 and 18 before.
        four-state simulator in this revision (12.8 s, 5.6 s and 12.3 s).
        Other start steps are not checked.
 
+Release 1.1's mutant check (``signoff/spdm_top_eco.toml``, run 012) draws
+from the patched RTL with the same seed. Over all it leaves the same four
+survivors, 0, 3, 13 and 24, settled as above. In control logic it catches 18
+of 20. One survivor is mutant 98 above, numbered 97 in this draw. The other,
+110, is new to the draw: ``transfer_open`` of the ring link stuck at 0 in the
+branch that abandons a request accepted while the core is in reset. The
+ring link is the same in both releases, and release 1.0's draw did not pick
+this mutant. No test for it was added in release 1.1, and its effect was not
+worked out. It stays a survivor, listed in the release record.
+
 The proofs assume things that only the checks in the RTL hold, and those
 are checked in the bench's traffic, not proved. Where a mutant's effect
 was worked out, a copy of the RTL with the same change was simulated; the
