@@ -697,8 +697,12 @@ layout or netlist files than the views were written from. Sign-off records
 the digest of the GDS only when it runs a check that reads the GDS (DRC or
 LVS), so a run of the timing checks alone does not serve the hand-off.
 
-Since the ECO only changes logic inside the block, the two sets should
-differ as follows.
+What changes for the parent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 has the same ports, pins, outline and abstract as release 1.0,
+and its shift-mode SDC is the same file. ``make compare-views`` on the two
+sets of run 013 gave the following.
 
 .. list-table::
    :header-rows: 1
@@ -706,17 +710,37 @@ differ as follows.
 
    * - view
      - release 1.1 against 1.0
-   * - ``pins.rst``, ``spdm_top.lef``
-     - the same, since the pins, the outline and the layers in use are kept
+   * - ``pins.rst``, ``spdm_top.lef``, ``spdm_top_shift.sdc``
+     - the same (404 pins, none moved; 66 obstruction rectangles)
+   * - ``spdm_top_func.sdc``
+     - the same budgets, but every port delay names another reference
+       register (``u_pmul.u_mul.final_reduce[60]`` instead of
+       ``u_ctrl.u_keyin.key_value[161]``), since the mean clock arrival moved
+       by a fraction of a picosecond
    * - ``spdm_top.gds``, ``spdm_top.v``, the three SPEF files
-     - different wherever the ECO changed cells and wires
-   * - ``spdm_top_CORNER.lib``
-     - the same arcs, with values that move where the ECO touched the port
-       registers, the clock trees or their loads
-   * - ``spdm_top_func.sdc``, ``spdm_top_shift.sdc``
-     - the same, unless the ECO renamed a reference register of the budgets
-   * - ``timing/``, ``readback.txt``, ``manifest.json``
-     - the new sign-off's and read-back's figures
+     - different where the ECO changed cells and wires
+   * - ``spdm_top_slow.lib``
+     - the same arcs. Setup of ``key_valid`` up to 31.7 ps later, hold of
+       ``rng_data`` up to 23.5 ps easier, clock to output up to 20.2 ps
+       later (``sha_dig_ready``), clock tree paths 0.4 ps longer, pin
+       capacitance up to 0.37 fF more (``key_data``)
+   * - ``spdm_top_typical.lib``, ``spdm_top_fast.lib``
+     - the same arcs, with changes of the same kind, at most 23.1 and
+       16.9 ps
+
+The parent must therefore take the new timing views and time the key and
+DRBG links again: the slices' new clears sit behind ``key_valid`` and
+``rng_valid``, where the block's own setup margin at SS is now 18.4 ps.
+
+In behaviour, release 1.1 differs at the ports as follows.
+
+- After ``rst_n`` rises, the block erases for 285 cycles before it starts
+  a request or a ring job. STATUS bit 0 reads 1 in that time, and ring
+  jobs are refused.
+- An abort takes 182 cycles more, a signed MEASUREMENTS 180 and a
+  KEY_EXCHANGE 547 (control chapter, "Erasure").
+- The key and DRBG slices hold zero once a beat has moved on. The links'
+  handshake is unchanged.
 
 ``make compare-views`` runs ``scripts/compare_views.py`` on both sets once
 they exist. It prints for every view whether it is the same file, whether the
@@ -725,9 +749,7 @@ for each corner and each group of timing arcs (setup, hold, clock to output
 and its transition, clock tree path, pulse width and period, pin
 capacitance) the number of tables and the smallest and largest change of a
 value, 1.1 less 1.0, with the arc that changed most. ``--by-port`` splits
-the groups by port. Its table is meant for the integration notes of
-release 1.1, so that the parent sees which views it must take again and how
-far each corner's timing moved.
+the groups by port. The table above was read from its output.
 
 Known limitations
 -----------------

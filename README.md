@@ -8,8 +8,25 @@ It is hardened as one flat block, `spdm_top`, on ASAP7 at 1.0 GHz, with nine SRA
 
 ![Layout of spdm_top](doc/layout.png)
 
-The picture shows the final layout of runs 009 and 010: the L outline with the config-space notch
-(hatched), the nine macros (dark), and the cells coloured by unit.
+The picture shows the final layout of release 1.1 (run 013): the L outline with the
+config-space notch (hatched), the nine macros (dark), the cells coloured by unit as the legend
+names them, and the 1,276 cells of the erasure ECO in magenta.
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with the erasure ECO: once a request has ended, no register keeps
+a word of the private key's copies, a nonce, its inverse, the ephemeral key or the shared
+secret, apart from the key register itself (interface document, "Erasure"). Release 1.0's RTL,
+bench and scripts stay as they were, and `make` still rebuilds its database; the change is
+`eco/rtl.patch` and `eco/tb.patch` on copies, synthesized and applied by function to release
+1.0's routed database in the ECO stages (`make eco-layout`), with its own sign-off
+configuration, `signoff/spdm_top_eco.toml`. From a clean clone of the release commit,
+`make signoff` gave SIGNOFF PASS for both configurations with all of the project's own checks
+passing on both layouts, among them the bench's erasure run and a scan dump of the final
+netlist after a KEY_EXCHANGE and a signed MEASUREMENTS; `signoff run
+signoff/spdm_top_eco.toml --release` gave SIGNOFF PASS; and `make handoff-eco` wrote the
+hand-off set of the ECO's layout (`runs/013_release_1_1.rst`). The ECO kept every pin, the
+outline, the clock tree and the placement of every released cell.
 
 ## Release 1.0
 
@@ -27,54 +44,60 @@ What stays open is listed under Status below; nothing is in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the release run 010 (`runs/010_release.rst`) at commit f35e0c1, unless
-the row names another run. They equal those of run 009, the closing sign-off
-(`runs/009_closing_signoff.rst`), which holds the paths behind them. Timing rests on the SRAMs' typical-only views, derated, so every figure that
-touches a macro is an estimate.
+Figures are from the release run of 1.1, run 013 (`runs/013_release_1_1.rst`), on the ECO's
+layout, beside release 1.0's from run 010. Run 012 (`runs/012_erasure_eco.rst`) holds the
+ECO's paths and its before-and-after figures. Timing rests on the SRAMs' typical-only views,
+derated, so every figure that touches a macro is an estimate.
 
-| target (specification) | measured | run |
+| target (specification) | release 1.1, run 013 | release 1.0, run 010 |
 |---|---|---|
-| `clk` 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +44.4 ps (TT +158.9, FF +217.4), TNS 0 | 010 |
-| `ring_clk` 250 MHz, 120 ps setup uncertainty | met in every mode and corner | 010 |
-| scan shift 100 MHz | setup +695.3 ps at SS | 010 |
-| hold at FF, 10 ps uncertainty | +8.5 ps (SS +29.5, TT +16.5) | 010 |
-| port budgets from the mean clock arrival | met; port registers 12.1 ps from the mean, skew 19.5 ps | 010 |
-| slew: data 120 ps, clock paths 60 ps (specification's derivation) | 95.9 ps data, 49.1 ps on the clock trees at SS | 010, `scripts/check_clock_slew.tcl` |
-| about 50,000 placed cells, nine SRAM macros | 54,780 placed cells (41,595 synthesized, `scripts/count_cells.py`), nine macros | 010 |
-| multiplier issue interval, 170 cycles at 2 elements (340 element-cycles) | 166 cycles (332) for p and n | bench `test=modmul`, 010 |
-| scalar multiplication within 1.5 M cycles | 1,162,941 cycles, the same for every scalar | bench `test=workload`, 010 |
-| KEY_EXCHANGE within 5 ms | 3,566,677 cycles (3.57 ms) of point multiplication | bench `test=workload`, 010 |
-| ladder step, at most 3,400 cycles | 2,847 cycles for bit 0 and bit 1 | bench `test=ladder`, 010 |
-| no multiplier register over 24 loads | 21 at most | `scripts/check_multiplier.tcl`, 010 |
-| multiplier stage slacks within 80 ps | 50.8 ps spread | `scripts/check_multiplier.tcl`, 010 |
-| SLVT at most 32% of cells | 0.1% | `scripts/check_slvt.py`, 010 |
-| starting utilization 54% | 54.3% over the L (63.5% as laid out) | 010 |
-| L outline, 1.6:1 box, fixed at RTL freeze | 207.468 x 129.600 um die, notch clear on every layer | 010, `scripts/check_gds_notch.py` |
-| routing on M1 to M7, M8 and M9 for power | met; no router violation, no DRC marker beyond a stock block's | 010 |
-| static IR drop 3% per rail, 1.5 mW per SRAM | 2.74% VSS, 2.46% VDD (estimate: SRAM power from the specification) | 010 |
-| coverage 90% of lines and branches | 97.9% of lines, 95.9% of branches | 010 |
-| mutants 85% and 70% caught | 26 of 30 (86.7%), 19 of 20 in control logic (95%) | 010 |
-| sign-off at both corners, both modes | SIGNOFF PASS; own checks 7 passed, 0 failed | 010 |
+| `clk` 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +18.4 ps (TT +141.3, FF +204.2), TNS 0 | +44.4 ps (TT +158.9, FF +217.4) |
+| `ring_clk` 250 MHz, 120 ps setup uncertainty | met in every mode and corner | met |
+| scan shift 100 MHz | setup +695.2 ps at SS | +695.3 ps |
+| hold at FF, 10 ps uncertainty | +8.5 ps (SS +29.5, TT +16.5) | +8.5 ps |
+| port budgets from the mean clock arrival | met; port registers 12.3 ps from the mean | met, 12.1 ps |
+| slew: data 120 ps, clock paths 60 ps (specification's derivation) | 108.8 ps data, 49.2 ps on the clock trees at SS (sign-off's parasitics) | 95.9 ps, 49.1 ps (flow's parasitics) |
+| about 50,000 placed cells, nine SRAM macros | 55,843 placed cells (41,661 synthesized), nine macros | 54,780 (41,595) |
+| multiplier issue interval, 170 cycles at 2 elements (340 element-cycles) | 166 cycles (332) for p and n | 166 |
+| scalar multiplication within 1.5 M cycles | 1,162,941 cycles, the same for every scalar | 1,162,941 |
+| KEY_EXCHANGE within 5 ms | 3,567,009 cycles (3.57 ms) of point multiplication (bench estimate); 3,567,539 with WIPE and CLEAR measured | 3,566,677 |
+| ladder step, at most 3,400 cycles | 2,847 cycles for bit 0 and bit 1 | 2,847 |
+| no register of the trace keeps a secret after a request | erasure run 144 of 144, scan dump 106 of 106; the key register holds d by design | 93 and 67 checks fail |
+| no multiplier register over 24 loads | 21 at most | 21 |
+| multiplier stage slacks within 80 ps | 50.9 ps spread | 50.8 ps |
+| SLVT at most 32% of cells | 0.1% | 0.1% |
+| starting utilization 54% | 54.3% over the L, as release 1.0 | 54.3% (63.5% as laid out) |
+| L outline, 1.6:1 box, fixed at RTL freeze | 207.468 x 129.600 um die, pins, outline, clock tree and placement of release 1.0 kept | notch clear on every layer |
+| routing on M1 to M7, M8 and M9 for power | met; no router violation, no DRC marker beyond a stock block's | met |
+| static IR drop 3% per rail, 1.5 mW per SRAM | 2.74% (estimate: SRAM power from the specification) | 2.74% VSS, 2.46% VDD |
+| coverage 90% of lines and branches | 97.9% of lines, 95.9% of branches | 97.9%, 95.9% |
+| mutants 85% and 70% caught | 26 of 30 (86.7%), 18 of 20 in control logic (90%) | 26 of 30, 19 of 20 |
+| ECO: cells added within 1,350, none moved | 1,276 added, 213 removed, 0 moved, 2,986 nets rerouted | |
+| sign-off at both corners, both modes | SIGNOFF PASS for both configurations; own checks all passed | SIGNOFF PASS; 7 own checks |
 
 ## Status
 
-The design is signed off and released as 1.0. The RTL is frozen at commit 6babba0, with
-only its assertions changed since (gated on both resets, so that random-start runs are
-clean), and the outline at 207.468 x 129.600 um, which the specification's limits hold as
-a goal. `signoff/pending` is empty.
+The design is signed off and released as 1.1, the erasure ECO on release 1.0. The RTL of
+`rtl/` is release 1.0's, frozen at commit 6babba0 with only its assertions changed since
+(gated on both resets, so that random-start runs are clean); release 1.1's RTL is that with
+`eco/rtl.patch`. The outline is 207.468 x 129.600 um, which the specification's limits hold
+as a goal. `signoff/pending` is empty.
 
 Open or thin, as the records say:
 
-- The margins are small: hold at FF is +8.5 ps, on scan links between clock leaves
-  (`runs/009_closing_signoff.rst`, "The hold figure"), and the IR drop 2.74% against 3%.
+- The margins are small: setup at SS is +18.4 ps after the ECO, on the key slice's new
+  clear behind `key_valid`; hold at FF is +8.5 ps, on scan links between clock leaves
+  (`runs/009_closing_signoff.rst`, "The hold figure"); the IR drop is 2.74% against 3%.
 - The SRAMs have only typical timing and no power views of their own, so timing and drop
   figures that involve them are estimates.
 - The DRC deck is run on 55 of the die's 273 windows per run; the other windows of this
   layout were not checked.
 - Four mutants of the over-all draw survive the bench (26 of 30 caught). Three are settled
   by proofs on their units (`make formal`); the fourth, and the one surviving control
-  mutant, rest on assertions that every bench run exercises, which is weaker than a proof
-  (`doc/verification.rst`).
+  mutant of release 1.0's draw, rest on assertions that every bench run exercises, which is
+  weaker than a proof (`doc/verification.rst`). Release 1.1's draw of control mutants holds
+  a second survivor (18 of 20), in the ring link's handling of a request accepted while the
+  core is in reset; no test for it was added (`runs/013_release_1_1.rst`).
 - Run in four states from an unknown start, which no project check does, the bench's own
   check that control outputs are known fails in `test=reset_min` from two of three seeds:
   it gates the ring domain's `ring_out_valid` on the core reset alone, and that output is
@@ -83,8 +106,10 @@ Open or thin, as the records say:
 - The Liberty views read input hold about 7 to 16 ps better than flat timing
   (`doc/integration.rst`, read-back).
 - An abort waits for a running point-multiply program to end, up to about 1.24 ms.
-- Registers inside the add/subtract unit and the multiplier keep the last words they
-  worked on after erasure; only scan reaches them.
+- The key register holds d from its frame on and the scan chains reach it, so the parent
+  must keep scan access locked once a key has been loaded. The erasure also leaves the
+  window while `rst_n` is low and the 285 cycles after it, and up to two DRBG beats taken
+  ahead of the next draw (interface document, "Erasure").
 
 ## Building and testing
 
@@ -99,12 +124,14 @@ layout through detailed placement (stopping on an unconstrained endpoint, a cons
 that matches nothing, an illegal macro or an unconnected supply), the check of an
 abstract written from the placed database (`make check-abstract`), the equivalence proof
 of the placed netlist against the RTL, the sign-off command's early check on the placed
-DEF, the floorplan, scan, multiplier fanout and SLVT checks, and the four-state reset
-check. `.ci/run` calls it on a clean clone.
+DEF, the floorplan, scan, multiplier fanout and SLVT checks, the four-state reset
+check, and for release 1.1 the register trace of the patched RTL and the bench's erasure
+run with its register checks. `.ci/run` calls it on a clean clone.
 
-Other targets: `make signoff` (every stage from a clean checkout to GDS, the whole
-sign-off and the project's own seven checks; `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`), `make views` (GDS, LEF, Liberty and SPEF per corner, netlist and SDC
+Other targets: `make signoff` (every stage from a clean checkout to GDS for release 1.0 and
+the erasure ECO, the whole sign-off of both configurations and the project's own checks on
+both layouts; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), `make eco-layout` (the
+ECO alone), `make eco-unit-pmul` (the datapath's unit test on the patched RTL), `make views` (GDS, LEF, Liberty and SPEF per corner, netlist and SDC
 in `build/views/`, with the abstract checked), `make handoff` (the views with the sign-off
 command's timing reports, the Liberty read-back, the pin table, the GDS notch check and a
 manifest), `make views-eco` and `make handoff-eco` (the same set of the erasure ECO's
