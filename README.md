@@ -14,7 +14,7 @@ names them, and the 1,276 cells of the erasure ECO in magenta.
 
 ## Release 1.1
 
-Release 1.1 is release 1.0 with the erasure ECO: once a request has ended, no register keeps
+Release 1.1 is commit 904777b: release 1.0 with the erasure ECO. Once a request has ended, no register keeps
 a word of the private key's copies, a nonce, its inverse, the ephemeral key or the shared
 secret, apart from the key register itself (interface document, "Erasure"). Release 1.0's RTL,
 bench and scripts stay as they were, and `make` still rebuilds its database; the change is
