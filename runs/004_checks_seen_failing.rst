@@ -361,3 +361,36 @@ a sign-off of its timing and LVS under a scratch configuration named
 
 The GDS check has not passed on a GDS of the flow, so ``make handoff`` ends
 with a failure until the layout keeps its shapes out of the notch.
+
+Erasure checks
+--------------
+
+The checks of release 1.1's erasure were seen to fail on release 1.0's
+design, as runs 012 and 013 record: the bench's erasure run failed 93 of its
+144 checks on release 1.0's RTL, and the scan dump 67 of 106 on release
+1.0's final netlist, finding pieces of a nonce and of the shared secret.
+The other bad inputs were scratch copies, removed afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it reported
+   * - interface table (``make eco-secret-list``)
+     - ``doc/secret_registers.rst`` with the ladder bit's width changed
+     - ``doc/secret_registers.rst is not the table of the patched RTL``
+   * - register trace (``scripts/secret_registers.py``)
+     - a file list naming a file that does not exist
+     - the end of the elaboration log and ``elaboration failed``, exit 1
+   * - ECO placement (``flow/eco_netlist.tcl``, ``flow/eco_repair.tcl``)
+     - a released cell moved in a scratch session
+     - the stage failed on the moved cell
+   * - scan dump (``tests/scan_dump/check_dump.py``)
+     - chain 3's bits shifted by one, a cut dump, a secrets file without
+       k_e, a missing netlist or bench folder
+     - each failed the run (34 of 64 bits wrong for the shifted chain)
+   * - erasure run (``tests/erasure/checks.py``)
+     - a trace with an unreadable line, an empty trace, a trace without the
+       key register
+     - each stopped the script with its reason

@@ -71,7 +71,9 @@ def elaborate(file_list, folder):
     with open(log, "w") as handle:
         status = subprocess.run(["yosys", "-q", "-p", script], stdout=handle, stderr=subprocess.STDOUT)
     if status.returncode != 0:
-        sys.exit(f"secret_registers: elaboration failed, see {log}")
+        # the folder goes with the script, so the log's end is printed here
+        sys.stderr.write("".join(open(log).readlines()[-15:]))
+        sys.exit("secret_registers: elaboration failed")
     return json.load(open(netlist))["modules"]["spdm_top"]
 
 
