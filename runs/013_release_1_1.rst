@@ -93,9 +93,11 @@ Liberty views whose largest change at SS is the setup of ``key_valid``,
 31.7 ps later. The same comparison of the run 012 build gave the same
 output.
 
-The commits after 904777b change documents and records only: the picture,
-the verification chapter's note on the new mutant survivor, the README and
-the integration notes, and this record.
+The commits after 904777b change documents and records: the picture, the
+verification chapter's note on the new mutant survivor, the README, the
+integration notes and this record. One changes a script: the register
+trace now prints the end of its elaboration log when it fails, and its
+output on success is the same.
 
 Open in this release
 --------------------
