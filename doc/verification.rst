@@ -86,7 +86,10 @@ unknown value.
      - ``tests/unit/pmul/run.sh``
      - the microprogram ROM against the listing, lint, and every case of
        ``tests/cases/pmul/vectors.hex`` loaded through the access port, run
-       and compared word by word with the model's memory and status
+       and compared word by word with the model's memory and status. The
+       listing is release 1.1's, so the test runs on the patched RTL
+       (``make eco-unit-pmul``); on ``rtl/`` its ROM check fails at the
+       four words that WIPE changed
    * - Montgomery multiplier
      - ``tests/unit/mul/run.sh``
      - lint and the multiplications of ``tests/cases/mul/vectors.txt`` at
