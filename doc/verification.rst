@@ -89,7 +89,7 @@ unknown value.
        and compared word by word with the model's memory and status. The
        listing is release 1.1's, so the test runs on the patched RTL
        (``make eco-unit-pmul``); on ``rtl/`` its ROM check fails at the
-       six ROM words of the change and the WIPE label
+       six words of the change, the ROM's length and the WIPE label
    * - Montgomery multiplier
      - ``tests/unit/mul/run.sh``
      - lint and the multiplications of ``tests/cases/mul/vectors.txt`` at
