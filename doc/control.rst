@@ -294,13 +294,14 @@ secret once a request has ended. The interface document lists the
 registers that such a word can reach and what each holds after every way
 in which a request can end. This section gives the mechanism.
 
-The datapath's registers are erased by running zeros through them. CLEAR
-and SIGN end with the microprogram WIPE, a multiplication and an addition
-of the constant ZERO, which leaves every operand, pipeline and accumulator
-register of both units at zero (microprogram chapter, "Programs"). The
-control reaches those registers only through programs, so it erases them by
-running CLEAR or SIGN last, which it already did at the end of every
-request and every abort.
+The datapath's registers are erased by running zeros through them. CLEAR,
+POINT_CHECK and SIGN end with the microprogram WIPE, a multiplication and
+an addition of the constant ZERO, which leaves every operand, pipeline and
+accumulator register of both units at zero or at a fixed value of the
+datapath (microprogram chapter, "Programs"). The control reaches those
+registers only through programs, so it erases them by running one of these
+programs last, which it already did at the end of every request and every
+abort.
 
 The control's own copies are cleared where they are written.
 
@@ -327,9 +328,9 @@ The control's own copies are cleared where they are written.
 Clearing every listed register at its data input would have touched about
 4,200 flip-flops, most of them in the multiplier's pipeline, for a change
 that had to go into a routed layout. Running zeros through the existing
-datapath costs only the three ROM words of WIPE and two changed ROM words.
+datapath costs only the three ROM words of WIPE and three changed ROM words.
 Only the copies in the control, the assembler and the transcript store's
-slice, about 770 flip-flops, got a clear at their inputs, because no
+slice, about 790 flip-flops, got a clear at their inputs, because no
 program passes through them.
 
 The erasure adds cycles to every request that runs a program. A signed
