@@ -254,7 +254,8 @@ counts.
      - what is erased, and when
    * - a signed response (MEASUREMENTS, KEY_EXCHANGE_RSP)
      - Before ``doe_busy`` falls. SIGN has cleared S2 to S9 and run WIPE, so
-       the datapath's registers are zero. Only r and s remain, in S0 and S1.
+       the datapath's registers hold zero or WIPE's fixed values. Only r and
+       s remain, in S0 and S1.
        For KEY_EXCHANGE the control ran CLEAR after reading the shared
        secret, before the SIGN, and the assembler's and the transcript
        store's word registers returned to zero after the DHE message.

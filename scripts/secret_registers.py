@@ -177,7 +177,20 @@ def trace(top):
 
 
 # what a register holds once a request has ended, where it is not zero
+WIPE_VALUE = "the fixed value that WIPE leaves, the same after every request"
 HELD = {
+    "u_pmul.u_addsub.op_less": WIPE_VALUE,
+    "u_pmul.u_mul.g_element[e].u_pe.g_drop.st6_drop_carry": WIPE_VALUE,
+    "u_pmul.u_mul.g_element[e].u_pe.st3_sum": WIPE_VALUE,
+    "u_pmul.u_mul.g_element[e].u_pe.st4_sum": WIPE_VALUE,
+    "u_pmul.u_mul.g_element[e].u_pe.st5_carry": WIPE_VALUE,
+    "u_pmul.u_mul.g_element[e].u_pe.st5_sum": WIPE_VALUE,
+    "u_pmul.u_mul.g_element[e].u_pe.st6_carry": WIPE_VALUE,
+    "u_pmul.u_mul.g_element[e].u_pe.st6_sum": WIPE_VALUE,
+    "u_pmul.u_mul.stq1_value_copy[0]": WIPE_VALUE,
+    "u_pmul.u_mul.stq2_carry": WIPE_VALUE,
+    "u_pmul.u_mul.stq2_sum": WIPE_VALUE,
+    "u_pmul.u_mul.write_word": WIPE_VALUE,
     "u_ctrl.u_keyin.key_value": "the signing key d, from intake until the next key frame",
     "u_ctrl.u_rng_skid.main_data": "zero, or a DRBG beat taken ahead for the next draw",
     "u_ctrl.u_rng_skid.spare_data": "zero, or a DRBG beat taken ahead for the next draw",
