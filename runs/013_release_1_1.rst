@@ -95,9 +95,11 @@ output.
 
 The commits after 904777b change documents and records: the picture, the
 verification chapter's note on the new mutant survivor, the README, the
-integration notes and this record. One changes a script: the register
+integration notes and this record. Two change a script. The register
 trace now prints the end of its elaboration log when it fails, and its
-output on success is the same.
+table in the interface document names the twelve rows that hold WIPE's
+fixed values instead of calling them zero. Its list of registers, which the
+tests read, is the same.
 
 Open in this release
 --------------------
