@@ -315,8 +315,9 @@ eco-erasure: $(ECO_SECRETS)
 	SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh erasure bash tests/erasure/run.sh \
 	  $(ECO_DIR)/files.f $(ECO_DIR)/tb
 
-eco-scan-dump: $(ECO_FINAL_DEF) $(ECO_DIR)/files.f
-	bash scripts/own_check.sh scan_dump bash tests/scan_dump/run.sh $(ECO_NETLIST) $(ECO_DIR)/files.f $(ECO_DIR)/tb
+eco-scan-dump: $(ECO_FINAL_DEF) $(ECO_SECRETS)
+	SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh scan_dump bash tests/scan_dump/run.sh \
+	  $(ECO_NETLIST) $(ECO_DIR)/files.f $(ECO_DIR)/tb
 
 eco-final-floorplan: $(ECO_FINAL_DEF)
 	LAYOUT_DEF=$(ECO_FINAL_DEF) bash scripts/own_check.sh floorplan_scan $(OPENROAD) scripts/check_floorplan.tcl

@@ -34,14 +34,23 @@ for input in "$simulate" "$netlist" "$file_list" "$bench/bench.f"; do
   fi
 done
 
-# registers that a secret can reach, from the RTL of the file list
-registers=$out/secret_registers.txt
-rm -f "$registers"
-(cd "$root" && "$python" scripts/secret_registers.py "$file_list" "$registers") > "$out/secret_registers.log" 2>&1
-if [ ! -s "$registers" ]; then
-  tail -5 "$out/secret_registers.log"
-  record "register list from $file_list" 1
-  finish
+# Registers that a secret can reach: the trace that make has written (SECRET_REGISTERS), or else
+# one traced here from the RTL of the file list.
+if [ -n "${SECRET_REGISTERS:-}" ]; then
+  registers=$(realpath -ms "$SECRET_REGISTERS")
+  if [ ! -s "$registers" ]; then
+    record "register list $registers is missing or empty" 1
+    finish
+  fi
+else
+  registers=$out/secret_registers.txt
+  rm -f "$registers"
+  (cd "$root" && "$python" scripts/secret_registers.py "$file_list" "$registers") > "$out/secret_registers.log" 2>&1
+  if [ ! -s "$registers" ]; then
+    tail -5 "$out/secret_registers.log"
+    record "register list from $file_list" 1
+    finish
+  fi
 fi
 
 # Every chain is shifted out whole, then 64 shifts more, whose bits must be those shifted in.
