@@ -263,7 +263,9 @@ module spdm_ctrl (
     JOB_TEST_KEY,
     JOB_DEBUG,
     JOB_DEBUG_WAIT,
-    JOB_SEQUENCE
+    JOB_SEQUENCE,
+    RESET_CLEAR,
+    RESET_CLEAR_WAIT
   } state_t;
 
   typedef enum logic [2:0] {
@@ -620,7 +622,7 @@ module spdm_ctrl (
 
   // Every abort empties the slice. Beats taken on the link before the abort count as
   // consumed, so they must not come back in the next response.
-  spdm_skid #(.WIDTH(64)) u_rng_skid (
+  spdm_skid #(.WIDTH(64), .CLEAR_DATA(1'b1)) u_rng_skid (
     .clk       (clk),
     .rst_n     (rst_n),
     .flush     (abort_req),
@@ -676,6 +678,7 @@ module spdm_ctrl (
         pm_cmd_valid = ~abort_pending_now & (step_action == ACT_PM) & (phase == 2'd0);
       end
       ABORT_CLEAR,
+      RESET_CLEAR,
       JOB_DEBUG: begin
         pm_cmd_valid = 1'b1;
         pm_cmd_prog = PROG_CLEAR[3:0];
@@ -768,6 +771,7 @@ module spdm_ctrl (
       fm_wdata <= fm_go_data;
     end else if (fm_ack) begin
       fm_req <= 1'b0;
+      fm_wdata <= 64'd0;
     end
   end
 
@@ -775,9 +779,10 @@ module spdm_ctrl (
   // main state machine
   assign engine_idle = (state == IDLE) & ~program_running & ~lock_pending & ~request_active & ~abort_pending;
 
+  // A core reset can cut a program short, so the datapath and field memory are erased first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
+      state <= RESET_CLEAR;
       pc <= 7'd0;
       phase <= 2'd0;
       index <= 4'd0;
@@ -807,6 +812,7 @@ module spdm_ctrl (
 
       if (feed_valid && feed_ready) begin
         feed_valid <= 1'b0;
+        feed_data <= 64'd0;
       end
       if (await_low && !req_valid) begin
         await_low <= 1'b0;
@@ -860,6 +866,7 @@ module spdm_ctrl (
           if (abort_pending_now) begin
             asm_abort <= 1'b1;
             feed_valid <= 1'b0;
+            feed_data <= 64'd0;
             phase <= 2'd0;
             state <= ABORT_DRAIN;
           end else begin
@@ -1087,6 +1094,19 @@ module spdm_ctrl (
             request_active <= 1'b0;
             abort_done <= 1'b1;
             await_low <= 1'b1;
+            state <= IDLE;
+          end
+        end
+
+        // erasure after a core reset
+        RESET_CLEAR: begin
+          if (pm_cmd_ready) begin
+            state <= RESET_CLEAR_WAIT;
+          end
+        end
+
+        RESET_CLEAR_WAIT: begin
+          if (pm_done) begin
             state <= IDLE;
           end
         end

@@ -56,7 +56,7 @@ module spdm_ctrl_keyin (
   logic         key_nonzero;
 
   // port registers
-  spdm_skid #(.WIDTH(66)) u_skid (
+  spdm_skid #(.WIDTH(66), .CLEAR_DATA(1'b1)) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),
     .flush     (1'b0),

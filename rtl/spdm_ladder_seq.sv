@@ -122,6 +122,7 @@ module spdm_ladder_seq (
   localparam logic [7:0] L_SMUL = 8'd141;
   localparam logic [7:0] L_SMUL_LOOP = 8'd159;
   localparam logic [7:0] L_INVP = 8'd203;
+  localparam logic [7:0] L_WIPE = 8'd253;
 
   // encoders of the ROM table
   function automatic word_t encode(input logic [3:0] op, input logic [4:0] dst, input logic [4:0] a, input logic [4:0] b, input logic modulus, input logic [2:0] flag);
@@ -190,7 +191,7 @@ module spdm_ladder_seq (
       8'd008: rom_word = clr(S8);
       8'd009: rom_word = clr(S9);
       8'd010: rom_word = clr(SP);
-      8'd011: rom_word = stop();
+      8'd011: rom_word = call(L_WIPE, NONE);
       // POINT_CHECK
       8'd012: rom_word = cmp(S9, P, F_VALID_SET);
       8'd013: rom_word = cmp(S4, P, F_VALID_AND);
@@ -207,7 +208,7 @@ module spdm_ladder_seq (
       8'd024: rom_word = clr(S6);
       8'd025: rom_word = clr(S7);
       8'd026: rom_word = clr(S8);
-      8'd027: rom_word = stop();
+      8'd027: rom_word = call(L_WIPE, NONE);
       // KEYGEN
       8'd028: rom_word = call(L_SMUL, GXM);
       8'd029: rom_word = mul(S6, GXM, S1, MOD_P);
@@ -314,7 +315,7 @@ module spdm_ladder_seq (
       8'd128: rom_word = clr(S7);
       8'd129: rom_word = clr(S8);
       8'd130: rom_word = clr(S9);
-      8'd131: rom_word = stop();
+      8'd131: rom_word = call(L_WIPE, NONE);
       // LADDER
       8'd132: rom_word = call(L_SMUL_LOOP, S4);
       8'd133: rom_word = clr(S6);
@@ -442,6 +443,10 @@ module spdm_ladder_seq (
       8'd250: rom_word = mul(S2, S2, S2, MOD_P);
       8'd251: rom_word = mul(S2, S2, S1, MOD_P);
       8'd252: rom_word = ret();
+      // WIPE
+      8'd253: rom_word = mul(S8, ZERO, ZERO, MOD_P);
+      8'd254: rom_word = add(S8, ZERO, ZERO, MOD_P);
+      8'd255: rom_word = stop();
       default: rom_word = stop();
     endcase
   end
@@ -747,6 +752,8 @@ module spdm_ladder_seq (
     end
     if ((state == BIT_WAIT) & op_done) begin
       ladder_bit <= fetch_word[loop_position[5:0]];
+    end else if ((state == DRAIN) || !rst_n) begin
+      ladder_bit <= 1'b0;
     end
   end
 

@@ -260,9 +260,7 @@ module spdm_pmul #(
   end
 
   always_ff @(posedge clk) begin
-    if (fm_read_pending) begin
-      fm_rdata <= fram1_data;
-    end
+    fm_rdata <= fm_read_pending ? fram1_data : 64'd0;
   end
 
   // field memory ports

@@ -458,11 +458,14 @@ module spdm_rsp_asm (
   assign asm_cmd_ready = (state == IDLE) & ~asm_busy;
   assign asm_busy = (state != IDLE) | decoder_busy | tr_valid | pass_valid | word_valid;
 
-  // segment engine
+  // Segment engine. The word registers return to zero at the end of each segment and at an
+  // abort, since a DHE segment carries words of the shared secret.
   always_ff @(posedge clk) begin
     if (!rst_n || asm_abort) begin
       state <= IDLE;
       rsp_start <= 1'b0;
+      raw <= 64'd0;
+      piece <= 64'd0;
     end else begin
       rsp_start <= 1'b0;
       case (state)
@@ -532,6 +535,10 @@ module spdm_rsp_asm (
         DELIVER: begin
           if (sinks_free) begin
             state <= piece_last ? IDLE : ISSUE;
+            if (piece_last) begin
+              raw <= 64'd0;
+              piece <= 64'd0;
+            end
           end
         end
 
@@ -573,6 +580,7 @@ module spdm_rsp_asm (
       end
       if (pass_valid && pass_ready) begin
         pass_valid <= 1'b0;
+        pass_data <= 64'd0;
       end
       if (word_valid && (word_ready || asm_abort)) begin
         word_valid <= 1'b0;

@@ -1,6 +1,7 @@
 // Two-entry valid/ready register slice with in_ready and out_valid from flops
 module spdm_skid #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter bit CLEAR_DATA = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -41,13 +42,16 @@ module spdm_skid #(
     end
   end
 
-  // data
+  // Data. With CLEAR_DATA an entry holds zero once its beat has moved on, so a slice that
+  // carries key or nonce words keeps no copy of a beat after it has been used.
   always_ff @(posedge clk) begin
     if (advance) begin
-      main_data <= spare_valid ? spare_data : in_data;
+      main_data <= spare_valid ? spare_data : (CLEAR_DATA && !take ? '0 : in_data);
     end
     if (take && !advance) begin
       spare_data <= in_data;
+    end else if (CLEAR_DATA && advance) begin
+      spare_data <= '0;
     end
   end
 

@@ -548,7 +548,8 @@ module spdm_transcript (
   end
 
   spdm_skid #(
-    .WIDTH (71)
+    .WIDTH      (71),
+    .CLEAR_DATA (1'b1)
   ) u_msg_slice (
     .clk       (clk),
     .rst_n     (rst_n),
