@@ -13,7 +13,7 @@ FINAL_DEF := build/flow/final.def
 FINAL_NETLIST := build/flow/final.v
 FINAL_GDS := build/flow/final.gds
 VIEW_CORNERS := slow typical fast
-# hand-off set of one layout, release 1.0's unless views-eco or handoff-eco sets them
+# hand-off set of the layout
 VIEW_LAYOUT_DIR ?= build/flow
 VIEW_DATABASE ?= 11_final.odb
 VIEW_DIR ?= build/views
@@ -29,10 +29,9 @@ SIGNOFF_FLAGS ?=
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place layout views ci lock function signoff-early check-floorplan check-multiplier \
 	check-slvt checks xprop formal reset-random equivalence signoff signoff-run final-floorplan final-multiplier \
-	final-slvt final-xprop final-scan final-clock-slew cell-counts layout-picture test-long model clean \
-	check-abstract check-gds-notch handoff views-eco handoff-eco compare-views eco-sources eco-synth eco-layout \
-	eco-signoff-run eco-secret-list eco-erasure eco-scan-dump eco-final-floorplan eco-final-multiplier eco-final-slvt \
-	eco-final-xprop eco-final-scan eco-final-clock-slew eco-unit-pmul
+	final-slvt final-xprop final-scan final-clock-slew final-scan-dump final-scan-dump-vault cell-counts \
+	layout-picture test-long model clean check-abstract check-gds-notch handoff compare-views secret-list erasure \
+	unit-pmul release-1.1 views-1.1
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -118,23 +117,6 @@ handoff: views
 	python3 scripts/handoff_manifest.py
 	python3 scripts/check_gds_notch.py $(VIEW_DIR)/spdm_top.gds
 
-# The ECO keeps release 1.0's pins, so its set is checked against doc/pins.rst as well.
-# Its final database is 11_final.odb or final.odb, whichever is there when the views start. A wrong
-# pick stops the abstract session, whose database must give back the signed-off DEF.
-ECO_FLOW_DIR := build/eco/flow
-ECO_DATABASE ?= $(if $(wildcard $(ECO_FLOW_DIR)/11_final.odb),11_final.odb,final.odb)
-ECO_SIGNOFF_CONFIG ?= signoff/spdm_top_eco.toml
-ECO_VIEW_SETTINGS = VIEW_LAYOUT_DIR=$(ECO_FLOW_DIR) VIEW_DATABASE=$(ECO_DATABASE) \
-	VIEW_DIR=build/eco/views VIEW_SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
-	VIEW_SIGNOFF_DIR=build/signoff/spdm_top_eco VIEW_SYNTH_NETLIST=build/eco/synth/spdm_top.v
-
-views-eco handoff-eco: $(ECO_FLOW_DIR)/final.gds
-	$(MAKE) --no-print-directory $(@:-eco=) $(ECO_VIEW_SETTINGS)
-
-# two hand-off sets side by side: pins, abstract and each corner's timing view
-compare-views:
-	python3 scripts/compare_views.py build/views build/eco/views
-
 # equivalence of the placed netlist with the RTL
 equivalence: $(PLACED_DEF)
 	$(PROVE_EQUIVALENCE) build/flow/6_place.v build/synth/stages
@@ -147,7 +129,7 @@ lock:
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-signoff-early: $(PLACED_DEF)
+signoff-early: $(PLACED_DEF) $(RELEASE_1_1_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
 
 # the project's own checks
@@ -173,11 +155,9 @@ formal:
 reset-random:
 	bash scripts/own_check.sh reset_random bash tests/reset_random/run.sh
 
-# sign-off of both final layouts, release 1.0's and the erasure ECO's: the command, then the project's
-# own checks on each, all run before the verdict
+# sign-off of the layout: the command, then the project's own checks, all run before the verdict
 SIGNOFF_STEPS := signoff-run final-floorplan final-multiplier final-slvt final-xprop final-scan final-clock-slew \
-	eco-signoff-run eco-secret-list eco-erasure eco-final-floorplan eco-final-multiplier eco-final-slvt \
-	eco-final-xprop eco-final-scan eco-final-clock-slew eco-scan-dump
+	secret-list erasure final-scan-dump
 
 signoff:
 	@failed=""; \
@@ -190,7 +170,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: $(words $(SIGNOFF_STEPS)) passed, 0 failed"
 
-signoff-run: $(FINAL_GDS)
+signoff-run: $(FINAL_GDS) $(RELEASE_1_1_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 final-floorplan: $(FINAL_DEF)
@@ -221,129 +201,63 @@ cell-counts: build/synth/spdm_top.v
 layout-picture: $(FINAL_DEF)
 	python3 scripts/layout_picture.py $(FINAL_DEF) doc/layout.png
 
-# release 1.1: the erasure change, as patches on a copy of the RTL and bench and an ECO on the routed
-# database of release 1.0
-ECO_DIR := build/eco
-ECO_FLOW := $(ECO_DIR)/flow
-ECO_PATCHES := eco/rtl.patch eco/tb.patch $(wildcard eco/design.patch)
-ECO_FINAL_DEF := $(ECO_FLOW)/final.def
-ECO_FINAL_GDS := $(ECO_FLOW)/final.gds
+# the registers that a secret can reach, traced in the RTL; the interface document's table
+SECRETS := build/secret_registers.txt
 
-eco-sources: $(ECO_DIR)/files.f $(ECO_DIR)/design.json
+$(SECRETS): $(RTL) rtl/files.f scripts/secret_registers.py
+	mkdir -p build
+	python3 scripts/secret_registers.py rtl/files.f $@ build/secret_registers.rst
 
-eco-synth: $(ECO_DIR)/synth/spdm_top.v
-
-eco-layout: $(ECO_FINAL_GDS) $(ECO_DIR)/design.json
-
-$(ECO_DIR)/files.f: $(RTL) rtl/files.f $(wildcard tb/*) eco/rtl.patch eco/tb.patch
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
-	mkdir -p $(ECO_DIR)
-	cp -r rtl tb $(ECO_DIR)/
-	patch -p1 -F0 -N --batch --no-backup-if-mismatch -d $(ECO_DIR) < eco/rtl.patch
-	patch -p1 -F0 -N --batch --no-backup-if-mismatch -d $(ECO_DIR) < eco/tb.patch
-	sed 's|^rtl/|$(ECO_DIR)/rtl/|' rtl/files.f > $@
-
-$(ECO_DIR)/design.json: design.json $(ECO_PATCHES) scripts/eco_design.py
-	mkdir -p $(ECO_DIR)
-	cp design.json $(ECO_DIR)/design.base.json
-	if [ -f eco/design.patch ]; then \
-	  patch -F0 -N --batch --no-backup-if-mismatch $(ECO_DIR)/design.base.json < eco/design.patch || exit 1; fi
-	python3 scripts/eco_design.py $(ECO_DIR)/design.base.json $(ECO_DIR) $@
-	rm $(ECO_DIR)/design.base.json
-
-$(ECO_DIR)/synth/spdm_top.v: $(ECO_DIR)/files.f $(SDC) tools/synth.tcl
-	mkdir -p $(ECO_DIR)/synth
-	$(call synthesize,$(ECO_DIR)/files.f,$(ECO_DIR)/synth)
-
-# the netlist change, found by function between the two syntheses
-$(ECO_DIR)/change.txt: build/synth/spdm_top.v $(ECO_DIR)/synth/spdm_top.v $(FINAL_DEF) scripts/eco_netlist.py
-	python3 scripts/eco_netlist.py build/synth/spdm_top.v $(ECO_DIR)/synth/spdm_top.v $(FINAL_NETLIST) $@ \
-	  $(ECO_DIR)/change_report.txt
-
-# ECO stages on the routed database of release 1.0, one database a stage
-ECO_SETTINGS := flow/eco_common.tcl $(FLOW_SETTINGS)
-
-$(ECO_FLOW)/1_netlist.odb: build/flow/11_final.odb $(ECO_DIR)/change.txt flow/eco_netlist.tcl scripts/eco_frozen.py \
-	$(ECO_SETTINGS)
-	mkdir -p $(ECO_FLOW)
-	$(call layout_stage_in,$(ECO_FLOW),eco_netlist)
-
-$(ECO_FLOW)/2_route.odb: $(ECO_FLOW)/1_netlist.odb flow/eco_route.tcl $(ECO_SETTINGS)
-	$(call layout_stage_in,$(ECO_FLOW),eco_route)
-
-$(ECO_FLOW)/3_repair.odb: $(ECO_FLOW)/2_route.odb flow/eco_repair.tcl $(ECO_SETTINGS)
-	$(call layout_stage_in,$(ECO_FLOW),eco_repair)
-
-$(ECO_FINAL_DEF): $(ECO_FLOW)/3_repair.odb flow/eco_finish.tcl $(ECO_SETTINGS)
-	$(call layout_stage_in,$(ECO_FLOW),eco_finish)
-
-$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) scripts/merge_gds.py
-	python3 scripts/merge_gds.py $(ECO_FINAL_DEF) $@ > $(ECO_FLOW)/merge_gds.log 2>&1 \
-	  || (tail -5 $(ECO_FLOW)/merge_gds.log; exit 1)
-	tail -1 $(ECO_FLOW)/merge_gds.log
-
-# the datapath's unit test on the patched RTL, in a copy of the folders it reads, since the
-# microprogram chapter's listing and cycle counts are release 1.1's
-eco-unit-pmul: $(ECO_DIR)/files.f eco/tests.patch
-	rm -rf $(ECO_DIR)/unit
-	mkdir -p $(ECO_DIR)/unit/tests/unit $(ECO_DIR)/unit/tests/cases
-	cp -r $(ECO_DIR)/rtl sim doc model $(ECO_DIR)/unit/
-	cp -r tests/unit/pmul $(ECO_DIR)/unit/tests/unit/
-	cp -r tests/cases/pmul $(ECO_DIR)/unit/tests/cases/
-	patch -p1 -F0 -N --batch --no-backup-if-mismatch -d $(ECO_DIR)/unit < eco/tests.patch
-	bash $(ECO_DIR)/unit/tests/unit/pmul/run.sh
-
-# the same for the erasure ECO's layout
-ECO_SIGNOFF_CONFIG ?= signoff/spdm_top_eco.toml
-ECO_NETLIST := $(ECO_FLOW)/final.v
-ECO_SECRETS := $(ECO_DIR)/secret_registers.txt
-
-eco-signoff-run: $(ECO_FINAL_GDS) $(ECO_DIR)/design.json
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-# the registers that a secret can reach, traced in the patched RTL; the interface document's table
-$(ECO_SECRETS): $(ECO_DIR)/files.f scripts/secret_registers.py
-	python3 scripts/secret_registers.py $(ECO_DIR)/files.f $@ $(ECO_DIR)/secret_registers.rst
-
-eco-secret-list: $(ECO_SECRETS)
-	cmp -s $(ECO_DIR)/secret_registers.rst doc/secret_registers.rst \
-	  || { echo "eco-secret-list: doc/secret_registers.rst is not the table of the patched RTL"; exit 1; }
-	echo "eco-secret-list: doc/secret_registers.rst is the table of the patched RTL"
+secret-list: $(SECRETS)
+	cmp -s build/secret_registers.rst doc/secret_registers.rst \
+	  || { echo "secret-list: doc/secret_registers.rst is not the table of the RTL"; exit 1; }
+	echo "secret-list: doc/secret_registers.rst is the table of the RTL"
 
 # the bench's erasure run with its register checks, and the scan chains read after two requests
-eco-erasure: $(ECO_SECRETS)
-	SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh erasure bash tests/erasure/run.sh \
-	  $(ECO_DIR)/files.f $(ECO_DIR)/tb
+erasure: $(SECRETS)
+	SECRET_REGISTERS=$(SECRETS) bash scripts/own_check.sh erasure bash tests/erasure/run.sh rtl/files.f tb
 
-eco-scan-dump: $(ECO_FINAL_DEF) $(ECO_SECRETS)
-	SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh scan_dump bash tests/scan_dump/run.sh \
-	  $(ECO_NETLIST) $(ECO_DIR)/files.f $(ECO_DIR)/tb
+final-scan-dump: $(FINAL_DEF) $(SECRETS)
+	SECRET_REGISTERS=$(SECRETS) bash scripts/own_check.sh scan_dump bash tests/scan_dump/run.sh \
+	  $(FINAL_NETLIST) rtl/files.f tb
 
-eco-final-floorplan: $(ECO_FINAL_DEF)
-	LAYOUT_DEF=$(ECO_FINAL_DEF) bash scripts/own_check.sh floorplan_scan $(OPENROAD) scripts/check_floorplan.tcl
+# the same with the vault's key and full-length ladders, for the release
+final-scan-dump-vault: $(FINAL_DEF) $(SECRETS)
+	SCAN_DUMP_VAULT=1 SECRET_REGISTERS=$(SECRETS) bash scripts/own_check.sh scan_dump_vault \
+	  bash tests/scan_dump/run.sh $(FINAL_NETLIST) rtl/files.f tb
 
-eco-final-multiplier: $(ECO_FINAL_DEF)
-	LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_SPEF=$(ECO_FLOW)/final.spef \
-	  bash scripts/own_check.sh multiplier_fanout_spread $(OPENROAD) scripts/check_multiplier.tcl
+# the datapath's unit test: microprogram listing, cycle counts and results
+unit-pmul:
+	bash tests/unit/pmul/run.sh
 
-eco-final-slvt: $(ECO_FINAL_DEF)
-	bash scripts/own_check.sh slvt_share python3 scripts/check_slvt.py $(ECO_NETLIST)
+# Release 1.1's final layout, built from its release commit in a worktree: the start of sign-off's
+# frozen check and of make compare-views. Its Makefile builds release 1.0 and then the ECO.
+RELEASE_1_1 := 904777b
+RELEASE_1_1_DIR := build/release_1_1
+RELEASE_1_1_DEF := $(RELEASE_1_1_DIR)/build/eco/flow/final.def
 
-eco-final-xprop: $(ECO_FINAL_DEF)
-	XPROP_FILE_LIST=$(ECO_DIR)/files.f bash scripts/own_check.sh reset_xprop bash tests/xprop/run.sh \
-	  $(ECO_DIR)/synth/spdm_top.v $(ECO_NETLIST)
+release-1.1: $(RELEASE_1_1_DEF)
 
-eco-final-scan: $(ECO_FINAL_DEF)
-	bash scripts/own_check.sh scan_shift bash tests/scan/run.sh $(ECO_NETLIST)
+$(RELEASE_1_1_DEF):
+	git worktree prune
+	[ -e $(RELEASE_1_1_DIR)/.git ] || git worktree add --force --detach $(RELEASE_1_1_DIR) $(RELEASE_1_1)
+	test "$$(git -C $(RELEASE_1_1_DIR) rev-parse --short=7 HEAD)" = $(RELEASE_1_1)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR) eco-layout > build/release_1_1.log 2>&1 \
+	  || { tail -30 build/release_1_1.log; exit 1; }
+	tail -1 build/release_1_1.log
 
-eco-final-clock-slew: $(ECO_FINAL_DEF)
-	LAYOUT_DEF=$(ECO_FINAL_DEF) SIGNOFF_DIR=build/signoff/spdm_top_eco CLOCK_SLEW_REPORTS=$(ECO_FLOW)/reports \
-	  bash scripts/own_check.sh clock_slew $(OPENROAD) scripts/check_clock_slew.tcl
+# release 1.1's hand-off views, beside this layout's
+views-1.1: $(RELEASE_1_1_DEF)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR) views-eco > build/release_1_1_views.log 2>&1 \
+	  || { tail -30 build/release_1_1_views.log; exit 1; }
 
-# CI: the function and model checks, then the flow through placement with its proof and checks, and the
-# erasure ECO's register trace and the bench's erasure run on the patched RTL
-CI_STEPS := lock function model formal reset-random place check-abstract equivalence signoff-early check-floorplan check-multiplier \
-	check-slvt xprop eco-secret-list eco-erasure
+compare-views: views-1.1
+	python3 scripts/compare_views.py $(RELEASE_1_1_DIR)/build/eco/views build/views
+
+# CI: the function and model checks, then the flow through placement with its proof and checks, the
+# register trace and the bench's erasure run
+CI_STEPS := lock function model unit-pmul formal reset-random place check-abstract equivalence signoff-early \
+	check-floorplan check-multiplier check-slvt xprop secret-list erasure
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -361,4 +275,4 @@ model:
 	bash tests/model/run.sh
 
 clean:
-	rm -rf build/synth build/flow build/equivalence build/signoff build/views build/formal build/reset_random build/eco
+	rm -rf build/synth build/flow build/equivalence build/signoff build/views build/formal build/reset_random build/secret_registers.*

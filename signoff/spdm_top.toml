@@ -1,4 +1,4 @@
-# Sign-off configuration of spdm_top: the implementation's files, modes, macros and crossings
+# Sign-off configuration of spdm_top release 2.0: the implementation's files, modes, macros and crossings
 include = "signoff/spdm_top.limits.toml"
 design = "design.json"
 
@@ -6,6 +6,12 @@ design = "design.json"
 synth = "build/synth/spdm_top.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
+
+# Release 2.0 is laid out again, and the parent keeps release 1.1's floorplan.
+[frozen]
+start = "build/release_1_1/build/eco/flow/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the parent places the block by release 1.1's pins, pin order and outline"
 
 # modes
 [[mode]]
