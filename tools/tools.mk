@@ -8,7 +8,7 @@ synthesize = gatesyn --run-record $(2)/run.json tools/synth.tcl $(1) $(2) > $(2)
 SYNTHESIZE = $(call synthesize,$(FILE_LIST),build/synth)
 
 # layout stage NAME: flow/NAME.tcl, ended by the checks of tools/hooks/stage_checks.tcl; layout_stage_in
-# takes the result folder first (build/eco/flow for the ECO stages)
+# takes the result folder first
 # DRT-9890: the kit's technology LEF gives M5 and Pad density limits without a window step, which
 # the router reports as an error and then leaves to the DRC deck.
 # Each stage's wall time is appended to stage_times.txt in its result folder.

@@ -2,8 +2,7 @@
 # (a constraint that matches nothing), an unconstrained endpoint, an illegal placement or macro,
 # or a supply pin off the grid. Between the scan swap and the stitch the SI pins float, and until
 # legalization the cells are off the rails, so those stages check only what holds then. From the clock
-# tree on, the session has two corners, and the checks' own commands name none (STA-1556). The ECO's first
-# stage leaves the changed nets with global routes only, so it checks placement and supplies alone.
+# tree on, the session has two corners, and the checks' own commands name none (STA-1556).
 switch -- $stage {
   floorplan { check_run {clocked timed} }
   pdn { check_run {power_grid} }
@@ -16,9 +15,5 @@ switch -- $stage {
   detail_route { check_run -allow STA-1556 {placement power_grid routed route_violations antennas clocked timed} }
   eco { check_run -allow STA-1556 {placement power_grid routed route_violations antennas clocked timed} }
   finish { check_run -allow STA-1556 {placement power_grid routed route_violations antennas clocked timed} }
-  eco_netlist { check_run {placement power_grid} }
-  eco_route { check_run -allow STA-1556 {placement power_grid routed route_violations antennas clocked timed} }
-  eco_repair { check_run -allow STA-1556 {placement power_grid routed route_violations antennas clocked timed} }
-  eco_finish { check_run -allow STA-1556 {placement power_grid routed route_violations antennas clocked timed} }
   default { error "stage_checks: unknown stage $stage" }
 }
