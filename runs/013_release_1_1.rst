@@ -112,3 +112,17 @@ items are those of the README's status list: the setup margin of 18.4 ps on
 the key slice's clear, hold of 8.5 ps at FF, the key register's exposure to
 scan, the DRC deck's 55 of 273 windows, and the SRAM figures, which are
 estimates.
+
+Weakness of this sign-off
+-------------------------
+
+The ECO configuration's ``[frozen]`` exceptions for the 213 removed cells
+came from a file that the ECO's first stage wrote, and the frozen check then
+judged that same stage. Any cell that the stage removed was excepted, so a
+wrong removal could not have failed the check. The equivalence and ``rtl``
+checks still compared the ECO's netlist with the patched RTL and passed, so
+a removal that changed the function would have failed there, but the frozen
+check itself added nothing on removals. A later ECO commits its expected
+change (cells added and removed) as a file read before the stage runs,
+fails when the computed change differs from it, and bounds ``cells_removed``
+as a goal.

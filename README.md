@@ -27,6 +27,9 @@ netlist after a KEY_EXCHANGE and a signed MEASUREMENTS; `signoff run
 signoff/spdm_top_eco.toml --release` gave SIGNOFF PASS; and `make handoff-eco` wrote the
 hand-off set of the ECO's layout (`runs/013_release_1_1.rst`). The ECO kept every pin, the
 outline, the clock tree and the placement of every released cell.
+One weakness of that sign-off: the frozen check's exceptions for the 213 removed cells were
+written by the ECO stage that the check judged, so a wrong removal could not have failed it. Only
+the equivalence and `rtl` checks stood behind the removals (`runs/013_release_1_1.rst`).
 
 ## Release 1.0
 
