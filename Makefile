@@ -129,7 +129,7 @@ lock:
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-signoff-early: $(PLACED_DEF) $(RELEASE_1_1_DEF)
+signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
 
 # the project's own checks
@@ -231,7 +231,8 @@ unit-pmul:
 	bash tests/unit/pmul/run.sh
 
 # Release 1.1's final layout, built from its release commit in a worktree: the start of sign-off's
-# frozen check and of make compare-views. Its Makefile builds release 1.0 and then the ECO.
+# frozen check and of make compare-views. Its Makefile builds release 1.0 and then the ECO; its eco-layout
+# target alone has no rule for release 1.0's final database, so layout is named first.
 RELEASE_1_1 := 904777b
 RELEASE_1_1_DIR := build/release_1_1
 RELEASE_1_1_DEF := $(RELEASE_1_1_DIR)/build/eco/flow/final.def
@@ -242,7 +243,7 @@ $(RELEASE_1_1_DEF):
 	git worktree prune
 	[ -e $(RELEASE_1_1_DIR)/.git ] || git worktree add --force --detach $(RELEASE_1_1_DIR) $(RELEASE_1_1)
 	test "$$(git -C $(RELEASE_1_1_DIR) rev-parse --short=7 HEAD)" = $(RELEASE_1_1)
-	$(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR) eco-layout > build/release_1_1.log 2>&1 \
+	$(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR) layout eco-layout > build/release_1_1.log 2>&1 \
 	  || { tail -30 build/release_1_1.log; exit 1; }
 	tail -1 build/release_1_1.log
 
