@@ -31,7 +31,7 @@ SIGNOFF_FLAGS ?=
 	check-slvt checks xprop formal reset-random equivalence signoff signoff-run final-floorplan final-multiplier \
 	final-slvt final-xprop final-scan final-clock-slew final-scan-dump final-scan-dump-vault cell-counts \
 	layout-picture test-long model clean check-abstract check-gds-notch handoff compare-views secret-list erasure \
-	unit-pmul release-1.1 views-1.1
+	unit-pmul release-1.1 views-1.1 release
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -229,6 +229,13 @@ final-scan-dump-vault: $(FINAL_DEF) $(SECRETS)
 # the datapath's unit test: microprogram listing, cycle counts and results
 unit-pmul:
 	bash tests/unit/pmul/run.sh
+
+# the release, after make signoff on the same build: the release bars in a folder of their own, the
+# full-length scan dump and the hand-off set
+release: $(FINAL_GDS) $(RELEASE_1_1_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
+	$(MAKE) --no-print-directory final-scan-dump-vault
+	$(MAKE) --no-print-directory handoff
 
 # Release 1.1's final layout, built from its release commit in a worktree: the start of sign-off's
 # frozen check and of make compare-views. Its Makefile builds release 1.0 and then the ECO; its eco-layout
