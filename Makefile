@@ -31,7 +31,7 @@ SIGNOFF_FLAGS ?=
 	check-slvt checks xprop formal reset-random equivalence signoff signoff-run final-floorplan final-multiplier \
 	final-slvt final-xprop final-scan final-clock-slew final-scan-dump final-scan-dump-vault cell-counts \
 	layout-picture test-long model clean check-abstract check-gds-notch handoff compare-views secret-list erasure \
-	unit-pmul release-1.1 views-1.1 release
+	unit-pmul release-1.1 views-1.1 release tool-commands
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -266,6 +266,9 @@ compare-views: views-1.1
 # register trace and the bench's erasure run
 CI_STEPS := lock function model unit-pmul formal reset-random place check-abstract equivalence signoff-early \
 	check-floorplan check-multiplier check-slvt xprop secret-list erasure
+
+tool-commands:
+	@echo $(TOOL_COMMANDS)
 
 ci:
 	@for step in $(CI_STEPS); do \

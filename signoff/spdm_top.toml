@@ -96,3 +96,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 workload = "test=workload"
 
+
+# release 1.0's erasure behaviour, which the erasure run must fail
+[[fault]]
+patch = "tests/faults/erasure_release_1_0.patch"
+command = "make erasure"
+says = "FAIL  rst_n in KEYGEN / u_pmul.u_seq"

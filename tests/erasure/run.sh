@@ -1,17 +1,17 @@
 #!/usr/bin/env bash
 # Bench run +test=erasure with the register checks of the secret trace:
 #   bash tests/erasure/run.sh [FILE_LIST] [BENCH_DIR]
-# FILE_LIST and BENCH_DIR default to the patched copy, build/eco/files.f and build/eco/tb.
-# SECRET_REGISTERS names the trace (build/eco/secret_registers.txt).
+# FILE_LIST and BENCH_DIR default to rtl/files.f and tb.
+# SECRET_REGISTERS names the trace (build/secret_registers.txt).
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 source tests/tally.sh
 
-file_list=${1:-build/eco/files.f}
-bench=${2:-build/eco/tb}
-secrets=${SECRET_REGISTERS:-build/eco/secret_registers.txt}
+file_list=${1:-rtl/files.f}
+bench=${2:-tb}
+secrets=${SECRET_REGISTERS:-build/secret_registers.txt}
 
 missing=0
 for path in "$file_list" "$bench/bench.f" "$bench/spdm_tb_erasure.svh" "$secrets"; do
@@ -21,13 +21,13 @@ for path in "$file_list" "$bench/bench.f" "$bench/spdm_tb_erasure.svh" "$secrets
   fi
 done
 if [ ! -f "$secrets" ]; then
-  echo "the trace comes from: python3 scripts/secret_registers.py build/eco/files.f $secrets"
+  echo "the trace comes from: python3 scripts/secret_registers.py $file_list $secrets"
 fi
 if [ "$missing" -ne 0 ]; then
   exit 1
 fi
 
-# a build folder for each file list, so the patched and unpatched builds stay apart
+# a build folder for each file list, so that builds of other sources stay apart
 out=build/erasure/$(echo "$file_list" | sed 's#[/.]#_#g')
 mkdir -p "$out"
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Scan dump after a request: run.sh NETLIST [FILE_LIST] [BENCH_DIR], by default on the ECO's layout
+# Scan dump after a request: run.sh [NETLIST] [FILE_LIST] [BENCH_DIR], by default on the final layout
 # SCAN_DUMP_VAULT=1 runs the requests at full length with the vault's key instead of from the
 # debug state, which takes minutes rather than seconds.
 set -u
@@ -17,12 +17,12 @@ if [ "${SCAN_DUMP_VAULT:-0}" = 1 ]; then
 fi
 
 if [ $# -gt 3 ]; then
-  echo "usage: run.sh NETLIST [FILE_LIST] [BENCH_DIR]" >&2
+  echo "usage: run.sh [NETLIST] [FILE_LIST] [BENCH_DIR]" >&2
   exit 2
 fi
-netlist=$(realpath -ms "${1:-$root/build/eco/flow/final.v}")
-file_list=$(realpath -ms "${2:-$root/build/eco/files.f}")
-bench=$(realpath -ms "${3:-$root/build/eco/tb}")
+netlist=$(realpath -ms "${1:-$root/build/flow/final.v}")
+file_list=$(realpath -ms "${2:-$root/rtl/files.f}")
+bench=$(realpath -ms "${3:-$root/tb}")
 
 mkdir -p "$out"
 source "$root/tests/tally.sh" || exit 1
