@@ -29,3 +29,6 @@ PROVE_EQUIVALENCE = FILE_LIST=$(FILE_LIST) bash tools/equivalence.sh
 
 # simulator: four-state and scan runs
 SIMULATE = bash tools/simulate.sh
+
+# the commands of these tools, which CI looks for before it starts
+TOOL_COMMANDS := gatesyn laypnr eqcheck poppy
