@@ -289,7 +289,7 @@ table says c+4 and c+290.
 Erasure
 -------
 
-In release 1.1 no register keeps a word of d, k, k⁻¹, k_e or the shared
+Since release 1.1 no register keeps a word of d, k, k⁻¹, k_e or the shared
 secret once a request has ended. The interface document lists the
 registers that such a word can reach and what each holds after every way
 in which a request can end. This section gives the mechanism.

@@ -161,8 +161,9 @@ changed chapters alone (control, microprograms, interface and the register
 list). The review worked aborts in the last cycle of a program, resets
 during the clearing, requests and ring jobs that arrive while it runs, and
 a scan read in the first cycle after it. The findings E1 to E10 follow.
-``make erasure`` runs the bench's erasure run with its register checks, and
-``make scan-dump`` the scan read of the final netlist.
+``make erasure`` runs the bench's erasure run with its register checks on
+the RTL of ``rtl/``, and ``make final-scan-dump`` the scan read of the final
+netlist.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +184,8 @@ a scan read in the first cycle after it. The findings E1 to E10 follow.
      - ``raw`` and ``piece`` return to zero at the end of each segment and
        at an abort, ``pass_data`` when taken, and the message slice clears
        used entries. The register trace follows that path.
-     - ``make erasure`` (aborts around the DHE message), ``make scan-dump``
+     - ``make erasure`` (aborts around the DHE message), ``make
+       final-scan-dump``
    * - E2
      - DEBUG_ENTER only marks the vault key as not loaded, so d stays in the
        key register, and the key slice can fill with two beats of a frame

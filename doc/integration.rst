@@ -16,7 +16,9 @@ figures here come from run 009, the closing sign-off (run record "Closing
 sign-off"), or from ``make views`` and ``make handoff`` on run 009's build,
 as each section says. Release 1.0 (run record "Release 1.0") rebuilt the
 same layout from a clean clone, byte for byte in its DEF, and its sign-off
-and read-back gave the same figures.
+and read-back gave the same figures. Release 2.0, a new layout of release
+1.1's RTL, is not signed off yet, so every figure here is of release 1.0's
+or 1.1's layout (section Changes from release 1.1).
 
 Outline and notch
 -----------------
@@ -678,31 +680,76 @@ writes the abstract also fails unless the final database, written out again
 as DEF, equals the signed-off DEF byte for byte, so every view comes from the
 layout that sign-off judged. Files that sign-off read and the views do not,
 such as the testbench, are listed in the manifest when they have changed
-since.
+since. The manifest also fails when sign-off's report is not the run of the
+configuration given, or when that configuration signs off other layout or
+netlist files than the views were written from. Sign-off records the digest
+of the GDS only when it runs a check that reads the GDS (DRC or LVS), so a
+run of the timing checks alone does not serve the hand-off.
 
-Hand-off set of the erasure ECO
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+``make release`` writes this set for release 2.0, after ``make signoff`` on
+the same build: it runs the release bars into ``build/signoff/release``, then
+the full-length scan dump, then ``make handoff``.
 
-Release 1.1 is release 1.0's routed database with the erasure ECO applied.
-``make views-eco`` and ``make handoff-eco`` build its set in
-``build/eco/views`` in the same steps, from the ECO's layout in
-``build/eco/flow``, its synthesized netlist ``build/eco/synth/spdm_top.v`` and
-its own sign-off (``signoff/spdm_top_eco.toml``, reported in
-``build/signoff/spdm_top_eco``). The abstract check, the Liberty read-back,
-the GDS notch check and the manifest run as for release 1.0. The ECO moves no
-pin, so ``make handoff-eco`` compares its pin table with the one above, which
-is release 1.0's. The manifest also fails when sign-off's report is not the
-run of the configuration given, or when that configuration signs off other
-layout or netlist files than the views were written from. Sign-off records
-the digest of the GDS only when it runs a check that reads the GDS (DRC or
-LVS), so a run of the timing checks alone does not serve the hand-off.
-
-What changes for the parent
+Hand-off set of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Release 1.1 is release 1.0's routed database with the erasure ECO applied.
+At its commit, 904777b, ``make views-eco`` and ``make handoff-eco`` built its
+set in ``build/eco/views`` in the same steps, from the ECO's layout, its
+synthesized netlist and its own sign-off configuration. The ECO moved no
+pin, so its pin table was compared with the one above, which is release
+1.0's. The ECO's stages and configuration are at that commit only.
+
+``make views-1.1`` builds release 1.1's set again in the worktree that
+``make release-1.1`` checks out at 904777b, with that commit's own targets.
+The set lands in ``build/release_1_1/build/eco/views``, beside release 2.0's
+in ``build/views``.
+
+Changes from release 1.1
+------------------------
+
+Release 2.0 lays out release 1.1's RTL again, with no change of function,
+so the ports, the registers and the behaviour at the ports are those of
+release 1.1 (next section and interface document). What the parent places
+changes as follows.
+
+- The pins, their order along each edge and the outline are release 1.1's.
+  Sign-off's frozen check compares them with release 1.1's final DEF, which
+  ``make release-1.1`` rebuilds from its commit, and ``make handoff``
+  compares the pin table with the one in section Pins. Whether the abstract
+  is the same file as release 1.1's is shown by ``make compare-views``.
+- The placement and the clock trees are new, so the netlist, the SPEF files
+  and every timing view change. The port budgets are the same, but the
+  functional SDC can name other reference registers for them, since the
+  mean clock arrival moves.
+- The scan chains are stitched again after the clock tree, so that each
+  link from a flop's QN to the next flop's SI stays within one clock leaf.
+  The chains keep their ports and their clocks, and the order of the flops
+  along them follows the new placement and the leaves. The chain lengths in
+  section Scan are release 1.1's.
+- The block holds a pool of spare cells for later metal-only changes. The
+  spares are placed cells whose inputs are tied and whose outputs drive
+  nothing.
+
+The parent must therefore take the new netlist, SPEF and timing views and
+time the block again.
+
+``make compare-views`` shows what changed between the two sets. It runs
+``scripts/compare_views.py`` on release 1.1's set and release 2.0's,
+building release 1.1's first with ``make views-1.1``. It prints for every
+view whether it is the same file, whether the abstract's size, pins and
+obstructions and the pin table are the same, and for each corner and each
+group of timing arcs (setup, hold, clock to output and its transition, clock
+tree path, pulse width and period, pin capacitance) the number of tables and
+the smallest and largest change of a value, new less old, with the arc that
+changed most. ``--by-port`` splits the groups by port.
+
+Changes from release 1.0 to 1.1
+-------------------------------
+
 Release 1.1 has the same ports, pins, outline and abstract as release 1.0,
-and its shift-mode SDC is the same file. ``make compare-views`` on the two
-sets of run 013 gave the following.
+and its shift-mode SDC is the same file. ``make compare-views`` at release
+1.1's commit, on the two sets of run 013, gave the following.
 
 .. list-table::
    :header-rows: 1
@@ -730,9 +777,10 @@ sets of run 013 gave the following.
 
 The parent must therefore take the new timing views and time the key and
 DRBG links again: the slices' new clears sit behind ``key_valid`` and
-``rng_valid``, where the block's own setup margin at SS is now 18.4 ps.
+``rng_valid``, where the block's own setup margin at SS is 18.4 ps in
+release 1.1.
 
-In behaviour, release 1.1 differs at the ports as follows.
+In behaviour, release 1.1 differs from release 1.0 at the ports as follows.
 
 - After ``rst_n`` rises, the block erases for 285 cycles before it starts
   a request or a ring job. STATUS bit 0 reads 1 in that time, and ring
@@ -741,15 +789,6 @@ In behaviour, release 1.1 differs at the ports as follows.
   KEY_EXCHANGE 547 (control chapter, "Erasure").
 - The key and DRBG slices hold zero once a beat has moved on. The links'
   handshake is unchanged.
-
-``make compare-views`` runs ``scripts/compare_views.py`` on both sets once
-they exist. It prints for every view whether it is the same file, whether the
-abstract's size, pins and obstructions and the pin table are the same, and
-for each corner and each group of timing arcs (setup, hold, clock to output
-and its transition, clock tree path, pulse width and period, pin
-capacitance) the number of tables and the smallest and largest change of a
-value, 1.1 less 1.0, with the arc that changed most. ``--by-port`` splits
-the groups by port. The table above was read from its output.
 
 Known limitations
 -----------------
@@ -763,10 +802,10 @@ Known limitations
   it is on the scan chains like every other core flip-flop, so whoever
   controls ``scan_en`` and the chains while the block has a key can read d.
   Keep scan access locked from the first key frame after power-on.
-- Release 1.1 erases every other register that a secret reaches once a
-  request has ended (interface document, "Erasure"), but not while
-  ``rst_n`` is low or during the 285 cycles of erasure after it, and not
-  during a request. The DRBG slice can hold up to two beats taken ahead of
+- Since release 1.1 the block erases every other register that a secret
+  reaches once a request has ended (interface document, "Erasure"), but not
+  while ``rst_n`` is low or during the 285 cycles of erasure after it, and
+  not during a request. The DRBG slice can hold up to two beats taken ahead of
   the next draw. Release 1.0 kept the datapath's last words after every
   request.
 - The DRC deck runs on 55 of the die's 273 windows a run. The other windows of
@@ -774,8 +813,8 @@ Known limitations
 - Timing figures that touch an SRAM, the power and the drop are estimates.
 - The Liberty views read input hold up to 17 ps better than flat timing at
   SS, and the reset bound 113 ps looser (section Timing views).
-- The margins are small: hold at FF is +8.5 ps inside the block, and the drop
-  leaves the parent 0.26% on ``VSS``.
+- The margins of release 1.1 are small: hold at FF is +8.5 ps inside the
+  block, and the drop leaves the parent 0.26% on ``VSS``.
 - Sign-off's report records the two top-level SDC files but not the port
   constraints that they source, so the manifest cannot show that those are
   unchanged since sign-off.

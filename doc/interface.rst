@@ -240,7 +240,7 @@ Erasure
 
 The private key d, a nonce k, its inverse, the ephemeral key k_e and the
 shared secret pass through the field memory and the registers listed below.
-In release 1.1, every way in which a request can end leaves each of them at
+Since release 1.1, every way in which a request can end leaves each of them at
 zero, with the exceptions that the table gives. r and s are public and stay
 in field-memory slots S0 and S1 after a signed response. The control and
 microprogram chapters of the specification give the mechanism and its cycle

@@ -624,8 +624,8 @@ multiplier waits for an addition or for the sequencer. The table gives the
 multiplications that each program issues (from the listing, with
 ``pm_start_step`` = 0) and the cycles from the accepted command to
 ``pm_done``, as the unit test (``tests/unit/pmul/run.sh``) measured them
-with the RTL multiplier at two elements, on the RTL of release 1.1 (with the
-erasure change of ``eco/rtl.patch``). Release 1.0 had no WIPE, and there SIGN
+with the RTL multiplier at two elements, on the RTL of release 1.1 in
+``rtl/``, which has the erasure change. Release 1.0 had no WIPE, and there SIGN
 took 1,242,200 cycles, CLEAR 100 and POINT_CHECK 969. The other programs
 are unchanged.
 

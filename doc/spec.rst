@@ -8,11 +8,11 @@ P-384 point-multiply datapath. It is hardened as one flat block,
 ``spdm_top``, on ASAP7 at 1.0 GHz, with about 50,000 placed cells and nine
 SRAM macros.
 
-This specification describes release 1.1. Its RTL is release 1.0's, which
-stays in ``rtl/`` exactly as it was signed off, with the erasure change of
-``eco/rtl.patch`` applied to a copy. The change was made as a functional ECO
-on release 1.0's routed layout (implementation chapter, "Erasure ECO"), and
-the control chapter's section "Erasure" describes it.
+This specification describes the RTL of release 1.1, which is in ``rtl/``.
+It is release 1.0's RTL with the erasure change, which the control chapter's
+section "Erasure" describes. Release 1.1 made that change as a functional
+ECO on release 1.0's routed layout (implementation chapter, "Erasure ECO"),
+and release 2.0 lays out the same RTL again.
 
 The ports and registers are in the interface document. This document is the
 plan of the block: the units, the data flow, clocking and resets, the

@@ -87,9 +87,10 @@ unknown value.
      - the microprogram ROM against the listing, lint, and every case of
        ``tests/cases/pmul/vectors.hex`` loaded through the access port, run
        and compared word by word with the model's memory and status. The
-       listing is release 1.1's, so the test runs on the patched RTL
-       (``make eco-unit-pmul``); on ``rtl/`` its ROM check fails at the
-       six words of the change, the ROM's length and the WIPE label
+       listing is release 1.1's, as is the RTL of ``rtl/`` (``make
+       unit-pmul``, a CI step). On release 1.0's RTL its ROM check fails at
+       the six words of the erasure change, the ROM's length and the WIPE
+       label
    * - Montgomery multiplier
      - ``tests/unit/mul/run.sh``
      - lint and the multiplications of ``tests/cases/mul/vectors.txt`` at
@@ -128,8 +129,9 @@ by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
        its limit after an aborted GET_CERTIFICATE, and store writes after LOCK
        refused while a slow response reads the store
    * - ``resets``
-     - each reset alone in mid-traffic, and an access in the first cycle
-       after it
+     - each reset alone in mid-traffic, an access in the first cycle
+       after it, and two ring reads back to back while ``rst_n`` is held,
+       the first answered abandoned and the second busy
    * - ``transcript``
      - the log at exactly the 3,784-byte tail and one word more, and L1/L2 of every
        length modulo 8
@@ -153,19 +155,20 @@ by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
        the ring can read after it, debug entry and an abort in KEY_EXCHANGE
    * - ``exchange``
      - a whole KEY_EXCHANGE_RSP from the debug state, ResponderVerifyData
-       included (release 1.0; in release 1.1 the erasure run contains it)
+       included (in sign-off's list up to release 1.0; the erasure run
+       contains it)
    * - ``erasure``
-     - release 1.1 only: requests ended in eleven ways, each followed by its
-       response checks (section "Erasure run")
+     - requests ended in eleven ways, each followed by its response checks
+       (section "Erasure run")
 
 The runs that sign-off executes are the ``bench`` entry of ``design.json``.
 Twelve is the most that sign-off takes, so new checks go into the run whose
-subject they share. Release 1.1's bench (``eco/tb.patch``) runs ``erasure``
-in place of ``exchange`` (``eco/design.patch``), and its erasure run plays
-the exchange run's KEY_EXCHANGE, the GET_DIGESTS after it and the check that
-only r and s remain in the field memory. In the bench check of this revision all twelve together
-simulated for 6.2 s in Verilator, and the longest, ``modmul``, took about
-46,000 cycles (``doe`` 39,000).
+subject they share. Since release 1.1 the list holds ``erasure`` in place of
+``exchange``, and the erasure run plays the exchange run's KEY_EXCHANGE, the
+GET_DIGESTS after it and the check that only r and s remain in the field
+memory. In release 1.0's bench check all twelve together simulated for 6.2 s
+in Verilator, and the longest, ``modmul``, took about 46,000 cycles (``doe``
+39,000).
 
 Checks in the RTL
 ~~~~~~~~~~~~~~~~~
@@ -240,10 +243,10 @@ caught by the bench. Three are shown to have no effect by a proof on their
 unit, with the proof's assumptions about the neighbouring units held by
 checks in the RTL. For the last two, a check in the RTL shows that the case
 the mutant changes never occurs in any bench run, which is weaker than a
-proof. The draw and the RTL's logic are unchanged. The mutant check of this
-revision (``signoff run signoff/spdm_top.toml --only mutants``, default
-seed, the same 50 mutants) caught 26 of 30, and 19 of 20 in control logic,
-against 26 and 18 before.
+proof. The draw and the RTL's logic were left unchanged. Release 1.0's
+mutant check (``signoff run signoff/spdm_top.toml --only mutants``, default
+seed, the same 50 mutants) then caught 26 of 30, and 19 of 20 in control
+logic, against 26 and 18 before.
 
 .. list-table::
    :header-rows: 1
@@ -314,15 +317,26 @@ against 26 and 18 before.
        four-state simulator in this revision (12.8 s, 5.6 s and 12.3 s).
        Other start steps are not checked.
 
-Release 1.1's mutant check (``signoff/spdm_top_eco.toml``, run 012) draws
-from the patched RTL with the same seed. Over all it leaves the same four
-survivors, 0, 3, 13 and 24, settled as above. In control logic it catches 18
-of 20. One survivor is mutant 98 above, numbered 97 in this draw. The other,
-110, is new to the draw: ``transfer_open`` of the ring link stuck at 0 in the
-branch that abandons a request accepted while the core is in reset. The
-ring link is the same in both releases, and release 1.0's draw did not pick
-this mutant. No test for it was added in release 1.1, and its effect was not
-worked out. It stays a survivor, listed in the release record.
+The RTL of ``rtl/`` is release 1.1's, and its draw, with the same seed, is
+the one that release 1.1's mutant check made (run record "Erasure ECO").
+Over all it leaves the same four survivors, 0, 3, 13 and 24, settled as
+above. In control logic release 1.1 caught 18 of 20. One survivor is mutant
+98 above, numbered 97 in this draw. The other, 110, was new to the draw:
+``transfer_open`` of the ring link stuck at 0 in the branch that abandons a
+request accepted while the core is in reset. The ring link is the same in
+both releases, and release 1.0's draw did not pick this mutant. Release 1.1
+went out with it as a survivor (run record "Release 1.1").
+
+The run ``resets`` catches mutant 110. While ``rst_n`` is held, the ring
+master sends two reads back to back. The link abandons the first and answers
+it abandoned, and the second arrives before that answer has left. A transfer
+stays open until its answer is sent, abandoned or not, so the second must be
+answered busy. The mutant closes the transfer when it abandons the first
+read, and the second read is never answered, which fails the run. The bench
+and mutant checks on the RTL of ``rtl/`` (``signoff run
+signoff/spdm_top.toml --only bench,mutants``, default seed) caught 26 of 30
+over all and 19 of 20 in control logic. The one control survivor left is 97
+of this draw, release 1.0's 98, settled by the check in the RTL as above.
 
 The proofs assume things that only the checks in the RTL hold, and those
 are checked in the bench's traffic, not proved. Where a mutant's effect
@@ -550,18 +564,19 @@ the flow's choice and is not checked here.
 Erasure run
 -----------
 
-Release 1.1 erases every register that a secret can reach once a request
-has ended (control chapter, "Erasure"). The bench's run ``erasure`` ends
-requests in eleven ways and checks each response. In normal mode it answers
-an ERROR without a program, an ERROR after a failed POINT_CHECK, an abort
-during a CERTIFICATE response and a core reset in the middle of a KEYGEN
-ladder (with the ephemeral key n-2, so that the ladder bit left behind is
-1). From the debug state at start step 383, and checked against the model,
-it completes a signed MEASUREMENTS and a KEY_EXCHANGE, and aborts the
-signed MEASUREMENTS in its SIGN and the KEY_EXCHANGE in KEYGEN, in ECDH,
-right after the DHE message and in its SIGN. The key and DRBG sources leave
-their last beat on the link between beats in this run, as a real vault or
-DRBG may, so that a slice which took an idle bus would show it.
+Since release 1.1 the block erases every register that a secret can reach
+once a request has ended (control chapter, "Erasure"). The bench's run
+``erasure`` ends requests in eleven ways and checks each response. In normal
+mode it answers an ERROR without a program, an ERROR after a failed
+POINT_CHECK, an abort during a CERTIFICATE response and a core reset in the
+middle of a KEYGEN ladder (with the ephemeral key n-2, so that the ladder
+bit left behind is 1). From the debug state at start step 383, and checked
+against the model, it completes a signed MEASUREMENTS and a KEY_EXCHANGE,
+and aborts the signed MEASUREMENTS in its SIGN and the KEY_EXCHANGE in
+KEYGEN, in ECDH, right after the DHE message and in its SIGN. The key and
+DRBG sources leave their last beat on the link between beats in this run, as
+a real vault or DRBG may, so that a slice which took an idle bus would show
+it.
 
 Built with ``ERASURE_CHECKS``, the run also reads, after every ending, each
 register of the trace (``scripts/secret_registers.py``), through checks that
@@ -572,15 +587,25 @@ power-on, before any key, nonce or request entered the block: the wipe's
 zero operands leave the multiplier's sign and quotient constants and the
 adder's comparison flag in a few of them. A monitor of the programs also
 confirms which program each abort met, and prints the abort and erasure
-figures. ``make eco-erasure`` builds and runs it on the patched copy
-(``tests/erasure/run.sh``), and it is a step of ``make signoff``.
+figures. ``make erasure`` builds and runs it on the RTL of ``rtl/`` with the
+bench of ``tb/`` (``tests/erasure/run.sh``), with the trace that ``make
+secret-list`` checks against the interface document's table. It is a step of
+CI and of ``make signoff``.
 
 Without ``ERASURE_CHECKS`` the run refers to nothing inside the design, so
 sign-off runs it on the RTL and the netlists like every other run.
 
 The run was seen to fail on release 1.0's RTL, which keeps the words in
-every group of the trace, and it passes all 144 checks on release 1.1
-(run 012 of ``runs/``).
+every group of the trace, and it passed all 144 checks on release 1.1
+(run record "Erasure ECO").
+
+Every sign-off run shows that failure again. The ``[[fault]]`` of the
+sign-off configuration plants ``tests/faults/erasure_release_1_0.patch`` in
+a copy of the project. The patch reverses the erasure change, so that
+``rtl/`` of the copy is release 1.0's RTL byte for byte. ``make erasure``
+must pass on a clean copy, and on the planted one it must fail and print
+``FAIL  rst_n in KEYGEN / u_pmul.u_seq``. Run by hand with the patch
+applied, the erasure run passed 51 of the 144 checks and failed 93.
 
 Scan dump after a request
 -------------------------
@@ -598,7 +623,7 @@ reference. Neither run is in ``design.json``, because the RTL has no chains.
 By default the requests are those of the scenario ``debug_log_reset_b`` up
 to its first signed MEASUREMENTS, from the debug state with start step 383
 and the test key, which takes seconds. With ``SCAN_DUMP_VAULT=1`` they run
-at full length with the vault's key (about seven minutes).
+at full length with the vault's key, which takes minutes.
 
 ``tests/scan_dump/check_dump.py`` traces every chain of the netlist as the
 scan shift check does, keeping the inversion from each flop to ``scan_out``,
@@ -609,14 +634,20 @@ adder's: what they read in the reference), and on any aligned 32-bit word
 of a register outside the key register that equals a 32-bit piece of d,
 k_e, either k or the shared secret. The key register is reported: it holds
 d by design (interface document, "Erasure"). Every register starts at zero
-in these runs, so only what a run left behind shows. ``make eco-scan-dump``
-runs it on the ECO's final netlist, as a step of ``make signoff``.
+in these runs, so only what a run left behind shows. ``make
+final-scan-dump`` runs it on the final netlist ``build/flow/final.v`` with
+the RTL of ``rtl/`` and the bench of ``tb/``, as a step of ``make signoff``.
+``make final-scan-dump-vault`` is the full-length run with the vault's key,
+and ``make release`` calls it after the release bars.
 
 On release 1.0's final netlist, with release 1.1's bench, it fails: data of
 the last operations is found in 62 registers of the trace, the low 64 bits
 of the signed MEASUREMENTS' nonce in the DRBG slice, and the low 64 bits of
 the shared secret in the assembler's ``pass_data``. On the ECO's netlist it
-passes (run 012).
+passed, and so did the full-length run, which was run by hand (run record
+"Erasure ECO"). On a final netlist of this revision's flow, which lays out
+the RTL of ``rtl/`` again, ``make final-scan-dump`` passed all 106 checks, and
+``make final-scan-dump-vault`` passed them too, in about 5.5 minutes.
 
 What it does not cover:
 
@@ -633,6 +664,6 @@ What it does not cover:
   scope.
 * The default run skips all ladder steps but one, so its scalars and secret
   are not valid ones, although the registers it leaves behind are those of
-  the same final operations. The full-length run with the vault's key was
-  run by hand (run 012).
+  the same final operations. The full-length run with the vault's key is a
+  step of ``make release`` only, not of ``make signoff``.
 

@@ -12,6 +12,37 @@ The picture shows the final layout of release 1.1 (run 013): the L outline with 
 config-space notch (hatched), the nine macros (dark), the cells coloured by unit as the legend
 names them, and the 1,276 cells of the erasure ECO in magenta.
 
+## Releases
+
+| release | commit | what it is | rebuilt and signed off by |
+|---|---|---|---|
+| 2.0 | the head, not yet signed off | a new layout of release 1.1's RTL, with a spare-cell pool and scan chains within clock leaves | `make signoff`, then `make release` |
+| 1.1 | 904777b | the erasure ECO on release 1.0's routed layout | `make signoff` in a clone at 904777b, which builds release 1.0 and the ECO and signs off both; from the head, `make release-1.1` builds release 1.1's layout only |
+| 1.0 | f35e0c1 | the first layout of the RTL | `make signoff` in a clone at f35e0c1 |
+
+## Release 2.0
+
+Release 2.0 lays out release 1.1's RTL again, unchanged in function. `rtl/` holds that RTL,
+which differs from release 1.0's only by the erasure change, and `tb/`, `tests/` and
+`design.json` hold release 1.1's bench, unit-test constants and list of bench runs, with a
+longer `resets` run (verification document, "Surviving mutants"). The new layout adds a pool
+of spare cells, placed with their inputs tied and their outputs unconnected, so that later
+changes can be made in metal alone. The scan chains are stitched again after the clock tree,
+so that every link from a flop's QN to the next flop's SI stays within one clock leaf.
+Release 1.1's worst hold paths at FF were scan links between leaves.
+
+The parent keeps release 1.1's floorplan. The pins, their order and the outline are release
+1.1's, and sign-off's frozen check holds them against release 1.1's final DEF. `make
+release-1.1` rebuilds that DEF from 904777b in a worktree at `build/release_1_1`, and the
+rebuild was seen to equal the released DEF byte for byte, whose SHA-256 begins 3443c90f (run
+record "Release 1.1"). `make compare-views` compares release 1.1's hand-off
+views with release 2.0's, the abstract among them. Every sign-off run also plants release 1.0's
+RTL in a copy of the project as a fault (`tests/faults/`) and requires `make erasure` to fail
+there.
+
+Release 2.0 is being laid out and is not signed off, so it has no figures here yet. The
+targets and results below are release 1.1's and 1.0's.
+
 ## Release 1.1
 
 Release 1.1 is commit 904777b: release 1.0 with the erasure ECO. Once a request has ended, no register keeps
@@ -30,6 +61,8 @@ outline, the clock tree and the placement of every released cell.
 One weakness of that sign-off: the frozen check's exceptions for the 213 removed cells were
 written by the ECO stage that the check judged, so a wrong removal could not have failed it. Only
 the equivalence and `rtl` checks stood behind the removals (`runs/013_release_1_1.rst`).
+The ECO's patches, stages, scripts and configuration named here are at commit 904777b, not at
+the head, where `rtl/` holds the patched RTL.
 
 ## Release 1.0
 
@@ -80,33 +113,35 @@ derated, so every figure that touches a macro is an estimate.
 
 ## Status
 
-The design is signed off and released as 1.1, the erasure ECO on release 1.0. The RTL of
-`rtl/` is release 1.0's, frozen at commit 6babba0 with only its assertions changed since
-(gated on both resets, so that random-start runs are clean); release 1.1's RTL is that with
-`eco/rtl.patch`. The outline is 207.468 x 129.600 um, which the specification's limits hold
-as a goal. `signoff/pending` is empty.
+The design is signed off and released as 1.1, the erasure ECO on release 1.0. Release 2.0,
+a new layout of release 1.1's RTL, is being made and is not signed off. The RTL of `rtl/` is
+release 1.1's, which is release 1.0's RTL with the erasure change. Release 1.0's RTL was frozen
+at commit 6babba0, and only its assertions changed after that (gated on both resets, so that
+random-start runs are clean). The outline is 207.468 x 129.600 um, which the specification's
+limits hold as a goal. `signoff/pending` is empty.
 
 Open or thin, as the records say:
 
-- The margins are small: setup at SS is +18.4 ps after the ECO, on the key slice's new
-  clear behind `key_valid`; hold at FF is +8.5 ps, on scan links between clock leaves
-  (`runs/009_closing_signoff.rst`, "The hold figure"); the IR drop is 2.74% against 3%.
+- The margins of release 1.1 are small: setup at SS is +18.4 ps after the ECO, on the key
+  slice's new clear behind `key_valid`; hold at FF is +8.5 ps, on scan links between clock
+  leaves (`runs/009_closing_signoff.rst`, "The hold figure"); the IR drop is 2.74% against 3%.
+  Release 2.0's margins are not known yet.
 - The SRAMs have only typical timing and no power views of their own, so timing and drop
   figures that involve them are estimates.
-- The DRC deck is run on 55 of the die's 273 windows per run; the other windows of this
-  layout were not checked.
+- The DRC deck is run on 55 of the die's 273 windows per run; the other windows of release
+  1.1's layout were not checked.
 - Four mutants of the over-all draw survive the bench (26 of 30 caught). Three are settled
   by proofs on their units (`make formal`); the fourth, and the one surviving control
-  mutant of release 1.0's draw, rest on assertions that every bench run exercises, which is
-  weaker than a proof (`doc/verification.rst`). Release 1.1's draw of control mutants holds
-  a second survivor (18 of 20), in the ring link's handling of a request accepted while the
-  core is in reset; no test for it was added (`runs/013_release_1_1.rst`).
+  mutant (97 of the draw on `rtl/`, 98 of release 1.0's), rest on assertions that every bench
+  run exercises, which is weaker than a proof (`doc/verification.rst`). The bench's run
+  `resets` catches control mutant 110, which release 1.1 left as a survivor (18 of 20 then),
+  so the draw on `rtl/` catches 19 of 20 in control logic.
 - Run in four states from an unknown start, which no project check does, the bench's own
   check that control outputs are known fails in `test=reset_min` from two of three seeds:
   it gates the ring domain's `ring_out_valid` on the core reset alone, and that output is
   unknown until the longer ring reset has acted (`doc/verification.rst`). The four-state
   reset check of `tests/xprop` passes.
-- The Liberty views read input hold about 7 to 16 ps better than flat timing
+- Release 1.1's Liberty views read input hold about 7 to 16 ps better than flat timing
   (`doc/integration.rst`, read-back).
 - An abort waits for a running point-multiply program to end, up to about 1.24 ms.
 - The key register holds d from its frame on and the scan chains reach it, so the parent
@@ -121,33 +156,53 @@ The test command is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the
-reference model's checks, the proofs that settle surviving mutants (`make formal`), the
-bench's reset runs from random start states (`make reset-random`), synthesis and the
-layout through detailed placement (stopping on an unconstrained endpoint, a constraint
-that matches nothing, an illegal macro or an unconnected supply), the check of an
-abstract written from the placed database (`make check-abstract`), the equivalence proof
-of the placed netlist against the RTL, the sign-off command's early check on the placed
-DEF, the floorplan, scan, multiplier fanout and SLVT checks, the four-state reset
-check, and for release 1.1 the register trace of the patched RTL and the bench's erasure
-run with its register checks. `.ci/run` calls it on a clean clone.
+reference model's checks, the datapath's unit test (`make unit-pmul`), the proofs that
+settle surviving mutants (`make formal`), the bench's reset runs from random start states
+(`make reset-random`), synthesis and the layout through detailed placement (stopping on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply), the check of an abstract written from the placed database (`make
+check-abstract`), the equivalence proof of the placed netlist against the RTL, the sign-off
+command's early check on the placed DEF, the floorplan, scan, multiplier fanout and SLVT
+checks, the four-state reset check, the register trace of the RTL against the interface
+document's table (`make secret-list`) and the bench's erasure run with its register checks
+(`make erasure`). `.ci/run` calls it on a clean clone.
 
-Other targets: `make signoff` (every stage from a clean checkout to GDS for release 1.0 and
-the erasure ECO, the whole sign-off of both configurations and the project's own checks on
-both layouts; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), `make eco-layout` (the
-ECO alone), `make eco-unit-pmul` (the datapath's unit test on the patched RTL), `make views` (GDS, LEF, Liberty and SPEF per corner, netlist and SDC
-in `build/views/`, with the abstract checked), `make handoff` (the views with the sign-off
-command's timing reports, the Liberty read-back, the pin table, the GDS notch check and a
-manifest), `make views-eco` and `make handoff-eco` (the same set of the erasure ECO's
-layout in `build/eco/views`), `make compare-views` (the two sets side by side), `make test-long` (a full KEY_EXCHANGE and a signed MEASUREMENTS end to end
-against the model) and `make model`.
+Other targets:
 
-The project needs the machine's EDA tools (among them OpenROAD, SymbiYosys for the proofs
-and KLayout's Python module for the GDS scripts), the ASAP7 platform of
-OpenROAD-flow-scripts (`$FLOW_HOME`), and the installed `signoff` command, which is the
-project's sign-off: only its SIGNOFF PASS counts as signed off. The clock-slew check
-(`scripts/check_clock_slew.tcl`) is the project's own, because the SDC limits clock-path
-slew and the sign-off command times clock-tree pins against the data limit only. Which tool runs each step,
-with versions, is in [tools/README.rst](tools/README.rst).
+| target | what it does |
+|---|---|
+| `make signoff` | release 2.0's layout from a clean checkout to GDS, release 1.1's final DEF for the frozen check, the sign-off command's whole run and the project's own checks on the final layout, among them the register trace, the erasure run and the scan dump. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make release` | after `make signoff` on the same build: the release bars into `build/signoff/release`, the full-length scan dump and the hand-off set |
+| `make release-1.1` | release 1.1's final layout, built from 904777b in a worktree at `build/release_1_1` |
+| `make views-1.1` | release 1.1's hand-off views, built in that worktree |
+| `make compare-views` | release 1.1's views and this layout's side by side |
+| `make views` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC in `build/views/`, with the abstract checked |
+| `make handoff` | the views with the sign-off command's timing reports, the Liberty read-back, the pin table, the GDS notch check and a manifest |
+| `make secret-list` | the register trace of the RTL, compared with the interface document's table |
+| `make erasure` | the bench's erasure run on `rtl/` with a check of every register of the trace |
+| `make final-scan-dump` | the scan chains of the final netlist read after a KEY_EXCHANGE and a signed MEASUREMENTS |
+| `make final-scan-dump-vault` | the same at full length with the vault's key |
+| `make unit-pmul` | the datapath's unit test: microprogram listing, cycle counts and results |
+| `make test-long` | a full KEY_EXCHANGE and a signed MEASUREMENTS end to end against the model |
+| `make model` | the reference model's checks |
+
+The project needs these, all installed on the machine:
+
+- the team's tools for synthesis, layout, simulation and equivalence, which
+  [tools/README.rst](tools/README.rst) names with their versions and the steps they run
+- OpenROAD, with the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`)
+- Verilator
+- Yosys with `read_slang` built in, for the register trace
+- SymbiYosys with `yosys-abc`, for the proofs
+- Z3, which release 1.1's ECO stage calls when `make release-1.1` rebuilds that layout
+- KLayout's Python module, for the GDS scripts
+- Python 3 and GNU make
+- the `signoff` command, which is the project's sign-off (only its SIGNOFF PASS counts as
+  signed off)
+
+`.ci/run` looks for each command that `make ci` calls before it starts. The clock-slew check
+(`scripts/check_clock_slew.tcl`) is the project's own, because the SDC limits clock-path slew
+and the sign-off command times clock-tree pins against the data limit only.
 
 ## Layout of the repository
 
@@ -157,7 +212,7 @@ with versions, is in [tools/README.rst](tools/README.rst).
 | `sim/` | behavioural models of the three macros and of the clock-gate cell |
 | `tb/` | the self-checking top-level bench (twelve runs) |
 | `model/` | the reference model (Python): P-384, the microprograms, SPDM |
-| `tests/` | the model's checks, unit tests, the four-state and scan checks, vectors (`tests/cases/`) and published values (`tests/fixtures/`) |
+| `tests/` | the model's checks, unit tests, the four-state, scan, erasure and scan-dump checks, the sign-off fault (`tests/faults/`), vectors (`tests/cases/`) and published values (`tests/fixtures/`) |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | the layout stages, from floorplan to the final database and views |
 | `scripts/` | the project's own checks, reports, hand-off scripts and pictures |
