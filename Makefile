@@ -235,7 +235,7 @@ unit-pmul:
 release: $(FINAL_GDS) $(RELEASE_1_1_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
 	$(MAKE) --no-print-directory final-scan-dump-vault
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff VIEW_SIGNOFF_DIR=build/signoff/release
 
 # Release 1.1's final layout, built from its release commit in a worktree: the start of sign-off's
 # frozen check and of make compare-views. Its Makefile builds release 1.0 and then the ECO; its eco-layout
