@@ -29,9 +29,9 @@ SIGNOFF_FLAGS ?=
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place layout views ci lock function signoff-early check-floorplan check-multiplier \
 	check-slvt checks xprop formal reset-random equivalence signoff signoff-run final-floorplan final-multiplier \
-	final-slvt final-xprop final-scan final-clock-slew final-scan-dump final-scan-dump-vault cell-counts \
-	layout-picture test-long model clean check-abstract check-gds-notch handoff compare-views secret-list erasure \
-	unit-pmul release-1.1 views-1.1 release tool-commands
+	final-slvt final-xprop final-scan final-clock-slew final-spares final-scan-dump final-scan-dump-vault \
+	spare-plan cell-counts layout-picture test-long model clean check-abstract check-gds-notch handoff compare-views \
+	secret-list erasure unit-pmul release-1.1 views-1.1 release tool-commands
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -57,7 +57,10 @@ build/flow/2_pdn.odb: build/flow/1_floorplan.odb flow/pdn.tcl
 build/flow/3_scan_swap.odb: build/flow/2_pdn.odb flow/scan_swap.tcl
 	$(call layout_stage,scan_swap)
 
-build/flow/4_global_place.odb: build/flow/3_scan_swap.odb flow/global_place.tcl
+build/flow/3_spares.odb: build/flow/3_scan_swap.odb flow/spares.tcl flow/spare_plan.csv
+	$(call layout_stage,spares)
+
+build/flow/4_global_place.odb: build/flow/3_spares.odb flow/global_place.tcl
 	$(call layout_stage,global_place)
 
 build/flow/5_scan_stitch.odb: build/flow/4_global_place.odb flow/scan_stitch.tcl
@@ -80,6 +83,14 @@ build/flow/10_eco.odb: build/flow/9_detail_route.odb flow/eco.tcl
 
 $(FINAL_DEF): build/flow/10_eco.odb flow/finish.tcl
 	$(call layout_stage,finish)
+
+# The spare cells' plan is committed, so that the stage that places them can't set what the check
+# compares against. This target writes it afresh from the floorplan, and fails where it differs.
+spare-plan: build/flow/2_pdn.odb flow/spare_plan.tcl $(FLOW_SETTINGS)
+	$(call layout_stage,spare_plan)
+	cmp -s build/flow/spare_plan.csv flow/spare_plan.csv \
+	  || { echo "spare-plan: flow/spare_plan.csv is not the plan of this floorplan (build/flow/spare_plan.csv)"; exit 1; }
+	echo "spare-plan: flow/spare_plan.csv is the plan of this floorplan"
 
 $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 	python3 scripts/merge_gds.py $(FINAL_DEF) $@ > build/flow/merge_gds.log 2>&1 || (tail -5 build/flow/merge_gds.log; exit 1)
@@ -157,7 +168,7 @@ reset-random:
 
 # sign-off of the layout: the command, then the project's own checks, all run before the verdict
 SIGNOFF_STEPS := signoff-run final-floorplan final-multiplier final-slvt final-xprop final-scan final-clock-slew \
-	secret-list erasure final-scan-dump
+	final-spares secret-list erasure final-scan-dump
 
 signoff:
 	@failed=""; \
@@ -194,6 +205,10 @@ SIGNOFF_OUT ?= build/signoff/spdm_top
 
 final-clock-slew: $(FINAL_DEF)
 	LAYOUT_DEF=$(FINAL_DEF) SIGNOFF_DIR=$(SIGNOFF_OUT) bash scripts/own_check.sh clock_slew $(OPENROAD) scripts/check_clock_slew.tcl
+
+# spare cells by type and region, each where the committed plan puts it, inputs tied and outputs free
+final-spares: $(FINAL_DEF) scripts/check_spares.py flow/spare_plan.csv
+	bash scripts/own_check.sh spares python3 scripts/check_spares.py $(FINAL_DEF) flow/spare_plan.csv
 
 cell-counts: build/synth/spdm_top.v
 	python3 scripts/count_cells.py build/synth/spdm_top.v
@@ -264,7 +279,7 @@ compare-views: views-1.1
 
 # CI: the function and model checks, then the flow through placement with its proof and checks, the
 # register trace and the bench's erasure run
-CI_STEPS := lock function model unit-pmul formal reset-random place check-abstract equivalence signoff-early \
+CI_STEPS := lock function model unit-pmul formal reset-random place spare-plan check-abstract equivalence signoff-early \
 	check-floorplan check-multiplier check-slvt xprop secret-list erasure
 
 tool-commands:

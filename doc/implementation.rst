@@ -28,6 +28,9 @@ Stages
    * - scan_swap
      - ``3_scan_swap.odb``
      - every flop becomes its scan twin
+   * - spares
+     - ``3_spares.odb``
+     - the spare cells of the committed plan, fixed (see "Spare cells")
    * - global_place
      - ``4_global_place.odb``
      - timing-driven global placement
@@ -327,6 +330,334 @@ kit, stay empty cells that sign-off treats as black boxes. Pin shapes are
 streamed on datatype 251 and copied to the drawing datatype, which the DRC
 deck reads as metal.
 
+Spare cells
+-----------
+
+Release 2.0 carries a pool of spare cells, so that a later change can be
+made in metal on the same base layers. The pool is sized for the change
+that comes next, the erasure of the key register at a core reset and at
+DEBUG_ENTER (interface document, "Erasure"), and for the kinds of fix that
+control logic usually needs. The cells are planned on a grid of sets over
+the rows, denser where those fixes land, placed and fixed before global
+placement, and checked on the final layout against the committed plan.
+
+Worked examples
+~~~~~~~~~~~~~~~
+
+The cell names below are those of the synthesis of run 014. Synthesis
+renames cells at every change, so a metal change finds its nets by
+function, as the release 1.1 ECO did.
+
+**Key register erasure.** The key register (``u_ctrl.u_keyin.key_value``,
+384 flip-flops) has no reset. Each bit's D input is an AO22 or AO32 that
+keeps the bit or takes the step data under the write enable of its 64-bit
+word. The 384 bits read 67 data nets: 63 step-data bits that each feed one
+bit of all six words, and four nets for the rest. Ten of them carry the
+complement, with an inverter between them and the bits. Each word has one
+enable net at the root of its buffers, an AND2 that is high to write for
+words 0 and 1 and an OR that is high to hold for words 2 to 5. The erase
+condition exists already, because the intake's status registers clear on
+``!rst_n || clear``, where ``clear`` is DEBUG_ENTER's ``key_clear``. Net
+``_1040_`` is that condition, high to erase, and its inverter's output
+``_1042_`` is low then. The change is:
+
+- on each data net an AND2 with ``_1042_``, or an OR2 with ``_1040_``
+  where the net carries the complement (57 AND2, 10 OR2), in front of the
+  key register's loads only, so that the range check keeps the ungated
+  value,
+- an AND2 of each hold enable (words 2 to 5) with ``_1042_``, and an OR2
+  of each write enable (words 0 and 1) with ``_1040_``,
+- six BUFx4 that carry ``_1042_`` and ``_1040_`` to their 73 new loads.
+
+Every word is then written with zero in each cycle of a core reset and in
+the cycle of ``key_clear``. The key slice (``u_keyin.u_skid``) empties
+itself within two cycles of a core reset, since it clears an entry once its
+beat has moved on. For DEBUG_ENTER it needs four AND2 more: two on the D
+nets of its valid flags with ``_1042_``, and two that hold ``key_valid``
+into the slice and ``key_ready`` out of it low in the debug state, from the
+``debug`` register's inverted output. The whole change takes 65 AND2, 12
+OR2 and 6 BUFx4, 83 cells, of which 79 land on the key register.
+
+**A new arc in a control state machine.** The responder's ``state`` has four
+bits and uses 14 of 16 codes. An arc from one state on a new condition
+takes a NAND2 of the state's decode and the condition (low when taken), an
+INV of it, an AND2 with the NAND2 on each next-state bit that the target
+clears, an OR2 with the INV on each bit that it sets, and an OR2 on the
+register's enable, so an arc takes at most 7 cells.
+
+**A condition added to an enable.** One AND2 (or an OR2 for a further
+term) at the root of the enable's buffers, an INV where the condition has
+the other polarity, and a BUFx4 where the gate can't go in front of the
+buffers, so 1 to 3 cells.
+
+**A clear on one 64-bit word.** The ring's held write data
+(``u_ring.u_link.held_wdata``) is built like the key register, with an
+AO32 a bit under one enable. A clear takes an AND2 or an OR2 on each bit's
+data, as its polarity asks, an OR2 on the enable and five BUFx4 for the
+clear's 65 loads, 70 cells in all. A word of the DRBG slice or of the
+assembler takes the same.
+
+Sets and regions
+~~~~~~~~~~~~~~~~
+
+The data gates dominate every example, and most of them are AND2, so a
+set holds four AND2 against one of each other kind. Where a region runs
+short of OR2, a NOR2 and an INV make one. Every cell is LVT, like every
+cell that the layout adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - cell
+     - per set
+     - use
+   * - AND2x2
+     - 4
+     - data gates of a clear, next-state bits that an arc clears
+   * - OR2x2
+     - 1
+     - forced enables, next-state bits that an arc sets
+   * - NAND2x1, NOR2x1
+     - 1 each
+     - decodes and conditions
+   * - INVx2
+     - 1
+     - polarity
+   * - BUFx4
+     - 1
+     - the fanout of a new clear (five or six for 64 loads)
+   * - AO22x1
+     - 1
+     - a select in a next-state or data path
+   * - SDFHx1
+     - 1, control and background sets
+     - a new state bit or a delayed condition
+   * - TIELOx1
+     - 1
+     - ties every input of the set
+
+A region's grid holds the largest fix that lands there with some AND2 in
+hand. The rectangles are where the units' cells lay in the flow without
+spares on this floorplan, which is release 1.0's (run 014), as the middle
+70% of their x and of their y (``scripts/unit_regions.py``). The key region
+follows the key register's flip-flops, where its erasure lands. With the
+spares in place the units moved by less than 7 µm at any edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 10 10 38
+
+   * - region
+     - rectangle (µm)
+     - grid
+     - sets
+     - sized for
+   * - key
+     - (62.6, 17.6) to (94.5, 46.4)
+     - 5 x 4
+     - 20
+     - the erasure's 61 AND2, 12 OR2 and 6 BUFx4 on the key register,
+       in 80, 20 and 20
+   * - DRBG slice
+     - (6.8, 43.7) to (50.5, 56.4)
+     - 6 x 3
+     - 18
+     - a 64-bit clear (64 data gates, 70 cells), and the key slice's 4
+       AND2 at the west edge
+   * - ring
+     - (112.2, 46.7) to (143.9, 60.8)
+     - 6 x 3
+     - 18
+     - a 64-bit clear
+   * - assembler
+     - (77.2, 7.0) to (132.6, 32.1)
+     - 6 x 3
+     - 18
+     - a 64-bit clear
+   * - control
+     - (70.6, 27.0) to (127.2, 48.3)
+     - 3 x 2
+     - 6
+     - an arc and an enable, spread over the region
+   * - background
+     - the core, 25 µm pitch
+     - 8 x 5
+     - 24
+     - anything else, on 24 of the grid's 40 points (the others lie in a
+       region or over a macro or the notch)
+
+The key, control and assembler rectangles overlap, so the erasure can also
+draw on the sets of the other two there. The pool is 104 sets, 1,174 cells
+with their 104 tie cells: 416 AND2, 104 each of OR2, NAND2, NOR2, INVx2,
+BUFx4 and AO22, and 30 flip-flops. That is 2.1% of the 55,923 placed cells
+of run 014 (fill, taps and macros apart), a little above the usual 1 to 2%,
+because the key region alone must hold 79 cells of one change.
+
+Placement and connections
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/spare_plan.tcl`` reads the floorplan's database and writes the plan,
+a table of name, master, region, x, y and orientation. For each grid point
+it takes the nearest free span of a row for the whole set, clear of taps,
+end caps, macros, their halos and the notch, on the row's site grid and in
+its orientation. A background point with no such span within 12.5 µm is
+dropped. The plan is committed as ``flow/spare_plan.csv``, and
+``make spare-plan`` writes it again from the floorplan and fails if the two
+differ, so a new floorplan needs a new plan.
+
+The spares stage (``flow/spares.tcl``) reads ``3_scan_swap.odb`` and the
+committed plan, checks each site against the database's rows, taps,
+macros, blockages and the cells placed before it, creates the cells FIXED
+with their tie nets, and writes ``3_spares.odb``, which global placement
+reads. Cells and tie nets are dont_touch, so that port buffering, repair,
+the tree builder, detailed placement, fill and the router leave them as
+planned. Repair reports the 104 tie outputs as constant outputs that
+dont_touch holds, and leaves them. The stage writes the count by region and
+master to ``build/flow/reports/spares.txt``, and the finish stage gives the
+placed cells with the spares apart in its log and in
+``build/flow/reports/final_cells.txt``.
+
+A set's cells sit side by side in one row with the tie cell in the middle.
+Names are ``spare_<region>_<number>_<cell>`` (``spare_key_07_and2_2``,
+``spare_key_07_tielo``), and the tie net is ``spare_key_07_tie``. The scan
+stitch skips the ``spare_`` prefix, and the scan swap runs before the spares
+exist. Every input, the flip-flop's CLK,
+D, SE and SI included, is on the set's TIELO, and every output is open. The
+flip-flop stays off the clock net, because a dont_touch clock sink stops the
+tree builder, and off the chains. A change that uses one connects CLK to
+the nearest leaf buffer of its clock and D to its logic, and keeps SE and SI
+tied, so that the chains stay as they are. The scan test counts spare
+flip-flops apart and fails if one is on a chain.
+
+Reach
+~~~~~
+
+The reach is the distance from a unit's cell to the nearest spare of each
+kind, centre to centre, in the final layout of run 014 (``make
+final-spares``). Medians are 2 to 5 µm for every kind of gate, and 9 to
+12 µm for the flip-flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 24 24 26
+
+   * - unit
+     - cells
+     - AND2, median and largest
+     - OR2, median and largest
+     - SDFHx1, median and largest
+   * - control
+     - 2,059
+     - 3.2, 11.3 µm
+     - 3.9, 12.2 µm
+     - 8.9, 26.1 µm
+   * - key intake
+     - 1,929
+     - 3.1, 10.3 µm
+     - 3.7, 11.6 µm
+     - 10.1, 21.5 µm
+   * - DRBG slice
+     - 577
+     - 2.1, 8.7 µm
+     - 3.1, 9.3 µm
+     - 9.3, 14.8 µm
+   * - assembler
+     - 6,374
+     - 3.3, 28.1 µm
+     - 4.1, 30.4 µm
+     - 11.4, 31.1 µm
+   * - ring
+     - 1,279
+     - 2.2, 11.8 µm
+     - 2.7, 12.9 µm
+     - 8.9, 22.9 µm
+
+Only 85 of the assembler's cells lie more than 15 µm from an AND2. They
+stand in the channel between two of the certificate store's macros at the
+south edge, where no set fits.
+
+Check
+~~~~~
+
+``make final-spares`` runs ``scripts/check_spares.py`` on the final DEF
+against the committed plan. It counts the spares by region and master
+against the plan, and checks that each planned cell is there with its
+master, FIXED, at its planned place and orientation, that no other
+``spare_`` cell exists, that every input is on a spare tie cell's net and
+that no output is loaded. A missing file, a line of the plan that it can't
+read, a component or net it can't parse or a plan without cells fails.
+Sign-off plants two faults in a copy of the final DEF
+(``tests/faults/spare_fault.py``), one spare moved by a site and one
+spare's output loaded, and the check must fail on each. By hand, on run
+014's layout::
+
+    spares: pass, 1174 cells where flow/spare_plan.csv puts them, inputs tied, outputs free
+    FAIL  spare_assembler_00_and2_0 is not at its planned place: (80136, 11070, 'FS') against (80082, 11070, 'FS')
+    FAIL  assembler AND2x2_ASAP7_75t_L: 71 in place against 72 planned
+    FAIL  spare_key_00_and2_0/Y output is loaded: net _0001_ reaches _3232_/A
+    FAIL  spare_key_03_and2_0/A is not tied to a spare tie cell (net none)
+
+Timing and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+The spares leave timing where it was. The flow's worst slacks with and
+without them (run 014, ``build/flow/reports``, each stage's reports at each
+corner) are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - stage, corner
+     - setup without
+     - setup with
+     - hold without
+     - hold with
+   * - detailed placement, SS
+     - +52.1 ps
+     - +56.6 ps
+     - +16.3 ps
+     - +10.6 ps
+   * - clock tree, SS
+     - +53.3 ps
+     - +51.5 ps
+     - +18.4 ps
+     - +22.9 ps
+   * - clock tree, FF
+     - +226.1 ps
+     - +234.2 ps
+     - +9.9 ps
+     - +10.0 ps
+   * - global route, SS
+     - +53.6 ps
+     - +60.3 ps
+     - +26.4 ps
+     - +26.1 ps
+   * - final, SS
+     - +54.3 ps
+     - +60.0 ps
+     - +26.8 ps
+     - +25.4 ps
+   * - final, FF
+     - +238.2 ps
+     - +241.1 ps
+     - +9.6 ps
+     - +8.8 ps
+
+Both layouts have no failing endpoint, no limit violation and no routing
+violation.
+
+Sign-off takes the spare flip-flops, so the pool keeps them. On the layout
+with spares, sign-off's equiv, rtl, structure, crossings, gatesim,
+placement, routing, slack, electrical, clocks and faults checks all passed
+(run 014). A spare flip-flop has a tied clock and drives nothing, so equiv
+and rtl compare the 8,827 clocked registers of the 8,857 flip-flops and the
+clock check counts no spare among the tree's pins. Sign-off's worst slacks
+on that layout are +66.5 ps of setup at SS and +8.5 ps of hold at FF. The
+project's own scan test counts the 30 spare flip-flops apart and shifts
+every chain as before.
+
 Hand-off views
 --------------
 
@@ -371,8 +702,8 @@ checks on the final layout: floorplan and scan targets with the utilization
 over the L, the multiplier's fanout and stage spread on the routed database
 with its extracted parasitics, the SLVT share, the four-state reset check on
 the synthesized and final netlists, the scan shift through every chain, and
-the slew at every pin of both clock trees at SS, TT and FF in both modes.
-All steps run before the verdict. A failure listed in ``signoff/pending``
+the slew at every pin of both clock trees at SS, TT and FF in both modes,
+and the spare cells against their plan. All steps run before the verdict. A failure listed in ``signoff/pending``
 counts as open work.
 
 In run 009 (a clean build of commit d4b3a9a) the verdict was SIGNOFF PASS,

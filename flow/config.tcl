@@ -75,6 +75,26 @@ set mesh_m8 {width 1.600 spacing 1.200 pitch 20.000 offset 4.000}
 set mesh_m9 {width 1.600 spacing 1.200 pitch 20.000 offset 4.000}
 set supply_pin_layer M9
 
+# spare cells
+# A set is one row of cells with its tie cell in the middle, and the sets of the regions in
+# spare_flop_regions take the flip-flop too. The regions are where the units' cells lay in a flow
+# without spares on this floorplan, the middle 70% of their x and y in microns
+# (scripts/unit_regions.py), each with its grid of sets across and up. The background grid covers
+# the rest of the core.
+set spare_flavour _ASAP7_75t_L
+set spare_set {AND2x2 AND2x2 OR2x2 NAND2x1 NOR2x1 TIELOx1 INVx2 BUFx4 AO22x1 AND2x2 AND2x2}
+set spare_flop SDFHx1
+set spare_flop_regions {control background}
+set spare_regions {
+  key       {62.6 17.6 94.5 46.4}   {5 4}
+  drbg      {6.8 43.7 50.5 56.4}    {6 3}
+  ring      {112.2 46.7 143.9 60.8} {6 3}
+  assembler {77.2 7.0 132.6 32.1}   {6 3}
+  control   {70.6 27.0 127.2 48.3}  {3 2}
+}
+set spare_background_pitch 25.0
+set spare_plan flow/spare_plan.csv
+
 # placement
 set place_density 0.65
 set signal_layers M2-M7

@@ -4,7 +4,7 @@ set stage global_place
 
 source flow/config.tcl
 source flow/kit.tcl
-read_db $result_dir/3_scan_swap.odb
+read_db $result_dir/3_spares.odb
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -39,11 +39,12 @@ proc clock_source {iterm} {
   return ""
 }
 
-# scan flops by clock, with their places
+# scan flops by clock, with their places, the spare flops left out
 set core_flops {}
 set ring_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set source [clock_source [$inst findITerm CLK]]
   lassign [$inst getLocation] x y
   switch -- $source {
@@ -145,7 +146,7 @@ foreach flops $chains {
 
 # The tie cell that fed the scan outputs now drives nothing.
 foreach inst [$block getInsts] {
-  if {![string match TIELO* [[$inst getMaster] getName]]} continue
+  if {![string match TIELO* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set out [$inst findITerm L]
   set net [$out getNet]
   if {$net ne "NULL" && [llength [$net getITerms]] == 1} {

@@ -22,3 +22,4 @@ element_count,synthesis at 3 multiplier elements,n/a,n/a,n/a,n/a,n/a,n/a,element
 011_clock_slew_signoff_parasitics,release 1.0's layout: sign-off slack clocks and electrical and the clock-slew check on sign-off's parasitics,+44.4,0,+8.5,n/a,n/a,n/a,011_clock_slew_signoff_parasitics.rst
 012_erasure_eco,ECO on release 1.0's routed layout; make signoff of both configurations from a clean clone (SIGNOFF PASS both),+18.4,0,+8.5,0,0,12468.8,012_erasure_eco.rst
 013_release_1_1,release 1.1 from a clean clone (SIGNOFF PASS both; --release on the ECO),+18.4,0,+8.5,0,0,12468.8,013_release_1_1.rst
+014_spare_cells,release 2.0 layout with the spare cells; sign-off equiv rtl structure crossings gatesim placement routing slack electrical clocks faults,+66.5,0,+8.5,0,0,12569,014_spare_cells.rst

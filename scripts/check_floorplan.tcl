@@ -225,13 +225,18 @@ foreach name $found_macros {
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $pin_side]
 }
 
-# scan chains: scan_in[k] through SI and QN to scan_out[k]
+# scan chains: scan_in[k] through SI and QN to scan_out[k], the spare flops off them
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     dict set scan_flops [$inst getName] 0
   }
 }
+puts "info scan: $spare_flops spare flops, not counted"
 
 # The SI pins and ports that a net reaches, through the buffers and inverter pairs that repairs put on links.
 proc scan_loads {net} {
@@ -268,6 +273,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {![llength $next]} break
     set next [lindex $next 0 1]
     set name [$next getName]
+    if {![dict exists $scan_flops $name]} {
+      fail "scan: the spare flop $name is on chain $chain"
+      break
+    }
     if {[dict get $scan_flops $name]} {
       fail "scan: $name is on two chains"
       break

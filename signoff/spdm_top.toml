@@ -96,9 +96,23 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 workload = "test=workload"
 
-
 # release 1.0's erasure behaviour, which the erasure run must fail
 [[fault]]
 patch = "tests/faults/erasure_release_1_0.patch"
 command = "make erasure"
 says = "FAIL  rst_n in KEYGEN / u_pmul.u_seq"
+
+# the spare cells' own check, on a copy of the final layout with one spare moved and one loaded
+[[fault]]
+name = "spare_moved"
+build = "python3 tests/faults/spare_fault.py move build/flow/final.def"
+command = "make -o build/flow/final.def final-spares"
+says = "is not at its planned place"
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "spare_loaded"
+build = "python3 tests/faults/spare_fault.py load build/flow/final.def"
+command = "make -o build/flow/final.def final-spares"
+says = "output is loaded"
+needs = ["build/flow/final.def"]

@@ -183,11 +183,16 @@ def main():
         ends = f", from {flops[0]} to {flops[-1]}" if flops else ""
         print(f"chain {chain}: {len(flops)} flops, {'inverting' if inverted else 'not inverting'}{ends}")
 
+    # Spare flops stand unclocked and off the chains until a metal change takes them.
     flops = [name for name, (cell, _) in instances.items() if ANY_FLOP.match(cell)]
-    missing = [name for name in flops if name not in on_chains]
-    print(f"{len(flops)} flops in the netlist, {len(on_chains)} on the chains")
+    spares = [name for name in flops if name.startswith("spare_")]
+    missing = [name for name in flops if name not in on_chains and name not in spares]
+    chained_spares = [name for name in spares if name in on_chains]
+    print(f"{len(flops)} flops in the netlist, {len(on_chains)} on the chains, {len(spares)} of them spares")
     if missing:
         problems.append(f"{len(missing)} flops on no chain, such as {' '.join(missing[:5])}")
+    if chained_spares:
+        problems.append(f"{len(chained_spares)} spare flops on a chain, such as {' '.join(chained_spares[:5])}")
 
     for problem in problems:
         print(f"FAIL  {problem}")

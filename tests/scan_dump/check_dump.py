@@ -153,7 +153,8 @@ def main():
                               reference_out, False)
     if chain_count == 0:
         record(False, "the netlist has no scan_out port")
-    unchained = [name for name, (cell, _) in instances.items() if ANY_FLOP.match(cell) and name not in state]
+    unchained = [name for name, (cell, _) in instances.items()
+                 if ANY_FLOP.match(cell) and name not in state and not name.startswith("spare_")]
     if unchained:
         record(False, f"{len(unchained)} flops not read from a chain, such as {' '.join(unchained[:3])}")
     check_registers(entries, registers, reference, secrets)
