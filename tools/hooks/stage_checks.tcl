@@ -7,6 +7,8 @@ switch -- $stage {
   floorplan { check_run {clocked timed} }
   pdn { check_run {power_grid} }
   scan_swap { check_run {power_grid} }
+  spare_plan { check_run {power_grid} }
+  spares { check_run {power_grid} }
   global_place { check_run {clocked} }
   scan_stitch { check_run {clocked} }
   detail_place { check_run {placement power_grid clocked timed} }
