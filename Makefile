@@ -69,7 +69,7 @@ build/flow/5_scan_stitch.odb: build/flow/4_global_place.odb flow/scan_stitch.tcl
 $(PLACED_DEF): build/flow/5_scan_stitch.odb flow/detail_place.tcl
 	$(call layout_stage,detail_place)
 
-build/flow/7_cts.odb: $(PLACED_DEF) flow/cts.tcl flow/timing_report.tcl
+build/flow/7_cts.odb: $(PLACED_DEF) flow/cts.tcl flow/scan_restitch.tcl flow/timing_report.tcl
 	$(call layout_stage,cts)
 
 build/flow/8_global_route.odb: build/flow/7_cts.odb flow/global_route.tcl

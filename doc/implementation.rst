@@ -42,7 +42,8 @@ Stages
      - port buffers, legal placement
    * - cts
      - ``7_cts.odb``
-     - clock tree, then setup and hold repair at SS and FF
+     - clock tree, scan chains stitched again by clock leaf, then setup and
+       hold repair at SS and FF
    * - global_route
      - ``8_global_route.odb``
      - global routes, repair on them, incremental routes of the repaired nets
@@ -270,6 +271,23 @@ after the registers' mean of 183.0 ps, and the multiplier's and the buffers'
 gated branches are balanced the same way. With the tree built the SDC is
 sourced again, so that the port budgets count from the registers' mean
 arrival.
+
+A scan link runs from one flop's QN straight to the next flop's SI, so it
+has no delay of its own to hide a late capture clock. The first stitch, by
+location after global placement, knows no tree, and many of its links
+joined flops on different leaves. Once the tree exists the clock tree stage
+stitches every chain again (``flow/scan_restitch.tcl``). The flops of each
+clock are grouped by the leaf net on their CLK pins, and the leaves are
+taken from the latest arrival at FF to the earliest, so that a link that
+leaves a leaf goes to one whose clock arrives no later. Inside a leaf the
+flops follow each other by location. Each leaf joins the chain whose end
+lies nearest until that chain has its length, so the ports and the clock
+of each chain stay as the first stitch left them and the lengths stay
+balanced. A synchronizer's second stage still follows its first, and the
+pair goes with the second stage's leaf. Where the two stages hang on
+different leaves, the link between them, which their functional path
+shares, or the link into the first stage can still meet a later clock. The
+stage's log lists these links with the lateness of each.
 
 Clock edges are held to 60 ps at every corner (see "Slew limits"), and
 sign-off holds the registers' clock pins to 60 ps at TT.

@@ -361,7 +361,8 @@ same chapter.
 Scan
 ----
 
-Full scan uses eight chains, stitched by location after placement. In shift
+Full scan uses eight chains, stitched by location after placement and again
+by clock leaf after the clock tree. In shift
 mode ``scan_en`` is 1, both clocks run at 100 MHz, and the clock gates are
 open. The chain lengths are from the floorplan and scan check on the final
 DEF of run 009.

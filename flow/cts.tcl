@@ -22,6 +22,10 @@ set ::clock_tree_built 1
 source $sdc_file
 estimate_parasitics -placement
 
+# scan chains by clock leaf
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
+
 set report_name cts_before_repair
 source flow/timing_report.tcl
 

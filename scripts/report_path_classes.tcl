@@ -137,7 +137,53 @@ proc macro_pins {patterns} {
   }
   return $pins
 }
+
+# Scan links, by whether the two flops share a clock leaf (the net on their CLK pins). A link runs from
+# one flop's QN to the next flop's SI, through the buffers that hold repair may have put in it.
+proc is_scan_flop {inst} {
+  string match SDFH* [[$inst getMaster] getName]
+}
+set links_within {}
+set links_across {}
+set functional_ends {}
+set register_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![is_scan_flop $inst]} continue
+  lappend register_clocks [get_pins [$inst getName]/CLK]
+  lappend functional_ends [get_pins [$inst getName]/D]
+  set net [[$inst findITerm SI] getNet]
+  set launch ""
+  for {set step 0} {$net ne "NULL" && $launch eq "" && $step < 16} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    if {[is_scan_flop $driver]} {
+      set launch $driver
+    } elseif {[$driver findITerm A] ne "NULL"} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if {$launch eq ""} continue
+  set capture_pin [get_pins [$inst getName]/SI]
+  if {[[$launch findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} {
+    lappend links_within $capture_pin
+  } else {
+    lappend links_across $capture_pin
+  }
+}
+
 set classes [list \
+  "register to register" [list -from $register_clocks -to $functional_ends] \
+  "scan links within a leaf" [list -to $links_within] \
+  "scan links across leaves" [list -to $links_across] \
+  "scan inputs" [list -from [get_ports scan_in*]] \
+  "scan outputs" [list -to [get_ports scan_out*]] \
   "multiplier stages" [list -from $multiplier -to $stages] \
   "quotient stages" [list -to $quotient] \
   "SRAM read" [list -through [macro_pins {rd_out* rdata_out*}]] \
@@ -156,6 +202,7 @@ set classes [list \
   "reset ring_rst_n" [list -from [get_ports ring_rst_n]]]
 
 puts "paths of $mode at $corner: $layout_def, $constraints, parasitics $spef"
+puts "scan links: [llength $links_within] within a leaf, [llength $links_across] across leaves"
 puts [format "%-30s %-5s %9s  %s" class check "slack ps" "start -> end"]
 set overall(max) [worst max]
 set overall(min) [worst min]
