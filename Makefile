@@ -214,7 +214,7 @@ cell-counts: build/synth/spdm_top.v
 	python3 scripts/count_cells.py build/synth/spdm_top.v
 
 layout-picture: $(FINAL_DEF)
-	python3 scripts/layout_picture.py $(FINAL_DEF) doc/layout.png
+	python3 scripts/layout_picture.py $(FINAL_DEF) doc/layout.png --mark 'spare_*' --mark-label 'spare cells'
 
 # the registers that a secret can reach, traced in the RTL; the interface document's table
 SECRETS := build/secret_registers.txt

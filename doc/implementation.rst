@@ -787,14 +787,17 @@ marker.)
 Erasure ECO
 -----------
 
-Release 1.1 adds the erasure (control chapter, "Erasure") to release 1.0's
-routed layout as a functional ECO. The RTL, the bench and the flow scripts
-of release 1.0 stay as they are, so ``make`` still rebuilds its database;
-``make eco-sources`` patches copies of ``rtl/`` and ``tb/`` with
-``eco/rtl.patch`` and ``eco/tb.patch``, ``make eco-synth`` synthesizes the
-patched RTL with the same script, and ``make eco-layout`` changes release
-1.0's final database in four stages of its own (``flow/eco_*.tcl``, results
-in ``build/eco/flow``).
+Release 1.1 added the erasure (control chapter, "Erasure") to release 1.0's
+routed layout as a functional ECO. This section describes that ECO as it
+was made. Its patches, stages, scripts and sign-off configuration are at
+release 1.1's commit (904777b) and left the head when release 2.0 took the
+patched RTL into ``rtl/``; ``make release-1.1`` runs them there, in a
+worktree under ``build/``. At that commit the RTL, the bench and the flow
+scripts of release 1.0 stayed as they were; ``make eco-sources`` patched
+copies of ``rtl/`` and ``tb/`` with ``eco/rtl.patch`` and ``eco/tb.patch``,
+``make eco-synth`` synthesized the patched RTL with the same script, and
+``make eco-layout`` changed release 1.0's final database in four stages of
+its own (``flow/eco_*.tcl``, results in ``build/eco/flow``).
 
 Synthesis does not keep names across a change: a changed ROM word renumbers
 the cells of its whole unit. ``scripts/eco_netlist.py`` therefore compares
@@ -829,7 +832,12 @@ change and 33 repair buffers), removed 213, resized and moved none, and
 rerouted 2,986 nets. The configuration ``signoff/spdm_top_eco.toml`` keeps
 pins, pin order, outline, clock tree and placement frozen against release
 1.0's DEF, excepts the removed cells from a list that the first stage
-writes, and bounds the cells added at 1,350 and the cells moved at 0.
+writes, and bounds the cells added at 1,350 and the cells moved at 0. That
+list was written by the stage that the frozen check judged, so a wrong
+removal could not have failed the check; only the equivalence and ``rtl``
+checks stood behind the removals. A later ECO commits its expected change,
+the cells added and removed, as a file read before its stages run, fails
+when the computed change differs, and bounds ``cells_removed`` as a goal.
 
 Before repair the new gates cost 169 ps of setup at SS, mostly as slew on
 the nets of the shared conditions. After it the worst path runs from

@@ -133,7 +133,7 @@ set multiplier_stage_uncertainty 350
 # timing repair after the tree, routing and the ECO
 # Hold keeps 10 ps in hand before routing, on estimated wires, and again in the ECO on extracted
 # wires, which sign-off's extraction matched within 0.4 ps (run 007). With the chains stitched by
-# clock leaf, the ECO's 10 ps took 355 buffers, where release 1.1's 2 ps was all it could afford.
+# clock leaf, the ECO's 10 ps took 355 buffers; release 1.1 kept 2 ps.
 set setup_margin 10
 set hold_margin 10
 set eco_hold_margin 10
