@@ -116,3 +116,11 @@ build = "python3 tests/faults/spare_fault.py load build/flow/final.def"
 command = "make -o build/flow/final.def final-spares"
 says = "output is loaded"
 needs = ["build/flow/final.def"]
+
+# the scan test, on a copy of the final netlist with a spare flip-flop put into a chain
+[[fault]]
+name = "spare_on_chain"
+build = "python3 tests/faults/spare_on_chain.py build/flow/final.v"
+command = "make -o build/flow/final.def final-scan"
+says = "spare flops on a chain"
+needs = ["build/flow/final.v"]
