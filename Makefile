@@ -13,6 +13,10 @@ FINAL_DEF := build/flow/final.def
 FINAL_NETLIST := build/flow/final.v
 FINAL_GDS := build/flow/final.gds
 VIEW_CORNERS := slow typical fast
+# release 1.1's final layout, built from its release commit (see release-1.1)
+RELEASE_1_1 := 904777b
+RELEASE_1_1_DIR := build/release_1_1
+RELEASE_1_1_DEF := $(RELEASE_1_1_DIR)/build/eco/flow/final.def
 # hand-off set of the layout
 VIEW_LAYOUT_DIR ?= build/flow
 VIEW_DATABASE ?= 11_final.odb
@@ -255,9 +259,6 @@ release: $(FINAL_GDS) $(RELEASE_1_1_DEF)
 # Release 1.1's final layout, built from its release commit in a worktree: the start of sign-off's
 # frozen check and of make compare-views. Its Makefile builds release 1.0 and then the ECO; its eco-layout
 # target alone has no rule for release 1.0's final database, so layout is named first.
-RELEASE_1_1 := 904777b
-RELEASE_1_1_DIR := build/release_1_1
-RELEASE_1_1_DEF := $(RELEASE_1_1_DIR)/build/eco/flow/final.def
 
 release-1.1: $(RELEASE_1_1_DEF)
 
@@ -269,12 +270,16 @@ $(RELEASE_1_1_DEF):
 	  || { tail -30 build/release_1_1.log; exit 1; }
 	tail -1 build/release_1_1.log
 
-# release 1.1's hand-off views, beside this layout's
-views-1.1: $(RELEASE_1_1_DEF)
+# release 1.1's hand-off views, beside this layout's (make views first)
+RELEASE_1_1_VIEWS := $(RELEASE_1_1_DIR)/build/eco/views/spdm_top.lef
+
+views-1.1: $(RELEASE_1_1_VIEWS)
+
+$(RELEASE_1_1_VIEWS): $(RELEASE_1_1_DEF)
 	$(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR) views-eco > build/release_1_1_views.log 2>&1 \
 	  || { tail -30 build/release_1_1_views.log; exit 1; }
 
-compare-views: views-1.1
+compare-views: $(RELEASE_1_1_VIEWS)
 	python3 scripts/compare_views.py $(RELEASE_1_1_DIR)/build/eco/views build/views
 
 # CI: the function and model checks, then the flow through placement with its proof and checks, the
