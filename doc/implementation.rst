@@ -316,10 +316,13 @@ once more in the ECO, always at SS and FF together. Layout repairs use LVT
 cells only, so that the SLVT share stays where synthesis left it. Before
 routing the wires are estimated, and hold keeps 10 ps in hand. The ECO
 times the extracted wires, whose hold slack sign-off's own extraction
-matched within 0.4 ps, and keeps 2 ps, which avoids about 900 hold buffers
-that the 10 ps margin added there. Of the 2,978 hold buffers in the final
-layout of run 007, 1,785 stood on the scan links from one flop's output to the next
-one's scan input, which shift mode needs as well. Sign-off asks for a
+matched within 0.4 ps, and keeps 10 ps as well. In releases 1.0 and 1.1 it
+kept 2 ps, because 10 ps added about 900 hold buffers there. Of the 2,978
+hold buffers in the final layout of run 007, 1,785 stood on the scan links
+from one flop's output to the next one's scan input, which shift mode needs
+as well. With the chains stitched by clock leaf (next section) the ECO's
+10 ps took 355 buffers, and the final layout of release 2.0 has 1,658 hold
+buffers in all (run 016). Sign-off asks for a
 buffer between every port and its logic, so each switching port gets one at
 its pin before detailed placement.
 
@@ -714,69 +717,91 @@ port delays name the reference register at the mean arrival.
 Sign-off
 --------
 
-``make signoff`` rebuilds the layout from a clean checkout, runs the
-sign-off command on both modes at SS, TT and FF, and then the project's own
-checks on the final layout: floorplan and scan targets with the utilization
-over the L, the multiplier's fanout and stage spread on the routed database
-with its extracted parasitics, the SLVT share, the four-state reset check on
-the synthesized and final netlists, the scan shift through every chain, and
-the slew at every pin of both clock trees at SS, TT and FF in both modes,
-and the spare cells against their plan. All steps run before the verdict. A failure listed in ``signoff/pending``
-counts as open work.
+``make signoff`` rebuilds the layout from a clean checkout, builds release
+1.1's final layout from its commit for the frozen check, runs the sign-off
+command on both modes at SS, TT and FF, and then the project's own checks
+on the final layout: floorplan and scan targets with the utilization over
+the L, the multiplier's fanout and stage spread on the routed database with
+its extracted parasitics, the SLVT share, the four-state reset check on the
+synthesized and final netlists, the scan shift through every chain, the
+slew at every pin of both clock trees at SS, TT and FF in both modes, the
+spare cells against their plan, the register trace against the interface
+document's table, the bench's erasure run and the scan dump of the final
+netlist. All steps run before the verdict. A failure listed in
+``signoff/pending`` counts as open work.
 
-In run 009 (a clean build of commit d4b3a9a) the verdict was SIGNOFF PASS,
-and every check of the project's own passed, so ``signoff/pending`` is
-empty.
+For release 2.0, run 016 (a clean build of commit 4574a99) gave SIGNOFF
+PASS, and every check of the project's own passed, so ``signoff/pending``
+is empty. Release 1.0's figures (run 009) are beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - result
+     - release 2.0, run 016
+     - release 1.0, run 009
      - limit
    * - setup slack, func: SS, TT, FF
+     - +43.5, +167.6, +219.6 ps
      - +44.4, +158.9, +217.4 ps
      - 0
    * - setup slack, shift: SS
+     - +768.9 ps
      - +695.3 ps
      - 0
    * - hold slack, both modes: SS, TT, FF
+     - +35.7, +19.3, +11.6 ps
      - +29.5, +16.5, +8.5 ps
      - 0
    * - global route overflow
      - 0
      - 0
+     - 0
    * - DRC markers beyond a stock block's
+     - 0, in 55 of 273 windows
      - 0, in 55 of 273 windows
      - 0
    * - static IR drop, worst rail
+     - 2.71%
      - 2.74%
      - 3%
    * - cell area without fill and taps, macros
+     - 7,846 µm², 4,541 µm²
      - 7,835 µm², 4,541 µm²
      -
+   * - placed cells, of them spares
+     - 54,889, 1,174
+     - 54,780, none
+     -
    * - utilization over the L, at the start and as laid out
+     - 54.3%, 63.6%
      - 54.3%, 63.5%
      - 54% at the start
    * - SLVT share of the final netlist
      - 0.1%
+     - 0.1%
      - 32%
    * - power on the bench's workload
+     - 31.3 mW, of which the macros 15.9 mW
      - 31.4 mW, of which the macros 15.9 mW
      -
    * - mutants caught, over all and in control logic
      - 26 of 30, 19 of 20
+     - 26 of 30, 19 of 20
      - 26 of 30, 14 of 20
    * - multiplier registers over 24 loads
+     - none (22 at most)
      - none (21 at most)
      - 0
    * - spread of the multiplier stages' worst setup slacks
+     - 44.4 ps (st1 356.3 ps to st5 400.6 ps)
      - 50.8 ps (st6 354.0 ps to st5 404.8 ps)
      - 80 ps
 
 The scan shift through all eight chains, the four-state reset check on the
-RTL and both netlists, the floorplan and scan targets and the clock-slew
-check pass as well.
+RTL and both netlists, the floorplan and scan targets, the clock-slew check,
+the spare-cell check, the register trace, the bench's erasure run and the
+scan dump of the final netlist pass as well.
 Timing figures that touch an SRAM rest on its typical view and are
 estimates, and so is the drop, which takes each SRAM at the specified
 1.5 mW on top of its library's clock-pin energy. The DRC deck runs on 55 of
@@ -792,7 +817,11 @@ routed layout as a functional ECO. This section describes that ECO as it
 was made. Its patches, stages, scripts and sign-off configuration are at
 release 1.1's commit (904777b) and left the head when release 2.0 took the
 patched RTL into ``rtl/``; ``make release-1.1`` runs them there, in a
-worktree under ``build/``. At that commit the RTL, the bench and the flow
+worktree under ``build/``. They were not kept at the head for the next
+change: they place new cells and compare two syntheses of which the head
+now has one, while the next change is to be made in metal on the spare
+cells of release 2.0, which needs stages that rewire spares and add no
+cell. At that commit the RTL, the bench and the flow
 scripts of release 1.0 stayed as they were; ``make eco-sources`` patched
 copies of ``rtl/`` and ``tb/`` with ``eco/rtl.patch`` and ``eco/tb.patch``,
 ``make eco-synth`` synthesized the patched RTL with the same script, and

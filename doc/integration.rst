@@ -17,8 +17,9 @@ sign-off"), or from ``make views`` and ``make handoff`` on run 009's build,
 as each section says. Release 1.0 (run record "Release 1.0") rebuilt the
 same layout from a clean clone, byte for byte in its DEF, and its sign-off
 and read-back gave the same figures. Release 2.0, a new layout of release
-1.1's RTL, is not signed off yet, so every figure here is of release 1.0's
-or 1.1's layout (section Changes from release 1.1).
+1.1's RTL, keeps the pins, the outline and the abstract; its new figures
+are in section Changes from release 1.1, and the other sections' figures
+are release 1.0's or 1.1's where they name no later run.
 
 Outline and notch
 -----------------
@@ -365,7 +366,8 @@ Full scan uses eight chains, stitched by location after placement and again
 by clock leaf after the clock tree. In shift
 mode ``scan_en`` is 1, both clocks run at 100 MHz, and the clock gates are
 open. The chain lengths are from the floorplan and scan check on the final
-DEF of run 009.
+DEF of run 009, and release 2.0's (run 016) are the same. Release 2.0 also
+holds 30 spare flip-flops on no chain, with their clocks tied.
 
 .. list-table::
    :header-rows: 1
@@ -725,15 +727,49 @@ changes as follows.
   mean clock arrival moves.
 - The scan chains are stitched again after the clock tree, so that each
   link from a flop's QN to the next flop's SI stays within one clock leaf.
-  The chains keep their ports and their clocks, and the order of the flops
-  along them follows the new placement and the leaves. The chain lengths in
-  section Scan are release 1.1's.
-- The block holds a pool of spare cells for later metal-only changes. The
-  spares are placed cells whose inputs are tied and whose outputs drive
-  nothing.
+  The chains keep their ports, their clocks and their lengths (section
+  Scan), and the order of the flops along them follows the new placement
+  and the leaves. 8,418 of the 8,819 links lie within one leaf.
+- The block holds a pool of 1,174 spare cells for later metal-only changes,
+  30 of them scan flip-flops. The spares are placed cells whose inputs are
+  tied low and whose outputs drive nothing. The spare flip-flops' clock
+  pins are tied, so they are not on the clock tree and not on any chain.
+  They draw leakage only.
 
 The parent must therefore take the new netlist, SPEF and timing views and
-time the block again.
+time the block again. ``make compare-views`` on the two sets of run 016
+gave the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - view
+     - release 2.0 against 1.1
+   * - abstract (LEF)
+     - the same file: size, 404 pins and 66 obstruction rectangles on 13
+       layers unchanged
+   * - SDC of both modes
+     - the same budgets, with other reference registers at the mean clock
+       arrival
+   * - setup of the inputs at SS
+     - from 74.0 ps earlier to 62.5 ps later; ``key_valid`` moved most
+   * - hold of the inputs at SS
+     - from 54.1 ps less to 51.9 ps more (``sha_dig_data[56]`` at both ends)
+   * - clock to output at SS
+     - from 98.9 ps earlier to 62.0 ps later (``scan_out[6]`` most)
+   * - output transition at SS
+     - up to 182.6 ps longer at the tables' heaviest load, on
+       ``sha_dig_ready``, whose output buffer is a BUFx2 where release 1.1
+       had a BUFx3
+   * - pin capacitance
+     - within 8.6 fF
+   * - clock tree path at SS
+     - within 4.6 ps
+
+The largest changes are on scan outputs and on ports whose port buffer or
+first register moved. The parent's budgets stay the specification's, and
+sign-off times every port against them in both releases.
 
 ``make compare-views`` shows what changed between the two sets. It runs
 ``scripts/compare_views.py`` on release 1.1's set and release 2.0's,

@@ -645,9 +645,10 @@ the last operations is found in 62 registers of the trace, the low 64 bits
 of the signed MEASUREMENTS' nonce in the DRBG slice, and the low 64 bits of
 the shared secret in the assembler's ``pass_data``. On the ECO's netlist it
 passed, and so did the full-length run, which was run by hand (run record
-"Erasure ECO"). On a final netlist of this revision's flow, which lays out
-the RTL of ``rtl/`` again, ``make final-scan-dump`` passed all 106 checks, and
-``make final-scan-dump-vault`` passed them too, in about 5.5 minutes.
+"Erasure ECO"). On release 2.0's final netlist, with its chains stitched by
+clock leaf, ``make final-scan-dump`` passed all 106 checks in the sign-off
+of run 016, and ``make final-scan-dump-vault`` passed them too in its
+release run, which took about 5.5 minutes.
 
 What it does not cover:
 

@@ -23,3 +23,5 @@ element_count,synthesis at 3 multiplier elements,n/a,n/a,n/a,n/a,n/a,n/a,element
 012_erasure_eco,ECO on release 1.0's routed layout; make signoff of both configurations from a clean clone (SIGNOFF PASS both),+18.4,0,+8.5,0,0,12468.8,012_erasure_eco.rst
 013_release_1_1,release 1.1 from a clean clone (SIGNOFF PASS both; --release on the ECO),+18.4,0,+8.5,0,0,12468.8,013_release_1_1.rst
 014_spare_cells,release 2.0 layout with the spare cells; sign-off equiv rtl structure crossings gatesim placement routing slack electrical clocks faults,+66.5,0,+8.5,0,0,12569,014_spare_cells.rst
+015_scan_by_clock_leaf,release 2.0 layout with the chains stitched by clock leaf; sign-off slack and layout checks (goals not judged without the bench),+66.0,0,+8.8,0,0,n/a,015_scan_by_clock_leaf.rst
+016_release_2_0,release 2.0 from a clean clone (make signoff with --record and make release: SIGNOFF PASS with --release),+43.5,0,+11.6,0,0,12387.6,016_release_2_0.rst

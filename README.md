@@ -8,15 +8,15 @@ It is hardened as one flat block, `spdm_top`, on ASAP7 at 1.0 GHz, with nine SRA
 
 ![Layout of spdm_top](doc/layout.png)
 
-The picture shows the final layout of release 1.1 (run 013): the L outline with the
+The picture shows the final layout of release 2.0 (run 016): the L outline with the
 config-space notch (hatched), the nine macros (dark), the cells coloured by unit as the legend
-names them, and the 1,276 cells of the erasure ECO in magenta.
+names them, and the 1,174 spare cells in magenta.
 
 ## Releases
 
 | release | commit | what it is | rebuilt and signed off by |
 |---|---|---|---|
-| 2.0 | the head, not yet signed off | a new layout of release 1.1's RTL, with a spare-cell pool and scan chains within clock leaves | `make signoff`, then `make release` |
+| 2.0 | a30e585 | a new layout of release 1.1's RTL, with a spare-cell pool and scan chains within clock leaves | `make signoff`, then `make release` |
 | 1.1 | 904777b | the erasure ECO on release 1.0's routed layout | `make signoff` in a clone at 904777b, which builds release 1.0 and the ECO and signs off both; from the head, `make release-1.1` builds release 1.1's layout only |
 | 1.0 | f35e0c1 | the first layout of the RTL | `make signoff` in a clone at f35e0c1 |
 
@@ -26,10 +26,19 @@ Release 2.0 lays out release 1.1's RTL again, unchanged in function. `rtl/` hold
 which differs from release 1.0's only by the erasure change, and `tb/`, `tests/` and
 `design.json` hold release 1.1's bench, unit-test constants and list of bench runs, with a
 longer `resets` run (verification document, "Surviving mutants"). The new layout adds a pool
-of spare cells, placed with their inputs tied and their outputs unconnected, so that later
-changes can be made in metal alone. The scan chains are stitched again after the clock tree,
-so that every link from a flop's QN to the next flop's SI stays within one clock leaf.
-Release 1.1's worst hold paths at FF were scan links between leaves.
+of 1,174 spare cells (2.1% of the 54,889 placed cells, in 104 sets with 30 spare flip-flops),
+placed and fixed before global placement where a committed plan puts them, with their inputs
+tied and their outputs unconnected, so that later changes can be made in metal alone. The
+pool is sized for the next change, the key register's erasure at a core reset and at
+DEBUG_ENTER (implementation chapter, "Spare cells"), and `make final-spares` checks it on the
+final layout. Release 1.1's ECO stages and patches stay at its commit and are not at the
+head: the next change is to be made in metal on the spare cells, with stages that rewire
+spares and add no cell. The scan chains are stitched again after the clock tree,
+so that a link from a flop's QN to the next flop's SI stays within one clock leaf wherever a
+chain can, and a link that leaves a leaf goes to one whose clock arrives no later. Release
+1.1's worst hold paths at FF were scan links between leaves; in release 2.0, 8,418 links lie
+within a leaf and 401 cross, hold at FF is +11.6 ps and the layout has 1,658 hold buffers
+against 3,023 (run 016).
 
 The parent keeps release 1.1's floorplan. The pins, their order and the outline are release
 1.1's, and sign-off's frozen check holds them against release 1.1's final DEF. `make
@@ -40,8 +49,12 @@ views with release 2.0's, the abstract among them. Every sign-off run also plant
 RTL in a copy of the project as a fault (`tests/faults/`) and requires `make erasure` to fail
 there.
 
-Release 2.0 is being laid out and is not signed off, so it has no figures here yet. The
-targets and results below are release 1.1's and 1.0's.
+From a clean clone of the release commit, `make signoff` gave SIGNOFF PASS with all of the
+project's own checks passing, and `make release` ran `signoff run --release` (SIGNOFF PASS),
+the full-length scan dump with the vault's key and the hand-off set with its abstract and GDS
+notch checks (`runs/016_release_2_0.rst`). Setup at SS is +43.5 ps, on a path inside the
+add/subtract unit; release 1.1's worst path, from `key_valid` through the ECO's gate on the
+key slice, now has +67.6 ps. The abstract LEF is release 1.1's byte for byte.
 
 ## Release 1.1
 
@@ -80,41 +93,41 @@ What stays open is listed under Status below; nothing is in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the release run of 1.1, run 013 (`runs/013_release_1_1.rst`), on the ECO's
-layout, beside release 1.0's from run 010. Run 012 (`runs/012_erasure_eco.rst`) holds the
-ECO's paths and its before-and-after figures. Timing rests on the SRAMs' typical-only views,
-derated, so every figure that touches a macro is an estimate.
+Figures are from the release run of 2.0, run 016 (`runs/016_release_2_0.rst`), beside
+release 1.1's from run 013 (`runs/013_release_1_1.rst`, the ECO's layout) and release 1.0's
+from run 010. Timing rests on the SRAMs' typical-only views, derated, so every figure that
+touches a macro is an estimate.
 
-| target (specification) | release 1.1, run 013 | release 1.0, run 010 |
-|---|---|---|
-| `clk` 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +18.4 ps (TT +141.3, FF +204.2), TNS 0 | +44.4 ps (TT +158.9, FF +217.4) |
-| `ring_clk` 250 MHz, 120 ps setup uncertainty | met in every mode and corner | met |
-| scan shift 100 MHz | setup +695.2 ps at SS | +695.3 ps |
-| hold at FF, 10 ps uncertainty | +8.5 ps (SS +29.5, TT +16.5) | +8.5 ps |
-| port budgets from the mean clock arrival | met; port registers 12.3 ps from the mean | met, 12.1 ps |
-| slew: data 120 ps, clock paths 60 ps (specification's derivation) | 108.8 ps data, 49.2 ps on the clock trees at SS (sign-off's parasitics) | 95.9 ps, 49.1 ps (flow's parasitics) |
-| about 50,000 placed cells, nine SRAM macros | 55,843 placed cells (41,661 synthesized), nine macros | 54,780 (41,595) |
-| multiplier issue interval, 170 cycles at 2 elements (340 element-cycles) | 166 cycles (332) for p and n | 166 |
-| scalar multiplication within 1.5 M cycles | 1,162,941 cycles, the same for every scalar | 1,162,941 |
-| KEY_EXCHANGE within 5 ms | 3,567,009 cycles (3.57 ms) of point multiplication (bench estimate); 3,567,539 with WIPE and CLEAR measured | 3,566,677 |
-| ladder step, at most 3,400 cycles | 2,847 cycles for bit 0 and bit 1 | 2,847 |
-| no register of the trace keeps a secret after a request | erasure run 144 of 144, scan dump 106 of 106; the key register holds d by design | 93 and 67 checks fail |
-| no multiplier register over 24 loads | 21 at most | 21 |
-| multiplier stage slacks within 80 ps | 50.9 ps spread | 50.8 ps |
-| SLVT at most 32% of cells | 0.1% | 0.1% |
-| starting utilization 54% | 54.3% over the L, as release 1.0 | 54.3% (63.5% as laid out) |
-| L outline, 1.6:1 box, fixed at RTL freeze | 207.468 x 129.600 um die, pins, outline, clock tree and placement of release 1.0 kept | notch clear on every layer |
-| routing on M1 to M7, M8 and M9 for power | met; no router violation, no DRC marker beyond a stock block's | met |
-| static IR drop 3% per rail, 1.5 mW per SRAM | 2.74% (estimate: SRAM power from the specification) | 2.74% VSS, 2.46% VDD |
-| coverage 90% of lines and branches | 97.9% of lines, 95.9% of branches | 97.9%, 95.9% |
-| mutants 85% and 70% caught | 26 of 30 (86.7%), 18 of 20 in control logic (90%) | 26 of 30, 19 of 20 |
-| ECO: cells added within 1,350, none moved | 1,276 added, 213 removed, 0 moved, 2,986 nets rerouted | |
-| sign-off at both corners, both modes | SIGNOFF PASS for both configurations; own checks all passed | SIGNOFF PASS; 7 own checks |
+| target (specification) | release 2.0, run 016 | release 1.1, run 013 | release 1.0, run 010 |
+|---|---|---|---|
+| `clk` 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +43.5 ps (TT +167.6, FF +219.6), TNS 0 | setup +18.4 ps (TT +141.3, FF +204.2), TNS 0 | +44.4 ps (TT +158.9, FF +217.4) |
+| `ring_clk` 250 MHz, 120 ps setup uncertainty | met in every mode and corner | met in every mode and corner | met |
+| scan shift 100 MHz | setup +768.9 ps at SS | setup +695.2 ps at SS | +695.3 ps |
+| hold at FF, 10 ps uncertainty | +11.6 ps (SS +35.7, TT +19.3) | +8.5 ps (SS +29.5, TT +16.5) | +8.5 ps |
+| port budgets from the mean clock arrival | met; port registers 7.7 ps from the mean | met; port registers 12.3 ps from the mean | met, 12.1 ps |
+| slew: data 120 ps, clock paths 60 ps (specification's derivation) | 103.8 ps data, 47.7 ps on the clock trees at SS (sign-off's parasitics) | 108.8 ps data, 49.2 ps on the clock trees at SS (sign-off's parasitics) | 95.9 ps, 49.1 ps (flow's parasitics) |
+| about 50,000 placed cells, nine SRAM macros | 54,889 placed cells, of them 1,174 spares (41,661 synthesized), nine macros | 55,843 placed cells (41,661 synthesized), nine macros | 54,780 (41,595) |
+| multiplier issue interval, 170 cycles at 2 elements (340 element-cycles) | 166 cycles (332) for p and n | 166 cycles (332) for p and n | 166 |
+| scalar multiplication within 1.5 M cycles | 1,162,941 cycles | 1,162,941 cycles, the same for every scalar | 1,162,941 |
+| KEY_EXCHANGE within 5 ms | 3,567,009 cycles (3.57 ms), release 1.1's RTL | 3,567,009 cycles (3.57 ms) of point multiplication (bench estimate); 3,567,539 with WIPE and CLEAR measured | 3,566,677 |
+| ladder step, at most 3,400 cycles | 2,847 cycles | 2,847 cycles for bit 0 and bit 1 | 2,847 |
+| no register of the trace keeps a secret after a request | erasure run 144 of 144, scan dump 106 of 106 and its full-length run with the vault's key; the key register holds d by design | erasure run 144 of 144, scan dump 106 of 106; the key register holds d by design | 93 and 67 checks fail |
+| no multiplier register over 24 loads | 22 at most | 21 at most | 21 |
+| multiplier stage slacks within 80 ps | 44.4 ps spread | 50.9 ps spread | 50.8 ps |
+| SLVT at most 32% of cells | 0.1% | 0.1% | 0.1% |
+| starting utilization 54% | 54.3% over the L (63.6% as laid out) | 54.3% over the L, as release 1.0 | 54.3% (63.5% as laid out) |
+| L outline, 1.6:1 box, fixed at RTL freeze | release 1.1's pins, pin order and outline, held by the frozen check | 207.468 x 129.600 um die, pins, outline, clock tree and placement of release 1.0 kept | notch clear on every layer |
+| routing on M1 to M7, M8 and M9 for power | met; no router violation, no DRC marker beyond a stock block's | met; no router violation, no DRC marker beyond a stock block's | met |
+| static IR drop 3% per rail, 1.5 mW per SRAM | 2.71% VSS, 2.43% VDD (estimate: SRAM power from the specification) | 2.74% (estimate: SRAM power from the specification) | 2.74% VSS, 2.46% VDD |
+| coverage 90% of lines and branches | 97.9% of lines, 95.9% of branches | 97.9% of lines, 95.9% of branches | 97.9%, 95.9% |
+| mutants 85% and 70% caught | 26 of 30 (86.7%), 19 of 20 in control logic (95%) | 26 of 30 (86.7%), 18 of 20 in control logic (90%) | 26 of 30, 19 of 20 |
+| ECO: cells added within 1,350, none moved | no ECO: a new layout | 1,276 added, 213 removed, 0 moved, 2,986 nets rerouted | |
+| sign-off at both corners, both modes | SIGNOFF PASS, with --release; 10 own checks and the full-length scan dump passed | SIGNOFF PASS for both configurations; own checks all passed | SIGNOFF PASS; 7 own checks |
 
 ## Status
 
-The design is signed off and released as 1.1, the erasure ECO on release 1.0. Release 2.0,
-a new layout of release 1.1's RTL, is being made and is not signed off. The RTL of `rtl/` is
+The design is signed off and released as 2.0, a new layout of release 1.1's RTL with a
+spare-cell pool, after releases 1.0 and 1.1. The RTL of `rtl/` is
 release 1.1's, which is release 1.0's RTL with the erasure change. Release 1.0's RTL was frozen
 at commit 6babba0, and only its assertions changed after that (gated on both resets, so that
 random-start runs are clean). The outline is 207.468 x 129.600 um, which the specification's
@@ -122,14 +135,15 @@ limits hold as a goal. `signoff/pending` is empty.
 
 Open or thin, as the records say:
 
-- The margins of release 1.1 are small: setup at SS is +18.4 ps after the ECO, on the key
-  slice's new clear behind `key_valid`; hold at FF is +8.5 ps, on scan links between clock
-  leaves (`runs/009_closing_signoff.rst`, "The hold figure"); the IR drop is 2.74% against 3%.
-  Release 2.0's margins are not known yet.
+- The margins of release 2.0 are setup +43.5 ps at SS, hold +11.6 ps at FF, now on a scan
+  link within one clock leaf, and an IR drop of 2.71% against 3% (run 016). Release 1.1's
+  were +18.4 ps, +8.5 ps and 2.74%.
+- The spare cells have not been used in a trial change, so their reach and the worked
+  examples of the implementation chapter are the plan's, not a routed change's.
 - The SRAMs have only typical timing and no power views of their own, so timing and drop
   figures that involve them are estimates.
 - The DRC deck is run on 55 of the die's 273 windows per run; the other windows of release
-  1.1's layout were not checked.
+  2.0's layout were not checked.
 - Four mutants of the over-all draw survive the bench (26 of 30 caught). Three are settled
   by proofs on their units (`make formal`); the fourth, and the one surviving control
   mutant (97 of the draw on `rtl/`, 98 of release 1.0's), rest on assertions that every bench
@@ -141,8 +155,8 @@ Open or thin, as the records say:
   it gates the ring domain's `ring_out_valid` on the core reset alone, and that output is
   unknown until the longer ring reset has acted (`doc/verification.rst`). The four-state
   reset check of `tests/xprop` passes.
-- Release 1.1's Liberty views read input hold about 7 to 16 ps better than flat timing
-  (`doc/integration.rst`, read-back).
+- Release 2.0's Liberty views read input hold about 7 to 16 ps better than flat timing, as
+  release 1.1's did (`doc/integration.rst`, read-back; run 016).
 - An abort waits for a running point-multiply program to end, up to about 1.24 ms.
 - The key register holds d from its frame on and the scan chains reach it, so the parent
   must keep scan access locked once a key has been loaded. The erasure also leaves the
@@ -178,6 +192,8 @@ Other targets:
 | `make compare-views` | release 1.1's views and this layout's side by side |
 | `make views` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC in `build/views/`, with the abstract checked |
 | `make handoff` | the views with the sign-off command's timing reports, the Liberty read-back, the pin table, the GDS notch check and a manifest |
+| `make spare-plan` | the spare-cell plan written again from the floorplan and compared with `flow/spare_plan.csv` (in CI) |
+| `make final-spares` | the spare cells of the final layout by type and region, at their planned places, inputs tied and outputs free |
 | `make secret-list` | the register trace of the RTL, compared with the interface document's table |
 | `make erasure` | the bench's erasure run on `rtl/` with a check of every register of the trace |
 | `make final-scan-dump` | the scan chains of the final netlist read after a KEY_EXCHANGE and a signed MEASUREMENTS |
