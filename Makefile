@@ -61,7 +61,7 @@ build/flow/2_pdn.odb: build/flow/1_floorplan.odb flow/pdn.tcl
 build/flow/3_scan_swap.odb: build/flow/2_pdn.odb flow/scan_swap.tcl
 	$(call layout_stage,scan_swap)
 
-build/flow/3_spares.odb: build/flow/3_scan_swap.odb flow/spares.tcl flow/spare_plan.csv
+build/flow/3_spares.odb: build/flow/3_scan_swap.odb flow/spares.tcl flow/row_spans.tcl flow/spare_plan.csv
 	$(call layout_stage,spares)
 
 build/flow/4_global_place.odb: build/flow/3_spares.odb flow/global_place.tcl
@@ -90,7 +90,7 @@ $(FINAL_DEF): build/flow/10_eco.odb flow/finish.tcl
 
 # The spare cells' plan is committed, so that the stage that places them can't set what the check
 # compares against. This target writes it afresh from the floorplan, and fails where it differs.
-spare-plan: build/flow/2_pdn.odb flow/spare_plan.tcl $(FLOW_SETTINGS)
+spare-plan: build/flow/2_pdn.odb flow/spare_plan.tcl flow/row_spans.tcl $(FLOW_SETTINGS)
 	$(call layout_stage,spare_plan)
 	cmp -s build/flow/spare_plan.csv flow/spare_plan.csv \
 	  || { echo "spare-plan: flow/spare_plan.csv is not the plan of this floorplan (build/flow/spare_plan.csv)"; exit 1; }

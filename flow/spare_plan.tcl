@@ -16,43 +16,10 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth] [$box yMax]]
 }
-set row_height_dbu [expr {[lindex $rows 0 5] - [lindex $rows 0 0]}]
 
-# Taken spans of each row: taps, end caps, macros and blockages. Sets join them as they are planned.
-set row_base [lindex [lsort -integer -index 0 $rows] 0 0]
-proc take {x0 y0 x1 y1} {
-  global taken row_height_dbu row_base
-  set first [expr {max(0, ($y0 - $row_base) / $row_height_dbu)}]
-  for {set bottom [expr {$row_base + $first * $row_height_dbu}]} {$bottom < $y1} {incr bottom $row_height_dbu} {
-    if {$bottom + $row_height_dbu > $y0} {
-      dict lappend taken $bottom [list $x0 $x1]
-    }
-  }
-}
-set taken [dict create]
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} continue
-  set box [$inst getBBox]
-  take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
-proc span_free {bottom x0 x1} {
-  global taken
-  if {![dict exists $taken $bottom]} {
-    return 1
-  }
-  foreach span [dict get $taken $bottom] {
-    lassign $span a b
-    if {$x0 < $b && $x1 > $a} {
-      return 0
-    }
-  }
-  return 1
-}
+# Spans that taps, end caps, macros and blockages hold. Sets join them as they are planned.
+source flow/row_spans.tcl
+set spans [row_spans $block]
 
 # the cells of a set, with their names and widths
 proc set_cells {region} {
@@ -87,7 +54,7 @@ proc set_cells {region} {
 # The nearest free span to a point: the closest rows first, each searched outward from the point.
 set search_sites 400
 proc find_span {x y width} {
-  global rows search_sites
+  global rows search_sites spans
   set best {}
   foreach row $rows {
     lassign $row bottom left right orient site top
@@ -100,7 +67,7 @@ proc find_span {x y width} {
         set x0 [expr {$start + $offset * $site}]
         set x1 [expr {$x0 + $width}]
         if {$x0 < $left || $x1 > $right} continue
-        if {[span_free $bottom $x0 $x1]} {
+        if {[span_holder $spans $bottom $x0 $x1] eq ""} {
           set cost [expr {$dy + abs($x0 + $width / 2 - $x)}]
           if {$best eq "" || $cost < [lindex $best 0]} {
             set best [list $cost $x0 $bottom $orient]
@@ -172,7 +139,7 @@ foreach {region x y} $points {
   set number [expr {[dict exists $numbers $region] ? [dict get $numbers $region] : 0}]
   dict set numbers $region [expr {$number + 1}]
   set set_name [format "spare_%s_%02d" $region $number]
-  dict lappend taken $bottom [list $x0 [expr {$x0 + $width}]]
+  take_span spans $x0 $bottom [expr {$x0 + $width}] [expr {$bottom + [dict get $spans height]}] $set_name
   foreach cell $cells {
     lassign $cell suffix master cell_width
     lappend table [join [list ${set_name}_$suffix $master $region $x0 $bottom $orient] ,]

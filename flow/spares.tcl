@@ -32,29 +32,12 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
 }
-set row_height_dbu [expr {round($row_height * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-set obstacles [dict create]
-proc add_obstacle {name x0 y0 x1 y1} {
-  global obstacles row_height_dbu
-  for {set band [expr {$y0 / $row_height_dbu}]} {$band * $row_height_dbu < $y1} {incr band} {
-    dict lappend obstacles $band [list $name $x0 $y0 $x1 $y1]
-  }
-}
-foreach inst [$block getInsts] {
-  if {[$inst isPlaced]} {
-    set box [$inst getBBox]
-    add_obstacle [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  add_obstacle blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
+source flow/row_spans.tcl
+set spans [row_spans $block]
 
 proc check_site {name master x y orient} {
-  global rows obstacles row_height_dbu
+  global rows spans
   set width [$master getWidth]
-  set height [$master getHeight]
   set on_row 0
   foreach row $rows {
     lassign $row left bottom right row_orient site
@@ -67,15 +50,9 @@ proc check_site {name master x y orient} {
   if {!$on_row} {
     error "spares: $name at ($x, $y) $orient is on no row site"
   }
-  set band [expr {$y / $row_height_dbu}]
-  if {![dict exists $obstacles $band]} {
-    return
-  }
-  foreach obstacle [dict get $obstacles $band] {
-    lassign $obstacle other x0 y0 x1 y1
-    if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} {
-      error "spares: $name at ($x, $y) overlaps $other"
-    }
+  set other [span_holder $spans $y $x [expr {$x + $width}]]
+  if {$other ne ""} {
+    error "spares: $name at ($x, $y) overlaps $other"
   }
 }
 
@@ -98,7 +75,7 @@ foreach cell $plan {
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   lappend spares $inst
-  add_obstacle $name $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]
+  take_span spans $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}] $name
   dict incr counts "$region $master_name"
   regexp {^(spare_[a-z]+_[0-9]+)_} $name -> set_name
   dict lappend sets $set_name $inst
