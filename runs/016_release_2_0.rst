@@ -173,6 +173,16 @@ Layout picture
 ``doc/layout.png`` (``make layout-picture``) shows this layout with the
 1,174 spare cells drawn in magenta on top of the units.
 
+Commits after the release
+-------------------------
+
+The commits after a30e585 change records and documents, and one script:
+the spare-cell plan and the spares stage now read one map of the rows'
+taken spans (``flow/row_spans.tcl``) instead of building it twice. The
+plan and the final DEF rebuilt from it are the same byte for byte (SHA-256
+d0c82782...), and the spare-cell, scan, floorplan and plan checks pass on
+it.
+
 Checks seen failing
 -------------------
 
