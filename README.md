@@ -49,7 +49,7 @@ views with release 2.0's, the abstract among them. Every sign-off run also plant
 RTL in a copy of the project as a fault (`tests/faults/`) and requires `make erasure` to fail
 there.
 
-From a clean clone of the release commit, `make signoff` gave SIGNOFF PASS with all of the
+From a clean clone of the release commit, a30e585, `make signoff` gave SIGNOFF PASS with all of the
 project's own checks passing, and `make release` ran `signoff run --release` (SIGNOFF PASS),
 the full-length scan dump with the vault's key and the hand-off set with its abstract and GDS
 notch checks (`runs/016_release_2_0.rst`). Setup at SS is +43.5 ps, on a path inside the
