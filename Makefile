@@ -35,7 +35,7 @@ SIGNOFF_FLAGS ?=
 	check-slvt checks xprop formal reset-random equivalence signoff signoff-run final-floorplan final-multiplier \
 	final-slvt final-xprop final-scan final-clock-slew final-spares final-scan-dump final-scan-dump-vault \
 	spare-plan cell-counts layout-picture test-long model clean check-abstract check-gds-notch handoff compare-views \
-	secret-list erasure unit-pmul release-1.1 views-1.1 release tool-commands
+	secret-list erasure unit-pmul release-1.1 views-1.1 release tool-commands eco-sources eco-synth
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -282,6 +282,38 @@ $(RELEASE_1_1_VIEWS): $(RELEASE_1_1_DEF)
 compare-views: $(RELEASE_1_1_VIEWS)
 	python3 scripts/compare_views.py $(RELEASE_1_1_DIR)/build/eco/views build/views
 
+# Release 2.1: the key register's erasure, as patches on copies of the RTL and bench, made in metal on
+# release 2.0's routed database
+ECO_DIR := build/eco
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch eco/design.patch)
+ECO_FILE_LIST := $(ECO_DIR)/files.f
+ECO_SYNTH := $(ECO_DIR)/synth/spdm_top.v
+
+eco-sources: $(ECO_FILE_LIST) $(ECO_DIR)/design.json
+
+eco-synth: $(ECO_SYNTH)
+
+$(ECO_FILE_LIST): $(RTL) rtl/files.f $(wildcard tb/*) $(ECO_PATCHES)
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	mkdir -p $(ECO_DIR)
+	cp -r rtl tb $(ECO_DIR)/
+	patch -p1 -F0 -N --batch --no-backup-if-mismatch -d $(ECO_DIR) < eco/rtl.patch
+	if [ -f eco/tb.patch ]; then patch -p1 -F0 -N --batch --no-backup-if-mismatch -d $(ECO_DIR) < eco/tb.patch; fi
+	sed 's|^rtl/|$(ECO_DIR)/rtl/|' rtl/files.f > $@
+
+$(ECO_DIR)/design.json: design.json $(ECO_PATCHES) scripts/eco_design.py
+	mkdir -p $(ECO_DIR)
+	cp design.json $(ECO_DIR)/design.base.json
+	if [ -f eco/design.patch ]; then \
+	  patch -F0 -N --batch --no-backup-if-mismatch $(ECO_DIR)/design.base.json < eco/design.patch || exit 1; fi
+	python3 scripts/eco_design.py $(ECO_DIR)/design.base.json $(ECO_DIR) $@
+	rm $(ECO_DIR)/design.base.json
+
+$(ECO_SYNTH): $(ECO_FILE_LIST) $(SDC) tools/synth.tcl
+	mkdir -p $(ECO_DIR)/synth
+	$(call synthesize,$(ECO_FILE_LIST),$(ECO_DIR)/synth)
+
 # CI: the function and model checks, then the flow through placement with its proof and checks, the
 # register trace and the bench's erasure run
 CI_STEPS := lock function model unit-pmul formal reset-random place spare-plan check-abstract equivalence signoff-early \
@@ -306,4 +338,5 @@ model:
 	bash tests/model/run.sh
 
 clean:
-	rm -rf build/synth build/flow build/equivalence build/signoff build/views build/formal build/reset_random build/secret_registers.*
+	rm -rf build/synth build/flow build/equivalence build/signoff build/views build/formal build/reset_random build/secret_registers.* \
+	  build/eco
