@@ -190,8 +190,22 @@ key marked invalid. Because the register is written in place, the old key
 is gone once a new frame starts, and the key counts as not loaded until the
 frame completes. The verdict comes one cycle after the last beat, so a
 ``key_first`` taken in that cycle wins over it and the status stays none.
-Key beats are not taken while a request is in progress or in the debug
-state, so the slice fills and ``key_ready`` falls.
+Key beats are not taken from the slice while a request is in progress, so
+the slice fills and ``key_ready`` falls.
+
+A core reset and DEBUG_ENTER erase the key. The register is written with
+zero in every cycle of the synchronized reset and in the cycle of
+``key_clear``, the last cycle of DEBUG_ENTER's CLEAR, in which ``debug`` is
+set. Both also end the frame and set the status to none. ``key_clear``
+flushes the slice, whose valid flags drop at once, and its data entries
+hold zero one cycle later, once the beat they held has moved on. The reset
+empties the slice in the same two cycles. In the debug state the link is
+shut: ``key_valid`` is masked in front of the slice and ``key_ready`` is
+held low, so no vault beat enters until the next core reset. TEST_KEY
+writes the register from the field memory and does not use the link, so a
+test key loads as before. In releases 1.0 to 2.0 the register had no reset,
+DEBUG_ENTER only set the status to none, and the slice filled with two
+beats in the debug state.
 
 DRBG beats are used in link order. Four beats make a 32-byte field, which
 goes straight into the response. Six beats make a scalar, which is written
@@ -320,6 +334,10 @@ The control's own copies are cleared where they are written.
 - The key and DRBG slices clear an entry once its beat has moved on, so a
   beat leaves the slice when it is used. Beats taken ahead of their use stay
   until then (interface document, "Erasure").
+- Since release 2.1 the key register and the key slice are cleared by a
+  core reset and by DEBUG_ENTER ("Key and nonce intake" above). The key
+  register is not written by any program, so like the control's other
+  copies it is cleared at its input.
 - A core reset can cut a program short. The control therefore starts CLEAR
   in the first cycle after ``rst_n`` and becomes idle only at its
   ``pm_done``, 285 cycles after ``rst_n`` rises. In that time it takes no request and no
@@ -388,11 +406,14 @@ bit    STATUS
 Debug state
 -----------
 
-DEBUG_ENTER runs CLEAR, sets the debug state, forgets the vault key and
-blocks key-vault intake until ``rst_n``. We forget the vault key because a
-shortened ladder would otherwise sign with it, and such signatures can
-reveal it. In the debug state the ring can read and write FIELD, set
-START_STEP (``pm_start_step``) and start any program with SEQ_START, whose
+DEBUG_ENTER runs CLEAR. In the cycle in which CLEAR ends it sets the debug
+state and erases the key register and the key slice, and from the next
+cycle the key-vault link is shut until ``rst_n``. The vault key must not be
+usable there, because a shortened ladder would otherwise sign with it, and
+such signatures can reveal it. It is erased rather than only marked as not
+loaded, so that no copy of d stays in the block through the debug state.
+In the debug state the ring can read and write FIELD, set START_STEP
+(``pm_start_step``) and start any program with SEQ_START, whose
 ``pm_cycles`` then reads as CYCLES. TEST_KEY reads S4 into the key register
 through the same range check as a vault key, so a test key is loaded by
 writing it into FIELD words 24 to 29 and then setting TEST_KEY. Requests

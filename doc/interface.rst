@@ -83,7 +83,8 @@ Ports
    * - ``key_valid``, ``key_ready``, ``key_data[63:0]``, ``key_first``, ``key_last``
      - in, out, in, in, in
      - ``clk``
-     - private key from the key vault, six beats, first beat most significant
+     - private key from the key vault, six beats, first beat most significant;
+       ``key_ready`` is held low in the debug state
    * - ``rng_valid``, ``rng_ready``, ``rng_data[63:0]``
      - in, out, in
      - ``clk``
@@ -111,8 +112,25 @@ Link framing after reset
 
 A value on the key-vault link starts with ``key_first``. After a core reset
 the block drops key beats until it sees ``key_first``, so a value never
-starts in mid-frame, and the first value after power-on is taken. After a
-core reset the block drops digest beats until it has sent a complete
+starts in mid-frame, and the first value after power-on is taken. A key
+frame that a core reset meets is lost whole. The words it has already
+written into the key register are erased with the rest of the register, the
+beats in the key slice are dropped, and the vault must send the whole frame
+again after the reset. ``key_ready`` is low while the synchronized reset is
+low and high again in its first cycle after, since the slice is empty then.
+Beats are taken during the CLEAR that follows the reset, so a new key can
+be complete before STATUS stops reading busy.
+
+DEBUG_ENTER shuts the key-vault link until the next core reset.
+``key_ready`` is held low in the debug state and no beat of the vault is
+taken there, so a frame in progress is dropped and no later frame is
+loaded. The link is still open during the CLEAR that DEBUG_ENTER runs, up
+to and including its last cycle. A beat transferred in that last cycle is
+dropped, and a frame completed during the CLEAR is erased with the key
+register. A ring reset alone does not reach the key link, the key register
+or the key status.
+
+After a core reset the block drops digest beats until it has sent a complete
 message (``sha_msg_last`` accepted). A message beat with ``sha_msg_first``
 also cancels any partly collected digest. The DRBG link has no framing and
 nothing is dropped after a reset, since every beat is independent. Beats
@@ -190,9 +208,10 @@ registers return 0.
      - write
      - bit 0 LOCK: lock the certificate store, check its layout and start
        the hashes of the chain and the measurement blocks.
-       Bit 1 DEBUG_ENTER: only from idle; clears the field memory and blocks
-       key-vault intake until the next ``rst_n``. Bit 2 TEST_KEY (debug only):
-       the private-key slot holds a test key written over the ring
+       Bit 1 DEBUG_ENTER: only from idle; clears the field memory and the
+       key register and shuts the key-vault link until the next ``rst_n``.
+       Bit 2 TEST_KEY (debug only): the key register takes the test key
+       written into the private-key slot over the ring
    * - 0x003
      - CHAIN_BYTES
      - read/write until LOCK
@@ -235,6 +254,17 @@ window, a debug register outside the debug state, an unmapped address) is
 refused. Nothing changes, a read
 returns 0, and the response has its refused bit set.
 
+STATUS bits 4 to 6 give the key status. While the core is in reset the
+ring answers accesses abandoned, so STATUS cannot be read. From the
+first cycle after a core reset the three bits read 0 until a vault frame
+completes, and bit 0 (busy) reads 1 during the CLEAR that follows the
+reset. After DEBUG_ENTER bit 1 reads 1 and bits 4 to 6 read 0 until
+TEST_KEY. A test key enters the
+key register from the field memory, not over the key-vault link, so it
+loads in the debug state as in releases 1.0 to 2.0 and sets bit 6 when it
+is in range or bit 5 when it is not. A ring reset alone changes none of
+these bits.
+
 Erasure
 -------
 
@@ -242,15 +272,16 @@ The private key d, a nonce k, its inverse, the ephemeral key k_e and the
 shared secret pass through the field memory and the registers listed below.
 Since release 1.1, every way in which a request can end leaves each of them at
 zero, with the exceptions that the table gives. r and s are public and stay
-in field-memory slots S0 and S1 after a signed response. The control and
-microprogram chapters of the specification give the mechanism and its cycle
-counts.
+in field-memory slots S0 and S1 after a signed response. The key register
+holds d from its frame until the next frame, and since release 2.1 a core
+reset and DEBUG_ENTER erase it as well. The control and microprogram
+chapters of the specification give the mechanism and its cycle counts.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
-   * - a request ends with
+   * - a request ends with, or the block meets
      - what is erased, and when
    * - a signed response (MEASUREMENTS, KEY_EXCHANGE_RSP)
      - Before ``doe_busy`` falls. SIGN has cleared S2 to S9 and run WIPE, so
@@ -268,13 +299,28 @@ counts.
        cleared as well. This also holds between programs, for example with
        d and k loaded before SIGN or k_e in S5 between KEYGEN and ECDH.
    * - a core reset (``rst_n``), during a program or not
-     - The program is cut short. Registers without a reset keep their words
-       while ``rst_n`` is low. In the first cycle with ``rst_n`` high the
+     - The program is cut short. The key register is written with zero in
+       every cycle of the synchronized reset, so it holds zero from the
+       third ``clk`` edge after ``rst_n`` falls at the port. The key slice
+       drops its beats at that edge and holds zero from the next. The
+       specification's minimum core reset, nine cycles at the port and
+       eight at the logic, covers these two edges with six cycles to
+       spare. Other registers without a reset keep their words while
+       ``rst_n`` is low. In the first cycle with ``rst_n`` high the
        control starts CLEAR, and it is idle again 285 cycles after ``rst_n`` rises. Until
        then STATUS bit 0 (busy) reads 1 and ring jobs are refused. A DOE
        request can be received into the buffer in that time, but it starts
        only after CLEAR, and ``doe_busy`` then stays high until its response
        has been sent.
+   * - DEBUG_ENTER (from idle only, so no request is in hand)
+     - CLEAR runs over the field memory and the datapath. In the cycle in
+       which it ends and the debug state is set, the key register is
+       written with zero and the key slice drops its beats, so the
+       register holds zero from the next cycle and the slice from the one
+       after. The link stays shut until the next core reset.
+   * - a ring reset (``ring_rst_n``) alone
+     - Nothing in the core. The key register, the key status and the key
+       link stay as they were.
 
 The registers that a secret can reach were found by tracing the RTL
 (``scripts/secret_registers.py``): data is followed from ``key_data``,
@@ -292,21 +338,30 @@ public, and the ring reads the field memory only in the debug state.
 
 What the erasure does not cover:
 
-- The key register holds d from the end of its key frame until the next
-  frame. It has no reset, and DEBUG_ENTER only marks the key as not loaded,
-  so d stays in it through ``rst_n`` and in the debug state until a test
-  key overwrites it. In the debug state the key slice can also hold two
-  beats of a frame that the vault offers. The scan chains reach all of
-  these, so the parent must keep scan access from a block that has ever
-  taken a key since power-on.
+- The key register holds d from the end of its frame until the next frame,
+  a core reset or DEBUG_ENTER, and the key slice can hold up to two beats of
+  a frame that the vault offers while a request is in progress. The scan
+  chains reach both, so the parent must keep scan access from a block that
+  holds a key. The key is erased by the clock, so a core reset clears it
+  only with ``clk`` running and ``scan_en`` low.
 - While ``rst_n`` is low, and until the CLEAR after it ends, the field
   memory and the datapath keep what the program that the reset cut short
-  left in them. Scan shift must not start in that window.
+  left in them, d among them when the reset cut a signing request short.
+  Scan shift must not start in that window.
 - The DRBG slice takes up to two beats ahead of the next draw. They are not
   a secret of any request that has ended, but they become words of the next
   nonce or random field.
 - A scan shift during a request reads whatever the request is using at
   that moment.
+
+Release 2.1 closes finding E2 of the design review (section "Review of
+the erasure change") and the key register's part of E3. In releases 1.0 to
+2.0 the key register had no reset and DEBUG_ENTER only marked the key as
+not loaded, so d stayed in the register through ``rst_n`` and in the debug
+state until a test key overwrote it. The key link also stayed open in the
+debug state until the key slice had filled with two beats of the vault's
+frame. The field memory and the datapath during a core reset, the other
+part of E3, are unchanged and stay in the list above.
 
 Where requests meet
 -------------------

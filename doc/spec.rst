@@ -8,11 +8,16 @@ P-384 point-multiply datapath. It is hardened as one flat block,
 ``spdm_top``, on ASAP7 at 1.0 GHz, with about 50,000 placed cells and nine
 SRAM macros.
 
-This specification describes the RTL of release 1.1, which is in ``rtl/``.
-It is release 1.0's RTL with the erasure change, which the control chapter's
-section "Erasure" describes. Release 1.1 made that change as a functional
-ECO on release 1.0's routed layout (implementation chapter, "Erasure ECO"),
-and release 2.0 lays out the same RTL again.
+This specification describes the RTL of release 2.1. It is the RTL in
+``rtl/`` with ``eco/rtl.patch`` applied, which makes a core reset and
+DEBUG_ENTER erase the key register and shuts the key-vault link in the debug
+state (control chapter, "Key and nonce intake"). Release 2.1 makes that
+change in metal on release 2.0's routed layout, with its spare cells
+(implementation chapter, "Spare cells"). The RTL in ``rtl/`` is that of
+release 1.1, which release 2.0 lays out again. It is release 1.0's RTL with
+the erasure change of the control chapter's section "Erasure", which release
+1.1 made as a functional ECO on release 1.0's routed layout (implementation
+chapter, "Erasure ECO").
 
 The ports and registers are in the interface document. This document is the
 plan of the block: the units, the data flow, clocking and resets, the
@@ -121,6 +126,7 @@ first plan:
   transcript store.
 - responder control: the private key, 384 bits, is held in flops from intake to
   signing, and the key and DRBG links each have a skid buffer of two 64-bit words.
+  The counts leave out the cells that release 2.1's key erasure adds.
 - Montgomery multiplier and add/subtract unit: the multiplier is 23% under the plan
   and the add/subtract unit 27% over; together they are 17% under the 23,000 planned.
 - ladder sequencer: the microprograms are a constant table and the slot map a few
@@ -182,6 +188,8 @@ Each domain has its own reset, ``rst_n`` and ``ring_rst_n``. Each is
 asynchronous at its port and passes through a reset synchronizer in its
 own domain, whose output is used as a synchronous reset everywhere. The
 ring and the core meet only through the ring node's four-phase handshake.
+A core reset also erases the private key, which a ring reset leaves in
+place (interface document, "Erasure").
 What a reset of one domain alone does, and each reset's minimum length, are
 in the ring chapter.
 

@@ -213,7 +213,8 @@ class Responder:
     def key_beats(self, beats):
         """Key-vault beats as (data, first, last); returns the key status after them.
 
-        In the debug state no beat is taken, since key_ready stays low.
+        In the debug state no beat is taken, since key_ready is held low. A core
+        reset is a new Responder, which holds no key and no part of a frame.
         """
         if self.debug:
             return self.key_status
@@ -247,7 +248,7 @@ class Responder:
         self.key_status = "none"
 
     def enter_debug(self, test_key=None, start_step=0):
-        """Debug entry clears the field memory, forgets the vault key and stops key-vault intake."""
+        """Debug entry clears the field memory, erases the key and shuts the key-vault link until rst_n."""
         self.debug = True
         self.key_frame = None
         self.forget_key()
