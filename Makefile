@@ -35,7 +35,8 @@ SIGNOFF_FLAGS ?=
 	check-slvt checks xprop formal reset-random equivalence signoff signoff-run final-floorplan final-multiplier \
 	final-slvt final-xprop final-scan final-clock-slew final-spares final-scan-dump final-scan-dump-vault \
 	spare-plan cell-counts layout-picture test-long model clean check-abstract check-gds-notch handoff compare-views \
-	secret-list erasure unit-pmul release-1.1 views-1.1 release tool-commands eco-sources eco-synth
+	secret-list erasure unit-pmul release-1.1 views-1.1 release tool-commands eco-sources eco-synth metal-change eco-layout \
+	eco-final-connections
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -313,6 +314,43 @@ $(ECO_DIR)/design.json: design.json $(ECO_PATCHES) scripts/eco_design.py
 $(ECO_SYNTH): $(ECO_FILE_LIST) $(SDC) tools/synth.tcl
 	mkdir -p $(ECO_DIR)/synth
 	$(call synthesize,$(ECO_FILE_LIST),$(ECO_DIR)/synth)
+
+# The metal change: the connection list, found by function in release 2.0's final netlist and
+# committed, so that the stage that applies it can't also write what the check compares against.
+# This target writes it afresh and fails where it differs.
+METAL_CHANGE := eco/metal_change.csv
+PLATFORM_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+ECO_FINAL_DEF := $(ECO_FLOW)/final.def
+ECO_FINAL_GDS := $(ECO_FLOW)/final.gds
+ECO_NETLIST := $(ECO_FLOW)/final.v
+
+metal-change: $(FINAL_DEF) scripts/metal_eco_plan.py flow/spare_plan.csv
+	mkdir -p $(ECO_DIR)
+	python3 scripts/metal_eco_plan.py $(FINAL_NETLIST) $(FINAL_DEF) flow/spare_plan.csv $(PLATFORM_DIR) \
+	  $(ECO_DIR)/metal_change.csv $(ECO_DIR)/metal_change_report.txt
+	cmp -s $(ECO_DIR)/metal_change.csv $(METAL_CHANGE) \
+	  || { echo "metal-change: $(METAL_CHANGE) is not the change that release 2.0's netlist gives"; exit 1; }
+	echo "metal-change: $(METAL_CHANGE) is the change that release 2.0's netlist gives"
+
+# the change on release 2.0's routed database, then its final views
+eco-layout: $(ECO_FINAL_GDS)
+
+$(ECO_FLOW)/1_metal_eco.odb: $(FINAL_DEF) $(METAL_CHANGE) flow/metal_eco.tcl $(FLOW_SETTINGS)
+	mkdir -p $(ECO_FLOW)
+	$(call layout_stage_in,$(ECO_FLOW),metal_eco)
+
+$(ECO_FINAL_DEF): $(ECO_FLOW)/1_metal_eco.odb flow/metal_finish.tcl
+	$(call layout_stage_in,$(ECO_FLOW),metal_finish)
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) scripts/merge_gds.py
+	python3 scripts/merge_gds.py $(ECO_FINAL_DEF) $@ > $(ECO_FLOW)/merge_gds.log 2>&1 \
+	  || (tail -5 $(ECO_FLOW)/merge_gds.log; exit 1)
+	tail -1 $(ECO_FLOW)/merge_gds.log
+
+# every connection that differs between the two layouts is a row of the committed list
+eco-final-connections: $(ECO_FINAL_DEF) scripts/check_metal_change.py
+	bash scripts/own_check.sh metal_connections python3 scripts/check_metal_change.py $(FINAL_DEF) \
+	  $(ECO_FINAL_DEF) $(METAL_CHANGE)
 
 # CI: the function and model checks, then the flow through placement with its proof and checks, the
 # register trace and the bench's erasure run
