@@ -186,9 +186,12 @@ significant first. The comparison takes one step per beat whatever the
 value, so the verdict ``key in [1, n-1]`` is ready one cycle after the
 sixth beat. Beats are dropped after reset until ``key_first``, a
 ``key_first`` restarts the frame, and a wrong ``key_last`` ends it with the
-key marked invalid. Because the register is written in place, the old key
-is gone once a new frame starts, and the key counts as not loaded until the
-frame completes. The verdict comes one cycle after the last beat, so a
+key marked invalid. Because the register is written in place, a new frame
+replaces the old key one word a beat. The status falls to none as soon as
+the frame starts and the key counts as not loaded until it completes, but
+the words that the frame has not yet reached still hold the old key. A
+frame that breaks off leaves them there until a complete frame, a core
+reset or DEBUG_ENTER. The verdict comes one cycle after the last beat, so a
 ``key_first`` taken in that cycle wins over it and the status stays none.
 Key beats are not taken from the slice while a request is in progress, so
 the slice fills and ``key_ready`` falls.
@@ -197,15 +200,19 @@ A core reset and DEBUG_ENTER erase the key. The register is written with
 zero in every cycle of the synchronized reset and in the cycle of
 ``key_clear``, the last cycle of DEBUG_ENTER's CLEAR, in which ``debug`` is
 set. Both also end the frame and set the status to none. ``key_clear``
-flushes the slice, whose valid flags drop at once, and its data entries
-hold zero one cycle later, once the beat they held has moved on. The reset
-empties the slice in the same two cycles. In the debug state the link is
+flushes the slice, whose valid flags drop at once, and its data entries hold
+zero one cycle later. A flushed beat never moves on, so what clears the data
+is the slice's rule for it: an entry is written with zero whenever the slice
+advances with no beat to take, and an empty slice advances in every cycle.
+With the link shut no beat is taken, so the cycle after the flush writes
+zero into both entries. The reset empties the slice in the same two cycles,
+since the slice takes no beat while in reset. In the debug state the link is
 shut: ``key_valid`` is masked in front of the slice and ``key_ready`` is
-held low, so no vault beat enters until the next core reset. TEST_KEY
-writes the register from the field memory and does not use the link, so a
-test key loads as before. In releases 1.0 to 2.0 the register had no reset,
-DEBUG_ENTER only set the status to none, and the slice filled with two
-beats in the debug state.
+held low, so no vault beat enters until the next core reset. TEST_KEY writes
+the register from the field memory and does not use the link, so a test key
+loads as before. In releases 1.0 to 2.0 the register had no reset,
+DEBUG_ENTER only set the status to none, and the slice filled with two beats
+in the debug state.
 
 DRBG beats are used in link order. Four beats make a 32-byte field, which
 goes straight into the response. Six beats make a scalar, which is written
@@ -417,7 +424,10 @@ In the debug state the ring can read and write FIELD, set START_STEP
 ``pm_cycles`` then reads as CYCLES. TEST_KEY reads S4 into the key register
 through the same range check as a vault key, so a test key is loaded by
 writing it into FIELD words 24 to 29 and then setting TEST_KEY. Requests
-run as usual and sign with the test key.
+run as usual and sign with the test key. DEBUG_ENTER is also taken in the
+debug state. It finds the link already shut, and its CLEAR and key clear
+erase S4 and the test key, so the test key must be written and TEST_KEY set
+again after it.
 
 Interface between the units
 ---------------------------

@@ -191,17 +191,25 @@ netlist.
        key register, and the key slice can fill with two beats of a frame
        that the vault offers in the debug state.
      - moderate
-     - None in 1.1: a clear of the key register reaches all 384 of its
-       flip-flops. The interface document states it, and that the parent
-       must keep scan access from a block that has taken a key.
-     - interface document, "Erasure"
+     - Closed in release 2.1. A core reset and DEBUG_ENTER's key clear
+       write zero into the key register, the key clear flushes the key
+       slice, and the key link is shut in the debug state. Releases 1.1 to
+       2.0 left it as a stated limitation, because a clear of the key
+       register reaches all 384 of its flip-flops, and the parent had to
+       keep scan access from a block that had taken a key.
+     - bench runs and ``make eco-erasure`` on the patched copy, ``make
+       eco-final-scan-dump``, run 017 (section "Review of the key erasure
+       change" below)
    * - E3
      - While ``rst_n`` is low and until the CLEAR after it ends, the field
        memory and the datapath keep the words of the cut program, and d
        stays in the key register through the reset.
      - minor
-     - Stated, with the rule that scan shift must not start in that window.
-     - interface document, "Erasure"
+     - The key register's part is closed in release 2.1 with E2. The field
+       memory and the datapath keep their words as before, which is stated,
+       with the rule that scan shift must not start in that window.
+     - key register: as E2. Field memory and datapath: interface
+       document, "Erasure"
    * - E4
      - No test checked the listed registers after each ending, nor aborts
        around the DHE message or during CLEAR, nor resets during CLEAR or
@@ -248,3 +256,147 @@ netlist.
      - minor
      - Merged into the running abort, one ``abort_done``.
      - interface document, "Where requests meet"
+
+Review of the key erasure change
+--------------------------------
+
+Release 2.1 makes a core reset and DEBUG_ENTER erase the key register,
+flushes the key slice at DEBUG_ENTER and shuts the key link in the debug
+state, in metal on release 2.0's layout. The change was reviewed from the
+requirements, the specification, the interface document, the control
+chapter and the RTL patch with a description of it, without the ring
+chapter, the implementation chapter or the rest of the RTL. The review
+worked core resets that meet a key frame before, during and at the end of
+it, DEBUG_ENTER while the vault offers beats, a test key and a second
+DEBUG_ENTER, the first cycle after each reset, the new paths' timing, and
+what scan reads after each case. It found no case in which the key
+survives a core reset or DEBUG_ENTER, a test key fails, or a ring reset
+reaches the key. Its findings F1 to F6 concern how the change is planned,
+tested and documented.
+
+The bench runs and the erasure run (``make eco-erasure``) run on the copy
+of the RTL and bench that the patches of release 2.1 make. The erasure run
+requires zero in the key register and the key slice after a core reset and
+after DEBUG_ENTER. ``make eco-final-scan-dump`` unloads the chains of
+release 2.1's final netlist after a core reset and after DEBUG_ENTER.
+``make metal-change`` writes the connection list again from release 2.0's
+final netlist and fails where it differs from the committed one, and
+``make eco-final-connections`` fails on any connection of the final layout
+that differs from release 2.0's without a row in that list. Sign-off of the
+2.1 configuration (``signoff/spdm_top_eco.toml``) runs the bench with
+mutants drawn on the patched RTL, times the layout and holds cells, pins
+and clock tree to release 2.0's. Run 017 records release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The change came as RTL alone. Three of its four new behaviours
+       cannot be seen at a port (the key register at zero after a reset,
+       the slice's data at zero, no beat taken in the debug state), so
+       without the key register's clear or the mask on ``key_valid`` every
+       response, ring answer and STATUS bit stays the same. The bench's
+       debug entry with a test key was written for release 2.0.
+     - moderate
+     - Bench changes on the copy. The runs cut a key frame with a core
+       reset and check that the key is gone, offer a frame from the first
+       cycle after a reset and check that it is taken, reset the ring alone
+       in traffic and sign with the loaded key as the model does, and enter
+       the debug state in a frame with the vault offering beats throughout,
+       checking that ``key_ready`` stays low and no beat is taken, then sign
+       with a test key. Both resets are applied at their minimum length,
+       alone and together, from random start states. The erasure run and
+       the scan dump require zero in the key register and the slice.
+       A reset at a frame's last beat or in its status cycle, and a sixth
+       beat taken one cycle before, at or after the key clear, are not run
+       one by one.
+     - bench runs and ``make eco-erasure`` on the patched copy, ``make
+       eco-final-scan-dump``, sign-off of the 2.1 configuration (mutants),
+       run 017
+   * - F2
+     - ``key_ready`` came from the slice's ready register by the west-edge
+       pins. It now also depends on ``debug``, a register in the responder
+       control 60 to 100 µm away, through a spare AND, and ``key_valid``
+       passes a spare AND before the slice. Both paths must fit in 420 ps at
+       SS (1,000 ps less the 550 ps budget and 30 ps of uncertainty), and
+       the change gave neither slack. The interface document still said
+       that every ready is driven from a register through a skid buffer.
+     - moderate
+     - The connection list's generator gives the two ANDs, and the slice's
+       own gates, their spares before any other gate
+       (``spare_background_08``, about 9 µm from the pins). ``key_ready``
+       is the slice's ready register ANDed there with the inverted output of
+       ``debug``, which is not copied. With its gate on a far spare the
+       ``key_valid`` path first missed by 7.5 ps in the flow's timing, and
+       with the near spare it met. The interface sentence is corrected.
+     - sign-off of the 2.1 configuration (both ports against their budgets
+       at SS and FF), run 017
+   * - F3
+     - The metal edit was not given. In release 2.0's netlist the slice's
+       tied-low flush was propagated away, so each valid flag needs a gate
+       of its own, forcing zero into the register takes about 75 spare
+       gates, and the erase net's 70 loads need spare buffers. Each OR
+       lengthens an enable path, and the new paths from the reset
+       synchronizer and from ``key_clear`` had no stated slack.
+     - moderate
+     - The edit is a gate-level list, ``eco/metal_change.csv``, which
+       ``scripts/metal_eco_plan.py`` finds by function in release 2.0's
+       final netlist and assigns to spare cells: 93 of them
+       (71 AND2, 14 OR2 and 8 BUFx4), 693 connection rows, 422 existing
+       pins moved and 207 nets changed. With the flow's own extraction the
+       changed layout's worst setup slack is +32.7 ps at SS and its worst
+       hold slack +12.3 ps at FF (run 017). Sign-off times it with its own.
+     - ``make metal-change``, ``make eco-final-connections``, sign-off of
+       the 2.1 configuration, run 017
+   * - F4
+     - DEBUG_ENTER, TEST_KEY and DEBUG_ENTER again is allowed. The interface
+       document said that the link is open during DEBUG_ENTER's CLEAR, but
+       in the second one ``debug`` is already set, so ``key_ready`` stays
+       low throughout, and its CLEAR and key clear erase the test key.
+     - minor
+     - The interface document limits the sentence to the first DEBUG_ENTER
+       after a core reset, and it and the control chapter say that a repeat
+       finds the link shut, so S4 must be written and TEST_KEY set again.
+       The bench runs no second DEBUG_ENTER.
+     - interface document, "Link framing after reset", control chapter,
+       "Debug state". Not tested.
+   * - F5
+     - The vault transfers a beat in the cycle of the key clear. The flush
+       drops the valid flags, and the data entry holds the word in the next
+       cycle. The control chapter said that entries clear once their beat
+       has moved on, which a flushed beat never does. What clears it is a
+       rule of the slice that no document stated.
+     - minor
+     - The control chapter states the rule: an entry is written with zero
+       whenever the slice advances with no beat to take, and an empty slice
+       advances in every cycle.
+     - ``make eco-erasure`` (slice at zero after DEBUG_ENTER with the vault
+       offering beats throughout), ``make eco-final-scan-dump``
+   * - F6
+     - A frame completes, and the next sends ``key_first`` and one beat,
+       then starts again or ends with a wrong ``key_last``. Words 1 to 5 of
+       the first key stay in the register until a complete frame, a core
+       reset or DEBUG_ENTER, and a frame's first words are in the register
+       before it ends. The documents said that the register holds d from the
+       end of its frame until the next frame and that the old key is gone
+       once a new frame starts, which holds only for the key status.
+     - minor
+     - Reworded in the control chapter, the interface document, the
+       protocol chapter and the integration notes: each word stays until it
+       is written again, and only the status falls when a frame starts. The
+       parent's rule for scan access counts from the first key beat taken.
+     - documents only
+
+The review could not decide from the documents whether the control's
+field-memory write register ``fm_wdata`` has a reset. It has none. A core
+reset in the cycles in which that register holds a word of d or of a drawn
+scalar on its way into the field memory leaves the word there after the
+CLEAR that follows the reset, until the control's next field-memory access.
+We found this by reading the RTL. No test covers it, and the interface
+document lists it under "Erasure".

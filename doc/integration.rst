@@ -19,7 +19,9 @@ same layout from a clean clone, byte for byte in its DEF, and its sign-off
 and read-back gave the same figures. Release 2.0, a new layout of release
 1.1's RTL, keeps the pins, the outline and the abstract; its new figures
 are in section Changes from release 1.1, and the other sections' figures
-are release 1.0's or 1.1's where they name no later run.
+are release 1.0's or 1.1's where they name no later run. Release 2.1 changes
+release 2.0's layout in metal alone and keeps its pins and outline (section
+Changes from release 2.0).
 
 Outline and notch
 -----------------
@@ -708,6 +710,58 @@ pin, so its pin table was compared with the one above, which is release
 The set lands in ``build/release_1_1/build/eco/views``, beside release 2.0's
 in ``build/views``.
 
+Changes from release 2.0
+------------------------
+
+Release 2.1 changes release 2.0's routed layout in metal alone, with 93 of
+its 1,174 spare cells. A core reset and DEBUG_ENTER write zero into the key
+register, DEBUG_ENTER flushes the key slice, and the key-vault link is shut
+in the debug state (interface document, "Link framing after reset" and
+"Erasure"). At the ports only the key link behaves differently.
+``key_ready`` stays low throughout the debug state, where release 2.0 took
+up to two beats into the slice first. For the parent three things change.
+
+Scan access may now be opened in two cases. Until release 2.0 it had to stay
+locked from the first key frame after power-on.
+
+- After a core reset of the specification's minimum length (9 ``clk``
+  cycles at the pin) has ended and the CLEAR after it has run, which is
+  when STATUS bit 0 reads 0, 285 cycles after ``rst_n`` rises. This holds
+  until the block takes the vault's first key beat.
+- In the debug state, from the second cycle after DEBUG_ENTER's key clear.
+  The ring answers DEBUG_ENTER later than that, so a parent that waits for
+  the answer can open scan then.
+
+Scan access must stay locked outside the debug state from the first key
+beat that the block takes until the next core reset or DEBUG_ENTER,
+whatever STATUS shows, because a frame that is unfinished or broken leaves
+words of a key in the register with the key status at none. It must also
+stay locked in the cycles before a reset takes effect, since the key is
+erased by the clock two edges after ``rst_n`` reaches the pin. One
+exception to the first case was found by reading the RTL. A core reset
+during a request (``doe_busy`` high) can leave one word of d or of a nonce
+in the control's field-memory write register (interface document,
+"Erasure"). Scan stays locked after such a reset until a field-memory
+access of the control replaces that word, for example a FIELD access in
+the debug state.
+
+``key_ready`` used to come from the key slice's ready register alone. It is
+now that register ANDed with the inverted output of the debug-state
+register, on a spare gate beside the pin, and ``key_valid`` passes a spare
+gate before the slice. No path runs from an input port to an output port,
+and the port budgets are unchanged. The parent must read release 2.1's
+timing views again and time the key link with them. The changed wires also
+change the netlist, the SPEF files and the GDS.
+
+The pins, their order along each edge, the outline and the abstract are
+release 2.0's. Sign-off of release 2.1 holds the pins, their order, the
+outline, the base layers, the M8 and M9 grid and the clock tree to release
+2.0's final DEF, and allows no cell to be added, removed, moved or resized.
+The change uses no spare flip-flop, so the scan chains keep their lengths.
+
+**Figure to be filled in from run 017:** the abstract of release 2.1
+compared with release 2.0's.
+
 Changes from release 1.1
 ------------------------
 
@@ -834,11 +888,17 @@ Known limitations
   started in the last possible cycle it ends after about 1.24 ms at 1 GHz
   (specification, Responder control and response assembly, section Abort
   time).
-- The key register holds the signing key d from its frame until the next
-  one. It has no reset, debug entry only marks the key as not loaded, and
-  it is on the scan chains like every other core flip-flop, so whoever
-  controls ``scan_en`` and the chains while the block has a key can read d.
-  Keep scan access locked from the first key frame after power-on.
+- The key register holds each word of the signing key d from the beat
+  that writes it until a later frame writes the same word, and it is on
+  the scan chains like every other core flip-flop, so whoever controls
+  ``scan_en`` and the chains while the block has a key can read d. From
+  release 2.1 a core reset and DEBUG_ENTER write zero into it, so it no
+  longer holds d through either. Scan access must still stay locked while
+  the block holds any word of a vault key outside the debug state, and in
+  the cycles before a reset takes effect (section Changes from release
+  2.0). Up to release 2.0 the register had no reset and debug entry only
+  marked the key as not loaded, so scan access stayed locked from the
+  first key frame after power-on.
 - Since release 1.1 the block erases every other register that a secret
   reaches once a request has ended (interface document, "Erasure"), but not
   while ``rst_n`` is low or during the 285 cycles of erasure after it, and

@@ -6,11 +6,14 @@ fully enough to verify the block from. Message contents are in the protocol
 chapter of the specification, and the ring's timing and resets in its ring
 chapter.
 
-Every port is registered inside the block, and every ready is driven from a
-register through a skid buffer, so no path runs from an input port to an
-output port. No port accepts a transfer while the logic behind it is in
-reset. A transfer on a valid/ready link happens in a cycle where both are
-high, and a source keeps valid and its data unchanged until then.
+Every port is registered inside the block, and no path runs from an input
+port to an output port. Every ready but ``key_ready`` is driven from a
+register through a skid buffer. Since release 2.1 ``key_ready`` is the key
+slice's ready register ANDed with the inverted output of the debug-state
+register, on a gate beside the pin. No port accepts a transfer while the
+logic behind it is in reset. A transfer on a valid/ready link happens in a
+cycle where both are high, and a source keeps valid and its data unchanged
+until then.
 
 Ports
 -----
@@ -123,12 +126,15 @@ be complete before STATUS stops reading busy.
 
 DEBUG_ENTER shuts the key-vault link until the next core reset.
 ``key_ready`` is held low in the debug state and no beat of the vault is
-taken there, so a frame in progress is dropped and no later frame is
-loaded. The link is still open during the CLEAR that DEBUG_ENTER runs, up
-to and including its last cycle. A beat transferred in that last cycle is
-dropped, and a frame completed during the CLEAR is erased with the key
-register. A ring reset alone does not reach the key link, the key register
-or the key status.
+taken there, so a frame in progress is dropped and no later frame is loaded.
+The first DEBUG_ENTER after a core reset leaves the link open during its
+CLEAR, up to and including its last cycle. A beat transferred in that last
+cycle is dropped, and a frame completed during the CLEAR is erased with the
+key register. DEBUG_ENTER is also taken in the debug state, and a repeat
+finds the link already shut. Its CLEAR and its key clear erase S4 and the
+key register, so a test key must be written into FIELD words 24 to 29 and
+TEST_KEY set again after it. A ring reset alone does not reach the key link,
+the key register or the key status.
 
 After a core reset the block drops digest beats until it has sent a complete
 message (``sha_msg_last`` accepted). A message beat with ``sha_msg_first``
@@ -270,12 +276,14 @@ Erasure
 
 The private key d, a nonce k, its inverse, the ephemeral key k_e and the
 shared secret pass through the field memory and the registers listed below.
-Since release 1.1, every way in which a request can end leaves each of them at
-zero, with the exceptions that the table gives. r and s are public and stay
-in field-memory slots S0 and S1 after a signed response. The key register
-holds d from its frame until the next frame, and since release 2.1 a core
-reset and DEBUG_ENTER erase it as well. The control and microprogram
-chapters of the specification give the mechanism and its cycle counts.
+Since release 1.1, every way in which a request can end leaves each of them
+at zero, with the exceptions that the table gives. r and s are public and
+stay in field-memory slots S0 and S1 after a signed response. The key
+register is written in place, one word a beat. Each word of d stays in it
+until a later frame writes the same word or, since release 2.1, a core reset
+or DEBUG_ENTER comes. Only the key status falls as soon as a new frame
+starts. The control and microprogram chapters of the specification give the
+mechanism and its cycle counts.
 
 .. list-table::
    :header-rows: 1
@@ -338,16 +346,27 @@ public, and the ring reads the field memory only in the debug state.
 
 What the erasure does not cover:
 
-- The key register holds d from the end of its frame until the next frame,
-  a core reset or DEBUG_ENTER, and the key slice can hold up to two beats of
-  a frame that the vault offers while a request is in progress. The scan
-  chains reach both, so the parent must keep scan access from a block that
-  holds a key. The key is erased by the clock, so a core reset clears it
+- The key register holds each word of a vault key from the beat that
+  writes it until a later beat writes the same word, a core reset or
+  DEBUG_ENTER. A frame that breaks off leaves the old key's words that it
+  did not reach, and the first words of a frame are in the register before
+  the frame ends, both while the key status reads none. The key slice can
+  hold up to two beats of a frame that the vault offers while a request is
+  in progress. The scan chains reach both, so the parent must keep scan
+  access from a block that has taken a key beat since the last core reset
+  or DEBUG_ENTER. The key is erased by the clock, so a core reset clears it
   only with ``clk`` running and ``scan_en`` low.
 - While ``rst_n`` is low, and until the CLEAR after it ends, the field
   memory and the datapath keep what the program that the reset cut short
   left in them, d among them when the reset cut a signing request short.
   Scan shift must not start in that window.
+- ``fm_wdata``, the control's field-memory write register, has no reset. A
+  core reset in the cycles in which it holds a word of d or of a drawn
+  scalar (a nonce or an ephemeral key) on its way into the field memory
+  leaves that word in it after the CLEAR, until the control's next
+  field-memory access, which comes in a request or in a FIELD or TEST_KEY
+  job of the debug state. We found this by reading the RTL, and no test
+  covers it.
 - The DRBG slice takes up to two beats ahead of the next draw. They are not
   a secret of any request that has ended, but they become words of the next
   nonce or random field.

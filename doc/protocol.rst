@@ -625,16 +625,17 @@ message (``sha_msg_last`` accepted). When it sends ``sha_msg_first`` it drops
 any digest beats it has collected, and the engine drops any partial message
 and any digest it still owed.
 
-A key-vault key is six beats, ``key_first`` on the first and ``key_last``
-on the sixth, the first beat most significant. The key register is written
-in place as the beats arrive, so ``key_first`` forgets the stored key at
-once and the key status becomes none. The status becomes valid or invalid
-only when the frame ends with ``key_last`` on its sixth beat and the value
-has been range-checked. A ``key_first`` in the middle of a key starts a new
-key. A ``key_last`` on another beat than the sixth, or a sixth beat without
-it, ends the frame with the status invalid, and the block waits for the next
-``key_first``. After ``rst_n`` there is no key, and the block discards key
-beats until ``key_first``, so a frame cut by a reset is lost whole.
+A key-vault key is six beats, ``key_first`` on the first and ``key_last`` on
+the sixth, the first beat most significant. The key register is written in
+place as the beats arrive, so the key status becomes none at ``key_first``,
+and each beat replaces one word of the stored key. The status becomes valid
+or invalid only when the frame ends with ``key_last`` on its sixth beat and
+the value has been range-checked. A ``key_first`` in the middle of a key
+starts a new key. A ``key_last`` on another beat than the sixth, or a sixth
+beat without it, ends the frame with the status invalid, and the block waits
+for the next ``key_first``. After ``rst_n`` there is no key, and the block
+discards key beats until ``key_first``, so a frame cut by a reset is lost
+whole.
 
 ================  ==============================================
 key status        answer to a signing request
@@ -731,13 +732,15 @@ Debug state
 -----------
 
 The debug state is entered over the register ring from idle only. Entry
-clears the field memory and forgets the vault key (STATUS bit 4 falls), so
-that a shortened ladder can never run on the real key. Key-vault
-intake stays blocked until the next ``rst_n``, and a key frame in progress
-is dropped. DOE requests run as usual, and signing uses a test key written
-over the ring (its range check is the same as for the vault key, and its
-status replaces the vault key status). Until a test key is loaded the key
-status is none, and signing requests get ERROR Busy.
+clears the field memory and, since release 2.1, writes zero into the key
+register (STATUS bit 4 falls), so that a shortened ladder can never run on
+the real key and no word of it stays in the block. Up to release 2.0 entry
+only marked the key as not loaded. The key-vault link stays shut until the
+next ``rst_n``, and a key frame in progress is dropped. DOE requests run as
+usual, and signing uses a test key written over the ring (its range check is
+the same as for the vault key, and its status replaces the vault key
+status). Until a test key is loaded the key status is none, and signing
+requests get ERROR Busy.
 
 In this state the ring can set a start step (START_STEP) for the ladder and
 exponentiation loops of the microprograms. A loop with start step s begins
