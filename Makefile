@@ -36,7 +36,8 @@ SIGNOFF_FLAGS ?=
 	final-slvt final-xprop final-scan final-clock-slew final-spares final-scan-dump final-scan-dump-vault \
 	spare-plan cell-counts layout-picture test-long model clean check-abstract check-gds-notch handoff compare-views \
 	secret-list erasure unit-pmul release-1.1 views-1.1 release tool-commands eco-sources eco-synth metal-change eco-layout \
-	eco-final-connections
+	eco-final-connections eco-signoff-run eco-final-spares eco-final-floorplan eco-final-multiplier eco-final-slvt \
+	eco-final-xprop eco-final-scan eco-final-clock-slew eco-layout-picture
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -221,6 +222,12 @@ cell-counts: build/synth/spdm_top.v
 layout-picture: $(FINAL_DEF)
 	python3 scripts/layout_picture.py $(FINAL_DEF) doc/layout.png --mark 'spare_*' --mark-label 'spare cells'
 
+# release 2.1's layout, with the spares that its metal change uses
+eco-layout-picture: $(ECO_FINAL_DEF)
+	grep -o '^spare_[^,]*' $(METAL_CHANGE) | sort -u > $(ECO_DIR)/spares_used.txt
+	python3 scripts/layout_picture.py $(ECO_FINAL_DEF) doc/layout.png --mark-list $(ECO_DIR)/spares_used.txt \
+	  --mark-label 'spare cells used by release 2.1'
+
 # the registers that a secret can reach, traced in the RTL; the interface document's table
 SECRETS := build/secret_registers.txt
 
@@ -351,6 +358,41 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) scripts/merge_gds.py
 eco-final-connections: $(ECO_FINAL_DEF) scripts/check_metal_change.py
 	bash scripts/own_check.sh metal_connections python3 scripts/check_metal_change.py $(FINAL_DEF) \
 	  $(ECO_FINAL_DEF) $(METAL_CHANGE)
+
+# sign-off of release 2.1: the command on its own configuration, and the project's checks on its layout
+ECO_SIGNOFF_CONFIG := signoff/spdm_top_eco.toml
+ECO_SIGNOFF_OUT := build/signoff/spdm_top_eco
+ECO_SECRETS := $(ECO_DIR)/secret_registers.txt
+
+eco-signoff-run: $(ECO_FINAL_GDS) $(ECO_DIR)/design.json $(ECO_SYNTH)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+eco-final-spares: $(ECO_FINAL_DEF) scripts/check_spares.py flow/spare_plan.csv
+	bash scripts/own_check.sh spares python3 scripts/check_spares.py $(ECO_FINAL_DEF) flow/spare_plan.csv $(METAL_CHANGE)
+
+eco-final-floorplan: $(ECO_FINAL_DEF)
+	LAYOUT_DEF=$(ECO_FINAL_DEF) bash scripts/own_check.sh floorplan_scan $(OPENROAD) scripts/check_floorplan.tcl
+
+eco-final-multiplier: $(ECO_FINAL_DEF)
+	LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_SPEF=$(ECO_FLOW)/final.spef \
+	  bash scripts/own_check.sh multiplier_fanout_spread $(OPENROAD) scripts/check_multiplier.tcl
+
+eco-final-slvt: $(ECO_FINAL_DEF)
+	bash scripts/own_check.sh slvt_share python3 scripts/check_slvt.py $(ECO_NETLIST)
+
+eco-final-xprop: $(ECO_FINAL_DEF) $(ECO_SYNTH)
+	XPROP_FILE_LIST=$(ECO_FILE_LIST) bash scripts/own_check.sh reset_xprop bash tests/xprop/run.sh \
+	  $(ECO_SYNTH) $(ECO_NETLIST)
+
+eco-final-scan: $(ECO_FINAL_DEF)
+	bash scripts/own_check.sh scan_shift bash tests/scan/run.sh $(ECO_NETLIST)
+
+eco-final-clock-slew: $(ECO_FINAL_DEF)
+	LAYOUT_DEF=$(ECO_FINAL_DEF) SIGNOFF_DIR=$(ECO_SIGNOFF_OUT) CLOCK_SLEW_REPORTS=$(ECO_FLOW)/reports \
+	  bash scripts/own_check.sh clock_slew $(OPENROAD) scripts/check_clock_slew.tcl
+
+$(ECO_SECRETS): $(ECO_FILE_LIST) scripts/secret_registers.py
+	python3 scripts/secret_registers.py $(ECO_FILE_LIST) $@ $(ECO_DIR)/secret_registers.rst
 
 # CI: the function and model checks, then the flow through placement with its proof and checks, the
 # register trace and the bench's erasure run

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Spare cells of a layout against the committed plan: check_spares.py DEF PLAN."""
+"""Spare cells of a layout against the committed plan: check_spares.py DEF PLAN [CHANGE].
+
+With a metal change's connection list, the spares that it uses are left out of the tie and load check,
+which the connection check covers, and the pool left is counted by region."""
 
 import collections
 import csv
@@ -113,10 +116,24 @@ def read_def(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: check_spares.py DEF PLAN")
+    if len(sys.argv) not in (3, 4):
+        print("usage: check_spares.py DEF PLAN [CHANGE]")
         return 2
-    def_path, plan_path = sys.argv[1:]
+    def_path, plan_path = sys.argv[1:3]
+    used = set()
+    if len(sys.argv) == 4:
+        try:
+            with open(sys.argv[3]) as handle:
+                used = {row["instance"] for row in csv.DictReader(line for line in handle if not line.startswith("#"))
+                        if row["instance"].startswith("spare_")}
+        except (OSError, KeyError) as error:
+            print(f"spares: FAIL, can't read the change list: {error}")
+            print("0 passed, 1 failed")
+            return 1
+        if not used:
+            print(f"spares: FAIL, the change list {sys.argv[3]} uses no spare")
+            print("0 passed, 1 failed")
+            return 1
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     lefs = [f"{flow_home}/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
             f"{flow_home}/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
@@ -154,7 +171,7 @@ def main():
         for inst, pin in pins:
             pin_nets[(inst, pin)] = net
     for name, (master, region, x, y, orient) in plan.items():
-        if name not in components or master not in masters:
+        if name not in components or master not in masters or name in used:
             continue
         tie = master.startswith("TIE")
         for pin, direction in masters[master]["pins"].items():
@@ -184,6 +201,18 @@ def main():
             problems.append(f"{key[0]} {key[1]}: {placed[key]} in place against {planned[key]} planned")
     if not planned:
         problems.append("the plan holds no cell")
+
+    if used:
+        unknown = sorted(used - set(plan))
+        if unknown:
+            problems.append(f"the change uses {len(unknown)} cells that are not planned spares, such as {unknown[0]}")
+        left = collections.Counter((region, master) for name, (master, region, *_) in plan.items()
+                                   if name not in used and not master.startswith("TIE"))
+        taken = collections.Counter((region, master) for name, (master, region, *_) in plan.items() if name in used)
+        print(f"spares used by the change: {len(used)}")
+        print(f"{'region':12s} {'master':22s} {'used':>5s} {'left':>5s}")
+        for key in sorted(left | taken):
+            print(f"{key[0]:12s} {key[1]:22s} {taken[key]:5d} {left[key]:5d}")
 
     logic = [name for name, (master, status, place) in components.items()
              if not PHYSICAL.match(master) and not name.startswith("spare_") and masters.get(master) is not None]
@@ -224,7 +253,11 @@ def main():
         print(f"spares: FAIL, {len(problems)} problems in {def_path}")
         print("0 passed, 1 failed")
         return 1
-    print(f"spares: pass, {len(plan)} cells where {plan_path} puts them, inputs tied, outputs free")
+    if used:
+        print(f"spares: pass, {len(plan)} cells where {plan_path} puts them, and the {len(plan) - len(used)} "
+              f"that the change does not use with inputs tied and outputs free")
+    else:
+        print(f"spares: pass, {len(plan)} cells where {plan_path} puts them, inputs tied, outputs free")
     print("1 passed, 0 failed")
     return 0
 

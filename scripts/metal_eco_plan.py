@@ -639,7 +639,13 @@ def main():
         output, spare, distance = change.gate(master, [net, enable], loads, "key", role)
         distances.append((spare["name"], distance, len(loads)))
         erase_loads[enable].append((spare["name"], sorted(spare["pins"])[1], (spare["x"], spare["y"])))
+    kinds = defaultdict(lambda: defaultdict(int))
+    for net, value, loads in plan:
+        kind = "hold" if any(gating.kind[item] == "hold" for item in gating.killed(net, value, loads)) else "write"
+        kinds[kind][AND2 if value == 0 else OR2] += 1
     report.append(f"key register: {len(plan)} nets forced under the erase condition")
+    for kind, label in (("hold", "enable trees forced to write"), ("write", "data nets forced to zero")):
+        report.append(f"  {label}: " + ", ".join(f"{count} {master}" for master, count in sorted(kinds[kind].items())))
 
     # proof by patterns: with the erase condition high each key flop's D is zero
     forced = {}
