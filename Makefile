@@ -37,7 +37,8 @@ SIGNOFF_FLAGS ?=
 	spare-plan cell-counts layout-picture test-long model clean check-abstract check-gds-notch handoff compare-views \
 	secret-list erasure unit-pmul release-1.1 views-1.1 release tool-commands eco-sources eco-synth metal-change eco-layout \
 	eco-final-connections eco-signoff-run eco-final-spares eco-final-floorplan eco-final-multiplier eco-final-slvt \
-	eco-final-xprop eco-final-scan eco-final-clock-slew eco-layout-picture
+	eco-final-xprop eco-final-scan eco-final-clock-slew eco-layout-picture \
+	compare-views-2.0 eco-final-scan-dump eco-final-scan-dump-vault
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -257,13 +258,6 @@ final-scan-dump-vault: $(FINAL_DEF) $(SECRETS)
 unit-pmul:
 	bash tests/unit/pmul/run.sh
 
-# the release, after make signoff on the same build: the release bars in a folder of their own, the
-# full-length scan dump and the hand-off set
-release: $(FINAL_GDS) $(RELEASE_1_1_DEF)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
-	$(MAKE) --no-print-directory final-scan-dump-vault
-	$(MAKE) --no-print-directory handoff VIEW_SIGNOFF_DIR=build/signoff/release
-
 # Release 1.1's final layout, built from its release commit in a worktree: the start of sign-off's
 # frozen check and of make compare-views. Its Makefile builds release 1.0 and then the ECO; its eco-layout
 # target alone has no rule for release 1.0's final database, so layout is named first.
@@ -393,6 +387,36 @@ eco-final-clock-slew: $(ECO_FINAL_DEF)
 
 $(ECO_SECRETS): $(ECO_FILE_LIST) scripts/secret_registers.py
 	python3 scripts/secret_registers.py $(ECO_FILE_LIST) $@ $(ECO_DIR)/secret_registers.rst
+
+# the scan chains of release 2.1's final netlist read after a core reset of the minimum length and after
+# DEBUG_ENTER, with the RTL and bench of the copy; at full length with the vault's key for the release
+eco-final-scan-dump: $(ECO_FINAL_DEF) $(ECO_SECRETS)
+	SCAN_DUMP_AFTER=reset SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh scan_dump_reset \
+	  bash tests/scan_dump/run.sh $(ECO_NETLIST) $(ECO_FILE_LIST) $(ECO_DIR)/tb
+	SCAN_DUMP_AFTER=debug_enter SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh scan_dump_debug \
+	  bash tests/scan_dump/run.sh $(ECO_NETLIST) $(ECO_FILE_LIST) $(ECO_DIR)/tb
+
+eco-final-scan-dump-vault: $(ECO_FINAL_DEF) $(ECO_SECRETS)
+	SCAN_DUMP_VAULT=1 SCAN_DUMP_AFTER=reset SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh \
+	  scan_dump_vault_reset bash tests/scan_dump/run.sh $(ECO_NETLIST) $(ECO_FILE_LIST) $(ECO_DIR)/tb
+	SCAN_DUMP_VAULT=1 SCAN_DUMP_AFTER=debug_enter SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh \
+	  scan_dump_vault_debug bash tests/scan_dump/run.sh $(ECO_NETLIST) $(ECO_FILE_LIST) $(ECO_DIR)/tb
+
+# Release 2.1, after make signoff on the same build: its release bars in a folder of their own, the
+# full-length scan dump on its netlist, its hand-off set, and its views against release 2.0's
+ECO_VIEW_SETTINGS = VIEW_LAYOUT_DIR=$(ECO_FLOW) VIEW_DATABASE=11_final.odb VIEW_DIR=build/eco/views \
+	VIEW_SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) VIEW_SIGNOFF_DIR=build/signoff/release VIEW_SYNTH_NETLIST=$(ECO_SYNTH)
+
+release: $(ECO_FINAL_GDS) $(ECO_DIR)/design.json $(ECO_SYNTH) $(FINAL_GDS)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
+	$(MAKE) --no-print-directory eco-final-scan-dump-vault
+	$(MAKE) --no-print-directory handoff $(ECO_VIEW_SETTINGS)
+	$(MAKE) --no-print-directory compare-views-2.0
+
+# release 2.0's hand-off views beside release 2.1's (make handoff with the 2.1 settings first)
+compare-views-2.0: $(FINAL_GDS)
+	$(MAKE) --no-print-directory views
+	python3 scripts/compare_views.py build/views build/eco/views
 
 # CI: the function and model checks, then the flow through placement with its proof and checks, the
 # register trace and the bench's erasure run

@@ -127,3 +127,11 @@ build = "python3 tests/faults/metal_connection.py build/eco/flow/final.def"
 command = "make -o build/eco/flow/final.def -o build/flow/final.def eco-final-connections"
 says = "made but not listed"
 needs = ["build/eco/flow/final.def", "build/flow/final.def"]
+
+# the scan dump after a core reset, on release 2.0's final netlist in place of 2.1's
+[[fault]]
+name = "scan_dump_release_2_0"
+build = "cp build/flow/final.v build/eco/flow/final.v"
+command = "make -o build/eco/flow/final.def -o build/eco/secret_registers.txt eco-final-scan-dump"
+says = "FAIL  u_ctrl.u_keyin.key_value"
+needs = ["build/flow/final.v", "build/eco/flow/final.v", "build/eco/flow/final.def", "build/eco/secret_registers.txt", "build/eco/files.f", "build/eco/tb", "build/eco/rtl"]

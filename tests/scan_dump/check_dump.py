@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
 """Scan-chain contents after a request, mapped to registers and searched for secrets.
 
-    check_dump.py NETLIST SECRET_REGISTERS BITS SECRETS REFERENCE_BITS
+    check_dump.py [--key-erased] NETLIST SECRET_REGISTERS BITS SECRETS REFERENCE_BITS
 
 REFERENCE_BITS is a dump taken after the erasure that follows power-on, before any key, nonce
 or request entered the block. The multiplier and the add/subtract unit must hold what they held
 there: the fixed values that the wipe's zero operands leave in some of their registers.
+
+With --key-erased, for a dump taken after a core reset or DEBUG_ENTER from release 2.1 on, the
+key register and the key slice must read zero too, and no chain may hold 64 bits of a secret in
+a row.
 """
 
 import os
@@ -16,8 +20,16 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from chains import ANY_FLOP, parse, trace  # noqa: E402
 
 KEY_REGISTER = "u_ctrl.u_keyin.key_value"
+KEY_FLOPS = {
+    KEY_REGISTER: 384,
+    "u_ctrl.u_keyin.u_skid.main_data": 66,
+    "u_ctrl.u_keyin.u_skid.spare_data": 66,
+    "u_ctrl.u_keyin.u_skid.main_valid": 1,
+    "u_ctrl.u_keyin.u_skid.spare_valid": 1,
+}
 WIPED_UNITS = ("u_pmul.u_mul.", "u_pmul.u_addsub.")
 WORD_BITS = 32
+RUN_BITS = 64
 
 # Names of the register list that are nets, not registers. The trace names a flop output by
 # the deepest net that carries it, and these carry the outputs of the neg_copy and
@@ -125,10 +137,14 @@ def secret_flops(entry, registers):
 
 
 def main():
-    if len(sys.argv) != 6:
+    arguments = sys.argv[1:]
+    key_erased = arguments[:1] == ["--key-erased"]
+    if key_erased:
+        arguments = arguments[1:]
+    if len(arguments) != 5:
         print(__doc__.strip())
         return 2
-    netlist, register_list, bits_path, secrets_path, reference_path = sys.argv[1:]
+    netlist, register_list, bits_path, secrets_path, reference_path = arguments
 
     try:
         ports, instances, assigns = parse(netlist)
@@ -141,7 +157,9 @@ def main():
         return 1
     chain_count = ports.get("scan_out", ("", 0))[1]
 
-    registers, state = unload(ports, instances, assigns, chain_count, shifts, scanned_in, scanned_out, True)
+    chains = []
+    registers, state = unload(ports, instances, assigns, chain_count, shifts, scanned_in, scanned_out, True,
+                              chains)
     try:
         reference_shifts, reference_in, reference_out = read_bits(reference_path)
     except (OSError, ValueError) as error:
@@ -157,14 +175,19 @@ def main():
                  if ANY_FLOP.match(cell) and name not in state and not name.startswith("spare_")]
     if unchained:
         record(False, f"{len(unchained)} flops not read from a chain, such as {' '.join(unchained[:3])}")
-    check_registers(entries, registers, reference, secrets)
-    search_pieces(registers, secrets)
+    check_registers(entries, registers, reference, secrets, key_erased)
+    if key_erased:
+        check_key_erased(registers, secrets)
+    search_pieces(registers, secrets, key_erased)
+    if key_erased:
+        search_runs(chains, secrets)
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 and passed > 0 else 1
 
 
-def unload(ports, instances, assigns, chain_count, shifts, scanned_in, scanned_out, report):
-    """Each flop's state from the bits shifted out of its chain."""
+def unload(ports, instances, assigns, chain_count, shifts, scanned_in, scanned_out, report, chains=None):
+    """Each flop's state from the bits shifted out of its chain. CHAINS, if given, gets each
+    chain's bits from scan_in to scan_out, as shifted out and as the flops' states."""
     state = {}
     registers = {}
     for chain in range(chain_count):
@@ -188,18 +211,24 @@ def unload(ports, instances, assigns, chain_count, shifts, scanned_in, scanned_o
         if report or wrong:
             record(wrong == 0, f"chain {chain}{'' if report else ' of the reference'}: {length} flops, "
                                f"{wrong} of {tail} bits shifted through wrong")
+        pin = []
+        states = []
         for position, flop in enumerate(flops):
             seen = out[length - 1 - position]
             bit = int(seen) ^ int(inversions[position]) if seen in "01" else None
             register, index = register_of(flop)
             registers.setdefault(register, {})[index] = bit
             state[flop] = bit
+            pin.append(seen if seen in "01" else "x")
+            states.append("x" if bit is None else str(bit))
+        if chains is not None:
+            chains.append((chain, "".join(pin), "".join(states)))
     return registers, state
 
 
-def check_registers(entries, registers, reference, secrets):
+def check_registers(entries, registers, reference, secrets, key_erased):
     """(a) every listed register reads zero, the wiped units' registers what they read in the
-    reference, and the key register d"""
+    reference, and the key register d (zero with key_erased, checked on its own)"""
     for entry in entries:
         name = entry[0]
         if NET_NAMES.match(name):
@@ -211,6 +240,8 @@ def check_registers(entries, registers, reference, secrets):
             record(False, f"{name}: listed with {entry[1]} bits, no flop of that name on the chains")
             continue
         bits = [registers[register][index] for register, index in flops]
+        if name == KEY_REGISTER and key_erased:
+            continue
         if name == KEY_REGISTER:
             holds = value_text(bits)
             key = "%096x" % secrets["key"]
@@ -236,7 +267,87 @@ def check_registers(entries, registers, reference, secrets):
             record(True, f"{name}: {len(bits)} bits zero")
 
 
-def search_pieces(registers, secrets):
+def check_key_erased(registers, secrets):
+    """(c) every flop of the key register and of the key slice, data and valid, reads zero"""
+    key = "%096x" % secrets["key"]
+    for name, width in KEY_FLOPS.items():
+        bits = [registers.get(name, {})[index] for index in sorted(registers.get(name, {}))]
+        if len(bits) != width:
+            record(False, f"{name}: {len(bits)} flops on the chains, {width} expected")
+            continue
+        nonzero = [bit for bit in bits if bit != 0]
+        if nonzero:
+            holds = value_text(bits)
+            unknown = sum(1 for bit in bits if bit is None)
+            record(False, f"{name}: {len(nonzero)} of {width} bits not zero ({unknown} unknown), "
+                          f"{'d' if holds == key else holds}")
+        else:
+            record(True, f"{name}: {width} bits zero")
+
+
+def search_runs(chains, secrets):
+    """(d) no chain holds 64 bits of a secret in a row, at any offset. Each chain is read twice:
+    as the flops' states, with the inversion of every flop and inverter behind it undone, and as
+    the bits seen at scan_out. Consecutive SDFHx1 stages alternate polarity at scan_out, so a
+    value that a register holds straight shows there with every second bit flipped, and is found
+    in the states. Both views are searched for each secret and its complement, in both
+    directions along the chain."""
+    windows = {}
+    for chain, pin, states in chains:
+        for view, bits in (("states", states), ("scan_out", pin)):
+            for offset in range(len(bits) - RUN_BITS + 1):
+                window = bits[offset:offset + RUN_BITS]
+                if "x" not in window:
+                    windows.setdefault(window, []).append((chain, view, offset))
+    print(f"note  64-bit run search: method exhaustive window hash, every 64-bit window at every offset "
+          f"of the {len(chains)} chains, as flop states and at scan_out ({len(windows)} distinct windows), "
+          f"looked up for every 64-bit window of each secret and of its complement, each read in both "
+          f"directions along the chain")
+    flip = str.maketrans("01", "10")
+    for label, value in secrets.items():
+        text = format(value, "0384b")
+        places = []
+        for start in range(len(text) - RUN_BITS + 1):
+            piece = text[start:start + RUN_BITS]
+            if piece.count("0") in (0, RUN_BITS):
+                continue
+            high = len(text) - 1 - start
+            for form, bits in (("straight", piece), ("complemented", piece.translate(flip))):
+                for direction, pattern in (("high bit first", bits), ("low bit first", bits[::-1])):
+                    for chain, view, offset in windows.get(pattern, []):
+                        places.append(f"chain {chain} {view} flops {offset}..{offset + RUN_BITS - 1}: "
+                                      f"{label}[{high}:{high - RUN_BITS + 1}] {form}, {direction}")
+        if places:
+            record(False, f"{label}: {len(places)} runs of 64 bits on the chains")
+            for place in places[:20]:
+                print(f"      {place}")
+        else:
+            record(True, f"{label}: no 64-bit run on the chains")
+    print(f"note  longest run of d on the chains, in any of these forms: {longest_run(chains, secrets['key'])} bits")
+
+
+def longest_run(chains, value):
+    text = format(value, "0384b")
+    flipped = text.translate(str.maketrans("01", "10"))
+    forms = (text, flipped, text[::-1], flipped[::-1])
+    views = [bits for _, pin, states in chains for bits in (pin, states)]
+
+    def found(length):
+        pieces = {form[start:start + length] for form in forms for start in range(len(form) - length + 1)}
+        return any(bits[offset:offset + length] in pieces
+                   for bits in views for offset in range(len(bits) - length + 1))
+
+    low, high = 0, len(text)
+    while low < high:
+        middle = (low + high + 1) // 2
+        if found(middle):
+            low = middle
+        else:
+            high = middle - 1
+    return low
+
+
+def search_pieces(registers, secrets, key_erased=False):
     """(b) no register word equals a 32-bit piece of a secret"""
     pieces = {}
     for label, value in secrets.items():
@@ -246,7 +357,7 @@ def search_pieces(registers, secrets):
                 pieces.setdefault(word, []).append(f"{label}[{WORD_BITS * piece + WORD_BITS - 1}:{WORD_BITS * piece}]")
     found = {label: [] for label in secrets}
     for register in sorted(registers):
-        if register == KEY_REGISTER:
+        if register == KEY_REGISTER and not key_erased:
             continue
         indices = sorted(registers[register])
         for start in range(0, len(indices) - WORD_BITS + 1, WORD_BITS):
@@ -263,7 +374,7 @@ def search_pieces(registers, secrets):
             for place in places:
                 print(f"      {place}")
         else:
-            record(True, f"{label}: in no register word outside {KEY_REGISTER}")
+            record(True, f"{label}: in no register word" + ("" if key_erased else f" outside {KEY_REGISTER}"))
 
 
 if __name__ == "__main__":

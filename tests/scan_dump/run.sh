@@ -2,6 +2,9 @@
 # Scan dump after a request: run.sh [NETLIST] [FILE_LIST] [BENCH_DIR], by default on the final layout
 # SCAN_DUMP_VAULT=1 runs the requests at full length with the vault's key instead of from the
 # debug state, which takes minutes rather than seconds.
+# SCAN_DUMP_AFTER=reset or debug_enter ends the requests with a core reset of the minimum length
+# or with DEBUG_ENTER before the unload, and then requires the key register and the key slice
+# to read zero, as from release 2.1 on. The bench of BENCH_DIR is copied and bench.patch applied.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -15,6 +18,20 @@ if [ "${SCAN_DUMP_VAULT:-0}" = 1 ]; then
   out=$root/build/scan_dump/vault
   mode=(+scan_dump_vault +watchdog=20000000 +response_cycles=8000000)
 fi
+after=${SCAN_DUMP_AFTER:-}
+check_options=()
+case $after in
+  "") ;;
+  reset | debug_enter)
+    out=${out}_$after
+    mode+=(+scan_dump_after=$after)
+    check_options=(--key-erased)
+    ;;
+  *)
+    echo "run.sh: SCAN_DUMP_AFTER=$after, expected reset or debug_enter" >&2
+    exit 2
+    ;;
+esac
 
 if [ $# -gt 3 ]; then
   echo "usage: run.sh [NETLIST] [FILE_LIST] [BENCH_DIR]" >&2
@@ -26,6 +43,19 @@ bench=$(realpath -ms "${3:-$root/tb}")
 
 mkdir -p "$out"
 source "$root/tests/tally.sh" || exit 1
+
+if [ -n "$after" ]; then
+  rm -rf "$out/tb"
+  mkdir -p "$out/tb"
+  cp -r "$bench"/. "$out/tb/"
+  bench=$out/tb
+  if ! patch -p1 -F0 -N --batch --no-backup-if-mismatch -d "$out" < "$here/bench.patch" > "$out/bench_patch.log" 2>&1
+  then
+    cat "$out/bench_patch.log"
+    record "bench.patch on the bench of ${3:-$root/tb}" 1
+    finish
+  fi
+fi
 
 for input in "$simulate" "$netlist" "$file_list" "$bench/bench.f"; do
   if [ ! -f "$input" ]; then
@@ -122,9 +152,13 @@ if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$lo
   record "bench run scan_dump on $netlist (exit $status)" 1
   finish
 fi
-record "bench run scan_dump on $netlist, $shifts shifts" 0
+if [ -n "$after" ] && ! grep -q "^SCAN_DUMP after $after\$" "$log"; then
+  record "bench run scan_dump on $netlist: no $after before the unload" 1
+  finish
+fi
+record "bench run scan_dump on $netlist${after:+ after $after}, $shifts shifts" 0
 
-"$python" "$here/check_dump.py" "$netlist" "$registers" "$bits" "$secrets" "$reference" > "$out/check.txt" 2>&1
+"$python" "$here/check_dump.py" "${check_options[@]}" "$netlist" "$registers" "$bits" "$secrets" "$reference" > "$out/check.txt" 2>&1
 status=$?
 grep -v '^[0-9]* passed, [0-9]* failed$' "$out/check.txt"
 passed=$((passed + $(grep -c '^pass ' "$out/check.txt")))
