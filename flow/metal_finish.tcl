@@ -22,6 +22,15 @@ set report_name final
 source flow/timing_report.tcl
 report_design_area
 
+# Repair can't mend a slew or load that the change breaks, since it adds no cell, so any violation
+# stops the stage.
+set electrical [open $report_dir/final_electrical.rpt]
+set violations [regexp -all {VIOLATED} [read $electrical]]
+close $electrical
+if {$violations} {
+  error "metal_finish: $violations slew, capacitance or fanout violations (build/eco/flow/reports/final_electrical.rpt)"
+}
+
 write_db $result_dir/11_final.odb
 write_def $result_dir/final.def
 write_verilog -remove_cells $physical_cells $result_dir/final.v

@@ -19,8 +19,10 @@ from collections import defaultdict
 WIDTH = 16384
 MASK = (1 << WIDTH) - 1
 SEED = 20261226
-# loads that one spare BUFx4 takes from the erase nets
+# loads that one spare BUFx4 takes from the erase nets, and that one spare AND2 or OR2 takes over from
+# a forced net, so that their slews stay inside the 120 ps limit at SS
 BUFFER_LOADS = 12
+GATE_LOADS = 8
 
 LIBRARY_GROUPS = ("INVBUF_{}_SS_nldm_220122.lib.gz", "SIMPLE_{}_SS_nldm_211120.lib.gz",
                   "AO_{}_SS_nldm_211120.lib.gz", "OA_{}_SS_nldm_211120.lib.gz", "SEQ_{}_SS_nldm_220123.lib")
@@ -542,17 +544,27 @@ class Change:
         return output, spare, distance
 
 
-def spread(change, master, source, gates, stem, role):
-    """New loads of one net, in groups of at most BUFFER_LOADS on spare buffers near them."""
-    remaining = list(gates)
+def groups_of(items, size, point):
+    """Items in groups of at most size, each grown from the item farthest from the rest."""
+    remaining = list(items)
     groups = []
     while remaining:
-        centre = (sum(point[0] for _, _, point in remaining) / len(remaining),
-                  sum(point[1] for _, _, point in remaining) / len(remaining))
-        far = max(remaining, key=lambda item: abs(item[2][0] - centre[0]) + abs(item[2][1] - centre[1]))
-        remaining.sort(key=lambda item: abs(item[2][0] - far[2][0]) + abs(item[2][1] - far[2][1]))
-        groups.append(remaining[:BUFFER_LOADS])
-        remaining = remaining[BUFFER_LOADS:]
+        centre = (sum(point(item)[0] for item in remaining) / len(remaining),
+                  sum(point(item)[1] for item in remaining) / len(remaining))
+        far = max(remaining, key=lambda item: abs(point(item)[0] - centre[0]) + abs(point(item)[1] - centre[1]))
+        remaining.sort(key=lambda item: abs(point(item)[0] - point(far)[0]) + abs(point(item)[1] - point(far)[1]))
+        groups.append(remaining[:size])
+        remaining = remaining[size:]
+    return groups
+
+
+def spread(change, master, source, gates, stem, role, root_point):
+    """New loads of one net, in groups of at most BUFFER_LOADS on spare buffers near them. With more
+    than one group, a buffer beside the net's driver feeds the others, so that the driver sees one
+    short load."""
+    groups = groups_of(gates, BUFFER_LOADS, lambda item: item[2])
+    if len(groups) > 1:
+        source, _, _ = change.gate(master, [source], [], stem, role, near=root_point)
     for group in groups:
         point = (sum(item[2][0] for item in group) / len(group), sum(item[2][1] for item in group) / len(group))
         buffer_net, _, _ = change.gate(master, [source], [], stem, role, near=point)
@@ -612,6 +624,10 @@ def main():
         fail(f"{DEBUG_REGISTER} has {len(debug)} flops")
     debug_low = netlist.instances[debug[0]][1]["QN"]
     report.append(f"debug register {debug[0]}, low output {debug_low}")
+    # The debug register stands in the control, far from the key link's pins, so a spare buffer beside
+    # it drives the long wire.
+    debug_low, _, _ = change.gate(BUF, [debug_low], [], "debug", "debug register's low output to the key link",
+                                  near=places[debug[0]])
     loads = netlist.loads["key_valid"]
     if len(loads) != 1 or not gating.passing(loads[0][0]) or gating.passing(loads[0][0])[1]:
         fail("key_valid does not enter through one input buffer")
@@ -632,20 +648,21 @@ def main():
 
     # the key register's next state
     plan = gating.plan()
+    kinds = defaultdict(lambda: defaultdict(int))
     for net, value, loads in plan:
         master, enable = (AND2, keep) if value == 0 else (OR2, erase)
         kind = "hold" if any(gating.kind[item] == "hold" for item in gating.killed(net, value, loads)) else "write"
         role = f"key register {'enable' if kind == 'hold' else 'data'} {net} forced to {value}"
-        output, spare, distance = change.gate(master, [net, enable], loads, "key", role)
-        distances.append((spare["name"], distance, len(loads)))
-        erase_loads[enable].append((spare["name"], sorted(spare["pins"])[1], (spare["x"], spare["y"])))
-    kinds = defaultdict(lambda: defaultdict(int))
-    for net, value, loads in plan:
-        kind = "hold" if any(gating.kind[item] == "hold" for item in gating.killed(net, value, loads)) else "write"
-        kinds[kind][AND2 if value == 0 else OR2] += 1
+        kinds[kind]["nets"] += 1
+        for part in groups_of(loads, GATE_LOADS, lambda load: places[load[0]]):
+            kinds[kind][master] += 1
+            output, spare, distance = change.gate(master, [net, enable], part, "key", role)
+            distances.append((spare["name"], distance, len(part)))
+            erase_loads[enable].append((spare["name"], sorted(spare["pins"])[1], (spare["x"], spare["y"])))
     report.append(f"key register: {len(plan)} nets forced under the erase condition")
     for kind, label in (("hold", "enable trees forced to write"), ("write", "data nets forced to zero")):
-        report.append(f"  {label}: " + ", ".join(f"{count} {master}" for master, count in sorted(kinds[kind].items())))
+        report.append(f"  {label}: {kinds[kind].pop('nets')} nets on " +
+                      ", ".join(f"{count} {master}" for master, count in sorted(kinds[kind].items())))
 
     # proof by patterns: with the erase condition high each key flop's D is zero
     forced = {}
@@ -670,9 +687,10 @@ def main():
     # the erase nets reach their new loads through spare buffers
     for net, gates in erase_loads.items():
         if len(gates) > BUFFER_LOADS:
-            spread(change, BUF, net, gates, "erase", f"{net} buffered to the gates that it forces")
-            report.append(f"{net}: {len(gates)} new loads on "
-                          f"{(len(gates) + BUFFER_LOADS - 1) // BUFFER_LOADS} spare buffers")
+            spread(change, BUF, net, gates, "erase", f"{net} buffered to the gates that it forces",
+                   places[netlist.driver[net][0]])
+            groups = (len(gates) + BUFFER_LOADS - 1) // BUFFER_LOADS
+            report.append(f"{net}: {len(gates)} new loads on {groups + (groups > 1)} spare buffers")
         else:
             report.append(f"{net}: {len(gates)} new loads")
 
