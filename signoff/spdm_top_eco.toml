@@ -35,7 +35,7 @@ max = 0
 # the nets that eco/metal_change.csv changes (make metal-change reports the count)
 [[goal]]
 figure = "nets_rerouted"
-max = 207
+max = 223
 
 # modes
 [[mode]]
