@@ -38,7 +38,7 @@ SIGNOFF_FLAGS ?=
 	secret-list erasure unit-pmul release-1.1 views-1.1 release tool-commands eco-sources eco-synth metal-change eco-layout \
 	eco-final-connections eco-signoff-run eco-final-spares eco-final-floorplan eco-final-multiplier eco-final-slvt \
 	eco-final-xprop eco-final-scan eco-final-clock-slew eco-layout-picture \
-	compare-views-2.0 eco-final-scan-dump eco-final-scan-dump-vault
+	compare-views-2.0 eco-final-scan-dump eco-final-scan-dump-vault eco-erasure
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -387,6 +387,12 @@ eco-final-clock-slew: $(ECO_FINAL_DEF)
 
 $(ECO_SECRETS): $(ECO_FILE_LIST) scripts/secret_registers.py
 	python3 scripts/secret_registers.py $(ECO_FILE_LIST) $@ $(ECO_DIR)/secret_registers.rst
+
+# the bench's erasure run on the patched copies, the key register and the key slice among the registers
+# that must read zero after a core reset and after DEBUG_ENTER
+eco-erasure: $(ECO_SECRETS)
+	SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh erasure bash tests/erasure/run.sh \
+	  $(ECO_FILE_LIST) $(ECO_DIR)/tb
 
 # the scan chains of release 2.1's final netlist read after a core reset of the minimum length and after
 # DEBUG_ENTER, with the RTL and bench of the copy; at full length with the vault's key for the release
