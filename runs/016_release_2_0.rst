@@ -71,6 +71,15 @@ that sign-off read equal those of the build::
     build/synth/spdm_top.v       a249b73c16eec3dca68c6e3b36360a32870d1973649f85256a15ab832e8cf882
     spdm_top.lef                 2b4b90be1d863604e729557137def83fb6f11b9502dc7b003c7f12422aef5f14
 
+The GDS checksum above is that of this one build. The GDS then carried the
+time at which it was written, in the header of the library and of every
+cell, so a rebuild from a30e585 gives the same DEF byte for byte but a GDS
+with another checksum. From the change after this record on,
+``scripts/merge_gds.py`` writes zero times into those headers, and two
+builds of the same DEF give the same GDS (SHA-256 7c43e538... from release
+2.0's DEF). That GDS equals the timestamped one byte for byte once the times
+are set to zero, and KLayout's XOR of the two is empty on all 43 layers.
+
 The abstract is release 1.1's byte for byte (the same SHA-256 as in run
 013), and ``make compare-views`` found its size, 404 pins and 66
 obstruction rectangles unchanged. The Liberty read-back reads input hold

@@ -67,5 +67,10 @@ for index in layout.layer_indexes():
 top_cells = [cell.name for cell in layout.top_cells()]
 if top_cells != [top.name]:
     sys.exit(f"merge_gds: several top cells {top_cells}")
-layout.write(out_gds)
+# The writer stamps the library and every cell with the time of writing. Zero times are written
+# instead, so that the same DEF always gives the same file and checksum.
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(out_gds, save_options)
 print(f"merge_gds: wrote {out_gds}, top cell {top.name}, {copied} pin shapes copied to metal")

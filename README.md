@@ -17,7 +17,7 @@ names them, and the 1,174 spare cells in magenta.
 | release | commit | what it is | rebuilt and signed off by |
 |---|---|---|---|
 | 2.0 | a30e585 | a new layout of release 1.1's RTL, with a spare-cell pool and scan chains within clock leaves | `make signoff`, then `make release` |
-| 1.1 | 904777b | the erasure ECO on release 1.0's routed layout | `make signoff` in a clone at 904777b, which builds release 1.0 and the ECO and signs off both; from the head, `make release-1.1` builds release 1.1's layout only |
+| 1.1 | 904777b | the erasure ECO on release 1.0's routed layout | in a clean clone at 904777b, `make layout eco-layout` (release 1.0's layout, then the ECO), then `make signoff`, which signs off both; from the head, `make release-1.1` builds release 1.1's layout only |
 | 1.0 | f35e0c1 | the first layout of the RTL | `make signoff` in a clone at f35e0c1 |
 
 ## Release 2.0
@@ -63,7 +63,7 @@ a word of the private key's copies, a nonce, its inverse, the ephemeral key or t
 secret, apart from the key register itself (interface document, "Erasure"). Release 1.0's RTL,
 bench and scripts stay as they were, and `make` still rebuilds its database; the change is
 `eco/rtl.patch` and `eco/tb.patch` on copies, synthesized and applied by function to release
-1.0's routed database in the ECO stages (`make eco-layout`), with its own sign-off
+1.0's routed database in the ECO stages (`make eco-layout`, once release 1.0's layout is built), with its own sign-off
 configuration, `signoff/spdm_top_eco.toml`. From a clean clone of the release commit,
 `make signoff` gave SIGNOFF PASS for both configurations with all of the project's own checks
 passing on both layouts, among them the bench's erasure run and a scan dump of the final
@@ -76,6 +76,24 @@ written by the ECO stage that the check judged, so a wrong removal could not hav
 the equivalence and `rtl` checks stood behind the removals (`runs/013_release_1_1.rst`).
 The ECO's patches, stages, scripts and configuration named here are at commit 904777b, not at
 the head, where `rtl/` holds the patched RTL.
+
+To rebuild release 1.1, clone the repository, check out 904777b and, with no `build/` folder
+yet, run
+
+    make layout eco-layout
+
+This builds release 1.0's routed database and then the ECO on it. Both targets must be named,
+in that order, and the try below ran make without `-j`. `make eco-layout` alone stops at once,
+because the first ECO stage reads release 1.0's final database (`build/flow/11_final.odb`) and
+that Makefile has no rule for it. Tried from a clean clone of 904777b, the command gave release
+1.0's final DEF (SHA-256 246fc2fe...) and release 1.1's (3443c90f...), both the released files
+byte for byte. `make signoff` in the same clone then signs off both layouts. It was tried there
+with every check but `lock`, which runs only in the project's own working copy, and was stopped
+before the end. Release 1.0's configuration passed all 28 checks that applied, its figures
+matching the record, and its six own checks passed. The ECO's configuration had passed the 24
+checks it had finished, and its `gatesim`, `drc`, `mutants`, `goals`, `faults` and `record`
+checks and its own checks were not run to the end. Run 013's `make signoff`, from a clean
+clone, gave SIGNOFF PASS for both.
 
 ## Release 1.0
 
