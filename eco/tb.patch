@@ -22,7 +22,17 @@
      end
 --- a/tb/spdm_tb_common.svh
 +++ b/tb/spdm_tb_common.svh
-@@ -28,6 +28,9 @@
+@@ -9,6 +9,9 @@
+   int           meas_word;
+   logic [383:0] chain_digest;
+   logic [383:0] signing_key;
++  logic         key_shut_watch = 1'b0;
++  int           key_ready_in_debug = 0;
++  int           key_taken_at_debug = 0;
+ 
+   // reporting
+ 
+@@ -28,6 +31,9 @@
    endfunction
  
    task automatic finish_run();
@@ -32,7 +42,7 @@
      failures += u_sha.protocol_errors;
      u_sha.protocol_errors = 0;
      if (failures == 0) begin
-@@ -68,6 +71,9 @@
+@@ -68,6 +74,9 @@
    // resets
  
    task automatic power_on();
@@ -42,7 +52,7 @@
      rst_n = 1'b0;
      ring_rst_n = 1'b0;
      u_sha.clear_log();
-@@ -89,6 +95,9 @@
+@@ -89,6 +98,9 @@
  
    // rst_n low for the given clk cycles, ending just after an edge
    task automatic pulse_core_reset(input int clk_cycles);
@@ -52,7 +62,7 @@
      @(posedge clk);
      #(DRIVE_NS);
      rst_n = 1'b0;
-@@ -97,6 +106,27 @@
+@@ -97,6 +109,27 @@
      rst_n = 1'b1;
    endtask
  
@@ -80,7 +90,7 @@
    task automatic pulse_ring_reset(input int ring_cycles);
      @(posedge ring_clk);
      #(DRIVE_NS);
-@@ -439,6 +469,46 @@
+@@ -439,6 +472,43 @@
                                                       u_rng.beats_taken - taken));
    endtask
  
@@ -88,9 +98,6 @@
 +
 +  // key_ready cycles and key beats taken since the debug state began; the link must stay shut
 +  // until the next core reset
-+  logic key_shut_watch = 1'b0;
-+  int   key_ready_in_debug = 0;
-+  int   key_taken_at_debug = 0;
 +
 +  always @(posedge clk) begin
 +    if (key_shut_watch && rst_n === 1'b1 && key_ready !== 1'b0) begin
