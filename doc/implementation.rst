@@ -874,3 +874,137 @@ the nets of the shared conditions. After it the worst path runs from
 entries, with 18.4 ps of slack at SS against 44.4 ps in release 1.0. Hold
 at FF is unchanged at 8.5 ps.
 
+
+Metal change of release 2.1
+---------------------------
+
+Release 2.1 makes the key register's erasure (control chapter, "Key and
+nonce intake") in metal on release 2.0's routed database, with the spare
+cells alone. No cell is added, removed, resized or moved, and the clock tree
+and the M8 and M9 grid stay as they are. The RTL and bench changes are
+patches in ``eco/`` that ``make eco-sources`` applies to copies in
+``build/eco``, and ``make eco-synth`` synthesizes the patched copy, which
+sign-off's ``equiv`` and ``rtl`` checks take as the reference.
+
+The change list
+~~~~~~~~~~~~~~~
+
+``eco/metal_change.csv`` holds every connection that the change makes: each
+spare used, with the net on each of its pins, and each existing pin that
+moves, with its old and new net. ``scripts/metal_eco_plan.py`` writes it
+from release 2.0's final netlist and DEF, and ``make metal-change`` writes
+it again and fails if it differs from the committed file. The nets are
+found by function, since synthesis and repair named them:
+
+- The erase condition is the net in the fan-in of the intake's framing and
+  status registers that is high on most random patterns while all of their
+  next states are zero. It is ``!rst_n || clear``, the intake's existing
+  clear (``u_ctrl.u_keyin._1040_``), and its inverter's output
+  (``_1042_``) is the only net with the inverse pattern.
+- Each key flip-flop's D cell (AO22 or AO32) is taken as a sum of products.
+  A term with the flop's own output in it is the hold term, the other the
+  write term. The hold terms die when each word's enable tree is forced to
+  write, and the write terms when the step data is forced to zero. A net is
+  forced at the highest point of its buffer tree, on a new net that takes
+  only those loads that lead to key D cells alone, so that the range check
+  and the framing keep the ungated values. A greedy cover picks the forced
+  nets, and the script checks on random patterns that every one of the 384
+  D cells reads zero with the erase condition high.
+- The slice's two valid flags get an AND2 with ``_1042_`` on their D nets.
+- ``key_valid`` is masked behind its input buffer, and ``key_ready`` in
+  front of its output buffer, each by an AND2 with the ``debug`` register's
+  QN output.
+
+A gate takes the free spare of its kind nearest to the centre of its data
+input's driver and the loads it takes over, and a forced net's loads are
+shared by gates of at most eight, grouped by place. The link's and the
+slice's gates choose first, because their paths start at an input port with
+550 ps of the cycle gone: with the debug register pulling the centre away,
+the first list put the ``key_valid`` gate 35 µm from the pin and missed
+setup at SS by 7.5 ps. The erase nets reach their new loads through spare
+BUFx4, at most 12 loads each, fed by one more BUFx4 beside the erase net's
+driver, and a BUFx4 beside the ``debug`` register drives the long wire to
+the link's gates. The first sign-off of the change (run 017) failed the slew
+limit on those three nets, at up to 322 ps against 120 ps at SS, which is
+why the root and debug buffers and the eight-load bound are there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - part
+     - AND2
+     - OR2
+     - BUFx4
+     - nets forced
+   * - key register, enable trees forced to write
+     - 10
+     - 8
+     -
+     - 11
+   * - key register, data forced to zero
+     - 61
+     - 9
+     -
+     - 70
+   * - slice valid flags
+     - 2
+     -
+     -
+     - 2
+   * - key link in the debug state
+     - 2
+     -
+     - 1
+     - 2
+   * - erase nets to their loads
+     -
+     -
+     - 11
+     -
+   * - all
+     - 75
+     - 17
+     - 12
+     - 85
+
+The worked example above planned 83 cells (65 AND2, 12 OR2, 6 BUFx4) on the
+synthesis of run 014. The routed netlist asks for 104. Two of the six word
+enable trees also feed logic outside the key register, so their hold parts
+are forced on five subtrees instead of at one root each (11 nets for 6), and
+the larger enable nets take two or three gates each for the slew. Repair
+split some data nets, so 70 data nets are forced for 67. The erase nets
+have 90 new loads, which take nine group buffers and two root buffers. The
+gates stand a median 6.1 µm and at most 21.9 µm from the centre of their
+pins. 63 of the 104 spares come from the key region, 14 from the control,
+12 from the DRBG slice, 10 from the assembler and 5 from the background.
+The key region keeps 34 AND2, 10 OR2, 13 BUFx4 and all its NAND2, NOR2, INV
+and AO22. The list has 722 rows, of which 422 move existing pins, and
+changes 223 nets (the forced nets, the new nets, the erase and debug nets
+and the tie nets of the sets whose cells it uses).
+
+Stages and routing
+~~~~~~~~~~~~~~~~~~
+
+``flow/metal_eco.tcl`` reads release 2.0's ``11_final.odb``, checks every
+row's old net against the database before it changes anything, makes the
+connections and removes the old wires of the 223 changed nets. The router
+makes way by moving wires it finds in its path, and on the first run it
+moved short pieces of 14 nets that the list does not change. The stage
+therefore holds every other net near the change (within 5 µm of a changed
+net's cells) as special wiring with the same shapes while it routes, and
+removes the copies afterwards, so that those nets' own wires stay as they
+were. The route then counts its violations again on the layout as it stands.
+``flow/metal_finish.tcl`` extracts, reports timing at SS and FF and writes
+the final database, DEF, netlist and parasitics in ``build/eco/flow``. It
+stops on any slew, load or fanout violation, since no repair may add or
+resize a cell there.
+
+``make eco-final-connections`` compares the final DEF with release 2.0's
+and fails on any pin whose net differs and is not a row of the list, and on
+any row that is not made. It also counts the nets whose wiring differs. On
+the layout of run 017 it found 722 pins on another net, all listed, and 223
+nets with other wiring, none outside the list. Sign-off plants one extra
+connection (a free spare's output on a design net) and the check must fail.
+``make eco-final-spares`` checks the whole pool against the plan with the
+change's 104 spares apart and counts what is left by region.

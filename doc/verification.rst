@@ -650,6 +650,36 @@ clock leaf, ``make final-scan-dump`` passed all 106 checks in the sign-off
 of run 016, and ``make final-scan-dump-vault`` passed them too in its
 release run, which took about 5.5 minutes.
 
+Release 2.1 adds two endings, chosen by ``SCAN_DUMP_AFTER``. With
+``reset`` the bench pulses the core reset for the specification's minimum of
+9 cycles after the requests and waits for the erasure that follows it; with
+``debug_enter`` it enters the debug state while the vault offers d again, and
+waits 40 cycles so that a link left open would have taken beats. The bench
+change for these endings is ``tests/scan_dump/bench.patch``, which the run
+applies to its copy of the bench. With ``--key-erased`` the checker then
+also requires every flop of the key register (384) and of the key slice
+(66 data bits in each of two entries and both valid flags) to read zero,
+runs the 32-bit word search over the key register too, and searches every
+chain for a 64-bit run of each secret in any alignment, both directions and
+straight or complemented, once on the flops' own values and once on the
+bits as they leave ``scan_out``. ``make eco-final-scan-dump`` runs both
+endings on release 2.1's final netlist with the patched copies of the RTL
+and bench, and ``make eco-final-scan-dump-vault`` runs them at full length.
+
+On release 2.1's netlist both endings passed 116 of 116 checks, at full
+length too; on release 2.0's netlist the reset ending failed 2 (the key
+register holds d, and 12 words of it are found) and the DEBUG_ENTER ending
+8 (the key register, and the slice holding d's first two beats with both
+flags set). The sign-off configuration of release 2.1 runs the reset ending
+on release 2.0's netlist as a planted fault, which must fail. The 64-bit run
+search was seen failing only on a planted input (d's top 64 bits written
+into one chain's flop values, and a complemented piece into another chain's
+output bits), by hand: on these layouts no register lies more than 24 flops
+in a row on a chain, so the search passes on release 2.0 although its key
+register holds d, and the zero rule is what fails there. The longest run of
+d found on any chain was 32 bits, which is what chance gives over the
+windows searched.
+
 What it does not cover:
 
 * Only flops on the chains are read. The field memory and the other macros
