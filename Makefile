@@ -173,9 +173,12 @@ formal:
 reset-random:
 	bash scripts/own_check.sh reset_random bash tests/reset_random/run.sh
 
-# sign-off of the layout: the command, then the project's own checks, all run before the verdict
+# sign-off of release 2.0's layout and of release 2.1's metal change on it: the command on each
+# configuration, then the project's own checks on each layout, all run before the verdict
 SIGNOFF_STEPS := signoff-run final-floorplan final-multiplier final-slvt final-xprop final-scan final-clock-slew \
-	final-spares secret-list erasure final-scan-dump
+	final-spares secret-list erasure final-scan-dump \
+	eco-signoff-run metal-change eco-final-connections eco-final-spares eco-final-floorplan eco-final-multiplier \
+	eco-final-slvt eco-final-xprop eco-final-scan eco-final-clock-slew eco-erasure eco-final-scan-dump
 
 signoff:
 	@failed=""; \
@@ -425,9 +428,10 @@ compare-views-2.0: $(FINAL_GDS)
 	python3 scripts/compare_views.py build/views build/eco/views
 
 # CI: the function and model checks, then the flow through placement with its proof and checks, the
-# register trace and the bench's erasure run
+# register trace and the bench's erasure run; then release 2.0's whole layout, release 2.1's connection
+# list found again in it, the metal change with its connection check, and the erasure run on the copy
 CI_STEPS := lock function model unit-pmul formal reset-random place spare-plan check-abstract equivalence signoff-early \
-	check-floorplan check-multiplier check-slvt xprop secret-list erasure
+	check-floorplan check-multiplier check-slvt xprop secret-list erasure metal-change eco-final-connections eco-erasure
 
 tool-commands:
 	@echo $(TOOL_COMMANDS)
