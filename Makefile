@@ -38,7 +38,7 @@ SIGNOFF_FLAGS ?=
 	secret-list erasure unit-pmul release-1.1 views-1.1 release tool-commands eco-sources eco-synth metal-change eco-layout \
 	eco-final-connections eco-signoff-run eco-final-spares eco-final-floorplan eco-final-multiplier eco-final-slvt \
 	eco-final-xprop eco-final-scan eco-final-clock-slew eco-layout-picture \
-	compare-views-2.0 eco-final-scan-dump eco-final-scan-dump-vault eco-erasure
+	compare-views-2.0 eco-final-scan-dump eco-final-scan-dump-vault eco-erasure eco-formal
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -178,7 +178,7 @@ reset-random:
 SIGNOFF_STEPS := signoff-run final-floorplan final-multiplier final-slvt final-xprop final-scan final-clock-slew \
 	final-spares secret-list erasure final-scan-dump \
 	eco-signoff-run metal-change eco-final-connections eco-final-spares eco-final-floorplan eco-final-multiplier \
-	eco-final-slvt eco-final-xprop eco-final-scan eco-final-clock-slew eco-erasure eco-final-scan-dump
+	eco-final-slvt eco-final-xprop eco-final-scan eco-final-clock-slew eco-erasure eco-final-scan-dump eco-formal
 
 signoff:
 	@failed=""; \
@@ -397,6 +397,14 @@ eco-erasure: $(ECO_SECRETS)
 	SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh erasure bash tests/erasure/run.sh \
 	  $(ECO_FILE_LIST) $(ECO_DIR)/tb
 
+# the proofs that settle surviving mutants, on the patched copy of the RTL: the proofs and the tally in
+# a copy of tests/ beside it, which read the copy's rtl/
+eco-formal: $(ECO_FILE_LIST)
+	rm -rf $(ECO_DIR)/tests $(ECO_DIR)/build/formal
+	mkdir -p $(ECO_DIR)/tests
+	cp -r tests/formal tests/tally.sh $(ECO_DIR)/tests/
+	bash scripts/own_check.sh formal_proofs bash $(ECO_DIR)/tests/formal/run.sh
+
 # the scan chains of release 2.1's final netlist read after a core reset of the minimum length and after
 # DEBUG_ENTER, with the RTL and bench of the copy; at full length with the vault's key for the release
 eco-final-scan-dump: $(ECO_FINAL_DEF) $(ECO_SECRETS)
@@ -431,7 +439,7 @@ compare-views-2.0: $(FINAL_GDS)
 # register trace and the bench's erasure run; then release 2.0's whole layout, release 2.1's connection
 # list found again in it, the metal change with its connection check, and the erasure run on the copy
 CI_STEPS := lock function model unit-pmul formal reset-random place spare-plan check-abstract equivalence signoff-early \
-	check-floorplan check-multiplier check-slvt xprop secret-list erasure metal-change eco-final-connections eco-erasure
+	check-floorplan check-multiplier check-slvt xprop secret-list erasure metal-change eco-final-connections eco-erasure eco-formal
 
 tool-commands:
 	@echo $(TOOL_COMMANDS)
