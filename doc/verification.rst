@@ -170,6 +170,76 @@ memory. In release 1.0's bench check all twelve together simulated for 6.2 s
 in Verilator, and the longest, ``modmul``, took about 46,000 cycles (``doe``
 39,000).
 
+Release 2.1's bench
+~~~~~~~~~~~~~~~~~~~
+
+The bench of release 2.1 is ``tb/`` with ``eco/tb.patch``, which ``make
+eco-sources`` applies in ``build/eco/tb``, and ``eco/design.patch`` gives the
+``reset_min`` run a random start state of every register (a fixed seed of
+the simulator, 7). The new cases go into existing runs, so the list stays at
+twelve:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - added for release 2.1
+   * - ``links``
+     - a core reset of the minimum length three beats into a key frame,
+       after which STATUS shows no key and a signed MEASUREMENTS and a
+       KEY_EXCHANGE are answered busy; a frame whose first beat is offered in
+       the first cycle after the reset, taken and judged valid
+   * - ``resets``
+     - a ring reset alone during an unsigned MEASUREMENTS in the debug state,
+       after which a signed MEASUREMENTS matches the model bit for bit; pairs
+       of ring reads while a read is open, so that the open read meets each
+       entry of the link's queue
+   * - ``debug``
+     - DEBUG_ENTER three beats into a key frame while the vault goes on
+       offering it and three more frames; ``key_ready`` is watched from the
+       answer to the DEBUG_ENTER write to the next core reset and must stay
+       low, with no beat taken; then a test key over the ring and a signature
+       that matches the model bit for bit
+   * - ``reset_min``
+     - from a random start state: no key after the shortest power-on reset;
+       a core reset alone and both resets together forget a loaded key, a
+       ring reset alone keeps it; a frame offered as ``rst_n`` rises is taken
+   * - ``erasure``
+     - the key register compared with zero after a core reset and after
+       DEBUG_ENTER, and bit for bit with the frame after one taken in the
+       first cycle after a reset; beats offered slowly through DEBUG_ENTER,
+       so that some are in flight when it happens
+
+The key register and the slice are not visible at the ports, so only the
+erasure run, which reads registers of the RTL, and the scan dump see them.
+On release 2.0's RTL the patched bench fails two runs: ``debug`` sees
+``key_ready`` high for three cycles of the debug state and two beats taken,
+and ``erasure`` fails 8 of 182 checks (the key register after a core reset
+in KEYGEN and in a key frame and after DEBUG_ENTER, the slice after
+DEBUG_ENTER and after two other endings, and the KEY_EXCHANGE group because a
+beat was taken in the debug state). On the patched RTL all twelve runs pass
+and the erasure run passes 182 of 182.
+
+Not covered by sign-off's runs: a bit-exact signature with a vault key
+loaded in the first cycle after a reset. It needs the full-length ladder,
+about 1.25 million cycles and 30 s, beside the twelve runs' 13 s, and was
+run once by hand (``+test=play +file=long_signed_measurements
++key_after_reset``, BENCH PASS at 1,249,144 cycles). The single-cycle cases
+of the design review's finding F1 (a reset at a frame's last beat or in the
+cycle its status is judged, the sixth beat taken one cycle before, at or
+after the key clear) and a second DEBUG_ENTER (F4) are not run one by one.
+
+The mutants drawn on the patched RTL (sign-off's default seed) gave 26 of 30
+caught, and 19 of 20 in control logic. The survivors are 0, 3, 13, 24 and 97,
+the same units as release 2.0's; 13 is the match of word 2 in the key
+register's write, which the proof ``keyin_words`` settles (table below).
+``make eco-formal`` runs the four proofs and their broken variants on the
+patched RTL, where ``keyin_words`` meets the erasure and the shut link, and
+all ten results are as required. Mutant 98 (an entry of the ring link's
+queue) survived the first draws of the patched bench and is caught by the
+pairs of reads added to ``resets``.
+
 Checks in the RTL
 ~~~~~~~~~~~~~~~~~
 
