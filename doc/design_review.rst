@@ -332,9 +332,14 @@ and clock tree to release 2.0's. Run 017 records release 2.1.
        own gates, their spares before any other gate
        (``spare_background_08``, about 9 µm from the pins). ``key_ready``
        is the slice's ready register ANDed there with the inverted output of
-       ``debug``, which is not copied. With its gate on a far spare the
-       ``key_valid`` path first missed by 7.5 ps in the flow's timing, and
-       with the near spare it met. The interface sentence is corrected.
+       ``debug``, which is not copied; a spare buffer beside ``debug``
+       drives the long wire, after the first sign-off found 322 ps of slew
+       on it. With its gate on a far spare the ``key_valid`` path first
+       missed by 7.5 ps in the flow's timing, and with the near spare it
+       met. In sign-off ``key_valid`` has +34.8 ps of setup at SS (release
+       2.0: +67.6 ps) and +64.4 ps of hold at FF, and ``key_ready``
+       +128.0 ps of output setup at SS and +74.9 ps of output hold at FF.
+       The interface sentence is corrected.
      - sign-off of the 2.1 configuration (both ports against their budgets
        at SS and FF), run 017
    * - F3
@@ -347,11 +352,12 @@ and clock tree to release 2.0's. Run 017 records release 2.1.
      - moderate
      - The edit is a gate-level list, ``eco/metal_change.csv``, which
        ``scripts/metal_eco_plan.py`` finds by function in release 2.0's
-       final netlist and assigns to spare cells: 93 of them
-       (71 AND2, 14 OR2 and 8 BUFx4), 693 connection rows, 422 existing
-       pins moved and 207 nets changed. With the flow's own extraction the
-       changed layout's worst setup slack is +32.7 ps at SS and its worst
-       hold slack +12.3 ps at FF (run 017). Sign-off times it with its own.
+       final netlist and assigns to spare cells: 104 of them
+       (75 AND2, 17 OR2 and 12 BUFx4), 722 connection rows, 422 existing
+       pins moved and 223 nets changed. In sign-off the changed layout's
+       worst setup slack is +34.8 ps at SS, and its worst hold slack
+       +11.6 ps at FF, as release 2.0's; the erase paths from the reset
+       synchronizer keep +103.3 ps of setup at SS (run 017).
      - ``make metal-change``, ``make eco-final-connections``, sign-off of
        the 2.1 configuration, run 017
    * - F4

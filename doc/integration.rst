@@ -713,7 +713,7 @@ in ``build/views``.
 Changes from release 2.0
 ------------------------
 
-Release 2.1 changes release 2.0's routed layout in metal alone, with 93 of
+Release 2.1 changes release 2.0's routed layout in metal alone, with 104 of
 its 1,174 spare cells. A core reset and DEBUG_ENTER write zero into the key
 register, DEBUG_ENTER flushes the key slice, and the key-vault link is shut
 in the debug state (interface document, "Link framing after reset" and
@@ -747,10 +747,15 @@ the debug state.
 
 ``key_ready`` used to come from the key slice's ready register alone. It is
 now that register ANDed with the inverted output of the debug-state
-register, on a spare gate beside the pin, and ``key_valid`` passes a spare
-gate before the slice. No path runs from an input port to an output port,
-and the port budgets are unchanged. The parent must read release 2.1's
-timing views again and time the key link with them. The changed wires also
+register, on a spare gate beside the pin fed by a spare buffer beside the
+debug-state register, and ``key_valid`` passes a spare gate before the
+slice. No path runs from an input port to an output port, and the port
+budgets are unchanged. In sign-off (run 017) ``key_valid`` has +34.8 ps of
+setup at SS, against +67.6 ps in release 2.0, and is the block's worst
+setup path, and +64.4 ps of hold at FF; ``key_ready`` has +128.0 ps of
+output setup at SS (release 2.0: +169.0 ps) and +74.9 ps of output hold at
+FF. The parent must read release 2.1's timing views again and time the key
+link with them. The changed wires also
 change the netlist, the SPEF files and the GDS.
 
 The pins, their order along each edge, the outline and the abstract are
