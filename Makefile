@@ -361,7 +361,7 @@ ECO_SIGNOFF_CONFIG := signoff/spdm_top_eco.toml
 ECO_SIGNOFF_OUT := build/signoff/spdm_top_eco
 ECO_SECRETS := $(ECO_DIR)/secret_registers.txt
 
-eco-signoff-run: $(ECO_FINAL_GDS) $(ECO_DIR)/design.json $(ECO_SYNTH)
+eco-signoff-run: $(ECO_FINAL_GDS) $(ECO_DIR)/design.json $(ECO_SYNTH) $(ECO_SECRETS)
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 eco-final-spares: $(ECO_FINAL_DEF) scripts/check_spares.py flow/spare_plan.csv
@@ -424,7 +424,7 @@ eco-final-scan-dump-vault: $(ECO_FINAL_DEF) $(ECO_SECRETS)
 ECO_VIEW_SETTINGS = VIEW_LAYOUT_DIR=$(ECO_FLOW) VIEW_DATABASE=11_final.odb VIEW_DIR=build/eco/views \
 	VIEW_SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) VIEW_SIGNOFF_DIR=build/signoff/release VIEW_SYNTH_NETLIST=$(ECO_SYNTH)
 
-release: $(ECO_FINAL_GDS) $(ECO_DIR)/design.json $(ECO_SYNTH) $(FINAL_GDS)
+release: $(ECO_FINAL_GDS) $(ECO_DIR)/design.json $(ECO_SYNTH) $(ECO_SECRETS) $(FINAL_GDS)
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
 	$(MAKE) --no-print-directory eco-final-scan-dump-vault
 	$(MAKE) --no-print-directory handoff $(ECO_VIEW_SETTINGS)
