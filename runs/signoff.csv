@@ -30,18 +30,18 @@ spdm_top_eco,bench_modmul_n_cycles,166
 spdm_top_eco,bench_modmul_p_cycles,166
 spdm_top_eco,bench_mul_elements,2
 spdm_top_eco,bench_scalar_mult_cycles,1.16294e+06
-spdm_top_eco,cell_area_um2,7927.66
+spdm_top_eco,cell_area_um2,7846.49
 spdm_top_eco,core_area_um2,26164.5
 spdm_top_eco,die_area_um2,26887.9
 spdm_top_eco,excepted_endpoints,592
 spdm_top_eco,exceptions,8
-spdm_top_eco,hold_slack_ns,0.008527
+spdm_top_eco,hold_slack_ns,0.011558
 spdm_top_eco,max_delays_ns,1
 spdm_top_eco,modmul_element_cycles,332
 spdm_top_eco,period_ns,1
-spdm_top_eco,power_mw,31.3704
+spdm_top_eco,power_mw,31.267
 spdm_top_eco,scalar_mult_element_cycles,2.32588e+06
-spdm_top_eco,setup_slack_ns,0.01838
-spdm_top_eco,synth_cells,41661
+spdm_top_eco,setup_slack_ns,0.034761
+spdm_top_eco,synth_cells,41220
 spdm_top_eco,timed_endpoints,36814
-spdm_top_eco,wire_length_um,362063
+spdm_top_eco,wire_length_um,350086
