@@ -764,8 +764,15 @@ outline, the base layers, the M8 and M9 grid and the clock tree to release
 2.0's final DEF, and allows no cell to be added, removed, moved or resized.
 The change uses no spare flip-flop, so the scan chains keep their lengths.
 
-**Figure to be filled in from run 017:** the abstract of release 2.1
-compared with release 2.0's.
+In the release run (run 017) ``make release`` compared release 2.1's hand-off set with
+release 2.0's, made in the same build. The abstract LEF and the shift mode's SDC are
+release 2.0's byte for byte: 404 pins, none added, removed or reshaped, and the same 66
+obstruction rectangles. The netlist, the SPEF files, the GDS, the function mode's SDC and
+the timing views differ. In the slow view the largest changes are on the key link: the
+setup constraint of ``key_valid`` grows by up to 35.1 ps and its hold constraint falls by
+up to 34.3 ps, and the clock-to-output delay of ``key_ready`` grows by up to 40.0 ps. Every
+other port's arcs move by 5.3 ps at most (``doe_req_ready``'s clock-to-output
+delay in the slow view), which the parent's timing with the new views takes in.
 
 Changes from release 1.1
 ------------------------

@@ -25,3 +25,4 @@ element_count,synthesis at 3 multiplier elements,n/a,n/a,n/a,n/a,n/a,n/a,element
 014_spare_cells,release 2.0 layout with the spare cells; sign-off equiv rtl structure crossings gatesim placement routing slack electrical clocks faults,+66.5,0,+8.5,0,0,12569,014_spare_cells.rst
 015_scan_by_clock_leaf,release 2.0 layout with the chains stitched by clock leaf; sign-off slack and layout checks (goals not judged without the bench),+66.0,0,+8.8,0,0,n/a,015_scan_by_clock_leaf.rst
 016_release_2_0,release 2.0 from a clean clone (make signoff with --record and make release: SIGNOFF PASS with --release),+43.5,0,+11.6,0,0,12387.6,016_release_2_0.rst
+017_release_2_1,release 2.1 metal change on release 2.0 from a clean clone (make signoff with --record; release 2.1's sign-off again after dcd2eb1; make release: SIGNOFF PASS with --release),+34.8,0,+11.6,0,0,12387.6,017_release_2_1.rst

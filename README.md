@@ -8,17 +8,51 @@ It is hardened as one flat block, `spdm_top`, on ASAP7 at 1.0 GHz, with nine SRA
 
 ![Layout of spdm_top](doc/layout.png)
 
-The picture shows the final layout of release 2.0 (run 016): the L outline with the
+The picture shows the final layout of release 2.1 (run 017): the L outline with the
 config-space notch (hatched), the nine macros (dark), the cells coloured by unit as the legend
-names them, and the 1,174 spare cells in magenta.
+names them, and in magenta the 104 spare cells that release 2.1's metal change uses.
 
 ## Releases
 
 | release | commit | what it is | rebuilt and signed off by |
 |---|---|---|---|
-| 2.0 | a30e585 | a new layout of release 1.1's RTL, with a spare-cell pool and scan chains within clock leaves | `make signoff`, then `make release` |
+| 2.1 | dcd2eb1 | release 2.0 with the key register erased at a core reset and at DEBUG_ENTER, made in metal on its spare cells | `make signoff` (which signs off release 2.0 and release 2.1), then `make release` |
+| 2.0 | a30e585 | a new layout of release 1.1's RTL, with a spare-cell pool and scan chains within clock leaves | in a clone at a30e585, `make signoff`, then `make release`; from the head, `make layout` rebuilds its layout and `make signoff` signs it off again |
 | 1.1 | 904777b | the erasure ECO on release 1.0's routed layout | in a clean clone at 904777b, `make layout eco-layout` (release 1.0's layout, then the ECO), then `make signoff`, which signs off both; from the head, `make release-1.1` builds release 1.1's layout only |
 | 1.0 | f35e0c1 | the first layout of the RTL | `make signoff` in a clone at f35e0c1 |
+
+## Release 2.1
+
+Release 2.1 closes the design review's finding E2 and the key register's part of E3. The key
+register reads zero after every core reset of the specification's minimum length and after
+DEBUG_ENTER, the key slice holds no beat then, and the key link is shut for the whole debug
+state; a ring reset alone leaves the key, and a test key loaded over the ring in the debug
+state still signs (interface document, "Erasure"; control chapter, "Key and nonce intake").
+The change is made in metal alone on release 2.0's routed database. `rtl/`, `tb/` and the flow
+stay release 2.0's; `eco/rtl.patch`, `eco/tb.patch` and `eco/design.patch` change copies in
+`build/eco`, and `make eco-synth` synthesizes the patched RTL, which sign-off's `equiv` and
+`rtl` checks prove the changed netlist against.
+
+The change itself is `eco/metal_change.csv`: 722 connections on 104 spare cells (75 AND2, 17
+OR2, 12 BUFx4) and 422 existing pins moved, found by function in release 2.0's final netlist by
+`scripts/metal_eco_plan.py`. `make metal-change` finds it again and fails if it differs. Two
+stages apply exactly that list on release 2.0's `11_final.odb` and route only the 223 nets it
+changes, holding every other wire near the change as it is, and `make eco-final-connections`
+fails on any connection of the final DEF that differs from the list (implementation chapter,
+"Metal change of release 2.1"). Sign-off's frozen check holds base layers, pins, pin order,
+outline, clock tree and the M8 and M9 grid against release 2.0's final DEF with 0 changes, and
+the goals bound cells added, removed, moved and resized at 0 and nets rerouted at 223.
+
+From a clean clone, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for release 2.0's
+configuration and passed the project's own checks on both layouts. Release 2.1's configuration
+first failed its planted scan-dump fault, whose copy of the build lacked the patched RTL's
+trace; with that fixed (dcd2eb1), it gave SIGNOFF PASS in the same build, and `make release`
+ran `signoff run --release` (SIGNOFF PASS), the full-length scan dumps after a core reset and
+after DEBUG_ENTER (116 of 116 each) and the hand-off set with its abstract and GDS notch checks
+(`runs/017_release_2_1.rst`). Setup at SS is +34.8 ps, now on `key_valid` through the link's
+new gate (release 2.0: +43.5 ps), and hold at FF is +11.6 ps as in release 2.0. The abstract
+LEF is release 2.0's byte for byte; in the timing views the key link's arcs move by up to 40
+ps and every other port's by 5.3 ps at most.
 
 ## Release 2.0
 
@@ -116,70 +150,74 @@ release 1.1's from run 013 (`runs/013_release_1_1.rst`, the ECO's layout) and re
 from run 010. Timing rests on the SRAMs' typical-only views, derated, so every figure that
 touches a macro is an estimate.
 
-| target (specification) | release 2.0, run 016 | release 1.1, run 013 | release 1.0, run 010 |
-|---|---|---|---|
-| `clk` 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +43.5 ps (TT +167.6, FF +219.6), TNS 0 | setup +18.4 ps (TT +141.3, FF +204.2), TNS 0 | +44.4 ps (TT +158.9, FF +217.4) |
-| `ring_clk` 250 MHz, 120 ps setup uncertainty | met in every mode and corner | met in every mode and corner | met |
-| scan shift 100 MHz | setup +768.9 ps at SS | setup +695.2 ps at SS | +695.3 ps |
-| hold at FF, 10 ps uncertainty | +11.6 ps (SS +35.7, TT +19.3) | +8.5 ps (SS +29.5, TT +16.5) | +8.5 ps |
-| port budgets from the mean clock arrival | met; port registers 7.7 ps from the mean | met; port registers 12.3 ps from the mean | met, 12.1 ps |
-| slew: data 120 ps, clock paths 60 ps (specification's derivation) | 103.8 ps data, 47.7 ps on the clock trees at SS (sign-off's parasitics) | 108.8 ps data, 49.2 ps on the clock trees at SS (sign-off's parasitics) | 95.9 ps, 49.1 ps (flow's parasitics) |
-| about 50,000 placed cells, nine SRAM macros | 54,889 placed cells, of them 1,174 spares (41,661 synthesized), nine macros | 55,843 placed cells (41,661 synthesized), nine macros | 54,780 (41,595) |
-| multiplier issue interval, 170 cycles at 2 elements (340 element-cycles) | 166 cycles (332) for p and n | 166 cycles (332) for p and n | 166 |
-| scalar multiplication within 1.5 M cycles | 1,162,941 cycles | 1,162,941 cycles, the same for every scalar | 1,162,941 |
-| KEY_EXCHANGE within 5 ms | 3,567,009 cycles (3.57 ms), release 1.1's RTL | 3,567,009 cycles (3.57 ms) of point multiplication (bench estimate); 3,567,539 with WIPE and CLEAR measured | 3,566,677 |
-| ladder step, at most 3,400 cycles | 2,847 cycles | 2,847 cycles for bit 0 and bit 1 | 2,847 |
-| no register of the trace keeps a secret after a request | erasure run 144 of 144, scan dump 106 of 106 and its full-length run with the vault's key; the key register holds d by design | erasure run 144 of 144, scan dump 106 of 106; the key register holds d by design | 93 and 67 checks fail |
-| no multiplier register over 24 loads | 22 at most | 21 at most | 21 |
-| multiplier stage slacks within 80 ps | 44.4 ps spread | 50.9 ps spread | 50.8 ps |
-| SLVT at most 32% of cells | 0.1% | 0.1% | 0.1% |
-| starting utilization 54% | 54.3% over the L (63.6% as laid out) | 54.3% over the L, as release 1.0 | 54.3% (63.5% as laid out) |
-| L outline, 1.6:1 box, fixed at RTL freeze | release 1.1's pins, pin order and outline, held by the frozen check | 207.468 x 129.600 um die, pins, outline, clock tree and placement of release 1.0 kept | notch clear on every layer |
-| routing on M1 to M7, M8 and M9 for power | met; no router violation, no DRC marker beyond a stock block's | met; no router violation, no DRC marker beyond a stock block's | met |
-| static IR drop 3% per rail, 1.5 mW per SRAM | 2.71% VSS, 2.43% VDD (estimate: SRAM power from the specification) | 2.74% (estimate: SRAM power from the specification) | 2.74% VSS, 2.46% VDD |
-| coverage 90% of lines and branches | 97.9% of lines, 95.9% of branches | 97.9% of lines, 95.9% of branches | 97.9%, 95.9% |
-| mutants 85% and 70% caught | 26 of 30 (86.7%), 19 of 20 in control logic (95%) | 26 of 30 (86.7%), 18 of 20 in control logic (90%) | 26 of 30, 19 of 20 |
-| ECO: cells added within 1,350, none moved | no ECO: a new layout | 1,276 added, 213 removed, 0 moved, 2,986 nets rerouted | |
-| sign-off at both corners, both modes | SIGNOFF PASS, with --release; 10 own checks and the full-length scan dump passed | SIGNOFF PASS for both configurations; own checks all passed | SIGNOFF PASS; 7 own checks |
+| target (specification) | release 2.1, run 017 | release 2.0, run 016 | release 1.1, run 013 | release 1.0, run 010 |
+|---|---|---|---|---|
+| `clk` 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +34.8 ps (TT +144.5, FF +202.3), TNS 0; the worst path is now `key_valid` through the link's new gate (2.0: +67.6 ps there) | setup +43.5 ps (TT +167.6, FF +219.6), TNS 0 | setup +18.4 ps (TT +141.3, FF +204.2), TNS 0 | +44.4 ps (TT +158.9, FF +217.4) |
+| `ring_clk` 250 MHz, 120 ps setup uncertainty | met in every mode and corner | met in every mode and corner | met in every mode and corner | met |
+| scan shift 100 MHz | setup +768.9 ps at SS | setup +768.9 ps at SS | setup +695.2 ps at SS | +695.3 ps |
+| hold at FF, 10 ps uncertainty | +11.6 ps (SS +35.7, TT +19.3), the same path as 2.0 | +11.6 ps (SS +35.7, TT +19.3) | +8.5 ps (SS +29.5, TT +16.5) | +8.5 ps |
+| port budgets from the mean clock arrival | met; port registers 7.0 ps from the mean | met; port registers 7.7 ps from the mean | met; port registers 12.3 ps from the mean | met, 12.1 ps |
+| slew: data 120 ps, clock paths 60 ps (specification's derivation) | 103.8 ps data, 47.7 ps on the clock trees at SS (sign-off's parasitics) | 103.8 ps data, 47.7 ps on the clock trees at SS (sign-off's parasitics) | 108.8 ps data, 49.2 ps on the clock trees at SS (sign-off's parasitics) | 95.9 ps, 49.1 ps (flow's parasitics) |
+| about 50,000 placed cells, nine SRAM macros | 54,889 placed cells as 2.0, 104 of its spares in use (41,220 synthesized from the patched RTL, the reference of equiv), nine macros | 54,889 placed cells, of them 1,174 spares (41,661 synthesized), nine macros | 55,843 placed cells (41,661 synthesized), nine macros | 54,780 (41,595) |
+| multiplier issue interval, 170 cycles at 2 elements (340 element-cycles) | 166 cycles (332) for p and n | 166 cycles (332) for p and n | 166 cycles (332) for p and n | 166 |
+| scalar multiplication within 1.5 M cycles | 1,162,941 cycles | 1,162,941 cycles | 1,162,941 cycles, the same for every scalar | 1,162,941 |
+| KEY_EXCHANGE within 5 ms | 3,567,009 cycles (3.57 ms) | 3,567,009 cycles (3.57 ms), release 1.1's RTL | 3,567,009 cycles (3.57 ms) of point multiplication (bench estimate); 3,567,539 with WIPE and CLEAR measured | 3,566,677 |
+| ladder step, at most 3,400 cycles | 2,847 cycles | 2,847 cycles | 2,847 cycles for bit 0 and bit 1 | 2,847 |
+| no register of the trace keeps a secret after a request | erasure run 182 of 182 on the copy, the key register and slice among them; scan dumps after a core reset and after DEBUG_ENTER 116 of 116 each, also at full length; the key register reads zero after both | erasure run 144 of 144, scan dump 106 of 106 and its full-length run with the vault's key; the key register holds d by design | erasure run 144 of 144, scan dump 106 of 106; the key register holds d by design | 93 and 67 checks fail |
+| no multiplier register over 24 loads | 22 at most | 22 at most | 21 at most | 21 |
+| multiplier stage slacks within 80 ps | 46.2 ps spread | 44.4 ps spread | 50.9 ps spread | 50.8 ps |
+| SLVT at most 32% of cells | 0.1% | 0.1% | 0.1% | 0.1% |
+| starting utilization 54% | as release 2.0 | 54.3% over the L (63.6% as laid out) | 54.3% over the L, as release 1.0 | 54.3% (63.5% as laid out) |
+| L outline, 1.6:1 box, fixed at RTL freeze | release 2.0's base layers, pins, pin order, outline, clock tree and M8 and M9 grid, 0 changes in the frozen check | release 1.1's pins, pin order and outline, held by the frozen check | 207.468 x 129.600 um die, pins, outline, clock tree and placement of release 1.0 kept | notch clear on every layer |
+| routing on M1 to M7, M8 and M9 for power | met; no router violation, no DRC marker beyond a stock block's | met; no router violation, no DRC marker beyond a stock block's | met; no router violation, no DRC marker beyond a stock block's | met |
+| static IR drop 3% per rail, 1.5 mW per SRAM | 2.71% VSS, 2.43% VDD (estimate: SRAM power from the specification) | 2.71% VSS, 2.43% VDD (estimate: SRAM power from the specification) | 2.74% (estimate: SRAM power from the specification) | 2.74% VSS, 2.46% VDD |
+| coverage 90% of lines and branches | 97.9% of lines, 95.9% of branches | 97.9% of lines, 95.9% of branches | 97.9% of lines, 95.9% of branches | 97.9%, 95.9% |
+| mutants 85% and 70% caught | 26 of 30 (86.7%), 19 of 20 in control logic (95%), drawn on the patched RTL | 26 of 30 (86.7%), 19 of 20 in control logic (95%) | 26 of 30 (86.7%), 18 of 20 in control logic (90%) | 26 of 30, 19 of 20 |
+| ECO: cells added within 1,350, none moved | metal only: 0 cells added, removed, resized or moved; 223 nets rerouted, all of them the list's | no ECO: a new layout | 1,276 added, 213 removed, 0 moved, 2,986 nets rerouted | |
+| sign-off at both corners, both modes | SIGNOFF PASS for both configurations, with --release on 2.1; own checks on both layouts and the full-length scan dumps passed | SIGNOFF PASS, with --release; 10 own checks and the full-length scan dump passed | SIGNOFF PASS for both configurations; own checks all passed | SIGNOFF PASS; 7 own checks |
 
 ## Status
 
-The design is signed off and released as 2.0, a new layout of release 1.1's RTL with a
-spare-cell pool, after releases 1.0 and 1.1. The RTL of `rtl/` is
-release 1.1's, which is release 1.0's RTL with the erasure change. Release 1.0's RTL was frozen
-at commit 6babba0, and only its assertions changed after that (gated on both resets, so that
-random-start runs are clean). The outline is 207.468 x 129.600 um, which the specification's
-limits hold as a goal. `signoff/pending` is empty.
+The design is signed off and released as 2.1: release 2.0's layout with the key register's
+erasure made in metal on its spare cells, after releases 1.0, 1.1 and 2.0. The RTL of `rtl/`
+is release 2.0's (release 1.1's); release 2.1's RTL is `rtl/` with `eco/rtl.patch`. Release
+1.0's RTL was frozen at commit 6babba0, and only its assertions changed after that (gated on
+both resets, so that random-start runs are clean). The outline is 207.468 x 129.600 um, which
+the specification's limits hold as a goal. `signoff/pending` is empty.
 
 Open or thin, as the records say:
 
-- The margins of release 2.0 are setup +43.5 ps at SS, hold +11.6 ps at FF, now on a scan
-  link within one clock leaf, and an IR drop of 2.71% against 3% (run 016). Release 1.1's
-  were +18.4 ps, +8.5 ps and 2.74%.
-- The spare cells have not been used in a trial change, so their reach and the worked
-  examples of the implementation chapter are the plan's, not a routed change's.
+- Release 2.1's margins are setup +34.8 ps at SS, now on the `key_valid` path through the key
+  link's new gate (release 2.0: +43.5 ps, in the add/subtract unit), hold +11.6 ps at FF on a
+  scan link within one clock leaf, and an IR drop of 2.71% against 3% (run 017).
+- The key register and the key slice are erased at a core reset and at DEBUG_ENTER, but a
+  core reset during a request can leave one word in the field memory's write register until the
+  next field-memory access, the datapath keeps the cut program's words until the CLEAR after a
+  reset ends, and scan must stay locked while a key is loaded outside the debug state
+  (interface document, "Erasure"; integration notes, "Changes from release 2.0").
+- A bit-exact signature with a vault key taken in the first cycle after a reset, the design
+  review's single-cycle cases and a second DEBUG_ENTER were run by hand or not at all, not in
+  sign-off (verification document, "Release 2.1's bench").
+- The scan dump's 64-bit run search was seen failing only on a planted input; on these layouts
+  the zero rule on the key register and slice is what catches release 2.0.
+- The key region keeps 34 AND2, 10 OR2 and 13 BUFx4 of its spares after release 2.1, and every
+  NAND2, NOR2, INV and AO22 (run 017).
 - The SRAMs have only typical timing and no power views of their own, so timing and drop
   figures that involve them are estimates.
-- The DRC deck is run on 55 of the die's 273 windows per run; the other windows of release
-  2.0's layout were not checked.
-- Four mutants of the over-all draw survive the bench (26 of 30 caught). Three are settled
-  by proofs on their units (`make formal`); the fourth, and the one surviving control
-  mutant (97 of the draw on `rtl/`, 98 of release 1.0's), rest on assertions that every bench
-  run exercises, which is weaker than a proof (`doc/verification.rst`). The bench's run
-  `resets` catches control mutant 110, which release 1.1 left as a survivor (18 of 20 then),
-  so the draw on `rtl/` catches 19 of 20 in control logic.
+- The DRC deck is run on 55 of the die's 273 windows per run; the other windows were not
+  checked.
+- Four mutants of the over-all draw survive the bench (26 of 30 caught, on `rtl/` and on the
+  patched RTL). Three are settled by proofs on their units (`make formal`, `make eco-formal`);
+  the fourth, and the one surviving control mutant, rest on assertions that every bench run
+  exercises, which is weaker than a proof (`doc/verification.rst`).
 - Run in four states from an unknown start, which no project check does, the bench's own
   check that control outputs are known fails in `test=reset_min` from two of three seeds:
   it gates the ring domain's `ring_out_valid` on the core reset alone, and that output is
   unknown until the longer ring reset has acted (`doc/verification.rst`). The four-state
   reset check of `tests/xprop` passes.
-- Release 2.0's Liberty views read input hold about 7 to 16 ps better than flat timing, as
-  release 1.1's did (`doc/integration.rst`, read-back; run 016).
+- The Liberty views read input hold about 7 to 16 ps better than flat timing, as release
+  1.1's did (`doc/integration.rst`, read-back).
 - An abort waits for a running point-multiply program to end, up to about 1.24 ms.
-- The key register holds d from its frame on and the scan chains reach it, so the parent
-  must keep scan access locked once a key has been loaded. The erasure also leaves the
-  window while `rst_n` is low and the 285 cycles after it, and up to two DRBG beats taken
-  ahead of the next draw (interface document, "Erasure").
 
 ## Building and testing
 
@@ -203,8 +241,16 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | release 2.0's layout from a clean checkout to GDS, release 1.1's final DEF for the frozen check, the sign-off command's whole run and the project's own checks on the final layout, among them the register trace, the erasure run and the scan dump. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make release` | after `make signoff` on the same build: the release bars into `build/signoff/release`, the full-length scan dump and the hand-off set |
+| `make signoff` | release 2.0's layout from a clean checkout to GDS, release 1.1's final DEF for its frozen check, release 2.1's metal change on it, the sign-off command's whole run on both configurations and the project's own checks on both layouts, among them the register trace, the erasure runs, the scan dumps and the connection check. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make release` | after `make signoff` on the same build: release 2.1's release bars into `build/signoff/release`, the full-length scan dumps after a core reset and after DEBUG_ENTER, release 2.1's hand-off set in `build/eco/views`, and release 2.0's views beside it |
+| `make eco-sources`, `make eco-synth` | the patched copies of the RTL and bench in `build/eco`, and their synthesis |
+| `make metal-change` | release 2.1's connection list found again in release 2.0's final netlist and compared with `eco/metal_change.csv` (in CI) |
+| `make eco-layout` | release 2.1's metal change on release 2.0's routed database, to its final DEF and GDS in `build/eco/flow` |
+| `make eco-final-connections` | every connection that differs between release 2.0's and 2.1's final DEF, against the list (in CI) |
+| `make eco-final-spares` | the spare pool of release 2.1's layout against the plan, the change's spares apart, and what is left by region |
+| `make eco-erasure`, `make eco-formal` | the erasure run and the proofs on the patched copies (in CI) |
+| `make eco-final-scan-dump` | release 2.1's scan chains read after a core reset of the minimum length and after DEBUG_ENTER |
+| `make eco-layout-picture` | `doc/layout.png` from release 2.1's layout, with the spares it uses |
 | `make release-1.1` | release 1.1's final layout, built from 904777b in a worktree at `build/release_1_1` |
 | `make views-1.1` | release 1.1's hand-off views, built in that worktree |
 | `make compare-views` | release 1.1's views and this layout's side by side |
