@@ -342,6 +342,7 @@ module spdm_ctrl (
   logic [63:0] rng_beat;
   logic        key_hold;
   logic        key_clear;
+  logic        keyin_ready;
   logic        test_load;
   logic [2:0]  key_select;
   logic [63:0] key_word;
@@ -600,8 +601,8 @@ module spdm_ctrl (
   spdm_ctrl_keyin u_keyin (
     .clk         (clk),
     .rst_n       (rst_n),
-    .key_valid   (key_valid),
-    .key_ready   (key_ready),
+    .key_valid   (key_valid & ~debug),
+    .key_ready   (keyin_ready),
     .key_data    (key_data),
     .key_first   (key_first),
     .key_last    (key_last),
@@ -616,6 +617,8 @@ module spdm_ctrl (
     .key_good    (key_good)
   );
 
+  // The key link is shut in the debug state: no beat of the vault's key enters the slice there.
+  assign key_ready = keyin_ready & ~debug;
   assign key_select = 3'd5 - index[2:0];
   assign key_clear = (state == JOB_DEBUG_WAIT) & pm_done;
   assign test_load = (state == JOB_TEST_KEY) & fm_ack;
