@@ -45,6 +45,12 @@ foreach line [split [string trim [read [open $file_list]]] "\n"] {
 read_rtl -top spdm_top {*}$sources
 read_sdc -read_dir /opt/signoff constraints/spdm_top.sdc
 
+# Register enables become clock gates where 8 or more bits share one, up to 64 behind a gate, with
+# the tree that layout builds behind a gate counted free. The registers' clock pins draw most of the
+# logic's power on the workload, and the gates take the enable multiplexers out. Layout ties each
+# inferred gate's test enable to the scan enable, as the RTL's own gates have it.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 64 -free_trees
+
 synthesize -stages $out/stages -removed $out/removed.txt
 report_results
 report_cell_usage > $out/cells.rpt
