@@ -42,6 +42,36 @@ foreach {inst size flavour} $flops {
 global_connect
 puts "scan swap: $swapped flops"
 
+# Clock gates that synthesis inferred come with their test enable tied low. Shift needs every gate
+# open, so each test enable goes to the scan enable, and tie cells that are left without a load go.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr opened
+  if {$net eq "NULL"} continue
+  set loads 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach tie $ties {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan swap: $opened clock gates opened by the scan enable"
+
 # Nothing that is left may be a plain flop.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
