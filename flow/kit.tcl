@@ -51,3 +51,12 @@ proc repair_slews {margin} {
   repair_design -slew_margin $margin
   set_case_analysis 0 [get_ports scan_en]
 }
+
+# Hold repair may also take the kit's delay cells, which give more delay for their area than a
+# buffer. Every other repair is barred from them, so that none lands on a late path.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc repair_hold {margin} {
+  unset_dont_use $::hold_delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_delay_cells
+}
