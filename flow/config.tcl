@@ -126,14 +126,16 @@ set eco_slew_margin 5
 
 # multiplier stages after the tree
 # The stages' worst setup slacks must lie within 80 ps of each other, and with the slew limits the
-# fastest stage has about 405 ps at SS. Timed with 350 ps of setup uncertainty in place of the clock's
-# 30, and with the 10 ps setup margin, every stage register is repaired to 330 ps.
-set multiplier_stage_uncertainty 350
+# fastest stage has about 405 ps at SS. Timed with 320 ps of setup uncertainty in place of the clock's
+# 30, and with the 40 ps setup margin, every stage register is repaired to 330 ps.
+set multiplier_stage_uncertainty 320
 
 # timing repair after the tree, routing and the ECO
 # Hold keeps 10 ps in hand before routing, on estimated wires, and again in the ECO on extracted
 # wires, which sign-off's extraction matched within 0.4 ps (run 007). With the chains stitched by
 # clock leaf, the ECO's 10 ps took 355 buffers; release 1.1 kept 2 ps.
-set setup_margin 10
+# Setup repair keeps 40 ps in hand at every stage. Behind inferred clock gates a capture register's clock
+# can come 35 ps before its launch register's, and with 10 ps in hand the routed layout kept +32 ps.
+set setup_margin 40
 set hold_margin 10
 set eco_hold_margin 10
