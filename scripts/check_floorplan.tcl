@@ -19,36 +19,13 @@ foreach {name range} [list signal $signal_layers clock $clock_layers] {
 }
 
 # outline
-set die [$block getDieArea]
-set width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
-set height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
-set notch_x [expr {$width / 2}]
-set notch_y [expr {$height / 2}]
-set core [$block getCoreArea]
-set core_left [expr {double([$core xMin]) / $dbu}]
-set core_bottom [expr {double([$core yMin]) / $dbu}]
-set core_right [expr {double([$core xMax]) / $dbu}]
-set core_top [expr {double([$core yMax]) / $dbu}]
-set l_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) - ($core_right - $notch_x) * ($core_top - $notch_y)}]
 if {abs($width / $height - 1.6) > 0.01} {
   fail [format "outline: die %.3f x %.3f um is %.3f to 1" $width $height [expr {$width / $height}]]
 } else {
   pass [format "outline: die %.3f x %.3f um, core L of %.1f um2" $width $height $l_area]
 }
 
-# utilization over the L, at the start from the floorplan's record and now from the placement
-set record [open $report_dir/floorplan.txt]
-set sizing [dict create {*}[read $record]]
-close $record
-if {abs([dict get $sizing l_area_um2] - $l_area) > 1.0} {
-  fail "utilization: the floorplan's record is of another outline"
-}
-set start [expr {([dict get $sizing cell_area_um2] + [dict get $sizing macro_area_um2]) / $l_area}]
-if {abs($start - 0.54) > 0.01} {
-  fail [format "utilization: %.1f%% over the L at the start, the target is 54%%" [expr {100 * $start}]]
-} else {
-  pass [format "utilization: %.1f%% over the L at the start" [expr {100 * $start}]]
-}
+# utilization over the L as laid out; the start is scripts/check_start_utilization.tcl's
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

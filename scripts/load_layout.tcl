@@ -21,6 +21,19 @@ read_def $layout_def
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# outline, notch and the core's L
+set die [$block getDieArea]
+set width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
+set height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
+set notch_x [expr {$width / 2}]
+set notch_y [expr {$height / 2}]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set l_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) - ($core_right - $notch_x) * ($core_top - $notch_y)}]
 set failures 0
 
 proc fail {text} {
