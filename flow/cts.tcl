@@ -54,7 +54,7 @@ set_clock_uncertainty -setup $multiplier_stage_uncertainty $stage_clock_pins
 repair_timing -setup -setup_margin $setup_margin
 unset_clock_uncertainty -setup $stage_clock_pins
 
-repair_hold $hold_margin
+repair_hold $hold_margin $slew_margin
 
 detailed_placement
 check_placement -verbose

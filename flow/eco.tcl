@@ -23,7 +23,7 @@ file delete $report_dir/congestion_eco.rpt
 global_route -start_incremental
 repair_slews $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $eco_hold_margin
+repair_hold $eco_hold_margin $eco_slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 

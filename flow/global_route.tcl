@@ -31,7 +31,7 @@ source flow/timing_report.tcl
 repair_slews $slew_margin
 
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold $hold_margin $slew_margin
 
 # repaired cells are legalized and their nets routed again
 global_route -start_incremental
