@@ -13,10 +13,11 @@ FINAL_DEF := build/flow/final.def
 FINAL_NETLIST := build/flow/final.v
 FINAL_GDS := build/flow/final.gds
 VIEW_CORNERS := slow typical fast
-# release 1.1's final layout, built from its release commit (see release-1.1)
-RELEASE_1_1 := 904777b
-RELEASE_1_1_DIR := build/release_1_1
-RELEASE_1_1_DEF := $(RELEASE_1_1_DIR)/build/eco/flow/final.def
+# release 2.0's final layout, built from its release commit (see release-2.0)
+RELEASE_2_0 := a30e585
+RELEASE_2_0_DIR := build/release_2_0
+RELEASE_2_0_DEF := $(RELEASE_2_0_DIR)/build/flow/final.def
+RELEASE_2_0_NETLIST := $(RELEASE_2_0_DIR)/build/flow/final.v
 # hand-off set of the layout
 VIEW_LAYOUT_DIR ?= build/flow
 VIEW_DATABASE ?= 11_final.odb
@@ -24,7 +25,8 @@ VIEW_DIR ?= build/views
 VIEW_SIGNOFF_CONFIG ?= $(SIGNOFF_CONFIG)
 VIEW_SIGNOFF_DIR ?= build/signoff/spdm_top
 VIEW_SYNTH_NETLIST ?= build/synth/spdm_top.v
-export VIEW_LAYOUT_DIR VIEW_DATABASE VIEW_DIR VIEW_SIGNOFF_CONFIG VIEW_SIGNOFF_DIR VIEW_SYNTH_NETLIST
+VIEW_SETTINGS := VIEW_LAYOUT_DIR VIEW_DATABASE VIEW_DIR VIEW_SIGNOFF_CONFIG VIEW_SIGNOFF_DIR VIEW_SYNTH_NETLIST
+export $(VIEW_SETTINGS)
 OPENROAD := openroad -no_init -no_splash -exit
 SIGNOFF_JOBS := 8
 # --record renews runs/signoff.csv, --release applies the release bars
@@ -33,12 +35,10 @@ SIGNOFF_FLAGS ?=
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place layout views ci lock function signoff-early check-floorplan check-multiplier \
 	check-slvt checks xprop formal reset-random equivalence signoff signoff-run final-floorplan final-multiplier \
-	final-slvt final-xprop final-scan final-clock-slew final-spares final-scan-dump final-scan-dump-vault \
-	spare-plan cell-counts layout-picture test-long model clean check-abstract check-gds-notch handoff compare-views \
-	secret-list erasure unit-pmul release-1.1 views-1.1 release tool-commands eco-sources eco-synth metal-change eco-layout \
-	eco-final-connections eco-signoff-run eco-final-spares eco-final-floorplan eco-final-multiplier eco-final-slvt \
-	eco-final-xprop eco-final-scan eco-final-clock-slew eco-layout-picture \
-	compare-views-2.0 eco-final-scan-dump eco-final-scan-dump-vault eco-erasure eco-formal
+	final-slvt final-xprop final-scan final-clock-slew final-spares final-scan-dump final-scan-dump-reset \
+	final-scan-dump-debug final-scan-dump-vault spare-plan cell-counts layout-picture test-long \
+	model clean check-abstract check-gds-notch gds-repeat handoff compare-views secret-list erasure unit-pmul \
+	release-2.0 views-2.0 release tool-commands
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -173,12 +173,9 @@ formal:
 reset-random:
 	bash scripts/own_check.sh reset_random bash tests/reset_random/run.sh
 
-# sign-off of release 2.0's layout and of release 2.1's metal change on it: the command on each
-# configuration, then the project's own checks on each layout, all run before the verdict
+# sign-off: the command on the layout, then the project's own checks, all run before the verdict
 SIGNOFF_STEPS := signoff-run final-floorplan final-multiplier final-slvt final-xprop final-scan final-clock-slew \
-	final-spares secret-list erasure final-scan-dump \
-	eco-signoff-run metal-change eco-final-connections eco-final-spares eco-final-floorplan eco-final-multiplier \
-	eco-final-slvt eco-final-xprop eco-final-scan eco-final-clock-slew eco-erasure eco-final-scan-dump eco-formal
+	final-spares secret-list erasure final-scan-dump formal
 
 signoff:
 	@failed=""; \
@@ -191,7 +188,9 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: $(words $(SIGNOFF_STEPS)) passed, 0 failed"
 
-signoff-run: $(FINAL_GDS) $(RELEASE_1_1_DEF)
+# The planted scan-dump fault reads the register trace and release 2.0's netlist in its copy of the
+# build, where nothing may make them.
+signoff-run: $(FINAL_GDS) $(RELEASE_2_0_DEF) $(SECRETS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 final-floorplan: $(FINAL_DEF)
@@ -226,12 +225,6 @@ cell-counts: build/synth/spdm_top.v
 layout-picture: $(FINAL_DEF)
 	python3 scripts/layout_picture.py $(FINAL_DEF) doc/layout.png --mark 'spare_*' --mark-label 'spare cells'
 
-# release 2.1's layout, with the spares that its metal change uses
-eco-layout-picture: $(ECO_FINAL_DEF)
-	grep -o '^spare_[^,]*' $(METAL_CHANGE) | sort -u > $(ECO_DIR)/spares_used.txt
-	python3 scripts/layout_picture.py $(ECO_FINAL_DEF) doc/layout.png --mark-list $(ECO_DIR)/spares_used.txt \
-	  --mark-label 'spare cells used by release 2.1'
-
 # the registers that a secret can reach, traced in the RTL; the interface document's table
 SECRETS := build/secret_registers.txt
 
@@ -244,202 +237,85 @@ secret-list: $(SECRETS)
 	  || { echo "secret-list: doc/secret_registers.rst is not the table of the RTL"; exit 1; }
 	echo "secret-list: doc/secret_registers.rst is the table of the RTL"
 
-# the bench's erasure run with its register checks, and the scan chains read after two requests
+# the bench's erasure run with its register checks, the key register and the key slice among the
+# registers that must read zero after a core reset and after DEBUG_ENTER
 erasure: $(SECRETS)
 	SECRET_REGISTERS=$(SECRETS) bash scripts/own_check.sh erasure bash tests/erasure/run.sh rtl/files.f tb
 
-final-scan-dump: $(FINAL_DEF) $(SECRETS)
-	SECRET_REGISTERS=$(SECRETS) bash scripts/own_check.sh scan_dump bash tests/scan_dump/run.sh \
-	  $(FINAL_NETLIST) rtl/files.f tb
+# the scan chains of the final netlist read after a core reset of the minimum length and after DEBUG_ENTER
+final-scan-dump: final-scan-dump-reset final-scan-dump-debug
 
-# the same with the vault's key and full-length ladders, for the release
-final-scan-dump-vault: $(FINAL_DEF) $(SECRETS)
-	SCAN_DUMP_VAULT=1 SECRET_REGISTERS=$(SECRETS) bash scripts/own_check.sh scan_dump_vault \
+final-scan-dump-reset: $(FINAL_DEF) $(SECRETS)
+	SCAN_DUMP_AFTER=reset SECRET_REGISTERS=$(SECRETS) bash scripts/own_check.sh scan_dump_reset \
 	  bash tests/scan_dump/run.sh $(FINAL_NETLIST) rtl/files.f tb
+
+final-scan-dump-debug: $(FINAL_DEF) $(SECRETS)
+	SCAN_DUMP_AFTER=debug_enter SECRET_REGISTERS=$(SECRETS) bash scripts/own_check.sh scan_dump_debug \
+	  bash tests/scan_dump/run.sh $(FINAL_NETLIST) rtl/files.f tb
+
+# the same at full length with the vault's key, for the release
+final-scan-dump-vault: $(FINAL_DEF) $(SECRETS)
+	SCAN_DUMP_VAULT=1 SCAN_DUMP_AFTER=reset SECRET_REGISTERS=$(SECRETS) bash scripts/own_check.sh \
+	  scan_dump_vault_reset bash tests/scan_dump/run.sh $(FINAL_NETLIST) rtl/files.f tb
+	SCAN_DUMP_VAULT=1 SCAN_DUMP_AFTER=debug_enter SECRET_REGISTERS=$(SECRETS) bash scripts/own_check.sh \
+	  scan_dump_vault_debug bash tests/scan_dump/run.sh $(FINAL_NETLIST) rtl/files.f tb
 
 # the datapath's unit test: microprogram listing, cycle counts and results
 unit-pmul:
 	bash tests/unit/pmul/run.sh
 
-# Release 1.1's final layout, built from its release commit in a worktree: the start of sign-off's
-# frozen check and of make compare-views. Its Makefile builds release 1.0 and then the ECO; its eco-layout
-# target alone has no rule for release 1.0's final database, so layout is named first.
+# Release 2.0's final layout, built from its release commit in a worktree. Its final DEF is the start of
+# sign-off's frozen check and its final netlist that of the planted scan-dump fault. The worktree's make
+# gets none of this make's flags and hand-off settings, which would name this build's files.
+RELEASE_2_0_MAKE = env -u MAKEFLAGS -u MFLAGS $(foreach name,$(VIEW_SETTINGS),-u $(name)) \
+	$(MAKE) --no-print-directory -C $(RELEASE_2_0_DIR)
 
-release-1.1: $(RELEASE_1_1_DEF)
+release-2.0: $(RELEASE_2_0_DEF)
 
-$(RELEASE_1_1_DEF):
+$(RELEASE_2_0_DEF):
 	git worktree prune
-	[ -e $(RELEASE_1_1_DIR)/.git ] || git worktree add --force --detach $(RELEASE_1_1_DIR) $(RELEASE_1_1)
-	test "$$(git -C $(RELEASE_1_1_DIR) rev-parse --short=7 HEAD)" = $(RELEASE_1_1)
-	$(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR) layout eco-layout > build/release_1_1.log 2>&1 \
-	  || { tail -30 build/release_1_1.log; exit 1; }
-	tail -1 build/release_1_1.log
+	[ -e $(RELEASE_2_0_DIR)/.git ] || git worktree add --force --detach $(RELEASE_2_0_DIR) $(RELEASE_2_0)
+	test "$$(git -C $(RELEASE_2_0_DIR) rev-parse --short=7 HEAD)" = $(RELEASE_2_0)
+	$(RELEASE_2_0_MAKE) layout > build/release_2_0.log 2>&1 || { tail -30 build/release_2_0.log; exit 1; }
+	tail -1 build/release_2_0.log
 
-# release 1.1's hand-off views, beside this layout's (make views first)
-RELEASE_1_1_VIEWS := $(RELEASE_1_1_DIR)/build/eco/views/spdm_top.lef
+$(RELEASE_2_0_NETLIST): $(RELEASE_2_0_DEF)
 
-views-1.1: $(RELEASE_1_1_VIEWS)
+# release 2.0's hand-off views, and this layout's beside them (make views first)
+RELEASE_2_0_VIEWS := $(RELEASE_2_0_DIR)/build/views/spdm_top.lef
 
-$(RELEASE_1_1_VIEWS): $(RELEASE_1_1_DEF)
-	$(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR) views-eco > build/release_1_1_views.log 2>&1 \
-	  || { tail -30 build/release_1_1_views.log; exit 1; }
+views-2.0: $(RELEASE_2_0_VIEWS)
 
-compare-views: $(RELEASE_1_1_VIEWS)
-	python3 scripts/compare_views.py $(RELEASE_1_1_DIR)/build/eco/views build/views
+$(RELEASE_2_0_VIEWS): $(RELEASE_2_0_DEF)
+	$(RELEASE_2_0_MAKE) views > build/release_2_0_views.log 2>&1 || { tail -30 build/release_2_0_views.log; exit 1; }
 
-# Release 2.1: the key register's erasure, as patches on copies of the RTL and bench, made in metal on
-# release 2.0's routed database
-ECO_DIR := build/eco
-ECO_FLOW := $(ECO_DIR)/flow
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch eco/design.patch)
-ECO_FILE_LIST := $(ECO_DIR)/files.f
-ECO_SYNTH := $(ECO_DIR)/synth/spdm_top.v
+compare-views: $(RELEASE_2_0_VIEWS)
+	python3 scripts/compare_views.py $(RELEASE_2_0_DIR)/build/views $(VIEW_DIR)
 
-eco-sources: $(ECO_FILE_LIST) $(ECO_DIR)/design.json
+# the GDS written a second time from the same final DEF, which must give the same bytes
+GDS_REPEAT := build/flow/final_repeat.gds
 
-eco-synth: $(ECO_SYNTH)
+gds-repeat: $(FINAL_GDS)
+	python3 scripts/merge_gds.py $(FINAL_DEF) $(GDS_REPEAT) > build/flow/merge_gds_repeat.log 2>&1 \
+	  || (tail -5 build/flow/merge_gds_repeat.log; exit 1)
+	sha256sum $(FINAL_GDS) $(GDS_REPEAT)
+	[ "$$(sha256sum < $(FINAL_GDS))" = "$$(sha256sum < $(GDS_REPEAT))" ] \
+	  || { echo "gds-repeat: $(GDS_REPEAT) differs from $(FINAL_GDS)"; exit 1; }
+	echo "gds-repeat: the GDS written again from $(FINAL_DEF) has the same SHA-256"
 
-$(ECO_FILE_LIST): $(RTL) rtl/files.f $(wildcard tb/*) $(ECO_PATCHES)
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
-	mkdir -p $(ECO_DIR)
-	cp -r rtl tb $(ECO_DIR)/
-	patch -p1 -F0 -N --batch --no-backup-if-mismatch -d $(ECO_DIR) < eco/rtl.patch
-	if [ -f eco/tb.patch ]; then patch -p1 -F0 -N --batch --no-backup-if-mismatch -d $(ECO_DIR) < eco/tb.patch; fi
-	sed 's|^rtl/|$(ECO_DIR)/rtl/|' rtl/files.f > $@
-
-$(ECO_DIR)/design.json: design.json $(ECO_PATCHES) scripts/eco_design.py
-	mkdir -p $(ECO_DIR)
-	cp design.json $(ECO_DIR)/design.base.json
-	if [ -f eco/design.patch ]; then \
-	  patch -F0 -N --batch --no-backup-if-mismatch $(ECO_DIR)/design.base.json < eco/design.patch || exit 1; fi
-	python3 scripts/eco_design.py $(ECO_DIR)/design.base.json $(ECO_DIR) $@
-	rm $(ECO_DIR)/design.base.json
-
-$(ECO_SYNTH): $(ECO_FILE_LIST) $(SDC) tools/synth.tcl
-	mkdir -p $(ECO_DIR)/synth
-	$(call synthesize,$(ECO_FILE_LIST),$(ECO_DIR)/synth)
-
-# The metal change: the connection list, found by function in release 2.0's final netlist and
-# committed, so that the stage that applies it can't also write what the check compares against.
-# This target writes it afresh and fails where it differs.
-METAL_CHANGE := eco/metal_change.csv
-PLATFORM_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-ECO_FINAL_DEF := $(ECO_FLOW)/final.def
-ECO_FINAL_GDS := $(ECO_FLOW)/final.gds
-ECO_NETLIST := $(ECO_FLOW)/final.v
-
-metal-change: $(FINAL_DEF) scripts/metal_eco_plan.py flow/spare_plan.csv
-	mkdir -p $(ECO_DIR)
-	python3 scripts/metal_eco_plan.py $(FINAL_NETLIST) $(FINAL_DEF) flow/spare_plan.csv $(PLATFORM_DIR) \
-	  $(ECO_DIR)/metal_change.csv $(ECO_DIR)/metal_change_report.txt
-	cmp -s $(ECO_DIR)/metal_change.csv $(METAL_CHANGE) \
-	  || { echo "metal-change: $(METAL_CHANGE) is not the change that release 2.0's netlist gives"; exit 1; }
-	echo "metal-change: $(METAL_CHANGE) is the change that release 2.0's netlist gives"
-
-# the change on release 2.0's routed database, then its final views
-eco-layout: $(ECO_FINAL_GDS)
-
-$(ECO_FLOW)/1_metal_eco.odb: $(FINAL_DEF) $(METAL_CHANGE) flow/metal_eco.tcl $(FLOW_SETTINGS)
-	mkdir -p $(ECO_FLOW)
-	$(call layout_stage_in,$(ECO_FLOW),metal_eco)
-
-$(ECO_FINAL_DEF): $(ECO_FLOW)/1_metal_eco.odb flow/metal_finish.tcl
-	$(call layout_stage_in,$(ECO_FLOW),metal_finish)
-
-$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) scripts/merge_gds.py
-	python3 scripts/merge_gds.py $(ECO_FINAL_DEF) $@ > $(ECO_FLOW)/merge_gds.log 2>&1 \
-	  || (tail -5 $(ECO_FLOW)/merge_gds.log; exit 1)
-	tail -1 $(ECO_FLOW)/merge_gds.log
-
-# every connection that differs between the two layouts is a row of the committed list
-eco-final-connections: $(ECO_FINAL_DEF) scripts/check_metal_change.py
-	bash scripts/own_check.sh metal_connections python3 scripts/check_metal_change.py $(FINAL_DEF) \
-	  $(ECO_FINAL_DEF) $(METAL_CHANGE)
-
-# sign-off of release 2.1: the command on its own configuration, and the project's checks on its layout
-ECO_SIGNOFF_CONFIG := signoff/spdm_top_eco.toml
-ECO_SIGNOFF_OUT := build/signoff/spdm_top_eco
-ECO_SECRETS := $(ECO_DIR)/secret_registers.txt
-
-eco-signoff-run: $(ECO_FINAL_GDS) $(ECO_DIR)/design.json $(ECO_SYNTH) $(ECO_SECRETS)
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-eco-final-spares: $(ECO_FINAL_DEF) scripts/check_spares.py flow/spare_plan.csv
-	bash scripts/own_check.sh spares python3 scripts/check_spares.py $(ECO_FINAL_DEF) flow/spare_plan.csv $(METAL_CHANGE)
-
-eco-final-floorplan: $(ECO_FINAL_DEF)
-	LAYOUT_DEF=$(ECO_FINAL_DEF) bash scripts/own_check.sh floorplan_scan $(OPENROAD) scripts/check_floorplan.tcl
-
-eco-final-multiplier: $(ECO_FINAL_DEF)
-	LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_SPEF=$(ECO_FLOW)/final.spef \
-	  bash scripts/own_check.sh multiplier_fanout_spread $(OPENROAD) scripts/check_multiplier.tcl
-
-eco-final-slvt: $(ECO_FINAL_DEF)
-	bash scripts/own_check.sh slvt_share python3 scripts/check_slvt.py $(ECO_NETLIST)
-
-eco-final-xprop: $(ECO_FINAL_DEF) $(ECO_SYNTH)
-	XPROP_FILE_LIST=$(ECO_FILE_LIST) bash scripts/own_check.sh reset_xprop bash tests/xprop/run.sh \
-	  $(ECO_SYNTH) $(ECO_NETLIST)
-
-eco-final-scan: $(ECO_FINAL_DEF)
-	bash scripts/own_check.sh scan_shift bash tests/scan/run.sh $(ECO_NETLIST)
-
-eco-final-clock-slew: $(ECO_FINAL_DEF)
-	LAYOUT_DEF=$(ECO_FINAL_DEF) SIGNOFF_DIR=$(ECO_SIGNOFF_OUT) CLOCK_SLEW_REPORTS=$(ECO_FLOW)/reports \
-	  bash scripts/own_check.sh clock_slew $(OPENROAD) scripts/check_clock_slew.tcl
-
-$(ECO_SECRETS): $(ECO_FILE_LIST) scripts/secret_registers.py
-	python3 scripts/secret_registers.py $(ECO_FILE_LIST) $@ $(ECO_DIR)/secret_registers.rst
-
-# the bench's erasure run on the patched copies, the key register and the key slice among the registers
-# that must read zero after a core reset and after DEBUG_ENTER
-eco-erasure: $(ECO_SECRETS)
-	SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh erasure bash tests/erasure/run.sh \
-	  $(ECO_FILE_LIST) $(ECO_DIR)/tb
-
-# the proofs that settle surviving mutants, on the patched copy of the RTL: the proofs and the tally in
-# a copy of tests/ beside it, which read the copy's rtl/
-eco-formal: $(ECO_FILE_LIST)
-	rm -rf $(ECO_DIR)/tests $(ECO_DIR)/build/formal
-	mkdir -p $(ECO_DIR)/tests
-	cp -r tests/formal tests/tally.sh $(ECO_DIR)/tests/
-	bash scripts/own_check.sh formal_proofs bash $(ECO_DIR)/tests/formal/run.sh
-
-# the scan chains of release 2.1's final netlist read after a core reset of the minimum length and after
-# DEBUG_ENTER, with the RTL and bench of the copy; at full length with the vault's key for the release
-eco-final-scan-dump: $(ECO_FINAL_DEF) $(ECO_SECRETS)
-	SCAN_DUMP_AFTER=reset SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh scan_dump_reset \
-	  bash tests/scan_dump/run.sh $(ECO_NETLIST) $(ECO_FILE_LIST) $(ECO_DIR)/tb
-	SCAN_DUMP_AFTER=debug_enter SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh scan_dump_debug \
-	  bash tests/scan_dump/run.sh $(ECO_NETLIST) $(ECO_FILE_LIST) $(ECO_DIR)/tb
-
-eco-final-scan-dump-vault: $(ECO_FINAL_DEF) $(ECO_SECRETS)
-	SCAN_DUMP_VAULT=1 SCAN_DUMP_AFTER=reset SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh \
-	  scan_dump_vault_reset bash tests/scan_dump/run.sh $(ECO_NETLIST) $(ECO_FILE_LIST) $(ECO_DIR)/tb
-	SCAN_DUMP_VAULT=1 SCAN_DUMP_AFTER=debug_enter SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh \
-	  scan_dump_vault_debug bash tests/scan_dump/run.sh $(ECO_NETLIST) $(ECO_FILE_LIST) $(ECO_DIR)/tb
-
-# Release 2.1, after make signoff on the same build: its release bars in a folder of their own, the
-# full-length scan dump on its netlist, its hand-off set, and its views against release 2.0's
-ECO_VIEW_SETTINGS = VIEW_LAYOUT_DIR=$(ECO_FLOW) VIEW_DATABASE=11_final.odb VIEW_DIR=build/eco/views \
-	VIEW_SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) VIEW_SIGNOFF_DIR=build/signoff/release VIEW_SYNTH_NETLIST=$(ECO_SYNTH)
-
-release: $(ECO_FINAL_GDS) $(ECO_DIR)/design.json $(ECO_SYNTH) $(ECO_SECRETS) $(FINAL_GDS)
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
-	$(MAKE) --no-print-directory eco-final-scan-dump-vault
-	$(MAKE) --no-print-directory handoff $(ECO_VIEW_SETTINGS)
-	$(MAKE) --no-print-directory compare-views-2.0
-
-# release 2.0's hand-off views beside release 2.1's (make handoff with the 2.1 settings first)
-compare-views-2.0: $(FINAL_GDS)
-	$(MAKE) --no-print-directory views
-	python3 scripts/compare_views.py build/views build/eco/views
+# The release, after make signoff on the same build: the release bars in a folder of their own, the
+# full-length scan dumps, the hand-off set, its views against release 2.0's and the GDS written again
+release: $(FINAL_GDS) $(RELEASE_2_0_DEF) $(SECRETS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
+	$(MAKE) --no-print-directory final-scan-dump-vault
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory compare-views
+	$(MAKE) --no-print-directory gds-repeat
 
 # CI: the function and model checks, then the flow through placement with its proof and checks, the
-# register trace and the bench's erasure run; then release 2.0's whole layout, release 2.1's connection
-# list found again in it, the metal change with its connection check, and the erasure run on the copy
+# register trace and the bench's erasure run
 CI_STEPS := lock function model unit-pmul formal reset-random place spare-plan check-abstract equivalence signoff-early \
-	check-floorplan check-multiplier check-slvt xprop secret-list erasure metal-change eco-final-connections eco-erasure eco-formal
+	check-floorplan check-multiplier check-slvt xprop secret-list erasure
 
 tool-commands:
 	@echo $(TOOL_COMMANDS)
@@ -461,4 +337,4 @@ model:
 
 clean:
 	rm -rf build/synth build/flow build/equivalence build/signoff build/views build/formal build/reset_random build/secret_registers.* \
-	  build/eco
+	  build/scan_dump

@@ -1,4 +1,4 @@
-# Sign-off configuration of spdm_top release 2.0: the implementation's files, modes, macros and crossings
+# Sign-off configuration of spdm_top release 3.0: the implementation's files, modes, macros and crossings
 include = "signoff/spdm_top.limits.toml"
 design = "design.json"
 
@@ -7,11 +7,13 @@ synth = "build/synth/spdm_top.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# Release 2.0 is laid out again, and the parent keeps release 1.1's floorplan.
+# Release 3.0 is laid out again, and the parent keeps release 2.1's floorplan. Release 2.1's own frozen
+# check found its pins, pin order and outline equal to release 2.0's, whose final DEF make release-2.0
+# builds from the release commit.
 [frozen]
-start = "build/release_1_1/build/eco/flow/final.def"
+start = "build/release_2_0/build/flow/final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "the parent places the block by release 1.1's pins, pin order and outline"
+reason = "the parent places the block by release 2.1's pins, pin order and outline, which release 2.1's frozen check showed equal to release 2.0's"
 
 # modes
 [[mode]]
@@ -124,3 +126,12 @@ build = "python3 tests/faults/spare_on_chain.py build/flow/final.v"
 command = "make -o build/flow/final.def final-scan"
 says = "spare flops on a chain"
 needs = ["build/flow/final.v"]
+
+# the scan dump after a core reset, on release 2.0's final netlist in place of this one: its key
+# register still holds the key
+[[fault]]
+name = "scan_dump_release_2_0"
+build = "cp build/release_2_0/build/flow/final.v build/flow/final.v"
+command = "make -o build/flow/final.def -o build/secret_registers.txt final-scan-dump-reset"
+says = "FAIL  u_ctrl.u_keyin.key_value"
+needs = ["build/release_2_0/build/flow/final.v", "build/flow/final.v", "build/flow/final.def", "build/secret_registers.txt"]
