@@ -15,6 +15,20 @@ start = "build/release_2_0/build/flow/final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the parent places the block by release 2.1's pins, pin order and outline, which release 2.1's frozen check showed equal to release 2.0's"
 
+# Release 2.1 has 54,889 placed cells, 31.27 mW and 7,846.49 um2 of cells. Release 3.0 must come within
+# 5% of the specification's 50,000 cells, draw at most 30.5 mW and take no more cell area than 2.1.
+[[goal]]
+figure = "placed_cells"
+max = 52500
+
+[[goal]]
+figure = "power_mw"
+max = 30.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 7846.49
+
 # modes
 [[mode]]
 name = "func"
