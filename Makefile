@@ -36,7 +36,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: synth floorplan place layout views ci lock function signoff-early check-floorplan check-multiplier \
 	check-slvt checks xprop formal reset-random equivalence signoff signoff-run final-floorplan final-multiplier \
 	final-slvt final-xprop final-scan final-clock-slew final-spares final-scan-dump final-scan-dump-reset \
-	final-scan-dump-debug final-scan-dump-vault spare-plan cell-counts layout-picture test-long \
+	final-scan-dump-debug final-scan-dump-vault scan-dump-planted spare-plan cell-counts layout-picture test-long \
 	model clean check-abstract check-gds-notch gds-repeat handoff compare-views secret-list erasure unit-pmul \
 	release-2.0 views-2.0 release tool-commands
 
@@ -175,7 +175,7 @@ reset-random:
 
 # sign-off: the command on the layout, then the project's own checks, all run before the verdict
 SIGNOFF_STEPS := signoff-run final-floorplan final-multiplier final-slvt final-xprop final-scan final-clock-slew \
-	final-spares secret-list erasure final-scan-dump formal
+	final-spares secret-list erasure final-scan-dump formal scan-dump-planted
 
 signoff:
 	@failed=""; \
@@ -260,6 +260,10 @@ final-scan-dump-vault: $(FINAL_DEF) $(SECRETS)
 	SCAN_DUMP_VAULT=1 SCAN_DUMP_AFTER=debug_enter SECRET_REGISTERS=$(SECRETS) bash scripts/own_check.sh \
 	  scan_dump_vault_debug bash tests/scan_dump/run.sh $(FINAL_NETLIST) rtl/files.f tb
 
+# the scan dump's search for a 64-bit run of a secret, on a planted dump that has one
+scan-dump-planted:
+	bash scripts/own_check.sh scan_dump_planted_run bash tests/scan_dump/planted_run.sh
+
 # the datapath's unit test: microprogram listing, cycle counts and results
 unit-pmul:
 	bash tests/unit/pmul/run.sh
@@ -313,9 +317,9 @@ release: $(FINAL_GDS) $(RELEASE_2_0_DEF) $(SECRETS)
 	$(MAKE) --no-print-directory gds-repeat
 
 # CI: the function and model checks, then the flow through placement with its proof and checks, the
-# register trace and the bench's erasure run
+# register trace, the run search on a planted scan dump and the bench's erasure run
 CI_STEPS := lock function model unit-pmul formal reset-random place spare-plan check-abstract equivalence signoff-early \
-	check-floorplan check-multiplier check-slvt xprop secret-list erasure
+	check-floorplan check-multiplier check-slvt xprop secret-list scan-dump-planted erasure
 
 tool-commands:
 	@echo $(TOOL_COMMANDS)
