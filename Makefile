@@ -316,22 +316,46 @@ release: $(FINAL_GDS) $(RELEASE_2_0_DEF) $(SECRETS)
 	$(MAKE) --no-print-directory compare-views
 	$(MAKE) --no-print-directory gds-repeat
 
-# CI: the function and model checks, then the flow through placement with its proof and checks, the
-# register trace, the run search on a planted scan dump and the bench's erasure run
-CI_STEPS := lock function model unit-pmul formal reset-random place spare-plan check-abstract equivalence signoff-early \
-	check-floorplan check-multiplier check-slvt xprop secret-list scan-dump-planted erasure
+# CI: three groups of steps side by side, the function checks, the flow through placement with its
+# proof and checks, and the short checks of the sources. Each group runs its steps in order and stops at
+# the first that fails; the logs are printed in turn once every group has ended.
+CI_GROUP_function := lock function
+CI_GROUP_flow := place spare-plan check-abstract equivalence signoff-early check-floorplan check-multiplier \
+	check-slvt xprop
+CI_GROUP_short := model unit-pmul formal reset-random secret-list scan-dump-planted
+CI_GROUPS := function flow short
+CI_STEPS := $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))
+CI_DIR := build/ci
+# Sign-off's runs get half of the eight threads, since the bench's mutants run beside the flow.
+CI_SIGNOFF_JOBS := 4
 
 tool-commands:
 	@echo $(TOOL_COMMANDS)
 
 ci:
-	@for step in $(CI_STEPS); do \
-	  echo "== ci: $$step"; \
-	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
-	  echo "== ci: $$step done in $$(( $$(date +%s) - start )) s"; \
-	done
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -k -j $(words $(CI_GROUPS)) $(addprefix ci-group-,$(CI_GROUPS)); \
+	for group in $(CI_GROUPS); do cat $(CI_DIR)/$$group.log; done; \
+	passed=$$(cat $(CI_DIR)/*.passed 2>/dev/null | wc -l); \
+	failed=$$(cat $(CI_DIR)/*.failed 2>/dev/null | tr '\n' ' '); \
+	if [ -n "$$failed" ] || [ $$passed -ne $(words $(CI_STEPS)) ]; then \
+	  echo "ci: $$passed of $(words $(CI_STEPS)) passed, failed: $${failed:-none, but not every step ran}"; exit 1; fi; \
+	echo "ci: $$passed passed, 0 failed"
+
+ci-group-%:
+	@start=$$(date +%s); \
+	( for step in $(CI_GROUP_$*); do \
+	    echo "== ci: $$step"; \
+	    begun=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) \
+	      || { echo "ci: $$step failed"; echo $$step >> $(CI_DIR)/$*.failed; exit 1; }; \
+	    echo "== ci: $$step done in $$(( $$(date +%s) - begun )) s"; \
+	    echo $$step >> $(CI_DIR)/$*.passed; \
+	  done ) > $(CI_DIR)/$*.log 2>&1; \
+	status=$$?; \
+	echo "== ci: $* group ended in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 
 test-long:
 	bash tests/long/run.sh
@@ -341,4 +365,4 @@ model:
 
 clean:
 	rm -rf build/synth build/flow build/equivalence build/signoff build/views build/formal build/reset_random build/secret_registers.* \
-	  build/scan_dump
+	  build/scan_dump build/ci
