@@ -18,6 +18,8 @@ RELEASE_2_0 := a30e585
 RELEASE_2_0_DIR := build/release_2_0
 RELEASE_2_0_DEF := $(RELEASE_2_0_DIR)/build/flow/final.def
 RELEASE_2_0_NETLIST := $(RELEASE_2_0_DIR)/build/flow/final.v
+# registers that a secret can reach, traced in the RTL (see secret-list)
+SECRETS := build/secret_registers.txt
 # hand-off set of the layout
 VIEW_LAYOUT_DIR ?= build/flow
 VIEW_DATABASE ?= 11_final.odb
@@ -226,8 +228,6 @@ layout-picture: $(FINAL_DEF)
 	python3 scripts/layout_picture.py $(FINAL_DEF) doc/layout.png --mark 'spare_*' --mark-label 'spare cells'
 
 # the registers that a secret can reach, traced in the RTL; the interface document's table
-SECRETS := build/secret_registers.txt
-
 $(SECRETS): $(RTL) rtl/files.f scripts/secret_registers.py
 	mkdir -p build
 	python3 scripts/secret_registers.py rtl/files.f $@ build/secret_registers.rst
