@@ -316,18 +316,18 @@ release: $(FINAL_GDS) $(RELEASE_2_0_DEF) $(SECRETS)
 	$(MAKE) --no-print-directory compare-views
 	$(MAKE) --no-print-directory gds-repeat
 
-# CI: three groups of steps side by side, the function checks, the flow through placement with its
-# proof and checks, and the short checks of the sources. Each group runs its steps in order and stops at
-# the first that fails; the logs are printed in turn once every group has ended.
+# CI in three groups of steps, each run in order up to the first step that fails, with its own log. The
+# function checks, on four of sign-off's jobs, and the short checks of the sources, on three threads at
+# most, run side by side; the flow, whose stages take eight threads, runs after them. The logs are printed
+# in turn once every group has ended.
 CI_GROUP_function := lock function
+CI_GROUP_short := model unit-pmul formal reset-random secret-list scan-dump-planted
 CI_GROUP_flow := place spare-plan check-abstract equivalence signoff-early check-floorplan check-multiplier \
 	check-slvt xprop
-CI_GROUP_short := model unit-pmul formal reset-random secret-list scan-dump-planted
-CI_GROUPS := function flow short
+CI_GROUPS := function short flow
 CI_STEPS := $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))
+CI_SETTINGS_function := SIGNOFF_JOBS=4
 CI_DIR := build/ci
-# Sign-off's runs get half of the eight threads, since the bench's mutants run beside the flow.
-CI_SIGNOFF_JOBS := 4
 
 tool-commands:
 	@echo $(TOOL_COMMANDS)
@@ -335,7 +335,8 @@ tool-commands:
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory -k -j $(words $(CI_GROUPS)) $(addprefix ci-group-,$(CI_GROUPS)); \
+	@$(MAKE) --no-print-directory -k -j 2 ci-group-function ci-group-short; \
+	$(MAKE) --no-print-directory ci-group-flow; \
 	for group in $(CI_GROUPS); do cat $(CI_DIR)/$$group.log; done; \
 	passed=$$(cat $(CI_DIR)/*.passed 2>/dev/null | wc -l); \
 	failed=$$(cat $(CI_DIR)/*.failed 2>/dev/null | tr '\n' ' '); \
@@ -348,7 +349,7 @@ ci-group-%:
 	( for step in $(CI_GROUP_$*); do \
 	    echo "== ci: $$step"; \
 	    begun=$$(date +%s); \
-	    $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) \
+	    $(MAKE) --no-print-directory $$step $(CI_SETTINGS_$*) \
 	      || { echo "ci: $$step failed"; echo $$step >> $(CI_DIR)/$*.failed; exit 1; }; \
 	    echo "== ci: $$step done in $$(( $$(date +%s) - begun )) s"; \
 	    echo $$step >> $(CI_DIR)/$*.passed; \
