@@ -32,3 +32,6 @@ SIMULATE = bash tools/simulate.sh
 
 # the commands of these tools, which CI looks for before it starts
 TOOL_COMMANDS := gatesyn laypnr eqcheck poppy
+
+# a session of the layout tool on one of the project's report scripts, which reads a stage database
+layout_session = laypnr --no-guess -exit $(1)
