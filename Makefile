@@ -38,7 +38,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: synth floorplan place layout views ci lock function signoff-early check-floorplan check-multiplier \
 	check-slvt checks xprop formal reset-random equivalence signoff signoff-run final-floorplan final-multiplier \
 	final-slvt final-xprop final-scan final-clock-slew final-spares final-scan-dump final-scan-dump-reset \
-	final-scan-dump-debug final-scan-dump-vault scan-dump-planted spare-plan cell-counts layout-picture test-long \
+	final-scan-dump-debug final-scan-dump-vault scan-dump-planted spare-plan cell-counts cell-account layout-picture test-long \
 	model clean check-abstract check-gds-notch gds-repeat handoff compare-views secret-list erasure unit-pmul \
 	release-2.0 views-2.0 release tool-commands
 
@@ -155,6 +155,7 @@ signoff-early: $(PLACED_DEF)
 # the project's own checks
 check-floorplan: $(PLACED_DEF)
 	bash scripts/own_check.sh floorplan_scan $(OPENROAD) scripts/check_floorplan.tcl
+	bash scripts/own_check.sh start_utilization $(OPENROAD) scripts/check_start_utilization.tcl
 
 check-multiplier: $(PLACED_DEF)
 	bash scripts/own_check.sh multiplier_fanout_spread $(OPENROAD) scripts/check_multiplier.tcl
@@ -197,6 +198,7 @@ signoff-run: $(FINAL_GDS) $(RELEASE_2_0_DEF) $(SECRETS)
 
 final-floorplan: $(FINAL_DEF)
 	LAYOUT_DEF=$(FINAL_DEF) bash scripts/own_check.sh floorplan_scan $(OPENROAD) scripts/check_floorplan.tcl
+	LAYOUT_DEF=$(FINAL_DEF) bash scripts/own_check.sh start_utilization $(OPENROAD) scripts/check_start_utilization.tcl
 
 final-multiplier: $(FINAL_DEF)
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=build/flow/final.spef \
@@ -223,6 +225,25 @@ final-spares: $(FINAL_DEF) scripts/check_spares.py flow/spare_plan.csv
 
 cell-counts: build/synth/spdm_top.v
 	python3 scripts/count_cells.py build/synth/spdm_top.v
+
+# the final layout's cells, cell area and workload power by kind of cell, each repair cell charged to
+# the stage that added it, with the registers' clock-pin power apart (after make signoff)
+ACCOUNT_STAGES := 3_spares 4_global_place 6_place 7_cts 8_global_route 10_eco
+ACCOUNT_DIR := build/account
+
+cell-account: $(FINAL_DEF)
+	mkdir -p $(ACCOUNT_DIR)
+	for stage in $(ACCOUNT_STAGES); do \
+	  STAGE_DATABASE=build/flow/$$stage.odb CELL_LIST=$(ACCOUNT_DIR)/$$stage.txt \
+	    $(call layout_session,scripts/stage_cells.tcl) > $(ACCOUNT_DIR)/$$stage.log 2>&1 \
+	    || { tail -5 $(ACCOUNT_DIR)/$$stage.log; exit 1; }; \
+	done
+	python3 scripts/cell_account.py $(FINAL_DEF) $(ACCOUNT_DIR) build/flow $(SIGNOFF_OUT)/power/instances.tsv \
+	  > $(ACCOUNT_DIR)/account.txt
+	SIGNOFF_DIR=$(SIGNOFF_OUT) SPLIT_FILE=$(ACCOUNT_DIR)/register_clock_pins.txt \
+	  $(OPENROAD) scripts/power_split.tcl > $(ACCOUNT_DIR)/power_split.log 2>&1 \
+	  || { tail -5 $(ACCOUNT_DIR)/power_split.log; exit 1; }
+	cat $(ACCOUNT_DIR)/account.txt $(ACCOUNT_DIR)/register_clock_pins.txt
 
 layout-picture: $(FINAL_DEF)
 	python3 scripts/layout_picture.py $(FINAL_DEF) doc/layout.png --mark 'spare_*' --mark-label 'spare cells'

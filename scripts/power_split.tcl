@@ -4,7 +4,8 @@
 # has it, and with every data pin and output of a register held still, which leaves the part that
 # the clock pin draws. Writes SPLIT_FILE with one line for each.
 
-set signoff_dir $::env(SIGNOFF_DIR)
+set signoff_dir [file normalize $::env(SIGNOFF_DIR)]
+set split_file [file normalize $::env(SPLIT_FILE)]
 set script [open $signoff_dir/power/power.tcl]
 set text [read $script]
 close $script
@@ -55,7 +56,7 @@ foreach pin $still_pins {
 }
 set clock_part [register_power $registers]
 
-set out [open $::env(SPLIT_FILE) w]
+set out [open $split_file w]
 puts $out [format "registers %d" [llength $registers]]
 puts $out [format "register_power_mw %.4f" [expr {$whole * 1e3}]]
 puts $out [format "register_clock_pin_power_mw %.4f" [expr {$clock_part * 1e3}]]
