@@ -406,3 +406,94 @@ scalar on its way into the field memory leaves the word there after the
 CLEAR that follows the reset, until the control's next field-memory access.
 We found this by reading the RTL. No test covers it, and the interface
 document lists it under "Erasure".
+
+Review of the area and power recovery
+-------------------------------------
+
+Release 3.0 lays out release 2.1's RTL again with fewer cells and less
+power. Before its first layout, the account of release 2.1's cells and
+power (run 018) and the chosen changes to the flow were read against the
+specification by a reviewer who had no part in the plan, on the trial
+layout e5, which gated the registers of every unit. The plan was then
+changed as each fix says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The outline is frozen (L of 19,623.3 µm², macros 4,541.2 µm²).
+       Clock gates on every unit take the enable multiplexers out of the
+       synthesized netlist, 6,109.3 to 5,591.3 µm², so it starts at 51.6% of
+       the L against the specification's 54%.
+     - serious
+     - Gates on the assembler's registers alone, the unit that saves the
+       most power for the area it loses: the netlist starts at 53.7%, and
+       the workload's power is 29.7 mW in place of 25.2 mW.
+     - ``make check-floorplan`` (starting utilization), run 018 trial e6
+   * - P2
+     - The gates lengthen the clock tree: the mean arrival of ``clk`` at SS
+       moved from 177.0 to 226.7 ps with every unit gated. A parent still
+       aligned to release 2.1's tree hands its inputs about 29 ps early at
+       FF, which the block's worst input hold (+14.2 ps) does not cover.
+     - moderate
+     - The integration notes give release 3.0's arrivals and ask the parent
+       to align its registers to them, as it did to release 2.1's. With the
+       assembler alone gated the latency grows by about 30 ps at SS.
+     - ``make handoff`` (timing views read back), ``make compare-views``
+   * - P3
+     - CI and ``make signoff`` still ran release 2.1's metal change, whose
+       patches are gone from the head, and the ``record`` check compared with
+       release 2.1's figures.
+     - moderate
+     - Release 2.1's machinery left the head; release 2.0 is rebuilt from
+       its commit for the frozen check, and the record was renewed with
+       ``--record``.
+     - ``.ci/run``, ``make signoff``
+   * - P4
+     - Nine inferred gates stayed open through 99.4% to 100% of the
+       workload (the key, SHA, DRBG and DOE slices), so they saved nothing
+       and put input ports on gate enables.
+     - minor
+     - No longer inferred: only the assembler's registers get gates, and
+       none of them is a port slice.
+     - synthesis log (35 gates, all in ``u_asm``)
+   * - P5
+     - Hold repair ran with no setup margin, so delay cells could spend setup
+       to zero, and e5's worst data slew (109.7 ps) was on a delay cell that
+       the global-route stage added after its slew repair.
+     - minor
+     - Hold repair keeps the stage's setup margin, and slews are repaired
+       again behind it.
+     - sign-off ``slack`` and ``electrical``
+   * - P6
+     - The spare-cell rule hung a spare flop on the nearest leaf of its
+       clock. With gates in the tree that leaf may be gated, and the flop
+       would clock only while its gate is open.
+     - minor
+     - The rule now names the nearest leaf that no inferred or RTL gate
+       feeds.
+     - documents only (no spare is used in release 3.0)
+   * - P7
+     - The specification said that every clock gate stands behind a wrapper,
+       and the implementation chapter still derived the stage uncertainty
+       from a 10 ps margin and quoted release 2.1's hold buffers.
+     - minor
+     - The specification, the implementation chapter and the integration
+       notes were corrected.
+     - documents only
+
+The reviewer found sound on e5: placed cells and area, the power figure
+(every pin annotated), setup and the clock-gating checks at SS and FF, hold
+in both modes, port registers within 5.5 ps of the mean, clock slew at
+every corner, the multiplier's fanout and stage spread, the SLVT share,
+the synchronous resets behind gates (every gate in front of a register with
+a reset opened in the workload's reset), the equivalence proof, the scan
+shift and the scan dumps after a core reset and after DEBUG_ENTER, and the
+spare cells. It did not run sign-off's gatesim, rtl, equiv, crossings,
+structure, frozen, ir, drc, lvs or routing checks on e5.

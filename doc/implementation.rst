@@ -27,13 +27,14 @@ Stages
      - rails, straps and the top mesh
    * - scan_swap
      - ``3_scan_swap.odb``
-     - every flop becomes its scan twin
+     - every flop becomes its scan twin, and every clock gate that synthesis
+       inferred gets the scan enable on its test enable
    * - spares
      - ``3_spares.odb``
      - the spare cells of the committed plan, fixed (see "Spare cells")
    * - global_place
      - ``4_global_place.odb``
-     - timing-driven global placement
+     - timing-driven global placement, which keeps none of its repair cells
    * - scan_stitch
      - ``5_scan_stitch.odb``
      - eight chains stitched by location
@@ -228,9 +229,10 @@ The limits sped up the multiplier's compression stages, whose replicated
 registers had driven their loads with edges of up to 166 ps, by up to
 95 ps, and left the stages' worst setup slacks 155 ps apart (run 008). The
 repair after the tree therefore times the multiplier's stage registers with
-350 ps of setup uncertainty in place of the clock's 30 ps, so that with
-its 10 ps margin every stage keeps at least 330 ps at SS, within 80 ps of
-the fastest stage (about 405 ps). The registers that the port budgets
+320 ps of setup uncertainty in place of the clock's 30 ps, so that with
+its 40 ps margin every stage keeps at least 330 ps at SS, within 80 ps of
+the fastest stage (about 405 ps). Up to release 2.1 the margin was 10 ps and
+the stage uncertainty 350 ps, which gives the same 330 ps. The registers that the port budgets
 count from keep the clock's uncertainty, and the extra uncertainty is taken
 off again before hold repair.
 
@@ -350,6 +352,69 @@ replaced by their layouts, and the SRAM macros, which have no layout in the
 kit, stay empty cells that sign-off treats as black boxes. Pin shapes are
 streamed on datatype 251 and copied to the drawing datatype, which the DRC
 deck reads as metal.
+
+Clock gates and repair cells of release 3.0
+-------------------------------------------
+
+Release 3.0 lays out release 2.1's RTL again with fewer cells and less
+power. Run 018 takes release 2.1's layout apart by kind of cell: the
+registers and the clock tree drew 13.3 of the 15.4 mW that the cells drew on
+the workload, 7.2 mW of it at the registers' clock pins, while the placer's
+repair cells (6,944) were the largest group of cells that no function asks
+for. Four changes to the flow follow from that account, and the RTL is
+unchanged.
+
+Synthesis infers clock gates on the assembler's registers
+(``tools/synth.tcl``). Where 8 or more of its register bits share an
+enable, their enable multiplexers give way to an ICGx1, up to 64 bits behind
+one gate, and the tree that layout builds behind a gate counts as free, so
+that groups are not cut to what one gate drives. The 35 inferred gates take
+1,261 of the assembler's 1,312 register bits, whose clock pins had drawn
+1.6 mW on a workload in which they load seldom. Synthesis ties the gates'
+test enables low, and the scan swap stage moves each of them to ``scan_en``,
+as the RTL's own gates have it, so that shift opens every gate. The 20 gates
+that the RTL instantiates (eleven in the multiplier and one for each of the
+nine macros) stay as they are.
+
+Gates on every unit's registers would do more: in a trial they took 4,747
+of the 8,827 register bits behind 131 gates and cut the workload's power to
+25.15 mW. But each gated bit also loses its enable multiplexer, and the
+synthesized netlist then fills only 51.6% of the L at the start, where the
+specification asks for 54%, on an outline that is frozen. The units were
+taken in the order of the power that their registers save for the area that
+they lose (the assembler 13 mW for each 1,000 µm², the transcript store 10,
+the control 8), and the assembler alone leaves 53.7%; with the transcript
+store as well the netlist would start at 53.05%, at the edge of the target.
+With the gates left to synthesis' own choice of group (4 to 7 registers,
+what one ICGx1 drives) a trial took 789 gates, the tree builder sized most
+of them up and hold repair doubled, so cell area rose (run 018, trial e1).
+
+A gate moves clock arrivals apart. A register behind an inferred gate is
+clocked through the gate's own delay and its subtree, and the tree builder
+balances gated against free branches only coarsely, so a path that ends
+behind a gate can have its capture clock 35 ps early. With gates on every
+unit, 10 ps of setup in hand left the routed layout at +32 ps, so setup
+repair now keeps 40 ps in hand at every stage, and the multiplier's stage
+uncertainty moves from 350 to 320 ps with it. The gates also lengthen the
+tree: ``clk`` reaches its registers 212 to 230 ps after the port at SS,
+where release 2.1's tree took 182 to 201 ps (integration notes, "Changes
+from release 2.1").
+
+Timing-driven global placement keeps none of its own repair
+(``-keep_resize_below_overflow 0``). Its passes buffered the spread-out
+early placement for slew, load and fanout, and those buffers stayed, 6,944
+of them in release 2.1. Slew, load and fanout are now repaired once after
+the tree, on the legal placement, which needs about 1,400 fewer cells.
+
+Hold repair may take the kit's delay cells HB1xp67 to HB4xp67, which give
+more delay for their area than BUFx2. The flow bars them from every other
+repair (``repair_hold`` in ``flow/kit.tcl``), so that none lands on a late
+path or serves as a slew buffer.
+
+Weighed and not taken: threshold-voltage swaps, since the logic's leakage
+at TT is 0.03 mW; smaller flip-flops, about 0.1 mW in all; and power
+recovery by sizing, which would spend the setup margin. The account and the
+trials are in run 018, and release 3.0's figures in run 019.
 
 Spare cells
 -----------
@@ -547,7 +612,9 @@ exist. Every input, the flip-flop's CLK,
 D, SE and SI included, is on the set's TIELO, and every output is open. The
 flip-flop stays off the clock net, because a dont_touch clock sink stops the
 tree builder, and off the chains. A change that uses one connects CLK to
-the nearest leaf buffer of its clock and D to its logic, and keeps SE and SI
+the nearest leaf buffer of its clock that no clock gate feeds (a net whose
+name ends in ``_clk``), since a flop on a gated leaf is clocked only while
+that gate is open, and D to its logic, and keeps SE and SI
 tied, so that the chains stay as they are. The scan test counts spare
 flip-flops apart and fails if one is on a chain.
 

@@ -136,8 +136,8 @@ first plan:
 - mailbox and response assembler: 38% and 27% under the plan. Each moves one 64-bit
   word a cycle through skid buffers, with the words themselves in the macros.
 
-SRAMs, clock gates and synchronizers are instantiated only through the
-wrappers ``spdm_ram_1r1w_128x64``, ``spdm_ram_sp_256x64``,
+In the RTL, SRAMs, clock gates and synchronizers are instantiated only
+through the wrappers ``spdm_ram_1r1w_128x64``, ``spdm_ram_sp_256x64``,
 ``spdm_ram_1r1w_64x64``, ``spdm_clock_gate``, ``spdm_sync`` and
 ``spdm_reset_sync``. Each RAM wrapper gates its macro's clock with its
 access enable, so a macro that is not accessed draws no clock power. The
@@ -195,7 +195,15 @@ in the ring chapter.
 
 Clock gates with their test enable on ``scan_en`` stop the multiplier's
 pipeline when no multiplication is in flight, each macro's clock when it is
-not accessed, and so the mailbox buffers when no transfer is pending. Full
+not accessed, and so the mailbox buffers when no transfer is pending. From
+release 3.0 on, synthesis also turns the response assembler's register
+enables into clock gates (35 ICGx1 cells on 1,261 of its 1,312 register
+bits), because those registers load seldom and their clock pins drew
+1.6 mW of the sustained workload's power. Each such register keeps its
+name and holds what it held in every cycle, the gates' test enables are
+tied to ``scan_en`` in layout, and no wrapper stands around them, since
+they exist only in the netlist (implementation chapter, "Clock gates and
+repair cells of release 3.0"). Full
 scan uses eight chains. Chains 0 to 6 hold the ``clk`` flops and chain 7
 the ``ring_clk`` flops, so no chain mixes clocks. The scan ports stand in
 the RTL with their outputs tied low, and the flops are swapped and stitched
