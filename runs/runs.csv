@@ -26,3 +26,11 @@ element_count,synthesis at 3 multiplier elements,n/a,n/a,n/a,n/a,n/a,n/a,element
 015_scan_by_clock_leaf,release 2.0 layout with the chains stitched by clock leaf; sign-off slack and layout checks (goals not judged without the bench),+66.0,0,+8.8,0,0,n/a,015_scan_by_clock_leaf.rst
 016_release_2_0,release 2.0 from a clean clone (make signoff with --record and make release: SIGNOFF PASS with --release),+43.5,0,+11.6,0,0,12387.6,016_release_2_0.rst
 017_release_2_1,release 2.1 metal change on release 2.0 from a clean clone (make signoff with --record; release 2.1's sign-off again after dcd2eb1; make release: SIGNOFF PASS with --release),+34.8,0,+11.6,0,0,12387.6,017_release_2_1.rst
+018_head_old_flow,release 2.0's flow on release 2.1's RTL to the final DEF; sign-off power alone (31.44 mW),+62.2,0,+12.3,n/a,n/a,7845.2,018_area_power_account.rst
+018_trial_e1,clock gates chosen by synthesis (789 gates); final DEF,+46.7,0,+12.3,n/a,n/a,7889.1,018_area_power_account.rst
+018_trial_e2,placer keeps no repair cells; final DEF,+36.6,0,+12.2,n/a,n/a,7770.8,018_area_power_account.rst
+018_trial_e3,e2 with clock gates of 8 to 64 bits on every unit; final DEF,+31.6,0,+12.3,n/a,n/a,7283.6,018_area_power_account.rst
+018_trial_e4,e3 with delay cells for hold; final DEF; sign-off power alone (25.15 mW),+32.4,0,+12.3,n/a,n/a,7196.5,018_area_power_account.rst
+018_trial_e5,e4 with 40 ps of setup in hand; sign-off slack electrical clocks (+66.5 ps; +11.6 ps) and power (25.15 mW); starting utilization 51.6%,+50.3,0,+11.8,n/a,n/a,7197.5,018_area_power_account.rst
+018_trial_e6,clock gates on the assembler alone; sign-off slack electrical clocks (+86.4 ps; +11.7 ps) and power (29.73 mW),+73.9,0,+12.4,n/a,n/a,7633.6,018_area_power_account.rst
+018_trial_e7,e6 with the mailbox gated too; final DEF,+87.1,0,+8.6,n/a,n/a,n/a,018_area_power_account.rst
