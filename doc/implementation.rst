@@ -785,84 +785,83 @@ Sign-off
 --------
 
 ``make signoff`` rebuilds the layout from a clean checkout, builds release
-1.1's final layout from its commit for the frozen check, runs the sign-off
-command on both modes at SS, TT and FF, and then the project's own checks
-on the final layout: floorplan and scan targets with the utilization over
-the L, the multiplier's fanout and stage spread on the routed database with
-its extracted parasitics, the SLVT share, the four-state reset check on the
-synthesized and final netlists, the scan shift through every chain, the
-slew at every pin of both clock trees at SS, TT and FF in both modes, the
-spare cells against their plan, the register trace against the interface
-document's table, the bench's erasure run and the scan dump of the final
-netlist. All steps run before the verdict. A failure listed in
-``signoff/pending`` counts as open work.
+2.0's final layout from its commit (a30e585) in a worktree for the frozen
+check, whose pins, pin order and outline release 2.1's own frozen check had
+found equal to 2.1's, runs the sign-off command on both modes at SS, TT and
+FF, and then the project's own checks on the final layout: floorplan and
+scan targets, the starting utilization over the L, the multiplier's fanout
+and stage spread on the routed database with its extracted parasitics, the
+SLVT share, the four-state reset check on the synthesized and final
+netlists, the scan shift through every chain, the slew at every pin of both
+clock trees at SS, TT and FF in both modes, the spare cells against their
+plan, the register trace against the interface document's table, the
+bench's erasure run, the scan dumps after a core reset and after
+DEBUG_ENTER, the proofs that settle surviving mutants and the scan dump's
+run search on its planted dump. All steps run before the verdict. A failure
+listed in ``tb/pending`` counts as open work.
 
-For release 2.0, run 016 (a clean build of commit 4574a99) gave SIGNOFF
-PASS, and every check of the project's own passed, so ``signoff/pending``
-is empty. Release 1.0's figures (run 009) are beside them.
+For release 3.0, run 019 (a clean clone of 56f575e) gave SIGNOFF PASS, and
+every check of the project's own passed, so ``tb/pending`` is empty. Release
+2.0's figures (run 016) are beside them; release 1.0's are in run 009.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
+     - release 3.0, run 019
      - release 2.0, run 016
-     - release 1.0, run 009
      - limit
    * - setup slack, func: SS, TT, FF
+     - +86.4, +186.0, +237.1 ps
      - +43.5, +167.6, +219.6 ps
-     - +44.4, +158.9, +217.4 ps
      - 0
    * - setup slack, shift: SS
+     - +808.2 ps
      - +768.9 ps
-     - +695.3 ps
      - 0
    * - hold slack, both modes: SS, TT, FF
+     - +35.8, +20.3, +11.7 ps
      - +35.7, +19.3, +11.6 ps
-     - +29.5, +16.5, +8.5 ps
-     - 0
-   * - global route overflow
-     - 0
-     - 0
      - 0
    * - DRC markers beyond a stock block's
      - 0, in 55 of 273 windows
      - 0, in 55 of 273 windows
      - 0
    * - static IR drop, worst rail
+     - 2.53%
      - 2.71%
-     - 2.74%
      - 3%
    * - cell area without fill and taps, macros
+     - 7,634 µm², 4,541 µm²
      - 7,846 µm², 4,541 µm²
-     - 7,835 µm², 4,541 µm²
-     -
+     - 7,846 µm² (release 3.0's goal)
    * - placed cells, of them spares
+     - 51,595, 1,174
      - 54,889, 1,174
-     - 54,780, none
-     -
+     - 52,500 (release 3.0's goal)
    * - utilization over the L, at the start and as laid out
+     - 53.7%, 62.5%
      - 54.3%, 63.6%
-     - 54.3%, 63.5%
      - 54% at the start
    * - SLVT share of the final netlist
-     - 0.1%
+     - 0.5%
      - 0.1%
      - 32%
    * - power on the bench's workload
+     - 29.7 mW, of which the macros 15.9 mW
      - 31.3 mW, of which the macros 15.9 mW
-     - 31.4 mW, of which the macros 15.9 mW
-     -
+     - 30.5 mW (release 3.0's goal)
    * - mutants caught, over all and in control logic
      - 26 of 30, 19 of 20
      - 26 of 30, 19 of 20
      - 26 of 30, 14 of 20
    * - multiplier registers over 24 loads
      - none (22 at most)
-     - none (21 at most)
+     - none (22 at most)
      - 0
    * - spread of the multiplier stages' worst setup slacks
+     - 56.2 ps (st1 346.9 ps to st5 403.1 ps)
      - 44.4 ps (st1 356.3 ps to st5 400.6 ps)
-     - 50.8 ps (st6 354.0 ps to st5 404.8 ps)
      - 80 ps
 
 The scan shift through all eight chains, the four-state reset check on the
@@ -944,6 +943,11 @@ at FF is unchanged at 8.5 ps.
 
 Metal change of release 2.1
 ---------------------------
+
+This section describes release 2.1's change as it was made. Its list,
+stages, scripts and sign-off configuration are at release 2.1's commit
+(dcd2eb1) and left the head when release 3.0 took the patched RTL into
+``rtl/``; ``make eco-layout`` there rebuilds its final DEF.
 
 Release 2.1 makes the key register's erasure (control chapter, "Key and
 nonce intake") in metal on release 2.0's routed database, with the spare

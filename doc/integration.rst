@@ -21,7 +21,8 @@ and read-back gave the same figures. Release 2.0, a new layout of release
 are in section Changes from release 1.1, and the other sections' figures
 are release 1.0's or 1.1's where they name no later run. Release 2.1 changes
 release 2.0's layout in metal alone and keeps its pins and outline (section
-Changes from release 2.0).
+Changes from release 2.0). Release 3.0 is a new layout of release 2.1's RTL
+on the same pins and outline (section Changes from release 2.1).
 
 Outline and notch
 -----------------
@@ -709,6 +710,55 @@ pin, so its pin table was compared with the one above, which is release
 ``make release-1.1`` checks out at 904777b, with that commit's own targets.
 The set lands in ``build/release_1_1/build/eco/views``, beside release 2.0's
 in ``build/views``.
+
+Changes from release 2.1
+------------------------
+
+Release 3.0 is a new layout of release 2.1's RTL. The function at the ports,
+the pins, their order along each edge, the outline and the abstract LEF are
+release 2.1's. Sign-off of release 3.0 holds the pins, their order and the
+outline to release 2.0's final DEF, which release 2.1's own frozen check had
+found equal to 2.1's, and ``make compare-views`` found the abstract LEF equal
+to release 2.0's byte for byte (run 019), as release 2.1's is. The netlist,
+the SPEF files, the GDS, the SDC views and the timing views are new, and the
+parent must take all of them.
+
+The clock tree is longer. Synthesis now gates the clocks of the response
+assembler's registers, and behind each of those 35 gates the tree has a
+subtree of its own. The mean register arrival, which every port budget counts
+from, moved as the table shows (sign-off's parasitics; release 2.1 from run
+017, release 3.0 from run 019).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS, 2.1 to 3.0 (ps)
+     - TT, 2.1 to 3.0 (ps)
+     - FF, 2.1 to 3.0 (ps)
+   * - ``clk``
+     - 177.3 to 205.9
+     - 130.2 to 151.2
+     - 103.8 to 120.7
+   * - ``ring_clk``
+     - 117.3 to 123.5
+     - 89.6 to 92.7
+     - 74.0 to 75.0
+
+The parent's tree should bring each neighbour register to the block's new
+mean arrival, as it did to release 2.1's. A neighbour left at release 2.1's
+alignment launches into the block up to 16.9 ps early at FF, which costs that
+much of the block's input hold, and the block's worst functional hold at FF is
++11.7 ps. The port registers lie within 8.6 ps of the mean at SS. In shift
+mode every gate is open, so the chains see the same tree.
+
+Power on the bench's workload falls from 31.27 to 29.73 mW at TT, and the
+static drop to 2.53% on ``VSS`` and 1.89% on ``VDD`` (from 2.71% and 2.43%),
+so the parent's grid may drop up to 0.47% on ``VSS`` and 1.11% on ``VDD`` up
+to the straps, where release 2.1 left 0.29% and 0.57%. The supply straps are
+unchanged. The spare pool is release 2.0's, 1,174 cells at the same places,
+none in use. A change that uses a spare flip-flop must hang it on a leaf that
+no clock gate feeds (implementation chapter, "Spare cells").
 
 Changes from release 2.0
 ------------------------

@@ -173,10 +173,11 @@ in Verilator, and the longest, ``modmul``, took about 46,000 cycles (``doe``
 Release 2.1's bench
 ~~~~~~~~~~~~~~~~~~~
 
-The bench of release 2.1 is ``tb/`` with ``eco/tb.patch``, which ``make
-eco-sources`` applies in ``build/eco/tb``, and ``eco/design.patch`` gives the
-``reset_min`` run a random start state of every register (a fixed seed of
-the simulator, 7). The new cases go into existing runs, so the list stays at
+Release 2.1's bench was ``tb/`` with ``eco/tb.patch`` on a copy, and
+``eco/design.patch`` gave the ``reset_min`` run a random start state of every
+register (a fixed seed of the simulator, 7). From release 3.0 on both are in
+``tb/`` and ``design.json``, and ``tb/`` is locked: it must equal the locked
+copy byte for byte (sign-off's ``lock`` check), so its gaps below stay. The new cases go into existing runs, so the list stays at
 twelve:
 
 .. list-table::
@@ -234,8 +235,8 @@ The mutants drawn on the patched RTL (sign-off's default seed) gave 26 of 30
 caught, and 19 of 20 in control logic. The survivors are 0, 3, 13, 24 and 97,
 the same units as release 2.0's; 13 is the match of word 2 in the key
 register's write, which the proof ``keyin_words`` settles (table below).
-``make eco-formal`` runs the four proofs and their broken variants on the
-patched RTL, where ``keyin_words`` meets the erasure and the shut link, and
+``make formal`` runs the four proofs and their broken variants on this RTL
+(at release 2.1's commit ``make eco-formal`` ran them on the patched copy), where ``keyin_words`` meets the erasure and the shut link, and
 all ten results are as required. Mutant 98 (an entry of the ring link's
 queue) survived the first draws of the patched bench and is caught by the
 pairs of reads added to ``resets``.
@@ -660,7 +661,9 @@ confirms which program each abort met, and prints the abort and erasure
 figures. ``make erasure`` builds and runs it on the RTL of ``rtl/`` with the
 bench of ``tb/`` (``tests/erasure/run.sh``), with the trace that ``make
 secret-list`` checks against the interface document's table. It is a step of
-CI and of ``make signoff``.
+``make signoff``, and until release 2.1 it was one of CI too; it takes 7 to
+24 minutes, most of them building the bench with its register checks, and
+left CI for its time.
 
 Without ``ERASURE_CHECKS`` the run refers to nothing inside the design, so
 sign-off runs it on the RTL and the netlists like every other run.
@@ -732,9 +735,11 @@ also requires every flop of the key register (384) and of the key slice
 runs the 32-bit word search over the key register too, and searches every
 chain for a 64-bit run of each secret in any alignment, both directions and
 straight or complemented, once on the flops' own values and once on the
-bits as they leave ``scan_out``. ``make eco-final-scan-dump`` runs both
-endings on release 2.1's final netlist with the patched copies of the RTL
-and bench, and ``make eco-final-scan-dump-vault`` runs them at full length.
+bits as they leave ``scan_out``. ``make final-scan-dump`` runs both
+endings on the final netlist with the RTL and bench of the head, and ``make
+final-scan-dump-vault`` runs them at full length (at release 2.1's commit
+these were ``make eco-final-scan-dump`` and ``eco-final-scan-dump-vault`` on
+the patched copies).
 
 On release 2.1's netlist both endings passed 116 of 116 checks, at full
 length too; on release 2.0's netlist the reset ending failed 2 (the key
@@ -742,9 +747,14 @@ register holds d, and 12 words of it are found) and the DEBUG_ENTER ending
 8 (the key register, and the slice holding d's first two beats with both
 flags set). The sign-off configuration of release 2.1 runs the reset ending
 on release 2.0's netlist as a planted fault, which must fail. The 64-bit run
-search was seen failing only on a planted input (d's top 64 bits written
-into one chain's flop values, and a complemented piece into another chain's
-output bits), by hand: on these layouts no register lies more than 24 flops
+search was first seen failing only on an input planted by hand (d's top 64
+bits written into one chain's flop values, and a complemented piece into
+another chain's output bits). It now has a committed planted dump,
+``tests/cases/scan_dump_run`` with its generator: a small netlist whose
+chain 1 holds 64 bits of a secret in a row and nothing else wrong. ``make
+scan-dump-planted`` (CI and ``make signoff``) passes only if the checker fails
+on exactly that run, and the same dump with the run cut to 63 bits passes
+every check. On the real layouts no register lies more than 24 flops
 in a row on a chain, so the search passes on release 2.0 although its key
 register holds d, and the zero rule is what fails there. The longest run of
 d found on any chain was 32 bits, which is what chance gives over the
