@@ -718,8 +718,8 @@ Release 3.0 is a new layout of release 2.1's RTL. The function at the ports,
 the pins, their order along each edge, the outline and the abstract LEF are
 release 2.1's. Sign-off of release 3.0 holds the pins, their order and the
 outline to release 2.0's final DEF, which release 2.1's own frozen check had
-found equal to 2.1's, and ``make compare-views`` found the abstract LEF equal
-to release 2.0's byte for byte (run 019), as release 2.1's is. The netlist,
+found equal to 2.1's, and the abstract LEF is release 2.0's byte for byte,
+as release 2.1's is. The netlist,
 the SPEF files, the GDS, the SDC views and the timing views are new, and the
 parent must take all of them.
 
@@ -747,10 +747,19 @@ from, moved as the table shows (sign-off's parasitics; release 2.1 from run
 
 The parent's tree should bring each neighbour register to the block's new
 mean arrival, as it did to release 2.1's. A neighbour left at release 2.1's
-alignment launches into the block up to 16.9 ps early at FF, which costs that
-much of the block's input hold, and the block's worst functional hold at FF is
-+11.7 ps. The port registers lie within 8.6 ps of the mean at SS. In shift
-mode every gate is open, so the chains see the same tree.
+alignment launches into the block 16.9 ps early at FF, which costs that much
+of the block's input hold: the link inputs, the least of any input group, have
++17.7 ps of hold at FF in flat timing (``make handoff`` in run 019), so such a
+neighbour would leave them 0.8 ps. The port registers lie within 8.6 ps of the
+mean at SS. In shift mode every gate is open, so the chains see the same tree.
+
+``make compare-views`` in run 019 compared release 3.0's set with release
+2.0's. The abstract LEF is the same file: 404 pins and 66 obstruction
+rectangles, none added, removed or reshaped. The netlist, the SPEF files, the
+GDS, both SDC views and the timing views differ. In the slow view the clock
+insertion delay grows by up to 29.7 ps, the clock-to-output delay of
+``scan_out[4]`` by up to 87.2 ps and the hold constraint of ``sha_dig_data[6]``
+by up to 70.0 ps, so the parent must time the block with release 3.0's views.
 
 Power on the bench's workload falls from 31.27 to 29.73 mW at TT, and the
 static drop to 2.53% on ``VSS`` and 1.89% on ``VDD`` (from 2.71% and 2.43%),

@@ -34,3 +34,4 @@ element_count,synthesis at 3 multiplier elements,n/a,n/a,n/a,n/a,n/a,n/a,element
 018_trial_e5,e4 with 40 ps of setup in hand; sign-off slack electrical clocks (+66.5 ps; +11.6 ps) and power (25.15 mW); starting utilization 51.6%,+50.3,0,+11.8,n/a,n/a,7197.5,018_area_power_account.rst
 018_trial_e6,clock gates on the assembler alone; sign-off slack electrical clocks (+86.4 ps; +11.7 ps) and power (29.73 mW),+73.9,0,+12.4,n/a,n/a,7633.6,018_area_power_account.rst
 018_trial_e7,e6 with the mailbox gated too; final DEF,+87.1,0,+8.6,n/a,n/a,n/a,018_area_power_account.rst
+019_release_3_0,release 3.0 from a clean clone of 56f575e (make signoff with --record: SIGNOFF PASS and 13 of 13 own steps; make release: SIGNOFF PASS with --release),+86.4,0,+11.7,0,0,7633.6,019_release_3_0.rst

@@ -60,8 +60,12 @@ sign-off's frozen check against release 2.0's final DEF, and the abstract LEF is
 byte for byte. The clock tree is about 29 ps longer at SS, so the parent aligns its registers
 to the new arrival (integration notes, "Changes from release 2.1").
 
-From a clean clone of 56f575e, `make signoff SIGNOFF_FLAGS=--record` and `make release`
-are the release run (`runs/019_release_3_0.rst`).
+From a clean clone of 56f575e, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS with
+every own check passing (13 of 13 steps, 89 minutes), and `make release` ran `signoff run
+--release` (SIGNOFF PASS), the full-length scan dumps after a core reset and after DEBUG_ENTER
+(116 of 116 each), the hand-off set with its abstract and GDS notch checks, release 2.0's views
+beside it (the abstract LEF the same file) and a second GDS with the same SHA-256
+(`runs/019_release_3_0.rst`).
 
 ## Earlier releases
 
