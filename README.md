@@ -169,8 +169,8 @@ The test command is
     make ci
 
 `.ci/run` calls it on a clean clone. It runs three groups of steps, the first two side by side
-and the flow after them, and prints each group's log in turn; on a clean clone with an empty
-HOME it took 10 min 42 s. Every check runs in CI, in `make signoff` or in `make release`:
+and the flow after them, and prints each group's log in turn; on a clean clone of 9b6786a with
+an empty HOME it took 9 min 42 s. Every check runs in CI, in `make signoff` or in `make release`:
 
 | check | where | time |
 |---|---|---|
