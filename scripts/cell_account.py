@@ -6,7 +6,8 @@
 STAGE_CELLS holds one list of cells for each stage's database (scripts/stage_cells.tcl), so that
 each repair cell is charged to the stage that added it. LAYOUT_LOGS is the layout's result folder,
 whose stage logs give what each repair found and did. POWER_TSV is sign-off's table of instance
-power on the workload. Prints reStructuredText tables for the run record.
+power on the workload. Prints a table of cells, area and power by kind, then each stage's repair
+counts, for the run record.
 """
 
 import collections
@@ -14,6 +15,9 @@ import csv
 import os
 import re
 import sys
+
+from check_spares import read_def, read_lef
+from count_cells import unit_of
 
 STAGES = ["4_global_place", "6_place", "7_cts", "8_global_route", "10_eco"]
 STAGE_NAMES = {
@@ -27,40 +31,11 @@ STAGE_NAMES = {
 PHYSICAL = ("FILLER", "TAPCELL")
 
 
-def read_def(path):
-    """Components with master and area, and each net's pins, from a DEF."""
-    text = open(path).read()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    cells = {}
-    for match in re.finditer(r"^\s*- (\S+) (\S+)", components, re.M):
-        cells[match.group(1).replace("\\", "")] = match.group(2)
-    nets = text[text.index("\nNETS"):text.index("END NETS")]
-    pins = {}
-    for block in nets.split(";"):
-        head = re.match(r"\s*- (\S+)", block)
-        if not head:
-            continue
-        pins[head.group(1).replace("\\", "")] = [
-            (inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", block)]
-    return units, cells, pins
-
-
 def master_areas():
     """Cell areas from the kit's LEF files, in um2."""
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
-    areas = {}
-    for name in os.listdir(platform):
-        if not name.endswith(".lef"):
-            continue
-        macro = None
-        for line in open(os.path.join(platform, name)):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
-            elif macro and len(words) >= 4 and words[0] == "SIZE":
-                areas[macro] = float(words[1]) * float(words[3])
-    return areas
+    paths = [os.path.join(platform, name) for name in sorted(os.listdir(platform)) if name.endswith(".lef")]
+    return {master: view["size"][0] * view["size"][1] for master, view in read_lef(paths).items()}
 
 
 def first_stage(stage_dir):
@@ -77,7 +52,7 @@ def first_stage(stage_dir):
 
 
 def hold_kinds(cells, pins):
-    """Hold buffers that lead only to scan inputs, and those on functional paths."""
+    """What each hold buffer's chain feeds: a macro input, another functional path, or only scan inputs."""
     driven = {}
     loads = collections.defaultdict(list)
     for net, members in pins.items():
@@ -126,11 +101,7 @@ def kind_of(name, master, stage_of, holds):
         return "hold buffers", f"{STAGE_NAMES[stage_of.get(name, 'synthesis')]}, {holds[name]}"
     if name in stage_of:
         return "repair cells", STAGE_NAMES[stage_of[name]]
-    parts = name.split(".")
-    unit = parts[0] if len(parts) > 1 else "spdm_top"
-    if unit == "u_pmul" and len(parts) > 2:
-        unit = ".".join(parts[:2])
-    return "synthesized logic", unit
+    return "synthesized logic", unit_of(name)
 
 
 def repair_log(layout_dir):
@@ -166,7 +137,8 @@ def repair_log(layout_dir):
 def main():
     if len(sys.argv) not in (4, 5):
         raise SystemExit(__doc__)
-    _, cells, pins = read_def(sys.argv[1])
+    components, pins = read_def(sys.argv[1])
+    cells = {name: component[0] for name, component in components.items()}
     stage_of = first_stage(sys.argv[2])
     areas = master_areas()
     placed = {n: m for n, m in cells.items() if not m.startswith(PHYSICAL) and not m.startswith("fake")}
