@@ -74,9 +74,13 @@ Release 2.1
      - 62.1
      - 0.011
    * - hold buffers on other functional paths
-     - 883
-     - 75.0
-     - 0.010
+     - 681
+     - 59.7
+     - 0.005
+   * - hold buffers on scan links (feeding only scan inputs)
+     - 202
+     - 15.1
+     - 0.004
    * - tie cells
      - 346
      - 15.1
@@ -98,9 +102,12 @@ Release 2.1
      -
      - 13.500
 
-Sign-off's total is 31.27 mW (15.352 + 2.415 + 13.5). No hold buffer stands
-on a scan link: with the chains stitched by clock leaf, every one of them
-feeds a macro input or a functional path. The stage logs give what each
+Sign-off's total is 31.27 mW (15.352 + 2.415 + 13.5). Of the hold buffers,
+775 feed macro inputs, 681 other functional paths and 202 only scan inputs,
+even with the chains stitched by clock leaf. (The account's first version
+read the DEF's route points as loads, so that every chain seemed to reach a
+functional pin and no hold buffer a scan link alone; it now reads each net's
+pins with the spare check's DEF reader.) The stage logs give what each
 repair found and did. The placer's own repair passes added 679.9 µm² of
 buffers and sizes for slew, load and fanout. After the tree the design-rule
 repair found 197 slew violations and inserted 224 buffers, setup repair

@@ -232,7 +232,8 @@ grew by 5,466 cells in their place: 3,189 design-rule buffers for 2,330
 slew violations on the legal placement, 4,988 setup buffers with 418 removed,
 and 350 behind tie cells. The net is 1,477 cells and 69.3 µm² less. The hold
 cells fell by 317 and 51.6 µm², because delay cells take the place of
-chains of buffers. The assembler's gates take 1,287 of its cells (the enable
+chains of buffers. Of release 3.0's 1,341, 584 feed macro inputs, 492 other
+functional paths and 265 only scan inputs (release 2.1: 775, 681 and 202). The assembler's gates take 1,287 of its cells (the enable
 multiplexers), and its registers, 1,312 of the 8,827, now draw 0.08 mW
 where they drew 1.6 mW; the registers' clock pins as a whole fell by
 1.26 mW. The clock tree grew by 47 buffers, mostly the subtrees behind the
