@@ -1,7 +1,7 @@
 # spdm_top, functional mode (ps, fF)
 
-# clk: core, 1.0 GHz
-create_clock -name clk -period 1000 [get_ports clk]
+# clk: core, 1.2 GHz
+create_clock -name clk -period 833 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 

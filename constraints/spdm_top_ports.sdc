@@ -57,20 +57,20 @@ set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[7]}]
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 # The resets are asynchronous at the pins and reach only their synchronizers, so the wire is bounded to one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # An asynchronous edge has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # core to ring
 # Requests, acknowledges and reset copies reach two-stage synchronizers, and the data beside them is held
 # stable while the request is up, so one core period bounds the crossing well inside the synchronizer's delay.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The synchronizers and the held data make hold meaningless across the crossing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # ring to core
 # The same handshake runs the other way, with the request and acknowledge synchronized and the register data held.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The synchronizers and the held data make hold meaningless across the crossing.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
@@ -113,5 +113,5 @@ set_timing_derate -early $macro_early -cell_delay $macro_cells
 # Data edges are held to 12% of the core period and clock edges to 6%, as the specification derives
 # them from the slow corner's tables. The timer holds the clock tree's pins to the data limit, not to
 # the clock-path one, so the project's own clock-slew check reads the latter from here.
-set_max_transition 120 [current_design]
-set_max_transition -clock_path 60 [all_clocks]
+set_max_transition 100 [current_design]
+set_max_transition -clock_path 50 [all_clocks]
