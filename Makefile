@@ -7,7 +7,8 @@ FILE_LIST ?= rtl/files.f
 RTL := $(shell grep -v '^ *\#' $(FILE_LIST))
 SDC := $(wildcard constraints/*.sdc)
 FLOW_SETTINGS := flow/config.tcl flow/kit.tcl
-SIGNOFF_CONFIG := signoff/spdm_top.toml
+SIGNOFF_NAME := spdm_top_1200mhz
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 PLACED_DEF := build/flow/6_place.def
 FINAL_DEF := build/flow/final.def
 FINAL_NETLIST := build/flow/final.v
@@ -25,7 +26,7 @@ VIEW_LAYOUT_DIR ?= build/flow
 VIEW_DATABASE ?= 11_final.odb
 VIEW_DIR ?= build/views
 VIEW_SIGNOFF_CONFIG ?= $(SIGNOFF_CONFIG)
-VIEW_SIGNOFF_DIR ?= build/signoff/spdm_top
+VIEW_SIGNOFF_DIR ?= build/signoff/$(SIGNOFF_NAME)
 VIEW_SYNTH_NETLIST ?= build/synth/spdm_top.v
 VIEW_SETTINGS := VIEW_LAYOUT_DIR VIEW_DATABASE VIEW_DIR VIEW_SIGNOFF_CONFIG VIEW_SIGNOFF_DIR VIEW_SYNTH_NETLIST
 export $(VIEW_SETTINGS)
@@ -214,7 +215,7 @@ final-scan: $(FINAL_DEF)
 	bash scripts/own_check.sh scan_shift bash tests/scan/run.sh $(FINAL_NETLIST)
 
 # the clock trees on the parasitics that sign-off extracted, from its run on this layout
-SIGNOFF_OUT ?= build/signoff/spdm_top
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 
 final-clock-slew: $(FINAL_DEF)
 	LAYOUT_DEF=$(FINAL_DEF) SIGNOFF_DIR=$(SIGNOFF_OUT) bash scripts/own_check.sh clock_slew $(OPENROAD) scripts/check_clock_slew.tcl

@@ -6,7 +6,7 @@ set modes {func constraints/spdm_top.sdc shift constraints/spdm_top_shift.sdc}
 
 # Sign-off's run on the layout: its own copy of the database and its extraction for each corner
 # (parasitics/SS.spef and so on), which adds the via resistance that the flow's SPEF leaves out.
-set signoff_dir build/signoff/spdm_top
+set signoff_dir build/signoff/spdm_top_1200mhz
 if {[info exists ::env(SIGNOFF_DIR)]} {
   set signoff_dir $::env(SIGNOFF_DIR)
 }

@@ -11,8 +11,8 @@ import tomllib
 # release 1.0's set unless the make targets of another layout set these
 LAYOUT = os.environ.get("VIEW_LAYOUT_DIR", "build/flow")
 SYNTH_NETLIST = os.environ.get("VIEW_SYNTH_NETLIST", "build/synth/spdm_top.v")
-SIGNOFF_CONFIG = os.environ.get("VIEW_SIGNOFF_CONFIG", "signoff/spdm_top.toml")
-SIGNOFF = os.environ.get("VIEW_SIGNOFF_DIR", "build/signoff/spdm_top")
+SIGNOFF_CONFIG = os.environ.get("VIEW_SIGNOFF_CONFIG", "signoff/spdm_top_1200mhz.toml")
+SIGNOFF = os.environ.get("VIEW_SIGNOFF_DIR", "build/signoff/spdm_top_1200mhz")
 VIEWS = os.environ.get("VIEW_DIR", "build/views")
 MANIFEST = f"{VIEWS}/manifest.json"
 # The views are written from these files, so each must be the one that sign-off read.

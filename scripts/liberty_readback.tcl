@@ -13,7 +13,7 @@ set layout_dir $result_dir
 if {[info exists ::env(VIEW_LAYOUT_DIR)]} {
   set layout_dir $::env(VIEW_LAYOUT_DIR)
 }
-set signoff_dir build/signoff/spdm_top
+set signoff_dir build/signoff/spdm_top_1200mhz
 if {[info exists ::env(VIEW_SIGNOFF_DIR)]} {
   set signoff_dir $::env(VIEW_SIGNOFF_DIR)
 }

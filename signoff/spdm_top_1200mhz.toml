@@ -1,5 +1,5 @@
-# Sign-off configuration of spdm_top release 3.0: the implementation's files, modes, macros and crossings
-include = "signoff/spdm_top.limits.toml"
+# Sign-off configuration of spdm_top release 4.0, the 1.2 GHz grade: files, modes, macros and crossings
+include = "signoff/spdm_top_1200mhz.limits.toml"
 design = "design.json"
 
 [files]
@@ -7,23 +7,24 @@ synth = "build/synth/spdm_top.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# Release 3.0 is laid out again, and the parent keeps release 2.1's floorplan. Release 2.1's own frozen
-# check found its pins, pin order and outline equal to release 2.0's, whose final DEF make release-2.0
-# builds from the release commit.
+# The grade is laid out again into the floorplan that the parent keeps for releases 2.1 and 3.0. Release
+# 3.0's own frozen check found its pins, pin order and outline equal to those of release 2.0, whose final
+# DEF make release-2.0 builds from the release commit.
 [frozen]
 start = "build/release_2_0/build/flow/final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "the parent places the block by release 2.1's pins, pin order and outline, which release 2.1's frozen check showed equal to release 2.0's"
+reason = "the parent places the block by release 3.0's pins, pin order and outline, which release 3.0's frozen check showed equal to release 2.0's"
 
-# Release 2.1 has 54,889 placed cells, 31.27 mW and 7,846.49 um2 of cells. Release 3.0 must come within
-# 5% of the specification's 50,000 cells, draw at most 30.5 mW and take no more cell area than 2.1.
+# Release 3.0 has 51,595 placed cells, 7,633.6 um2 of cells and 29.73 mW at 1.0 GHz. The grade keeps
+# within 5% of the specification's 50,000 cells and within release 2.1's cell area. Its power bound is
+# release 3.0's times 1.2 plus 2%, so that the energy of one cycle grows by 2% at most.
 [[goal]]
 figure = "placed_cells"
 max = 52500
 
 [[goal]]
 figure = "power_mw"
-max = 30.5
+max = 36.4
 
 [[goal]]
 figure = "cell_area_um2"
