@@ -36,8 +36,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "ring_clk",
@@ -76,18 +76,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=ladder",
-      "+test=modmul",
-      "+test=doe",
-      "+test=resets",
-      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=links",
-      "+test=transcript",
-      "+test=debug",
-      "+test=points",
-      "+test=scalars",
-      "+test=erasure"
+      "+test=workload +period_ns=0.832",
+      "+test=ladder +period_ns=0.832",
+      "+test=modmul +period_ns=0.832",
+      "+test=doe +period_ns=0.832",
+      "+test=resets +period_ns=0.832",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7 +period_ns=0.832",
+      "+test=links +period_ns=0.832",
+      "+test=transcript +period_ns=0.832",
+      "+test=debug +period_ns=0.832",
+      "+test=points +period_ns=0.832",
+      "+test=scalars +period_ns=0.832",
+      "+test=erasure +period_ns=0.832"
     ]
   },
   "spec": "doc/spec.rst",

@@ -110,8 +110,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# switching activity of the workload run
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=0.832"
 
 # release 1.0's erasure behaviour, which the erasure run must fail
 [[fault]]
