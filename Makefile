@@ -267,20 +267,20 @@ erasure: $(SECRETS)
 # the scan chains of the final netlist read after a core reset of the minimum length and after DEBUG_ENTER
 final-scan-dump: final-scan-dump-reset final-scan-dump-debug
 
+# one dump: own check $(1), after $(2) (reset or debug_enter), with the settings $(3) in front
+scan_dump = $(3) SCAN_DUMP_AFTER=$(2) SECRET_REGISTERS=$(SECRETS) bash scripts/own_check.sh $(1) \
+	bash tests/scan_dump/run.sh $(FINAL_NETLIST) rtl/files.f tb
+
 final-scan-dump-reset: $(FINAL_DEF) $(SECRETS)
-	SCAN_DUMP_AFTER=reset SECRET_REGISTERS=$(SECRETS) bash scripts/own_check.sh scan_dump_reset \
-	  bash tests/scan_dump/run.sh $(FINAL_NETLIST) rtl/files.f tb
+	$(call scan_dump,scan_dump_reset,reset)
 
 final-scan-dump-debug: $(FINAL_DEF) $(SECRETS)
-	SCAN_DUMP_AFTER=debug_enter SECRET_REGISTERS=$(SECRETS) bash scripts/own_check.sh scan_dump_debug \
-	  bash tests/scan_dump/run.sh $(FINAL_NETLIST) rtl/files.f tb
+	$(call scan_dump,scan_dump_debug,debug_enter)
 
 # the same at full length with the vault's key, for the release
 final-scan-dump-vault: $(FINAL_DEF) $(SECRETS)
-	SCAN_DUMP_VAULT=1 SCAN_DUMP_AFTER=reset SECRET_REGISTERS=$(SECRETS) bash scripts/own_check.sh \
-	  scan_dump_vault_reset bash tests/scan_dump/run.sh $(FINAL_NETLIST) rtl/files.f tb
-	SCAN_DUMP_VAULT=1 SCAN_DUMP_AFTER=debug_enter SECRET_REGISTERS=$(SECRETS) bash scripts/own_check.sh \
-	  scan_dump_vault_debug bash tests/scan_dump/run.sh $(FINAL_NETLIST) rtl/files.f tb
+	$(call scan_dump,scan_dump_vault_reset,reset,SCAN_DUMP_VAULT=1)
+	$(call scan_dump,scan_dump_vault_debug,debug_enter,SCAN_DUMP_VAULT=1)
 
 # the scan dump's search for a 64-bit run of a secret, on a planted dump that has one
 scan-dump-planted:
