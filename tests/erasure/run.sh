@@ -55,8 +55,9 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   exit 1
 }
 
+# The core clock runs at 832 ps, because the 1 ps grid would round the halves of 833 ps up to 834 ps.
 log=$out/erasure.log
-timeout 600 "$out/obj/Vspdm_tb" +test=erasure +period_ns=1.0 > "$log" 2>&1
+timeout 600 "$out/obj/Vspdm_tb" +test=erasure +period_ns=0.832 > "$log" 2>&1
 status=$?
 
 # one line per ending and register group; under a failed group, the registers that were not zero

@@ -30,8 +30,9 @@ run_one() {
   local name log last
   name=$(echo "$plusargs" | sed 's/+test=play +file=//; s/+test=//')
   log="$out/$name.log"
+  # The core clock runs at 832 ps, because the 1 ps grid would round the halves of 833 ps up to 834 ps.
   # shellcheck disable=SC2086
-  timeout 3600 build/tb/obj/Vspdm_tb $plusargs +watchdog=20000000 +response_cycles=8000000 +period_ns=1.0 > "$log" 2>&1 || true
+  timeout 3600 build/tb/obj/Vspdm_tb $plusargs +watchdog=20000000 +response_cycles=8000000 +period_ns=0.832 > "$log" 2>&1 || true
   last=$(grep -v '^- ' "$log" | tail -1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
     echo "pass $name"

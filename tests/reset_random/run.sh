@@ -53,8 +53,9 @@ run_bench() {
   local seed=$3
   shift 3
   local log=$out/$name.seed$seed.log
+  # The core clock runs at 832 ps, because the 1 ps grid would round the halves of 833 ps up to 834 ps.
   (cd "$root" && timeout 300 bash "$simulate" --random-start spdm_top "$seed" "$list" spdm_tb "$seed" \
-    "$@" "+seed=$seed" +period_ns=1.0) > "$log" 2>&1
+    "$@" "+seed=$seed" +period_ns=0.832) > "$log" 2>&1
   local status=$?
   if [ $status -eq 0 ] && [ "$(grep -v '^ *$' "$log" | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
     return 0

@@ -13,10 +13,11 @@ simulate=$(realpath -ms "${SIMULATE_SCRIPT:-$root/tools/simulate.sh}")
 python=${PYTHON:-python3}
 seed=${SCAN_DUMP_SEED:-1}
 out=$root/build/scan_dump/debug
-mode=(+watchdog=400000)
+# The core clock runs at 832 ps, because the 1 ps grid would round the halves of 833 ps up to 834 ps.
+mode=(+period_ns=0.832 +watchdog=400000)
 if [ "${SCAN_DUMP_VAULT:-0}" = 1 ]; then
   out=$root/build/scan_dump/vault
-  mode=(+scan_dump_vault +watchdog=20000000 +response_cycles=8000000)
+  mode=(+period_ns=0.832 +scan_dump_vault +watchdog=20000000 +response_cycles=8000000)
 fi
 after=${SCAN_DUMP_AFTER:-}
 check_options=()
@@ -122,7 +123,7 @@ reference=$out/reference_bits.txt
 log=$out/scan_dump_reference.log
 rm -f "$reference"
 (cd "$out" && timeout 600 bash "$simulate" --gates --zero-start "$files" spdm_tb "$seed" +test=scan_dump \
-  +scan_dump_reference +scan_shifts=$shifts) > "$log" 2>&1
+  +scan_dump_reference +period_ns=0.832 +scan_shifts=$shifts) > "$log" 2>&1
 status=$?
 sed -n 's/^SCAN_DUMP bits //p' "$log" > "$reference"
 last=$(grep -v '^- ' "$log" | tail -1)

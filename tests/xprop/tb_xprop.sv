@@ -7,7 +7,8 @@ module tb_xprop;
   localparam int CORE_RESET_CYCLES = 9;
   localparam int RING_RESET_CYCLES = 3;
 
-  localparam real CORE_HALF_NS = 0.5;
+  // The core clock runs at 832 ps, because the 1 ps grid would round the halves of 833 ps up to 834 ps.
+  localparam real CORE_HALF_NS = 0.416;
   localparam real RING_HALF_NS = 2.0;
   localparam int IDLE_CYCLES = 100;
   localparam int WAIT_LIMIT = 400;
