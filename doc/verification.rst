@@ -170,6 +170,95 @@ memory. In release 1.0's bench check all twelve together simulated for 6.2 s
 in Verilator, and the longest, ``modmul``, took about 46,000 cycles (``doe``
 39,000).
 
+Bench runs at the grade clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the 1.2 GHz grade every run of ``design.json`` carries
+``+period_ns=0.832``. The bench draws each half period on its 1 ps grid, and
+833 ps would give halves of 417 ps and a clock below 1.2 GHz. Sign-off adds the
+configuration's 0.833 ns after the run's own plusargs, the bench takes the
+first value it finds, and sign-off accepts 832 ps as within 1% of the stated
+period. The project's own runs of the bench (erasure, random-start resets,
+scan dumps, long runs) and the four-state reset check use the same clock.
+
+The watchdog keeps release 3.0's 50 µs. It is a bound on a hang, and the
+bench's default of 50,000 core cycles was 50 µs at 1.0 ns. At 832 ps the runs
+that use the default therefore get ``+watchdog=60097``, which is 50,000 x 1.0 /
+0.832 rounded up. At the default 50,000 cycles ``modmul`` fails, because it
+now takes 51,952. The ``resets`` and ``erasure`` runs keep their own limits of
+100,000 and 400,000 cycles. The bench drops those when ``+watchdog`` is given,
+and with 60,097 both runs fail, so they run without it.
+
+Every figure that the bench prints is the same at 832 ps as at 1.0 ns: the
+multiplication interval of 166 cycles for p and n, the ladder step of 2,847,
+step 383 of key generation at 10,954, the scalar multiplication at 1,162,941
+and KEY_EXCHANGE at 3,567,009 cycles. The runs themselves grow, because each
+one loads or reads the block through the 250 MHz ring, and a ring transfer
+spans 20% more core cycles at the faster clock. The lengths below are the
+smallest ``+watchdog`` under which each run still passes, less one, from the
+RTL bench built by ``tb/run.sh``. All twelve runs pass sign-off's bench check
+of the grade's configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles at 1.0 ns
+     - cycles at 832 ps
+     - limit at 832 ps
+   * - ``workload``
+     - 43,332
+     - 45,371
+     - 60,097
+   * - ``ladder``
+     - 42,424
+     - 45,770
+     - 60,097
+   * - ``modmul``
+     - 46,932
+     - 51,952
+     - 60,097
+   * - ``doe``
+     - 40,068
+     - 42,809
+     - 60,097
+   * - ``resets``
+     - 60,883
+     - 66,144
+     - 100,000
+   * - ``reset_min``
+     - 40,284
+     - 48,005
+     - 60,097
+   * - ``links``
+     - 36,197
+     - 37,801
+     - 60,097
+   * - ``transcript``
+     - 44,903
+     - 49,137
+     - 60,097
+   * - ``debug``
+     - 46,243
+     - 49,065
+     - 60,097
+   * - ``points``
+     - 46,489
+     - 47,403
+     - 60,097
+   * - ``scalars``
+     - 33,571
+     - 34,513
+     - 60,097
+   * - ``erasure``
+     - 178,653
+     - 181,617
+     - 400,000
+
+Note that ``reset_min``, ``transcript`` and ``debug`` also come within 4% of
+the old default at 832 ps, so a smaller bound would fail them at the next
+small change of the ring's timing.
+
 Release 2.1's bench
 ~~~~~~~~~~~~~~~~~~~
 
