@@ -246,8 +246,8 @@ the slew at every pin at SS, TT and FF in both modes, each in a session of
 its own. It judges the parasitics that sign-off extracted, because the
 flow's own SPEF leaves out the via resistance that sign-off's extraction
 adds. The check therefore runs after sign-off and takes the sign-off output
-folder (``SIGNOFF_OUT``, by default ``build/signoff/spdm_top``), from which it
-reads the layout database and one SPEF for each corner
+folder (``SIGNOFF_OUT``, by default ``build/signoff/spdm_top_1200mhz``), from
+which it reads the layout database and one SPEF for each corner
 (``parasitics/SS.spef`` and so on). That run must have read the final DEF
 that ``make`` built, as its ``report.json`` shows by the file's SHA-256. A
 pin over the limit, a pin without a slew, a network net without

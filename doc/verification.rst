@@ -404,9 +404,9 @@ unit, with the proof's assumptions about the neighbouring units held by
 checks in the RTL. For the last two, a check in the RTL shows that the case
 the mutant changes never occurs in any bench run, which is weaker than a
 proof. The draw and the RTL's logic were left unchanged. Release 1.0's
-mutant check (``signoff run signoff/spdm_top.toml --only mutants``, default
-seed, the same 50 mutants) then caught 26 of 30, and 19 of 20 in control
-logic, against 26 and 18 before.
+mutant check (sign-off's ``--only mutants`` on release 1.0's configuration,
+default seed, the same 50 mutants) then caught 26 of 30, and 19 of 20 in
+control logic, against 26 and 18 before.
 
 .. list-table::
    :header-rows: 1
@@ -493,10 +493,12 @@ it abandoned, and the second arrives before that answer has left. A transfer
 stays open until its answer is sent, abandoned or not, so the second must be
 answered busy. The mutant closes the transfer when it abandons the first
 read, and the second read is never answered, which fails the run. The bench
-and mutant checks on the RTL of ``rtl/`` (``signoff run
-signoff/spdm_top.toml --only bench,mutants``, default seed) caught 26 of 30
-over all and 19 of 20 in control logic. The one control survivor left is 97
-of this draw, release 1.0's 98, settled by the check in the RTL as above.
+and mutant checks on the RTL of ``rtl/`` caught 26 of 30 over all and 19 of
+20 in control logic, with release 3.0's configuration and again with the
+grade's runs at 832 ps (``signoff run signoff/spdm_top_1200mhz.toml --only
+lock,design,bench,coverage,mutants``, default seed), with the same five
+survivors. The one control survivor left is 97 of this draw, release 1.0's
+98, settled by the check in the RTL as above.
 
 The proofs assume things that only the checks in the RTL hold, and those
 are checked in the bench's traffic, not proved. Where a mutant's effect
