@@ -6,7 +6,8 @@ memory controller. It takes SPDM requests from the DOE mailbox, builds the
 responses, keeps the transcript that the signatures cover, and signs with a
 P-384 point-multiply datapath. It is hardened as one flat block,
 ``spdm_top``, on ASAP7 at 1.0 GHz, with about 50,000 placed cells and nine
-SRAM macros.
+SRAM macros. Release 4.0 is a 1.2 GHz grade of the same block (section
+"Speed grade at 1.2 GHz").
 
 This specification describes the RTL of release 2.1. It is the RTL in
 ``rtl/`` with ``eco/rtl.patch`` applied, which makes a core reset and
@@ -323,6 +324,85 @@ on the macros' views is an estimate.
 Port budgets count from the mean clock arrival at the port registers:
 350 ps on the DOE ports, whose neighbour abuts the notch, 550 ps on the
 SHA, key-vault and DRBG links, which cross the die, and 1.8 ns on the ring.
+
+Speed grade at 1.2 GHz
+----------------------
+
+Release 4.0 is a 1.2 GHz grade of the same block. It runs the RTL, pins and
+outline of release 3.0 with the core clock at 0.833 ns, and only the limits
+that follow from the core period change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - functional mode
+     - shift mode
+   * - ``clk``
+     - ``clk``
+     - 0.833 ns (1.2 GHz)
+     - 10 ns
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 4.0 ns, asynchronous to ``clk``
+     - 10 ns
+
+The core domain works the same cycle for cycle, so every cycle count of the
+microprogram chapter holds. Only a transfer across the ring's crossing takes
+more core cycles, because ``ring_clk`` stays at 250 MHz. The throughput
+goals stay in core cycles: an issue every 170 cycles at two elements, a
+scalar multiplication within 1.5 M cycles and a KEY_EXCHANGE within 5 M
+cycles. At 1.2 GHz the last is 4.17 ms, and the workload run's 3,567,009
+cycles take 2.97 ms. The
+outline (207.468 x 129.600 µm), the pins and their order stay those of
+release 3.0, because the parent places the grade in the same floorplan.
+The uncertainties, corners, on-chip variation, macro derates, threshold mix,
+routing layers and the 3% drop limit are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - 1.0 GHz
+     - 1.2 GHz grade
+   * - core period
+     - 1.0 ns
+     - 0.833 ns
+   * - reset wires and clock crossings, without clock latency
+     - 1.0 ns
+     - 0.833 ns
+   * - data slew, 12% of the core period
+     - 120 ps
+     - 100 ps
+   * - clock-path slew, 6% of the core period
+     - 60 ps
+     - 50 ps
+   * - SRAM power for the drop analysis, each
+     - 1.5 mW
+     - 1.8 mW
+   * - DOE port budget, and what it leaves inside the block
+     - 350 ps, 650 ps
+     - 350 ps, 483 ps
+   * - SHA, key-vault and DRBG budget, and what it leaves
+     - 550 ps, 450 ps
+     - 550 ps, 283 ps
+   * - ring port budget, and what it leaves
+     - 1.8 ns, 2.2 ns
+     - 1.8 ns, 2.2 ns
+
+The port budgets stay in absolute time, because the wires and logic outside
+the block do not get faster with our clock. The links across the die lose
+the most, 167 ps of the 450 ps that the block had inside. The SRAM power is
+the 1.0 GHz estimate times 1.2, since a macro's energy per access does not
+change with the clock.
+
+The minimum reset lengths of the ring chapter stay in cycles. At 0.833 ns
+the core reset's eight cycles at the node last 6.66 ns, less than two
+``ring_clk`` periods, but they still hold one ``ring_clk`` edge at least
+1.33 ns clear of either end, which is a clean sample for the ring side's
+synchronizer. The ring reset's one ``ring_clk`` cycle now spans about five
+``clk`` cycles.
 
 .. include:: multiplier.rst
 
