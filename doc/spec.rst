@@ -354,11 +354,10 @@ more core cycles, because ``ring_clk`` stays at 250 MHz. The throughput
 goals stay in core cycles: an issue every 170 cycles at two elements, a
 scalar multiplication within 1.5 M cycles and a KEY_EXCHANGE within 5 M
 cycles. At 1.2 GHz the last is 4.17 ms, and the workload run's 3,567,009
-cycles take 2.97 ms. The
-outline (207.468 x 129.600 µm), the pins and their order stay those of
-release 3.0, because the parent places the grade in the same floorplan.
-The uncertainties, corners, on-chip variation, macro derates, threshold mix,
-routing layers and the 3% drop limit are unchanged.
+cycles take 2.97 ms. The outline (207.468 x 129.600 µm), the pins and their
+order stay those of release 3.0, because the parent places the grade in the
+same floorplan. The uncertainties, corners, on-chip variation, macro
+derates, threshold mix, routing layers and the 3% drop limit are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -392,10 +391,10 @@ routing layers and the 3% drop limit are unchanged.
      - 1.8 ns, 2.2 ns
 
 The port budgets stay in absolute time, because the wires and logic outside
-the block do not get faster with our clock. The links across the die lose
-the most, 167 ps of the 450 ps that the block had inside. The SRAM power is
-the 1.0 GHz estimate times 1.2, since a macro's energy per access does not
-change with the clock.
+the block do not get faster with our clock. Every core port therefore loses
+167 ps inside the block, which for the links across the die is more than a
+third of the 450 ps they had. The SRAM power is the 1.0 GHz estimate times
+1.2, since a macro's energy per access does not change with the clock.
 
 The minimum reset lengths of the ring chapter stay in cycles. At 0.833 ns
 the core reset's eight cycles at the node last 6.66 ns, less than two
