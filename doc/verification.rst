@@ -185,19 +185,22 @@ The watchdog keeps release 3.0's 50 µs. It is a bound on a hang, and the
 bench's default of 50,000 core cycles was 50 µs at 1.0 ns. At 832 ps the runs
 that use the default therefore get ``+watchdog=60097``, which is 50,000 x 1.0 /
 0.832 rounded up. At the default 50,000 cycles ``modmul`` fails, because it
-now takes 51,952. The ``resets`` and ``erasure`` runs keep their own limits of
-100,000 and 400,000 cycles. The bench drops those when ``+watchdog`` is given,
-and with 60,097 both runs fail, so they run without it.
+now takes 51,952. The random-start ``reset_min`` runs get the same bound. The
+``resets`` and ``erasure`` runs keep their own limits of 100,000 and 400,000
+cycles, which they still meet with a third and over half to spare. The bench
+drops those limits when ``+watchdog`` is given, and with 60,097 both runs
+fail, so they run without it.
 
-Every figure that the bench prints is the same at 832 ps as at 1.0 ns: the
-multiplication interval of 166 cycles for p and n, the ladder step of 2,847,
-step 383 of key generation at 10,954, the scalar multiplication at 1,162,941
-and KEY_EXCHANGE at 3,567,009 cycles. The runs themselves grow, because each
-one loads or reads the block through the 250 MHz ring, and a ring transfer
-spans 20% more core cycles at the faster clock. The lengths below are the
-smallest ``+watchdog`` under which each run still passes, less one, from the
-RTL bench built by ``tb/run.sh``. All twelve runs pass sign-off's bench check
-of the grade's configuration.
+Every figure that the bench prints, the erasure check's included, is the
+same at 832 ps as at 1.0 ns. Among them are the multiplication interval of
+166 cycles for p and n, the ladder step of 2,847, step 383 of key generation
+at 10,954, the scalar multiplication at 1,162,941 and KEY_EXCHANGE at
+3,567,009 cycles. The runs themselves grow, because each one loads or reads
+the block through the 250 MHz ring, and a ring transfer spans 20% more core
+cycles at the faster clock. The lengths below are the smallest
+``+watchdog`` under which each run still passes, less one, from the RTL
+bench built by ``tb/run.sh``. All twelve runs pass sign-off's bench check of
+the grade's configuration.
 
 .. list-table::
    :header-rows: 1
@@ -256,8 +259,8 @@ of the grade's configuration.
      - 400,000
 
 Note that ``reset_min``, ``transcript`` and ``debug`` also come within 4% of
-the old default at 832 ps, so a smaller bound would fail them at the next
-small change of the ring's timing.
+the old default at 832 ps, so the default would leave them little room even
+where it still passes.
 
 Release 2.1's bench
 ~~~~~~~~~~~~~~~~~~~
