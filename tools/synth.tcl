@@ -45,13 +45,15 @@ foreach line [split [string trim [read [open $file_list]]] "\n"] {
 read_rtl -top spdm_top {*}$sources
 read_sdc -read_dir /opt/signoff constraints/spdm_top.sdc
 
-# The assembler's register enables become clock gates where 8 or more bits share one, up to 64
-# behind a gate, with the tree that layout builds behind a gate counted free. Its registers load
-# seldom on the workload, yet drew 1.6 mW there, nearly all of it at their clock pins. Gates on every
-# unit's registers would save 6.3 mW, but the netlist would then fill only 51.6% of the frozen L
-# at the start, where the specification asks for 54%; the assembler alone leaves 53.7%. Layout
-# ties each inferred gate's test enable to the scan enable, as the RTL's own gates have it.
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 64 -free_trees u_asm
+# The register enables of the assembler and of the transcript store become clock gates where 8 or
+# more bits share one, up to 64 behind a gate, with the tree that layout builds behind a gate counted
+# free. Their registers load seldom on the workload, yet drew most of their power at their clock pins.
+# Gating the transcript store also takes the enable multiplexers off its message slice and digest
+# registers, whose paths were among the worst at 833 ps. Gates on every unit's registers would leave
+# the netlist filling only 51.6% of the frozen L at the start, where the specification asks for 54%;
+# these two units leave 53.2%. Layout ties each inferred gate's test enable to the scan enable, as the
+# RTL's own gates have it.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 64 -free_trees u_asm u_transcript
 
 synthesize -stages $out/stages -removed $out/removed.txt
 report_results
