@@ -38,8 +38,9 @@ proc kit_liberty_files {tag} {
   return $files
 }
 
-# Layout repairs add LVT cells only, so that the SLVT share stays where synthesis left it. As in
-# synthesis, no quarter-size cells, no flop without a scan twin and no latch.
+# Layout repairs add LVT cells, but for the ECO's setup repair, so that the SLVT share stays near
+# where synthesis left it. As in synthesis, no quarter-size cells, no flop without a scan twin and
+# no latch.
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL}
 
 # inputs and results
@@ -125,10 +126,11 @@ set slew_margin 10
 set eco_slew_margin 5
 
 # multiplier stages after the tree
-# The stages' worst setup slacks must lie within 80 ps of each other, and with the slew limits the
-# fastest stage has about 405 ps at SS. Timed with 320 ps of setup uncertainty in place of the clock's
-# 30, and with the 40 ps setup margin, every stage register is repaired to 330 ps.
-set multiplier_stage_uncertainty 320
+# The stages' worst setup slacks must lie within 80 ps of each other, and at the 833 ps period the
+# fastest stage has about 240 ps at SS. Timed with 180 ps of setup uncertainty in place of the clock's
+# 30, and with the 40 ps setup margin, every stage register is repaired to 190 ps. The 1.0 GHz figure
+# of 320 ps would ask 330 ps of every stage and cost about 2,200 cells.
+set multiplier_stage_uncertainty 180
 
 # timing repair after the tree, routing and the ECO
 # Hold keeps 10 ps in hand before routing, on estimated wires, and again in the ECO on extracted
@@ -139,3 +141,7 @@ set multiplier_stage_uncertainty 320
 set setup_margin 40
 set hold_margin 10
 set eco_hold_margin 10
+
+# Hold repair may spend setup slack down to 15 ps. With the setup margin, it left the key input's
+# skid registers, whose clock comes late at FF, at +8 ps of hold.
+set hold_setup_margin 15

@@ -22,7 +22,16 @@ source flow/timing_report.tcl
 file delete $report_dir/congestion_eco.rpt
 global_route -start_incremental
 repair_slews $eco_slew_margin
+
+# Setup repair may also take SLVT cells here, for the few paths that LVT cells no longer close on
+# routed wires. Earlier stages keep to LVT, since with SLVT the repair after the tree swapped 8,400
+# cells and added 4,700 buffers toward its margin.
+unset_dont_use $layout_dont_use
+set_dont_use [lsearch -all -inline -not -exact $layout_dont_use *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $layout_dont_use
+
 repair_hold $eco_hold_margin $eco_slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt

@@ -54,12 +54,12 @@ proc repair_slews {margin} {
 
 # Hold repair may also take the kit's delay cells, which give more delay for their area than a
 # buffer. Every other repair is barred from them, so that none lands on a late path. Hold repair
-# keeps the stage's setup margin, which it would otherwise spend down to zero, and slews are
+# keeps a setup margin of its own, which it would otherwise spend down to zero, and slews are
 # repaired again behind it, since a delay cell on a long wire is slow to switch.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 proc repair_hold {margin slew_margin} {
   unset_dont_use $::hold_delay_cells
-  repair_timing -hold -hold_margin $margin -setup_margin $::setup_margin
+  repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin
   set_dont_use $::hold_delay_cells
   repair_slews $slew_margin
 }
