@@ -1,7 +1,7 @@
 # Worst path of each class on the final layout with sign-off's parasitics, one corner and mode a session
 
 source flow/config.tcl
-set macro_names $macro_cells
+source scripts/timing_views.tcl
 
 # corner, mode and sign-off run; LAYOUT_DEF and CONSTRAINTS (a folder) name another layout and its SDC
 foreach name {CORNER MODE SIGNOFF_RUN} {
@@ -35,37 +35,10 @@ foreach file [list $layout_def $spef] {
   }
 }
 
-# views of the corner
-# Sign-off times the clock gates with the conditions on their enable arcs taken out, which the
-# sequential libraries of its run folder hold; those are read where they exist.
-foreach lef [kit_lef_files] {
-  read_lef $lef
-}
-foreach lib [kit_liberty_files $corner] {
-  if {[file readable $run/liberty$lib]} {
-    set lib $run/liberty$lib
-  }
-  read_liberty $lib
-}
-foreach macro $macro_cells {
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
-}
+# views and constraints of the corner
+read_corner_views $corner $run
 read_def $layout_def
-
-# constraints, as sign-off reads them
-# The SDC asks for clock arrivals, so the parasitics are read before it and again after, when the
-# port loads are known.
-set ::env(SIGNOFF_CORNER) $corner
-set ::env(SIGNOFF_ROLE) [dict get $roles $corner]
-set ::env(SIGNOFF_MODE) $mode
-set ::clock_tree_built 1
-read_spef $spef
-source [dict get $sdc_files $mode]
-set_propagated_clock [all_clocks]
-set_operating_conditions -analysis_type on_chip_variation
-set sta_recovery_removal_checks_enabled 1
-set sta_gated_clock_checks_enabled 1
-read_spef $spef
+constrain_as_signoff $corner $mode [dict get $sdc_files $mode] [list read_spef $spef] 1
 
 proc pin_name {pin} {
   if {$pin eq "" || $pin eq "NULL"} {
@@ -114,11 +87,9 @@ set multiplier [registers u_pmul.u_mul.*]
 set stages {}
 set quotient {}
 foreach cell $multiplier {
-  set name [get_full_name $cell]
-  if {[regexp {\.st[1-6]_[^.]*$} $name]} {
-    lappend stages $cell
-  } elseif {[regexp {\.stq[12]_[^.]*$} $name]} {
-    lappend quotient $cell
+  switch [multiplier_register [get_full_name $cell]] {
+    stage { lappend stages $cell }
+    quotient { lappend quotient $cell }
   }
 }
 set macros {}
