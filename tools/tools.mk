@@ -35,3 +35,7 @@ TOOL_COMMANDS := gatesyn laypnr eqcheck poppy
 
 # a session of the layout tool on one of the project's report scripts, which reads a stage database
 layout_session = laypnr --no-guess -exit $(1)
+
+# a session of the layout tool on one of the project's timing reports, which ends on the report's own
+# verdict and on the checks of hooks/report_checks.tcl
+timing_session = REPORT_CHECKS=tools/hooks/report_checks.tcl laypnr --no-guess -exit $(1)
