@@ -38,7 +38,8 @@ SIGNOFF_FLAGS ?=
 .PHONY: synth floorplan place layout views ci lock function signoff-early check-floorplan check-multiplier \
 	check-slvt checks xprop formal reset-random equivalence signoff signoff-run final-floorplan final-multiplier \
 	final-slvt final-xprop final-scan final-clock-slew final-spares final-scan-dump final-scan-dump-reset \
-	final-scan-dump-debug final-scan-dump-vault scan-dump-planted spare-plan cell-counts cell-account layout-picture test-long \
+	final-scan-dump-debug final-scan-dump-vault scan-dump-planted spare-plan cell-counts cell-account path-table \
+	path-table-synth layout-picture test-long \
 	model clean check-abstract check-gds-notch gds-repeat handoff compare-views secret-list erasure unit-pmul \
 	release-2.0 views-2.0 release tool-commands
 
@@ -245,6 +246,23 @@ cell-account: $(FINAL_DEF)
 	  || { tail -5 $(ACCOUNT_DIR)/power_split.log; exit 1; }
 	cat $(ACCOUNT_DIR)/account.txt $(ACCOUNT_DIR)/register_clock_pins.txt
 
+# Failing setup endpoints by class at SS in the functional mode, on the final layout with its own
+# extraction. LAYOUT_DEF, SPEF, LIBERTY_DIR (a sign-off run folder) and CONSTRAINTS time another
+# layout as it stands, and path-table-synth times the synthesized netlist with ideal clocks and no wires.
+PATH_TABLE ?= build/path_table.rst
+PATH_TABLE_SYNTH ?= build/path_table_synth.rst
+
+path-table: $(if $(LAYOUT_DEF),,$(FINAL_DEF))
+	env -u NETLIST OUT=$(PATH_TABLE) $(call timing_session,scripts/path_table.tcl) > $(PATH_TABLE:.rst=.log) 2>&1 \
+	  || { grep FAIL $(PATH_TABLE:.rst=.log) || tail -5 $(PATH_TABLE:.rst=.log); exit 1; }
+	sed -n '/^Setup endpoints/,/^path table written/p' $(PATH_TABLE:.rst=.log)
+
+path-table-synth: build/synth/spdm_top.v
+	env -u LAYOUT_DEF -u SPEF NETLIST=build/synth/spdm_top.v OUT=$(PATH_TABLE_SYNTH) \
+	  $(call timing_session,scripts/path_table.tcl) > $(PATH_TABLE_SYNTH:.rst=.log) 2>&1 \
+	  || { grep FAIL $(PATH_TABLE_SYNTH:.rst=.log) || tail -5 $(PATH_TABLE_SYNTH:.rst=.log); exit 1; }
+	sed -n '/^Setup endpoints/,/^path table written/p' $(PATH_TABLE_SYNTH:.rst=.log)
+
 layout-picture: $(FINAL_DEF)
 	python3 scripts/layout_picture.py $(FINAL_DEF) doc/layout.png --mark 'spare_*' --mark-label 'spare cells'
 
@@ -387,4 +405,4 @@ model:
 
 clean:
 	rm -rf build/synth build/flow build/equivalence build/signoff build/views build/formal build/reset_random build/secret_registers.* \
-	  build/scan_dump build/ci
+	  build/scan_dump build/ci build/path_table*

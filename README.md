@@ -213,6 +213,8 @@ Other targets:
 | `make release-2.0`, `make views-2.0` | release 2.0's final layout and its views, built from a30e585 in a worktree at `build/release_2_0` |
 | `make views` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC in `build/views/`, with the abstract checked |
 | `make layout-picture` | `doc/layout.png` from the final layout, with the spare cells marked |
+| `make path-table` | setup endpoints by class at SS in the functional mode on the final layout and its own extraction, into `build/path_table.rst`; `LAYOUT_DEF`, `SPEF`, `LIBERTY_DIR` (a sign-off run folder) and `CONSTRAINTS` time another layout as it stands |
+| `make path-table-synth` | the same table for the synthesized netlist, with ideal clocks and no wires |
 | `make test-long` | a full KEY_EXCHANGE and a signed MEASUREMENTS end to end against the model |
 
 The project needs these, all installed on the machine:
