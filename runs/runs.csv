@@ -35,3 +35,5 @@ element_count,synthesis at 3 multiplier elements,n/a,n/a,n/a,n/a,n/a,n/a,element
 018_trial_e6,clock gates on the assembler alone; sign-off slack electrical clocks (+86.4 ps; +11.7 ps) and power (29.73 mW),+73.9,0,+12.4,n/a,n/a,7633.6,018_area_power_account.rst
 018_trial_e7,e6 with the mailbox gated too; final DEF,+87.1,0,+8.6,n/a,n/a,n/a,018_area_power_account.rst
 019_release_3_0,release 3.0 from a clean clone of 56f575e (make signoff with --record: SIGNOFF PASS and 13 of 13 own steps; make release: SIGNOFF PASS with --release),+86.4,0,+11.7,0,0,7633.6,019_release_3_0.rst
+020_release_3_0_at_833,release 3.0's final layout (56f575e) under the head's 833 ps SDC; sign-off's slack check alone (854 failing endpoints),-80.6,-22005,+11.7,n/a,n/a,7633.6,020_release_4_0_paths.rst
+020_synthesis_at_833,synthesis of 7d6b0bd at 833 ps; ideal clocks and no wires (72 failing endpoints; all port inputs),-77.0,-737,n/a,n/a,n/a,10498.3,020_release_4_0_paths.rst
