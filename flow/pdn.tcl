@@ -19,7 +19,9 @@ foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M8 $mesh_m8 M9 $mesh_m9] {
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
 
-# The mesh is reached from the M5 straps, which cross the M8 straps. M6 runs the same way as M8,
+# The mesh is reached from the M5 straps, which cross the M8 straps. A stack is left out where an M6
+# strap of either net lies under the M8 strap, so the M6 straps keep out of the mesh rows (see the
+# settings). M6 runs the same way as M8,
 # and a connection between them fills every overlap with a via array and a long M7 pad, which
 # break the kit's V6 spacing and M7 width rules. Via pitches above M5 follow the cut spacing rules.
 # The stack from M5 to M8 leaves an M6 pad as tall as its via array, and M6 may be at most
