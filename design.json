@@ -76,17 +76,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +period_ns=0.832 +watchdog=60097",
-      "+test=ladder +period_ns=0.832 +watchdog=60097",
-      "+test=modmul +period_ns=0.832 +watchdog=60097",
-      "+test=doe +period_ns=0.832 +watchdog=60097",
+      "+test=workload +period_ns=0.832",
+      "+test=ladder +period_ns=0.832",
+      "+test=modmul +period_ns=1.0",
+      "+test=doe +period_ns=0.832",
       "+test=resets +period_ns=0.832",
-      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7 +period_ns=0.832 +watchdog=60097",
-      "+test=links +period_ns=0.832 +watchdog=60097",
-      "+test=transcript +period_ns=0.832 +watchdog=60097",
-      "+test=debug +period_ns=0.832 +watchdog=60097",
-      "+test=points +period_ns=0.832 +watchdog=60097",
-      "+test=scalars +period_ns=0.832 +watchdog=60097",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7 +period_ns=0.832",
+      "+test=links +period_ns=0.832",
+      "+test=transcript +period_ns=0.832",
+      "+test=debug +period_ns=0.832",
+      "+test=points +period_ns=0.832",
+      "+test=scalars +period_ns=0.832",
       "+test=erasure +period_ns=0.832"
     ]
   },

@@ -112,7 +112,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # switching activity of the workload run
 [power]
-workload = "test=workload,period_ns=0.832,watchdog=60097"
+workload = "test=workload,period_ns=0.832"
 
 # release 1.0's erasure behaviour, which the erasure run must fail
 [[fault]]

@@ -16,9 +16,8 @@ fi
 
 # each reset alone in traffic, both at their minimum length from the start state and in each
 # phase of a ring transfer, and each alone at its minimum at power-on with the other held longer.
-# The reset_min runs keep release 3.0's hang bound of 50 us, which is 60,097 cycles at 832 ps.
-runs=("+test=resets" "+test=reset_min +watchdog=60097" "+test=reset_min +power_on=core +watchdog=60097"
-  "+test=reset_min +power_on=ring +watchdog=60097")
+runs=("+test=resets" "+test=reset_min" "+test=reset_min +power_on=core"
+  "+test=reset_min +power_on=ring")
 
 mkdir -p "$out"
 source "$root/tests/tally.sh" || exit 1
