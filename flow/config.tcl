@@ -72,9 +72,10 @@ set vertical_pin_layer M3
 set rail_width 0.018
 set strap_m5 {width 0.120 spacing 0.072 pitch 2.160 offset 1.500}
 # The M5 straps reach the mesh by via stacks that need an M8 strap with no M6 strap under it, so
-# each M6 pair lies in the 1.2 um gap between the two M8 straps of a mesh pair, and the M6 pitch
-# divides the mesh pitch. At 4.32 um only three or four of the seven M8 rows of a net were fed.
-set strap_m6 {width 0.288 spacing 0.096 pitch 5.000 offset 5.208}
+# the M6 pitch divides the mesh pitch and the grid stage centres an M6 pair in the 1.2 um gap between
+# the two M8 straps of each mesh pair. At 4.32 um only three or four of the seven M8 rows of a net
+# were fed.
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.000}
 set mesh_m8 {width 1.600 spacing 1.200 pitch 20.000 offset 4.000}
 set mesh_m9 {width 1.600 spacing 1.200 pitch 20.000 offset 4.000}
 set supply_pin_layer M9

@@ -11,6 +11,17 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# M6 pairs in the gaps of the mesh pairs
+set mesh_pitch [dict get $mesh_m8 pitch]
+set m6_pitch [dict get $strap_m6 pitch]
+if {abs($mesh_pitch / $m6_pitch - round($mesh_pitch / $m6_pitch)) > 1e-6} {
+  error "pdn: the M6 pitch $m6_pitch um does not divide the mesh pitch $mesh_pitch um"
+}
+set m6_offset [expr {[dict get $mesh_m8 offset] + ([dict get $mesh_m8 width] + [dict get $mesh_m8 spacing] \
+  - [dict get $strap_m6 width] - [dict get $strap_m6 spacing]) / 2}]
+dict set strap_m6 offset [expr {round($m6_offset * 1000) / 1000.0}]
+puts "pdn: M6 straps from [dict get $strap_m6 offset] um at a [dict get $strap_m6 pitch] um pitch"
+
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer -starts_with GROUND
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -20,8 +31,8 @@ foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M8 $mesh_m8 M9 $mesh_m9] {
 }
 
 # The mesh is reached from the M5 straps, which cross the M8 straps. A stack is left out where an M6
-# strap of either net lies under the M8 strap, so the M6 straps keep out of the mesh rows (see the
-# settings). M6 runs the same way as M8,
+# strap of either net lies under the M8 strap, so the M6 straps keep out of the mesh rows, as set
+# above. M6 runs the same way as M8,
 # and a connection between them fills every overlap with a via array and a long M7 pad, which
 # break the kit's V6 spacing and M7 width rules. Via pitches above M5 follow the cut spacing rules.
 # The stack from M5 to M8 leaves an M6 pad as tall as its via array, and M6 may be at most
