@@ -230,6 +230,9 @@ The project needs these, all installed on the machine:
 - the `signoff` command, which is the project's sign-off (only its SIGNOFF PASS counts as
   signed off)
 
+The drop maps of the implementation chapter (`scripts/drop_map.py`) also need matplotlib, numpy
+and pandas. No target or CI step runs that script, and matplotlib is not installed on the machine.
+
 `.ci/run` looks for each command that `make ci` calls before it starts. The clock-slew check
 (`scripts/check_clock_slew.tcl`) is the project's own, because the SDC limits clock-path slew
 and the sign-off command times clock-tree pins against the data limit only.
