@@ -4,8 +4,9 @@ Himachal-SPDM integration
 ``spdm_top`` goes into the controller as one hard block on ASAP7. Its box is
 207.468 by 129.600 µm, and its upper-right quarter, the notch, is left to the
 controller's config-space block, so the block itself is an L. It has two
-clocks (``clk`` at 1.0 GHz and ``ring_clk`` at 250 MHz), two asynchronous
-resets, eight scan chains, and its supply pins are M9 straps.
+clocks (``clk`` at 1.2 GHz from release 4.0, at 1.0 GHz before, and
+``ring_clk`` at 250 MHz), two asynchronous resets, eight scan chains, and
+its supply pins are M9 straps.
 
 ``make views`` writes the hand-off views from the signed-off layout into
 ``build/views``: the GDS, an abstract (LEF), the netlist, a Liberty view and
@@ -22,7 +23,9 @@ are in section Changes from release 1.1, and the other sections' figures
 are release 1.0's or 1.1's where they name no later run. Release 2.1 changes
 release 2.0's layout in metal alone and keeps its pins and outline (section
 Changes from release 2.0). Release 3.0 is a new layout of release 2.1's RTL
-on the same pins and outline (section Changes from release 2.1).
+on the same pins and outline (section Changes from release 2.1), and
+release 4.0 is its 1.2 GHz grade, again on the same pins and outline
+(section Changes from release 3.0).
 
 Outline and notch
 -----------------
@@ -710,6 +713,151 @@ pin, so its pin table was compared with the one above, which is release
 ``make release-1.1`` checks out at 904777b, with that commit's own targets.
 The set lands in ``build/release_1_1/build/eco/views``, beside release 2.0's
 in ``build/views``.
+
+Changes from release 3.0
+------------------------
+
+Release 4.0 is the 1.2 GHz grade of release 3.0. It lays out release 3.0's
+RTL again with ``clk`` at 833 ps (specification, "Speed grade at 1.2 GHz"),
+while ``ring_clk`` stays at 250 MHz and both clocks shift at 100 MHz. The
+function at the ports, the pins, their order along each edge and the
+outline are release 3.0's, and sign-off holds the pins, their order and the
+outline to release 2.0's final DEF as before. The netlist, the SPEF files,
+the GDS, the SDC views and the timing views are new, and the parent must
+take all of them and time the block at 833 ps. Every count of core cycles
+at the ports is unchanged, so times in the core domain shrink by 1.2. The
+longest abort, for example, ends after about 1.03 ms (section Known
+limitations).
+
+The figures below are those of trial g2, whose final DEF the head's flow
+rebuilds byte for byte (implementation chapter, "Timing closure of release
+4.0"). Release 4.0's release run will give its own.
+
+The port budgets stay in absolute time, since the parent's wires and logic
+do not get faster with the block's clock: 350 ps on the DOE ports, 550 ps on
+the links and on the scan ports of chains 0 to 6, and 1.8 ns on the ring.
+Each core port therefore leaves 167 ps less of the cycle inside the block.
+The reset wires and both crossings are bounded to one core period. The
+block's own slack at its budgets is from flat timing of trial g2's final
+layout with sign-off's parasitics (the flat session of
+``scripts/liberty_readback.tcl`` at SS and FF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - ports
+     - budget
+     - left inside the block, 1.0 GHz to 1.2 GHz
+     - block's setup slack at SS
+     - block's hold slack at FF
+   * - DOE inputs
+     - 350 ps
+     - 650 to 483 ps
+     - 35.4 ps
+     - 21.5 ps
+   * - DOE outputs
+     - 350 ps
+     - 650 to 483 ps
+     - 246.2 ps
+     - 40.2 ps
+   * - link inputs
+     - 550 ps
+     - 450 to 283 ps
+     - 19.8 ps
+     - 20.2 ps
+   * - link outputs
+     - 550 ps
+     - 450 to 283 ps
+     - 44.3 ps
+     - 43.1 ps
+   * - ring inputs
+     - 1.8 ns
+     - 2.2 ns
+     - 1925.1 ps
+     - 16.8 ps
+   * - ring outputs
+     - 1.8 ns
+     - 2.2 ns
+     - 1953.3 ps
+     - 39.6 ps
+   * - ``scan_in[6:0]``
+     - 550 ps
+     - 450 to 283 ps
+     - 64.1 ps
+     - 23.1 ps
+   * - ``scan_out[6:0]``
+     - 550 ps
+     - 450 to 283 ps
+     - 49.5 ps
+     - 60.0 ps
+   * - ``scan_in[7]``
+     - 1.8 ns
+     - 2.2 ns
+     - 1942.9 ps
+     - 19.7 ps
+   * - ``scan_out[7]``
+     - 1.8 ns
+     - 2.2 ns
+     - 1921.4 ps
+     - 64.7 ps
+   * - ``rst_n``, ``ring_rst_n``
+     - one core period to the synchronizers
+     - 1.0 ns to 833 ps
+     - 776.2 ps
+     - no hold check
+
+The link inputs keep the least setup, on ``sha_dig_valid`` into the
+transcript's digest, where sign-off's slack check also finds its worst
+path at SS (+19.8 ps).
+
+The tree is shorter than release 3.0's. The mean register arrival, which
+every port budget counts from, moved as the table shows (sign-off's
+parasitics; release 3.0 from run 019, release 4.0 from the same flat
+sessions on trial g2, one a corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS, 3.0 to 4.0 (ps)
+     - TT, 3.0 to 4.0 (ps)
+     - FF, 3.0 to 4.0 (ps)
+   * - ``clk``
+     - 205.9 to 187.3
+     - 151.2 to 138.5
+     - 120.7 to 110.8
+   * - ``ring_clk``
+     - 123.5 to 111.6
+     - 92.7 to 85.0
+     - 75.0 to 69.9
+
+The parent's tree should bring each neighbour register to the block's new
+mean arrival. A neighbour left at release 3.0's alignment launches into the
+block 18.6 ps late at SS, which costs that much of the block's input setup.
+The link inputs would keep 1.2 ps of their +19.8 ps. At FF such a neighbour
+captures 9.9 ps late, which the outputs' hold covers (+40.2 ps at least on
+``clk``). Sign-off's ``clocks`` check, which bounds the port registers'
+distance from the mean, has not run on trial g2.
+
+The abstract LEF should be release 3.0's byte for byte, and so release
+2.0's. The pins, the outline and the M9 supply straps are unchanged, and the
+obstructions cover the whole L on every layer used, so the new M6 straps
+inside do not show. The abstract session of the views, run by hand on the
+final databases of trial g2 and of release 3.0's layout rebuilt from
+56f575e, wrote the same file for both (65,863 bytes, 404 pins and 66
+obstruction rectangles, SHA-256 2b4b90be…). The release run's ``make
+compare-views`` has still to confirm it against release 2.0's set.
+
+Power on the bench's workload rises from 29.73 mW at 1.0 GHz to 33.2 mW at
+1.2 GHz (TT, each SRAM taken at 1.8 mW in place of 1.5 mW), about 47.4 mA
+from ``VDD``. The grid inside has new M6 straps (implementation chapter,
+"Power grid"), and the static drop falls to 1.00% (7.03 mV) on ``VDD`` and
+0.95% (6.63 mV) on ``VSS``, from 1.89% and 2.53%. The parent's grid may
+therefore drop up to 2.00% on ``VDD`` and 2.05% on ``VSS`` up to the straps,
+where release 3.0 left 1.11% and 0.47%. The supply pins on M9 are
+unchanged, and the parent must still feed each strap along its length. The
+spare pool is release 2.0's, 1,174 cells at the same places, none in use.
 
 Changes from release 2.1
 ------------------------
