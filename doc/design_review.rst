@@ -497,3 +497,166 @@ a reset opened in the workload's reset), the equivalence proof, the scan
 shift and the scan dumps after a core reset and after DEBUG_ENTER, and the
 spare cells. It did not run sign-off's gatesim, rtl, equiv, crossings,
 structure, frozen, ir, drc, lvs or routing checks on e5.
+
+Review of the 1.2 GHz grade
+---------------------------
+
+Release 4.0 lays out release 3.0's RTL again with the core clock at 833 ps.
+Before its release layout, the plan was read against the specification by
+a reviewer who had no part in it: the path table of run 020, the flow's
+changes since release 3.0 and the constraints' changes, the trials s1 to g2
+with their flow logs and final reports, sign-off's timing and drop results
+on trials e8 and g2, the drop map of release 3.0 at the grade's power, the
+grid settings, the grade's limits and the grade's sections of the
+specification and the verification plan. The reviewer ran the project's
+multiplier, starting-utilization, SLVT and spare-cell checks on trial g2 and
+started no layout and no sign-off run. The plan was then changed as each fix
+says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The port inputs close only through the ECO's SLVT setup repair. Before
+       the ECO every trial still misses on ``key_valid`` into the key skid
+       (-1.9 ps on e8 and -6.6 ps on g2 on the global routes). The worst path of g2 in the
+       flow, ``key_data[36]`` into the skid at +13.8 ps, carries two hold
+       buffers (65.6 ps), and its capture clock arrives 29 ps before the port
+       reference at SS. The next, ``sha_dig_valid`` into the digest's clock
+       gates, runs through SLVT cells to gates clocked 86 ps early. The flow's
+       final slack moved by 9 ps from e8 to g2 when only the grid changed.
+     - moderate
+     - Kept. Sign-off gives +19.8 ps of setup at SS on g2. Moving the digest
+       gates lower in the tree, or leaving ``sha_dig_valid``'s enables
+       ungated, was proposed and not tried.
+     - sign-off ``slack`` and ``make path-table`` on the release layout
+   * - G2
+     - Sign-off's ``clocks`` check, which holds the port registers near
+       their mean arrival, has not run on any layout of the grade, nor have
+       the ``sdc``, ``constrained``, ``exceptions``, ``corners``, ``goals``,
+       ``frozen`` and ``levels`` checks. The margins rest on port-register
+       skew, since the key skid is clocked 29 ps early at SS and late at FF,
+       and the digest's gates 86 ps early.
+     - serious
+     - The release run is the whole sign-off.
+     - ``make signoff`` and ``signoff run --release`` in the release run
+   * - G3
+     - Hold at FF has about 2 ps over the plan's +10 ps. Sign-off gives
+       +11.6 ps on e8 and +11.8 ps on g2, on scan links in the multiplier and
+       the add/subtract unit. The ECO's hold margin is 10 ps, so every hold
+       path ends near 12 ps on the repair's overshoot, and on the key inputs
+       the 15 ps setup allowance lets hold buffers take setup down to
+       +13.8 ps (G1).
+     - moderate
+     - Kept, at +11.8 ps in sign-off on g2. For a release layout under
+       +11 ps, one complete run with an ECO hold margin of 12 ps, its area
+       checked (G4), was proposed.
+     - sign-off ``slack`` (hold, func, FF) on the release layout
+   * - G4
+     - Area is close to its bound. g2 has 7,790.5 µm² against 7,846.49
+       (0.7% in hand) and 50,518 cells against 52,500 (3.8%). The repair is
+       not monotone, as a margin change added 3,641 cells (e9), the 40 ps tree
+       setting 49 µm² (e3), and the grid change alone 23 µm². Any change
+       after g2, a fix for G1 or G3 among them, can go over.
+     - moderate
+     - No change after g2 but the computed M6 offset, which gives the same
+       final DEF (G7).
+     - sign-off goals ``cell_area_um2`` and ``placed_cells`` on the release
+       layout
+   * - G5
+     - The starting utilization is 53.2%, 0.2 points above 53%, the lower
+       edge of the specification's 54% within a point. Gating another unit
+       would break it.
+     - minor
+     - Noted in the implementation chapter. No further unit is gated.
+     - ``make final-floorplan`` (starting utilization)
+   * - G6
+     - The stage spread passes on g2 (57.1 ps from st1 183.8 ps to st5
+       240.9 ps, against 80 ps, with 22 loads at most against 24), but the
+       setting does not bound it. st1 ends below the 190 ps floor, and s2
+       spread 90.2 ps with the same 180 ps stage uncertainty.
+     - moderate
+     - Kept. The implementation chapter says that the floor does not bound
+       the spread, which is judged on every layout.
+     - ``make final-multiplier`` on the release layout
+   * - G7
+     - The grid fix takes the worst drop from 2.88% (VSS, e8) to 1.00%
+       (VDD, g2), but sign-off's grid, routing, DRC and LVS checks on g2
+       were still running. The 5.208 µm M6 offset was a number written in
+       the settings that depends on the M8 mesh's offset, width and spacing,
+       and a misplaced M6 pair cuts the stacks of a rail (g1).
+     - serious
+     - The M6 offset is now computed from the M8 mesh, and the grid stage
+       stops when the M6 pitch does not divide the mesh pitch (commit
+       3a075ea, seen failing at 4.32 µm). Sign-off's grid, routing, DRC and
+       LVS checks passed on g2. In g1 the stage's own supply check stopped
+       the layout, but a pitch that divides 20 µm and still puts a pair
+       under an M8 strap would leave rows unfed without failing any check.
+     - the grid stage, and sign-off ``grid``, ``routing``, ``drc``, ``lvs`` and
+       ``ir`` on the release layout
+   * - G8
+     - The abstract LEF was not compared with release 3.0's. The placed
+       abstracts of e8 and g2 are byte-equal, but no final abstract was
+       built.
+     - moderate
+     - The abstract session of the views was run by hand on the final
+       databases of g2 and of release 3.0's rebuilt layout and wrote the
+       same file (integration notes, "Changes from release 3.0").
+     - ``make compare-views`` in the release run
+   * - G9
+     - The project's clock-slew check ran on e1 (41.6 ps) and e3 only, not
+       on e8 or g2, whose tree differs (clock power 3.75 to 3.96 mW).
+     - moderate
+     - Run on g2 after sign-off's extraction, with 41.0 ps at SS against
+       50 ps.
+     - ``make final-clock-slew`` in the release run
+   * - G10
+     - The bench's watchdog was lengthened for the grade, so that
+       ``+watchdog=60097`` turned the specification's bound of 50,000 cycles
+       a test into 50 µs, because ``modmul`` takes 51,952 cycles at 832 ps.
+     - moderate
+     - Every sign-off run keeps the bench's 50,000-cycle bound. ``modmul``
+       runs at 1.0 ns in sign-off (46,932 cycles), as in release 3.0, and at
+       832 ps among the long runs (commit e1e9023).
+     - sign-off ``bench``, ``make test-long``
+   * - G11
+     - Power is 33.20 mW against 36.4 mW (8.8% in hand), 18.8 mW of it the
+       macros at the 1.8 mW estimate, and the activity comes from a run
+       without cell delays, so glitch power is left out.
+     - minor
+     - The estimate stays stated in the integration notes and the
+       implementation chapter.
+     - sign-off ``power`` on the release layout
+   * - G12
+     - A loosened constraint, or a flow change without a failing class
+       behind it, would close the grade on paper only.
+     - minor
+     - None needed. The constraints change only in the period, the three
+       bounds of one period and the slew limits, and each flow change
+       answers a class of run 020's path table with a measured gain in its
+       trial.
+     - sign-off ``sdc`` and ``exceptions``, ``make path-table`` on the
+       release layout
+   * - G13
+     - The head did not hold the grid change, g2 ran from a copy at 8
+       threads, and placement proved sensitive (placed setup -245 ps on e8
+       and -153 ps on g2).
+     - moderate
+     - The grid change is committed, and the head, rebuilt from its commit,
+       gives g2's final DEF byte for byte (SHA-256 41d7a304…).
+     - the release run from a clean clone, whose setup, hold, area and
+       spread are to match g2's
+
+The reviewer found sound on g2: the multiplier's fanout and stage spread,
+the starting utilization, the SLVT share (470 of 50,518 cells, 0.9%), the
+1,174 spares, the drop on both rails, and the constraints against release
+3.0's. Sign-off's grid, routing, DRC, LVS, placement and macro checks on g2
+passed after the review. Sign-off's bench, mutant, gate-level, equivalence,
+RTL, structure, crossing, frozen, clock and constraint checks have run on no
+layout of the grade, and the release run is the first to run them.
