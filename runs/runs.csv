@@ -37,3 +37,15 @@ element_count,synthesis at 3 multiplier elements,n/a,n/a,n/a,n/a,n/a,n/a,element
 019_release_3_0,release 3.0 from a clean clone of 56f575e (make signoff with --record: SIGNOFF PASS and 13 of 13 own steps; make release: SIGNOFF PASS with --release),+86.4,0,+11.7,0,0,7633.6,019_release_3_0.rst
 020_release_3_0_at_833,release 3.0's final layout (56f575e) under the head's 833 ps SDC; sign-off's slack check alone (854 failing endpoints),-80.6,-22005,+11.7,n/a,n/a,7633.6,020_release_4_0_paths.rst
 020_synthesis_at_833,synthesis of 7d6b0bd at 833 ps; ideal clocks and no wires (72 failing endpoints; all port inputs),-77.0,-737,n/a,n/a,n/a,10498.3,020_release_4_0_paths.rst
+021_trial_s1,release 3.0's flow with the SDC at 833 ps; final DEF,-6.5,-59.9,+12.2,n/a,n/a,8095.4,021_release_4_0.rst
+021_trial_s2,s1 with the multiplier's stage uncertainty at 180 ps; final DEF,+8.5,0,+12.3,n/a,n/a,7968.5,021_release_4_0.rst
+021_trial_e1,s2 with the transcript store's registers gated; final DEF,-2.3,-5.2,+8.3,n/a,n/a,7764.0,021_release_4_0.rst
+021_trial_e4,e1 with hold repair keeping 15 ps of setup; final DEF,-1.0,-1.9,+12.3,n/a,n/a,7767.8,021_release_4_0.rst
+021_trial_e6,e1 with SLVT cells in the ECO's setup repair; final DEF,+23.6,0,+8.4,n/a,n/a,7763.3,021_release_4_0.rst
+021_trial_e8,e1 with e4's and e6's changes; final DEF,+23.1,0,+12.3,n/a,n/a,7767.2,021_release_4_0.rst
+021_trial_g2,e8 with the M6 straps in the gaps of the mesh pairs; final DEF,+13.8,0,+12.2,n/a,0,7790.5,021_release_4_0.rst
+021_trial_e2,e1 with SLVT cells in every setup repair and the tree at 40 ps; final DEF (not kept),+4.8,0,+12.0,n/a,n/a,7920.5,021_release_4_0.rst
+021_trial_e5,e1 with the tree built to 40 ps; final DEF (not kept),+5.7,0,+11.8,n/a,n/a,7800.4,021_release_4_0.rst
+021_trial_e9,e8 with a setup margin of 25 ps; final DEF (not kept),+7.5,0,+11.9,n/a,n/a,7831.5,021_release_4_0.rst
+021_trial_g1,e8 with the M6 pairs under the VSS mesh straps; stopped at the grid stage (VSS cut off),n/a,n/a,n/a,n/a,n/a,n/a,021_release_4_0.rst
+021_release_4_0,release 4.0 from a clean clone of 3a075ea (make signoff with --record: SIGNOFF PASS),+19.8,0,+11.8,0,0,7790.5,021_release_4_0.rst
