@@ -84,7 +84,7 @@ Floorplan
 
 .. image:: layout.png
 
-The picture (``make layout-picture``) shows the final layout of run 009,
+The picture (``make layout-picture``) shows the final layout of release 4.0 (run 021),
 one colour a unit: the multiplier in red, the add/subtract unit
 and the sequencer in orange and yellow, the assembler in light blue, the
 responder control in dark blue, the transcript store in green, the mailbox
@@ -1099,21 +1099,19 @@ final layout were not checked. (On the round 5 layout three draws found no
 marker.)
 
 Release 4.0 is signed off with ``signoff/spdm_top_1200mhz.toml``, whose
-limits are the grade's (specification, "Speed grade at 1.2 GHz"). Its
-release run, from a clean clone, is the whole sign-off. Until then the
-figures below are trial g2's, from three partial runs of the sign-off
-command (``--only slack,electrical``, ``--only power,ir`` and ``--only
-placement,macros,grid,routing,drc,lvs``), every one of which passed, and
-from the project's multiplier, utilization, SLVT, spare-cell and
-clock-slew checks on its final layout. Sign-off's bench, mutant, gate-level,
-equivalence, RTL, structure, crossing, frozen, clock, constraint, goal and
-record checks, among others, have not run on g2.
+limits are the grade's (specification, "Speed grade at 1.2 GHz"). The
+figures below were first measured on trial g2, by three partial runs of the
+sign-off command (``--only slack,electrical``, ``--only power,ir`` and
+``--only placement,macros,grid,routing,drc,lvs``) and the project's own
+checks. The release run (run 021) rebuilt g2's final DEF from a clean clone
+and signed it off whole, with ``--record`` and with ``--release``
+(SIGNOFF PASS both), with the same figures.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 4.0, trial g2
+     - release 4.0, run 021
      - limit at 1.2 GHz
    * - setup slack, func: SS, TT, FF
      - +19.8, +85.2, +118.1 ps

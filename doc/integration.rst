@@ -729,9 +729,10 @@ at the ports is unchanged, so times in the core domain shrink by 1.2. The
 longest abort, for example, ends after about 1.03 ms (section Known
 limitations).
 
-The figures below are those of trial g2, whose final DEF the head's flow
-rebuilds byte for byte (implementation chapter, "Timing closure of release
-4.0"). Release 4.0's release run will give its own.
+The figures below were measured on trial g2, whose final DEF the head's
+flow rebuilds byte for byte (implementation chapter, "Timing closure of
+release 4.0"). The release run (run 021) rebuilt that DEF from a clean
+clone, and its sign-off and hand-off set gave the same figures.
 
 The port budgets stay in absolute time, since the parent's wires and logic
 do not get faster with the block's clock: 350 ps on the DOE ports, 550 ps on
@@ -838,16 +839,16 @@ block 18.6 ps late at SS, which costs that much of the block's input setup.
 The link inputs would keep 1.2 ps of their +19.8 ps. At FF such a neighbour
 captures 9.9 ps late, which the outputs' hold covers (+40.2 ps at least on
 ``clk``). Sign-off's ``clocks`` check, which bounds the port registers'
-distance from the mean, has not run on trial g2.
+distance from the mean to 41.65 ps, found them within 6.6 ps at SS in the
+release run.
 
-The abstract LEF should be release 3.0's byte for byte, and so release
-2.0's. The pins, the outline and the M9 supply straps are unchanged, and the
+The abstract LEF is release 3.0's byte for byte, and so release 2.0's. The pins, the outline and the M9 supply straps are unchanged, and the
 obstructions cover the whole L on every layer used, so the new M6 straps
 inside do not show. The abstract session of the views, run by hand on the
 final databases of trial g2 and of release 3.0's layout rebuilt from
 56f575e, wrote the same file for both (65,863 bytes, 404 pins and 66
-obstruction rectangles, SHA-256 2b4b90be…). The release run's ``make
-compare-views`` has still to confirm it against release 2.0's set.
+obstruction rectangles, SHA-256 2b4b90be…), and the release run's ``make
+compare-views`` found the hand-off LEF the same file as release 2.0's.
 
 Power on the bench's workload rises from 29.73 mW at 1.0 GHz to 33.2 mW at
 1.2 GHz (TT, each SRAM taken at 1.8 mW in place of 1.5 mW), about 47.4 mA
