@@ -4,11 +4,12 @@ Himachal-SPDM is the SPDM responder and ECDSA P-384 engine of a CXL type-3 memor
 controller. It answers device attestation and session setup (SPDM 1.1) over the DOE
 mailbox, keeps the transcript that its signatures cover, and signs and exchanges keys
 with a P-384 point-multiply datapath built around a word-serial Montgomery multiplier.
-It is hardened as one flat block, `spdm_top`, on ASAP7 at 1.0 GHz, with nine SRAM macros.
+It is hardened as one flat block, `spdm_top`, on ASAP7, with nine SRAM macros. Release 4.0
+runs its core clock at 1.2 GHz; releases 1.0 to 3.0 ran it at 1.0 GHz.
 
 ![Layout of spdm_top](doc/layout.png)
 
-The picture shows the final layout of release 3.0 (run 019): the L outline with the
+The picture shows the final layout of release 4.0 (run 021): the L outline with the
 config-space notch (hatched), the nine macros (dark), the cells coloured by unit as the legend
 names them, and in magenta the 1,174 spare cells, none of them in use.
 
@@ -16,58 +17,70 @@ names them, and in magenta the 1,174 spare cells, none of them in use.
 
 | release | commit | what it is | rebuilt and signed off by |
 |---|---|---|---|
-| 3.0 | 56f575e | a new layout of release 2.1's RTL with fewer cells and less power, on release 2.1's outline, pins and pin order | `make signoff SIGNOFF_FLAGS=--record`, then `make release` |
+| 4.0 | 3a075ea | the 1.2 GHz grade of release 3.0: its RTL laid out again with the core clock at 833 ps, on its outline, pins and pin order | `make signoff SIGNOFF_FLAGS=--record`, then `make release` |
+| 3.0 | 56f575e | a new layout of release 2.1's RTL with fewer cells and less power, on release 2.1's outline, pins and pin order | in a clone at 56f575e, `make signoff`, then `make release`; `make layout` there rebuilds its final DEF (tried from a clean clone: SHA-256 3ffca75c..., the released file) |
 | 2.1 | dcd2eb1 | release 2.0 with the key register erased at a core reset and at DEBUG_ENTER, made in metal on its spare cells | in a clone at dcd2eb1, `make signoff`, then `make release`; `make eco-layout` there rebuilds its final DEF (tried from a clean clone: SHA-256 78f7c33d..., the released file) |
 | 2.0 | a30e585 | a new layout of release 1.1's RTL, with a spare-cell pool and scan chains within clock leaves | in a clone at a30e585, `make signoff`, then `make release`; `make layout` there rebuilds its final DEF (tried from a clean clone: d0c82782..., the released file), which the head's `make release-2.0` builds for the frozen check |
 | 1.1 | 904777b | the erasure ECO on release 1.0's routed layout | in a clean clone at 904777b, `make layout eco-layout`, then `make signoff` (`runs/013_release_1_1.rst`) |
 | 1.0 | f35e0c1 | the first layout of the RTL | `make signoff` in a clone at f35e0c1 (`runs/010_release.rst`) |
 
 Each release's own commit holds its patches, stages and configuration; the head holds only
-release 3.0's, and builds of the others only release 2.0's final layout, whose pins, pin order
-and outline release 3.0's frozen check reads. The sections below on releases 2.1 to 1.0
-describe them as they were made.
+release 4.0's, and builds of the others only release 2.0's final layout, whose pins, pin order
+and outline the frozen check reads. The sections below on releases 3.0 to 1.0 describe them as
+they were made.
 
-## Release 3.0
+## Release 4.0
 
-Release 3.0 lays out release 2.1's function again with fewer cells and less power. `rtl/`,
-`tb/` and `design.json` now hold release 2.1's RTL, bench and bench runs, which were patches
-on copies until then; `tb/` is the locked bench, and `tb/pending` is the open-item list. The
-RTL is unchanged, and every cycle count of the table below is release 2.1's.
+Release 4.0 is the 1.2 GHz grade of release 3.0: the same function, cycle for cycle, with the
+core clock at 833 ps, on release 3.0's outline, pins and pin order, as a drop-in for the same
+parent floorplan. The ring stays at 250 MHz and scan shift at 100 MHz, and the port budgets
+keep their absolute times, so each core port leaves 167 ps less inside the block
+(specification, "Speed grade at 1.2 GHz"). The slew limits follow the period: 100 ps on data
+and 50 ps on clock paths. `signoff/spdm_top_1200mhz.toml` signs it off on the grade's limits.
 
-The changes are in synthesis and layout, chosen from an account of release 2.1's cells,
-area and power by kind of cell (`make cell-account`, `runs/018_area_power_account.rst`).
-There the registers' clock pins drew 7.16 mW and the clock tree 3.74 mW of the cells'
-15.35 mW, and the placer's own repair left 6,944 cells. So:
+Timed at 833 ps, release 3.0's layout failed on 854 setup endpoints (-80.6 ps), 706 of them
+port inputs of the links, while a first synthesis met every internal class
+(`runs/020_release_4_0_paths.rst`). The RTL is unchanged. The changes are in synthesis and
+layout, each tried in a complete layout and kept for its measured gain
+(`runs/021_release_4_0.rst`):
 
-- synthesis turns the response assembler's register enables into 35 clock gates, on 1,261 of
-  its 1,312 register bits, which load seldom on the workload;
-- timing-driven global placement keeps none of its repair cells, and slew, load and fanout
-  are repaired once after the clock tree;
-- hold repair, and no other repair, may use the kit's delay cells;
-- every repair keeps 40 ps of setup in hand, for the clock skew that the gates bring.
+- the multiplier's stage registers are repaired to 190 ps in place of the 1.0 GHz figure of
+  330 ps, which saved 2,188 cells;
+- synthesis gates the transcript store's registers as well as the assembler's, which took
+  5,237 cells and 2.2 mW off and the placed layout's setup total from -84.8 to -36.2 ns, with
+  the starting utilization at 53.2%;
+- hold repair may spend setup down to 15 ps, and the ECO's setup repair may take SLVT cells,
+  which close the key input's skid registers on both sides (0.9% SLVT cells);
+- the M6 straps lie at 5.0 µm in the gaps of the mesh pairs, so that every M5 strap reaches
+  every M8 row. Release 3.0's grid fed three or four of seven, and at the grade's power its
+  drop on VSS was 2.99%; release 4.0's is 1.00%.
 
-Gates on every unit's registers would have saved 6.3 mW, but each gated bit also loses its
-enable multiplexer, and the synthesized netlist would have filled only 51.6% of the frozen L
-at the start against the specification's 54%. The assembler alone, the unit that saves the
-most power for the area it loses, leaves 53.7%. The review of the plan before the first
-layout found that, and six more points, in the trial that gated every unit
-(`doc/design_review.rst`, "Review of the area and power recovery").
+Against release 3.0, release 4.0 has 50,518 placed cells (51,595), 7,790.5 µm² of cells
+(7,633.6) and 33.20 mW on the workload at 1.2 GHz (29.73 mW at 1.0 GHz), with setup +19.8 ps
+at SS on `sha_dig_valid` into the digest's clock gates and hold +11.8 ps at FF. The clock
+tree is shorter, by 18.6 ps at SS, so the parent aligns its registers to the new arrival and
+takes the new timing views (integration notes, "Changes from release 3.0"). A reviewer who had
+no part in the plan read the path table, the fixes, the grid and the power estimate before
+the release layout (`doc/design_review.rst`, "Review of the 1.2 GHz grade").
 
-Against release 2.1, release 3.0 has 51,595 placed cells (54,889), 7,633.6 µm² of cells
-(7,846.5) and 29.73 mW on the workload (31.27), with setup +86.4 ps at SS (+34.8) and hold
-+11.7 ps at FF (+11.6). The pins, their order and the outline are release 2.1's, held by
-sign-off's frozen check against release 2.0's final DEF, and the abstract LEF is release 2.1's
-byte for byte. The clock tree is about 29 ps longer at SS, so the parent aligns its registers
-to the new arrival (integration notes, "Changes from release 2.1").
-
-From a clean clone of 56f575e, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS with
-every own check passing (13 of 13 steps, 89 minutes), and `make release` ran `signoff run
---release` (SIGNOFF PASS), the full-length scan dumps after a core reset and after DEBUG_ENTER
-(116 of 116 each), the hand-off set with its abstract and GDS notch checks, release 2.0's views
-beside it (the abstract LEF the same file) and a second GDS with the same SHA-256
-(`runs/019_release_3_0.rst`).
+From a clean clone of 3a075ea, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS of
+`spdm_top_1200mhz` with every own check passing (13 of 13 steps, 38 minutes), and `make
+release` ran `signoff run --release` (SIGNOFF PASS), the full-length scan dumps with the vault's
+key after a core reset and after DEBUG_ENTER (116 of 116 each), the hand-off set with its
+abstract and GDS notch checks, release 2.0's views beside it (the abstract LEF the same file,
+so also release 3.0's) and a second GDS with the same SHA-256 (0f4a3fb0...), which two more
+layouts of the head in copies also gave (`runs/021_release_4_0.rst`). The final DEF's SHA-256
+is 41d7a304....
 
 ## Earlier releases
+
+**Release 3.0** (`runs/019_release_3_0.rst`) laid out release 2.1's RTL again with fewer
+cells and less power: clock gates on the response assembler's registers, a placer that keeps
+none of its repair cells, delay cells for hold repair alone and 40 ps of setup in hand in every
+repair, from an account of release 2.1's cells and power (run 018). It had 51,595 placed cells,
+7,633.6 µm² of cells and 29.73 mW at 1.0 GHz, with setup +86.4 ps and hold +11.7 ps, and was
+signed off with SIGNOFF PASS and `--release`. `make layout` in a clean clone of 56f575e still
+gives its final DEF (SHA-256 3ffca75c..., tried for release 4.0).
 
 **Release 2.1** (`runs/017_release_2_1.rst`) erased the key register at every core reset of
 the specification's minimum length and at DEBUG_ENTER, flushed the key slice and shut the key
@@ -90,55 +103,66 @@ stage that the check judged.
 
 ## Targets and results
 
-Release 3.0's figures are from the release run, run 019; release 2.1's from run 017, whose
+Release 4.0's figures are from the release run, run 021, against the grade's limits; release
+3.0's from run 019 and release 2.1's from run 017, against the limits at 1.0 GHz. Release 2.1's
 coverage figures were measured by its own configuration's sign-off (a clean-clone `make
-signoff` of 16615d7); release 2.0's from run 016. Releases 1.1 and 1.0 are in runs 013 and
-010. Timing rests on the SRAMs' typical-only views, derated, so every figure that touches a
-macro is an estimate.
+signoff` of 16615d7). Releases 2.0, 1.1 and 1.0 are in runs 016, 013 and 010. Timing rests on
+the SRAMs' typical-only views, derated, so every figure that touches a macro is an estimate.
 
-| target (specification, or release 3.0's goal) | release 3.0, run 019 | release 2.1, run 017 | release 2.0, run 016 |
+| target (specification, or the release's goal) | release 4.0, run 021 | release 3.0, run 019 | release 2.1, run 017 |
 |---|---|---|---|
-| `clk` 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +86.4 ps (TT +186.0, FF +237.1), TNS 0 | setup +34.8 ps (TT +144.5, FF +202.3), TNS 0, on `key_valid` through the link's gate | setup +43.5 ps (TT +167.6, FF +219.6), TNS 0 |
+| `clk` at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty: 1.2 GHz (833 ps) from release 4.0, 1.0 GHz before | setup +19.8 ps (TT +85.2, FF +118.1), TNS 0, on `sha_dig_valid` into the digest's clock gates | setup +86.4 ps (TT +186.0, FF +237.1), TNS 0 | setup +34.8 ps (TT +144.5, FF +202.3), TNS 0, on `key_valid` through the link's gate |
 | `ring_clk` 250 MHz, 120 ps setup uncertainty | met in every mode and corner | met in every mode and corner | met in every mode and corner |
-| scan shift 100 MHz | setup +808.2 ps at SS | setup +768.9 ps at SS | setup +768.9 ps at SS |
-| hold at FF, 10 ps uncertainty | +11.7 ps (SS +35.8, TT +20.3) | +11.6 ps (SS +35.7, TT +19.3) | +11.6 ps (SS +35.7, TT +19.3) |
-| port budgets from the mean clock arrival | met; port registers 8.6 ps from the mean | met; 7.0 ps | met; 7.7 ps |
-| slew: data 120 ps, clock paths 60 ps | 113.4 ps data, 50.3 ps on the clock trees at SS (sign-off's parasitics) | 103.8 ps, 47.7 ps | 103.8 ps, 47.7 ps |
-| about 50,000 placed cells; release 3.0: at most 52,500 | 51,595 placed cells, 1,174 of them spares (40,148 synthesized) | 54,889 (41,220 synthesized from the patched RTL) | 54,889, 1,174 spares (41,661) |
-| cell area without fill and taps; release 3.0: at most 7,846.49 µm² | 7,633.6 µm² | 7,846.5 µm² | 7,846.5 µm² |
-| power on the bench's workload; release 3.0: at most 30.5 mW | 29.73 mW, 15.91 mW of it in the macros (estimate) | 31.27 mW, 15.91 in the macros | 31.26 mW |
-| multiplier issue interval, 170 cycles at 2 elements (340 element-cycles) | 166 cycles (332) for p and n | 166 (332) | 166 (332) |
-| scalar multiplication within 1.5 M cycles | 1,162,941 cycles | 1,162,941 | 1,162,941 |
-| KEY_EXCHANGE within 5 ms | 3,567,009 cycles (3.57 ms) | 3,567,009 | 3,567,009 |
-| ladder step, at most 3,400 cycles | 2,847 cycles | 2,847 | 2,847 |
-| no register of the trace keeps a secret after a request | erasure run 182 of 182; scan dumps after a core reset and after DEBUG_ENTER 116 of 116 each, also at full length; key register and slice read zero after both | 182 of 182; 116 of 116 each | 144 of 144; 106 of 106; the key register holds d by design |
-| no multiplier register over 24 loads | 22 at most | 22 | 22 |
-| multiplier stage slacks within 80 ps | 56.2 ps spread (st1 346.9 to st5 403.1 ps) | 46.2 ps | 44.4 ps |
-| SLVT at most 32% of cells | 0.5% | 0.1% | 0.1% |
-| starting utilization 54% | 53.7% over the frozen L (62.5% as laid out) | 54.3% (release 2.0's layout) | 54.3% (63.6% as laid out) |
-| L outline, 1.6:1 box, fixed at RTL freeze | release 2.1's pins, pin order and outline, 0 changes in the frozen check against release 2.0's final DEF | release 2.0's base layers, pins, outline, clock tree and M8 and M9 grid unchanged | release 1.1's pins, pin order and outline |
-| routing on M1 to M7, M8 and M9 for power | met; no router violation, no DRC marker beyond a stock block's | met | met |
-| static IR drop 3% per rail, 1.5 mW per SRAM | 2.53% VSS, 1.89% VDD (estimate) | 2.71% VSS, 2.43% VDD | 2.71% VSS, 2.43% VDD |
-| coverage 90% of lines and branches | 98.1% of lines, 96.3% of branches | 98.1%, 96.3% | 97.9%, 95.9% |
-| mutants 85% and 70% caught | 26 of 30 (86.7%), 19 of 20 in control logic (95%), drawn on the head's RTL | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
-| spare pool of about 2%, unused | 1,174 spares (2.3%), none used, at their planned places | 104 used by the metal change | 1,174 (2.1%) |
-| sign-off at both corners, both modes | SIGNOFF PASS with --record and with --release; every own check passed | SIGNOFF PASS for both configurations, with --release on 2.1 | SIGNOFF PASS, with --release |
+| scan shift 100 MHz | setup +514.9 ps at SS | setup +808.2 ps at SS | setup +768.9 ps at SS |
+| hold at FF, 10 ps uncertainty | +11.8 ps (SS +32.2, TT +19.2) | +11.7 ps (SS +35.8, TT +20.3) | +11.6 ps (SS +35.7, TT +19.3) |
+| port budgets from the mean clock arrival | met; port registers 6.6 ps from the mean | met; port registers 8.6 ps from the mean | met; 7.0 ps |
+| slew: data 100 ps and clock paths 50 ps from release 4.0, 120 ps and 60 ps before | 87.9 ps data, 41.0 ps on the clock trees at SS (sign-off's parasitics) | 113.4 ps data, 50.3 ps on the clock trees at SS (sign-off's parasitics) | 103.8 ps, 47.7 ps |
+| about 50,000 placed cells; releases 3.0 and 4.0: at most 52,500 | 50,518 placed cells, 1,174 of them spares (39,118 synthesized) | 51,595 placed cells, 1,174 of them spares (40,148 synthesized) | 54,889 (41,220 synthesized from the patched RTL) |
+| cell area without fill and taps; releases 3.0 and 4.0: at most 7,846.49 µm² | 7,790.5 µm² | 7,633.6 µm² | 7,846.5 µm² |
+| power on the bench's workload; release 4.0: at most 36.4 mW at 1.2 GHz, release 3.0: 30.5 mW at 1.0 GHz | 33.20 mW, 18.80 mW of it in the macros (estimate) | 29.73 mW, 15.91 mW of it in the macros (estimate) | 31.27 mW, 15.91 in the macros |
+| multiplier issue interval, 170 cycles at 2 elements (340 element-cycles) | 166 cycles (332) for p and n | 166 cycles (332) for p and n | 166 (332) |
+| scalar multiplication within 1.5 M cycles | 1,162,941 cycles | 1,162,941 cycles | 1,162,941 |
+| KEY_EXCHANGE within 5 ms | 3,567,009 cycles (2.97 ms) | 3,567,009 cycles (3.57 ms) | 3,567,009 |
+| ladder step, at most 3,400 cycles | 2,847 cycles | 2,847 cycles | 2,847 |
+| no register of the trace keeps a secret after a request | erasure run 182 of 182; scan dumps after a core reset and after DEBUG_ENTER 116 of 116 each, also at full length; key register and slice read zero after both | erasure run 182 of 182; scan dumps after a core reset and after DEBUG_ENTER 116 of 116 each, also at full length; key register and slice read zero after both | 182 of 182; 116 of 116 each |
+| no multiplier register over 24 loads | 22 at most | 22 at most | 22 |
+| multiplier stage slacks within 80 ps | 57.1 ps spread (st1 183.8 to st5 240.9 ps) | 56.2 ps spread (st1 346.9 to st5 403.1 ps) | 46.2 ps |
+| SLVT at most 32% of cells | 0.9% | 0.5% | 0.1% |
+| starting utilization 54% | 53.2% over the frozen L (63.3% as laid out) | 53.7% over the frozen L (62.5% as laid out) | 54.3% (release 2.0's layout) |
+| L outline, 1.6:1 box, fixed at RTL freeze | release 3.0's pins, pin order and outline, 0 changes in the frozen check against release 2.0's final DEF | release 2.1's pins, pin order and outline, 0 changes in the frozen check against release 2.0's final DEF | release 2.0's base layers, pins, outline, clock tree and M8 and M9 grid unchanged |
+| routing on M1 to M7, M8 and M9 for power | met; no router violation, no DRC marker beyond a stock block's | met; no router violation, no DRC marker beyond a stock block's | met |
+| static IR drop 3% per rail; per SRAM 1.8 mW from release 4.0, 1.5 mW before | 1.00% VDD, 0.95% VSS (estimate) | 2.53% VSS, 1.89% VDD (estimate) | 2.71% VSS, 2.43% VDD |
+| coverage 90% of lines and branches | 98.1% of lines, 96.3% of branches | 98.1% of lines, 96.3% of branches | 98.1%, 96.3% |
+| mutants 85% and 70% caught | 26 of 30 (86.7%), 19 of 20 in control logic (95%), drawn on the head's RTL | 26 of 30 (86.7%), 19 of 20 in control logic (95%), drawn on the head's RTL | 26 of 30, 19 of 20 |
+| spare pool of about 2%, unused | 1,174 spares (2.3%), none used, at their planned places | 1,174 spares (2.3%), none used, at their planned places | 104 used by the metal change |
+| sign-off at both corners, both modes | SIGNOFF PASS with --record and with --release; every own check passed | SIGNOFF PASS with --record and with --release; every own check passed | SIGNOFF PASS for both configurations, with --release on 2.1 |
 
 ## Status
 
-Release 3.0 is signed off and released. The RTL of `rtl/` is release 2.1's, unchanged since
+Release 4.0 is signed off and released. The RTL of `rtl/` is release 2.1's, unchanged since
 then, and `tb/` is the locked bench. `tb/pending` is empty. The outline is 207.468 x 129.600
 um, which the specification's limits hold as a goal.
 
 Open or thin, as the records say:
 
-- Release 3.0's power margin is 0.77 mW against its goal of 30.5 mW, its placed cells 905
-  under 52,500, and its starting utilization 53.7% against 54% within the check's one point.
-  Clock gates on more units would save more power but take the netlist further below 54%.
-- The clock tree is about 29 ps longer at SS than release 2.1's (mean register arrival of
-  `clk` 205.9 ps against 177.3 ps), so the parent must take release 3.0's timing views and
-  align its registers again. The worst data slew at SS is 113.4 ps, on a hold cell, against
-  103.8 ps in release 2.1, under the 120 ps limit.
+- Release 4.0's cell area is 56 µm² under its goal of 7,846.49 µm², its placed cells 1,982
+  under 52,500, and its starting utilization 53.2% against 54%, within the check's one point
+  by 0.2. Clock gates on another unit would take the netlist below 53%.
+- The grade's setup margin rests on the ECO: before it, the key input's skid registers still
+  missed by a few picoseconds in every trial, and the ECO's setup repair closes them with SLVT
+  cells. Hold at FF is +11.8 ps against the flow's 10 ps in hand.
+- The clock tree is 18.6 ps shorter at SS than release 3.0's (mean register arrival of `clk`
+  187.3 ps against 205.9 ps), so the parent must take release 4.0's timing views and align its
+  registers again. A neighbour left at release 3.0's alignment would leave the link inputs
+  1.2 ps of their setup at SS (integration notes, "Changes from release 3.0").
+- At 832 ps the bench's `modmul` run takes 51,952 core cycles, more than the specification's
+  50,000 a test, because its operands cross the 250 MHz ring; sign-off runs it at 1.0 ns
+  (46,932 cycles), and `make test-long` runs it at 832 ps. `reset_min`, `transcript` and
+  `debug` come within 4% of 50,000 cycles at 832 ps (verification document, "Bench runs at the
+  grade clock").
+- The grid stage checks that the M6 pitch divides the mesh pitch, but not that no M6 strap
+  falls under an M8 strap for every such pitch (2.5 µm would); the drop check would show the
+  unfed rows.
 - A core reset during a request can leave one word in the field memory's write register
   (`fm_wdata`, which has no reset) until the next field-memory access, the datapath keeps the
   cut program's words until the CLEAR after a reset ends, and scan must stay locked while a
@@ -160,7 +184,7 @@ Open or thin, as the records say:
   (`doc/verification.rst`). The four-state reset check of `tests/xprop` passes.
 - The Liberty views read input hold about 7 to 16 ps better than flat timing
   (`doc/integration.rst`, read-back).
-- An abort waits for a running point-multiply program to end, up to about 1.24 ms.
+- An abort waits for a running point-multiply program to end, up to about 1.03 ms at 1.2 GHz.
 
 ## Building and testing
 
@@ -169,8 +193,8 @@ The test command is
     make ci
 
 `.ci/run` calls it on a clean clone. It runs three groups of steps, the first two side by side
-and the flow after them, and prints each group's log in turn; on a clean clone of 9b6786a with
-an empty HOME it took 9 min 42 s. Every check runs in CI, in `make signoff` or in `make release`:
+and the flow after them, and prints each group's log in turn; on a clean clone of 3a075ea with
+an empty HOME it took 5 min 40 s. Every check runs in CI, in `make signoff` or in `make release`:
 
 | check | where | time |
 |---|---|---|
@@ -191,15 +215,15 @@ an empty HOME it took 9 min 42 s. Every check runs in CI, in `make signoff` or i
 | SLVT share (`make check-slvt`, `final-slvt`) | CI, signoff | 1 s |
 | four-state reset check (`make xprop`, `final-xprop`) | CI, signoff | 4 s, 10 s |
 | release 2.0's final DEF from a30e585, and the layout to GDS | signoff | 159 s, 190 s |
-| the sign-off command's whole run (`make signoff-run`) | signoff | see run 019 |
+| the sign-off command's whole run (`make signoff-run`) | signoff | see run 021 |
 | scan shift through every chain (`make final-scan`) | signoff | 7 s |
 | clock slew at every pin of both trees (`make final-clock-slew`) | signoff | about 2 min |
 | spare cells against their plan (`make final-spares`) | signoff | 6 s |
 | the bench's erasure run with its register checks (`make erasure`) | signoff | 7 to 24 min |
 | scan dumps after a core reset and after DEBUG_ENTER (`make final-scan-dump`) | signoff | 32 s |
-| the release bars (`signoff run --release`) | release | see run 019 |
+| the release bars (`signoff run --release`) | release | see run 021 |
 | full-length scan dumps with the vault's key (`make final-scan-dump-vault`) | release | about 7 min each |
-| the hand-off set with the Liberty read-back, pin table, GDS notch check and manifest (`make handoff`) | release | see run 019 |
+| the hand-off set with the Liberty read-back, pin table, GDS notch check and manifest (`make handoff`) | release | see run 021 |
 | release 2.0's views against the head's (`make compare-views`) | release | 55 s |
 | the GDS built a second time and compared (`make gds-repeat`) | release | 52 s |
 
