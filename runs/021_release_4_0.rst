@@ -211,6 +211,17 @@ clock gates the enables leave the data paths. Gain: placed TNS -84.8 to
 -2.3 ps on the key input, a port-input path that the gating does not touch
 but whose placement moved.
 
+The starting utilization decided which units are gated (design review P1).
+At 833 ps synthesis gives a netlist of about the same size as at 1000 ps,
+and gating the transcript store as well as the assembler leaves 53.2% of
+the frozen L at the start. A third unit was weighed by synthesis alone, its
+area change carried over to the floorplan's cell area: the control unit
+(-95 µm²) and the point multiplier (-109 µm²) would take the start to about
+52.7%, under the check's 53%, the mailbox (-40 µm²) to about 53.0% and the
+ring (-15 µm²) to about 53.1%. The mailbox and the ring were not laid out,
+since the power goal was met with 3.4 mW in hand and the utilization's
+margin would have gone.
+
 **Port input, hold: hold repair keeps 15 ps of setup in place of 40 ps**
 (e1 to e4). The key input's skid registers are clocked about 30 ps before
 the port reference at SS and about 20 ps after it at FF, so the same

@@ -147,7 +147,8 @@ Open or thin, as the records say:
 
 - Release 4.0's cell area is 56 µm² under its goal of 7,846.49 µm², its placed cells 1,982
   under 52,500, and its starting utilization 53.2% against 54%, within the check's one point
-  by 0.2. Clock gates on another unit would take the netlist below 53%.
+  by 0.2. Gates on the control unit or the point multiplier as well would take the netlist
+  to about 52.7%, below the check's bound; the mailbox would leave about 53.0% (run 021).
 - The grade's setup margin rests on the ECO: before it, the key input's skid registers still
   missed by a few picoseconds in every trial, and the ECO's setup repair closes them with SLVT
   cells. Hold at FF is +11.8 ps against the flow's 10 ps in hand.
