@@ -212,9 +212,10 @@ clock gates the enables leave the data paths. Gain: placed TNS -84.8 to
 but whose placement moved.
 
 The starting utilization decided which units are gated (design review P1).
-At 833 ps synthesis gives a netlist of about the same size as at 1000 ps,
-and gating the transcript store as well as the assembler leaves 53.2% of
-the frozen L at the start. A third unit was weighed by synthesis alone, its
+At 833 ps synthesis gives a slightly larger netlist than at 1000 ps (54.0%
+of the frozen L at the start with the assembler alone gated, trial s1,
+against release 3.0's 53.7%), and gating the transcript store as well
+leaves 53.2%. A third unit was weighed by synthesis alone, its
 area change carried over to the floorplan's cell area: the control unit
 (-95 µm²) and the point multiplier (-109 µm²) would take the start to about
 52.7%, under the check's 53%, the mailbox (-40 µm²) to about 53.0% and the
