@@ -20,6 +20,25 @@ if {abs($mesh_pitch / $m6_pitch - round($mesh_pitch / $m6_pitch)) > 1e-6} {
 set m6_offset [expr {[dict get $mesh_m8 offset] + ([dict get $mesh_m8 width] + [dict get $mesh_m8 spacing] \
   - [dict get $strap_m6 width] - [dict get $strap_m6 spacing]) / 2}]
 dict set strap_m6 offset [expr {round($m6_offset * 1000) / 1000.0}]
+
+# Every M6 strap of a mesh period must clear both M8 straps, or a row loses its stacks.
+set m8_width [dict get $mesh_m8 width]
+set m8_low [expr {[dict get $mesh_m8 offset] - $m8_width / 2}]
+set m8_straps [list $m8_low [expr {$m8_low + $m8_width + [dict get $mesh_m8 spacing]}]]
+set m6_width [dict get $strap_m6 width]
+for {set pair 0} {$pair < round($mesh_pitch / $m6_pitch)} {incr pair} {
+  set ground_low [expr {[dict get $strap_m6 offset] - $m6_width / 2 + $pair * $m6_pitch}]
+  foreach m6_low [list $ground_low [expr {$ground_low + $m6_width + [dict get $strap_m6 spacing]}]] {
+    foreach m8_strap $m8_straps {
+      foreach shift {-1 0 1} {
+        set m8_start [expr {$m8_strap + $shift * $mesh_pitch}]
+        if {$m6_low < $m8_start + $m8_width && $m8_start < $m6_low + $m6_width} {
+          error "pdn: the M6 strap from $m6_low um lies under an M8 strap from $m8_start um"
+        }
+      }
+    }
+  }
+}
 puts "pdn: M6 straps from [dict get $strap_m6 offset] um at a [dict get $strap_m6 pitch] um pitch"
 
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer -starts_with GROUND
