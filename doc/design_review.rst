@@ -596,8 +596,9 @@ says.
        stops when the M6 pitch does not divide the mesh pitch (commit
        3a075ea, seen failing at 4.32 µm). Sign-off's grid, routing, DRC and
        LVS checks passed on g2. In g1 the stage's own supply check stopped
-       the layout, but a pitch that divides 20 µm and still puts a pair
-       under an M8 strap would leave rows unfed without failing any check.
+       the layout. After the release commit the stage also stops when an
+       M6 strap would lie under an M8 strap (seen failing at 2.5 µm), with
+       the same final DEF.
      - the grid stage, and sign-off ``grid``, ``routing``, ``drc``, ``lvs`` and
        ``ir`` on the release layout
    * - G8

@@ -176,10 +176,11 @@ computes the M6 offset from the mesh's offset, width and spacing (5.208 µm
 for the mesh's 4.0 µm), so the pair moves with the mesh. Every M8 strap is
 then clear of M6, and every M5 strap stacks up to every M8 row of its net.
 The stage stops when the M6 pitch does not divide the mesh pitch, as it
-did at 4.32 µm. It does not count the stacks of each row, though, and a
-pitch that divides 20 µm can still put a pair under an M8 strap (2.5 µm
-would). With the pair under the VSS strap (trial g1), VSS below M8 was cut
-off from the mesh, and the stage's own supply check stopped the layout.
+did at 4.32 µm, and when an M6 strap of a mesh period would lie under an M8
+strap, as it did at 2.5 µm. It does not count the stacks that the grid
+generator places on each row. With the pair under the VSS strap (trial g1),
+VSS below M8 was cut off from the mesh, and the stage's own supply check
+stopped the layout.
 
 At the grade's power, with the workload at 832 ps and each SRAM at 1.8 mW,
 release 3.0's layout draws 35.03 mW. Its worst drop is 20.9 mV (2.99%) on

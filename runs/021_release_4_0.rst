@@ -666,7 +666,8 @@ Not run or thin
   832 ps from the RTL bench with a lengthened watchdog, as ``make
   test-long`` runs it, it passed; the whole of ``make test-long`` was not
   run for this record.
-- The grid stage checks that the M6 pitch divides the mesh pitch, not that
-  every M8 row is fed for any such pitch.
+- The grid stage checks that every M6 strap clears the M8 straps (from
+  commit 5062f0e, after the release commit, with the same final DEF); it
+  does not count the stacks that the grid generator places on each row.
 - The trees and worst paths of release 3.0 against which this record
   compares were measured at 1000 ps in run 019, and at 833 ps in run 020.

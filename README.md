@@ -161,9 +161,6 @@ Open or thin, as the records say:
   (46,932 cycles), and `make test-long` runs it at 832 ps. `reset_min`, `transcript` and
   `debug` come within 4% of 50,000 cycles at 832 ps (verification document, "Bench runs at the
   grade clock").
-- The grid stage checks that the M6 pitch divides the mesh pitch, but not that no M6 strap
-  falls under an M8 strap for every such pitch (2.5 µm would); the drop check would show the
-  unfed rows.
 - A core reset during a request can leave one word in the field memory's write register
   (`fm_wdata`, which has no reset) until the next field-memory access, the datapath keeps the
   cut program's words until the CLEAR after a reset ends, and scan must stay locked while a
