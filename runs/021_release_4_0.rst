@@ -317,8 +317,8 @@ own checks under 3 minutes together::
     formal proofs 10 passed; planted 64-bit run found, and the 63-bit copy passes 20 of 20
     signoff: 13 passed, 0 failed
 
-The clone has no ``../shared/lock`` beside it, so sign-off's ``lock`` check
-had nothing to compare there; ``signoff lock`` in the project's own checkout
+In the clone sign-off's ``lock`` check found no locked copies to compare
+with and was not applicable; ``signoff lock`` in the project's own checkout
 passed (``LOCK PASS``, 0 of 16 locked files missing or changed).
 
 Step 2 took 29 minutes and passed in every part, the record check among them
