@@ -29,7 +29,6 @@ repair_slews $eco_slew_margin
 unset_dont_use $layout_dont_use
 set_dont_use [lsearch -all -inline -not -exact $layout_dont_use *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use *_ASAP7_75t_SL
 set_dont_use $layout_dont_use
 
 repair_hold $eco_hold_margin $eco_slew_margin
