@@ -76,8 +76,8 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set m6 [[ord::get_db_tech] findLayer M6]
 set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
 set band_margin 0.2
-set band_low [expr {$core_bottom + [dict get $mesh_m8 offset] - [dict get $mesh_m8 width] / 2 - $band_margin}]
-set band_height [expr {2 * [dict get $mesh_m8 width] + [dict get $mesh_m8 spacing] + 2 * $band_margin}]
+set band_low [expr {$core_bottom + $m8_low - $band_margin}]
+set band_height [expr {2 * $m8_width + [dict get $mesh_m8 spacing] + 2 * $band_margin}]
 set strap_gaps {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -87,11 +87,10 @@ foreach inst [$block getInsts] {
   set y0 [expr {double([$box yMin]) / $dbu - $macro_halo}]
   set y1 [expr {double([$box yMax]) / $dbu + $macro_halo}]
   # from the macro's bottom up, a gap below each band
-  set pitch [dict get $mesh_m8 pitch]
-  set band [expr {int(floor(($y0 - $band_low) / $pitch))}]
+  set band [expr {int(floor(($y0 - $band_low) / $mesh_pitch))}]
   set gap_low $y0
   while {$gap_low < $y1} {
-    set band_start [expr {$band_low + $band * $pitch}]
+    set band_start [expr {$band_low + $band * $mesh_pitch}]
     if {$band_start > $gap_low} {
       set gap_high [expr {min($band_start, $y1)}]
       lappend strap_gaps [odb::dbObstruction_create $block $m6 $x0 [expr {round($gap_low * $dbu)}] \
