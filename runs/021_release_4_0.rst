@@ -346,8 +346,8 @@ which ``--record`` had just written; it was committed with release 3.0's
 configuration's rows dropped (c5ef089). The commits after 3a075ea change
 documents and records, add the grid stage's check of the M6 straps against
 the M8 straps (5062f0e) and drop a repeated line from the ECO and the grid
-stage; a layout of the head after each of them gave the same final DEF
-(41d7a304...) and GDS (0f4a3fb0...).
+stage. Layouts of 5062f0e and of 27a9402 gave the same final DEF
+(41d7a304...), and the second also the same GDS (0f4a3fb0...).
 
 Paths by class on release 4.0's layout
 --------------------------------------
