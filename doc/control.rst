@@ -327,7 +327,9 @@ abort.
 The control's own copies are cleared where they are written.
 
 - ``fm_wdata`` returns to zero when the datapath acknowledges the write, so
-  a key, nonce or digest word stays in it for two cycles.
+  a key, nonce or digest word stays in it for two cycles. From release 4.1
+  a core reset and ``key_clear`` also write zero into it, like the key
+  register, whatever cycle of a write they meet.
 - ``fm_rdata`` in the datapath holds a read word only in the cycle of its
   acknowledge.
 - ``feed_data`` returns to zero when the assembler takes it, or when an

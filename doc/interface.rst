@@ -214,8 +214,9 @@ registers return 0.
      - write
      - bit 0 LOCK: lock the certificate store, check its layout and start
        the hashes of the chain and the measurement blocks.
-       Bit 1 DEBUG_ENTER: only from idle; clears the field memory and the
-       key register and shuts the key-vault link until the next ``rst_n``.
+       Bit 1 DEBUG_ENTER: only from idle; clears the field memory, the
+       key register and the field-memory write register, and shuts the
+       key-vault link until the next ``rst_n``.
        Bit 2 TEST_KEY (debug only): the key register takes the test key
        written into the private-key slot over the ring
    * - 0x003
@@ -307,13 +308,20 @@ mechanism and its cycle counts.
        cleared as well. This also holds between programs, for example with
        d and k loaded before SIGN or k_e in S5 between KEYGEN and ECDH.
    * - a core reset (``rst_n``), during a program or not
-     - The program is cut short. The key register is written with zero in
-       every cycle of the synchronized reset, so it holds zero from the
+     - The program is cut short. The key register and the control's
+       field-memory write register ``fm_wdata`` are written with zero in
+       every cycle of the synchronized reset, so they hold zero from the
        third ``clk`` edge after ``rst_n`` falls at the port. The key slice
        drops its beats at that edge and holds zero from the next. The
        specification's minimum core reset, nine cycles at the port and
        eight at the logic, covers these two edges with six cycles to
-       spare. Other registers without a reset keep their words while
+       spare. A field-memory write that the control requested before the
+       reset reached it (``fm_req`` high) can still be taken by the
+       datapath in the first cycle of the synchronized reset, with its
+       word, as before release 4.1. From the next cycle ``fm_req`` is low
+       and ``fm_wdata`` zero, so the datapath sees no request and the field
+       memory no write, and the CLEAR after the reset erases the word that
+       was written. Other registers without a reset keep their words while
        ``rst_n`` is low. In the first cycle with ``rst_n`` high the
        control starts CLEAR, and it is idle again 285 cycles after ``rst_n`` rises. Until
        then STATUS bit 0 (busy) reads 1 and ring jobs are refused. A DOE
@@ -322,10 +330,14 @@ mechanism and its cycle counts.
        has been sent.
    * - DEBUG_ENTER (from idle only, so no request is in hand)
      - CLEAR runs over the field memory and the datapath. In the cycle in
-       which it ends and the debug state is set, the key register is
-       written with zero and the key slice drops its beats, so the
-       register holds zero from the next cycle and the slice from the one
-       after. The link stays shut until the next core reset.
+       which it ends and the debug state is set, the key register and
+       ``fm_wdata`` are written with zero and the key slice drops its
+       beats, so both registers hold zero from the next cycle and the slice
+       from the one after. No field-memory access is in progress in that
+       cycle, so the datapath and the field memory see nothing of it. The
+       link stays shut until the next core reset. A FIELD or TEST_KEY job
+       of the debug state, like the first request after a core reset,
+       loads ``fm_wdata`` as before and writes its words.
    * - a ring reset (``ring_rst_n``) alone
      - Nothing in the core. The key register, the key status and the key
        link stay as they were.
@@ -360,13 +372,6 @@ What the erasure does not cover:
   memory and the datapath keep what the program that the reset cut short
   left in them, d among them when the reset cut a signing request short.
   Scan shift must not start in that window.
-- ``fm_wdata``, the control's field-memory write register, has no reset. A
-  core reset in the cycles in which it holds a word of d or of a drawn
-  scalar (a nonce or an ephemeral key) on its way into the field memory
-  leaves that word in it after the CLEAR, until the control's next
-  field-memory access, which comes in a request or in a FIELD or TEST_KEY
-  job of the debug state. We found this by reading the RTL, and no test
-  covers it.
 - The DRBG slice takes up to two beats ahead of the next draw. They are not
   a secret of any request that has ended, but they become words of the next
   nonce or random field.
@@ -381,6 +386,13 @@ state until a test key overwrote it. The key link also stayed open in the
 debug state until the key slice had filled with two beats of the vault's
 frame. The field memory and the datapath during a core reset, the other
 part of E3, are unchanged and stay in the list above.
+
+Release 4.1 adds ``fm_wdata`` to what a core reset and DEBUG_ENTER's key
+clear erase. In releases 1.0 to 4.0 it had no reset, so a core reset in the
+two cycles in which it held a word of d or of a drawn scalar (a nonce or an
+ephemeral key) on its way into the field memory left that word in it after
+the CLEAR, within reach of the scan chains, until the control's next
+field-memory access.
 
 Where requests meet
 -------------------

@@ -9,16 +9,18 @@ P-384 point-multiply datapath. It is hardened as one flat block,
 SRAM macros. Release 4.0 is a 1.2 GHz grade of the same block (section
 "Speed grade at 1.2 GHz").
 
-This specification describes the RTL of release 2.1. It is the RTL in
+This specification describes the RTL of release 4.1. It is the RTL in
 ``rtl/`` with ``eco/rtl.patch`` applied, which makes a core reset and
-DEBUG_ENTER erase the key register and shuts the key-vault link in the debug
-state (control chapter, "Key and nonce intake"). Release 2.1 makes that
-change in metal on release 2.0's routed layout, with its spare cells
+DEBUG_ENTER's key clear write zero into the control's field-memory write
+register ``fm_wdata`` (control chapter, "Erasure"). Release 4.1 makes that
+change in metal on release 4.0's routed layout, with its spare cells
 (implementation chapter, "Spare cells"). The RTL in ``rtl/`` is that of
-release 1.1, which release 2.0 lays out again. It is release 1.0's RTL with
-the erasure change of the control chapter's section "Erasure", which release
-1.1 made as a functional ECO on release 1.0's routed layout (implementation
-chapter, "Erasure ECO").
+release 2.1, which releases 3.0 and 4.0 lay out again. Release 2.1 made a
+core reset and DEBUG_ENTER erase the key register and shut the key-vault
+link in the debug state (control chapter, "Key and nonce intake"), in metal
+on release 2.0's layout. Release 1.1 added the erasure of the control
+chapter's section "Erasure" as a functional ECO on release 1.0's routed
+layout (implementation chapter, "Erasure ECO").
 
 The ports and registers are in the interface document. This document is the
 plan of the block: the units, the data flow, clocking and resets, the
@@ -189,8 +191,9 @@ Each domain has its own reset, ``rst_n`` and ``ring_rst_n``. Each is
 asynchronous at its port and passes through a reset synchronizer in its
 own domain, whose output is used as a synchronous reset everywhere. The
 ring and the core meet only through the ring node's four-phase handshake.
-A core reset also erases the private key, which a ring reset leaves in
-place (interface document, "Erasure").
+A core reset also erases the private key and the control's field-memory
+write register, which a ring reset leaves in place (interface document,
+"Erasure").
 What a reset of one domain alone does, and each reset's minimum length, are
 in the ring chapter.
 
