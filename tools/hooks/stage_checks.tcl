@@ -17,5 +17,7 @@ switch -- $stage {
   detail_route { check_run -allow STA-1556 {placement power_grid routed route_violations antennas clocked timed} }
   eco { check_run -allow STA-1556 {placement power_grid routed route_violations antennas clocked timed} }
   finish { check_run -allow STA-1556 {placement power_grid routed route_violations antennas clocked timed} }
+  metal_eco { check_run -allow STA-1556 {placement power_grid routed route_violations antennas clocked timed} }
+  metal_finish { check_run -allow STA-1556 {placement power_grid routed route_violations antennas clocked timed} }
   default { error "stage_checks: unknown stage $stage" }
 }
