@@ -42,6 +42,9 @@ SIGNOFF_FLAGS ?=
 	final-scan-dump-debug final-scan-dump-vault scan-dump-planted spare-plan cell-counts cell-account path-table \
 	path-table-synth layout-picture test-long \
 	model clean check-abstract check-gds-notch gds-repeat handoff compare-views secret-list erasure unit-pmul \
+	eco-sources eco-synth metal-change eco-layout eco-final-connections eco-signoff-run eco-final-spares \
+	eco-final-floorplan eco-final-multiplier eco-final-slvt eco-final-xprop eco-final-scan eco-final-clock-slew \
+	eco-erasure eco-formal eco-final-scan-dump eco-final-scan-dump-vault eco-layout-picture \
 	release-2.0 views-2.0 release tool-commands
 
 # synthesis
@@ -307,6 +310,141 @@ scan-dump-planted:
 # the datapath's unit test: microprogram listing, cycle counts and results
 unit-pmul:
 	bash tests/unit/pmul/run.sh
+
+# Release 4.1: fm_wdata erased at a core reset and at DEBUG_ENTER, as patches on copies of the RTL and
+# bench, made in metal on release 4.0's routed database
+ECO_DIR := build/eco
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch eco/design.patch)
+ECO_FILE_LIST := $(ECO_DIR)/files.f
+ECO_SYNTH := $(ECO_DIR)/synth/spdm_top.v
+
+eco-sources: $(ECO_FILE_LIST) $(ECO_DIR)/design.json
+
+eco-synth: $(ECO_SYNTH)
+
+$(ECO_FILE_LIST): $(RTL) rtl/files.f $(wildcard tb/*) $(ECO_PATCHES)
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	mkdir -p $(ECO_DIR)
+	cp -r rtl tb $(ECO_DIR)/
+	patch -p1 -F0 -N --batch --no-backup-if-mismatch -d $(ECO_DIR) < eco/rtl.patch
+	if [ -f eco/tb.patch ]; then patch -p1 -F0 -N --batch --no-backup-if-mismatch -d $(ECO_DIR) < eco/tb.patch; fi
+	sed 's|^rtl/|$(ECO_DIR)/rtl/|' rtl/files.f > $@
+
+$(ECO_DIR)/design.json: design.json $(ECO_PATCHES) scripts/eco_design.py
+	mkdir -p $(ECO_DIR)
+	cp design.json $(ECO_DIR)/design.base.json
+	if [ -f eco/design.patch ]; then \
+	  patch -F0 -N --batch --no-backup-if-mismatch $(ECO_DIR)/design.base.json < eco/design.patch || exit 1; fi
+	python3 scripts/eco_design.py $(ECO_DIR)/design.base.json $(ECO_DIR) $@
+	rm $(ECO_DIR)/design.base.json
+
+$(ECO_SYNTH): $(ECO_FILE_LIST) $(SDC) tools/synth.tcl
+	mkdir -p $(ECO_DIR)/synth
+	$(call synthesize,$(ECO_FILE_LIST),$(ECO_DIR)/synth)
+
+# The metal change: the connection list, found by function in release 4.0's final netlist and
+# committed, so that the stage that applies it can't set what the connection check compares against.
+# metal-change writes it afresh and fails where it differs.
+METAL_CHANGE := eco/metal_change.csv
+PLATFORM_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+ECO_FINAL_DEF := $(ECO_FLOW)/final.def
+ECO_FINAL_GDS := $(ECO_FLOW)/final.gds
+ECO_NETLIST := $(ECO_FLOW)/final.v
+
+metal-change: $(FINAL_DEF) scripts/metal_eco_plan.py flow/spare_plan.csv
+	mkdir -p $(ECO_DIR)
+	python3 scripts/metal_eco_plan.py $(FINAL_NETLIST) $(FINAL_DEF) flow/spare_plan.csv $(PLATFORM_DIR) \
+	  $(ECO_DIR)/metal_change.csv $(ECO_DIR)/metal_change_report.txt
+	cmp -s $(ECO_DIR)/metal_change.csv $(METAL_CHANGE) \
+	  || { echo "metal-change: $(METAL_CHANGE) is not the change that release 4.0's netlist gives"; exit 1; }
+	echo "metal-change: $(METAL_CHANGE) is the change that release 4.0's netlist gives"
+
+# the change's layout: the list on release 4.0's final database, then its DEF, netlist, parasitics and GDS
+eco-layout: $(ECO_FINAL_GDS)
+
+$(ECO_FLOW)/1_metal_eco.odb: $(FINAL_DEF) $(METAL_CHANGE) flow/metal_eco.tcl $(FLOW_SETTINGS)
+	mkdir -p $(ECO_FLOW)
+	$(call layout_stage_in,$(ECO_FLOW),metal_eco)
+
+$(ECO_FINAL_DEF): $(ECO_FLOW)/1_metal_eco.odb flow/metal_finish.tcl
+	$(call layout_stage_in,$(ECO_FLOW),metal_finish)
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) scripts/merge_gds.py
+	python3 scripts/merge_gds.py $(ECO_FINAL_DEF) $@ > $(ECO_FLOW)/merge_gds.log 2>&1 \
+	  || (tail -5 $(ECO_FLOW)/merge_gds.log; exit 1)
+	tail -1 $(ECO_FLOW)/merge_gds.log
+
+# every connection that differs between release 4.0's final DEF and the change's is a row of the list
+eco-final-connections: $(ECO_FINAL_DEF) scripts/check_metal_change.py
+	bash scripts/own_check.sh metal_connections python3 scripts/check_metal_change.py $(FINAL_DEF) \
+	  $(ECO_FINAL_DEF) $(METAL_CHANGE)
+
+# sign-off of the change, and the project's own checks on its layout
+ECO_SIGNOFF_NAME := spdm_top_1200mhz_eco
+ECO_SIGNOFF_CONFIG := signoff/$(ECO_SIGNOFF_NAME).toml
+ECO_SIGNOFF_OUT := build/signoff/$(ECO_SIGNOFF_NAME)
+ECO_SECRETS := $(ECO_DIR)/secret_registers.txt
+
+eco-signoff-run: $(ECO_FINAL_GDS) $(ECO_DIR)/design.json $(ECO_SYNTH) $(ECO_SECRETS) $(FINAL_GDS)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+eco-final-spares: $(ECO_FINAL_DEF) scripts/check_spares.py flow/spare_plan.csv
+	bash scripts/own_check.sh spares python3 scripts/check_spares.py $(ECO_FINAL_DEF) flow/spare_plan.csv $(METAL_CHANGE)
+
+eco-final-floorplan: $(ECO_FINAL_DEF)
+	LAYOUT_DEF=$(ECO_FINAL_DEF) bash scripts/own_check.sh floorplan_scan $(OPENROAD) scripts/check_floorplan.tcl
+
+eco-final-multiplier: $(ECO_FINAL_DEF)
+	LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_SPEF=$(ECO_FLOW)/final.spef \
+	  bash scripts/own_check.sh multiplier_fanout_spread $(OPENROAD) scripts/check_multiplier.tcl
+
+eco-final-slvt: $(ECO_FINAL_DEF)
+	bash scripts/own_check.sh slvt_share python3 scripts/check_slvt.py $(ECO_NETLIST)
+
+eco-final-xprop: $(ECO_FINAL_DEF) $(ECO_SYNTH)
+	XPROP_FILE_LIST=$(ECO_FILE_LIST) bash scripts/own_check.sh reset_xprop bash tests/xprop/run.sh \
+	  $(ECO_SYNTH) $(ECO_NETLIST)
+
+eco-final-scan: $(ECO_FINAL_DEF)
+	bash scripts/own_check.sh scan_shift bash tests/scan/run.sh $(ECO_NETLIST)
+
+eco-final-clock-slew: $(ECO_FINAL_DEF)
+	LAYOUT_DEF=$(ECO_FINAL_DEF) SIGNOFF_DIR=$(ECO_SIGNOFF_OUT) CLOCK_SLEW_REPORTS=$(ECO_FLOW)/reports \
+	  bash scripts/own_check.sh clock_slew $(OPENROAD) scripts/check_clock_slew.tcl
+
+# the register trace of the patched RTL, and the bench's erasure run on the patched copies
+$(ECO_SECRETS): $(ECO_FILE_LIST) scripts/secret_registers.py
+	python3 scripts/secret_registers.py $(ECO_FILE_LIST) $@ $(ECO_DIR)/secret_registers.rst
+
+eco-erasure: $(ECO_SECRETS)
+	SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh erasure bash tests/erasure/run.sh \
+	  $(ECO_FILE_LIST) $(ECO_DIR)/tb
+
+# the unit proofs on the patched RTL, in a copy of tests/ beside it
+eco-formal: $(ECO_FILE_LIST)
+	rm -rf $(ECO_DIR)/tests $(ECO_DIR)/build/formal
+	mkdir -p $(ECO_DIR)/tests
+	cp -r tests/formal tests/tally.sh $(ECO_DIR)/tests/
+	bash scripts/own_check.sh formal_proofs bash $(ECO_DIR)/tests/formal/run.sh
+
+# the scan chains of the change's final netlist after a core reset and after DEBUG_ENTER
+eco_scan_dump = $(3) SCAN_DUMP_AFTER=$(2) SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh $(1) \
+	bash tests/scan_dump/run.sh $(ECO_NETLIST) $(ECO_FILE_LIST) $(ECO_DIR)/tb
+
+eco-final-scan-dump: $(ECO_FINAL_DEF) $(ECO_SECRETS)
+	$(call eco_scan_dump,scan_dump_reset,reset)
+	$(call eco_scan_dump,scan_dump_debug,debug_enter)
+
+eco-final-scan-dump-vault: $(ECO_FINAL_DEF) $(ECO_SECRETS)
+	$(call eco_scan_dump,scan_dump_vault_reset,reset,SCAN_DUMP_VAULT=1)
+	$(call eco_scan_dump,scan_dump_vault_debug,debug_enter,SCAN_DUMP_VAULT=1)
+
+# release 4.1's layout, with the spares that its metal change uses
+eco-layout-picture: $(ECO_FINAL_DEF)
+	grep -o '^spare_[^,]*' $(METAL_CHANGE) | sort -u > $(ECO_DIR)/spares_used.txt
+	python3 scripts/layout_picture.py $(ECO_FINAL_DEF) doc/layout.png --mark-list $(ECO_DIR)/spares_used.txt \
+	  --mark-label 'spare cells used by release 4.1'
 
 # Release 2.0's final layout, built from its release commit in a worktree. Its final DEF is the start of
 # sign-off's frozen check and its final netlist that of the planted scan-dump fault. The worktree's make
