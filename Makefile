@@ -44,8 +44,8 @@ SIGNOFF_FLAGS ?=
 	model clean check-abstract check-gds-notch gds-repeat handoff compare-views secret-list erasure unit-pmul \
 	eco-sources eco-synth metal-change eco-layout eco-final-connections eco-signoff-run eco-final-spares \
 	eco-final-floorplan eco-final-multiplier eco-final-slvt eco-final-xprop eco-final-scan eco-final-clock-slew \
-	eco-erasure eco-formal eco-final-scan-dump eco-final-scan-dump-vault eco-layout-picture \
-	release-2.0 views-2.0 release tool-commands
+	eco-erasure eco-formal eco-final-scan-dump eco-final-scan-dump-vault eco-layout-picture eco-function \
+	release-2.0 views-2.0 release release-4.0 compare-views-4.0 tool-commands
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -154,6 +154,11 @@ lock:
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# the same on release 4.1's patched copies
+eco-function: $(ECO_DIR)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/eco_function
+
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
 
@@ -181,9 +186,12 @@ formal:
 reset-random:
 	bash scripts/own_check.sh reset_random bash tests/reset_random/run.sh
 
-# sign-off: the command on the layout, then the project's own checks, all run before the verdict
+# sign-off of release 4.0's layout and of release 4.1's metal change on it: the command on each
+# configuration, then the project's own checks on each layout, all run before the verdict
 SIGNOFF_STEPS := signoff-run final-floorplan final-multiplier final-slvt final-xprop final-scan final-clock-slew \
-	final-spares secret-list erasure final-scan-dump formal scan-dump-planted
+	final-spares secret-list erasure final-scan-dump formal scan-dump-planted \
+	eco-signoff-run metal-change eco-final-connections eco-final-spares eco-final-floorplan eco-final-multiplier \
+	eco-final-slvt eco-final-xprop eco-final-scan eco-final-clock-slew eco-erasure eco-final-scan-dump eco-formal
 
 signoff:
 	@failed=""; \
@@ -474,34 +482,53 @@ $(RELEASE_2_0_VIEWS): $(RELEASE_2_0_DEF)
 compare-views: $(RELEASE_2_0_VIEWS)
 	python3 scripts/compare_views.py $(RELEASE_2_0_DIR)/build/views $(VIEW_DIR)
 
-# the GDS written a second time from the same final DEF, which must give the same bytes
-GDS_REPEAT := build/flow/final_repeat.gds
+# the GDS written a second time from the same final DEF, which must give the same bytes; GDS_LAYOUT_DIR
+# names the layout (build/eco/flow for release 4.1's)
+GDS_LAYOUT_DIR ?= build/flow
 
-gds-repeat: $(FINAL_GDS)
-	python3 scripts/merge_gds.py $(FINAL_DEF) $(GDS_REPEAT) > build/flow/merge_gds_repeat.log 2>&1 \
-	  || (tail -5 build/flow/merge_gds_repeat.log; exit 1)
-	sha256sum $(FINAL_GDS) $(GDS_REPEAT)
-	[ "$$(sha256sum < $(FINAL_GDS))" = "$$(sha256sum < $(GDS_REPEAT))" ] \
-	  || { echo "gds-repeat: $(GDS_REPEAT) differs from $(FINAL_GDS)"; exit 1; }
-	echo "gds-repeat: the GDS written again from $(FINAL_DEF) has the same SHA-256"
+gds-repeat: $(GDS_LAYOUT_DIR)/final.gds
+	python3 scripts/merge_gds.py $(GDS_LAYOUT_DIR)/final.def $(GDS_LAYOUT_DIR)/final_repeat.gds \
+	  > $(GDS_LAYOUT_DIR)/merge_gds_repeat.log 2>&1 || (tail -5 $(GDS_LAYOUT_DIR)/merge_gds_repeat.log; exit 1)
+	sha256sum $(GDS_LAYOUT_DIR)/final.gds $(GDS_LAYOUT_DIR)/final_repeat.gds
+	[ "$$(sha256sum < $(GDS_LAYOUT_DIR)/final.gds)" = "$$(sha256sum < $(GDS_LAYOUT_DIR)/final_repeat.gds)" ] \
+	  || { echo "gds-repeat: the GDS written again differs from $(GDS_LAYOUT_DIR)/final.gds"; exit 1; }
+	echo "gds-repeat: the GDS written again from $(GDS_LAYOUT_DIR)/final.def has the same SHA-256"
 
-# The release, after make signoff on the same build: the release bars in a folder of their own, the
+# Release 4.0, after make signoff on the same build: the release bars in a folder of their own, the
 # full-length scan dumps, the hand-off set, its views against release 2.0's and the GDS written again
-release: $(FINAL_GDS) $(RELEASE_2_0_DEF) $(SECRETS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
+release-4.0: $(FINAL_GDS) $(RELEASE_2_0_DEF) $(SECRETS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release_4_0
 	$(MAKE) --no-print-directory final-scan-dump-vault
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff VIEW_SIGNOFF_DIR=build/signoff/release_4_0
 	$(MAKE) --no-print-directory compare-views
 	$(MAKE) --no-print-directory gds-repeat
+
+# Release 4.1, after make signoff on the same build: its release bars in a folder of their own, the
+# full-length scan dumps on its netlist, its hand-off set, release 4.0's views against it, and its GDS
+# written again
+ECO_VIEW_SETTINGS = VIEW_LAYOUT_DIR=$(ECO_FLOW) VIEW_DATABASE=11_final.odb VIEW_DIR=build/eco/views \
+	VIEW_SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) VIEW_SIGNOFF_DIR=build/signoff/release VIEW_SYNTH_NETLIST=$(ECO_SYNTH)
+
+release: $(ECO_FINAL_GDS) $(ECO_DIR)/design.json $(ECO_SYNTH) $(ECO_SECRETS) $(FINAL_GDS)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
+	$(MAKE) --no-print-directory eco-final-scan-dump-vault
+	$(MAKE) --no-print-directory handoff $(ECO_VIEW_SETTINGS)
+	$(MAKE) --no-print-directory compare-views-4.0
+	$(MAKE) --no-print-directory gds-repeat GDS_LAYOUT_DIR=$(ECO_FLOW)
+
+# release 4.0's hand-off views beside release 4.1's (make handoff with the 4.1 settings first)
+compare-views-4.0: $(FINAL_GDS)
+	$(MAKE) --no-print-directory views
+	python3 scripts/compare_views.py build/views build/eco/views
 
 # CI in three groups of steps, each run in order up to the first step that fails, with its own log. The
 # function checks, on four of sign-off's jobs, and the short checks of the sources, on three threads at
 # most, run side by side; the flow, whose stages take eight threads, runs after them. The logs are printed
 # in turn once every group has ended.
-CI_GROUP_function := lock function
-CI_GROUP_short := model unit-pmul formal reset-random secret-list scan-dump-planted
+CI_GROUP_function := lock function eco-function
+CI_GROUP_short := model unit-pmul formal reset-random secret-list scan-dump-planted eco-formal eco-erasure
 CI_GROUP_flow := place spare-plan check-abstract equivalence signoff-early check-floorplan check-multiplier \
-	check-slvt xprop
+	check-slvt xprop layout metal-change eco-layout eco-final-connections
 CI_GROUPS := function short flow
 CI_STEPS := $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))
 CI_SETTINGS_function := SIGNOFF_JOBS=4
@@ -544,4 +571,4 @@ model:
 
 clean:
 	rm -rf build/synth build/flow build/equivalence build/signoff build/views build/formal build/reset_random build/secret_registers.* \
-	  build/scan_dump build/ci build/path_table*
+	  build/scan_dump build/ci build/path_table* build/eco
