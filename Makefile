@@ -154,11 +154,6 @@ lock:
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# the same on release 4.1's patched copies
-eco-function: $(ECO_DIR)/design.json
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/eco_function
-
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
 
@@ -396,6 +391,11 @@ ECO_SECRETS := $(ECO_DIR)/secret_registers.txt
 
 eco-signoff-run: $(ECO_FINAL_GDS) $(ECO_DIR)/design.json $(ECO_SYNTH) $(ECO_SECRETS) $(FINAL_GDS)
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# the bench, coverage and mutants on the patched copies, which CI runs
+eco-function: $(ECO_DIR)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/eco_function
 
 eco-final-spares: $(ECO_FINAL_DEF) scripts/check_spares.py flow/spare_plan.csv
 	bash scripts/own_check.sh spares python3 scripts/check_spares.py $(ECO_FINAL_DEF) flow/spare_plan.csv $(METAL_CHANGE)
