@@ -404,8 +404,9 @@ field-memory write register ``fm_wdata`` has a reset. It has none. A core
 reset in the cycles in which that register holds a word of d or of a drawn
 scalar on its way into the field memory leaves the word there after the
 CLEAR that follows the reset, until the control's next field-memory access.
-We found this by reading the RTL. No test covers it, and the interface
-document lists it under "Erasure".
+We found this by reading the RTL. Release 4.1 erases the register at a core
+reset and at DEBUG_ENTER's key clear (section "Review of the fm_wdata
+erasure").
 
 Review of the area and power recovery
 -------------------------------------

@@ -945,13 +945,10 @@ beat that the block takes until the next core reset or DEBUG_ENTER,
 whatever STATUS shows, because a frame that is unfinished or broken leaves
 words of a key in the register with the key status at none. It must also
 stay locked in the cycles before a reset takes effect, since the key is
-erased by the clock two edges after ``rst_n`` reaches the pin. One
-exception to the first case was found by reading the RTL. A core reset
-during a request (``doe_busy`` high) can leave one word of d or of a nonce
-in the control's field-memory write register (interface document,
-"Erasure"). Scan stays locked after such a reset until a field-memory
-access of the control replaces that word, for example a FIELD access in
-the debug state.
+erased by the clock two edges after ``rst_n`` reaches the pin. Up to
+release 4.0 a core reset during a request (``doe_busy`` high) could also
+leave one word of d or of a nonce in the control's field-memory write
+register, which release 4.1 erases (section Changes from release 4.0).
 
 ``key_ready`` used to come from the key slice's ready register alone. It is
 now that register ANDed with the inverted output of the debug-state

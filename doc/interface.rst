@@ -335,9 +335,10 @@ mechanism and its cycle counts.
        beats, so both registers hold zero from the next cycle and the slice
        from the one after. No field-memory access is in progress in that
        cycle, so the datapath and the field memory see nothing of it. The
-       link stays shut until the next core reset. A FIELD or TEST_KEY job
-       of the debug state, like the first request after a core reset,
-       loads ``fm_wdata`` as before and writes its words.
+       link stays shut until the next core reset. A FIELD write of the
+       debug state, like the first request after a core reset, loads
+       ``fm_wdata`` as before and writes its word. (A TEST_KEY job only
+       reads S4, and FIELD jobs are refused until the debug state.)
    * - a ring reset (``ring_rst_n``) alone
      - Nothing in the core. The key register, the key status and the key
        link stay as they were.
@@ -372,6 +373,17 @@ What the erasure does not cover:
   memory and the datapath keep what the program that the reset cut short
   left in them, d among them when the reset cut a signing request short.
   Scan shift must not start in that window.
+- The control's feed register ``feed_data`` and the assembler's
+  ``pass_data`` have no reset. A KEY_EXCHANGE passes the six words of the
+  shared secret through both on their way to the SHA link as the DHE
+  message, and each word waits there for the next unit. A core reset in
+  those cycles leaves the word in the register after the CLEAR, until a
+  later request's feed or pass replaces it and returns the register to
+  zero. Scan must therefore stay locked after a core reset that met a
+  KEY_EXCHANGE, until a later KEY_EXCHANGE has ended. This was found by reading the RTL in the review of release 4.1
+  (design review, "Review of the fm_wdata erasure"), and no test covers it.
+- ``fm_wdata`` is erased by the clock, like the key register, so a core
+  reset clears it only with ``clk`` running and ``scan_en`` low.
 - The DRBG slice takes up to two beats ahead of the next draw. They are not
   a secret of any request that has ended, but they become words of the next
   nonce or random field.
