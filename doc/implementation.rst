@@ -1229,13 +1229,100 @@ entries, with 18.4 ps of slack at SS against 44.4 ps in release 1.0. Hold
 at FF is unchanged at 8.5 ps.
 
 
+Metal change of release 4.1
+---------------------------
+
+Release 4.1 makes ``fm_wdata``'s erasure (control chapter, "Erasure") in
+metal on release 4.0's routed database, by release 2.1's method: the spare
+cells alone, no cell added, removed, resized or moved, and the clock tree
+and the M8 and M9 grid as they are. ``eco/rtl.patch`` holds the RTL change,
+and ``make eco-sources`` and ``make eco-synth`` build and synthesize the
+patched copy in ``build/eco``, which sign-off's ``equiv`` and ``rtl`` checks
+take as the reference. ``make layout`` builds release 4.0's final database
+at the head, which the change starts from.
+
+The change list
+~~~~~~~~~~~~~~~
+
+``scripts/metal_eco_plan.py`` writes ``eco/metal_change.csv`` from release
+4.0's final netlist and DEF, and ``make metal-change`` writes it again and
+fails if it differs from the committed file. It finds the nets by function:
+
+- The core reset is the net in the fan-in of the key intake's framing and
+  status registers that is high on most of 16,384 random patterns while
+  all of their next states are zero. It is the inverted output of the core
+  reset's synchronizer (``_0820_``). The key clear is the net of that fan-in
+  with most such patterns where the reset is low (``u_ctrl._1797_``, the
+  last cycle of DEBUG_ENTER's CLEAR). Release 2.0's netlist had one net for
+  ``!rst_n || clear``. Release 4.0's has none, so a spare OR2 and a spare
+  NOR2 make the erase condition and its complement.
+- ``fm_wdata``'s 64 flops have an OAI22 each that holds the bit or takes the
+  data under one enable. The script looks for a buffer and inverter tree
+  whose root feeds every D cell and with every leaf at 1, in whichever
+  polarity it arrives, each D cell gives 0 on all patterns. That is the
+  enable tree ``u_ctrl._1256_`` (an OR2x6 output) with 128 leaves, two on each
+  D cell, one in each polarity. The root's three loads are two buffers,
+  which keep its polarity, and an inverter.
+- A spare OR2 of the root and the erase condition takes over the two
+  buffers, and a spare AND2 of the root and the complement takes over the
+  inverter. Under the erase condition every leaf is then 1, so both terms of
+  every D cell are off and each flop loads zero.
+
+The synchronizer's own output drives four loads far from the tree, and the
+first list, which took the reset from it, broke the 100 ps slew limit on
+it (112.7 ps at SS). The script therefore takes the copy of the reset in its
+buffer tree whose driver lies nearest the enable tree's driver
+(``net39801``).
+
+The change takes four spares (one OR2 and one NOR2 for the condition, one
+OR2 and one AND2 on the tree), three from the key region and one from the
+control region, and leaves the control region all its cells but one OR2
+(24 AND2, 5 OR2 and 6 each of the other kinds). The list has 15 rows, of
+which 3 move existing pins, and changes 10 nets. The new nets are 19 to
+31 µm long, against the reach table's largest 12.2 µm from a control cell
+to an OR2, because the spares stand beside the tree's driver and the tree's
+loads lie 17 to 26 µm from them (``scripts/metal_change_wires.py``). The
+reset copy's net is now 98.8 µm long with its seven pins.
+
+Two lists were tried before, in the layout's own timing at SS. An AND2 at
+each flop's D pin with the complement takes 64 AND2, seven BUFx4 for the
+complement's 64 loads and the NOR2, 72 spares at a median 19 µm from the
+flop. Its first layout broke the slew limit on the D cells' new wires
+(105.7 ps). With each spare taken beside its D cell, the farthest first,
+slew was met, but 19 ``fm_wdata`` endpoints missed setup by up to 32.8 ps:
+the data select from the control's ``pc`` reached bit 22's D cell with
+47.3 ps of slack, and the AND2 and the longer wire cost it 80 ps. Release
+2.1's cover (the hold terms by the enable tree, the write terms by forcing
+each data net to zero) asks for 64 OR2 on the data nets, which lie a median
+43 µm away, on the same paths. On the tree, the change stays off every data
+path. The layout's worst setup at SS is +13.8 ps and its worst hold at FF
++12.2 ps, as in release 4.0, and the worst paths through the four spares
+keep 60.2 ps of setup at SS and 113.8 ps of hold at FF
+(``build/eco/flow/reports/final_spare_paths.rpt``).
+
+Stages and checks
+~~~~~~~~~~~~~~~~~
+
+``flow/metal_eco.tcl`` and ``flow/metal_finish.tcl`` are release 2.1's
+stages, on release 4.0's ``11_final.odb``: they check each row's old net,
+make the connections, remove the old wires of the changed nets, hold every
+net near them as special wiring while the router routes the changed nets,
+extract, report timing and stop on any slew, load or fanout violation. The
+finish stage also reports the worst paths through each spare used.
+``make eco-final-connections`` compares the final DEF with release 4.0's
+(15 pins on another net, all listed, and 10 nets with other wiring, none
+outside the list), and sign-off plants one connection more and sees it
+fail. ``make eco-final-spares`` checks the pool against the plan with the
+four spares apart.
+
 Metal change of release 2.1
 ---------------------------
 
-This section describes release 2.1's change as it was made. Its list,
-stages, scripts and sign-off configuration are at release 2.1's commit
-(dcd2eb1) and left the head when release 3.0 took the patched RTL into
-``rtl/``; ``make eco-layout`` there rebuilds its final DEF.
+This section describes release 2.1's change as it was made. Its list and
+sign-off configuration are at release 2.1's commit (dcd2eb1) and left the
+head when release 3.0 took the patched RTL into ``rtl/``; ``make
+eco-layout`` there rebuilds its final DEF. Release 4.1 brought its stages,
+checks and generator back for its own change (section above).
 
 Release 2.1 makes the key register's erasure (control chapter, "Key and
 nonce intake") in metal on release 2.0's routed database, with the spare
