@@ -78,7 +78,7 @@
     "plusargs": [
       "+test=workload +period_ns=0.832",
       "+test=ladder +period_ns=0.832",
-      "+test=modmul +period_ns=1.0",
+      "+test=modmul +period_ns=0.832",
       "+test=doe +period_ns=0.832",
       "+test=resets +period_ns=0.832",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7 +period_ns=0.832",

@@ -25,9 +25,6 @@ for file in tests/cases/bench/*.txt; do
 done
 runs+=("+test=datapath")
 
-# modmul at the grade clock, which sign-off runs at 1.0 ns to keep it within 50,000 cycles
-runs+=("+test=modmul")
-
 run_one() {
   local plusargs=$1
   local name log last
