@@ -110,8 +110,11 @@ and checks every response against the reference model's. It drives the DOE
 mailbox, a model of the SHA-384 engine, the key vault and DRBG links and a
 register ring master. Port assertions check that sources hold valid data
 until it is taken, that nothing is offered or taken during a core reset, and
-that the control outputs are known while the block runs. Each run is chosen
-by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+that every control output is known once the reset of its own domain has
+ended. The core domain's outputs are sampled on ``clk`` after ``rst_n``,
+and ``ring_out_valid`` and ``ring_out_data`` on ``ring_clk`` after
+``ring_rst_n``. Each run is chosen by ``+test=NAME`` and ends with ``BENCH
+PASS`` or ``BENCH FAIL``.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +126,8 @@ by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
      - mailbox traffic beside a busy multiplier, and the figures
        ``FIGURE modmul_cycles`` to ``FIGURE key_exchange_cycles``
    * - ``modmul``
-     - one multiplication mod p and one mod n, checked and timed
+     - nine multiplications mod p and nine mod n on edge operands, and one
+       with every slot loaded, each product checked and every count equal
    * - ``doe``
      - back-pressure, discarded objects, errors and aborts, the log filled to
        its limit after an aborted GET_CERTIFICATE, and store writes after LOCK
@@ -173,7 +177,7 @@ in Verilator, and the longest, ``modmul``, took about 46,000 cycles (``doe``
 Bench runs at the grade clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For the 1.2 GHz grade every run of ``design.json`` but ``modmul`` carries
+For the 1.2 GHz grade every run of ``design.json`` carries
 ``+period_ns=0.832``. The bench draws each half period on its 1 ps grid, and
 833 ps would give halves of 417 ps and a clock below 1.2 GHz. Sign-off adds the
 configuration's 0.833 ns after the run's own plusargs, the bench takes the
@@ -182,14 +186,23 @@ period. The project's own runs of the bench (erasure, random-start resets,
 scan dumps, long runs) and the four-state reset check use the same clock.
 
 The bench's default watchdog of 50,000 core cycles is the specification's
-bound on a test, and every run at 832 ps keeps it, but for ``modmul``. That
-run takes 51,952 cycles at 832 ps, so ``design.json`` runs it at 1.0 ns, as
-release 3.0 did, where it takes 46,932. Its outcome does not depend on the
-clock ratio. It checks products and counts in core cycles, and the ring only
-loads the operands and reads the results. At 832 ps it passes among the long
-runs (``make test-long``), whose watchdog is lengthened as the bench allows
-outside sign-off. The ``resets`` and ``erasure`` runs keep the bench's own
-limits of 100,000 and 400,000 cycles, which they already needed at 1.0 ns.
+bound on a test, and every run keeps it but ``resets`` and ``erasure``. These
+two keep the bench's own limits of 100,000 and 400,000 cycles, which they
+already needed at 1.0 ns.
+
+Each multiplication of ``modmul`` loads two operands and reads the product
+through the 250 MHz ring, and costs about 1,820 core cycles at 832 ps, of
+which the program itself takes 169. Up to release 4.0 the run played twelve
+lines of each vector file and took 51,952 cycles at 832 ps, so
+``design.json`` ran it at 1.0 ns. It now plays nine lines of each, every
+third line from the fifth of ``modmul_p.txt`` and from the seventh of
+``modmul_n.txt``. The p cases then include a = p, and the n cases a =
+2^384 - 1 with b = n - 1, and both include a random pair. It still compares
+every product with the model's, requires every multiplication of both moduli
+to take the same count, and prints ``FIGURE modmul_p_cycles 166`` and
+``FIGURE modmul_n_cycles 166``. Every line of both files is played in the
+long run ``datapath`` (``make test-long``), which also requires all 134
+multiplications to take the same count.
 
 Every figure that the bench prints, the erasure check's included, is the
 same at 832 ps as at 1.0 ns. Among them are the multiplication interval of
@@ -198,8 +211,8 @@ at 10,954, the scalar multiplication at 1,162,941 and KEY_EXCHANGE at
 3,567,009 cycles. The runs themselves grow, because each one loads or reads
 the block through the 250 MHz ring, and a ring transfer spans 20% more core
 cycles at the faster clock. The lengths below are the smallest
-``+watchdog`` under which each run still passes, less one, from the RTL
-bench built by ``tb/run.sh``.
+``+watchdog`` under which each run of ``design.json`` still passes, less
+one, from the RTL bench of commit f62f3e0 built by ``tb/run.sh``.
 
 .. list-table::
    :header-rows: 1
@@ -207,59 +220,73 @@ bench built by ``tb/run.sh``.
    * - run
      - cycles at 1.0 ns
      - cycles at 832 ps
-     - limit in sign-off
+     - room under 50,000 at 832 ps
+     - watchdog in sign-off
    * - ``workload``
      - 43,332
      - 45,371
-     - 50,000 at 832 ps
+     - 4,629 (9.3%)
+     - 50,000
    * - ``ladder``
      - 42,424
      - 45,770
-     - 50,000 at 832 ps
+     - 4,230 (8.5%)
+     - 50,000
    * - ``modmul``
-     - 46,932
-     - 51,952
-     - 50,000 at 1.0 ns
+     - 37,044
+     - 41,020
+     - 8,980 (18.0%)
+     - 50,000
    * - ``doe``
      - 40,068
      - 42,809
-     - 50,000 at 832 ps
+     - 7,191 (14.4%)
+     - 50,000
    * - ``resets``
      - 60,883
      - 66,144
-     - 100,000 at 832 ps
+     - none, 16,144 over
+     - 100,000
    * - ``reset_min``
      - 40,284
      - 48,005
-     - 50,000 at 832 ps
+     - 1,995 (4.0%)
+     - 50,000
    * - ``links``
      - 36,197
      - 37,801
-     - 50,000 at 832 ps
+     - 12,199 (24.4%)
+     - 50,000
    * - ``transcript``
      - 44,903
      - 49,137
-     - 50,000 at 832 ps
+     - 863 (1.7%)
+     - 50,000
    * - ``debug``
      - 46,243
      - 49,065
-     - 50,000 at 832 ps
+     - 935 (1.9%)
+     - 50,000
    * - ``points``
      - 46,489
      - 47,403
-     - 50,000 at 832 ps
+     - 2,597 (5.2%)
+     - 50,000
    * - ``scalars``
      - 33,571
      - 34,513
-     - 50,000 at 832 ps
+     - 15,487 (31.0%)
+     - 50,000
    * - ``erasure``
      - 178,653
      - 181,617
-     - 400,000 at 832 ps
+     - none, 131,617 over
+     - 400,000
 
 Note that ``reset_min``, ``transcript`` and ``debug`` come within 4% of the
 50,000-cycle bound at 832 ps, so a change that lengthens a ring transfer
-would take them over it.
+would take them over it. A run added to ``design.json`` gets its row here,
+measured in the same way.
 
 Release 2.1's bench
 ~~~~~~~~~~~~~~~~~~~
@@ -637,26 +664,33 @@ Random-start reset runs
 -----------------------
 
 ``tests/reset_random/run.sh`` (``make reset-random``) runs the bench's
-reset runs in the four-state simulator with every register and memory word
-of ``spdm_top`` started at a random two-state value (``tools/simulate.sh
---random-start``). The runs are ``resets``, ``reset_min``, and
-``reset_min`` with ``+power_on=core`` and ``+power_on=ring``, so that each
-reset is applied at its minimum length alone and together, from the start
-state and in each phase of a ring transfer. The seeds are 1 to 8 by default
-(``RESET_RANDOM_SEEDS``). A seed draws the start state and is also the
-bench's ``+seed``, which sets the phase of ``ring_clk`` and the traffic. A
-run passes only on a clean exit, which a failed assertion prevents, with
-``BENCH PASS`` as its last line and no ``BENCH FAIL``.
+reset runs in the four-state simulator from two kinds of start. In a random
+start every register and memory word of ``spdm_top`` holds a random
+two-state value (``tools/simulate.sh --random-start``). In an unknown start
+they are all unknown, the simulator's default. The runs are ``resets``,
+``reset_min``, and ``reset_min`` with ``+power_on=core`` and
+``+power_on=ring``, so that each reset is applied at its minimum length alone
+and together, from the start state and in each phase of a ring transfer. The
+seeds are 1 to 8 by default (``RESET_RANDOM_SEEDS``). A seed draws the random
+start and is also the bench's ``+seed``, which sets the phase of
+``ring_clk`` and the traffic. A run passes only on a clean exit, which a
+failed assertion prevents, with ``BENCH PASS`` as its last line and no
+``BENCH FAIL``.
 
-As a control, the script then runs ``reset_min`` from the same starts on a
-copy of ``spdm_top`` whose checks are gated on the synchronized reset alone.
-That copy must fail from at least one start, which shows that the starts
-are not all zeros, from which the synchronized reset would hide nothing.
+Two control runs follow, each of which must fail from at least one start.
+The first runs ``reset_min`` from the random starts on a copy of
+``spdm_top`` whose checks are gated on the synchronized reset alone, which
+shows that the starts are not all zeros, from which the synchronized reset
+would hide nothing. The second runs ``reset_min`` from the unknown starts on
+a copy of the bench whose check of ``ring_out_valid`` is gated on the core
+reset, and counts a start only when that check fires. It shows that the
+unknown starts do reach the ports.
 ``RESET_RANDOM_FILE_LIST`` runs the reset runs on a copy of the RTL instead.
 
-The run of this revision passed all 32 runs and the control (its checks
-fired from 5 of 8 starts), in about 20 s. On the RTL as it stood before the
-checks moved to ``spdm_top``, 24 of the 32 runs failed, from 6 of the 8
+The run of commit 51c4242 passed all 64 runs and both controls, in about
+50 s. The first control fired from 5 of 8 starts and the second from 6 of 8
+(seeds 2, 3, 4, 6, 7 and 8). On the RTL as it stood before the checks moved
+to ``spdm_top``, 24 of the 32 random-start runs failed, from 6 of the 8
 starts, each at the first ``clk`` edge. Over 40 starts of ``reset_min`` on
 that RTL, four checks fired: in ``spdm_pmul`` the check that a
 multiplication starts only when none runs and the check that the
@@ -668,24 +702,69 @@ random. None of them is a fault of the design: as the ring chapter says, a
 domain keeps its start state until its reset has passed the synchronizer,
 two edges later.
 
-The runs use two-state values only, so unknowns are left to the four-state
-reset check, and each seed gives one start state. The bench is not meant
-for a start from unknowns: run that way in the four-state simulator, its
-check that the control outputs are known failed in ``reset_min`` from two of
-three seeds at 9.5 ns, the first ``clk`` edge after the core reset's end.
-Traced with the seed-2 run: the unknown output is ``ring_out_valid``, which
-belongs to the ring domain, while ``ring_rst_n`` is still low (both resets
-start together, and the ring's minimum of 12 ns outlasts the core's 9 ns).
-It turns 0 at the third ``ring_clk`` edge of its reset, before the ring
-reset ends, as the ring chapter's minimum lengths say. The bench's check
-gates every control output on the core reset alone, which holds in
-two-state runs only; the design is not at fault, and the check was left as
-it is.
-
 .. code-block:: sh
 
    bash tests/reset_random/run.sh            # seeds 1 to 8
    bash tests/reset_random/run.sh 11 12      # other seeds
+
+Unknown starts
+~~~~~~~~~~~~~~
+
+Up to release 4.0 the bench's check that control outputs are known was
+sampled on ``clk`` and gated on the core reset alone, ``ring_out_valid``
+included. That holds in two-state runs only. From an unknown start the check
+fired in ``reset_min`` at 9,568 ps, the first ``clk`` edge after the core
+reset's end. Both resets start together, and the ring's minimum of 12 ns
+outlasts the core's nine cycles, so ``ring_rst_n`` is still low there.
+``ring_out_valid`` belongs to the ring domain and turns 0 at the third
+``ring_clk`` edge of its reset, before the ring reset ends, as the ring
+chapter's minimum lengths say. The design is not at fault. The check now
+samples ``ring_out_valid``, and ``ring_out_data`` while it is valid, on
+``ring_clk`` from the first edge after ``ring_rst_n`` has risen, and the
+core domain's outputs as before.
+
+The table compares the bench before and after the change from unknown
+starts, in runs made by hand in the four-state simulator at 832 ps with the
+seed given to the simulator and as ``+seed``. The bench before the change
+is that of commit 69e2bcc, after it that of commit f62f3e0, both on the RTL
+of ``rtl/``. The script repeats the runs after the change on every call.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 36 24
+
+   * - run
+     - seeds
+     - bench before the change
+     - bench after it
+   * - ``reset_min``
+     - 1 to 8
+     - fails from seeds 2, 3, 4, 6, 7 and 8, at 9,568 ps
+     - passes from all eight
+   * - ``reset_min +power_on=core``
+     - 1 to 8
+     - fails from seeds 2, 3, 4, 6, 7 and 8, at 9,568 ps
+     - passes from all eight
+   * - ``reset_min +power_on=ring``
+     - 1 to 8
+     - passes from all eight
+     - passes from all eight
+   * - ``resets``
+     - 1 to 8
+     - passes from all eight
+     - passes from all eight
+
+With ``+power_on=ring`` the core reset is held 40 ns longer, so the ring
+reset has ended before the core checks start, and ``resets`` holds both
+resets well past their minimum at power-on. The new checks were seen to fail
+on three broken copies of the bench, from seeds 1 to 3 of ``reset_min``:
+with ``ring_out_valid`` forced unknown for one ``ring_clk`` cycle at about
+2 µs, the ring check fired at the next edge. With ``ring_out_data`` forced
+unknown during a valid flit, the data check fired and the run failed its
+transfer check. With the ring check gated on the core reset again, it fired
+from seeds 2 and 3, as the old check did. The last of these is the script's
+second control. Sign-off runs the bench in two states only, where these
+checks cannot fire.
 
 Scan shift check
 ----------------
