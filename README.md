@@ -156,11 +156,9 @@ Open or thin, as the records say:
   187.3 ps against 205.9 ps), so the parent must take release 4.0's timing views and align its
   registers again. A neighbour left at release 3.0's alignment would leave the link inputs
   1.2 ps of their setup at SS (integration notes, "Changes from release 3.0").
-- At 832 ps the bench's `modmul` run takes 51,952 core cycles, more than the specification's
-  50,000 a test, because its operands cross the 250 MHz ring; sign-off runs it at 1.0 ns
-  (46,932 cycles), and `make test-long` runs it at 832 ps. `reset_min`, `transcript` and
-  `debug` come within 4% of 50,000 cycles at 832 ps (verification document, "Bench runs at the
-  grade clock").
+- Every sign-off run of the bench is at 832 ps. `reset_min`, `transcript` and `debug` come
+  within 4% of 50,000 cycles there (`transcript` within 863), because each run loads the block
+  through the 250 MHz ring (verification document, "Bench runs at the grade clock").
 - A core reset during a request can leave one word in the field memory's write register
   (`fm_wdata`, which has no reset) until the next field-memory access, the datapath keeps the
   cut program's words until the CLEAR after a reset ends, and scan must stay locked while a
@@ -177,9 +175,6 @@ Open or thin, as the records say:
   proofs on their units (`make formal`); the fourth, and the one surviving control mutant,
   rest on assertions that every bench run exercises, which is weaker than a proof
   (`doc/verification.rst`).
-- Run in four states from an unknown start, which no project check does, the bench's own
-  check that control outputs are known fails in `test=reset_min` from two of three seeds
-  (`doc/verification.rst`). The four-state reset check of `tests/xprop` passes.
 - The Liberty views read input hold about 7 to 16 ps better than flat timing
   (`doc/integration.rst`, read-back).
 - An abort waits for a running point-multiply program to end, up to about 1.03 ms at 1.2 GHz.
@@ -200,7 +195,7 @@ an empty HOME it took 5 min 40 s. Every check runs in CI, in `make signoff` or i
 | the reference model's checks (`make model`) | CI | 25 s |
 | the datapath's unit test (`make unit-pmul`) | CI | 254 s |
 | the proofs that settle surviving mutants (`make formal`) | CI, signoff | 30 s |
-| the bench's reset runs from random start states (`make reset-random`) | CI | 32 s |
+| the bench's reset runs from random and unknown start states (`make reset-random`) | CI | 50 s alone (51c4242) |
 | the register trace against the interface document's table (`make secret-list`) | CI, signoff | 11 s |
 | the scan dump's 64-bit run search on its planted dump (`make scan-dump-planted`) | CI, signoff | under 1 s |
 | synthesis and layout through detailed placement, with the stage checks (`make place`) | CI | 27 s |
