@@ -7,7 +7,7 @@ root=$(cd "$here/../.." && pwd)
 out=$root/build/formal
 names=("$@")
 if [ ${#names[@]} -eq 0 ]; then
-  names=(addsub_write mbox_hold decode_reads keyin_words)
+  names=(addsub_write mbox_hold decode_reads keyin_words cert_select)
 fi
 
 source "$root/tests/tally.sh" || exit 1
@@ -40,6 +40,11 @@ record "broken copy of spdm_mod_addsub.sv" $?
 break_copy spdm_asm_decode.sv "            early_invalid <= req_bytes != (rx_rd_data[40] ? 11'd40 : 11'd4);" \
   "            early_invalid <= !rx_rd_data[40] && req_bytes != 11'd4;"
 record "broken copy of spdm_asm_decode.sv" $?
+
+# certificate store writes taken after the lock
+break_copy spdm_ctrl.sv "      refuse = ~reg_write | locked;" "      refuse = ~reg_write;"
+record "broken copy of spdm_ctrl.sv" $?
+
 
 # Each proof task must end PASS and each broken task FAIL. An error, a time-out or an
 # undecided engine fails the check.
