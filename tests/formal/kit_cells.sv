@@ -9,6 +9,19 @@ module fakeram_256x64 (
 );
 endmodule
 
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+endmodule
+
 module ICGx1_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,

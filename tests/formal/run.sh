@@ -7,7 +7,7 @@ root=$(cd "$here/../.." && pwd)
 out=$root/build/formal
 names=("$@")
 if [ ${#names[@]} -eq 0 ]; then
-  names=(addsub_write mbox_hold decode_reads keyin_words cert_select)
+  names=(addsub_write mbox_hold decode_reads keyin_words cert_select addsub_ports addsub_pairing)
 fi
 
 source "$root/tests/tally.sh" || exit 1
@@ -45,6 +45,11 @@ record "broken copy of spdm_asm_decode.sv" $?
 break_copy spdm_ctrl.sv "      refuse = ~reg_write | locked;" "      refuse = ~reg_write;"
 record "broken copy of spdm_ctrl.sv" $?
 
+# b word 3 read at count 3, beside word 4, and a constant subtracted in the ladder step
+break_copy spdm_mont_mul.sv "        3: return 1;" "        3: return 3;"
+record "broken copy of spdm_mont_mul.sv" $?
+break_copy spdm_ladder_seq.sv "8'd161: rom_word = mul(S7, S1, S3, MOD_P);" "8'd161: rom_word = sub(S7, S1, ZERO, MOD_P);"
+record "broken copy of spdm_ladder_seq.sv" $?
 
 # Each proof task must end PASS and each broken task FAIL. An error, a time-out or an
 # undecided engine fails the check.
