@@ -363,9 +363,14 @@ nine cycles, so the gate covers those edges.
      - with the mailbox and decoder proofs below, no word of a dropped
        object reaches a response
    * - the certificate store is never written and read in one cycle
-     - its read data select follows the last read
+     - its read data select follows the last read. The proof
+       ``cert_select`` below shows, for any inputs, that the select is the
+       same as if it moved on every read
    * - no b operand word of an addition is taken before its a word
-     - the add/subtract unit pairs the two by arrival
+     - the add/subtract unit pairs the two by arrival. The proof
+       ``addsub_ports`` below covers the one case on which mutant 97 would
+       depend, the first word of an operation, and the check itself is not
+       proved
    * - test keys load only while the vault link is held, and a key goes into
        S4 only while it is good
      - with the key-register proof below
@@ -401,14 +406,14 @@ Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 Round 8's draw, with the default seed, left six survivors. One is now
-caught by the bench. Three are shown to have no effect by a proof on their
-unit, with the proof's assumptions about the neighbouring units held by
-checks in the RTL. For the last two, a check in the RTL shows that the case
-the mutant changes never occurs in any bench run, which is weaker than a
-proof. The draw and the RTL's logic were left unchanged. Release 1.0's
-mutant check (sign-off's ``--only mutants`` on release 1.0's configuration,
-default seed, the same 50 mutants) then caught 26 of 30, and 19 of 20 in
-control logic, against 26 and 18 before.
+caught by the bench. The other five are shown to have no effect by proofs.
+Three are proofs on their unit, with their assumptions about the
+neighbouring units held by checks in the RTL. The other two take in the
+units that decide whether the case the mutant changes can occur at all,
+and need no such check. The draw and the RTL's logic were left unchanged.
+Release 1.0's mutant check (sign-off's ``--only mutants`` on release 1.0's
+configuration, default seed, the same 50 mutants) then caught 26 of 30, and
+19 of 20 in control logic, against 26 and 18 before.
 
 .. list-table::
    :header-rows: 1
@@ -458,26 +463,33 @@ control logic, against 26 and 18 before.
    * - 24
      - the read select of the certificate store updated in a cycle that
        also writes
-     - the check that the store is never written and read in one cycle, in
-       every run. ``doe`` comes closest, with refused store writes during a
-       slow certificate read. The reason it holds is that store writes are
-       refused from LOCK on, and the store is read only from LOCK on, by the
-       lock job and by requests once the store is ready. That reason was
-       read in the control and the assembler, not proved.
+     - the proof ``cert_select``. Store writes are refused from LOCK on,
+       and the store is read only from LOCK on, by the lock job and by
+       requests once the store is ready, so no cycle both writes and reads
+       it. The proof takes the control, the assembler with its decoder and
+       the store together, with any inputs at their other ports, and shows
+       that the read select is the same with and without the mutant's
+       update.
    * - 98
      - ``a_need`` of the add/subtract unit without ``state == READ``
-     - the check that no b operand word of an addition is taken before its
-       a word, in every run. The mutant also reads the a operand during CLR
-       and FETCH, which leaves ``a_valid`` set into the next operation. That
-       changes a result only if the next operation's b word arrives before
-       its a word, which the unit allows when b is a constant and a waits
-       for a port. The programs never branch on data, so the timing of their
-       operations depends only on the program and the start step. The bench
-       runs the looping programs at start steps 382 and 383. The three long
-       scenarios of ``make test-long`` run KEYGEN, ECDH, SIGN and
-       POINT_CHECK at start step 0, and passed with the check on in the
-       four-state simulator in this revision (12.8 s, 5.6 s and 12.3 s).
-       Other start steps are not checked.
+     - the proofs ``addsub_ports`` and ``addsub_pairing``. The mutant also
+       reads the a operand during CLR and FETCH, which leaves ``a_valid``
+       set into the next operation. That changes a result only if the next
+       operation's first b word arrives before its a word, which needs b to
+       be a constant and both read ports to be busy in the first READ cycle.
+       The multiplier holds both ports only at counts 1 and 2 of a
+       multiplication, two and three cycles after the sequencer issues it,
+       and the first READ cycle comes two cycles after the sequencer issues
+       the addition. The sequencer never issues in two consecutive cycles,
+       so the two never meet. The proof ``addsub_ports`` shows this on the
+       whole point-multiply datapath, with any program, start step and
+       field-memory access, together with the other two places the extra
+       reads could show: the ladder's scalar word is unchanged, and no read
+       of the access port is displaced. It assumes that a core reset lasts
+       at least two cycles, where the port's minimum is nine. The proof
+       ``addsub_pairing`` then shows on the unit alone that, with a port
+       free in the first READ cycle, the mutant pairs the same words and
+       puts the same a word into each sum.
 
 The RTL of ``rtl/`` is release 1.1's, and its draw, with the same seed, is
 the one that release 1.1's mutant check made (run record "Erasure ECO").
@@ -500,12 +512,21 @@ and mutant checks on the RTL of ``rtl/`` caught 26 of 30 over all and 19 of
 grade's runs at 832 ps (``signoff run signoff/spdm_top_1200mhz.toml --only
 lock,design,bench,coverage,mutants``, default seed), with the same five
 survivors. The one control survivor left is 97 of this draw, release 1.0's
-98, settled by the check in the RTL as above.
+98, settled by the proof as above.
 
-The proofs assume things that only the checks in the RTL hold, and those
-are checked in the bench's traffic, not proved. Where a mutant's effect
-was worked out, a copy of the RTL with the same change was simulated; the
-reproduction command of each survivor is in
+Run again at this revision (``signoff run signoff/spdm_top_1200mhz.toml
+--only design,bench,mutants``, default seed), the checks again caught 26 of
+30 and 19 of 20, with the survivors 0, 3, 13, 24 and 97. The sign-off
+command's own proof takes the mutated unit with free inputs, where mutant
+97's extra reads show at once and 24 is left undecided. It reads none of
+our proofs, so it still lists both as survivors.
+
+The proofs of mutants 0 and 13 assume things that only the checks in the
+RTL hold, and those are checked in the bench's traffic, not proved. The
+proofs of 24 and 97 need no such check, and assume only, for 97, the core
+reset's minimum length. Where a mutant's effect was worked
+out, a copy of the RTL with the same change was simulated; the reproduction
+command of each survivor is in
 ``build/signoff/<out>/mutants/runs/NUMBER.log.cmd``.
 
 Four-state reset check
@@ -588,14 +609,23 @@ Formal proofs
 -------------
 
 ``tests/formal/run.sh`` (``make formal``) proves properties of single units
-with SymbiYosys, reading the RTL through Yosys's SystemVerilog frontend. The
-engine is ABC's PDR, which gives an unbounded proof, and never Yices, which
-can pass a false property on wide sums. Each proof
-starts from a reset in the first cycle and then takes any inputs, except
-where its assumptions say otherwise. Beside each proof runs a broken
-variant that must fail, so that a proof which has become vacuous shows.
-The whole script takes about 20 s and closes with a count line. A missing
-tool, an error, a time-out or an undecided engine fails it.
+and of small groups of units with SymbiYosys, reading the RTL through
+Yosys's SystemVerilog frontend. The engine is ABC's PDR, which gives an
+unbounded proof, and never Yices, which can pass a false property on wide
+sums. Each proof starts from a reset in the first cycle and then takes any
+inputs, except where its assumptions say otherwise. Beside each proof runs
+a broken variant that must fail, so that a proof which has become vacuous
+shows. The whole script takes about 40 s and closes with a count line. A
+missing tool, an error, a time-out or an undecided engine fails it.
+
+Kit cells and memory macros are read as empty modules
+(``tests/formal/kit_cells.sv``), so their outputs are free in every cycle.
+The proofs that use them hold for any data those outputs carry.
+``addsub_ports`` also frees every register and memory that runs on a gated
+clock, which is the multiplier's datapath, and drops the RTL's checks of
+that datapath's partial sums. Its broken variant runs ABC's bounded check
+to 40 cycles, which finds the 18-cycle counterexample in a few seconds,
+where PDR takes about a minute and a half.
 
 .. list-table::
    :header-rows: 1
@@ -627,10 +657,32 @@ tool, an error, a time-out or an undecided engine fails it.
        Assumed: test-key loads of words 0 to 5 in order, and the vault link
        held from the first test-key load until a reset
      - the same, with test-key loads in any order
+   * - ``cert_select``
+     - ``spdm_ctrl``, ``spdm_rsp_asm`` with its decoder, and
+       ``spdm_cert_store``. The store's read select equals a follower that
+       moves on every read, also in a cycle that writes. No assumptions
+     - a copy of the control that takes store writes after the lock
+   * - ``addsub_ports``
+     - ``spdm_pmul``. In the first READ cycle of every add/subtract
+       operation a read port is free. Beside followers of the extra a reads
+       that ``a_need`` true outside READ would make, the ladder's scalar
+       word is the same at each step, and no extra read falls in a cycle
+       where the access port reads. Assumed: a core reset lasts at least
+       two cycles
+     - copies whose multiplier reads b word 3 at count 3, beside word 4,
+       and whose ladder step subtracts a constant right after its first
+       multiplication
+   * - ``addsub_pairing``
+     - ``spdm_mod_addsub`` beside followers of the registers that a unit
+       with ``a_need`` true outside READ would hold apart from this one.
+       Such a unit pairs the same words and puts the same a word into each
+       sum. Assumed: a port free in the first READ cycle, as
+       ``addsub_ports`` shows
+     - the same, without the free port
 
 .. code-block:: sh
 
-   bash tests/formal/run.sh                  # all four, with their broken variants
+   bash tests/formal/run.sh                  # all seven, with their broken variants
    bash tests/formal/run.sh mbox_hold        # one of them
 
 Random-start reset runs

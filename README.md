@@ -173,9 +173,9 @@ Open or thin, as the records say:
   drop figures that involve them are estimates.
 - The DRC deck is run on 55 of the die's 273 windows per run; the other windows were not
   checked.
-- Four mutants of the over-all draw survive the bench (26 of 30 caught). Three are settled by
-  proofs on their units (`make formal`); the fourth, and the one surviving control mutant,
-  rest on assertions that every bench run exercises, which is weaker than a proof
+- Four mutants of the over-all draw survive the bench (26 of 30 caught), and one control
+  mutant. All five are settled by proofs (`make formal`). For two of them the proofs assume
+  what only assertions in the RTL hold, which every bench run exercises but nothing proves
   (`doc/verification.rst`).
 - Run in four states from an unknown start, which no project check does, the bench's own
   check that control outputs are known fails in `test=reset_min` from two of three seeds
@@ -199,7 +199,7 @@ an empty HOME it took 5 min 40 s. Every check runs in CI, in `make signoff` or i
 | the sign-off command's lock, design, bench, coverage and mutant checks (`make function`) | CI | 397 s |
 | the reference model's checks (`make model`) | CI | 25 s |
 | the datapath's unit test (`make unit-pmul`) | CI | 254 s |
-| the proofs that settle surviving mutants (`make formal`) | CI, signoff | 30 s |
+| the proofs that settle surviving mutants (`make formal`) | CI, signoff | 40 s |
 | the bench's reset runs from random start states (`make reset-random`) | CI | 32 s |
 | the register trace against the interface document's table (`make secret-list`) | CI, signoff | 11 s |
 | the scan dump's 64-bit run search on its planted dump (`make scan-dump-planted`) | CI, signoff | under 1 s |
