@@ -615,7 +615,7 @@ unbounded proof, and never Yices, which can pass a false property on wide
 sums. Each proof starts from a reset in the first cycle and then takes any
 inputs, except where its assumptions say otherwise. Beside each proof runs
 a broken variant that must fail, so that a proof which has become vacuous
-shows. The whole script takes about 40 s and closes with a count line. A
+shows. The whole script takes under a minute and closes with a count line. A
 missing tool, an error, a time-out or an undecided engine fails it.
 
 Kit cells and memory macros are read as empty modules

@@ -199,7 +199,7 @@ an empty HOME it took 5 min 40 s. Every check runs in CI, in `make signoff` or i
 | the sign-off command's lock, design, bench, coverage and mutant checks (`make function`) | CI | 397 s |
 | the reference model's checks (`make model`) | CI | 25 s |
 | the datapath's unit test (`make unit-pmul`) | CI | 254 s |
-| the proofs that settle surviving mutants (`make formal`) | CI, signoff | 40 s |
+| the proofs that settle surviving mutants (`make formal`) | CI, signoff | 50 s |
 | the bench's reset runs from random start states (`make reset-random`) | CI | 32 s |
 | the register trace against the interface document's table (`make secret-list`) | CI, signoff | 11 s |
 | the scan dump's 64-bit run search on its planted dump (`make scan-dump-planted`) | CI, signoff | under 1 s |
