@@ -16,6 +16,8 @@ runs=()
 for file in tests/cases/bench/long_*.txt; do
   runs+=("+test=play +file=$(basename "$file" .txt)")
 done
+# and the signed MEASUREMENTS with the vault's key taken from the first cycle after a core reset
+runs+=("+test=play +file=long_signed_measurements +key_after_reset")
 for file in tests/cases/bench/*.txt; do
   name=$(basename "$file" .txt)
   case "$name" in
@@ -31,7 +33,7 @@ runs+=("+test=modmul")
 run_one() {
   local plusargs=$1
   local name log last
-  name=$(echo "$plusargs" | sed 's/+test=play +file=//; s/+test=//')
+  name=$(echo "$plusargs" | sed 's/+test=play +file=//; s/+test=//; s/ +/,/g')
   log="$out/$name.log"
   # The core clock runs at 832 ps, because the 1 ps grid would round the halves of 833 ps up to 834 ps.
   # shellcheck disable=SC2086
