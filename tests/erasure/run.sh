@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Bench run +test=erasure with the register checks of the secret trace:
+# Bench runs +test=erasure and +test=key_edges with the register checks of the secret trace:
 #   bash tests/erasure/run.sh [FILE_LIST] [BENCH_DIR]
 # FILE_LIST and BENCH_DIR default to rtl/files.f and tb.
 # SECRET_REGISTERS names the trace (build/secret_registers.txt).
@@ -55,27 +55,31 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   exit 1
 }
 
-# The core clock runs at 832 ps, because the 1 ps grid would round the halves of 833 ps up to 834 ps.
-log=$out/erasure.log
-timeout 600 "$out/obj/Vspdm_tb" +test=erasure +period_ns=0.832 > "$log" 2>&1
-status=$?
+# The erasure run and the key_edges run, whose key frames a core reset or DEBUG_ENTER meets in
+# their last cycles. The core clock runs at 832 ps, because the 1 ps grid would round the halves
+# of 833 ps up to 834 ps.
+for run in erasure key_edges; do
+  log=$out/$run.log
+  timeout 600 "$out/obj/Vspdm_tb" +test=$run +period_ns=0.832 > "$log" 2>&1
+  status=$?
 
-# one line per ending and register group; under a failed group, the registers that were not zero
-while read -r verdict rest; do
-  name=${rest%%:*}
-  record "$name" "$([ "$verdict" = pass ] && echo 0 || echo 1)"
-  registers=$(echo "${rest#*:}" | tr ' ' '\n' | sed -n 's/=.*//p' | tr '\n' ' ')
-  if [ "$verdict" = FAIL ] && [ "$name" != "$rest" ] && [ -n "$registers" ]; then
-    echo "$registers" | fold -s -w 100 | sed 's/^/      /'
+  # one line per ending and register group; under a failed group, the registers that were not zero
+  while read -r verdict rest; do
+    name=${rest%%:*}
+    record "$name" "$([ "$verdict" = pass ] && echo 0 || echo 1)"
+    registers=$(echo "${rest#*:}" | tr ' ' '\n' | sed -n 's/=.*//p' | tr '\n' ' ')
+    if [ "$verdict" = FAIL ] && [ "$name" != "$rest" ] && [ -n "$registers" ]; then
+      echo "$registers" | fold -s -w 100 | sed 's/^/      /'
+    fi
+  done < <(grep -E '^ERASURE (pass|FAIL) ' "$log" | sed -E 's/^ERASURE //')
+  grep '^FIGURE ' "$log"
+
+  last=$(grep -v '^- ' "$log" | tail -1)
+  bench_ok=1
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
+    bench_ok=0
   fi
-done < <(grep -E '^ERASURE (pass|FAIL) ' "$log" | sed -E 's/^ERASURE //')
-grep '^FIGURE ' "$log"
-
-last=$(grep -v '^- ' "$log" | tail -1)
-bench_ok=1
-if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
-  bench_ok=0
-fi
-grep '^BENCH FAIL' "$log" | grep -v ', [0-9]* problems$' | head -20
-record "bench run ends with BENCH PASS ($log)" "$bench_ok"
+  grep '^BENCH FAIL' "$log" | grep -v ', [0-9]* problems$' | head -20
+  record "bench run $run ends with BENCH PASS ($log)" "$bench_ok"
+done
 finish
