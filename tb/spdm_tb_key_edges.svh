@@ -130,9 +130,10 @@
 `endif
 
     key = random_below(CURVE_N - 384'd1) + 384'd1;
-    load_vault_key(key, $sformatf("%s: the frame sent again", label));
+    label = {label, ", the frame sent again"};
+    load_vault_key(key, label);
 `ifdef ERASURE_CHECKS
-    erasure_registers($sformatf("%s: the frame sent again", label), key);
+    erasure_registers(label, key);
 `endif
   endtask
 
@@ -180,6 +181,8 @@
       end
     join
     key_link_shut();
+    wait_after_edge(cycle);
+    check(key_ready === 1'b0, $sformatf("%s: key_ready high once DEBUG_ENTER is answered", label));
     clear_edge = key_ready_edge;
   endtask
 
@@ -219,6 +222,7 @@
     if (!placed) begin
       return;
     end
+    wait_after_edge(beat_edge + 1);
     if (offset <= 0) begin
       check(key_last_edge == beat_edge, $sformatf("%s: the sixth beat was taken at edge %0d, offered for %0d", label,
                                                   key_last_edge, beat_edge));
