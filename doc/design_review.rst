@@ -318,7 +318,8 @@ and clock tree to release 2.0's. Run 017 records release 2.1.
        one by one.
      - bench runs and ``make eco-erasure`` on the patched copy, ``make
        eco-final-scan-dump``, sign-off of the 2.1 configuration (mutants),
-       run 017
+       run 017. Since release 4.1 the bench run ``key_edges`` runs the
+       single-cycle cases one by one, with ``make erasure``.
    * - F2
      - ``key_ready`` came from the slice's ready register by the west-edge
        pins. It now also depends on ``debug``, a register in the responder
@@ -371,7 +372,8 @@ and clock tree to release 2.0's. Run 017 records release 2.1.
        finds the link shut, so S4 must be written and TEST_KEY set again.
        The bench runs no second DEBUG_ENTER.
      - interface document, "Link framing after reset", control chapter,
-       "Debug state". Not tested.
+       "Debug state". Not tested in release 2.1. Since release 4.1 the
+       bench run ``key_edges`` enters the debug state twice.
    * - F5
      - The vault transfers a beat in the cycle of the key clear. The flush
        drops the valid flags, and the data entry holds the word in the next

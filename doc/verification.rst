@@ -160,6 +160,10 @@ by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
    * - ``erasure``
      - requests ended in eleven ways, each followed by its response checks
        (section "Erasure run")
+   * - ``key_edges``
+     - key frames that a core reset or DEBUG_ENTER meets in their last
+       cycles, and DEBUG_ENTER again in the debug state (section "Key
+       frames in their last cycles"), not in sign-off's list
 
 The runs that sign-off executes are the ``bench`` entry of ``design.json``.
 Twelve is the most that sign-off takes, so new checks go into the run whose
@@ -168,7 +172,9 @@ subject they share. Since release 1.1 the list holds ``erasure`` in place of
 GET_DIGESTS after it and the check that only r and s remain in the field
 memory. In release 1.0's bench check all twelve together simulated for 6.2 s
 in Verilator, and the longest, ``modmul``, took about 46,000 cycles (``doe``
-39,000).
+39,000). The list is full, so ``key_edges`` of release 4.1 stands outside
+it. ``tb/run.sh`` runs it with the others of ``tb/plusargs.txt``, and
+``make erasure`` runs it with the register checks.
 
 Bench runs at the grade clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,6 +262,13 @@ bench built by ``tb/run.sh``.
      - 178,653
      - 181,617
      - 400,000 at 832 ps
+   * - ``key_edges``
+     - 8,074
+     - 8,688
+     - not run by sign-off
+
+The row of ``key_edges`` was measured in the same way on release 4.0's RTL
+with release 4.1's bench.
 
 Note that ``reset_min``, ``transcript`` and ``debug`` come within 4% of the
 50,000-cycle bound at 832 ps, so a change that lengthens a ring transfer
@@ -267,9 +280,8 @@ Release 2.1's bench
 Release 2.1's bench was ``tb/`` with ``eco/tb.patch`` on a copy, and
 ``eco/design.patch`` gave the ``reset_min`` run a random start state of every
 register (a fixed seed of the simulator, 7). From release 3.0 on both are in
-``tb/`` and ``design.json``, and ``tb/`` is locked: it must equal the locked
-copy byte for byte (sign-off's ``lock`` check), so its gaps below stay. The new cases go into existing runs, so the list stays at
-twelve:
+``tb/`` and ``design.json``. The new cases went into existing runs, so the
+list stayed at twelve:
 
 .. list-table::
    :header-rows: 1
@@ -313,14 +325,16 @@ DEBUG_ENTER and after two other endings, and the KEY_EXCHANGE group because a
 beat was taken in the debug state). On the patched RTL all twelve runs pass
 and the erasure run passes 182 of 182.
 
-Not covered by sign-off's runs: a bit-exact signature with a vault key
-loaded in the first cycle after a reset. It needs the full-length ladder,
-about 1.25 million cycles and 30 s, beside the twelve runs' 13 s, and was
-run once by hand (``+test=play +file=long_signed_measurements
-+key_after_reset``, BENCH PASS at 1,249,144 cycles). The single-cycle cases
-of the design review's finding F1 (a reset at a frame's last beat or in the
-cycle its status is judged, the sixth beat taken one cycle before, at or
-after the key clear) and a second DEBUG_ENTER (F4) are not run one by one.
+Release 4.1 closes the two gaps that release 2.1's bench left. The
+bit-exact signature with a vault key taken in the first cycle after a core
+reset needs the full-length ladder, so it is an entry of the long runs
+(``make test-long``). It plays ``long_signed_measurements`` with
+``+key_after_reset``, which first cuts a key frame with a core reset and then
+offers the scenario's key from the first cycle after a second one. Run once
+at 832 ps with the long runs' plusargs, it passed, the scenario ending at
+cycle 1,249,830 after 22.4 s of simulation. The single-cycle cases of the
+design review's finding F1 and the second DEBUG_ENTER of finding F4 are run
+one by one in ``key_edges`` (below).
 
 The mutants drawn on the patched RTL (sign-off's default seed) gave 26 of 30
 caught, and 19 of 20 in control logic. The survivors are 0, 3, 13, 24 and 97,
@@ -331,6 +345,160 @@ register's write, which the proof ``keyin_words`` settles (table below).
 all ten results are as required. Mutant 98 (an entry of the ring link's
 queue) survived the first draws of the patched bench and is caught by the
 pairs of reads added to ``resets``.
+
+Key frames in their last cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run ``key_edges`` puts the last cycles of a key frame against a core
+reset and against DEBUG_ENTER's key clear, one case at a time, each with its
+own label and checks. The bench numbers the ``clk`` edges and records at the
+port on which edge the sixth beat was taken, so a case that misses its cycle
+fails instead of passing as another case.
+
+A core reset reaches the key logic at the third ``clk`` edge after ``rst_n``
+falls at the port (interface document, "Erasure"). The key slice passes a
+beat on one cycle after taking it, and the verdict on the key comes one cycle
+after the sixth beat (control chapter, "Key and nonce intake"). The four
+reset cases first load a valid key, let the vault's next frame send five
+beats, and then offer the sixth for a chosen edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - case
+     - the reset reaches the key logic
+     - the sixth beat
+   * - ``rst_n at the sixth key beat``
+     - at the edge that would take it
+     - not taken, since ``key_ready`` is low while the synchronized reset
+       is low, and dropped after the reset
+   * - ``rst_n at the sixth key beat's write``
+     - one edge later, as it is written into the key register
+     - taken at its edge
+   * - ``rst_n in the key's verdict cycle``
+     - two edges later, as the status is judged
+     - taken at its edge
+   * - ``rst_n one cycle after the key's verdict``
+     - three edges later, with the key valid for one cycle
+     - taken at its edge
+
+In every case the frame is lost whole (interface document, "Link framing
+after reset"). ``key_ready`` must be low at the second edge after ``rst_n``
+rises and high at the third, the first cycle after the synchronized reset.
+Once the CLEAR after the reset has ended, STATUS bits 4 to 6 must read 0,
+and a whole frame sent again must be taken and judged valid.
+
+The three DEBUG_ENTER cases start from a core reset, let a frame send five
+beats and offer the sixth for an edge near the key clear. The first
+DEBUG_ENTER after a core reset leaves the link open up to and including the
+clear's cycle, and the clear erases the key register and flushes the slice:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - the sixth beat
+   * - ``sixth beat one cycle before the key clear``
+     - taken at its edge. The frame completes in the CLEAR and is erased
+   * - ``sixth beat in the cycle of the key clear``
+     - taken at its edge, in the link's last open cycle, and dropped
+   * - ``sixth beat one cycle after the key clear``
+     - never taken, since ``key_ready`` is low in the debug state
+
+After each, STATUS must show the debug state and no key, and from the key
+clear to the next core reset ``key_ready`` must stay low and no beat may be
+taken. The key clear is the last edge at which ``key_ready`` is high. Its
+delay from DEBUG_ENTER's ring write depends on where the ring edge that
+sends the write falls in the ``clk`` cycle, because the write crosses a
+synchronizer. The bench therefore measures the delay on a first DEBUG_ENTER,
+sends every later write from a ring edge at the same place in the cycle (at
+832 ps such an edge comes every 26 ring cycles) and offers the sixth beat
+for the edge that the delay gives. If the clear then falls on another edge,
+the case is tried again after a core reset, four times at most. In this
+revision each case was placed at its first try after the measurement, at
+832 ps and at 1.0 ns, for seeds 1 to 8.
+
+The last case, ``DEBUG_ENTER in the debug state``, follows the third. A test
+key is written into S4 and loaded with TEST_KEY while the vault offers a
+frame, and then DEBUG_ENTER is written again. The write must be taken, and
+STATUS must show the debug state with no key. S4 must read zero, TEST_KEY
+alone must then load zero and set bit 5 (out of range), and S4 written and
+TEST_KEY set again must set bit 6. ``key_ready`` must stay low through the
+second CLEAR, and no beat may be taken.
+
+The key register and the slice are not visible at the ports. ``make
+erasure`` runs ``key_edges`` with ``ERASURE_CHECKS`` as well, and after each
+case every register of the trace must read zero (the key register, after a
+frame sent again, that frame's key), as in the erasure run. In this
+revision ``make erasure`` passed all 327 of its checks, 145 of them from
+``key_edges``.
+
+Every check of the run was seen to fail on a bad input, a copy of release
+4.0's RTL or of the bench in the build folder with one change, run at
+832 ps. The register checks were run through ``tests/erasure/run.sh`` with
+the copy's file list, the others in the plain bench build. The copies are
+not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - bad input
+     - what failed
+   * - key register not cleared by the core reset
+     - the register check of ``u_ctrl.u_keyin`` after each reset case,
+       with nothing seen at the ports
+   * - key register not cleared by the key clear
+     - the same check after the three DEBUG_ENTER cases and the second
+       DEBUG_ENTER
+   * - low word of the key register never written
+     - the same check after a frame sent again
+   * - key status not cleared by the key clear
+     - STATUS after the sixth beat one cycle before the key clear and after
+       the second DEBUG_ENTER (0xc2, with bit 6 set)
+   * - frame position not cleared by the core reset
+     - STATUS after ``rst_n at the sixth key beat`` (0x90), since the beat
+       offered again after the reset completed the frame
+   * - ``key_ready`` not held low in the debug state
+     - ``key_ready`` high once DEBUG_ENTER is answered, the sixth beat
+       taken one cycle after the key clear, and the watch of the debug state
+       (``key_ready`` high, 7 beats taken)
+   * - ``key_ready`` high in the cycle before the synchronized reset ends
+     - ``key_ready`` at the second edge after ``rst_n`` rises, in all four
+       reset cases
+   * - the slice released one cycle after the synchronized reset
+     - ``key_ready`` at the third edge after ``rst_n`` rises, in all four
+       reset cases
+   * - ``key_ready`` high throughout the core reset
+     - the port check that nothing is taken in reset, which stops the run
+   * - key beats always held in the slice
+     - ``key_ready`` after five beats, and STATUS after a whole frame
+   * - TEST_KEY ignored
+     - STATUS with the test key, after TEST_KEY without S4 and after S4
+       and TEST_KEY again
+   * - DEBUG_ENTER in the debug state answered without its CLEAR
+     - STATUS after the second DEBUG_ENTER (0xc2), S4, and TEST_KEY without
+       S4 (bit 6 set again)
+   * - bench: the sixth beat offered one cycle early
+     - the edge of the sixth beat in all seven cases (taken in reset, taken
+       one edge early, taken one cycle after the key clear)
+   * - bench: the sixth beat offered one cycle late
+     - the check that it is offered in time, in all seven cases
+   * - bench: frames sent without ``key_first``
+     - STATUS after a whole frame, first and sent again
+   * - bench: DEBUG_ENTER written at any place in the ``clk`` cycle
+     - the first DEBUG_ENTER case, not placed in four tries
+
+The run is not in sign-off's list, so it is not run on the netlists, does
+not count towards coverage and catches no mutant there. Only ``make
+erasure`` sees the key register and the slice. The cases start from an empty
+slice, since DEBUG_ENTER is taken only from idle, and the reset cases meet
+the sixth beat alone, not a reset in the middle of a frame, which ``links``
+covers. The key clear's delay is measured at one place of the ring edge in
+the ``clk`` cycle, and other places are left to the other runs'
+DEBUG_ENTERs.
 
 Checks in the RTL
 ~~~~~~~~~~~~~~~~~
@@ -753,7 +921,8 @@ adder's comparison flag in a few of them. A monitor of the programs also
 confirms which program each abort met, and prints the abort and erasure
 figures. ``make erasure`` builds and runs it on the RTL of ``rtl/`` with the
 bench of ``tb/`` (``tests/erasure/run.sh``), with the trace that ``make
-secret-list`` checks against the interface document's table. It is a step of
+secret-list`` checks against the interface document's table, and then runs
+``key_edges`` in the same build. It is a step of
 ``make signoff``, and until release 2.1 it was one of CI too; it takes 7 to
 24 minutes, most of them building the bench with its register checks, and
 left CI for its time.
