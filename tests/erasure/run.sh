@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Bench run +test=erasure with the register checks of the secret trace:
+# The bench's erasure runs, every part that BENCH_DIR/plusargs.txt lists, with the register checks
+# of the secret trace:
 #   bash tests/erasure/run.sh [FILE_LIST] [BENCH_DIR]
 # FILE_LIST and BENCH_DIR default to rtl/files.f and tb.
 # SECRET_REGISTERS names the trace (build/secret_registers.txt).
@@ -14,7 +15,7 @@ bench=${2:-tb}
 secrets=${SECRET_REGISTERS:-build/secret_registers.txt}
 
 missing=0
-for path in "$file_list" "$bench/bench.f" "$bench/spdm_tb_erasure.svh" "$secrets"; do
+for path in "$file_list" "$bench/bench.f" "$bench/plusargs.txt" "$bench/spdm_tb_erasure.svh" "$secrets"; do
   if [ ! -f "$path" ]; then
     echo "missing $path"
     missing=1
@@ -55,27 +56,75 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   exit 1
 }
 
-# The core clock runs at 832 ps, because the 1 ps grid would round the halves of 833 ps up to 834 ps.
-log=$out/erasure.log
-timeout 600 "$out/obj/Vspdm_tb" +test=erasure +period_ns=0.832 > "$log" 2>&1
-status=$?
-
-# one line per ending and register group; under a failed group, the registers that were not zero
-while read -r verdict rest; do
-  name=${rest%%:*}
-  record "$name" "$([ "$verdict" = pass ] && echo 0 || echo 1)"
-  registers=$(echo "${rest#*:}" | tr ' ' '\n' | sed -n 's/=.*//p' | tr '\n' ' ')
-  if [ "$verdict" = FAIL ] && [ "$name" != "$rest" ] && [ -n "$registers" ]; then
-    echo "$registers" | fold -s -w 100 | sed 's/^/      /'
-  fi
-done < <(grep -E '^ERASURE (pass|FAIL) ' "$log" | sed -E 's/^ERASURE //')
-grep '^FIGURE ' "$log"
-
-last=$(grep -v '^- ' "$log" | tail -1)
-bench_ok=1
-if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
-  bench_ok=0
+runs=()
+while read -r line; do
+  case "$line " in
+    "+test=erasure "*) runs+=("$line") ;;
+  esac
+done < "$bench/plusargs.txt"
+if [ ${#runs[@]} -eq 0 ]; then
+  record "$bench/plusargs.txt lists no erasure run" 1
+  finish
 fi
-grep '^BENCH FAIL' "$log" | grep -v ', [0-9]* problems$' | head -20
-record "bench run ends with BENCH PASS ($log)" "$bench_ok"
+
+# Each run names the parts that it ran and how many the erasure run has. Every part must run
+# exactly once over the list.
+declare -A part_log part_status
+parts=0
+for plusargs in "${runs[@]}"; do
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9_=,]/_/g')
+  log=$out/$name.log
+
+  # The core clock runs at 832 ps, because the 1 ps grid would round the halves of 833 ps up to 834 ps.
+  # shellcheck disable=SC2086
+  timeout 600 "$out/obj/Vspdm_tb" $plusargs +period_ns=0.832 > "$log" 2>&1
+  status=$?
+
+  # one line per ending and register group; under a failed group, the registers that were not zero
+  while read -r verdict rest; do
+    group=${rest%%:*}
+    record "$group" "$([ "$verdict" = pass ] && echo 0 || echo 1)"
+    registers=$(echo "${rest#*:}" | tr ' ' '\n' | sed -n 's/=.*//p' | tr '\n' ' ')
+    if [ "$verdict" = FAIL ] && [ "$group" != "$rest" ] && [ -n "$registers" ]; then
+      echo "$registers" | fold -s -w 100 | sed 's/^/      /'
+    fi
+  done < <(grep -E '^ERASURE (pass|FAIL) ' "$log" | sed -E 's/^ERASURE //')
+  grep '^FIGURE ' "$log"
+
+  last_line=$(grep -v '^- ' "$log" | tail -1)
+  bench_ok=1
+  if [ "$status" -eq 0 ] && [ "$last_line" = "BENCH PASS" ]; then
+    bench_ok=0
+  fi
+  grep '^BENCH FAIL' "$log" | grep -v ', [0-9]* problems$' | head -20
+
+  span=$(sed -nE 's/^ERASURE parts ([0-9]+) to ([0-9]+) of ([0-9]+)$/\1 \2 \3/p' "$log" | head -1)
+  if [ -z "$span" ]; then
+    record "$plusargs names no part of the erasure run ($log)" 1
+    continue
+  fi
+  read -r first final count <<< "$span"
+  if [ "$parts" -ne 0 ] && [ "$count" -ne "$parts" ]; then
+    record "$plusargs counts $count parts, an earlier run $parts ($log)" 1
+  fi
+  parts=$count
+  for ((part = first; part <= final; part++)); do
+    if [ -n "${part_log[$part]:-}" ]; then
+      record "part $part runs twice, in ${part_log[$part]} and $log" 1
+    fi
+    part_log[$part]=$log
+    part_status[$part]=$bench_ok
+  done
+done
+
+if [ "$parts" -eq 0 ]; then
+  record "no erasure run named its parts" 1
+fi
+for ((part = 1; part <= parts; part++)); do
+  if [ -z "${part_log[$part]:-}" ]; then
+    record "part $part of $parts is not in $bench/plusargs.txt" 1
+  else
+    record "part $part of $parts ends with BENCH PASS (${part_log[$part]})" "${part_status[$part]}"
+  fi
+done
 finish

@@ -16,7 +16,7 @@ fi
 
 # each reset alone in traffic, both at their minimum length from the start state and in each
 # phase of a ring transfer, and each alone at its minimum at power-on with the other held longer.
-runs=("+test=resets" "+test=reset_min" "+test=reset_min +power_on=core"
+runs=("+test=resets +part=1" "+test=resets +part=2" "+test=reset_min" "+test=reset_min +power_on=core"
   "+test=reset_min +power_on=ring")
 
 mkdir -p "$out"
