@@ -80,14 +80,19 @@
       "+test=ladder +period_ns=0.832",
       "+test=modmul +period_ns=0.832",
       "+test=doe +period_ns=0.832",
-      "+test=resets +period_ns=0.832",
+      "+test=resets +part=1 +period_ns=0.832",
+      "+test=resets +part=2 +period_ns=0.832",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7 +period_ns=0.832",
       "+test=links +period_ns=0.832",
       "+test=transcript +period_ns=0.832",
       "+test=debug +period_ns=0.832",
       "+test=points +period_ns=0.832",
       "+test=scalars +period_ns=0.832",
-      "+test=erasure +period_ns=0.832"
+      "+test=erasure +part=1 +period_ns=0.832",
+      "+test=erasure +part=2 +period_ns=0.832",
+      "+test=erasure +part=3 +period_ns=0.832",
+      "+test=erasure +part=4 +period_ns=0.832",
+      "+test=erasure +part=5 +period_ns=0.832"
     ]
   },
   "spec": "doc/spec.rst",
