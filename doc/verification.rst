@@ -135,7 +135,7 @@ PASS`` or ``BENCH FAIL``.
    * - ``resets``
      - each reset alone in mid-traffic, an access in the first cycle
        after it, and two ring reads back to back while ``rst_n`` is held,
-       the first answered abandoned and the second busy
+       the first answered abandoned and the second busy (two parts)
    * - ``transcript``
      - the log at exactly the 3,784-byte tail and one word more, and L1/L2 of every
        length modulo 8
@@ -163,7 +163,7 @@ PASS`` or ``BENCH FAIL``.
        contains it)
    * - ``erasure``
      - requests ended in eleven ways, each followed by its response checks
-       (section "Erasure run")
+       (five parts, section "Erasure run")
 
 The runs that sign-off executes are the ``bench`` entry of ``design.json``.
 Twelve is the most that sign-off takes, so new checks go into the run whose
@@ -173,6 +173,20 @@ GET_DIGESTS after it and the check that only r and s remain in the field
 memory. In release 1.0's bench check all twelve together simulated for 6.2 s
 in Verilator, and the longest, ``modmul``, took about 46,000 cycles (``doe``
 39,000).
+
+Release 4.1's list has seventeen runs, because ``resets`` and ``erasure``
+are cut into two and five parts to keep every run within the
+specification's 50,000 cycles (section "Bench runs at the grade clock").
+Sign-off's design check fails this list (``fail bench/runs: 17 runs (at most
+12)``, in the run of ``--only lock,design,bench,coverage,mutants`` at commit
+3c464ec). The two bounds can't both hold with every case kept. The twelve
+runs of release 4.0 took 688,655 cycles together at 832 ps, more than twelve
+runs of 50,000 cycles, and no two of the other ten runs fit into one.
+
+In the same sign-off run the bench passed all seventeen runs, which
+simulated for 5.6 s together. Coverage stayed at 2,985 of 3,044 lines and
+1,582 of 1,643 branches, and the mutant check caught 26 of 30 and 19 of 20
+in control logic, with the same survivors 0, 3, 13, 24 and 97.
 
 Bench runs at the grade clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,9 +200,46 @@ period. The project's own runs of the bench (erasure, random-start resets,
 scan dumps, long runs) and the four-state reset check use the same clock.
 
 The bench's default watchdog of 50,000 core cycles is the specification's
-bound on a test, and every run keeps it but ``resets`` and ``erasure``. These
-two keep the bench's own limits of 100,000 and 400,000 cycles, which they
-already needed at 1.0 ns.
+bound on a test, and every run of ``design.json`` keeps it. Up to release 4.0
+``resets`` and ``erasure`` raised it to 100,000 and 400,000 cycles, since
+they took 66,144 and 181,617 cycles at 832 ps. Both are now cut into parts,
+which ``+part=N`` selects, and each part is a run of its own in
+``design.json`` and ``tb/plusargs.txt``. The cuts fall between groups of
+cases, and every case keeps its requests and checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - cases
+   * - ``resets +part=1``
+     - the scenarios ``chain_lengths`` and ``abort``
+   * - ``resets +part=2``
+     - each reset alone in traffic, from its own power-on, and the ring
+       reset in the debug state's unsigned MEASUREMENTS
+   * - ``erasure +part=1``
+     - the endings in normal mode, then the signed MEASUREMENTS whole and
+       aborted in its SIGN
+   * - ``erasure +part=2``
+     - the whole KEY_EXCHANGE and the GET_DIGESTS after it
+   * - ``erasure +part=3``
+     - the KEY_EXCHANGE aborted in KEYGEN, then in ECDH
+   * - ``erasure +part=4``
+     - the KEY_EXCHANGE aborted right after the DHE message
+   * - ``erasure +part=5``
+     - the KEY_EXCHANGE aborted in its SIGN
+
+Up to release 4.0 the four aborts of the KEY_EXCHANGE followed the whole
+exchange in one run. Each abort part now plays the scenario
+``debug_key_exchange`` up to its KEY_EXCHANGE (the debug state, the test key
+and start step 383, about 7,000 cycles) and sends the same requests from
+there. Parts 2 to 5 of ``erasure`` also start with a power-on of their own,
+after which the erasure check takes its reference of the multiplier's
+registers (section "Erasure run"). Without ``+part`` either run still plays
+every case in turn, in the order and under the limit that it had up to
+release 4.0, for runs by hand. ``bash tb/run.sh erasure`` runs every listed
+part.
 
 Each multiplication of ``modmul`` loads two operands and reads the product
 through the 250 MHz ring, and costs about 1,820 core cycles at 832 ps, of
@@ -212,7 +263,8 @@ at 10,954, the scalar multiplication at 1,162,941 and KEY_EXCHANGE at
 the block through the 250 MHz ring, and a ring transfer spans 20% more core
 cycles at the faster clock. The lengths below are the smallest
 ``+watchdog`` under which each run of ``design.json`` still passes, less
-one, from the RTL bench of commit f62f3e0 built by ``tb/run.sh``.
+one, from the RTL bench of commit f62f3e0 built by ``tb/run.sh``, and for
+the parts of ``resets`` and ``erasure`` from that of commit e3b7164.
 
 .. list-table::
    :header-rows: 1
@@ -242,11 +294,16 @@ one, from the RTL bench of commit f62f3e0 built by ``tb/run.sh``.
      - 42,809
      - 7,191 (14.4%)
      - 50,000
-   * - ``resets``
-     - 60,883
-     - 66,144
-     - none, 16,144 over
-     - 100,000
+   * - ``resets +part=1``
+     - 30,432
+     - 33,067
+     - 16,933 (33.9%)
+     - 50,000
+   * - ``resets +part=2``
+     - 30,419
+     - 32,958
+     - 17,042 (34.1%)
+     - 50,000
    * - ``reset_min``
      - 40,284
      - 48,005
@@ -277,15 +334,36 @@ one, from the RTL bench of commit f62f3e0 built by ``tb/run.sh``.
      - 34,513
      - 15,487 (31.0%)
      - 50,000
-   * - ``erasure``
-     - 178,653
-     - 181,617
-     - none, 131,617 over
-     - 400,000
+   * - ``erasure +part=1``
+     - 44,589
+     - 46,176
+     - 3,824 (7.6%)
+     - 50,000
+   * - ``erasure +part=2``
+     - 44,156
+     - 45,544
+     - 4,456 (8.9%)
+     - 50,000
+   * - ``erasure +part=3``
+     - 40,762
+     - 41,685
+     - 8,315 (16.6%)
+     - 50,000
+   * - ``erasure +part=4``
+     - 28,387
+     - 29,310
+     - 20,690 (41.4%)
+     - 50,000
+   * - ``erasure +part=5``
+     - 40,733
+     - 41,656
+     - 8,344 (16.7%)
+     - 50,000
 
 Note that ``reset_min``, ``transcript`` and ``debug`` come within 4% of the
-50,000-cycle bound at 832 ps, so a change that lengthens a ring transfer
-would take them over it. A run added to ``design.json`` gets its row here,
+50,000-cycle bound at 832 ps, and part 1 of ``erasure`` within 8%, so a
+change that lengthens a ring transfer would take them over it. The whole
+runs without ``+part`` take as long as before, 66,144 and 181,617 cycles. A run added to ``design.json`` gets its row here,
 measured in the same way.
 
 Release 2.1's bench
@@ -667,8 +745,8 @@ Random-start reset runs
 reset runs in the four-state simulator from two kinds of start. In a random
 start every register and memory word of ``spdm_top`` holds a random
 two-state value (``tools/simulate.sh --random-start``). In an unknown start
-they are all unknown, the simulator's default. The runs are ``resets``,
-``reset_min``, and ``reset_min`` with ``+power_on=core`` and
+they are all unknown, the simulator's default. The runs are both parts of
+``resets``, ``reset_min``, and ``reset_min`` with ``+power_on=core`` and
 ``+power_on=ring``, so that each reset is applied at its minimum length alone
 and together, from the start state and in each phase of a ring transfer. The
 seeds are 1 to 8 by default (``RESET_RANDOM_SEEDS``). A seed draws the random
@@ -688,7 +766,8 @@ unknown starts do reach the ports.
 ``RESET_RANDOM_FILE_LIST`` runs the reset runs on a copy of the RTL instead.
 
 The run of commit 51c4242 passed all 64 runs and both controls, in about
-50 s. The first control fired from 5 of 8 starts and the second from 6 of 8
+50 s. With ``resets`` in two parts, the run of commit 0ac0a8b passed all 80
+runs and both controls (82 of 82). The first control fired from 5 of 8 starts and the second from 6 of 8
 (seeds 2, 3, 4, 6, 7 and 8). On the RTL as it stood before the checks moved
 to ``spdm_top``, 24 of the 32 random-start runs failed, from 6 of the 8
 starts, each at the first ``clk`` edge. Over 40 starts of ``reset_min`` on
@@ -837,6 +916,14 @@ secret-list`` checks against the interface document's table. It is a step of
 24 minutes, most of them building the bench with its register checks, and
 left CI for its time.
 
+The check runs every part of ``erasure`` that the bench's ``plusargs.txt``
+lists. Each part prints which parts it ran and how many the run has, and
+the check fails a part that is missing from the list, runs twice or does not
+end with ``BENCH PASS``. It counts the same 181 checks of endings and
+register groups as the single run did, and one ``BENCH PASS`` for each part,
+so 186 in all where the single run had 182. The run of commit 3c464ec passed
+186 of 186, and every figure came out as before.
+
 Without ``ERASURE_CHECKS`` the run refers to nothing inside the design, so
 sign-off runs it on the RTL and the netlists like every other run.
 
@@ -850,7 +937,10 @@ a copy of the project. The patch reverses the erasure change, so that
 ``rtl/`` of the copy is release 1.0's RTL byte for byte. ``make erasure``
 must pass on a clean copy, and on the planted one it must fail and print
 ``FAIL  rst_n in KEYGEN / u_pmul.u_seq``. Run by hand with the patch
-applied, the erasure run passed 51 of the 144 checks and failed 93.
+applied, the erasure run passed 51 of the 144 checks and failed 93. With
+the run in five parts, ``make erasure`` on a copy of commit 3c464ec with the
+patch applied failed 121 of 186 checks, every part's ``BENCH PASS`` among
+them, and printed that line.
 
 Scan dump after a request
 -------------------------

@@ -159,6 +159,9 @@ Open or thin, as the records say:
 - Every sign-off run of the bench is at 832 ps. `reset_min`, `transcript` and `debug` come
   within 4% of 50,000 cycles there (`transcript` within 863), because each run loads the block
   through the 250 MHz ring (verification document, "Bench runs at the grade clock").
+- `resets` and `erasure` run in two and five parts to stay within 50,000 cycles, so `design.json`
+  lists seventeen runs. Sign-off's design check takes twelve at most and fails the list
+  (verification document, "Sign-off testbench").
 - A core reset during a request can leave one word in the field memory's write register
   (`fm_wdata`, which has no reset) until the next field-memory access, the datapath keeps the
   cut program's words until the CLEAR after a reset ends, and scan must stay locked while a
