@@ -159,6 +159,10 @@ Open or thin, as the records say:
 - Every sign-off run of the bench is at 832 ps. `reset_min`, `transcript` and `debug` come
   within 4% of 50,000 cycles there (`transcript` within 863), because each run loads the block
   through the 250 MHz ring (verification document, "Bench runs at the grade clock").
+- Sign-off takes twelve bench runs at most, and every run stays within 50,000 cycles, so
+  `resets` runs in two parts and the erasure run, in five parts, and `key_edges` run only in the
+  project's erasure check, which sign-off's gate-level repeat does not reach (verification
+  document, "Sign-off testbench").
 - A core reset during a request can leave one word in the field memory's write register
   (`fm_wdata`, which has no reset) until the next field-memory access, the datapath keeps the
   cut program's words until the CLEAR after a reset ends, and scan must stay locked while a
