@@ -393,7 +393,7 @@ eco-signoff-run: $(ECO_FINAL_GDS) $(ECO_DIR)/design.json $(ECO_SYNTH) $(ECO_SECR
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # the bench, coverage and mutants on the patched copies, which CI runs
-eco-function: $(ECO_DIR)/design.json
+eco-function: $(ECO_FILE_LIST) $(ECO_DIR)/design.json
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/eco_function
 
@@ -522,6 +522,7 @@ compare-views-4.0: $(FINAL_GDS)
 	python3 scripts/compare_views.py build/views build/eco/views
 
 # CI in three groups of steps, each run in order up to the first step that fails, with its own log. The
+# patched copies of release 4.1 are made first, since both of the first two groups read them. The
 # function checks, on four of sign-off's jobs, and the short checks of the sources, on three threads at
 # most, run side by side; the flow, whose stages take eight threads, runs after them. The logs are printed
 # in turn once every group has ended.
@@ -540,6 +541,8 @@ tool-commands:
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory eco-sources > $(CI_DIR)/sources.log 2>&1 \
+	  || { cat $(CI_DIR)/sources.log; echo "ci: the patched copies could not be made"; exit 1; }
 	@$(MAKE) --no-print-directory -k -j 2 ci-group-function ci-group-short; \
 	$(MAKE) --no-print-directory ci-group-flow; \
 	for group in $(CI_GROUPS); do cat $(CI_DIR)/$$group.log; done; \
