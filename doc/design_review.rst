@@ -664,3 +664,123 @@ the starting utilization, the SLVT share (470 of 50,518 cells, 0.9%), the
 passed after the review. Sign-off's bench, mutant, gate-level, equivalence,
 RTL, structure, crossing, frozen, clock and constraint checks have run on no
 layout of the grade, and the release run is the first to run them.
+
+Review of the fm_wdata erasure
+------------------------------
+
+Release 4.1 erases ``fm_wdata`` at a core reset and at DEBUG_ENTER's key
+clear, in metal on release 4.0's routed layout. Before the change's bench
+runs and its release, a reviewer who had no part in it worked its cases
+through the requirements, the specification, the change to the documents
+and to the RTL, and the metal change: the generator and its list, both
+final netlists, the change's layout reports and an early sign-off of the
+change (``--only slack,electrical,frozen,goals,equiv,rtl``). The reviewer
+ran the generator's own netlist parser on both netlists, compared them, and
+timed both final layouts at SS and FF on their own parasitics, and
+simulated no case. The change was then completed as each fix says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A core reset during a KEY_EXCHANGE's DHE feed leaves a word of the
+       shared secret in the control's ``feed_data`` or the assembler's
+       ``pass_data``, which have no reset either. Neither the interface
+       document nor the integration notes' rule for scan after a reset
+       said so, in release 4.0 or 4.1.
+     - major
+     - Not changed in release 4.1, whose metal change is fm_wdata's. The
+       interface document lists both registers under what the erasure does
+       not cover, and the integration notes keep scan locked after a core
+       reset that met a KEY_EXCHANGE until a later KEY_EXCHANGE has ended.
+       Neither register has a D cell of its own in release 4.0's netlist,
+       so the generator's method does not reach them as it stands.
+     - no test; open in the README
+   * - H2
+     - No bench run or scan dump exercised the change: the scan dumps'
+       reset came after the requests had ended, when fm_wdata is zero in
+       release 4.0 too.
+     - major
+     - The copy's bench runs ``fm_wdata_signing``, ``fm_wdata_ephemeral``
+       and ``fm_wdata_exchange`` place a core reset of the minimum length in
+       each cycle in which fm_wdata holds a word of d, k or k_e, and the
+       scan dump's reset now cuts a signed MEASUREMENTS as fm_wdata holds
+       d's first word. Both fail on release 4.0's RTL and netlist.
+     - ``make eco-erasure``, ``make eco-final-scan-dump``, and the faults
+       ``erasure_release_4_0`` and ``scan_dump_release_4_0``
+   * - H3
+     - The interface document said that a TEST_KEY job writes its words
+       through fm_wdata. TEST_KEY only reads S4, and a FIELD job is refused
+       in the first cycles after a reset.
+     - minor
+     - Reworded: a FIELD write of the debug state and the first request
+       after a reset write their words.
+     - ``fm_wdata_ephemeral`` (a test key written through FIELD after the
+       last reset and DEBUG_ENTER)
+   * - H4
+     - The integration notes, the README and this document still said that
+       fm_wdata has no reset.
+     - minor
+     - Each now says that release 4.1 erases it.
+     - documents only
+   * - H5
+     - DEBUG_ENTER is taken only from idle, when no field-memory access is
+       in progress and fm_wdata already reads zero, so the key clear's half
+       of the change never changes a reachable state.
+     - note
+     - Kept, as the specification asks for it. The mutant draw on the
+       patched RTL is release 4.0's draw (no mutant lands on the new
+       lines), so no survivor rests on it.
+     - sign-off ``mutants`` on the copy
+   * - H6
+     - Case by case, the interface document's row for a core reset is
+       right: a request already up can still be written in the reset's
+       first cycle, and from the next cycle there is no request and
+       fm_wdata is zero.
+     - note
+     - none needed
+     - ``fm_wdata_signing`` and ``fm_wdata_ephemeral``
+   * - H7
+     - The final netlist does what the patched RTL says: the netlists
+       differ in exactly the list's 15 connections, the reset copy is
+       active high, the key clear net is the last cycle of DEBUG_ENTER's
+       CLEAR, and each forced branch has the right polarity.
+     - note
+     - none needed
+     - sign-off ``equiv`` and ``rtl`` on release 4.1's configuration
+   * - H8
+     - No committed report showed a path through the four spares. The
+       reviewer's own timing gave +60.4 ps of setup at SS and +113.8 ps of
+       hold at FF through the worst of them, and 68.8 ps of slew at most on
+       the new nets.
+     - minor
+     - The change's finish stage writes the worst setup and hold through
+       each spare used (``final_spare_paths.rpt``): +60.2 ps and +113.8 ps.
+     - ``make eco-layout``, sign-off ``slack`` and ``electrical``
+   * - H9
+     - The early sign-off was partial, and its goals could not be read.
+     - note
+     - The whole sign-off of release 4.1's configuration is part of ``make
+       signoff`` and of the release run.
+     - ``make signoff``, ``make release``
+   * - H10
+     - fm_wdata, like the key register, is erased only while ``clk`` runs
+       with ``scan_en`` low, and the documents said so only for the key.
+     - minor
+     - The interface document says it for fm_wdata too.
+     - documents only
+   * - H11
+     - The register trace is drawn from ``rtl/``, not from the patched RTL
+       that the specification now describes.
+     - note
+     - The trace of the patched copy (``build/eco/secret_registers.rst``)
+       is the same table, since the trace does not follow resets.
+     - ``make secret-list``; the erasure check on the copy reads the
+       copy's trace
+
