@@ -735,8 +735,9 @@ simulated no case. The change was then completed as each fix says.
        of the change never changes a reachable state.
      - note
      - Kept, as the specification asks for it. The mutant draw on the
-       patched RTL is release 4.0's draw (no mutant lands on the new
-       lines), so no survivor rests on it.
+       patched RTL picks the same 51 mutants as on ``rtl/`` but for two in
+       the control that the patch moved by some lines, with the same
+       verdicts. None lands on the new lines, so no survivor rests on them.
      - sign-off ``mutants`` on the copy
    * - H6
      - Case by case, the interface document's row for a core reset is
