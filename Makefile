@@ -44,8 +44,8 @@ SIGNOFF_FLAGS ?=
 	model clean check-abstract check-gds-notch gds-repeat handoff compare-views secret-list erasure unit-pmul \
 	eco-sources eco-synth metal-change eco-layout eco-final-connections eco-signoff-run eco-final-spares \
 	eco-final-floorplan eco-final-multiplier eco-final-slvt eco-final-xprop eco-final-scan eco-final-clock-slew \
-	eco-erasure eco-formal eco-final-scan-dump eco-final-scan-dump-vault eco-layout-picture \
-	release-2.0 views-2.0 release tool-commands
+	eco-erasure eco-formal eco-final-scan-dump eco-final-scan-dump-reset eco-final-scan-dump-debug \
+	eco-final-scan-dump-vault eco-layout-picture release-2.0 views-2.0 release tool-commands
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -285,7 +285,8 @@ secret-list: $(SECRETS)
 erasure: $(SECRETS)
 	SECRET_REGISTERS=$(SECRETS) bash scripts/own_check.sh erasure bash tests/erasure/run.sh rtl/files.f tb
 
-# the scan chains of the final netlist read after a core reset of the minimum length and after DEBUG_ENTER
+# the scan chains of the final netlist read after a core reset of the minimum length that cuts a signed
+# MEASUREMENTS as fm_wdata holds a word of d, and after DEBUG_ENTER that follows such a reset
 final-scan-dump: final-scan-dump-reset final-scan-dump-debug
 
 # one dump: own check $(1), after $(2) (reset or debug_enter), with the settings $(3) in front
@@ -428,12 +429,18 @@ eco-formal: $(ECO_FILE_LIST)
 	cp -r tests/formal tests/tally.sh $(ECO_DIR)/tests/
 	bash scripts/own_check.sh formal_proofs bash $(ECO_DIR)/tests/formal/run.sh
 
-# the scan chains of the change's final netlist after a core reset and after DEBUG_ENTER
-eco_scan_dump = $(3) SCAN_DUMP_AFTER=$(2) SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh $(1) \
+# the scan chains of the change's final netlist after a core reset that meets a word of d in fm_wdata,
+# and after DEBUG_ENTER that follows such a reset, with fm_wdata required to read zero
+eco_scan_dump = $(3) SCAN_DUMP_AFTER=$(2) SCAN_DUMP_FM_WDATA_ERASED=1 SECRET_REGISTERS=$(ECO_SECRETS) \
+	bash scripts/own_check.sh $(1) \
 	bash tests/scan_dump/run.sh $(ECO_NETLIST) $(ECO_FILE_LIST) $(ECO_DIR)/tb
 
-eco-final-scan-dump: $(ECO_FINAL_DEF) $(ECO_SECRETS)
+eco-final-scan-dump: eco-final-scan-dump-reset eco-final-scan-dump-debug
+
+eco-final-scan-dump-reset: $(ECO_FINAL_DEF) $(ECO_SECRETS)
 	$(call eco_scan_dump,scan_dump_reset,reset)
+
+eco-final-scan-dump-debug: $(ECO_FINAL_DEF) $(ECO_SECRETS)
 	$(call eco_scan_dump,scan_dump_debug,debug_enter)
 
 eco-final-scan-dump-vault: $(ECO_FINAL_DEF) $(ECO_SECRETS)

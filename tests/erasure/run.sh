@@ -3,6 +3,7 @@
 #   bash tests/erasure/run.sh [FILE_LIST] [BENCH_DIR]
 # FILE_LIST and BENCH_DIR default to rtl/files.f and tb.
 # SECRET_REGISTERS names the trace (build/secret_registers.txt).
+# A bench that lists more runs with these checks in erasure_runs.txt has each of them run too.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -55,27 +56,36 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   exit 1
 }
 
-# The core clock runs at 832 ps, because the 1 ps grid would round the halves of 833 ps up to 834 ps.
-log=$out/erasure.log
-timeout 600 "$out/obj/Vspdm_tb" +test=erasure +period_ns=0.832 > "$log" 2>&1
-status=$?
-
-# one line per ending and register group; under a failed group, the registers that were not zero
-while read -r verdict rest; do
-  name=${rest%%:*}
-  record "$name" "$([ "$verdict" = pass ] && echo 0 || echo 1)"
-  registers=$(echo "${rest#*:}" | tr ' ' '\n' | sed -n 's/=.*//p' | tr '\n' ' ')
-  if [ "$verdict" = FAIL ] && [ "$name" != "$rest" ] && [ -n "$registers" ]; then
-    echo "$registers" | fold -s -w 100 | sed 's/^/      /'
-  fi
-done < <(grep -E '^ERASURE (pass|FAIL) ' "$log" | sed -E 's/^ERASURE //')
-grep '^FIGURE ' "$log"
-
-last=$(grep -v '^- ' "$log" | tail -1)
-bench_ok=1
-if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
-  bench_ok=0
+runs=(+test=erasure)
+if [ -f "$bench/erasure_runs.txt" ]; then
+  mapfile -t runs < <(grep -v '^ *$' "$bench/erasure_runs.txt")
 fi
-grep '^BENCH FAIL' "$log" | grep -v ', [0-9]* problems$' | head -20
-record "bench run ends with BENCH PASS ($log)" "$bench_ok"
+
+# The core clock runs at 832 ps, because the 1 ps grid would round the halves of 833 ps up to 834 ps.
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed 's/^+test=//; s/ +/,/g')
+  log=$out/$name.log
+  # shellcheck disable=SC2086
+  timeout 600 "$out/obj/Vspdm_tb" $run +period_ns=0.832 > "$log" 2>&1
+  status=$?
+
+  # one line per ending and register group; under a failed group, the registers that were not zero
+  while read -r verdict rest; do
+    group=${rest%%:*}
+    record "$group" "$([ "$verdict" = pass ] && echo 0 || echo 1)"
+    registers=$(echo "${rest#*:}" | tr ' ' '\n' | sed -n 's/=.*//p' | tr '\n' ' ')
+    if [ "$verdict" = FAIL ] && [ "$group" != "$rest" ] && [ -n "$registers" ]; then
+      echo "$registers" | fold -s -w 100 | sed 's/^/      /'
+    fi
+  done < <(grep -E '^ERASURE (pass|FAIL) ' "$log" | sed -E 's/^ERASURE //')
+  grep '^FIGURE ' "$log"
+
+  last=$(grep -v '^- ' "$log" | tail -1)
+  bench_ok=1
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
+    bench_ok=0
+  fi
+  grep '^BENCH FAIL' "$log" | grep -v ', [0-9]* problems$' | head -20
+  record "bench run $name ends with BENCH PASS ($log)" "$bench_ok"
+done
 finish

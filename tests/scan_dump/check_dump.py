@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Scan-chain contents after a request, mapped to registers and searched for secrets.
 
-    check_dump.py [--key-erased] NETLIST SECRET_REGISTERS BITS SECRETS REFERENCE_BITS
+    check_dump.py [--key-erased] [--fm-wdata-erased] NETLIST SECRET_REGISTERS BITS SECRETS REFERENCE_BITS
 
 REFERENCE_BITS is a dump taken after the erasure that follows power-on, before any key, nonce
 or request entered the block. The multiplier and the add/subtract unit must hold what they held
@@ -10,6 +10,10 @@ there: the fixed values that the wipe's zero operands leave in some of their reg
 With --key-erased, for a dump taken after a core reset or DEBUG_ENTER from release 2.1 on, the
 key register and the key slice must read zero too, and no chain may hold 64 bits of a secret in
 a row.
+
+With --fm-wdata-erased, from release 4.1 on, the control's field-memory write register must read
+zero too. Without it that register is reported and left out of the word search, because up to
+release 4.0 a core reset keeps the word that it holds.
 """
 
 import os
@@ -20,6 +24,8 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from chains import ANY_FLOP, parse, trace  # noqa: E402
 
 KEY_REGISTER = "u_ctrl.u_keyin.key_value"
+WRITE_REGISTER = "u_ctrl.fm_wdata"
+WRITE_FLOPS = 64
 KEY_FLOPS = {
     KEY_REGISTER: 384,
     "u_ctrl.u_keyin.u_skid.main_data": 66,
@@ -138,9 +144,11 @@ def secret_flops(entry, registers):
 
 def main():
     arguments = sys.argv[1:]
-    key_erased = arguments[:1] == ["--key-erased"]
-    if key_erased:
-        arguments = arguments[1:]
+    options = {"--key-erased", "--fm-wdata-erased"}
+    chosen = {argument for argument in arguments if argument in options}
+    arguments = [argument for argument in arguments if argument not in options]
+    key_erased = "--key-erased" in chosen
+    write_erased = "--fm-wdata-erased" in chosen
     if len(arguments) != 5:
         print(__doc__.strip())
         return 2
@@ -175,10 +183,13 @@ def main():
                  if ANY_FLOP.match(cell) and name not in state and not name.startswith("spare_")]
     if unchained:
         record(False, f"{len(unchained)} flops not read from a chain, such as {' '.join(unchained[:3])}")
-    check_registers(entries, registers, reference, secrets, key_erased)
+    check_registers(entries, registers, reference, secrets, key_erased, write_erased)
     if key_erased:
         check_key_erased(registers, secrets)
-    search_pieces(registers, secrets, key_erased)
+    if write_erased:
+        flops = len(registers.get(WRITE_REGISTER, {}))
+        record(flops == WRITE_FLOPS, f"{WRITE_REGISTER}: {flops} flops on the chains, {WRITE_FLOPS} expected")
+    search_pieces(registers, secrets, key_erased, write_erased)
     if key_erased:
         search_runs(chains, secrets)
     print(f"{passed} passed, {failed} failed")
@@ -226,7 +237,11 @@ def unload(ports, instances, assigns, chain_count, shifts, scanned_in, scanned_o
     return registers, state
 
 
-def check_registers(entries, registers, reference, secrets, key_erased):
+def key_words(value):
+    return {(value >> (64 * word)) & ((1 << 64) - 1) for word in range(6)}
+
+
+def check_registers(entries, registers, reference, secrets, key_erased, write_erased):
     """(a) every listed register reads zero, the wiped units' registers what they read in the
     reference, and the key register d (zero with key_erased, checked on its own)"""
     for entry in entries:
@@ -246,6 +261,12 @@ def check_registers(entries, registers, reference, secrets, key_erased):
             holds = value_text(bits)
             key = "%096x" % secrets["key"]
             print(f"note  {name} holds {'d, by design' if holds == key else holds}")
+            continue
+        if name == WRITE_REGISTER and not write_erased:
+            holds = value_text(bits)
+            word = None if holds.startswith("bits") else int(holds, 16)
+            kept = "a word of d, which a core reset keeps up to release 4.0" if word in key_words(secrets["key"]) else holds
+            print(f"note  {name} holds {kept}")
             continue
         if name.startswith(WIPED_UNITS):
             wanted = [reference.get(register, {}).get(index) for register, index in flops]
@@ -347,7 +368,7 @@ def longest_run(chains, value):
     return low
 
 
-def search_pieces(registers, secrets, key_erased=False):
+def search_pieces(registers, secrets, key_erased=False, write_erased=False):
     """(b) no register word equals a 32-bit piece of a secret"""
     pieces = {}
     for label, value in secrets.items():
@@ -358,6 +379,8 @@ def search_pieces(registers, secrets, key_erased=False):
     found = {label: [] for label in secrets}
     for register in sorted(registers):
         if register == KEY_REGISTER and not key_erased:
+            continue
+        if register == WRITE_REGISTER and not write_erased:
             continue
         indices = sorted(registers[register])
         for start in range(0, len(indices) - WORD_BITS + 1, WORD_BITS):
@@ -374,7 +397,8 @@ def search_pieces(registers, secrets, key_erased=False):
             for place in places:
                 print(f"      {place}")
         else:
-            record(True, f"{label}: in no register word" + ("" if key_erased else f" outside {KEY_REGISTER}"))
+            left_out = ([] if key_erased else [KEY_REGISTER]) + ([] if write_erased else [WRITE_REGISTER])
+            record(True, f"{label}: in no register word" + (f" outside {' and '.join(left_out)}" if left_out else ""))
 
 
 if __name__ == "__main__":

@@ -5,6 +5,7 @@
 # SCAN_DUMP_AFTER=reset or debug_enter ends the requests with a core reset of the minimum length
 # or with DEBUG_ENTER before the unload, and then requires the key register and the key slice
 # to read zero, as from release 2.1 on. The bench of BENCH_DIR is copied and bench.patch applied.
+# SCAN_DUMP_FM_WDATA_ERASED=1 requires fm_wdata to read zero as well, as from release 4.1 on.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -27,6 +28,9 @@ case $after in
     out=${out}_$after
     mode+=(+scan_dump_after=$after)
     check_options=(--key-erased)
+    if [ "${SCAN_DUMP_FM_WDATA_ERASED:-0}" = 1 ]; then
+      check_options+=(--fm-wdata-erased)
+    fi
     ;;
   *)
     echo "run.sh: SCAN_DUMP_AFTER=$after, expected reset or debug_enter" >&2
