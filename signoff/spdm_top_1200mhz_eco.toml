@@ -149,3 +149,21 @@ build = "python3 tests/faults/spare_fault.py move build/eco/flow/final.def"
 command = "make -o build/eco/flow/final.def eco-final-spares"
 says = "is not at its planned place"
 needs = ["build/eco/flow/final.def"]
+
+# the erasure check with release 4.0's control in the copy's RTL, whose fm_wdata keeps its word
+# through a core reset
+[[fault]]
+name = "erasure_release_4_0"
+build = "cp rtl/spdm_ctrl.sv build/eco/rtl/spdm_ctrl.sv"
+command = "make -o build/eco/files.f -o build/eco/secret_registers.txt eco-erasure"
+says = "FAIL  rst_n with d word 0 in fm_wdata, cycle 1 / u_ctrl"
+needs = ["build/eco/files.f", "build/eco/rtl/spdm_ctrl.sv", "build/eco/tb/spdm_tb_fm_wdata.svh", "build/eco/secret_registers.txt"]
+
+# the scan dump after a core reset that meets a word of d in fm_wdata, on release 4.0's final netlist
+# in place of this one: its fm_wdata keeps the word
+[[fault]]
+name = "scan_dump_release_4_0"
+build = "cp build/flow/final.v build/eco/flow/final.v"
+command = "make -o build/eco/flow/final.def -o build/eco/secret_registers.txt eco-final-scan-dump-reset"
+says = "FAIL  u_ctrl.fm_wdata"
+needs = ["build/flow/final.v", "build/eco/flow/final.v", "build/eco/flow/final.def", "build/eco/secret_registers.txt", "build/eco/tb/spdm_tb_fm_wdata.svh"]
