@@ -773,6 +773,105 @@ must pass on a clean copy, and on the planted one it must fail and print
 ``FAIL  rst_n in KEYGEN / u_pmul.u_seq``. Run by hand with the patch
 applied, the erasure run passed 51 of the 144 checks and failed 93.
 
+Resets while fm_wdata holds a secret
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.1 erases the control's field-memory write register ``fm_wdata``
+at a core reset and at DEBUG_ENTER's key clear (interface document,
+"Erasure"). The register holds each word of a field-memory write for two
+cycles, from the request to the datapath's acknowledge. A reset in one of
+those cycles is the only case in which the change shows, so the bench places
+a core reset of the minimum length (9 cycles) in each such cycle in turn.
+The runs are in ``eco/tb.patch``, which creates ``tb/spdm_tb_fm_wdata.svh``
+in the copy's bench.
+
+The resets are placed from events at the ports, so that the same runs work
+on the RTL and on netlists. For d and k the event is the last beat of the
+digest that SIGN loads, and for k_e the last beat of RandomData taken from
+the DRBG link. ``rst_n`` falls a set number of edges after the event, and
+the control takes the reset at the third edge after that. The words of one
+value follow each other three cycles apart, so the twelve cycles of d lie
+at 20, 21, 23, 24 and so on up to 36 edges after the digest, those of k at
+38 to 54, and those of k_e at 4 to 20 edges after RandomData.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - run
+     - what it does
+     - cycles at 832 ps
+   * - ``fm_wdata_signing``
+     - a signed MEASUREMENTS in normal mode, with a vault key, cut by a
+       reset in SIGN as the reference and then in each of the 12 cycles that
+       hold a word of d and the 12 that hold a word of k. After each reset
+       the vault sends the key again, and the store is locked and the
+       connection made again.
+     - 34,697
+   * - ``fm_wdata_ephemeral``
+     - a KEY_EXCHANGE with the generator as the requester's point, cut in
+       KEYGEN and then in each of the 12 cycles of k_e. Each request after a
+       reset passes its point check, which needs the 12 words of the point
+       written whole. DEBUG_ENTER then follows the last reset as the first
+       ring job after its erasure, and a test key written through FIELD
+       words 24 to 29 reads back and loads with TEST_KEY.
+     - 35,872
+   * - ``fm_wdata_exchange``
+     - two KEY_EXCHANGEs from the debug state at start step 384, where
+       KEYGEN and ECDH run no loop iteration. The first is cut in the first
+       cycle of d in its SIGN. The second is the first request after that
+       reset, and it is cut in the last cycle of k.
+     - 38,774
+
+The cycle counts are the ones that each run prints at its end (``FIGURE
+fm_wdata_signing_run_cycles`` and so on) in ``make eco-erasure``, so each
+run fits the specification's 50,000 cycles of a test. Sign-off takes
+no more than twelve runs, and ``design.json`` already has twelve, so in the
+copy's description (``eco/design.patch``) the erasure run carries
+``+fm_wdata`` and plays all three after its own endings. It then takes
+about 291,000 cycles (242 µs at 832 ps) against its limit of 400,000.
+Without the register checks the runs see only the ports: no response to a
+request cut by a reset, the erasure after each reset, the point check that
+passes, and the test key's FIELD words and STATUS after DEBUG_ENTER.
+
+Built with ``ERASURE_CHECKS`` the runs also watch ``fm_wdata``. In each
+reference request they record the cycles in which it holds a word of the
+value, which must be exactly the planned ones. After each reset they
+require that the reset met a word of the value, and then read every
+register of the trace as the erasure run does, ``fm_wdata`` among them, and
+again after the DEBUG_ENTER. ``tests/erasure/run.sh`` runs every run that
+the bench lists in ``erasure_runs.txt``. The copy's bench lists ``erasure``
+and the three runs, and ``tb/`` has no such list, so ``make erasure`` runs
+the erasure run alone.
+
+``make eco-erasure`` passed all 665 checks: 181 in ``erasure``, 300 in
+``fm_wdata_signing`` (25 endings of 12 register groups), 156 in
+``fm_wdata_ephemeral`` and 24 in ``fm_wdata_exchange``, and the four ends
+of run. The same bench on release 4.0's RTL of ``rtl/``
+(``tests/erasure/run.sh rtl/files.f build/eco/tb``) passed 624 and failed
+41: the group ``u_ctrl`` after 37 of the 38 resets in the planned cycles
+and after the DEBUG_ENTER that follows the last reset of k_e, whose
+registers are read only after it (38 groups, in each of which ``fm_wdata``
+was the only register not at zero), and the ends of the three runs. Every
+check of the ``erasure`` run itself passed there, as did the reference
+resets in SIGN and in KEYGEN, which meet ``fm_wdata`` after its words have
+left.
+
+The sign-off configuration of release 4.1 shows the failure again with the
+``[[fault]]`` ``erasure_release_4_0``. It copies ``rtl/spdm_ctrl.sv`` over
+the copy's patched one, and ``make eco-erasure`` must then print ``FAIL  rst_n
+with d word 0 in fm_wdata, cycle 1 / u_ctrl``.
+
+Not run one by one: the other 22 cycles of d and k in a KEY_EXCHANGE's
+SIGN, which are the cycles of the signed MEASUREMENTS' SIGN, since both
+requests call the same steps. Each would cost a KEY_EXCHANGE of about
+17,000 cycles at start step 384. A reset in the cycles that hold a word of
+a digest or a point is not run either, because these are public.
+DEBUG_ENTER's own clear of ``fm_wdata`` cannot be told apart from the
+reset's. DEBUG_ENTER is taken only from idle, when the register of release
+4.1 already reads zero, so on release 4.0's RTL the check after DEBUG_ENTER
+fails only because of the reset before it.
+
 Scan dump after a request
 -------------------------
 
@@ -852,6 +951,33 @@ in a row on a chain, so the search passes on release 2.0 although its key
 register holds d, and the zero rule is what fails there. The longest run of
 d found on any chain was 32 bits, which is what chance gives over the
 windows searched.
+
+For release 4.1 the reset no longer comes after the requests have ended.
+After them the bench sends one more signed MEASUREMENTS, and ``rst_n``
+falls 17 edges after the last beat of its digest, so that the control takes
+the reset in the first cycle in which ``fm_wdata`` holds d's word 0 (the
+placement that the erasure run's ``fm_wdata_signing`` measures). The
+DEBUG_ENTER ending enters the debug state after such a reset. Both the
+debug-state and the full-length runs do this. With ``--fm-wdata-erased``
+the checker requires the 64 flops of ``fm_wdata`` on the chains and at zero,
+and runs the word search over it. Without the option it reports what
+``fm_wdata`` holds and leaves it out of the word search, since up to release
+4.0 the register keeps the word. ``make eco-final-scan-dump`` (both
+endings, as ``eco-final-scan-dump-reset`` and ``eco-final-scan-dump-debug``)
+and ``make eco-final-scan-dump-vault`` pass the option through
+``SCAN_DUMP_FM_WDATA_ERASED=1``, and ``make final-scan-dump`` does not.
+
+On release 4.1's final netlist both endings passed 117 of 117 checks, and so
+did the full-length run (about 50 s of simulation for each ending). With the
+option on release 4.0's final netlist each ending failed 2: ``fm_wdata``
+holds d's word 0 (``0deb060011112222`` of the test key, and
+``2b1d5eed0f0f0f0f`` of the vault's key at full length), and the word search
+finds its two halves. Without the option, ``make final-scan-dump`` on
+release 4.0's netlist passes 115 of 115 in each ending and notes that
+``fm_wdata`` holds a word of d. The ``[[fault]]`` ``scan_dump_release_4_0``
+of release 4.1's sign-off configuration copies release 4.0's final netlist
+over the change's and requires ``make eco-final-scan-dump-reset`` to fail
+with ``FAIL  u_ctrl.fm_wdata``.
 
 What it does not cover:
 
