@@ -31,19 +31,17 @@ index ae667cb..f6bd35b 100644
        finish_run();
      end
 diff --git a/tb/spdm_tb_erasure.svh b/tb/spdm_tb_erasure.svh
-index 504df66..e002fdd 100644
+index 504df66..6d73a7d 100644
 --- a/tb/spdm_tb_erasure.svh
 +++ b/tb/spdm_tb_erasure.svh
-@@ -373,6 +373,9 @@
-     erasure_normal();
-     erasure_measurements();
-     erasure_key_exchange();
+@@ -380,4 +380,7 @@
+     figure("ecdh_step383_cycles", program_cycles[PROG_ECDH]);
+     figure("point_check_cycles", program_cycles[PROG_POINT_CHECK]);
+ `endif
 +    if ($test$plusargs("fm_wdata")) begin
 +      run_fm_wdata_all();
 +    end
- `ifdef ERASURE_CHECKS
-     figure("clear_cycles", program_cycles[PROG_CLEAR]);
-     figure("sign_step383_cycles", program_cycles[PROG_SIGN]);
+   endtask
 diff --git a/tb/spdm_tb_fm_wdata.svh b/tb/spdm_tb_fm_wdata.svh
 new file mode 100644
 index 0000000..f872a28
