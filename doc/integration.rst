@@ -25,7 +25,8 @@ release 2.0's layout in metal alone and keeps its pins and outline (section
 Changes from release 2.0). Release 3.0 is a new layout of release 2.1's RTL
 on the same pins and outline (section Changes from release 2.1), and
 release 4.0 is its 1.2 GHz grade, again on the same pins and outline
-(section Changes from release 3.0).
+(section Changes from release 3.0). Release 4.1 changes release 4.0's
+layout in metal alone (section Changes from release 4.0).
 
 Outline and notch
 -----------------
@@ -713,6 +714,36 @@ pin, so its pin table was compared with the one above, which is release
 ``make release-1.1`` checks out at 904777b, with that commit's own targets.
 The set lands in ``build/release_1_1/build/eco/views``, beside release 2.0's
 in ``build/views``.
+
+Changes from release 4.0
+------------------------
+
+Release 4.1 is release 4.0 with the control's field-memory write register
+``fm_wdata`` erased at a core reset and at DEBUG_ENTER's key clear
+(interface document, "Erasure"), made in metal on four of release 4.0's
+spare cells (implementation chapter, "Metal change of release 4.1"). The
+base layers, the pins, their order, the outline, the clock tree and the M8
+and M9 grid are release 4.0's, which sign-off's frozen check holds against
+release 4.0's final DEF. The abstract is the same file, the function at
+the ports is the same in every cycle, and the clocks, port budgets and
+timing figures of section Changes from release 3.0 hold as they stand.
+
+The netlist, the SPEF files, the GDS and the timing views are new, because
+ten nets changed and four spares now switch. The parent takes them all. The
+worst setup at SS, +19.8 ps on ``sha_dig_valid``, and the worst hold at
+FF, +11.8 ps, are release 4.0's, and no path through the four spares comes
+within 60 ps of either bound. Power on the bench's workload is 33.21 mW,
+as in release 4.0.
+
+The rule for scan access after a core reset changes in two ways. A core
+reset during a request no longer leaves a word of d or of a nonce in
+``fm_wdata``. The review of release 4.1 found, though, that a core reset
+during a KEY_EXCHANGE's DHE message can leave a word of the shared secret
+in the control's ``feed_data`` or the assembler's ``pass_data``, which
+have no reset, in every release so far (interface document, "Erasure").
+Scan must therefore stay locked after a core reset that met a
+KEY_EXCHANGE (``doe_busy`` high on one) until a later KEY_EXCHANGE has
+ended, on top of the rules of section Changes from release 2.0.
 
 Changes from release 3.0
 ------------------------
