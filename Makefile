@@ -45,7 +45,7 @@ SIGNOFF_FLAGS ?=
 	eco-sources eco-synth metal-change eco-layout eco-final-connections eco-signoff-run eco-final-spares \
 	eco-final-floorplan eco-final-multiplier eco-final-slvt eco-final-xprop eco-final-scan eco-final-clock-slew \
 	eco-erasure eco-formal eco-final-scan-dump eco-final-scan-dump-reset eco-final-scan-dump-debug \
-	eco-final-scan-dump-vault eco-layout-picture eco-function \
+	eco-final-scan-dump-vault eco-layout-picture eco-function eco-erasure-signing \
 	release-2.0 views-2.0 release release-4.0 compare-views-4.0 tool-commands
 
 # synthesis
@@ -182,23 +182,46 @@ formal:
 reset-random:
 	bash scripts/own_check.sh reset_random bash tests/reset_random/run.sh
 
-# sign-off of release 4.0's layout and of release 4.1's metal change on it: the command on each
-# configuration, then the project's own checks on each layout, all run before the verdict
-SIGNOFF_STEPS := signoff-run final-floorplan final-multiplier final-slvt final-xprop final-scan final-clock-slew \
-	final-spares secret-list erasure final-scan-dump formal scan-dump-planted \
-	eco-signoff-run metal-change eco-final-connections eco-final-spares eco-final-floorplan eco-final-multiplier \
-	eco-final-slvt eco-final-xprop eco-final-scan eco-final-clock-slew eco-erasure eco-final-scan-dump eco-formal
+# Sign-off of release 4.0's layout and of release 4.1's metal change on it: the command on each
+# configuration, then the project's own checks on each layout, all run before the verdict. Once the
+# inputs are built, two lanes run side by side, each step in turn whatever the step before gave: the
+# command on both configurations, each followed by the clock-slew check that reads its parasitics,
+# and the other own checks, which are mostly single-threaded simulations. Each lane has its own log,
+# printed in turn at the end.
+SIGNOFF_INPUTS = $(FINAL_GDS) $(RELEASE_2_0_DEF) $(SECRETS) $(ECO_FINAL_GDS) $(ECO_DIR)/design.json \
+	$(ECO_SYNTH) $(ECO_SECRETS)
+SIGNOFF_LANE_command := signoff-run final-clock-slew eco-signoff-run eco-final-clock-slew
+SIGNOFF_LANE_checks := final-floorplan final-multiplier final-slvt final-xprop final-scan final-spares secret-list \
+	erasure final-scan-dump formal scan-dump-planted metal-change eco-final-connections eco-final-spares \
+	eco-final-floorplan eco-final-multiplier eco-final-slvt eco-final-xprop eco-final-scan eco-erasure \
+	eco-final-scan-dump eco-formal
+SIGNOFF_LANES := command checks
+SIGNOFF_STEPS := $(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_LANE_$(lane)))
+SIGNOFF_LOG_DIR := build/signoff_steps
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== signoff: $$step"; \
-	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	  echo "== signoff: $$step done in $$(( $$(date +%s) - start )) s"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	@rm -rf $(SIGNOFF_LOG_DIR)
+	@mkdir -p $(SIGNOFF_LOG_DIR)
+	@echo "== signoff: inputs"
+	@$(MAKE) --no-print-directory $(SIGNOFF_INPUTS) || { echo "signoff: the inputs could not be built"; exit 1; }
+	@$(MAKE) --no-print-directory -j 2 $(foreach lane,$(SIGNOFF_LANES),signoff-lane-$(lane)); \
+	for lane in $(SIGNOFF_LANES); do cat $(SIGNOFF_LOG_DIR)/$$lane.log; done; \
+	passed=$$(cat $(SIGNOFF_LOG_DIR)/*.passed 2>/dev/null | wc -l); \
+	failed=$$(cat $(SIGNOFF_LOG_DIR)/*.failed 2>/dev/null | tr '\n' ' '); \
+	if [ -n "$$failed" ] || [ $$passed -ne $(words $(SIGNOFF_STEPS)) ]; then \
+	  echo "signoff: $$passed of $(words $(SIGNOFF_STEPS)) passed, failed: $${failed:-none, but not every step ran}"; \
+	  exit 1; fi; \
 	echo "signoff: $(words $(SIGNOFF_STEPS)) passed, 0 failed"
+
+signoff-lane-%:
+	@( for step in $(SIGNOFF_LANE_$*); do \
+	    echo "== signoff: $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then echo $$step >> $(SIGNOFF_LOG_DIR)/$*.passed; \
+	    else echo $$step >> $(SIGNOFF_LOG_DIR)/$*.failed; fi; \
+	    echo "== signoff: $$step done in $$(( $$(date +%s) - start )) s"; \
+	  done ) > $(SIGNOFF_LOG_DIR)/$*.log 2>&1; \
+	echo "== signoff: lane $* ended"
 
 # The planted scan-dump fault reads the register trace and release 2.0's netlist in its copy of the
 # build, where nothing may make them.
@@ -430,6 +453,11 @@ $(ECO_SECRETS): $(ECO_FILE_LIST) scripts/secret_registers.py
 eco-erasure: $(ECO_SECRETS)
 	SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh erasure bash tests/erasure/run.sh \
 	  $(ECO_FILE_LIST) $(ECO_DIR)/tb
+
+# the run that cuts a signed MEASUREMENTS while fm_wdata holds d and k, alone, for the planted fault
+eco-erasure-signing: $(ECO_SECRETS)
+	ERASURE_ONLY=+test=fm_wdata_signing SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh erasure \
+	  bash tests/erasure/run.sh $(ECO_FILE_LIST) $(ECO_DIR)/tb
 
 # the unit proofs on the patched RTL, in a copy of tests/ beside it
 eco-formal: $(ECO_FILE_LIST)

@@ -150,12 +150,12 @@ command = "make -o build/eco/flow/final.def eco-final-spares"
 says = "is not at its planned place"
 needs = ["build/eco/flow/final.def"]
 
-# the erasure check with release 4.0's control in the copy's RTL, whose fm_wdata keeps its word
-# through a core reset
+# the erasure check's run that cuts a signed MEASUREMENTS while fm_wdata holds d and k, with release
+# 4.0's control in the copy's RTL, whose fm_wdata keeps its word through a core reset
 [[fault]]
 name = "erasure_release_4_0"
 build = "cp rtl/spdm_ctrl.sv build/eco/rtl/spdm_ctrl.sv"
-command = "make -o build/eco/files.f -o build/eco/secret_registers.txt eco-erasure"
+command = "make -o build/eco/files.f -o build/eco/secret_registers.txt eco-erasure-signing"
 says = "FAIL  rst_n with d word 0 in fm_wdata, cycle 1 / u_ctrl"
 needs = ["build/eco/files.f", "build/eco/rtl", "build/eco/tb", "build/eco/secret_registers.txt"]
 

@@ -4,6 +4,7 @@
 #   bash tests/erasure/run.sh [FILE_LIST] [BENCH_DIR]
 # FILE_LIST and BENCH_DIR default to rtl/files.f and tb.
 # SECRET_REGISTERS names the trace (build/secret_registers.txt).
+# ERASURE_ONLY=PLUSARGS runs that one line of BENCH_DIR/erasure_runs.txt alone.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -96,6 +97,17 @@ run_checked() {
   fi
   grep '^BENCH FAIL' "$log" | grep -v ', [0-9]* problems$' | head -20
 }
+
+# ERASURE_ONLY names one run of erasure_runs.txt to run alone, as the planted faults do.
+if [ -n "${ERASURE_ONLY:-}" ]; then
+  if grep -qxF -- "$ERASURE_ONLY" "$bench/erasure_runs.txt" 2>/dev/null; then
+    run_checked "$ERASURE_ONLY"
+    record "bench run $ERASURE_ONLY ends with BENCH PASS ($log)" "$bench_ok"
+  else
+    record "$ERASURE_ONLY is not a run of $bench/erasure_runs.txt" 1
+  fi
+  finish
+fi
 
 # Each part of the erasure run names the parts that it ran and how many there are. Every part must
 # run exactly once over the list.
