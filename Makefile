@@ -558,10 +558,10 @@ compare-views-4.0: $(FINAL_GDS)
 	python3 scripts/compare_views.py build/views build/eco/views
 
 # CI in three groups of steps, each run in order up to the first step that fails, with its own log. The
-# patched copies of release 4.1 are made first, since both of the first two groups read them. The
+# patched copies of release 4.1 are made first, since the function and short groups both read them. The
 # function checks, on four of sign-off's jobs, and the short checks of the sources, on three threads at
-# most, run side by side; the flow, whose stages take eight threads, runs after them. The logs are printed
-# in turn once every group has ended.
+# most, run side by side; the flow, whose stages take eight threads, follows the function checks while
+# the short checks' erasure runs go on. The logs are printed in turn once every group has ended.
 CI_GROUP_function := lock function eco-function
 CI_GROUP_short := model unit-pmul formal reset-random secret-list scan-dump-planted eco-formal eco-erasure
 CI_GROUP_flow := place spare-plan check-abstract equivalence signoff-early check-floorplan check-multiplier \
@@ -579,14 +579,16 @@ ci:
 	@mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory eco-sources > $(CI_DIR)/sources.log 2>&1 \
 	  || { cat $(CI_DIR)/sources.log; echo "ci: the patched copies could not be made"; exit 1; }
-	@$(MAKE) --no-print-directory -k -j 2 ci-group-function ci-group-short; \
-	$(MAKE) --no-print-directory ci-group-flow; \
+	@$(MAKE) --no-print-directory -k -j 2 ci-lane-main ci-group-short; \
 	for group in $(CI_GROUPS); do cat $(CI_DIR)/$$group.log; done; \
 	passed=$$(cat $(CI_DIR)/*.passed 2>/dev/null | wc -l); \
 	failed=$$(cat $(CI_DIR)/*.failed 2>/dev/null | tr '\n' ' '); \
 	if [ -n "$$failed" ] || [ $$passed -ne $(words $(CI_STEPS)) ]; then \
 	  echo "ci: $$passed of $(words $(CI_STEPS)) passed, failed: $${failed:-none, but not every step ran}"; exit 1; fi; \
 	echo "ci: $$passed passed, 0 failed"
+
+ci-lane-main:
+	@$(MAKE) --no-print-directory ci-group-function; $(MAKE) --no-print-directory ci-group-flow
 
 ci-group-%:
 	@start=$$(date +%s); \

@@ -4,75 +4,76 @@ Himachal-SPDM is the SPDM responder and ECDSA P-384 engine of a CXL type-3 memor
 controller. It answers device attestation and session setup (SPDM 1.1) over the DOE
 mailbox, keeps the transcript that its signatures cover, and signs and exchanges keys
 with a P-384 point-multiply datapath built around a word-serial Montgomery multiplier.
-It is hardened as one flat block, `spdm_top`, on ASAP7, with nine SRAM macros. Release 4.0
-runs its core clock at 1.2 GHz; releases 1.0 to 3.0 ran it at 1.0 GHz.
+It is hardened as one flat block, `spdm_top`, on ASAP7, with nine SRAM macros. Releases 4.0
+and 4.1 run its core clock at 1.2 GHz; releases 1.0 to 3.0 ran it at 1.0 GHz.
 
 ![Layout of spdm_top](doc/layout.png)
 
-The picture shows the final layout of release 4.0 (run 021): the L outline with the
+The picture shows the final layout of release 4.1 (run 022): the L outline with the
 config-space notch (hatched), the nine macros (dark), the cells coloured by unit as the legend
-names them, and in magenta the 1,174 spare cells, none of them in use.
+names them, and in magenta the four spare cells that release 4.1's metal change uses.
 
 ## Releases
 
 | release | commit | what it is | rebuilt and signed off by |
 |---|---|---|---|
-| 4.0 | 3a075ea | the 1.2 GHz grade of release 3.0: its RTL laid out again with the core clock at 833 ps, on its outline, pins and pin order | `make signoff SIGNOFF_FLAGS=--record`, then `make release` |
+| 4.1 | see run 022 | release 4.0 with the field-memory write register erased at a core reset and at DEBUG_ENTER, made in metal on four of its spare cells | `make signoff SIGNOFF_FLAGS=--record`, then `make release` |
+| 4.0 | 3a075ea | the 1.2 GHz grade of release 3.0: its RTL laid out again with the core clock at 833 ps, on its outline, pins and pin order | at the head, `make layout` rebuilds its final DEF (SHA-256 41d7a304..., the released file), and `make signoff` signs it off beside release 4.1; `make release-4.0` runs its release bars and hand-off set |
 | 3.0 | 56f575e | a new layout of release 2.1's RTL with fewer cells and less power, on release 2.1's outline, pins and pin order | in a clone at 56f575e, `make signoff`, then `make release`; `make layout` there rebuilds its final DEF (tried from a clean clone: SHA-256 3ffca75c..., the released file) |
 | 2.1 | dcd2eb1 | release 2.0 with the key register erased at a core reset and at DEBUG_ENTER, made in metal on its spare cells | in a clone at dcd2eb1, `make signoff`, then `make release`; `make eco-layout` there rebuilds its final DEF (tried from a clean clone: SHA-256 78f7c33d..., the released file) |
 | 2.0 | a30e585 | a new layout of release 1.1's RTL, with a spare-cell pool and scan chains within clock leaves | in a clone at a30e585, `make signoff`, then `make release`; `make layout` there rebuilds its final DEF (tried from a clean clone: d0c82782..., the released file), which the head's `make release-2.0` builds for the frozen check |
 | 1.1 | 904777b | the erasure ECO on release 1.0's routed layout | in a clean clone at 904777b, `make layout eco-layout`, then `make signoff` (`runs/013_release_1_1.rst`) |
 | 1.0 | f35e0c1 | the first layout of the RTL | `make signoff` in a clone at f35e0c1 (`runs/010_release.rst`) |
 
-Each release's own commit holds its patches, stages and configuration; the head holds only
-release 4.0's, and builds of the others only release 2.0's final layout, whose pins, pin order
-and outline the frozen check reads. The sections below on releases 3.0 to 1.0 describe them as
-they were made.
+Each release's own commit holds its patches, stages and configuration. The head holds release
+4.0's and release 4.1's, and builds of the others only release 2.0's final layout, whose pins,
+pin order and outline release 4.0's frozen check reads. The sections below on releases 4.0 to
+1.0 describe them as they were made.
 
-## Release 4.0
+## Release 4.1
 
-Release 4.0 is the 1.2 GHz grade of release 3.0: the same function, cycle for cycle, with the
-core clock at 833 ps, on release 3.0's outline, pins and pin order, as a drop-in for the same
-parent floorplan. The ring stays at 250 MHz and scan shift at 100 MHz, and the port budgets
-keep their absolute times, so each core port leaves 167 ps less inside the block
-(specification, "Speed grade at 1.2 GHz"). The slew limits follow the period: 100 ps on data
-and 50 ps on clock paths. `signoff/spdm_top_1200mhz.toml` signs it off on the grade's limits.
+Release 4.1 is release 4.0 with the control's field-memory write register `fm_wdata` written
+with zero at every core reset of the specification's minimum length and at DEBUG_ENTER's key
+clear (interface document, "Erasure"). Up to release 4.0 a core reset in the two cycles in
+which that register held a word of d or of a nonce or ephemeral key left the word within reach
+of the scan chains after the CLEAR. The change is made in metal alone on release 4.0's routed
+database, by release 2.1's method: `eco/rtl.patch` holds the RTL change for the copy that
+sign-off proves the netlist against, `scripts/metal_eco_plan.py` finds the nets by function in
+release 4.0's final netlist and writes the committed connection list `eco/metal_change.csv`,
+and two layout stages apply it and route only the nets that it changes. Four spare cells make
+the erase condition and its complement and force fm_wdata's enable tree, so that the change
+stays off every data path (implementation chapter, "Metal change of release 4.1"). No cell is
+added, removed, resized or moved, and the base layers, pins, pin order, outline, clock tree and
+M8 and M9 grid are release 4.0's. `signoff/spdm_top_1200mhz_eco.toml` signs it off on the
+grade's limits, with its frozen check against release 4.0's final DEF, which `make layout`
+builds at the head.
 
-Timed at 833 ps, release 3.0's layout failed on 854 setup endpoints (-80.6 ps), 706 of them
-port inputs of the links, while a first synthesis met every internal class
-(`runs/020_release_4_0_paths.rst`). The RTL is unchanged. The changes are in synthesis and
-layout, each tried in a complete layout and kept for its measured gain
-(`runs/021_release_4_0.rst`):
+The bench's open gaps are closed with it: a run that resets the block in each cycle in which
+fm_wdata holds a word of d, k or k_e, which fails on release 4.0 and passes on 4.1, the scan
+dumps with their reset in such a cycle, the key link's single-cycle cases and a second
+DEBUG_ENTER (`key_edges`), a bit-exact signature with a vault key taken in the first cycle
+after a reset (`make test-long`), one key-wait task, every sign-off run at 832 ps within 50,000
+cycles, the control-output check gated by each output's own reset, and proofs for the two
+mutant survivors that rested on assertions (verification document). A reviewer who had no part
+in the change worked its cases through first (`doc/design_review.rst`, "Review of the fm_wdata
+erasure"); one finding stays open: a core reset during a KEY_EXCHANGE's DHE message can leave a
+word of the shared secret in two other registers without a reset, which the integration notes'
+scan rule now covers.
 
-- the multiplier's stage registers are repaired to 190 ps in place of the 1.0 GHz figure of
-  330 ps, which saved 2,188 cells;
-- synthesis gates the transcript store's registers as well as the assembler's, which took
-  5,237 cells and 2.2 mW off and the placed layout's setup total from -84.8 to -36.2 ns, with
-  the starting utilization at 53.2%;
-- hold repair may spend setup down to 15 ps, and the ECO's setup repair may take SLVT cells,
-  which close the key input's skid registers on both sides (0.9% SLVT cells);
-- the M6 straps lie at 5.0 µm in the gaps of the mesh pairs, so that every M5 strap reaches
-  every M8 row. Release 3.0's grid fed three or four of seven, and at the grade's power its
-  drop on VSS was 2.99%; release 4.0's is 1.00%.
-
-Against release 3.0, release 4.0 has 50,518 placed cells (51,595), 7,790.5 µm² of cells
-(7,633.6) and 33.20 mW on the workload at 1.2 GHz (29.73 mW at 1.0 GHz), with setup +19.8 ps
-at SS on `sha_dig_valid` into the digest's clock gates and hold +11.8 ps at FF. The clock
-tree is shorter, by 18.6 ps at SS, so the parent aligns its registers to the new arrival and
-takes the new timing views (integration notes, "Changes from release 3.0"). A reviewer who had
-no part in the plan read the path table, the fixes, the grid and the power estimate before
-the release layout (`doc/design_review.rst`, "Review of the 1.2 GHz grade").
-
-From a clean clone of 3a075ea, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS of
-`spdm_top_1200mhz` with every own check passing (13 of 13 steps, 38 minutes), and `make
-release` ran `signoff run --release` (SIGNOFF PASS), the full-length scan dumps with the vault's
-key after a core reset and after DEBUG_ENTER (116 of 116 each), the hand-off set with its
-abstract and GDS notch checks, release 2.0's views beside it (the abstract LEF the same file,
-so also release 3.0's) and a second GDS with the same SHA-256 (0f4a3fb0...), which two more
-layouts of the head in copies also gave (`runs/021_release_4_0.rst`). The final DEF's SHA-256
-is 41d7a304....
+Release 4.1's figures are release 4.0's but for the change: setup +19.8 ps at SS and hold
++11.8 ps at FF, 50,518 placed cells of 7,790.5 µm², 33.20 mW, and no path through the four
+spares within 60 ps of its bound. The release run is recorded in `runs/022_release_4_1.rst`.
 
 ## Earlier releases
+
+**Release 4.0** (`runs/021_release_4_0.rst`) is the 1.2 GHz grade of release 3.0: its RTL laid
+out again with the core clock at 833 ps on release 3.0's outline, pins and pin order, with
+stage uncertainty of 180 ps in the multiplier's repair, clock gates on the transcript store,
+hold repair keeping 15 ps of setup, SLVT cells in the ECO's setup repair and M6 straps in the
+gaps of the mesh pairs. It had 50,518 placed cells, 7,790.5 µm² and 33.20 mW, with setup
++19.8 ps and hold +11.8 ps, and was signed off with SIGNOFF PASS and `--release` from a clean
+clone of 3a075ea. Its final DEF's SHA-256 is 41d7a304..., which `make layout` at the head
+rebuilds.
 
 **Release 3.0** (`runs/019_release_3_0.rst`) laid out release 2.1's RTL again with fewer
 cells and less power: clock gates on the response assembler's registers, a placer that keeps
@@ -103,48 +104,56 @@ stage that the check judged.
 
 ## Targets and results
 
-Release 4.0's figures are from the release run, run 021, against the grade's limits; release
-3.0's from run 019 and release 2.1's from run 017, against the limits at 1.0 GHz. Release 2.1's
-coverage figures were measured by its own configuration's sign-off (a clean-clone `make
-signoff` of 16615d7). Releases 2.0, 1.1 and 1.0 are in runs 016, 013 and 010. Timing rests on
+Release 4.1's figures are from its release run, run 022, and release 4.0's from run 021, both
+against the grade's limits; release 3.0's from run 019, against the limits at 1.0 GHz. Releases
+2.1, 2.0, 1.1 and 1.0 are in runs 017, 016, 013 and 010. Timing rests on
 the SRAMs' typical-only views, derated, so every figure that touches a macro is an estimate.
 
-| target (specification, or the release's goal) | release 4.0, run 021 | release 3.0, run 019 | release 2.1, run 017 |
+| target (specification, or the release's goal) | release 4.1, run 022 | release 4.0, run 021 | release 3.0, run 019 |
 |---|---|---|---|
-| `clk` at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty: 1.2 GHz (833 ps) from release 4.0, 1.0 GHz before | setup +19.8 ps (TT +85.2, FF +118.1), TNS 0, on `sha_dig_valid` into the digest's clock gates | setup +86.4 ps (TT +186.0, FF +237.1), TNS 0 | setup +34.8 ps (TT +144.5, FF +202.3), TNS 0, on `key_valid` through the link's gate |
+| `clk` at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty: 1.2 GHz (833 ps) from release 4.0, 1.0 GHz before | setup +19.8 ps (TT +86.3, FF +118.0), TNS 0, on `sha_dig_valid` into the digest's clock gates; +60.2 ps through the four spares | setup +19.8 ps (TT +85.2, FF +118.1), TNS 0, on `sha_dig_valid` into the digest's clock gates | setup +86.4 ps (TT +186.0, FF +237.1), TNS 0 |
 | `ring_clk` 250 MHz, 120 ps setup uncertainty | met in every mode and corner | met in every mode and corner | met in every mode and corner |
-| scan shift 100 MHz | setup +514.9 ps at SS | setup +808.2 ps at SS | setup +768.9 ps at SS |
-| hold at FF, 10 ps uncertainty | +11.8 ps (SS +32.2, TT +19.2) | +11.7 ps (SS +35.8, TT +20.3) | +11.6 ps (SS +35.7, TT +19.3) |
-| port budgets from the mean clock arrival | met; port registers 6.6 ps from the mean | met; port registers 8.6 ps from the mean | met; 7.0 ps |
-| slew: data 100 ps and clock paths 50 ps from release 4.0, 120 ps and 60 ps before | 87.9 ps data, 41.0 ps on the clock trees at SS (sign-off's parasitics) | 113.4 ps data, 50.3 ps on the clock trees at SS (sign-off's parasitics) | 103.8 ps, 47.7 ps |
-| about 50,000 placed cells; releases 3.0 and 4.0: at most 52,500 | 50,518 placed cells, 1,174 of them spares (39,118 synthesized) | 51,595 placed cells, 1,174 of them spares (40,148 synthesized) | 54,889 (41,220 synthesized from the patched RTL) |
-| cell area without fill and taps; releases 3.0 and 4.0: at most 7,846.49 µm² | 7,790.5 µm² | 7,633.6 µm² | 7,846.5 µm² |
-| power on the bench's workload; release 4.0: at most 36.4 mW at 1.2 GHz, release 3.0: 30.5 mW at 1.0 GHz | 33.20 mW, 18.80 mW of it in the macros (estimate) | 29.73 mW, 15.91 mW of it in the macros (estimate) | 31.27 mW, 15.91 in the macros |
-| multiplier issue interval, 170 cycles at 2 elements (340 element-cycles) | 166 cycles (332) for p and n | 166 cycles (332) for p and n | 166 (332) |
-| scalar multiplication within 1.5 M cycles | 1,162,941 cycles | 1,162,941 cycles | 1,162,941 |
-| KEY_EXCHANGE within 5 ms | 3,567,009 cycles (2.97 ms) | 3,567,009 cycles (3.57 ms) | 3,567,009 |
-| ladder step, at most 3,400 cycles | 2,847 cycles | 2,847 cycles | 2,847 |
-| no register of the trace keeps a secret after a request | erasure run 182 of 182; scan dumps after a core reset and after DEBUG_ENTER 116 of 116 each, also at full length; key register and slice read zero after both | erasure run 182 of 182; scan dumps after a core reset and after DEBUG_ENTER 116 of 116 each, also at full length; key register and slice read zero after both | 182 of 182; 116 of 116 each |
-| no multiplier register over 24 loads | 22 at most | 22 at most | 22 |
-| multiplier stage slacks within 80 ps | 57.1 ps spread (st1 183.8 to st5 240.9 ps) | 56.2 ps spread (st1 346.9 to st5 403.1 ps) | 46.2 ps |
-| SLVT at most 32% of cells | 0.9% | 0.5% | 0.1% |
-| starting utilization 54% | 53.2% over the frozen L (63.3% as laid out) | 53.7% over the frozen L (62.5% as laid out) | 54.3% (release 2.0's layout) |
-| L outline, 1.6:1 box, fixed at RTL freeze | release 3.0's pins, pin order and outline, 0 changes in the frozen check against release 2.0's final DEF | release 2.1's pins, pin order and outline, 0 changes in the frozen check against release 2.0's final DEF | release 2.0's base layers, pins, outline, clock tree and M8 and M9 grid unchanged |
-| routing on M1 to M7, M8 and M9 for power | met; no router violation, no DRC marker beyond a stock block's | met; no router violation, no DRC marker beyond a stock block's | met |
-| static IR drop 3% per rail; per SRAM 1.8 mW from release 4.0, 1.5 mW before | 1.00% VDD, 0.95% VSS (estimate) | 2.53% VSS, 1.89% VDD (estimate) | 2.71% VSS, 2.43% VDD |
-| coverage 90% of lines and branches | 98.1% of lines, 96.3% of branches | 98.1% of lines, 96.3% of branches | 98.1%, 96.3% |
-| mutants 85% and 70% caught | 26 of 30 (86.7%), 19 of 20 in control logic (95%), drawn on the head's RTL | 26 of 30 (86.7%), 19 of 20 in control logic (95%), drawn on the head's RTL | 26 of 30, 19 of 20 |
-| spare pool of about 2%, unused | 1,174 spares (2.3%), none used, at their planned places | 1,174 spares (2.3%), none used, at their planned places | 104 used by the metal change |
-| sign-off at both corners, both modes | SIGNOFF PASS with --record and with --release; every own check passed | SIGNOFF PASS with --record and with --release; every own check passed | SIGNOFF PASS for both configurations, with --release on 2.1 |
+| scan shift 100 MHz | setup +514.9 ps at SS | setup +514.9 ps at SS | setup +808.2 ps at SS |
+| hold at FF, 10 ps uncertainty | +11.8 ps (SS +32.2, TT +19.2); +113.8 ps through the four spares | +11.8 ps (SS +32.2, TT +19.2) | +11.7 ps (SS +35.8, TT +20.3) |
+| port budgets from the mean clock arrival | met; port registers 6.5 ps from the mean | met; port registers 6.6 ps from the mean | met; port registers 8.6 ps from the mean |
+| slew: data 100 ps and clock paths 50 ps from release 4.0, 120 ps and 60 ps before | 87.9 ps data, 41.0 ps on the clock trees at SS (sign-off's parasitics) | 87.9 ps data, 41.0 ps on the clock trees at SS (sign-off's parasitics) | 113.4 ps data, 50.3 ps on the clock trees at SS (sign-off's parasitics) |
+| about 50,000 placed cells; releases 3.0 and 4.0: at most 52,500 | 50,518 placed cells, 1,174 of them spares, 4 of those in use | 50,518 placed cells, 1,174 of them spares (39,118 synthesized) | 51,595 placed cells, 1,174 of them spares (40,148 synthesized) |
+| cell area without fill and taps; releases 3.0 and 4.0: at most 7,846.49 µm² | 7,790.5 µm² | 7,790.5 µm² | 7,633.6 µm² |
+| power on the bench's workload; release 4.0: at most 36.4 mW at 1.2 GHz, release 3.0: 30.5 mW at 1.0 GHz | 33.20 mW, 18.80 mW of it in the macros (estimate) | 33.20 mW, 18.80 mW of it in the macros (estimate) | 29.73 mW, 15.91 mW of it in the macros (estimate) |
+| multiplier issue interval, 170 cycles at 2 elements (340 element-cycles) | 166 cycles (332) for p and n, in 41,020 cycles at 832 ps | 166 cycles (332) for p and n | 166 cycles (332) for p and n |
+| scalar multiplication within 1.5 M cycles | 1,162,941 cycles | 1,162,941 cycles | 1,162,941 cycles |
+| KEY_EXCHANGE within 5 ms | 3,567,009 cycles (2.97 ms) | 3,567,009 cycles (2.97 ms) | 3,567,009 cycles (3.57 ms) |
+| ladder step, at most 3,400 cycles | 2,847 cycles | 2,847 cycles | 2,847 cycles |
+| no register of the trace keeps a secret after a request | erasure check 814 of 814 on the patched copy, fm_wdata zero after every reset that met a word of d, k or k_e; scan dumps after a core reset that meets d in fm_wdata and after DEBUG_ENTER 117 of 117 each, also at full length | erasure run 182 of 182; scan dumps after a core reset and after DEBUG_ENTER 116 of 116 each, also at full length; key register and slice read zero after both | erasure run 182 of 182; scan dumps after a core reset and after DEBUG_ENTER 116 of 116 each, also at full length; key register and slice read zero after both |
+| no multiplier register over 24 loads | 22 at most | 22 at most | 22 at most |
+| multiplier stage slacks within 80 ps | 57.1 ps spread (st1 183.8 to st5 240.9 ps) | 57.1 ps spread (st1 183.8 to st5 240.9 ps) | 56.2 ps spread (st1 346.9 to st5 403.1 ps) |
+| SLVT at most 32% of cells | 0.9% | 0.9% | 0.5% |
+| starting utilization 54% | 53.2% over the frozen L (release 4.0's placement) | 53.2% over the frozen L (63.3% as laid out) | 53.7% over the frozen L (62.5% as laid out) |
+| L outline, 1.6:1 box, fixed at RTL freeze | release 4.0's base layers, pins, pin order, outline, clock tree and M8 and M9 grid, 0 changes in the frozen check against release 4.0's final DEF | release 3.0's pins, pin order and outline, 0 changes in the frozen check against release 2.0's final DEF | release 2.1's pins, pin order and outline, 0 changes in the frozen check against release 2.0's final DEF |
+| routing on M1 to M7, M8 and M9 for power | met; no router violation, no DRC marker beyond a stock block's | met; no router violation, no DRC marker beyond a stock block's | met; no router violation, no DRC marker beyond a stock block's |
+| static IR drop 3% per rail; per SRAM 1.8 mW from release 4.0, 1.5 mW before | 1.00% VDD, 0.95% VSS (estimate) | 1.00% VDD, 0.95% VSS (estimate) | 2.53% VSS, 1.89% VDD (estimate) |
+| coverage 90% of lines and branches | 98.1% of lines, 96.3% of branches, on the patched RTL | 98.1% of lines, 96.3% of branches | 98.1% of lines, 96.3% of branches |
+| mutants 85% and 70% caught | 26 of 30 (86.7%), 19 of 20 in control logic (95%), drawn on the patched RTL | 26 of 30 (86.7%), 19 of 20 in control logic (95%), drawn on the head's RTL | 26 of 30 (86.7%), 19 of 20 in control logic (95%), drawn on the head's RTL |
+| spare pool of about 2%, unused | 1,174 spares (2.3%), 4 used by the metal change, the rest at their planned places | 1,174 spares (2.3%), none used, at their planned places | 1,174 spares (2.3%), none used, at their planned places |
+| release 4.1: metal only, at most 0 cells added, removed, moved or resized, and no more nets rerouted than the change list changes | 0, 0, 0 and 0; 10 nets rerouted, the list's 10 | n/a | n/a |
+| sign-off at both corners, both modes | SIGNOFF PASS with --record and with --release, beside release 4.0's SIGNOFF PASS; every own check passed | SIGNOFF PASS with --record and with --release; every own check passed | SIGNOFF PASS with --record and with --release; every own check passed |
 
 ## Status
 
-Release 4.0 is signed off and released. The RTL of `rtl/` is release 2.1's, unchanged since
-then, and `tb/` is the locked bench. `tb/pending` is empty. The outline is 207.468 x 129.600
-um, which the specification's limits hold as a goal.
+Release 4.1 is signed off and released, and release 4.0 still rebuilds and signs off at the
+head. The RTL of `rtl/` is release 2.1's, unchanged since then, and release 4.1's RTL is that
+with `eco/rtl.patch`. `tb/pending` is empty. The outline is 207.468 x 129.600 um, which the
+specification's limits hold as a goal.
 
 Open or thin, as the records say:
 
+- A core reset during a KEY_EXCHANGE's DHE message can leave a word of the shared secret in the
+  control's `feed_data` or the assembler's `pass_data`, which have no reset, until a later
+  KEY_EXCHANGE; the review of release 4.1 found it (design review H1), release 4.1 does not
+  change it, and no test covers it. The parent keeps scan locked after such a reset
+  (integration notes, "Changes from release 4.0").
+- The key clear's half of release 4.1's change never acts on a reachable state, since
+  DEBUG_ENTER is taken only when fm_wdata already reads zero (design review H5).
 - Release 4.0's cell area is 56 µm² under its goal of 7,846.49 µm², its placed cells 1,982
   under 52,500, and its starting utilization 53.2% against 54%, within the check's one point
   by 0.2. Gates on the control unit or the point multiplier as well would take the netlist
@@ -163,14 +172,12 @@ Open or thin, as the records say:
   `resets` runs in two parts and the erasure run, in five parts, and `key_edges` run only in the
   project's erasure check, which sign-off's gate-level repeat does not reach (verification
   document, "Sign-off testbench").
-- A core reset during a request can leave one word in the field memory's write register
-  (`fm_wdata`, which has no reset) until the next field-memory access, the datapath keeps the
-  cut program's words until the CLEAR after a reset ends, and scan must stay locked while a
-  key is loaded outside the debug state (interface document, "Erasure").
-- The bench is locked. Its gaps stay: a bit-exact signature with a vault key taken in the
-  first cycle after a reset, the single-cycle cases of the change review's F1 and a second
-  DEBUG_ENTER were run by hand or not at all, and its key-wait tasks `wait_key_taken` and
-  `wait_key_beats` are near twins (verification document, "Release 2.1's bench").
+- The datapath keeps the cut program's words until the CLEAR after a core reset ends, and scan
+  must stay locked while a key is loaded outside the debug state (interface document,
+  "Erasure").
+- The fm_wdata runs cut 38 of the cycles that hold a word of d, k or k_e: all of them in a
+  signed MEASUREMENTS and in KEYGEN, and the first and last in a KEY_EXCHANGE's SIGN, whose other
+  22 are the same steps (verification document, "Resets while fm_wdata holds a secret").
 - The SRAMs have only typical timing and no power views of their own, so timing, power and
   drop figures that involve them are estimates.
 - The DRC deck is run on 55 of the die's 273 windows per run; the other windows were not
