@@ -196,54 +196,63 @@ The test command is
 
     make ci
 
-`.ci/run` calls it on a clean clone. It runs three groups of steps, the first two side by side
-and the flow after them, and prints each group's log in turn; on a clean clone of 3a075ea with
-an empty HOME it took 5 min 40 s. Every check runs in CI, in `make signoff` or in `make release`:
+`.ci/run` calls it on a clean clone. It makes release 4.1's patched copies, then runs the
+function checks followed by the flow beside the short checks, and prints each group's log in
+turn (time in run 022). Every check runs in CI, in `make signoff` or in `make release`; the
+times below are those of CI on a clean clone of 2580db7 with an empty HOME, and the release run's
+(run 022):
 
 | check | where | time |
 |---|---|---|
-| the sign-off command's lock, design, bench, coverage and mutant checks (`make function`) | CI | 397 s |
-| the reference model's checks (`make model`) | CI | 25 s |
-| the datapath's unit test (`make unit-pmul`) | CI | 254 s |
-| the proofs that settle surviving mutants (`make formal`) | CI, signoff | 50 s |
-| the bench's reset runs from random and unknown start states (`make reset-random`) | CI | 50 s alone (51c4242) |
-| the register trace against the interface document's table (`make secret-list`) | CI, signoff | 11 s |
-| the scan dump's 64-bit run search on its planted dump (`make scan-dump-planted`) | CI, signoff | under 1 s |
-| synthesis and layout through detailed placement, with the stage checks (`make place`) | CI | 27 s |
-| the spare-cell plan written again and compared (`make spare-plan`) | CI | 7 s |
-| an abstract of the placed database and its check (`make check-abstract`) | CI | 2 s |
-| equivalence of the placed netlist with the RTL (`make equivalence`) | CI | 21 s |
-| the sign-off command's early check on the placed DEF (`make signoff-early`) | CI | 131 s |
-| floorplan, scan and starting-utilization checks (`make check-floorplan`, `final-floorplan`) | CI, signoff | 12 s, 17 s |
-| multiplier fanout and stage spread (`make check-multiplier`, `final-multiplier`) | CI, signoff | 39 s, 84 s |
-| SLVT share (`make check-slvt`, `final-slvt`) | CI, signoff | 1 s |
-| four-state reset check (`make xprop`, `final-xprop`) | CI, signoff | 4 s, 10 s |
-| release 2.0's final DEF from a30e585, and the layout to GDS | signoff | 159 s, 190 s |
-| the sign-off command's whole run (`make signoff-run`) | signoff | see run 021 |
-| scan shift through every chain (`make final-scan`) | signoff | 7 s |
-| clock slew at every pin of both trees (`make final-clock-slew`) | signoff | about 2 min |
-| spare cells against their plan (`make final-spares`) | signoff | 6 s |
-| the bench's erasure run with its register checks (`make erasure`) | signoff | 7 to 24 min |
-| scan dumps after a core reset and after DEBUG_ENTER (`make final-scan-dump`) | signoff | 32 s |
-| the release bars (`signoff run --release`) | release | see run 021 |
-| full-length scan dumps with the vault's key (`make final-scan-dump-vault`) | release | about 7 min each |
-| the hand-off set with the Liberty read-back, pin table, GDS notch check and manifest (`make handoff`) | release | see run 021 |
-| release 2.0's views against the head's (`make compare-views`) | release | 55 s |
-| the GDS built a second time and compared (`make gds-repeat`) | release | 52 s |
+| the sign-off command's lock, design, bench, coverage and mutant checks (`make function`), and the same on release 4.1's patched copies (`make eco-function`) | CI | 161 s, 185 s |
+| the reference model's checks (`make model`) | CI | 10 s |
+| the datapath's unit test (`make unit-pmul`) | CI | 123 s |
+| the proofs that settle surviving mutants, on `rtl/` and on the patched RTL (`make formal`, `eco-formal`) | CI, signoff | 64 s, 55 s |
+| the bench's reset runs from random and unknown start states (`make reset-random`) | CI | 41 s |
+| the register trace against the interface document's table (`make secret-list`) | CI, signoff | 3 s |
+| the scan dump's 64-bit run search on its planted dump (`make scan-dump-planted`) | CI, signoff | 1 s |
+| the erasure check on the patched copies: the erasure run's five parts, `key_edges` and the fm_wdata runs with the register checks (`make eco-erasure`) | CI, signoff | 586 s |
+| synthesis and layout through detailed placement, with the stage checks (`make place`) | CI | 15 s |
+| the spare-cell plan written again and compared (`make spare-plan`) | CI | 2 s |
+| an abstract of the placed database and its check (`make check-abstract`) | CI | 1 s |
+| equivalence of the placed netlist with the RTL (`make equivalence`) | CI | 8 s |
+| the sign-off command's early check on the placed DEF (`make signoff-early`) | CI | 44 s |
+| floorplan, scan and starting-utilization checks (`make check-floorplan`, `final-floorplan`, `eco-final-floorplan`) | CI, signoff | 5 s |
+| multiplier fanout and stage spread (`make check-multiplier`, `final-multiplier`, `eco-final-multiplier`) | CI, signoff | 14 s |
+| SLVT share (`make check-slvt`, `final-slvt`, `eco-final-slvt`) | CI, signoff | under 1 s |
+| four-state reset check (`make xprop`, `final-xprop`, `eco-final-xprop`) | CI, signoff | 2 s |
+| release 4.0's layout to GDS (`make layout`) | CI, signoff | 49 s |
+| release 4.1's change list found again in release 4.0's netlist (`make metal-change`) | CI, signoff | 4 s |
+| release 4.1's layout (`make eco-layout`) and its connection check (`make eco-final-connections`) | CI, signoff | 22 s, 3 s |
+| release 2.0's final DEF from a30e585, for release 4.0's frozen check | signoff | see run 022 |
+| the sign-off command's whole run on release 4.0 and on release 4.1 (`make signoff-run`, `eco-signoff-run`) | signoff | see run 022 |
+| scan shift through every chain (`make final-scan`, `eco-final-scan`) | signoff | see run 022 |
+| clock slew at every pin of both trees (`make final-clock-slew`, `eco-final-clock-slew`) | signoff | see run 022 |
+| spare cells against their plan (`make final-spares`, `eco-final-spares`) | signoff | see run 022 |
+| the erasure check on `tb/` and `rtl/` (`make erasure`) | signoff | see run 022 |
+| scan dumps after a core reset that meets d in fm_wdata and after DEBUG_ENTER (`make final-scan-dump`, `eco-final-scan-dump`) | signoff | see run 022 |
+| the release bars on release 4.1 (`signoff run --release`) | release | see run 022 |
+| full-length scan dumps with the vault's key (`make eco-final-scan-dump-vault`) | release | see run 022 |
+| the hand-off set with the Liberty read-back, pin table, GDS notch check and manifest (`make handoff`) | release | see run 022 |
+| release 4.0's views against release 4.1's (`make compare-views-4.0`) | release | see run 022 |
+| the GDS built a second time and compared (`make gds-repeat`) | release | see run 022 |
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | release 2.0's final DEF for the frozen check, the head's layout to GDS, the sign-off command's whole run and every own check of the table; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make release` | after `make signoff` on the same build: the release bars into `build/signoff/release`, the full-length scan dumps, the hand-off set in `build/views`, release 2.0's views beside it and the repeated GDS |
-| `make cell-account` | after `make signoff`: the final layout's cells, area and power by kind of cell, and the registers' clock-pin power |
+| `make signoff` | release 2.0's final DEF for release 4.0's frozen check, release 4.0's layout and release 4.1's metal change to GDS, then the sign-off command on both configurations beside every own check of the table; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make release` | after `make signoff` on the same build: release 4.1's release bars into `build/signoff/release`, its full-length scan dumps, its hand-off set in `build/eco/views`, release 4.0's views in `build/views` beside it and its repeated GDS |
+| `make release-4.0` | release 4.0's release bars, scan dumps, hand-off set in `build/views`, release 2.0's views beside it and its repeated GDS |
+| `make eco-sources`, `make eco-synth` | the patched copies of the RTL and bench in `build/eco`, and their synthesis |
+| `make eco-layout-picture` | `doc/layout.png` from release 4.1's final layout, with the spares that its change uses marked |
+| `make cell-account` | after `make signoff`: release 4.0's final layout's cells, area and power by kind of cell, and the registers' clock-pin power |
 | `make release-2.0`, `make views-2.0` | release 2.0's final layout and its views, built from a30e585 in a worktree at `build/release_2_0` |
-| `make views` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC in `build/views/`, with the abstract checked |
-| `make layout-picture` | `doc/layout.png` from the final layout, with the spare cells marked |
+| `make views` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC of release 4.0 in `build/views/`, with the abstract checked |
+| `make layout-picture` | `doc/layout.png` from release 4.0's final layout, with the spare cells marked |
 | `make path-table` | setup endpoints by class at SS in the functional mode on the final layout and its own extraction, into `build/path_table.rst`; `LAYOUT_DEF`, `SPEF`, `LIBERTY_DIR` (a sign-off run folder) and `CONSTRAINTS` time another layout as it stands |
 | `make path-table-synth` | the same table for the synthesized netlist, with ideal clocks and no wires |
-| `make test-long` | a full KEY_EXCHANGE and a signed MEASUREMENTS end to end against the model |
+| `make test-long` | full-length runs against the model: KEY_EXCHANGE, signed MEASUREMENTS (one with the vault key taken in the first cycle after a reset), every scenario and every datapath vector |
 
 The project needs these, all installed on the machine:
 
