@@ -732,7 +732,7 @@ The netlist, the SPEF files, the GDS and the timing views are new, because
 ten nets changed and four spares now switch. The parent takes them all. The
 worst setup at SS, +19.8 ps on ``sha_dig_valid``, and the worst hold at
 FF, +11.8 ps, are release 4.0's, and no path through the four spares comes
-within 60 ps of either bound. Power on the bench's workload is 33.21 mW,
+within 60 ps of either bound. Power on the bench's workload is 33.20 mW,
 as in release 4.0.
 
 The rule for scan access after a core reset changes in two ways. A core

@@ -197,6 +197,12 @@ longer gives is sign-off's gate-level repeat of the erasure run on the
 synthesized and final netlists. The scan dumps after a core reset and after
 DEBUG_ENTER stand in for it on the final netlist.
 
+Release 4.1's configuration runs the same list on the patched copies. In
+its release run (run 022) the bench and the gate-level repeat passed, the
+runs covered 2,989 of 3,048 lines and 1,585 of 1,646 branches of the
+patched RTL, and the mutant check, drawn on the patched RTL, caught 26 of
+30 and 19 of 20 in control logic, with the same survivors.
+
 A list of seventeen runs, with all seven parts, passed the bench and gave
 the same coverage and mutant figures, but sign-off's design check fails it
 (``fail bench/runs: 17 runs (at most 12)``, at commit 3c464ec).

@@ -49,3 +49,7 @@ element_count,synthesis at 3 multiplier elements,n/a,n/a,n/a,n/a,n/a,n/a,element
 021_trial_e9,e8 with a setup margin of 25 ps; final DEF (not kept),+7.5,0,+11.9,n/a,n/a,7831.5,021_release_4_0.rst
 021_trial_g1,e8 with the M6 pairs under the VSS mesh straps; stopped at the grid stage (VSS cut off),n/a,n/a,n/a,n/a,n/a,n/a,021_release_4_0.rst
 021_release_4_0,release 4.0 from a clean clone of 3a075ea (make signoff with --record: SIGNOFF PASS),+19.8,0,+11.8,0,0,7790.5,021_release_4_0.rst
+022_trial_t1,"release 4.1's list t1: an AND2 at each fm_wdata D pin, spares beside the flops; stopped in the finish stage (7 slew violations, 105.7 ps)",n/a,n/a,n/a,n/a,n/a,n/a,022_release_4_1.rst
+022_trial_t2,"t1 with each AND2 beside its D cell, farthest first; final DEF (not kept)",-32.8,-157.6,n/a,n/a,n/a,7790.5,022_release_4_1.rst
+022_trial_t3,"fm_wdata's enable tree forced on four spares, the reset from its synchronizer; stopped in the finish stage (112.7 ps of slew)",n/a,n/a,n/a,n/a,n/a,n/a,022_release_4_1.rst
+022_release_4_1,"release 4.1 from a clean clone of a4c5203 (make signoff with --record: SIGNOFF PASS of both configurations)",+19.8,0,+11.8,0,0,7790.5,022_release_4_1.rst

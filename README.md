@@ -17,7 +17,7 @@ names them, and in magenta the four spare cells that release 4.1's metal change 
 
 | release | commit | what it is | rebuilt and signed off by |
 |---|---|---|---|
-| 4.1 | see run 022 | release 4.0 with the field-memory write register erased at a core reset and at DEBUG_ENTER, made in metal on four of its spare cells | `make signoff SIGNOFF_FLAGS=--record`, then `make release` |
+| 4.1 | a4c5203 | release 4.0 with the field-memory write register erased at a core reset and at DEBUG_ENTER, made in metal on four of its spare cells | `make signoff SIGNOFF_FLAGS=--record`, then `make release` |
 | 4.0 | 3a075ea | the 1.2 GHz grade of release 3.0: its RTL laid out again with the core clock at 833 ps, on its outline, pins and pin order | at the head, `make layout` rebuilds its final DEF (SHA-256 41d7a304..., the released file), and `make signoff` signs it off beside release 4.1; `make release-4.0` runs its release bars and hand-off set |
 | 3.0 | 56f575e | a new layout of release 2.1's RTL with fewer cells and less power, on release 2.1's outline, pins and pin order | in a clone at 56f575e, `make signoff`, then `make release`; `make layout` there rebuilds its final DEF (tried from a clean clone: SHA-256 3ffca75c..., the released file) |
 | 2.1 | dcd2eb1 | release 2.0 with the key register erased at a core reset and at DEBUG_ENTER, made in metal on its spare cells | in a clone at dcd2eb1, `make signoff`, then `make release`; `make eco-layout` there rebuilds its final DEF (tried from a clean clone: SHA-256 78f7c33d..., the released file) |
