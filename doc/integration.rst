@@ -729,7 +729,10 @@ the ports is the same in every cycle, and the clocks, port budgets and
 timing figures of section Changes from release 3.0 hold as they stand.
 
 The netlist, the SPEF files, the GDS and the timing views are new, because
-ten nets changed and four spares now switch. The parent takes them all. The
+ten nets changed and four spares now switch. Every table of the timing
+views lies within 0.36 ps of release 4.0's, and the functional SDC view
+names another reference register for the port delays, whose budgets are
+unchanged (run 022). The parent takes them all. The
 worst setup at SS, +19.8 ps on ``sha_dig_valid``, and the worst hold at
 FF, +11.8 ps, are release 4.0's, and no path through the four spares comes
 within 60 ps of either bound. Power on the bench's workload is 33.20 mW,

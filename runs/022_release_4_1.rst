@@ -214,3 +214,53 @@ checks lane beside it, 2,171 s, most of it the erasure checks (945 s on
 In the clone sign-off's ``lock`` check found no locked copies to compare
 with and was not applicable there. ``signoff lock`` in the project's own
 checkout passed (``LOCK PASS``, 0 of 2 locked files missing or changed).
+
+Step 2 took 27 minutes (1,645 s) and passed in every part, the record check
+among them against the figures that step 1 had just written::
+
+    signoff run signoff/spdm_top_1200mhz_eco.toml --release
+    PASS  faults       4 of 4 items passed, 917 s
+    PASS  record       25 of 25 items passed
+    SIGNOFF PASS spdm_top_1200mhz_eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+    eco-final-scan-dump-vault  after a core reset that meets d in fm_wdata 117 passed, after
+                               DEBUG_ENTER 117 passed (full-length requests with the vault's
+                               key, 42 s and 44 s of simulation; longest run of d on any
+                               chain 21 bits)
+    handoff                    abstract check: all passed (402 signal pins, 66 obstruction
+                               rectangles on 13 layers); Liberty read-back done; pin table
+                               equal to doc/pins.rst; GDS notch check: all layers clear;
+                               manifest: 76 files, SIGNOFF PASS, commit a4c5203 with
+                               runs/signoff.csv not yet committed
+    compare-views-4.0          spdm_top.lef same as release 4.0's: 404 pins and 66
+                               obstruction rectangles, none added, removed or reshaped;
+                               the shift SDC the same; the timing views within 0.36 ps of
+                               release 4.0's in every table (rng_data[57]'s hold at SS)
+    gds-repeat                 acdabb72... twice
+
+The functional SDC view differs from release 4.0's in its reference pin
+only: each port's delay counts from the register nearest the mean clock
+arrival, which the extraction of the changed nets moved by a fraction of a
+picosecond, so the view names ``u_mbox.u_tx.ahead_q[57]`` where release 4.0's
+named ``u_asm.piece[19]``. The budgets are the same.
+
+What was not run
+----------------
+
+- DEBUG_ENTER's own clear of fm_wdata can't be seen apart from the core
+  reset's, since DEBUG_ENTER is taken only when fm_wdata reads zero; the
+  runs show the register at zero after DEBUG_ENTER, which release 4.0 also
+  passes once no reset has left a word there.
+- The 22 cycles of d and k in a KEY_EXCHANGE's SIGN between its first and
+  last are not cut one by one; the signed MEASUREMENTS' SIGN runs the same
+  steps and is cut in all of them.
+- Sign-off's gate-level repeat no longer runs the erasure run, which left
+  the list of twelve; the fm_wdata runs were never in it. On the netlists
+  only the scan dumps show fm_wdata's erasure.
+- The shared secret's words in ``feed_data`` and ``pass_data`` after a core
+  reset (design review H1) are listed, not changed and not tested.
+- ``make test-long`` was not run whole for this release. Its new entry, the
+  signature with the key taken after a reset, and its ``datapath`` run with
+  all 134 multiplications were run alone on release 4.0's RTL and passed,
+  and 26 of 26 of its runs passed once on the commit that cut ``modmul``
+  (8309c3c).

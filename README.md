@@ -62,7 +62,17 @@ scan rule now covers.
 
 Release 4.1's figures are release 4.0's but for the change: setup +19.8 ps at SS and hold
 +11.8 ps at FF, 50,518 placed cells of 7,790.5 µm², 33.20 mW, and no path through the four
-spares within 60 ps of its bound. The release run is recorded in `runs/022_release_4_1.rst`.
+spares within 60 ps of its bound.
+
+From a clean clone of a4c5203, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS of
+both `spdm_top_1200mhz` and `spdm_top_1200mhz_eco` with every own check of both layouts passing
+(26 of 26 steps, 70 minutes), and `make release` ran `signoff run --release` on release 4.1
+(SIGNOFF PASS), the full-length scan dumps with the vault's key after a core reset that meets
+d in fm_wdata and after DEBUG_ENTER (117 of 117 each), the hand-off set with its abstract and
+GDS notch checks, release 4.0's views beside it (the abstract LEF the same file, so also
+release 3.0's and 2.0's) and a second GDS with the same SHA-256 (acdabb72...)
+(`runs/022_release_4_1.rst`). Release 4.1's final DEF has the SHA-256 b66e6c92..., and release
+4.0's, rebuilt in the same run, 41d7a304..., the released file.
 
 ## Earlier releases
 
