@@ -259,8 +259,11 @@ What was not run
   only the scan dumps show fm_wdata's erasure.
 - The shared secret's words in ``feed_data`` and ``pass_data`` after a core
   reset (design review H1) are listed, not changed and not tested.
-- ``make test-long`` was not run whole for this release. Its new entry, the
-  signature with the key taken after a reset, and its ``datapath`` run with
-  all 134 multiplications were run alone on release 4.0's RTL and passed,
-  and 26 of 26 of its runs passed once on the commit that cut ``modmul``
-  (8309c3c).
+- ``make test-long`` ran whole at 832 ps in the release clone after step 2
+  and passed 27 of 27 in 169 s, the signature with the vault key taken in
+  the first cycle after a core reset among them. It runs the bench on
+  ``rtl/``, release 4.0's function, not on the patched copy.
+
+CI (``.ci/run`` with an empty HOME) passed 24 of 24 steps on a clean clone of
+0e2b528, the release commit with the first part of this record, in 889 s.
+

@@ -208,7 +208,7 @@ The test command is
 
 `.ci/run` calls it on a clean clone. It makes release 4.1's patched copies, then runs the
 function checks followed by the flow beside the short checks, and prints each group's log in
-turn (time in run 022). Every check runs in CI, in `make signoff` or in `make release`; the
+turn; on a clean clone of 0e2b528 with an empty HOME it took 14 min 49 s. Every check runs in CI, in `make signoff` or in `make release`; the
 times below are those of CI on a clean clone of 2580db7 with an empty HOME, and the release run's
 (run 022):
 
