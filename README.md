@@ -55,7 +55,7 @@ DEBUG_ENTER (`key_edges`), a bit-exact signature with a vault key taken in the f
 after a reset (`make test-long`), one key-wait task, every sign-off run at 832 ps within 50,000
 cycles, the control-output check gated by each output's own reset, and proofs for the two
 mutant survivors that rested on assertions (verification document). A reviewer who had no part
-in the change worked its cases through first (`doc/design_review.rst`, "Review of the fm_wdata
+in the change worked its cases through first (design review, "Review of the fm_wdata
 erasure"); one finding stays open: a core reset during a KEY_EXCHANGE's DHE message can leave a
 word of the shared secret in two other registers without a reset, which the integration notes'
 scan rule now covers.
