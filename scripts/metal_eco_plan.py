@@ -438,17 +438,6 @@ class Change:
         return output, spare, distance
 
 
-def retarget(self, name, pin, net):
-    for index, row in enumerate(self.rows):
-        if row[0] == name and row[1] == pin:
-            self.rows[index] = (row[0], row[1], row[2], net, row[4])
-            return
-    fail(f"no row for {name}/{pin}")
-
-
-Change.retarget = retarget
-
-
 def enable_tree(netlist, trees, patterns, target):
     """The buffer and inverter tree that selects between the flops' hold and load terms.
 
@@ -530,7 +519,6 @@ def main():
     report.append(f"core reset taken from {reset}, driven by {netlist.driver[reset][0]}")
     erase, _, _ = change.gate(OR2, [reset, clear], [], "erase", "core reset or key clear", near=near)
     keep, _, _ = change.gate(NOR2, [reset, clear], [], "keep", "neither core reset nor key clear", near=near)
-    distances = []
     for parity, master, enable, value in ((0, OR2, erase, 1), (1, AND2, keep, 0)):
         loads = groups[parity]
         if not loads:
@@ -538,7 +526,6 @@ def main():
         role = f"{TARGET_REGISTER} enable tree {root} forced to {value} for the loads that " + \
             ("keep" if parity == 0 else "invert") + " its polarity"
         _, spare, distance = change.gate(master, [root, enable], loads, "fm", role)
-        distances.append(distance)
         report.append(f"  {len(loads)} loads of {root} that " + ("keep" if parity == 0 else "invert") +
                       f" its polarity on {master}, {distance / 1000:.1f} um from the centre of its pins")
 
