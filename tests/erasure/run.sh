@@ -57,17 +57,6 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   exit 1
 }
 
-runs=()
-while read -r line; do
-  case "$line " in
-    "+test=erasure "*) runs+=("$line") ;;
-  esac
-done < "$bench/plusargs.txt"
-if [ ${#runs[@]} -eq 0 ]; then
-  record "$bench/plusargs.txt lists no erasure run" 1
-  finish
-fi
-
 # One run with the register checks: a line per ending and register group, and under a failed group
 # the registers that were not zero. bench_ok is 0 when the run ends with BENCH PASS.
 run_checked() {
@@ -98,14 +87,30 @@ run_checked() {
   grep '^BENCH FAIL' "$log" | grep -v ', [0-9]* problems$' | head -20
 }
 
+# a run of erasure_runs.txt, which must end with BENCH PASS
+run_listed() {
+  run_checked "$1"
+  record "bench run $1 ends with BENCH PASS ($log)" "$bench_ok"
+}
+
 # ERASURE_ONLY names one run of erasure_runs.txt to run alone, as the planted faults do.
 if [ -n "${ERASURE_ONLY:-}" ]; then
   if grep -qxF -- "$ERASURE_ONLY" "$bench/erasure_runs.txt" 2>/dev/null; then
-    run_checked "$ERASURE_ONLY"
-    record "bench run $ERASURE_ONLY ends with BENCH PASS ($log)" "$bench_ok"
+    run_listed "$ERASURE_ONLY"
   else
     record "$ERASURE_ONLY is not a run of $bench/erasure_runs.txt" 1
   fi
+  finish
+fi
+
+runs=()
+while read -r line; do
+  case "$line " in
+    "+test=erasure "*) runs+=("$line") ;;
+  esac
+done < "$bench/plusargs.txt"
+if [ ${#runs[@]} -eq 0 ]; then
+  record "$bench/plusargs.txt lists no erasure run" 1
   finish
 fi
 
@@ -148,8 +153,7 @@ done
 if [ -f "$bench/erasure_runs.txt" ]; then
   while read -r plusargs; do
     [ -n "$plusargs" ] || continue
-    run_checked "$plusargs"
-    record "bench run $plusargs ends with BENCH PASS ($log)" "$bench_ok"
+    run_listed "$plusargs"
   done < "$bench/erasure_runs.txt"
 fi
 finish

@@ -189,7 +189,8 @@ def main():
     if write_erased:
         flops = len(registers.get(WRITE_REGISTER, {}))
         record(flops == WRITE_FLOPS, f"{WRITE_REGISTER}: {flops} flops on the chains, {WRITE_FLOPS} expected")
-    search_pieces(registers, secrets, key_erased, write_erased)
+    left_out = ([] if key_erased else [KEY_REGISTER]) + ([] if write_erased else [WRITE_REGISTER])
+    search_pieces(registers, secrets, left_out)
     if key_erased:
         search_runs(chains, secrets)
     print(f"{passed} passed, {failed} failed")
@@ -368,8 +369,8 @@ def longest_run(chains, value):
     return low
 
 
-def search_pieces(registers, secrets, key_erased=False, write_erased=False):
-    """(b) no register word equals a 32-bit piece of a secret"""
+def search_pieces(registers, secrets, left_out):
+    """(b) no register word equals a 32-bit piece of a secret, in every register but those left out"""
     pieces = {}
     for label, value in secrets.items():
         for piece in range(384 // WORD_BITS):
@@ -378,9 +379,7 @@ def search_pieces(registers, secrets, key_erased=False, write_erased=False):
                 pieces.setdefault(word, []).append(f"{label}[{WORD_BITS * piece + WORD_BITS - 1}:{WORD_BITS * piece}]")
     found = {label: [] for label in secrets}
     for register in sorted(registers):
-        if register == KEY_REGISTER and not key_erased:
-            continue
-        if register == WRITE_REGISTER and not write_erased:
+        if register in left_out:
             continue
         indices = sorted(registers[register])
         for start in range(0, len(indices) - WORD_BITS + 1, WORD_BITS):
@@ -397,7 +396,6 @@ def search_pieces(registers, secrets, key_erased=False, write_erased=False):
             for place in places:
                 print(f"      {place}")
         else:
-            left_out = ([] if key_erased else [KEY_REGISTER]) + ([] if write_erased else [WRITE_REGISTER])
             record(True, f"{label}: in no register word" + (f" outside {' and '.join(left_out)}" if left_out else ""))
 
 
