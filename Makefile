@@ -343,7 +343,7 @@ unit-pmul:
 # bench, made in metal on release 4.0's routed database
 ECO_DIR := build/eco
 ECO_FLOW := $(ECO_DIR)/flow
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch eco/design.patch)
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_FILE_LIST := $(ECO_DIR)/files.f
 ECO_SYNTH := $(ECO_DIR)/synth/spdm_top.v
 
@@ -356,16 +356,13 @@ $(ECO_FILE_LIST): $(RTL) rtl/files.f $(wildcard tb/*) $(ECO_PATCHES)
 	mkdir -p $(ECO_DIR)
 	cp -r rtl tb $(ECO_DIR)/
 	patch -p1 -F0 -N --batch --no-backup-if-mismatch -d $(ECO_DIR) < eco/rtl.patch
-	if [ -f eco/tb.patch ]; then patch -p1 -F0 -N --batch --no-backup-if-mismatch -d $(ECO_DIR) < eco/tb.patch; fi
+	patch -p1 -F0 -N --batch --no-backup-if-mismatch -d $(ECO_DIR) < eco/tb.patch
 	sed 's|^rtl/|$(ECO_DIR)/rtl/|' rtl/files.f > $@
 
-$(ECO_DIR)/design.json: design.json $(ECO_PATCHES) scripts/eco_design.py
+# the same runs as design.json, on the copies
+$(ECO_DIR)/design.json: design.json scripts/eco_design.py
 	mkdir -p $(ECO_DIR)
-	cp design.json $(ECO_DIR)/design.base.json
-	if [ -f eco/design.patch ]; then \
-	  patch -F0 -N --batch --no-backup-if-mismatch $(ECO_DIR)/design.base.json < eco/design.patch || exit 1; fi
-	python3 scripts/eco_design.py $(ECO_DIR)/design.base.json $(ECO_DIR) $@
-	rm $(ECO_DIR)/design.base.json
+	python3 scripts/eco_design.py design.json $(ECO_DIR) $@
 
 $(ECO_SYNTH): $(ECO_FILE_LIST) $(SDC) tools/synth.tcl
 	mkdir -p $(ECO_DIR)/synth
