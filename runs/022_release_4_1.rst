@@ -267,3 +267,15 @@ What was not run
 CI (``.ci/run`` with an empty HOME) passed 24 of 24 steps on a clean clone of
 0e2b528, the release commit with the first part of this record, in 889 s.
 
+
+After the release run, a reading of the change simplified three scripts
+without changing what they do: the generator lost two pieces that only the
+first lists used (51f1f8a), the scan dump's word search takes one list of
+registers left out and the erasure check runs its listed runs through one
+function (64845ac), and the patched copies' description is written straight
+from ``design.json`` (ebf099e). The committed change list came out again
+byte for byte, the description and bench copies equal the release run's,
+and the checks gave the release run's counts: 331 passed on ``tb/``, 301 in
+the fm_wdata signing run on the copy, 115 and 117 in the scan dumps, and the
+dumps of release 4.0's and release 2.0's netlists failed with the faults'
+texts. The release run was not repeated on these commits.
