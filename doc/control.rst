@@ -161,11 +161,11 @@ assembler first checks the layout from the four layout registers.
 * CHAIN_BYTES is from 53 to 6,144.
 * MEAS_BYTES is at most 1,016, MEAS_COUNT at most 254, and MEAS_BYTES is 0
   exactly when MEAS_COUNT is 0.
-* With blocks, MEAS_WORD is at or after the last chain word, and the
-  blocks end within the 768 words.
+* With blocks, the measurement blocks start at or after word ceil(C / 8),
+  where C is CHAIN_BYTES, and end within the 768 words.
 * Walking MEAS_COUNT blocks by their MeasurementSize stays inside
-  MEAS_BYTES, meets indices that ascend from 1 to at most 0xFE, and ends
-  exactly at MEAS_BYTES.
+  MEAS_BYTES, meets indices that strictly ascend, from at least 1 to at most
+  0xFE, and ends exactly at MEAS_BYTES.
 
 A valid layout is hashed. The chain goes out as a HASH pass message, and
 its digest is stored in the transcript with LATCH_CHAIN_HASH. The
@@ -269,8 +269,8 @@ low again from the cycle in the table.
 ============================================  =============================================
 the abort finds                               ``doe_busy`` low from
 ============================================  =============================================
-no request in hand                            c+4
-a request and no running program              c+290
+no request in hand                            c+3
+a request and no running program              c+290 or c+291
 a request still in its accept phase           up to 15 cycles later than c+290
 a running POINT_CHECK, KEYGEN, ECDH or CLEAR  288 cycles after that program's ``pm_done``
 a running SIGN                                289 cycles after its ``pm_done``, because the
@@ -285,6 +285,12 @@ cycles with two processing elements (microprogram chapter, "Cycle counts"),
 so that abort ends at c+1,242,670, about 1.24 ms at 1 GHz. With another
 element count the figure follows SIGN's cycle count.
 
+The figures above hold at two elements. At one and three elements a
+multiplication takes 310 and 121 cycles, and each figure that holds one
+multiplication moves by the difference: MODMUL 313 and 124, CLEAR 426 and
+237, the CLEAR after a core reset 429 and 240, an abort with a request and
+no program c+434 and c+245.
+
 A request that the mailbox has handed over but the control has not yet
 started also waits for what delays its start, a lock job or, in the debug
 state, a program started over the ring. Three more waits depend on the SHA
@@ -294,18 +300,6 @@ digest that the engine still owes (from HASH_TAIL or HASH_SESSION up to its
 use) is awaited and acknowledged. Each adds the engine's own latency to the
 figures above.
 
-On release 1.0, whose CLEAR took 100 cycles, the c+4, c+108 and 106-cycle
-figures were measured on the doe, links and debug runs of the top-level
-testbench, with the real datapath and a temporary monitor of
-``doe_abort``, ``pm_done`` and ``doe_busy``. The accept-phase figure and the
-extra cycle of SIGN come from the abort, log_rules and abort_draw scenarios
-of the unit test, whose datapath model takes 61 cycles for CLEAR, so only
-the differences carry over. On release 1.1 the testbench's erasure run
-(``make erasure``) measured the aborts again: 288 cycles after the
-``pm_done`` of KEYGEN, ECDH and the CLEAR after ECDH, 289 after SIGN's, and
-182 cycles more than release 1.0 for an abort with no program running. Its
-monitor counts from the cycle after c, so it prints 3 and 291 where the
-table says c+4 and c+290.
 
 Erasure
 -------
@@ -376,7 +370,9 @@ Registers
 The ring node hands each access to the control with ``reg_req`` and holds
 address and data until ``reg_ack``. A plain register answers three cycles
 after ``reg_req``. FIELD, SEQ_START, DEBUG_ENTER and TEST_KEY run as jobs of
-the sequencer and answer when the job ends.
+the sequencer. FIELD, DEBUG_ENTER and TEST_KEY answer when the job ends.
+SEQ_START answers once its program has started, and STATUS bit 0 reads 1
+until the program ends.
 
 =========  ===============  ===================================================
 address    register         rules in addition to the interface document
@@ -385,7 +381,9 @@ address    register         rules in addition to the interface document
 0x001      STATUS           a write is refused
 0x002      CONTROL          LOCK when locked, DEBUG_ENTER when not idle,
                             TEST_KEY outside the debug state or when not idle,
-                            and DEBUG_ENTER with TEST_KEY are refused
+                            and DEBUG_ENTER with TEST_KEY are refused. A write
+                            with LOCK and DEBUG_ENTER does both, DEBUG_ENTER's
+                            CLEAR first and then the lock job
 0x003-006  layout           bits 15:0 are kept, a write after LOCK is refused
 0x008      START_STEP       refused outside the debug state, a write also when
                             not idle
@@ -411,6 +409,9 @@ bit    STATUS
 6      test key loaded and in range
 7      the last program has ended, and bits 15:8 hold its ``pm_status``
 =====  ======================================================================
+
+The CLEAR after a core reset counts as a program. Once it ends, bit 7 reads
+1 with status 0, and CYCLES reads its length (282 at two elements).
 
 Debug state
 -----------

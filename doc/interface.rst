@@ -238,7 +238,8 @@ registers return 0.
    * - 0x008
      - START_STEP
      - read/write, debug only
-     - step at which every ladder and exponentiation loop starts
+     - bits 8:0: step at which every ladder and exponentiation loop starts;
+       higher bits are ignored and read 0
    * - 0x009
      - SEQ_START
      - write, debug only
@@ -246,7 +247,10 @@ registers return 0.
    * - 0x00A
      - CYCLES
      - read
-     - core cycles of the last program, from its start to its end
+     - core cycles of the last program, from its start to its end. The
+       CLEAR after a core reset counts as a program, so once it ends CYCLES
+       reads its length (282 at two elements) and STATUS bit 7 reads 1 with
+       status 0
    * - 0x040 to 0x07F
      - FIELD
      - read/write, debug only
@@ -255,6 +259,9 @@ registers return 0.
      - CERT
      - write until LOCK
      - certificate-store words 0 to 767
+
+A core reset sets CHAIN_BYTES, MEAS_WORD, MEAS_BYTES, MEAS_COUNT and
+START_STEP to 0. The certificate store keeps its words.
 
 An access that is not allowed (a write after LOCK, a read of the CERT
 window, a debug register outside the debug state, an unmapped address) is
@@ -323,7 +330,12 @@ mechanism and its cycle counts.
        memory no write, and the CLEAR after the reset erases the word that
        was written. Other registers without a reset keep their words while
        ``rst_n`` is low. In the first cycle with ``rst_n`` high the
-       control starts CLEAR, and it is idle again 285 cycles after ``rst_n`` rises. Until
+       control starts CLEAR, and it is idle again 285 cycles after ``rst_n``
+       rises at two elements. At one and three elements a multiplication
+       takes 310 and 121 cycles, and each figure that holds one
+       multiplication moves by the difference: MODMUL 313 and 124, CLEAR 426
+       and 237, the CLEAR after a core reset 429 and 240, an abort with a
+       request and no program c+434 and c+245. Until
        then STATUS bit 0 (busy) reads 1 and ring jobs are refused. A DOE
        request can be received into the buffer in that time, but it starts
        only after CLEAR, and ``doe_busy`` then stays high until its response
@@ -424,9 +436,16 @@ Where requests meet
      - Taken. The hashes of the chain and of the measurement blocks start
        after the request ends. Until both digests are stored
        (``chain_hash_valid``), GET_DIGESTS, GET_CERTIFICATE, GET_MEASUREMENTS
-       and KEY_EXCHANGE are answered with ERROR.
+       and KEY_EXCHANGE are answered with ERROR. A request handed over after
+       the LOCK waits until both digests are stored and is then served.
    * - DEBUG_ENTER while a request is in progress or a program runs
      - Refused.
+   * - a ring job, or the last beat of a key frame, within a few cycles of
+       a request's last DWORD
+     - The order is free. A job taken before the request starts runs to its
+       end and the request waits for it, and one that finds the request
+       started is answered as the rows above say. A key frame completed
+       before the request starts is the key that it uses.
    * - SEQ_START while the engine is busy
      - Refused.
    * - a ring job (FIELD, SEQ_START, DEBUG_ENTER, TEST_KEY) in the erasure
@@ -440,7 +459,7 @@ Where requests meet
        after the reset.
    * - ``doe_abort`` during the CLEAR after a core reset, with no request in
        hand
-     - Answered at once (``doe_busy`` low from c+4). CLEAR goes on.
+     - Answered at once (``doe_busy`` low from c+3). CLEAR goes on.
    * - ``doe_abort`` while an abort is in progress
      - Merged into it: one ``abort_done``, at the end of the first abort.
    * - ``doe_abort`` while a request is being received

@@ -661,8 +661,13 @@ conversion back, so KEYGEN with its y-recovery and inversion stays under
 KEYGEN, ECDH and SIGN, 3,567,257 cycles, and CLEAR once more after ECDH, 282
 cycles, or 3.57 ms at 1 GHz in all. The two
 SHA-384 round trips and the mailbox traffic add a few microseconds, which
-leaves more than a millisecond of the 5 ms. At one element every figure
-doubles and KEY_EXCHANGE no longer fits.
+leaves more than a millisecond of the 5 ms. At one element the programs take
+about twice as long, and KEY_EXCHANGE no longer fits.
+
+At one and three elements a multiplication takes 310 and 121 cycles, and
+each figure that holds one multiplication moves by the difference: MODMUL
+313 and 124, CLEAR 426 and 237, the CLEAR after a core reset 429 and 240, an
+abort with a request and no program c+434 and c+245.
 
 On release 1.0's RTL, before WIPE, the same test at other element counts gave 310 cycles per multiplication and
 6,635,532 cycles for the four programs of a KEY_EXCHANGE at one element, which

@@ -681,7 +681,8 @@ At LOCK the block checks the layout:
 * the measurement blocks start at or after word ceil(C / 8) and end within
   word 767
 * walking MEAS_COUNT blocks by their MeasurementSize ends exactly at
-  MEAS_BYTES, and the indices ascend from 1 to at most 0xFE
+  MEAS_BYTES, and the indices strictly ascend, from at least 1 to at most
+  0xFE
 
 A valid layout starts the two HASH messages of the store (the chain, then
 the measurement blocks if MEAS_COUNT is not 0). When both digests have been

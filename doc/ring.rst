@@ -139,6 +139,10 @@ response while the reads arrive.
 
 Requests need no idle cycle between them, and a request that arrives once
 the last flit of a response is on ``ring_out`` can start a new transfer.
+A request counts from its header flit, so a write whose header comes while
+a transfer is open is answered busy. A transfer is open until the
+``ring_clk`` edge that puts its response's last flit on ``ring_out``, and a
+request whose header is sampled at that edge or later can start a new one.
 
 Latency
 ~~~~~~~
@@ -263,7 +267,8 @@ Everything on the ring side is lost: flits in the line, waiting responses,
 a frame being parsed and the request being offered. A response that was
 leaving is cut off and followed by an idle slot. Flits that arrive during
 the reset are dropped, and so are the flits after it up to the first idle
-cycle, so that the tail of a frame cut by the reset is never parsed as a
+cycle, sampled from the second ``ring_clk`` edge after ``ring_rst_n`` rises
+at the port, so that the tail of a frame cut by the reset is never parsed as a
 header.
 
 The core side sees the ring reset within three ``clk`` cycles. It drops
@@ -340,8 +345,9 @@ unknown for one cycle after the port reset ends, which the four-state reset
 check showed. The core reset's nine cycles already cover this. Both clocks
 must run while a reset is applied.
 
-These lengths rely on ``ring_clk`` being at least twice as slow as ``clk``
-(it is four times). After a core reset the ring side raises a new request
+These lengths hold for a ``ring_clk`` period from two ``clk`` periods up to
+4 ns. With a slower ``ring_clk``, ``rst_n`` must also last at least two
+``ring_clk`` periods. After a core reset the ring side raises a new request
 no sooner than its third ``ring_clk`` edge after the reset ends, more than
 8 ns, while the core side needs two ``clk`` cycles to sample ``ring_req``
 low. With clocks closer in frequency this margin and the ring reset's
