@@ -41,12 +41,8 @@ SIGNOFF_FLAGS ?=
 	final-slvt final-xprop final-scan final-clock-slew final-spares final-scan-dump final-scan-dump-reset \
 	final-scan-dump-debug final-scan-dump-vault scan-dump-planted spare-plan cell-counts cell-account path-table \
 	path-table-synth layout-picture test-long \
-	model clean check-abstract check-gds-notch gds-repeat handoff compare-views secret-list erasure unit-pmul \
-	eco-sources eco-synth metal-change eco-layout eco-final-connections eco-signoff-run eco-final-spares \
-	eco-final-floorplan eco-final-multiplier eco-final-slvt eco-final-xprop eco-final-scan eco-final-clock-slew \
-	eco-erasure eco-formal eco-final-scan-dump eco-final-scan-dump-reset eco-final-scan-dump-debug \
-	eco-final-scan-dump-vault eco-layout-picture eco-function eco-erasure-signing \
-	release-2.0 views-2.0 release release-4.0 compare-views-4.0 tool-commands
+	model clean check-abstract check-gds-notch gds-repeat handoff compare-views secret-list erasure erasure-signing \
+	unit-pmul release-2.0 views-2.0 release tool-commands
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -182,19 +178,14 @@ formal:
 reset-random:
 	bash scripts/own_check.sh reset_random bash tests/reset_random/run.sh
 
-# Sign-off of release 4.0's layout and of release 4.1's metal change on it: the command on each
-# configuration, then the project's own checks on each layout, all run before the verdict. Once the
-# inputs are built, two lanes run side by side, each step in turn whatever the step before gave: the
-# command on both configurations, each followed by the clock-slew check that reads its parasitics,
-# and the other own checks, which are mostly single-threaded simulations. Each lane has its own log,
-# printed in turn at the end.
-SIGNOFF_INPUTS = $(FINAL_GDS) $(RELEASE_2_0_DEF) $(SECRETS) $(ECO_FINAL_GDS) $(ECO_DIR)/design.json \
-	$(ECO_SYNTH) $(ECO_SECRETS)
-SIGNOFF_LANE_command := signoff-run final-clock-slew eco-signoff-run eco-final-clock-slew
+# Sign-off of the layout: the command, then the project's own checks, all run before the verdict. Once
+# the inputs are built, two lanes run side by side, each step in turn whatever the step before gave: the
+# command followed by the clock-slew check that reads its parasitics, and the other own checks, which
+# are mostly single-threaded simulations. Each lane has its own log, printed in turn at the end.
+SIGNOFF_INPUTS = $(FINAL_GDS) $(RELEASE_2_0_DEF) $(SECRETS)
+SIGNOFF_LANE_command := signoff-run final-clock-slew
 SIGNOFF_LANE_checks := final-floorplan final-multiplier final-slvt final-xprop final-scan final-spares secret-list \
-	erasure final-scan-dump formal scan-dump-planted metal-change eco-final-connections eco-final-spares \
-	eco-final-floorplan eco-final-multiplier eco-final-slvt eco-final-xprop eco-final-scan eco-erasure \
-	eco-final-scan-dump eco-formal
+	erasure final-scan-dump formal scan-dump-planted
 SIGNOFF_LANES := command checks
 SIGNOFF_STEPS := $(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_LANE_$(lane)))
 SIGNOFF_LOG_DIR := build/signoff_steps
@@ -307,17 +298,24 @@ secret-list: $(SECRETS)
 	  || { echo "secret-list: doc/secret_registers.rst is not the table of the RTL"; exit 1; }
 	echo "secret-list: doc/secret_registers.rst is the table of the RTL"
 
-# the bench's erasure run with its register checks, the key register and the key slice among the
-# registers that must read zero after a core reset and after DEBUG_ENTER
+# the bench's erasure run in its parts, key_edges and the fm_wdata runs, with the register checks, the
+# key register, the key slice and fm_wdata among the registers that must read zero after a core reset
+# and after DEBUG_ENTER
 erasure: $(SECRETS)
 	SECRET_REGISTERS=$(SECRETS) bash scripts/own_check.sh erasure bash tests/erasure/run.sh rtl/files.f tb
+
+# the run that cuts a signed MEASUREMENTS while fm_wdata holds d and k, alone, for the planted fault
+erasure-signing: $(SECRETS)
+	ERASURE_ONLY=+test=fm_wdata_signing SECRET_REGISTERS=$(SECRETS) bash scripts/own_check.sh erasure \
+	  bash tests/erasure/run.sh rtl/files.f tb
 
 # the scan chains of the final netlist read after a core reset of the minimum length that cuts a signed
 # MEASUREMENTS as fm_wdata holds a word of d, and after DEBUG_ENTER that follows such a reset
 final-scan-dump: final-scan-dump-reset final-scan-dump-debug
 
 # one dump: own check $(1), after $(2) (reset or debug_enter), with the settings $(3) in front
-scan_dump = $(3) SCAN_DUMP_AFTER=$(2) SECRET_REGISTERS=$(SECRETS) bash scripts/own_check.sh $(1) \
+scan_dump = $(3) SCAN_DUMP_AFTER=$(2) SCAN_DUMP_FM_WDATA_ERASED=1 SECRET_REGISTERS=$(SECRETS) \
+	bash scripts/own_check.sh $(1) \
 	bash tests/scan_dump/run.sh $(FINAL_NETLIST) rtl/files.f tb
 
 final-scan-dump-reset: $(FINAL_DEF) $(SECRETS)
@@ -338,154 +336,6 @@ scan-dump-planted:
 # the datapath's unit test: microprogram listing, cycle counts and results
 unit-pmul:
 	bash tests/unit/pmul/run.sh
-
-# Release 4.1: fm_wdata erased at a core reset and at DEBUG_ENTER, as patches on copies of the RTL and
-# bench, made in metal on release 4.0's routed database
-ECO_DIR := build/eco
-ECO_FLOW := $(ECO_DIR)/flow
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_FILE_LIST := $(ECO_DIR)/files.f
-ECO_SYNTH := $(ECO_DIR)/synth/spdm_top.v
-
-eco-sources: $(ECO_FILE_LIST) $(ECO_DIR)/design.json
-
-eco-synth: $(ECO_SYNTH)
-
-$(ECO_FILE_LIST): $(RTL) rtl/files.f $(wildcard tb/*) $(ECO_PATCHES)
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
-	mkdir -p $(ECO_DIR)
-	cp -r rtl tb $(ECO_DIR)/
-	patch -p1 -F0 -N --batch --no-backup-if-mismatch -d $(ECO_DIR) < eco/rtl.patch
-	patch -p1 -F0 -N --batch --no-backup-if-mismatch -d $(ECO_DIR) < eco/tb.patch
-	sed 's|^rtl/|$(ECO_DIR)/rtl/|' rtl/files.f > $@
-
-# the same runs as design.json, on the copies
-$(ECO_DIR)/design.json: design.json scripts/eco_design.py
-	mkdir -p $(ECO_DIR)
-	python3 scripts/eco_design.py design.json $(ECO_DIR) $@
-
-$(ECO_SYNTH): $(ECO_FILE_LIST) $(SDC) tools/synth.tcl
-	mkdir -p $(ECO_DIR)/synth
-	$(call synthesize,$(ECO_FILE_LIST),$(ECO_DIR)/synth)
-
-# The metal change: the connection list, found by function in release 4.0's final netlist and
-# committed, so that the stage that applies it can't set what the connection check compares against.
-# metal-change writes it afresh and fails where it differs.
-METAL_CHANGE := eco/metal_change.csv
-PLATFORM_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-ECO_FINAL_DEF := $(ECO_FLOW)/final.def
-ECO_FINAL_GDS := $(ECO_FLOW)/final.gds
-ECO_NETLIST := $(ECO_FLOW)/final.v
-
-metal-change: $(FINAL_DEF) scripts/metal_eco_plan.py flow/spare_plan.csv
-	mkdir -p $(ECO_DIR)
-	python3 scripts/metal_eco_plan.py $(FINAL_NETLIST) $(FINAL_DEF) flow/spare_plan.csv $(PLATFORM_DIR) \
-	  $(ECO_DIR)/metal_change.csv $(ECO_DIR)/metal_change_report.txt
-	cmp -s $(ECO_DIR)/metal_change.csv $(METAL_CHANGE) \
-	  || { echo "metal-change: $(METAL_CHANGE) is not the change that release 4.0's netlist gives"; exit 1; }
-	echo "metal-change: $(METAL_CHANGE) is the change that release 4.0's netlist gives"
-
-# the change's layout: the list on release 4.0's final database, then its DEF, netlist, parasitics and GDS
-eco-layout: $(ECO_FINAL_GDS)
-
-$(ECO_FLOW)/1_metal_eco.odb: $(FINAL_DEF) $(METAL_CHANGE) flow/metal_eco.tcl $(FLOW_SETTINGS)
-	mkdir -p $(ECO_FLOW)
-	$(call layout_stage_in,$(ECO_FLOW),metal_eco)
-
-$(ECO_FINAL_DEF): $(ECO_FLOW)/1_metal_eco.odb flow/metal_finish.tcl
-	$(call layout_stage_in,$(ECO_FLOW),metal_finish)
-
-$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) scripts/merge_gds.py
-	python3 scripts/merge_gds.py $(ECO_FINAL_DEF) $@ > $(ECO_FLOW)/merge_gds.log 2>&1 \
-	  || (tail -5 $(ECO_FLOW)/merge_gds.log; exit 1)
-	tail -1 $(ECO_FLOW)/merge_gds.log
-
-# every connection that differs between release 4.0's final DEF and the change's is a row of the list
-eco-final-connections: $(ECO_FINAL_DEF) scripts/check_metal_change.py
-	bash scripts/own_check.sh metal_connections python3 scripts/check_metal_change.py $(FINAL_DEF) \
-	  $(ECO_FINAL_DEF) $(METAL_CHANGE)
-
-# sign-off of the change, and the project's own checks on its layout
-ECO_SIGNOFF_NAME := spdm_top_1200mhz_eco
-ECO_SIGNOFF_CONFIG := signoff/$(ECO_SIGNOFF_NAME).toml
-ECO_SIGNOFF_OUT := build/signoff/$(ECO_SIGNOFF_NAME)
-ECO_SECRETS := $(ECO_DIR)/secret_registers.txt
-
-eco-signoff-run: $(ECO_FINAL_GDS) $(ECO_DIR)/design.json $(ECO_SYNTH) $(ECO_SECRETS) $(FINAL_GDS)
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-# the bench, coverage and mutants on the patched copies, which CI runs
-eco-function: $(ECO_FILE_LIST) $(ECO_DIR)/design.json
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/eco_function
-
-eco-final-spares: $(ECO_FINAL_DEF) scripts/check_spares.py flow/spare_plan.csv
-	bash scripts/own_check.sh spares python3 scripts/check_spares.py $(ECO_FINAL_DEF) flow/spare_plan.csv $(METAL_CHANGE)
-
-eco-final-floorplan: $(ECO_FINAL_DEF)
-	LAYOUT_DEF=$(ECO_FINAL_DEF) bash scripts/own_check.sh floorplan_scan $(OPENROAD) scripts/check_floorplan.tcl
-
-eco-final-multiplier: $(ECO_FINAL_DEF)
-	LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_SPEF=$(ECO_FLOW)/final.spef \
-	  bash scripts/own_check.sh multiplier_fanout_spread $(OPENROAD) scripts/check_multiplier.tcl
-
-eco-final-slvt: $(ECO_FINAL_DEF)
-	bash scripts/own_check.sh slvt_share python3 scripts/check_slvt.py $(ECO_NETLIST)
-
-eco-final-xprop: $(ECO_FINAL_DEF) $(ECO_SYNTH)
-	XPROP_FILE_LIST=$(ECO_FILE_LIST) bash scripts/own_check.sh reset_xprop bash tests/xprop/run.sh \
-	  $(ECO_SYNTH) $(ECO_NETLIST)
-
-eco-final-scan: $(ECO_FINAL_DEF)
-	bash scripts/own_check.sh scan_shift bash tests/scan/run.sh $(ECO_NETLIST)
-
-eco-final-clock-slew: $(ECO_FINAL_DEF)
-	LAYOUT_DEF=$(ECO_FINAL_DEF) SIGNOFF_DIR=$(ECO_SIGNOFF_OUT) CLOCK_SLEW_REPORTS=$(ECO_FLOW)/reports \
-	  bash scripts/own_check.sh clock_slew $(OPENROAD) scripts/check_clock_slew.tcl
-
-# the register trace of the patched RTL, and the bench's erasure run on the patched copies
-$(ECO_SECRETS): $(ECO_FILE_LIST) scripts/secret_registers.py
-	python3 scripts/secret_registers.py $(ECO_FILE_LIST) $@ $(ECO_DIR)/secret_registers.rst
-
-eco-erasure: $(ECO_SECRETS)
-	SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh erasure bash tests/erasure/run.sh \
-	  $(ECO_FILE_LIST) $(ECO_DIR)/tb
-
-# the run that cuts a signed MEASUREMENTS while fm_wdata holds d and k, alone, for the planted fault
-eco-erasure-signing: $(ECO_SECRETS)
-	ERASURE_ONLY=+test=fm_wdata_signing SECRET_REGISTERS=$(ECO_SECRETS) bash scripts/own_check.sh erasure \
-	  bash tests/erasure/run.sh $(ECO_FILE_LIST) $(ECO_DIR)/tb
-
-# the unit proofs on the patched RTL, in a copy of tests/ beside it
-eco-formal: $(ECO_FILE_LIST)
-	rm -rf $(ECO_DIR)/tests $(ECO_DIR)/build/formal
-	mkdir -p $(ECO_DIR)/tests
-	cp -r tests/formal tests/tally.sh $(ECO_DIR)/tests/
-	bash scripts/own_check.sh formal_proofs bash $(ECO_DIR)/tests/formal/run.sh
-
-# the scan chains of the change's final netlist after a core reset that meets a word of d in fm_wdata,
-# and after DEBUG_ENTER that follows such a reset, with fm_wdata required to read zero
-eco_scan_dump = $(3) SCAN_DUMP_AFTER=$(2) SCAN_DUMP_FM_WDATA_ERASED=1 SECRET_REGISTERS=$(ECO_SECRETS) \
-	bash scripts/own_check.sh $(1) \
-	bash tests/scan_dump/run.sh $(ECO_NETLIST) $(ECO_FILE_LIST) $(ECO_DIR)/tb
-
-eco-final-scan-dump: eco-final-scan-dump-reset eco-final-scan-dump-debug
-
-eco-final-scan-dump-reset: $(ECO_FINAL_DEF) $(ECO_SECRETS)
-	$(call eco_scan_dump,scan_dump_reset,reset)
-
-eco-final-scan-dump-debug: $(ECO_FINAL_DEF) $(ECO_SECRETS)
-	$(call eco_scan_dump,scan_dump_debug,debug_enter)
-
-eco-final-scan-dump-vault: $(ECO_FINAL_DEF) $(ECO_SECRETS)
-	$(call eco_scan_dump,scan_dump_vault_reset,reset,SCAN_DUMP_VAULT=1)
-	$(call eco_scan_dump,scan_dump_vault_debug,debug_enter,SCAN_DUMP_VAULT=1)
-
-# release 4.1's layout, with the spares that its metal change uses
-eco-layout-picture: $(ECO_FINAL_DEF)
-	grep -o '^spare_[^,]*' $(METAL_CHANGE) | sort -u > $(ECO_DIR)/spares_used.txt
-	python3 scripts/layout_picture.py $(ECO_FINAL_DEF) doc/layout.png --mark-list $(ECO_DIR)/spares_used.txt \
-	  --mark-label 'spare cells used by release 4.1'
 
 # Release 2.0's final layout, built from its release commit in a worktree. Its final DEF is the start of
 # sign-off's frozen check and its final netlist that of the planted scan-dump fault. The worktree's make
@@ -515,54 +365,32 @@ $(RELEASE_2_0_VIEWS): $(RELEASE_2_0_DEF)
 compare-views: $(RELEASE_2_0_VIEWS)
 	python3 scripts/compare_views.py $(RELEASE_2_0_DIR)/build/views $(VIEW_DIR)
 
-# the GDS written a second time from the same final DEF, which must give the same bytes; GDS_LAYOUT_DIR
-# names the layout (build/eco/flow for release 4.1's)
-GDS_LAYOUT_DIR ?= build/flow
+# the GDS written a second time from the same final DEF, which must give the same bytes
+gds-repeat: build/flow/final.gds
+	python3 scripts/merge_gds.py build/flow/final.def build/flow/final_repeat.gds \
+	  > build/flow/merge_gds_repeat.log 2>&1 || (tail -5 build/flow/merge_gds_repeat.log; exit 1)
+	sha256sum build/flow/final.gds build/flow/final_repeat.gds
+	[ "$$(sha256sum < build/flow/final.gds)" = "$$(sha256sum < build/flow/final_repeat.gds)" ] \
+	  || { echo "gds-repeat: the GDS written again differs from build/flow/final.gds"; exit 1; }
+	echo "gds-repeat: the GDS written again from build/flow/final.def has the same SHA-256"
 
-gds-repeat: $(GDS_LAYOUT_DIR)/final.gds
-	python3 scripts/merge_gds.py $(GDS_LAYOUT_DIR)/final.def $(GDS_LAYOUT_DIR)/final_repeat.gds \
-	  > $(GDS_LAYOUT_DIR)/merge_gds_repeat.log 2>&1 || (tail -5 $(GDS_LAYOUT_DIR)/merge_gds_repeat.log; exit 1)
-	sha256sum $(GDS_LAYOUT_DIR)/final.gds $(GDS_LAYOUT_DIR)/final_repeat.gds
-	[ "$$(sha256sum < $(GDS_LAYOUT_DIR)/final.gds)" = "$$(sha256sum < $(GDS_LAYOUT_DIR)/final_repeat.gds)" ] \
-	  || { echo "gds-repeat: the GDS written again differs from $(GDS_LAYOUT_DIR)/final.gds"; exit 1; }
-	echo "gds-repeat: the GDS written again from $(GDS_LAYOUT_DIR)/final.def has the same SHA-256"
-
-# Release 4.0, after make signoff on the same build: the release bars in a folder of their own, the
+# The release, after make signoff on the same build: the release bars in a folder of their own, the
 # full-length scan dumps, the hand-off set, its views against release 2.0's and the GDS written again
-release-4.0: $(FINAL_GDS) $(RELEASE_2_0_DEF) $(SECRETS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release_4_0
+release: $(FINAL_GDS) $(RELEASE_2_0_DEF) $(SECRETS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
 	$(MAKE) --no-print-directory final-scan-dump-vault
-	$(MAKE) --no-print-directory handoff VIEW_SIGNOFF_DIR=build/signoff/release_4_0
+	$(MAKE) --no-print-directory handoff VIEW_SIGNOFF_DIR=build/signoff/release
 	$(MAKE) --no-print-directory compare-views
 	$(MAKE) --no-print-directory gds-repeat
 
-# Release 4.1, after make signoff on the same build: its release bars in a folder of their own, the
-# full-length scan dumps on its netlist, its hand-off set, release 4.0's views against it, and its GDS
-# written again
-ECO_VIEW_SETTINGS = VIEW_LAYOUT_DIR=$(ECO_FLOW) VIEW_DATABASE=11_final.odb VIEW_DIR=build/eco/views \
-	VIEW_SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) VIEW_SIGNOFF_DIR=build/signoff/release VIEW_SYNTH_NETLIST=$(ECO_SYNTH)
-
-release: $(ECO_FINAL_GDS) $(ECO_DIR)/design.json $(ECO_SYNTH) $(ECO_SECRETS) $(FINAL_GDS)
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
-	$(MAKE) --no-print-directory eco-final-scan-dump-vault
-	$(MAKE) --no-print-directory handoff $(ECO_VIEW_SETTINGS)
-	$(MAKE) --no-print-directory compare-views-4.0
-	$(MAKE) --no-print-directory gds-repeat GDS_LAYOUT_DIR=$(ECO_FLOW)
-
-# release 4.0's hand-off views beside release 4.1's (make handoff with the 4.1 settings first)
-compare-views-4.0: $(FINAL_GDS)
-	$(MAKE) --no-print-directory views
-	python3 scripts/compare_views.py build/views build/eco/views
-
 # CI in three groups of steps, each run in order up to the first step that fails, with its own log. The
-# patched copies of release 4.1 are made first, since the function and short groups both read them. The
 # function checks, on four of sign-off's jobs, and the short checks of the sources, on three threads at
 # most, run side by side; the flow, whose stages take eight threads, follows the function checks while
 # the short checks' erasure runs go on. The logs are printed in turn once every group has ended.
-CI_GROUP_function := lock function eco-function
-CI_GROUP_short := model unit-pmul formal reset-random secret-list scan-dump-planted eco-formal eco-erasure
+CI_GROUP_function := lock function
+CI_GROUP_short := model unit-pmul formal reset-random secret-list scan-dump-planted erasure
 CI_GROUP_flow := place spare-plan check-abstract equivalence signoff-early check-floorplan check-multiplier \
-	check-slvt xprop layout metal-change eco-layout eco-final-connections
+	check-slvt xprop layout
 CI_GROUPS := function short flow
 CI_STEPS := $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))
 CI_SETTINGS_function := SIGNOFF_JOBS=4
@@ -574,8 +402,6 @@ tool-commands:
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory eco-sources > $(CI_DIR)/sources.log 2>&1 \
-	  || { cat $(CI_DIR)/sources.log; echo "ci: the patched copies could not be made"; exit 1; }
 	@$(MAKE) --no-print-directory -k -j 2 ci-lane-main ci-group-short; \
 	for group in $(CI_GROUPS); do cat $(CI_DIR)/$$group.log; done; \
 	passed=$$(cat $(CI_DIR)/*.passed 2>/dev/null | wc -l); \
@@ -609,4 +435,4 @@ model:
 
 clean:
 	rm -rf build/synth build/flow build/equivalence build/signoff build/views build/formal build/reset_random build/secret_registers.* \
-	  build/scan_dump build/ci build/path_table* build/eco
+	  build/scan_dump build/ci build/path_table*

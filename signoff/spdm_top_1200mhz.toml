@@ -1,4 +1,4 @@
-# Sign-off configuration of spdm_top release 4.0, the 1.2 GHz grade: files, modes, macros and crossings
+# Sign-off configuration of spdm_top release 4.2, the 1.2 GHz grade: files, modes, macros and crossings
 include = "signoff/spdm_top_1200mhz.limits.toml"
 design = "design.json"
 
@@ -7,9 +7,9 @@ synth = "build/synth/spdm_top.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# The grade is laid out again into the floorplan that the parent keeps for releases 2.1 and 3.0. Release
-# 3.0's own frozen check found its pins, pin order and outline equal to those of release 2.0, whose final
-# DEF make release-2.0 builds from the release commit.
+# The grade is laid out into the floorplan that the parent keeps for releases 2.1 to 4.1. Release 3.0's
+# own frozen check found its pins, pin order and outline equal to those of release 2.0, whose final DEF
+# make release-2.0 builds from the release commit.
 [frozen]
 start = "build/release_2_0/build/flow/final.def"
 keep = ["pins", "pin_order", "outline"]
@@ -119,6 +119,13 @@ workload = "test=workload,period_ns=0.832"
 patch = "tests/faults/erasure_release_1_0.patch"
 command = "make erasure"
 says = "FAIL  rst_n in KEYGEN / u_pmul.u_seq"
+
+# release 4.0's fm_wdata, which keeps its word through a core reset: the run that cuts a signed
+# MEASUREMENTS while fm_wdata holds d must fail
+[[fault]]
+patch = "tests/faults/erasure_release_4_0.patch"
+command = "make erasure-signing"
+says = "FAIL  rst_n with d word 0 in fm_wdata, cycle 1 / u_ctrl"
 
 # the spare cells' own check, on a copy of the final layout with one spare moved and one loaded
 [[fault]]
