@@ -356,8 +356,9 @@ microprogram chapter holds. Only a transfer across the ring's crossing takes
 more core cycles, because ``ring_clk`` stays at 250 MHz. The throughput
 goals stay in core cycles: an issue every 170 cycles at two elements, a
 scalar multiplication within 1.5 M cycles and a KEY_EXCHANGE within 5 M
-cycles. At 1.2 GHz the last is 4.17 ms, and the workload run's 3,567,009
-cycles take 2.97 ms. The outline (207.468 x 129.600 µm), the pins and their
+cycles. At 1.2 GHz the last is 4.17 ms. A whole KEY_EXCHANGE_RSP, from the
+request's last DWORD to the response's last DWORD, takes 3,568,204 cycles,
+2.97 ms, when the SHA-384 engine answers 12 cycles after each message. The outline (207.468 x 129.600 µm), the pins and their
 order stay those of release 3.0, because the parent places the grade in the
 same floorplan. The uncertainties, corners, on-chip variation, macro
 derates, threshold mix, routing layers and the 3% drop limit are unchanged.

@@ -277,8 +277,14 @@ multiplications to take the same count.
 Every figure that the bench prints, the erasure check's included, is the
 same at 832 ps as at 1.0 ns. Among them are the multiplication interval of
 166 cycles for p and n, the ladder step of 2,847, step 383 of key generation
-at 10,954, the scalar multiplication at 1,162,941 and KEY_EXCHANGE at
-3,567,009 cycles. The runs themselves grow, because each one loads or reads
+at 10,954 and the scalar multiplication at 1,162,941. The workload run's
+``key_exchange_cycles`` adds up the issue counts of a KEY_EXCHANGE's four
+programs for sign-off's throughput goal, and leaves out their other cycles.
+A whole KEY_EXCHANGE_RSP, from the request's last DWORD to the response's
+last DWORD, took 3,568,204 cycles in the long run ``long_key_exchange``
+(``make test-long``), whose SHA-384 engine answers 12 cycles after each
+message, timed by a monitor of the two ports added for run 023. The runs
+themselves grow, because each one loads or reads
 the block through the 250 MHz ring, and a ring transfer spans 20% more core
 cycles at the faster clock. The lengths below are the smallest
 ``+watchdog`` under which each run of ``design.json`` still passes, less
