@@ -53,6 +53,8 @@ runs=(
   "ring_reset +ring_half_ps=2011 +ring_phase_ps=1371 +latency_max=0"
   "both_reset"
   "both_reset +ring_half_ps=1993 +ring_phase_ps=250 +latency_max=0"
+  "core_reset +clk_half_ps=416"
+  "both_reset +clk_half_ps=416"
   "random +items=20000"
   "random +items=20000 +ring_half_ps=2011 +ring_phase_ps=1371"
   "basic +items=200 +clk_half_ps=5000 +latency_max=2"

@@ -469,6 +469,7 @@ module tb_ring;
   bit     started_up;
   bit     ring_alive_prev;
   bit     core_alive_prev;
+  int     core_unseen_cycles;
   bit     core_rst_prev;
   bit     ring_rst_prev;
   int     core_low_cycles;
@@ -572,6 +573,18 @@ module tb_ring;
       if (core_alive_prev && ring_rst_n && ring_rst_prev && started_up) begin
         phase_hits[$sformatf("core reset seen by the ring, ring %s", ring_phase())]++;
       end
+    end
+
+    // a core reset that the ring side sampled only once
+    if (!ring_rst_n || !started_up) begin
+      core_unseen_cycles = 0;
+    end else if (!u_dut.core_alive && (core_alive_prev || (core_unseen_cycles != 0))) begin
+      core_unseen_cycles++;
+    end else if (core_unseen_cycles != 0) begin
+      if (core_unseen_cycles == 1) begin
+        phase_hits["core reset seen by the ring for one ring_clk cycle"]++;
+      end
+      core_unseen_cycles = 0;
     end
     core_alive_prev = u_dut.core_alive;
     ring_rst_prev = ring_rst_n;
@@ -986,6 +999,7 @@ module tb_ring;
     ring_should_drop_req = 1'b0;
     ring_alive_prev = 1'b0;
     core_alive_prev = 1'b0;
+    core_unseen_cycles = 0;
     ring_rst_prev = 1'b1;
     core_low_cycles = 0;
     ring_low_cycles = 0;
@@ -1020,7 +1034,7 @@ module tb_ring;
     if (!$value$plusargs("ack_same_cycle=%d", ack_same_cycle)) ack_same_cycle = 0;
     if (!$value$plusargs("items=%d", items)) items = 300;
     if (!$value$plusargs("sweep_max_ns=%d", sweep_max_ns)) sweep_max_ns = 110;
-    if (!$value$plusargs("core_reset_ps=%d", core_reset_ps)) core_reset_ps = 4 * ring_half_ps;
+    if (!$value$plusargs("core_reset_ps=%d", core_reset_ps)) core_reset_ps = 16 * clk_half_ps;
     if (!$value$plusargs("ring_reset_ps=%d", ring_reset_ps)) ring_reset_ps = 2 * ring_half_ps;
 
     clk = 1'b0;
