@@ -407,8 +407,9 @@ holds its request until ``reg_ack``.
    * - ``busy``
      - groups of back-to-back requests, and the six-read case above
    * - ``core_reset``, ``ring_reset``, ``both_reset``
-     - a reset of minimum length started at every 1 ns step of a read and
-       of a write, an access in the first cycle after it ends, and one more
+     - a reset of the node's minimum length (8 ``clk`` cycles or 1
+       ``ring_clk`` cycle) started at every 1 ns step of a read and of a
+       write, an access in the first cycle after it ends, and one more
        access that must complete
    * - ``random``
      - mixed traffic with resets of random kind and length
@@ -419,7 +420,10 @@ reset is seen, the request falls right after the core reset is seen, and an
 acknowledge seen together with the core reset ends as done. They log which
 phase of the transfer each reset hit on each side, and every phase is hit.
 The simulator models no metastability, so the 1 ns steps and three clock
-ratios near 4:1 stand in for it. The normal handshake is also run with
+ratios near 4:1 stand in for it. ``core_reset`` and ``both_reset`` also run
+with ``clk`` at 832 ps, where a core reset of 8 cycles is shorter than two
+``ring_clk`` periods and the ring side sees about a third of them for a
+single ``ring_clk`` cycle. The normal handshake is also run with
 ``clk`` slower than ``ring_clk`` (with long ring resets only), where
-``core_ack`` is still up when the next request is ready. The last run of
-``run.sh`` passed all 85 runs, five seeds of 17 settings.
+``core_ack`` is still up when the next request is ready. The run of
+``run.sh`` at commit 4733efe passed all 95 runs, five seeds of 19 settings.

@@ -149,6 +149,13 @@ PASS`` or ``BENCH FAIL``.
    * - ``reset_min``
      - both resets at their minimum length, alone and together, in each
        phase of a ring read and write, and an access right after.
+       ``rst_n`` is low for nine periods of ``+period_ns`` and ``ring_rst_n``
+       for three ``ring_clk`` periods. Every other core reset alone is moved
+       to where the ring side samples it only once, by no more than its
+       length less the sweep's step, so that the resets still cover the
+       whole transfer. At 832 ps the run fails unless that case and the
+       two-sample case both occur in writes and in reads (at 1.0 ns nine
+       cycles always span at least two ``ring_clk`` edges).
        ``+power_on=core`` or ``+power_on=ring`` holds the other reset 40 ns
        longer at power-on, so that one reset alone has its minimum length
    * - ``links``
@@ -325,8 +332,8 @@ the parts of ``resets`` and ``erasure`` from that of commit e3b7164.
      - 50,000
    * - ``reset_min``
      - 40,284
-     - 48,005
-     - 1,995 (4.0%)
+     - 47,971
+     - 2,029 (4.1%)
      - 50,000
    * - ``links``
      - 36,197
@@ -385,9 +392,10 @@ the parts of ``resets`` and ``erasure`` from that of commit e3b7164.
      - 50,000, erasure check
 
 The row of ``key_edges`` was measured in the same way on release 4.0's RTL
-with release 4.1's bench.
+with release 4.1's bench, and the row of ``reset_min`` on the bench of
+commit 995a96e, whose core resets last nine periods of ``+period_ns``.
 
-Note that ``reset_min``, ``transcript`` and ``debug`` come within 4% of the
+Note that ``reset_min``, ``transcript`` and ``debug`` come within 4.1% of the
 50,000-cycle bound at 832 ps, and part 1 of ``erasure`` within 8%, so a
 change that lengthens a ring transfer would take them over it. The whole
 runs without ``+part`` take as long as before, 66,144 and 181,617 cycles. A run added to ``design.json`` gets its row here,
@@ -999,11 +1007,10 @@ reset, and counts a start only when that check fires. It shows that the
 unknown starts do reach the ports.
 ``RESET_RANDOM_FILE_LIST`` runs the reset runs on a copy of the RTL instead.
 
-The run of commit 51c4242 passed all 64 runs and both controls, in about
-50 s. With ``resets`` in two parts, the run of commit 0ac0a8b passed all 80
-runs and both controls (82 of 82). The first control fired from 5 of 8 starts and the second from 6 of 8
-(seeds 2, 3, 4, 6, 7 and 8). On the RTL as it stood before the checks moved
-to ``spdm_top``, 24 of the 32 random-start runs failed, from 6 of the 8
+The run of commit 995a96e passed all 80 runs and both controls (82 of 82)
+in 181 s. The first control fired from 5 of 8 starts and the second from
+all 8. On the RTL as it stood before the checks moved to ``spdm_top``, 24
+of the 32 random-start runs failed, from 6 of the 8
 starts, each at the first ``clk`` edge. Over 40 starts of ``reset_min`` on
 that RTL, four checks fired: in ``spdm_pmul`` the check that a
 multiplication starts only when none runs and the check that the

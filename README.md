@@ -176,7 +176,7 @@ Open or thin, as the records say:
   registers again. A neighbour left at release 3.0's alignment would leave the link inputs
   1.2 ps of their setup at SS (integration notes, "Changes from release 3.0").
 - Every sign-off run of the bench is at 832 ps. `reset_min`, `transcript` and `debug` come
-  within 4% of 50,000 cycles there (`transcript` within 863), because each run loads the block
+  within 4.1% of 50,000 cycles there (`transcript` within 863), because each run loads the block
   through the 250 MHz ring (verification document, "Bench runs at the grade clock").
 - Sign-off takes twelve bench runs at most, and every run stays within 50,000 cycles, so
   `resets` runs in two parts and the erasure run, in five parts, and `key_edges` run only in the
