@@ -135,7 +135,9 @@ PASS`` or ``BENCH FAIL``.
    * - ``resets``
      - each reset alone in mid-traffic, an access in the first cycle
        after it, and two ring reads back to back while ``rst_n`` is held,
-       the first answered abandoned and the second busy (two parts)
+       the first answered abandoned and the second busy (two parts). A
+       signed MEASUREMENTS in the debug state after an aborted one, with its
+       digest from the cycle after its message, matches the model bit for bit
    * - ``transcript``
      - the log at exactly the 3,784-byte tail and one word more, and L1/L2 of every
        length modulo 8
@@ -153,7 +155,9 @@ PASS`` or ``BENCH FAIL``.
        longer at power-on, so that one reset alone has its minimum length
    * - ``links``
      - framing of the key, digest and DRBG links across resets and aborts,
-       the first values after power-on, and a stray digest beat
+       the first values after power-on, a stray digest beat, and two locks
+       after a core reset whose digests come from the cycle after their
+       message, one of them with blocks of eight bytes sent as one beat
    * - ``debug``
      - a signed MEASUREMENTS from the debug state against the model, what
        the ring can read after it, debug entry and an abort in KEY_EXCHANGE
@@ -170,6 +174,16 @@ PASS`` or ``BENCH FAIL``.
        cycles, and DEBUG_ENTER again in the debug state (section "Key
        frames in their last cycles"), run by the erasure check and not in
        sign-off's list
+
+The SHA-384 engine model offers a digest 12 cycles after its message's
+last beat was taken. The documents give the engine no least latency, so the
+digest cases of ``links`` and ``resets`` also set it to 1, where the first
+beat comes in the cycle right after the message. The model records when
+each digest's beats were taken, and these cases fail unless all six were
+taken in the six cycles after the message. A message of one beat comes
+only from a lock whose measurement blocks total eight bytes or less, which
+the layout check accepts because it reads only sizes and indices. Every
+other message that the block sends is longer than eight bytes.
 
 The runs that sign-off executes are the ``bench`` entry of ``design.json``.
 Twelve is the most that sign-off takes, so new checks go into the run whose
@@ -233,7 +247,9 @@ cases, and every case keeps its requests and checks.
    * - run
      - cases
    * - ``resets +part=1``
-     - the scenarios ``chain_lengths`` and ``abort``
+     - the scenarios ``chain_lengths`` and ``abort``, with a signed
+       MEASUREMENTS of the bench's own aborted before the last exchange of
+       ``abort``
    * - ``resets +part=2``
      - each reset alone in traffic, from its own power-on, and the ring
        reset in the debug state's unsigned MEASUREMENTS
@@ -314,9 +330,9 @@ the parts of ``resets`` and ``erasure`` from that of commit e3b7164.
      - 7,191 (14.4%)
      - 50,000
    * - ``resets +part=1``
-     - 30,432
-     - 33,067
-     - 16,933 (33.9%)
+     - 31,055
+     - 33,690
+     - 16,310 (32.6%)
      - 50,000
    * - ``resets +part=2``
      - 30,419
@@ -329,9 +345,9 @@ the parts of ``resets`` and ``erasure`` from that of commit e3b7164.
      - 1,995 (4.0%)
      - 50,000
    * - ``links``
-     - 36,197
-     - 37,801
-     - 12,199 (24.4%)
+     - 38,934
+     - 40,700
+     - 9,300 (18.6%)
      - 50,000
    * - ``transcript``
      - 44,903
@@ -385,7 +401,8 @@ the parts of ``resets`` and ``erasure`` from that of commit e3b7164.
      - 50,000, erasure check
 
 The row of ``key_edges`` was measured in the same way on release 4.0's RTL
-with release 4.1's bench.
+with release 4.1's bench, and the rows of ``links`` and ``resets +part=1``
+on the RTL and bench of commit e57c3f7.
 
 Note that ``reset_min``, ``transcript`` and ``debug`` come within 4% of the
 50,000-cycle bound at 832 ps, and part 1 of ``erasure`` within 8%, so a
