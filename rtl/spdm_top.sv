@@ -479,9 +479,14 @@ module spdm_top #(
   assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     !(cs_wr_en && cs_rd_en));
 
-  // no b operand word of an addition is taken before its a word
+  // The add/subtract unit pairs its operand words by arrival, and either word may come first. A
+  // held word is used before the next one lands, and none is left over outside READ.
   assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
-    u_pmul.u_addsub.b_valid |-> u_pmul.u_addsub.a_valid);
+    u_pmul.u_addsub.a_capture && u_pmul.u_addsub.a_valid |-> u_pmul.u_addsub.add_step);
+  assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    u_pmul.u_addsub.b_capture && u_pmul.u_addsub.b_valid |-> u_pmul.u_addsub.add_step);
+  assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    u_pmul.u_addsub.state != u_pmul.u_addsub.READ |-> !u_pmul.u_addsub.a_valid && !u_pmul.u_addsub.b_valid);
 
   // test keys load while the vault link is held, and a key is put in S4 only when it is good
   assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
