@@ -7,7 +7,8 @@ root=$(cd "$here/../.." && pwd)
 out=$root/build/formal
 names=("$@")
 if [ ${#names[@]} -eq 0 ]; then
-  names=(addsub_write mbox_hold decode_reads keyin_words cert_select addsub_ports addsub_pairing)
+  names=(addsub_write mbox_hold decode_reads keyin_words cert_select addsub_ports addsub_pairing addsub_operands
+         addsub_operands_datapath)
 fi
 
 source "$root/tests/tally.sh" || exit 1
@@ -17,11 +18,13 @@ if ! command -v sby > /dev/null; then
   finish
 fi
 
-# Broken copies of the RTL for the variants that must fail. A pattern that no longer matches
-# fails the run rather than testing an unbroken copy.
+# Broken copies of the RTL for the variants that must fail: break_copy FILE OLD NEW [FOLDER], where
+# FOLDER keeps a second copy of one file apart. A pattern that no longer matches fails the run
+# rather than testing an unbroken copy.
 mkdir -p "$out/broken"
 break_copy() {
-  python3 - "$root/rtl/$1" "$out/broken/$1" "$2" "$3" <<'PY'
+  mkdir -p "$out/broken/${4:-.}"
+  python3 - "$root/rtl/$1" "$out/broken/${4:-.}/$1" "$2" "$3" <<'PY'
 import sys
 source, target, old, new = sys.argv[1:]
 text = open(source).read()
@@ -51,12 +54,25 @@ record "broken copy of spdm_mont_mul.sv" $?
 break_copy spdm_ladder_seq.sv "8'd161: rom_word = mul(S7, S1, S3, MOD_P);" "8'd161: rom_word = sub(S7, S1, ZERO, MOD_P);"
 record "broken copy of spdm_ladder_seq.sv" $?
 
-# Each proof task must end PASS and each broken task FAIL. An error, a time-out or an
-# undecided engine fails the check.
+# an a word read again while its b word waits, and an a word still held after its addition
+break_copy spdm_mod_addsub.sv "    a_need = (state == READ) & (fetch_index <= 3'd5) & ~a_issued;" \
+  "    a_need = (state == READ) & (fetch_index <= 3'd5);" reread
+record "broken copy of spdm_mod_addsub.sv, a word read again" $?
+break_copy spdm_mod_addsub.sv "      a_valid <= a_capture | a_valid & ~add_step;" "      a_valid <= a_capture | a_valid;" kept
+record "broken copy of spdm_mod_addsub.sv, a word kept" $?
+
+# The tasks are those of each proof's [tasks] section. Each proof task must end PASS and each
+# task whose name starts with broken must end FAIL. An error, a time-out or an undecided engine
+# fails the check.
 for name in "${names[@]}"; do
-  for task in proof broken; do
+  tasks=$(sed -n '/^\[tasks\]/,/^\[/{/^\[/d;/^ *$/d;/^ *#/d;s/^ *\([^ ]*\).*/\1/p}' "$here/$name/$name.sby")
+  if [ -z "$tasks" ]; then
+    record "$name: no tasks in $name.sby" 1
+    continue
+  fi
+  for task in $tasks; do
     want=PASS
-    [ "$task" = broken ] && want=FAIL
+    case $task in broken*) want=FAIL ;; esac
     log=$out/${name}_$task.log
     rm -rf "$out/${name}_$task"
     (cd "$here/$name" && timeout 1200 sby -f "$name.sby" "$task" -d "$out/${name}_$task") > "$log" 2>&1
