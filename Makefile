@@ -46,7 +46,7 @@ SIGNOFF_FLAGS ?=
 	eco-final-floorplan eco-final-multiplier eco-final-slvt eco-final-xprop eco-final-scan eco-final-clock-slew \
 	eco-erasure eco-formal eco-final-scan-dump eco-final-scan-dump-reset eco-final-scan-dump-debug \
 	eco-final-scan-dump-vault eco-layout-picture eco-function eco-erasure-signing \
-	release-2.0 views-2.0 release release-4.0 compare-views-4.0 tool-commands
+	release-2.0 views-2.0 release release-4.0 compare-views-4.0 tool-commands elements
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -181,6 +181,10 @@ formal:
 # the bench's reset runs from random start states of every register and memory word
 reset-random:
 	bash scripts/own_check.sh reset_random bash tests/reset_random/run.sh
+
+# the bench's datapath and control runs on builds with one and with three multiplier elements
+elements:
+	bash scripts/own_check.sh elements bash tests/elements/run.sh
 
 # Sign-off of release 4.0's layout and of release 4.1's metal change on it: the command on each
 # configuration, then the project's own checks on each layout, all run before the verdict. Once the
@@ -560,7 +564,7 @@ compare-views-4.0: $(FINAL_GDS)
 # most, run side by side; the flow, whose stages take eight threads, follows the function checks while
 # the short checks' erasure runs go on. The logs are printed in turn once every group has ended.
 CI_GROUP_function := lock function eco-function
-CI_GROUP_short := model unit-pmul formal reset-random secret-list scan-dump-planted eco-formal eco-erasure
+CI_GROUP_short := model unit-pmul formal elements reset-random secret-list scan-dump-planted eco-formal eco-erasure
 CI_GROUP_flow := place spare-plan check-abstract equivalence signoff-early check-floorplan check-multiplier \
 	check-slvt xprop layout metal-change eco-layout eco-final-connections
 CI_GROUPS := function short flow
