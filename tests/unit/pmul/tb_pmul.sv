@@ -51,7 +51,12 @@ module tb_pmul #(
   assert property (@(posedge clk) disable iff (!rst_n) dut.mul_wr_en |-> !dut.add_wr_en && !dut.fm_write_take);
   assert property (@(posedge clk) disable iff (!rst_n)
     !dut.mul_wr_en |-> dut.mul_wr_addr == 6'd0 && dut.mul_wr_data == 64'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) dut.u_addsub.b_valid |-> dut.u_addsub.a_valid);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    dut.u_addsub.a_capture && dut.u_addsub.a_valid |-> dut.u_addsub.add_step);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    dut.u_addsub.b_capture && dut.u_addsub.b_valid |-> dut.u_addsub.add_step);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    dut.u_addsub.state != dut.u_addsub.READ |-> !dut.u_addsub.a_valid && !dut.u_addsub.b_valid);
   assert property (@(posedge dut.u_mul.accumulator_clk) disable iff (!rst_n)
     (|dut.u_mul.element_carry[ELEMENTS-1]) !== 1'b1);
 
