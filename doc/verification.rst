@@ -123,15 +123,18 @@ PASS`` or ``BENCH FAIL``.
    * - run
      - what it checks
    * - ``workload``
-     - mailbox traffic beside a busy multiplier, and the figures
-       ``FIGURE modmul_cycles`` to ``FIGURE key_exchange_cycles``
+     - mailbox traffic beside a busy multiplier, the multiplication interval
+       of the element count, and the figures ``FIGURE modmul_cycles`` to
+       ``FIGURE key_exchange_cycles``
    * - ``modmul``
      - nine multiplications mod p and nine mod n on edge operands, and one
-       with every slot loaded, each product checked and every count equal
+       with every slot loaded, each product checked and every count equal to
+       MODMUL's; CLEAR after power-on and started over the ring
    * - ``doe``
      - back-pressure, discarded objects, errors and aborts, the log filled to
        its limit after an aborted GET_CERTIFICATE, and store writes after LOCK
-       refused while a slow response reads the store
+       refused while a slow response reads the store; the end of each abort
+       in a response at the ports
    * - ``resets``
      - each reset alone in mid-traffic, an access in the first cycle
        after it, and two ring reads back to back while ``rst_n`` is held,
@@ -173,12 +176,13 @@ PASS`` or ``BENCH FAIL``.
 
 The runs that sign-off executes are the ``bench`` entry of ``design.json``.
 Twelve is the most that sign-off takes, so new checks go into the run whose
-subject they share. Since release 1.1 the list holds ``erasure`` in place of
-``exchange``, and the erasure run plays the exchange run's KEY_EXCHANGE, the
-GET_DIGESTS after it and the check that only r and s remain in the field
-memory. In release 1.0's bench check all twelve together simulated for 6.2 s
-in Verilator, and the longest, ``modmul``, took about 46,000 cycles (``doe``
-39,000).
+subject they share. Each run prints the cycle at which it ends (``run NAME
+ends at cycle N``) just before its last line. Since release 1.1 the list
+holds ``erasure`` in place of ``exchange``, and the erasure run plays the
+exchange run's KEY_EXCHANGE, the GET_DIGESTS after it and the check that
+only r and s remain in the field memory. In release 1.0's bench check all
+twelve together simulated for 6.2 s in Verilator, and the longest,
+``modmul``, took about 46,000 cycles (``doe`` 39,000).
 
 From release 4.1 every run of the list stays within the specification's
 50,000 cycles at 832 ps (section "Bench runs at the grade clock"). The
@@ -269,10 +273,11 @@ third line from the fifth of ``modmul_p.txt`` and from the seventh of
 ``modmul_n.txt``. The p cases then include a = p, and the n cases a =
 2^384 - 1 with b = n - 1, and both include a random pair. It still compares
 every product with the model's, requires every multiplication of both moduli
-to take the same count, and prints ``FIGURE modmul_p_cycles 166`` and
-``FIGURE modmul_n_cycles 166``. Every line of both files is played in the
-long run ``datapath`` (``make test-long``), which also requires all 134
-multiplications to take the same count.
+to take the same count, MODMUL's figure for the element count, and prints
+``FIGURE modmul_p_cycles 166`` and ``FIGURE modmul_n_cycles 166``. Every
+line of both files is played in the long run ``datapath`` (``make
+test-long``), which also requires all 134 multiplications to take the same
+count.
 
 Every figure that the bench prints, the erasure check's included, is the
 same at 832 ps as at 1.0 ns. Among them are the multiplication interval of
@@ -283,7 +288,9 @@ the block through the 250 MHz ring, and a ring transfer spans 20% more core
 cycles at the faster clock. The lengths below are the smallest
 ``+watchdog`` under which each run of ``design.json`` still passes, less
 one, from the RTL bench of commit f62f3e0 built by ``tb/run.sh``, and for
-the parts of ``resets`` and ``erasure`` from that of commit e3b7164.
+the parts of ``resets`` and ``erasure`` from that of commit e3b7164. The row
+of ``modmul`` is from the bench of commit 9ee0386, which added its CLEAR
+checks, measured in the same way on a build without C++ optimization.
 
 .. list-table::
    :header-rows: 1
@@ -304,9 +311,9 @@ the parts of ``resets`` and ``erasure`` from that of commit e3b7164.
      - 4,230 (8.5%)
      - 50,000
    * - ``modmul``
-     - 37,044
-     - 41,020
-     - 8,980 (18.0%)
+     - 37,588
+     - 41,673
+     - 8,327 (16.7%)
      - 50,000
    * - ``doe``
      - 40,068
@@ -392,6 +399,134 @@ Note that ``reset_min``, ``transcript`` and ``debug`` come within 4% of the
 change that lengthens a ring transfer would take them over it. The whole
 runs without ``+part`` take as long as before, 66,144 and 181,617 cycles. A run added to ``design.json`` gets its row here,
 measured in the same way.
+
+Other element counts
+~~~~~~~~~~~~~~~~~~~~
+
+The multiplier's element count (``MUL_ELEMENTS`` of ``spdm_top``, 1 to 3)
+does not show at the ports, so the bench is told it with
+``+mul_elements=N``. Without it the bench takes 2, the count that
+``design.json`` builds. Five figures follow from the multiplication time of
+the multiplier chapter. CLEAR is 100 cycles for the words and WIPE, which is
+a multiplication and 16 cycles, and the two figures of the control chapter
+("Erasure" and "Abort time") add 3 and 8 cycles to CLEAR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 10 30
+
+   * - figure
+     - 1
+     - 2
+     - 3
+     - checked in
+   * - multiplication interval
+     - 310
+     - 166
+     - 121
+     - ``workload``
+   * - MODMUL_P in CYCLES
+     - 313
+     - 169
+     - 124
+     - ``modmul``
+   * - CLEAR in CYCLES
+     - 426
+     - 282
+     - 237
+     - ``modmul``, after power-on and started over the ring
+   * - STATUS idle after a core reset, cycles after ``rst_n`` rises
+     - 429
+     - 285
+     - 240
+     - every power-on
+   * - ``doe_busy`` low after an abort with a request in hand and no
+       program running
+     - c+434
+     - c+290
+     - c+245
+     - ``doe``, both aborts in a response
+
+The STATUS figure can only be bounded, because a ring read is sampled at some
+cycle between its request and its answer. A busy answer must have been asked
+for before the figure, and an idle one answered after it. This sees a wrong
+count only to within about one read: a one-element build told two elements
+fails it (busy asked for 335 cycles after ``rst_n`` rose), and so does a
+three-element build told one (idle answered after 335 cycles), but a
+three-element build told two passes it. The other four checks failed in
+every run that reached them with a wrong count. Waits that cover datapath
+work are given for two elements and stretched by 310/166 at one element.
+
+``make elements`` (``tests/elements/run.sh``, a step of CI) builds the bench
+on copies of the RTL whose ``spdm_top`` has ``MUL_ELEMENTS`` at 1 and at 3,
+since the bench may not override a parameter. It plays ``workload``,
+``ladder``, ``modmul``, ``doe``, ``debug``, ``points`` and ``scalars`` on
+each build, with ``+mul_elements`` and a watchdog of 200,000 cycles, three
+runs at a time, and fails on any run that does not end cleanly with ``BENCH
+PASS``. The bench is built without C++ optimization, which takes about a
+minute a build where ``tb/run.sh`` takes four, while the runs take about ten
+times longer. ``ELEMENTS`` chooses other counts, and run names on the
+script's command line other runs. ``resets``, ``reset_min``, ``links`` and
+``transcript`` are left out to keep CI short. They exercise resets, links
+and the log, where the element count changes only how long each CLEAR and
+the one signature of ``transcript`` take, and at two elements all four pass
+with the figure checks. The erasure run's parts and ``key_edges`` serve
+their purpose only with the register checks of ``make erasure``.
+
+The table gives the cycle at which each run ended (``run NAME ends at cycle
+N``) at 832 ps, at commit dcdde5a. The column for two elements is from the
+same script with ``ELEMENTS=2``. At one element five runs go past the
+specification's 50,000 cycles of a test, which is why the script raises the
+watchdog.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - 1 element
+     - 2 elements
+     - 3 elements
+   * - ``workload``
+     - 70,179
+     - 45,372
+     - 37,506
+   * - ``ladder``
+     - 60,771
+     - 45,771
+     - 41,040
+   * - ``modmul``
+     - 44,847
+     - 41,674
+     - 40,189
+   * - ``doe``
+     - 45,977
+     - 42,809
+     - 41,983
+   * - ``debug``
+     - 70,228
+     - 49,065
+     - 42,512
+   * - ``points``
+     - 80,235
+     - 47,403
+     - 37,206
+   * - ``scalars``
+     - 55,968
+     - 34,513
+     - 27,912
+
+At three elements the workload run gives a multiplication interval of 121
+cycles, a ladder step of 2,086, step 383 of key generation at 8,033 and
+KEY_EXCHANGE at 2,612,577 cycles, and at one element 310, 5,295, 20,314 and
+6,635,937. At both counts the products of ``modmul``, the ladder steps of
+``ladder``, the signed MEASUREMENTS of ``debug`` and the whole KEY_EXCHANGE
+of ``points`` (KEYGEN, ECDH and SIGN from start step 383) match the model
+bit for bit.
+
+On the RTL of b544b68 the add/subtract unit's check in ``spdm_top``
+required each b word to come after its a word. ``make elements`` then failed
+``workload``, ``debug``, ``points`` and ``scalars`` at three elements, each
+stopped by that check, and passed the other twelve runs.
 
 Release 2.1's bench
 ~~~~~~~~~~~~~~~~~~~
@@ -653,11 +788,12 @@ nine cycles, so the gate covers those edges.
      - its read data select follows the last read. The proof
        ``cert_select`` below shows, for any inputs, that the select is the
        same as if it moved on every read
-   * - no b operand word of an addition is taken before its a word
-     - the add/subtract unit pairs the two by arrival. The proof
-       ``addsub_ports`` below covers the one case on which mutant 97 would
-       depend, the first word of an operation, and the check itself is not
-       proved
+   * - a held a or b operand word of the add/subtract unit is used by its
+       addition before the next one lands, and no word is held outside READ
+     - the unit pairs its operand words by arrival, and either word may come
+       first. The proofs ``addsub_operands`` and
+       ``addsub_operands_datapath`` below show these checks for any grants
+       of the read ports and in the datapath at 1, 2 and 3 elements
    * - test keys load only while the vault link is held, and a key goes into
        S4 only while it is good
      - with the key-register proof below
@@ -671,7 +807,14 @@ read (``lint.vlt``). Synthesis of the RTL before and after the move gave the
 same netlist, byte for byte.
 
 Every check was seen to fail on a broken copy of the RTL (run record
-"Checks seen to fail").
+"Checks seen to fail"). The add/subtract unit's three checks were seen to
+fail in the bench, each on a copy of ``spdm_mod_addsub`` with one change: the
+a check in ``workload`` when the unit reads its a word again while the b
+word waits, the b check in ``debug`` and ``workload`` at three elements when
+it reads its b word again while the a word waits, and the check outside
+READ in ``modmul`` and ``workload`` when the a word stays held after its
+addition. The b check needs three elements, because at two the b word of
+these runs never comes first.
 
 Sign-off checks
 ---------------
@@ -764,8 +907,9 @@ configuration, default seed, the same 50 mutants) then caught 26 of 30, and
        set into the next operation. That changes a result only if the next
        operation's first b word arrives before its a word, which needs b to
        be a constant and both read ports to be busy in the first READ cycle.
-       The multiplier holds both ports only at counts 1 and 2 of a
-       multiplication, two and three cycles after the sequencer issues it,
+       With two elements the multiplier holds both ports only at counts 1
+       and 2 of a multiplication, two and three cycles after the sequencer
+       issues it,
        and the first READ cycle comes two cycles after the sequencer issues
        the addition. The sequencer never issues in two consecutive cycles,
        so the two never meet. The proof ``addsub_ports`` shows this on the
@@ -776,7 +920,10 @@ configuration, default seed, the same 50 mutants) then caught 26 of 30, and
        at least two cycles, where the port's minimum is nine. The proof
        ``addsub_pairing`` then shows on the unit alone that, with a port
        free in the first READ cycle, the mutant pairs the same words and
-       puts the same a word into each sum.
+       puts the same a word into each sum. The RTL's check that no operand
+       word is held outside READ stops the bench on this mutant in the CLEAR
+       after power-on, but the mutant check reads the RTL without its
+       assertions, so there it survives.
 
 The RTL of ``rtl/`` is release 1.1's, and its draw, with the same seed, is
 the one that release 1.1's mutant check made (run record "Erasure ECO").
@@ -902,17 +1049,30 @@ unbounded proof, and never Yices, which can pass a false property on wide
 sums. Each proof starts from a reset in the first cycle and then takes any
 inputs, except where its assumptions say otherwise. Beside each proof runs
 a broken variant that must fail, so that a proof which has become vacuous
-shows. The whole script takes under a minute and closes with a count line. A
-missing tool, an error, a time-out or an undecided engine fails it.
+shows. The tasks of a proof are those of its ``[tasks]`` section, and a task
+whose name starts with ``broken`` must fail. The whole script takes about
+five minutes, most of it in the three datapath tasks of
+``addsub_operands_datapath``, and closes with a count line. A missing tool,
+an error, a time-out or an undecided engine fails it.
 
 Kit cells and memory macros are read as empty modules
 (``tests/formal/kit_cells.sv``), so their outputs are free in every cycle.
 The proofs that use them hold for any data those outputs carry.
-``addsub_ports`` also frees every register and memory that runs on a gated
-clock, which is the multiplier's datapath, and drops the RTL's checks of
-that datapath's partial sums. Its broken variant runs ABC's bounded check
-to 40 cycles, which finds the 18-cycle counterexample in a few seconds,
-where PDR takes about a minute and a half.
+``addsub_ports`` and ``addsub_operands_datapath`` also free every register
+and memory that runs on a gated clock, which is the multiplier's datapath,
+and drop the RTL's checks of that datapath's partial sums. Their broken
+variants run ABC's bounded check to 40 cycles. For ``addsub_ports`` it finds
+the 18-cycle counterexample in a few seconds, where PDR takes about a minute
+and a half.
+
+``addsub_ports`` and ``addsub_pairing`` are stated for the default of two
+multiplier elements, the count that sign-off builds and draws its mutants
+from. Their first property does not hold at three elements: the multiplier
+then holds both read ports at counts 1 to 3 of a multiplication, and a
+monitor in the ``debug`` and ``workload`` runs of a three-element build saw
+50 operations whose first READ cycle found no port free (3 of them with a
+constant b operand). A copy of ``addsub_ports`` with ``MUL_ELEMENTS`` at 1,
+run by hand, passed in 23 s, and at 3 PDR gave no answer in 20 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -966,10 +1126,24 @@ where PDR takes about a minute and a half.
        sum. Assumed: a port free in the first READ cycle, as
        ``addsub_ports`` shows
      - the same, without the free port
+   * - ``addsub_operands``
+     - ``spdm_mod_addsub`` with every input free, the grants of both read
+       ports included, so for any multiplier schedule. No held a or b word
+       is overwritten before its addition, none is held outside READ, and
+       the k-th addition of an operation takes a word k and b word k. No
+       assumptions
+     - a copy that reads its a word again while the b word waits
+   * - ``addsub_operands_datapath``
+     - the same properties in ``spdm_pmul`` with any program, start step and
+       field-memory access, in the tasks ``proof_elements1`` to
+       ``proof_elements3`` at 1, 2 and 3 multiplier elements. No
+       assumptions
+     - ``broken_elements1`` to ``broken_elements3``: a copy of the unit that
+       keeps its a word held after the addition
 
 .. code-block:: sh
 
-   bash tests/formal/run.sh                  # all seven, with their broken variants
+   bash tests/formal/run.sh                  # all nine, with their broken variants
    bash tests/formal/run.sh mbox_hold        # one of them
 
 Random-start reset runs
