@@ -1047,13 +1047,14 @@ and of small groups of units with SymbiYosys, reading the RTL through
 Yosys's SystemVerilog frontend. The engine is ABC's PDR, which gives an
 unbounded proof, and never Yices, which can pass a false property on wide
 sums. Each proof starts from a reset in the first cycle and then takes any
-inputs, except where its assumptions say otherwise. Beside each proof runs
-a broken variant that must fail, so that a proof which has become vacuous
+inputs, except where its assumptions say otherwise. Beside each proof runs a
+broken variant that must fail, so that a proof which has become vacuous
 shows. The tasks of a proof are those of its ``[tasks]`` section, and a task
-whose name starts with ``broken`` must fail. The whole script takes about
-five minutes, most of it in the three datapath tasks of
-``addsub_operands_datapath``, and closes with a count line. A missing tool,
-an error, a time-out or an undecided engine fails it.
+whose name starts with ``broken`` must fail. The script closes with a count
+line. At commit 9040097 it took 11 min 38 s on a shared machine, 8 min 33 s
+of it in ``addsub_operands_datapath``, whose three proof tasks took 59, 196
+and 199 s. In a run of commit 98dddd5 under less load they took 40, 59 and
+103 s. A missing tool, an error, a time-out or an undecided engine fails it.
 
 Kit cells and memory macros are read as empty modules
 (``tests/formal/kit_cells.sv``), so their outputs are free in every cycle.

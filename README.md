@@ -217,9 +217,9 @@ times below are those of CI on a clean clone of 2580db7 with an empty HOME, and 
 | the sign-off command's lock, design, bench, coverage and mutant checks (`make function`), and the same on release 4.1's patched copies (`make eco-function`) | CI | 161 s, 185 s |
 | the reference model's checks (`make model`) | CI | 10 s |
 | the datapath's unit test (`make unit-pmul`) | CI | 123 s |
-| the proofs that settle surviving mutants, on `rtl/` and on the patched RTL (`make formal`, `eco-formal`) | CI, signoff | 64 s, 55 s |
+| the proofs that settle surviving mutants, on `rtl/` and on the patched RTL (`make formal`, `eco-formal`), and those of the add/subtract unit's operand checks at 1, 2 and 3 elements | CI, signoff | 64 s, 55 s before the latter; 11 min 38 s by hand at 9040097 |
 | the bench's reset runs from random and unknown start states (`make reset-random`) | CI | 41 s |
-| the bench's datapath and control runs on builds with one and three multiplier elements (`make elements`) | CI | 200 s by hand at dcdde5a, on three threads |
+| the bench's datapath and control runs on builds with one and three multiplier elements (`make elements`) | CI | 216 s by hand at 9040097, on three threads |
 | the register trace against the interface document's table (`make secret-list`) | CI, signoff | 3 s |
 | the scan dump's 64-bit run search on its planted dump (`make scan-dump-planted`) | CI, signoff | 1 s |
 | the erasure check on the patched copies: the erasure run's five parts, `key_edges` and the fm_wdata runs with the register checks (`make eco-erasure`) | CI, signoff | 586 s |
