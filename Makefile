@@ -42,7 +42,7 @@ SIGNOFF_FLAGS ?=
 	final-scan-dump-debug final-scan-dump-vault scan-dump-planted spare-plan cell-counts cell-account path-table \
 	path-table-synth layout-picture test-long \
 	model clean check-abstract check-gds-notch gds-repeat handoff compare-views secret-list erasure erasure-signing \
-	unit-pmul release-2.0 views-2.0 release tool-commands
+	unit-pmul release-2.0 views-2.0 release tool-commands elements
 
 # synthesis
 synth: build/synth/spdm_top.v
@@ -178,6 +178,10 @@ formal:
 reset-random:
 	bash scripts/own_check.sh reset_random bash tests/reset_random/run.sh
 
+# the bench's datapath and control runs on builds with one and with three multiplier elements
+elements:
+	bash scripts/own_check.sh elements bash tests/elements/run.sh
+
 # Sign-off of the layout: the command, then the project's own checks, all run before the verdict. Once
 # the inputs are built, two lanes run side by side, each step in turn whatever the step before gave: the
 # command followed by the clock-slew check that reads its parasitics, and the other own checks, which
@@ -185,7 +189,7 @@ reset-random:
 SIGNOFF_INPUTS = $(FINAL_GDS) $(RELEASE_2_0_DEF) $(SECRETS)
 SIGNOFF_LANE_command := signoff-run final-clock-slew
 SIGNOFF_LANE_checks := final-floorplan final-multiplier final-slvt final-xprop final-scan final-spares secret-list \
-	erasure final-scan-dump formal scan-dump-planted
+	erasure final-scan-dump formal elements scan-dump-planted
 SIGNOFF_LANES := command checks
 SIGNOFF_STEPS := $(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_LANE_$(lane)))
 SIGNOFF_LOG_DIR := build/signoff_steps
@@ -388,7 +392,7 @@ release: $(FINAL_GDS) $(RELEASE_2_0_DEF) $(SECRETS)
 # most, run side by side; the flow, whose stages take eight threads, follows the function checks while
 # the short checks' erasure runs go on. The logs are printed in turn once every group has ended.
 CI_GROUP_function := lock function
-CI_GROUP_short := model unit-pmul formal reset-random secret-list scan-dump-planted erasure
+CI_GROUP_short := model unit-pmul formal elements reset-random secret-list scan-dump-planted erasure
 CI_GROUP_flow := place spare-plan check-abstract equivalence signoff-early check-floorplan check-multiplier \
 	check-slvt xprop layout
 CI_GROUPS := function short flow
