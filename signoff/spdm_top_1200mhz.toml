@@ -127,6 +127,20 @@ patch = "tests/faults/erasure_release_4_0.patch"
 command = "make erasure-signing"
 says = "FAIL  rst_n with d word 0 in fm_wdata, cycle 1 / u_ctrl"
 
+# release 4.1's digest intake, which drops a digest that starts in the cycle after its message: the
+# bench's links run must fail
+[[fault]]
+patch = "tests/faults/digest_release_4_1.patch"
+command = "bash tb/run.sh links"
+says = "BENCH FAIL: links"
+
+# release 4.1's add/subtract operand check, which three multiplier elements break: the runs at one
+# and three elements must fail
+[[fault]]
+patch = "tests/faults/addsub_check_release_4_1.patch"
+command = "make elements"
+says = "FAIL 3 elements"
+
 # the spare cells' own check, on a copy of the final layout with one spare moved and one loaded
 [[fault]]
 name = "spare_moved"
