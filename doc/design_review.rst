@@ -197,9 +197,8 @@ netlist.
        2.0 left it as a stated limitation, because a clear of the key
        register reaches all 384 of its flip-flops, and the parent had to
        keep scan access from a block that had taken a key.
-     - bench runs and ``make eco-erasure`` on the patched copy, ``make
-       eco-final-scan-dump``, run 017 (section "Review of the key erasure
-       change" below)
+     - bench runs, ``make erasure`` and ``make final-scan-dump``, first in
+       run 017 (section "Review of the key erasure change" below)
    * - E3
      - While ``rst_n`` is low and until the CLEAR after it ends, the field
        memory and the datapath keep the words of the cut program, and d
@@ -274,18 +273,20 @@ survives a core reset or DEBUG_ENTER, a test key fails, or a ring reset
 reaches the key. Its findings F1 to F6 concern how the change is planned,
 tested and documented.
 
-The bench runs and the erasure run (``make eco-erasure``) run on the copy
-of the RTL and bench that the patches of release 2.1 make. The erasure run
-requires zero in the key register and the key slice after a core reset and
-after DEBUG_ENTER. ``make eco-final-scan-dump`` unloads the chains of
-release 2.1's final netlist after a core reset and after DEBUG_ENTER.
-``make metal-change`` writes the connection list again from release 2.0's
-final netlist and fails where it differs from the committed one, and
-``make eco-final-connections`` fails on any connection of the final layout
-that differs from release 2.0's without a row in that list. Sign-off of the
-2.1 configuration (``signoff/spdm_top_eco.toml``) runs the bench with
-mutants drawn on the patched RTL, times the layout and holds cells, pins
-and clock tree to release 2.0's. Run 017 records release 2.1.
+At release 2.1's commit the bench runs and the erasure run (``make
+eco-erasure``) ran on the copy of the RTL and bench that the patches of
+release 2.1 made, and from release 3.0 on they run on ``rtl/`` and ``tb/``
+(``make erasure``). The erasure run requires zero in the key register and
+the key slice after a core reset and after DEBUG_ENTER. The scan dumps
+unload the chains of the final netlist after a core reset and after
+DEBUG_ENTER. At release 2.1's commit ``make metal-change`` wrote the
+connection list again from release 2.0's final netlist and failed where it
+differed from the committed one, and ``make eco-final-connections`` failed
+on any connection of the final layout that differed from release 2.0's
+without a row in that list. Sign-off of the 2.1 configuration
+(``signoff/spdm_top_eco.toml``) ran the bench with mutants drawn on the
+patched RTL, timed the layout and held cells, pins and clock tree to
+release 2.0's. Run 017 records release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -316,10 +317,10 @@ and clock tree to release 2.0's. Run 017 records release 2.1.
        A reset at a frame's last beat or in its status cycle, and a sixth
        beat taken one cycle before, at or after the key clear, are not run
        one by one.
-     - bench runs and ``make eco-erasure`` on the patched copy, ``make
-       eco-final-scan-dump``, sign-off of the 2.1 configuration (mutants),
-       run 017. Since release 4.1 the bench run ``key_edges`` runs the
-       single-cycle cases one by one, with ``make erasure``.
+     - bench runs, ``make erasure``, ``make final-scan-dump``, sign-off's
+       mutants, first in run 017. Since release 4.1 the bench run
+       ``key_edges`` runs the single-cycle cases one by one, with ``make
+       erasure``.
    * - F2
      - ``key_ready`` came from the slice's ready register by the west-edge
        pins. It now also depends on ``debug``, a register in the responder
@@ -359,8 +360,8 @@ and clock tree to release 2.0's. Run 017 records release 2.1.
        worst setup slack is +34.8 ps at SS, and its worst hold slack
        +11.6 ps at FF, as release 2.0's; the erase paths from the reset
        synchronizer keep +103.3 ps of setup at SS (run 017).
-     - ``make metal-change``, ``make eco-final-connections``, sign-off of
-       the 2.1 configuration, run 017
+     - ``make metal-change``, ``make eco-final-connections`` and sign-off of
+       the 2.1 configuration, at release 2.1's commit, run 017
    * - F4
      - DEBUG_ENTER, TEST_KEY and DEBUG_ENTER again is allowed. The interface
        document said that the link is open during DEBUG_ENTER's CLEAR, but
@@ -384,8 +385,8 @@ and clock tree to release 2.0's. Run 017 records release 2.1.
      - The control chapter states the rule: an entry is written with zero
        whenever the slice advances with no beat to take, and an empty slice
        advances in every cycle.
-     - ``make eco-erasure`` (slice at zero after DEBUG_ENTER with the vault
-       offering beats throughout), ``make eco-final-scan-dump``
+     - ``make erasure`` (slice at zero after DEBUG_ENTER with the vault
+       offering beats throughout), ``make final-scan-dump``
    * - F6
      - A frame completes, and the next sends ``key_first`` and one beat,
        then starts again or ends with a wrong ``key_last``. Words 1 to 5 of
@@ -712,8 +713,9 @@ simulated no case. The change was then completed as each fix says.
        each cycle in which fm_wdata holds a word of d, k or k_e, and the
        scan dump's reset now cuts a signed MEASUREMENTS as fm_wdata holds
        d's first word. Both fail on release 4.0's RTL and netlist.
-     - ``make eco-erasure``, ``make eco-final-scan-dump``, and the faults
-       ``erasure_release_4_0`` and ``scan_dump_release_4_0``
+     - ``make erasure``, ``make final-scan-dump`` and the fault
+       ``erasure_release_4_0``; the fault ``scan_dump_release_4_0`` at
+       release 4.1's commit
    * - H3
      - The interface document said that a TEST_KEY job writes its words
        through fm_wdata. TEST_KEY only reads S4, and a FIELD job is refused
@@ -738,7 +740,7 @@ simulated no case. The change was then completed as each fix says.
        patched RTL picks the same 51 mutants as on ``rtl/`` but for two in
        the control that the patch moved by some lines, with the same
        verdicts. None lands on the new lines, so no survivor rests on them.
-     - sign-off ``mutants`` on the copy
+     - sign-off ``mutants``
    * - H6
      - Case by case, the interface document's row for a core reset is
        right: a request already up can still be written in the reset's
@@ -754,7 +756,8 @@ simulated no case. The change was then completed as each fix says.
        CLEAR, and each forced branch has the right polarity.
      - note
      - none needed
-     - sign-off ``equiv`` and ``rtl`` on release 4.1's configuration
+     - sign-off ``equiv`` and ``rtl`` on release 4.1's configuration, at its
+       commit
    * - H8
      - No committed report showed a path through the four spares. The
        reviewer's own timing gave +60.4 ps of setup at SS and +113.8 ps of
@@ -763,7 +766,8 @@ simulated no case. The change was then completed as each fix says.
      - minor
      - The change's finish stage writes the worst setup and hold through
        each spare used (``final_spare_paths.rpt``): +60.2 ps and +113.8 ps.
-     - ``make eco-layout``, sign-off ``slack`` and ``electrical``
+     - ``make eco-layout``, sign-off ``slack`` and ``electrical``, at release
+       4.1's commit
    * - H9
      - The early sign-off was partial, and its goals could not be read.
      - note
@@ -780,8 +784,8 @@ simulated no case. The change was then completed as each fix says.
      - The register trace is drawn from ``rtl/``, not from the patched RTL
        that the specification now describes.
      - note
-     - The trace of the patched copy (``build/eco/secret_registers.rst``)
-       is the same table, since the trace does not follow resets.
-     - ``make secret-list``; the erasure check on the copy reads the
-       copy's trace
+     - The trace of the patched copy was the same table, since the trace
+       does not follow resets. From release 4.2 on ``rtl/`` holds the
+       change.
+     - ``make secret-list``
 

@@ -1232,6 +1232,15 @@ at FF is unchanged at 8.5 ps.
 Metal change of release 4.1
 ---------------------------
 
+This section describes release 4.1's change as it was made. Its patches,
+list, stages, generator, checks and sign-off configuration stay in the
+tree (``eco/``, ``flow/metal_eco.tcl``, ``flow/metal_finish.tcl``,
+``scripts/metal_eco_plan.py``, ``scripts/check_metal_change.py``,
+``scripts/eco_design.py``, ``tests/faults/metal_connection.py`` and
+``signoff/spdm_top_1200mhz_eco.toml``), outside the build and CI, and run
+at commit 425437c. From release 4.2 on the change is in ``rtl/``, which is
+laid out again (section "Release 4.2").
+
 Release 4.1 makes ``fm_wdata``'s erasure (control chapter, "Erasure") in
 metal on release 4.0's routed database, by release 2.1's method: the spare
 cells alone, no cell added, removed, resized or moved, and the clock tree
@@ -1239,7 +1248,7 @@ and the M8 and M9 grid as they are. ``eco/rtl.patch`` holds the RTL change,
 and ``make eco-sources`` and ``make eco-synth`` build and synthesize the
 patched copy in ``build/eco``, which sign-off's ``equiv`` and ``rtl`` checks
 take as the reference. ``make layout`` builds release 4.0's final database
-at the head, which the change starts from.
+at that commit, which the change starts from.
 
 The change list
 ~~~~~~~~~~~~~~~

@@ -384,9 +384,12 @@ dropped, and one whose sixth beat lacks it is dropped up to the next
 After reset, and after RESTORE, the unit discards digest beats until it has
 sent a complete message that began after that point (``sha_msg_last`` taken
 on the link). An owed digest for an older message can therefore never be
-taken for a new one. A message's first beat, whether the unit's own or a
-forwarded one, also drops a partly collected digest, since the engine drops
-any digest that it still owed at that point.
+taken for a new one. The engine may answer at once, so a beat taken in the
+cycle after that ``sha_msg_last`` is already the new digest's first. A
+message's first beat, whether the unit's own or a forwarded one, also drops
+a partly collected digest, since the engine drops any digest that it still
+owed at that point. A beat taken in the cycle after a first beat starts a
+new frame, which is the digest of a one-beat message.
 
 Reset
 ~~~~~

@@ -6,21 +6,21 @@ memory controller. It takes SPDM requests from the DOE mailbox, builds the
 responses, keeps the transcript that the signatures cover, and signs with a
 P-384 point-multiply datapath. It is hardened as one flat block,
 ``spdm_top``, on ASAP7 at 1.0 GHz, with about 50,000 placed cells and nine
-SRAM macros. Release 4.0 is a 1.2 GHz grade of the same block (section
-"Speed grade at 1.2 GHz").
+SRAM macros. Releases 4.0 to 4.2 are a 1.2 GHz grade of the same block
+(section "Speed grade at 1.2 GHz").
 
-This specification describes the RTL of release 4.1. It is the RTL in
-``rtl/`` with ``eco/rtl.patch`` applied, which makes a core reset and
-DEBUG_ENTER's key clear write zero into the control's field-memory write
-register ``fm_wdata`` (control chapter, "Erasure"). Release 4.1 makes that
-change in metal on release 4.0's routed layout, with its spare cells
-(implementation chapter, "Spare cells"). The RTL in ``rtl/`` is that of
-release 2.1, which releases 3.0 and 4.0 lay out again. Release 2.1 made a
-core reset and DEBUG_ENTER erase the key register and shut the key-vault
-link in the debug state (control chapter, "Key and nonce intake"), in metal
-on release 2.0's layout. Release 1.1 added the erasure of the control
-chapter's section "Erasure" as a functional ECO on release 1.0's routed
-layout (implementation chapter, "Erasure ECO").
+This specification describes the RTL in ``rtl/``, that of release 4.2, which
+is laid out again on release 4.0's outline, pins and pin order. It has
+release 4.1's function, in which a core reset and DEBUG_ENTER's key clear
+write zero into the control's field-memory write register ``fm_wdata``
+(control chapter, "Erasure"), and a digest that starts in the cycle after
+its message is taken (mailbox chapter, "Digests"). Release 4.1 made the
+``fm_wdata`` change in metal on release 4.0's routed layout, release 2.1
+made a core reset and DEBUG_ENTER erase the key register and shut the
+key-vault link in the debug state (control chapter, "Key and nonce intake"),
+in metal on release 2.0's layout, and release 1.1 added the erasure of the
+control chapter's section "Erasure" as a functional ECO on release 1.0's
+routed layout (implementation chapter, "Erasure ECO").
 
 The ports and registers are in the interface document. This document is the
 plan of the block: the units, the data flow, clocking and resets, the
@@ -333,7 +333,8 @@ Speed grade at 1.2 GHz
 
 Release 4.0 is a 1.2 GHz grade of the same block. It runs the RTL, pins and
 outline of release 3.0 with the core clock at 0.833 ns, and only the limits
-that follow from the core period change.
+that follow from the core period change. Releases 4.1 and 4.2 keep that
+clock, those limits and that outline, pins and pin order.
 
 .. list-table::
    :header-rows: 1

@@ -222,11 +222,9 @@ longer gives is sign-off's gate-level repeat of the erasure run on the
 synthesized and final netlists. The scan dumps after a core reset and after
 DEBUG_ENTER stand in for it on the final netlist.
 
-Release 4.1's configuration runs the same list on the patched copies. In
-its release run (run 022) the bench and the gate-level repeat passed, the
-runs covered 2,989 of 3,048 lines and 1,585 of 1,646 branches of the
-patched RTL, and the mutant check, drawn on the patched RTL, caught 26 of
-30 and 19 of 20 in control logic, with the same survivors.
+Release 4.1's configuration ran the same list on copies of ``rtl/`` and
+``tb/`` with its change applied, at commit 425437c (run 022). From release
+4.2 on the change is in ``rtl/`` and ``tb/``.
 
 A list of seventeen runs, with all seven parts, passed the bench and gave
 the same coverage and mutant figures, but sign-off's design check fails it
@@ -1392,8 +1390,7 @@ at a core reset and at DEBUG_ENTER's key clear (interface document,
 cycles, from the request to the datapath's acknowledge. A reset in one of
 those cycles is the only case in which the change shows, so the bench places
 a core reset of the minimum length (9 cycles) in each such cycle in turn.
-The runs are in ``eco/tb.patch``, which creates ``tb/spdm_tb_fm_wdata.svh``
-in the copy's bench.
+The runs are in ``tb/spdm_tb_fm_wdata.svh``.
 
 The resets are placed from events at the ports, so that the same runs work
 on the RTL and on netlists. For d and k the event is the last beat of the
@@ -1434,12 +1431,11 @@ at 20, 21, 23, 24 and so on up to 36 edges after the digest, those of k at
      - 38,774
 
 The cycle counts are the ones that each run prints at its end (``FIGURE
-fm_wdata_signing_run_cycles`` and so on) in ``make eco-erasure``, so each
+fm_wdata_signing_run_cycles`` and so on) in ``make erasure``, so each
 run fits the specification's 50,000 cycles of a test. Sign-off's list is
 full (section "Sign-off testbench"), so the three runs stand outside it,
-like the erasure run's parts and ``key_edges``: the copy's bench lists
-them in ``erasure_runs.txt``, and ``make eco-erasure`` runs them with the
-register checks. Without those checks the runs see only the ports: no
+like the erasure run's parts and ``key_edges``: ``tb/erasure_runs.txt``
+lists them, and ``make erasure`` runs them with the register checks. Without those checks the runs see only the ports: no
 response to a request cut by a reset, the erasure after each reset, the
 point check that passes, and the test key's FIELD words and STATUS after
 DEBUG_ENTER.
@@ -1451,16 +1447,13 @@ require that the reset met a word of the value, and then read every
 register of the trace as the erasure run does, ``fm_wdata`` among them, and
 again after the DEBUG_ENTER. ``tests/erasure/run.sh`` runs every part of
 the erasure run that the bench's ``plusargs.txt`` lists and every run of its
-``erasure_runs.txt``. ``tb/`` lists ``key_edges`` there, and the copy's
-bench adds the three runs.
+``erasure_runs.txt``, which lists ``key_edges`` and the three runs.
 
-``make eco-erasure`` passed all 814 checks: those of the erasure run's five
-parts and of ``key_edges`` (331, as ``make erasure`` on ``tb/``), 300 in
-``fm_wdata_signing`` (25 endings of 12 register groups), 156 in
-``fm_wdata_ephemeral``, 24 in ``fm_wdata_exchange`` and the three runs'
-ends. The same bench on release 4.0's RTL of ``rtl/``
-(``tests/erasure/run.sh rtl/files.f build/eco/tb``) passed 773 and failed
-41: the group ``u_ctrl`` after 37 of the 38 resets in the planned cycles
+``make erasure`` passes all 814 checks: those of the erasure run's five
+parts and of ``key_edges`` (331), 300 in ``fm_wdata_signing`` (25 endings
+of 12 register groups), 156 in ``fm_wdata_ephemeral``, 24 in
+``fm_wdata_exchange`` and the three runs' ends. The same bench on release
+4.0's RTL passed 773 and failed 41 (run 022): the group ``u_ctrl`` after 37 of the 38 resets in the planned cycles
 and after the DEBUG_ENTER that follows the last reset of k_e, whose
 registers are read only after it (38 groups, in each of which ``fm_wdata``
 was the only register not at zero), and the ends of the three runs. Every
@@ -1468,10 +1461,10 @@ check of the erasure run's parts and of ``key_edges`` passed there, as did
 the reference resets in SIGN and in KEYGEN, which meet ``fm_wdata`` after
 its words have left.
 
-The sign-off configuration of release 4.1 shows the failure again with the
-``[[fault]]`` ``erasure_release_4_0``. It copies ``rtl/spdm_ctrl.sv`` over
-the copy's patched one, and ``make eco-erasure`` must then print ``FAIL  rst_n
-with d word 0 in fm_wdata, cycle 1 / u_ctrl``.
+Sign-off shows the failure again with the ``[[fault]]``
+``erasure_release_4_0``, which takes the change out of ``rtl/spdm_ctrl.sv``
+again, and ``make erasure-signing`` must then print ``FAIL  rst_n with d
+word 0 in fm_wdata, cycle 1 / u_ctrl``.
 
 Not run one by one: the other 22 cycles of d and k in a KEY_EXCHANGE's
 SIGN, which are the cycles of the signed MEASUREMENTS' SIGN, since both
@@ -1573,22 +1566,24 @@ debug-state and the full-length runs do this. With ``--fm-wdata-erased``
 the checker requires the 64 flops of ``fm_wdata`` on the chains and at zero,
 and runs the word search over it. Without the option it reports what
 ``fm_wdata`` holds and leaves it out of the word search, since up to release
-4.0 the register keeps the word. ``make eco-final-scan-dump`` (both
-endings, as ``eco-final-scan-dump-reset`` and ``eco-final-scan-dump-debug``)
-and ``make eco-final-scan-dump-vault`` pass the option through
-``SCAN_DUMP_FM_WDATA_ERASED=1``, and ``make final-scan-dump`` does not.
+4.0 the register keeps the word. ``make final-scan-dump`` (both endings,
+as ``final-scan-dump-reset`` and ``final-scan-dump-debug``) and ``make
+final-scan-dump-vault`` pass the option through
+``SCAN_DUMP_FM_WDATA_ERASED=1``.
 
 On release 4.1's final netlist both endings passed 117 of 117 checks, and so
-did the full-length run (about 50 s of simulation for each ending). With the
-option on release 4.0's final netlist each ending failed 2: ``fm_wdata``
+did the full-length run (about 50 s of simulation for each ending, run 022).
+With the option on release 4.0's final netlist each ending failed 2: ``fm_wdata``
 holds d's word 0 (``0deb060011112222`` of the test key, and
 ``2b1d5eed0f0f0f0f`` of the vault's key at full length), and the word search
 finds its two halves. Without the option, ``make final-scan-dump`` on
 release 4.0's netlist passes 115 of 115 in each ending and notes that
-``fm_wdata`` holds a word of d. The ``[[fault]]`` ``scan_dump_release_4_0``
-of release 4.1's sign-off configuration copies release 4.0's final netlist
-over the change's and requires ``make eco-final-scan-dump-reset`` to fail
-with ``FAIL  u_ctrl.fm_wdata``.
+``fm_wdata`` holds a word of d. Release 4.1's sign-off configuration had a
+``[[fault]]`` that copied release 4.0's final netlist over the change's and
+required the reset ending to fail with ``FAIL  u_ctrl.fm_wdata``. From
+release 4.2 on release 4.0's netlist is no longer built at the head, and the
+planted fault ``scan_dump_release_2_0`` (release 2.0's key register) is the
+one that shows the scan dump failing.
 
 What it does not cover:
 
