@@ -387,15 +387,17 @@ release: $(FINAL_GDS) $(RELEASE_2_0_DEF) $(SECRETS)
 	$(MAKE) --no-print-directory compare-views
 	$(MAKE) --no-print-directory gds-repeat
 
-# CI in three groups of steps, each run in order up to the first step that fails, with its own log. The
-# function checks, on four of sign-off's jobs, and the short checks of the sources, on three threads at
-# most, run side by side; the flow, whose stages take eight threads, follows the function checks while
-# the short checks' erasure runs go on. The logs are printed in turn once every group has ended.
+# CI in four groups of steps, each run in order up to the first step that fails, with its own log. The
+# function checks, on four of sign-off's jobs, the short checks of the sources and the simulation runs
+# at other element counts and of the erasure check, each on three threads at most, run side by side; the
+# flow, whose stages take eight threads, follows the function checks while the others go on. The logs
+# are printed in turn once every group has ended.
 CI_GROUP_function := lock function
-CI_GROUP_short := model unit-pmul formal elements reset-random secret-list scan-dump-planted erasure
+CI_GROUP_short := model unit-pmul formal reset-random secret-list scan-dump-planted
+CI_GROUP_erasure := elements erasure
 CI_GROUP_flow := place spare-plan check-abstract equivalence signoff-early check-floorplan check-multiplier \
 	check-slvt xprop layout
-CI_GROUPS := function short flow
+CI_GROUPS := function short erasure flow
 CI_STEPS := $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))
 CI_SETTINGS_function := SIGNOFF_JOBS=4
 CI_DIR := build/ci
@@ -406,7 +408,7 @@ tool-commands:
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory -k -j 2 ci-lane-main ci-group-short; \
+	@$(MAKE) --no-print-directory -k -j 3 ci-lane-main ci-group-short ci-group-erasure; \
 	for group in $(CI_GROUPS); do cat $(CI_DIR)/$$group.log; done; \
 	passed=$$(cat $(CI_DIR)/*.passed 2>/dev/null | wc -l); \
 	failed=$$(cat $(CI_DIR)/*.failed 2>/dev/null | tr '\n' ' '); \
