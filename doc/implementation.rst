@@ -640,6 +640,63 @@ took another course and inserted 6,959 buffers, 3,641 cells more than e8,
 and setup ended at +7.5 ps. The repair's result is not monotone in its
 margin, so a smaller margin is no safe way to fewer cells.
 
+Release 4.2
+-----------
+
+Release 4.2 lays out the RTL of ``rtl/`` again with release 4.0's flow, its
+settings and its spare plan unchanged, on release 4.0's outline, pins and
+pin order. The RTL differs from release 4.0's in ``fm_wdata``'s reset and
+key clear and in the digest intake, which gave 254 more synthesized cells,
+spread over the units as synthesis rebalanced them. The table gives the
+layout against release 4.0's, rebuilt on the same machine, both timed by
+the flow at SS and FF and by sign-off (run 023).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 4.0
+     - release 4.2
+     - trial not kept
+   * - synthesized cells
+     - 39,118
+     - 39,372
+     - 39,097
+   * - setup after the tree's repair, flow
+     - -11.3 ps
+     - -36.0 ps
+     - -8.7 ps
+   * - buffers added by that repair
+     - 21
+     - 21
+     - 6,943 (980 removed)
+   * - setup before and after the ECO, flow
+     - -2.2, +13.8 ps
+     - -7.5, +5.5 ps
+     - +10.8, +20.8 ps
+   * - hold at FF, flow
+     - +12.2 ps
+     - +11.6 ps
+     - +12.2 ps
+   * - setup at SS and hold at FF, sign-off
+     - +19.8, +11.8 ps
+     - +5.6, +11.5 ps
+     - not run
+   * - placed cells, cell area
+     - 50,518, 7,790.5 µm²
+     - 51,184, 7,836.2 µm²
+     - 53,919, 7,806.3 µm²
+
+The worst path of both layouts is ``sha_dig_valid`` into the digest's
+clock gates, which the design review lists as G1. In release 4.2 it leaves
+the input buffer through a second buffer that the placement put on the
+port's net (23.3 ps), and ends at the gate's enable with +5.5 ps in the
+flow. The trial wrote the digest's enable with the port's valid in its last
+gate, which is the same logic. Its repair after the tree took the course of
+trial e9 and inserted 6,943 buffers, so it ended over the goal of 52,500
+placed cells, and it was not kept.
+
 Spare cells
 -----------
 

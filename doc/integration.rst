@@ -696,9 +696,10 @@ netlist files than the views were written from. Sign-off records the digest
 of the GDS only when it runs a check that reads the GDS (DRC or LVS), so a
 run of the timing checks alone does not serve the hand-off.
 
-``make release`` writes this set for release 2.0, after ``make signoff`` on
-the same build: it runs the release bars into ``build/signoff/release``, then
-the full-length scan dump, then ``make handoff``.
+``make release`` writes this set for the head's layout, after ``make
+signoff`` on the same build: it runs the release bars into
+``build/signoff/release``, then the full-length scan dumps, then ``make
+handoff``.
 
 Hand-off set of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -714,6 +715,32 @@ pin, so its pin table was compared with the one above, which is release
 ``make release-1.1`` checks out at 904777b, with that commit's own targets.
 The set lands in ``build/release_1_1/build/eco/views``, beside release 2.0's
 in ``build/views``.
+
+Changes from release 4.1
+------------------------
+
+Release 4.2 is the RTL of ``rtl/`` laid out again with release 4.0's flow
+(implementation chapter, "Release 4.2"). The RTL has release 4.1's function
+and mends the digest intake: after a core reset or RESTORE, and after a
+one-beat message, a digest whose first beat comes in the cycle right after
+the message's last beat is now taken (mailbox chapter, "Digests"). Up to
+release 4.1 it was dropped, and the lock job or the signed request waited
+for a digest that never came. A SHA-384 engine that answers two or more
+cycles after a message sees no change. Everything else at the ports is as
+in release 4.1, cycle for cycle.
+
+The outline, the pins and their order are release 4.0's, which sign-off's
+frozen check holds against release 2.0's final DEF. Every other view is
+new: the netlist, the SPEF files, the GDS and the timing views, since the
+cells, the clock tree and the wiring were placed and routed again. The
+mean register arrival of ``clk`` at SS is 192.2 ps, 4.9 ps later than
+release 4.1's, with the port registers within 8.4 ps of it, so the parent
+takes release 4.2's timing views and aligns its registers again. The worst
+setup at SS is +5.6 ps, on ``sha_dig_valid`` into the digest's clock gates,
+and the worst hold at FF +11.5 ps. Power on the bench's workload is 33.31
+mW (run 023).
+
+The scan rule of section Changes from release 4.0 holds as it stands.
 
 Changes from release 4.0
 ------------------------
