@@ -50,7 +50,10 @@ while read -r line; do
   [ -n "$line" ] && sources+=("$bench/${line#tb/}")
 done < "$bench/bench.f"
 
+# The C++ is built without optimization. The bench's main process becomes one function of about
+# 70,000 lines, which the optimizing compiler took most of an hour to build, and the runs are short.
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+ERASURE_CHECKS \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   --top-module spdm_tb -I"$bench" -I"$out" -Mdir "$out/obj" "${sources[@]}" > "$out/build.log" 2>&1 || {
   tail -40 "$out/build.log"
   echo "bench build failed, see $out/build.log"
