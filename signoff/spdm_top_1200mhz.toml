@@ -139,7 +139,7 @@ says = "BENCH FAIL: links"
 [[fault]]
 patch = "tests/faults/addsub_check_release_4_1.patch"
 command = "make elements"
-says = "FAIL 3 elements"
+says = "FAIL  3 elements"
 
 # the spare cells' own check, on a copy of the final layout with one spare moved and one loaded
 [[fault]]
