@@ -53,3 +53,6 @@ element_count,synthesis at 3 multiplier elements,n/a,n/a,n/a,n/a,n/a,n/a,element
 022_trial_t2,"t1 with each AND2 beside its D cell, farthest first; final DEF (not kept)",-32.8,-157.6,n/a,n/a,n/a,7790.5,022_release_4_1.rst
 022_trial_t3,"fm_wdata's enable tree forced on four spares, the reset from its synchronizer; stopped in the finish stage (112.7 ps of slew)",n/a,n/a,n/a,n/a,n/a,n/a,022_release_4_1.rst
 022_release_4_1,"release 4.1 from a clean clone of a4c5203 (make signoff with --record: SIGNOFF PASS of both configurations)",+19.8,0,+11.8,0,0,7790.5,022_release_4_1.rst
+023_layout_l1,"release 4.2's RTL (b544b68) through the whole flow, final DEF daa9cd35... (kept; trial sign-off: SIGNOFF PASS)",+5.6,0,+11.5,0,0,7836.2,023_release_4_2.rst
+023_trial_l2,"l1 with the digest's enable written with the port's valid in its last gate; final DEF (not kept: 53,919 placed cells); flow timing",+20.8,0,+12.2,n/a,n/a,7806.3,023_release_4_2.rst
+023_release_4_2,"release 4.2 from a clean clone: make signoff with --record at 066d89d (SIGNOFF FAIL on two fault time-outs and one fault line; formal timed out), make release at c86f151 (--release: SIGNOFF PASS)",+5.6,0,+11.5,0,0,7836.2,023_release_4_2.rst

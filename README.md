@@ -5,20 +5,21 @@ controller. It answers device attestation and session setup (SPDM 1.1) over the 
 mailbox, keeps the transcript that its signatures cover, and signs and exchanges keys
 with a P-384 point-multiply datapath built around a word-serial Montgomery multiplier.
 It is hardened as one flat block, `spdm_top`, on ASAP7, with nine SRAM macros. Releases 4.0
-and 4.1 run its core clock at 1.2 GHz; releases 1.0 to 3.0 ran it at 1.0 GHz.
+to 4.2 run its core clock at 1.2 GHz; releases 1.0 to 3.0 ran it at 1.0 GHz.
 
 ![Layout of spdm_top](doc/layout.png)
 
-The picture shows the final layout of release 4.1 (run 022): the L outline with the
+The picture shows the final layout of release 4.2 (run 023): the L outline with the
 config-space notch (hatched), the nine macros (dark), the cells coloured by unit as the legend
-names them, and in magenta the four spare cells that release 4.1's metal change uses.
+names them, and in magenta the 1,174 unused spare cells.
 
 ## Releases
 
 | release | commit | what it is | rebuilt and signed off by |
 |---|---|---|---|
-| 4.1 | a4c5203 | release 4.0 with the field-memory write register erased at a core reset and at DEBUG_ENTER, made in metal on four of its spare cells | `make signoff SIGNOFF_FLAGS=--record`, then `make release` |
-| 4.0 | 3a075ea | the 1.2 GHz grade of release 3.0: its RTL laid out again with the core clock at 833 ps, on its outline, pins and pin order | at the head, `make layout` rebuilds its final DEF (SHA-256 41d7a304..., the released file), and `make signoff` signs it off beside release 4.1; `make release-4.0` runs its release bars and hand-off set |
+| 4.2 | c86f151 | the RTL of `rtl/`, which now holds release 4.1's change and mends the digest intake and the add/subtract operand check, laid out again on release 4.0's outline, pins and pin order | `make signoff SIGNOFF_FLAGS=--record`, then `make release` |
+| 4.1 | a4c5203 | release 4.0 with the field-memory write register erased at a core reset and at DEBUG_ENTER, made in metal on four of its spare cells | in a clone at 425437c, `make signoff SIGNOFF_FLAGS=--record`, then `make release`; `make layout eco-layout` there rebuilds its final DEF (b66e6c92..., run 022) |
+| 4.0 | 3a075ea | the 1.2 GHz grade of release 3.0: its RTL laid out again with the core clock at 833 ps, on its outline, pins and pin order | in a clone at 425437c, `make layout` rebuilds its final DEF (SHA-256 41d7a304..., the released file, rebuilt again in run 023's session), and `make signoff` signs it off beside release 4.1; `make release-4.0` there runs its release bars and hand-off set |
 | 3.0 | 56f575e | a new layout of release 2.1's RTL with fewer cells and less power, on release 2.1's outline, pins and pin order | in a clone at 56f575e, `make signoff`, then `make release`; `make layout` there rebuilds its final DEF (tried from a clean clone: SHA-256 3ffca75c..., the released file) |
 | 2.1 | dcd2eb1 | release 2.0 with the key register erased at a core reset and at DEBUG_ENTER, made in metal on its spare cells | in a clone at dcd2eb1, `make signoff`, then `make release`; `make eco-layout` there rebuilds its final DEF (tried from a clean clone: SHA-256 78f7c33d..., the released file) |
 | 2.0 | a30e585 | a new layout of release 1.1's RTL, with a spare-cell pool and scan chains within clock leaves | in a clone at a30e585, `make signoff`, then `make release`; `make layout` there rebuilds its final DEF (tried from a clean clone: d0c82782..., the released file), which the head's `make release-2.0` builds for the frozen check |
@@ -26,55 +27,61 @@ names them, and in magenta the four spare cells that release 4.1's metal change 
 | 1.0 | f35e0c1 | the first layout of the RTL | `make signoff` in a clone at f35e0c1 (`runs/010_release.rst`) |
 
 Each release's own commit holds its patches, stages and configuration. The head holds release
-4.0's and release 4.1's, and builds of the others only release 2.0's final layout, whose pins,
-pin order and outline release 4.0's frozen check reads. The sections below on releases 4.0 to
-1.0 describe them as they were made.
+4.2's, and builds of the others only release 2.0's final layout, whose pins, pin order and
+outline the frozen check reads. Release 4.1's metal change stays in the tree outside the build
+and CI, and runs at commit 425437c: its patches and change list in `eco/`, its stages
+`flow/metal_eco.tcl` and `flow/metal_finish.tcl`, its generator and checks
+`scripts/metal_eco_plan.py`, `scripts/check_metal_change.py`, `scripts/eco_design.py` and
+`tests/faults/metal_connection.py`, and its configuration `signoff/spdm_top_1200mhz_eco.toml`.
+The sections below on releases 4.1 to 1.0 describe them as they were made.
 
-## Release 4.1
+## Release 4.2
 
-Release 4.1 is release 4.0 with the control's field-memory write register `fm_wdata` written
-with zero at every core reset of the specification's minimum length and at DEBUG_ENTER's key
-clear (interface document, "Erasure"). Up to release 4.0 a core reset in the two cycles in
-which that register held a word of d or of a nonce or ephemeral key left the word within reach
-of the scan chains after the CLEAR. The change is made in metal alone on release 4.0's routed
-database, by release 2.1's method: `eco/rtl.patch` holds the RTL change for the copy that
-sign-off proves the netlist against, `scripts/metal_eco_plan.py` finds the nets by function in
-release 4.0's final netlist and writes the committed connection list `eco/metal_change.csv`,
-and two layout stages apply it and route only the nets that it changes. Four spare cells make
-the erase condition and its complement and force fm_wdata's enable tree, so that the change
-stays off every data path (implementation chapter, "Metal change of release 4.1"). No cell is
-added, removed, resized or moved, and the base layers, pins, pin order, outline, clock tree and
-M8 and M9 grid are release 4.0's. `signoff/spdm_top_1200mhz_eco.toml` signs it off on the
-grade's limits, with its frozen check against release 4.0's final DEF, which `make layout`
-builds at the head.
+Release 4.2 takes release 4.1's change into `rtl/` and `tb/`, so that the RTL in `rtl/` is the
+block's function, and mends two faults of release 4.1's RTL that a test at the ports found.
+The block is laid out again from that RTL with release 4.0's flow and settings, on release
+4.0's outline, pins and pin order, which sign-off's frozen check holds against release 2.0's
+final DEF.
 
-The bench's open gaps are closed with it: a run that resets the block in each cycle in which
-fm_wdata holds a word of d, k or k_e, which fails on release 4.0 and passes on 4.1, the scan
-dumps with their reset in such a cycle, the key link's single-cycle cases and a second
-DEBUG_ENTER (`key_edges`), a bit-exact signature with a vault key taken in the first cycle
-after a reset (`make test-long`), one key-wait task, every sign-off run at 832 ps within 50,000
-cycles, the control-output check gated by each output's own reset, and proofs for the two
-mutant survivors that rested on assertions (verification document). A reviewer who had no part
-in the change worked its cases through first (design review, "Review of the fm_wdata
-erasure"); one finding stays open: a core reset during a KEY_EXCHANGE's DHE message can leave a
-word of the shared secret in two other registers without a reset, which the integration notes'
-scan rule now covers.
+- **Digest right after its message.** After a core reset or RESTORE, a digest whose first beat
+  came in the cycle right after `sha_msg_last` was taken was dropped, because the transcript
+  store sees that event one cycle late. The lock job or the signed request then waited forever.
+  The digest intake now judges a beat in that cycle as the event says, and likewise starts a
+  new frame on a beat right after a one-beat message (mailbox chapter, "Digests"). The bench's
+  `links` run locks the store with digests from the next cycle after a core reset, also with a
+  one-beat blocks message, and part 1 of `resets` aborts a signed MEASUREMENTS and sends
+  another in the debug state with its digest from the next cycle. Both fail on release 4.1's
+  RTL, which the planted fault `digest_release_4_1` shows in every sign-off.
+- **Add/subtract check at three elements.** The RTL's check that no b operand word comes
+  before its a word stopped the simulator at three multiplier elements, where the unit still
+  pairs its words right. It is replaced by checks of what the pairing needs, proved at one, two
+  and three elements (`make formal`), and `make elements` runs the bench's datapath and control
+  runs on builds with one and three elements, with the figures that follow from the element
+  count. The synthesized netlist is the same file with either check.
 
-Release 4.1's figures are release 4.0's but for the change: setup +19.8 ps at SS and hold
-+11.8 ps at FF, 50,518 placed cells of 7,790.5 µm², 33.20 mW, and no path through the four
-spares within 60 ps of its bound.
+The reset runs now take the core reset's minimum length from the clock, nine periods of the
+run's `period_ns`, so at 832 ps the ring side sees some core resets at a single `ring_clk`
+edge, the case that the minimum is derived for. Every run passed as before.
 
-From a clean clone of a4c5203, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS of
-both `spdm_top_1200mhz` and `spdm_top_1200mhz_eco` with every own check of both layouts passing
-(26 of 26 steps, 70 minutes), and `make release` ran `signoff run --release` on release 4.1
-(SIGNOFF PASS), the full-length scan dumps with the vault's key after a core reset that meets
-d in fm_wdata and after DEBUG_ENTER (117 of 117 each), the hand-off set with its abstract and
-GDS notch checks, release 4.0's views beside it (the abstract LEF the same file, so also
-release 3.0's and 2.0's) and a second GDS with the same SHA-256 (acdabb72...)
-(`runs/022_release_4_1.rst`). Release 4.1's final DEF has the SHA-256 b66e6c92..., and release
-4.0's, rebuilt in the same run, 41d7a304..., the released file.
+In a clean clone, `make signoff SIGNOFF_FLAGS=--record` at 066d89d rebuilt the final DEF
+(SHA-256 daa9cd35...) and passed every check of the sign-off command but `faults`, and every
+own check but `formal`. Two planted faults ran out of time in the erasure check's slow bench
+build, one fault's expected line lacked a space, and one proof had no answer within its limit
+on the loaded machine. After the two fixes (638a7c8, c86f151), `make release` in the same
+clone ran `signoff run --release` with SIGNOFF PASS (faults 8 of 8), the full-length scan dumps (117 of 117 each), the hand-off set with its checks (the abstract LEF
+the same file as release 2.0's) and a second GDS with the same SHA-256 (a865c8a7...), and
+`make formal` passed 29 of 29 when run again (run 023). Setup is +5.6 ps at SS and hold +11.5
+ps at FF, with 51,184 placed cells of 7,836.2 µm² and 33.31 mW.
 
 ## Earlier releases
+
+**Release 4.1** (`runs/022_release_4_1.rst`) is release 4.0 with the control's field-memory
+write register `fm_wdata` written with zero at every core reset of the specification's minimum
+length and at DEBUG_ENTER's key clear, made in metal alone on release 4.0's routed database
+with four spare cells and 10 nets rerouted. It added the bench runs that reset the block in
+each cycle in which fm_wdata holds a word of d, k or k_e, and was signed off with SIGNOFF PASS
+beside release 4.0 and with `--release` from a clean clone of a4c5203. Setup was +19.8 ps and
+hold +11.8 ps, on release 4.0's 50,518 cells.
 
 **Release 4.0** (`runs/021_release_4_0.rst`) is the 1.2 GHz grade of release 3.0: its RTL laid
 out again with the core clock at 833 ps on release 3.0's outline, pins and pin order, with
@@ -114,74 +121,88 @@ stage that the check judged.
 
 ## Targets and results
 
-Release 4.1's figures are from its release run, run 022, and release 4.0's from run 021, both
+Release 4.2's figures are from its release run, run 023, and release 4.1's from run 022, both
 against the grade's limits; release 3.0's from run 019, against the limits at 1.0 GHz. Releases
-2.1, 2.0, 1.1 and 1.0 are in runs 017, 016, 013 and 010. Timing rests on
-the SRAMs' typical-only views, derated, so every figure that touches a macro is an estimate.
+4.0, 2.1, 2.0, 1.1 and 1.0 are in runs 021, 017, 016, 013 and 010. Timing rests on the SRAMs'
+typical-only views, derated, so every figure that touches a macro is an estimate.
 
-| target (specification, or the release's goal) | release 4.1, run 022 | release 4.0, run 021 | release 3.0, run 019 |
+| target (specification, or the release's goal) | release 4.2, run 023 | release 4.1, run 022 | release 3.0, run 019 |
 |---|---|---|---|
-| `clk` at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty: 1.2 GHz (833 ps) from release 4.0, 1.0 GHz before | setup +19.8 ps (TT +86.3, FF +118.0), TNS 0, on `sha_dig_valid` into the digest's clock gates; +60.2 ps through the four spares | setup +19.8 ps (TT +85.2, FF +118.1), TNS 0, on `sha_dig_valid` into the digest's clock gates | setup +86.4 ps (TT +186.0, FF +237.1), TNS 0 |
+| `clk` at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty: 1.2 GHz (833 ps) from release 4.0, 1.0 GHz before | setup +5.6 ps (TT +77.6, FF +114.1), TNS 0, on `sha_dig_valid` into the digest's clock gates | setup +19.8 ps (TT +86.3, FF +118.0), TNS 0, on `sha_dig_valid` into the digest's clock gates; +60.2 ps through the four spares | setup +86.4 ps (TT +186.0, FF +237.1), TNS 0 |
 | `ring_clk` 250 MHz, 120 ps setup uncertainty | met in every mode and corner | met in every mode and corner | met in every mode and corner |
-| scan shift 100 MHz | setup +514.9 ps at SS | setup +514.9 ps at SS | setup +808.2 ps at SS |
-| hold at FF, 10 ps uncertainty | +11.8 ps (SS +32.2, TT +19.2); +113.8 ps through the four spares | +11.8 ps (SS +32.2, TT +19.2) | +11.7 ps (SS +35.8, TT +20.3) |
-| port budgets from the mean clock arrival | met; port registers 6.5 ps from the mean | met; port registers 6.6 ps from the mean | met; port registers 8.6 ps from the mean |
-| slew: data 100 ps and clock paths 50 ps from release 4.0, 120 ps and 60 ps before | 87.9 ps data, 41.0 ps on the clock trees at SS (sign-off's parasitics) | 87.9 ps data, 41.0 ps on the clock trees at SS (sign-off's parasitics) | 113.4 ps data, 50.3 ps on the clock trees at SS (sign-off's parasitics) |
-| about 50,000 placed cells; releases 3.0 and 4.0: at most 52,500 | 50,518 placed cells, 1,174 of them spares, 4 of those in use | 50,518 placed cells, 1,174 of them spares (39,118 synthesized) | 51,595 placed cells, 1,174 of them spares (40,148 synthesized) |
-| cell area without fill and taps; releases 3.0 and 4.0: at most 7,846.49 µm² | 7,790.5 µm² | 7,790.5 µm² | 7,633.6 µm² |
-| power on the bench's workload; release 4.0: at most 36.4 mW at 1.2 GHz, release 3.0: 30.5 mW at 1.0 GHz | 33.20 mW, 18.80 mW of it in the macros (estimate) | 33.20 mW, 18.80 mW of it in the macros (estimate) | 29.73 mW, 15.91 mW of it in the macros (estimate) |
-| multiplier issue interval, 170 cycles at 2 elements (340 element-cycles) | 166 cycles (332) for p and n, in 41,020 cycles at 832 ps | 166 cycles (332) for p and n | 166 cycles (332) for p and n |
+| scan shift 100 MHz | setup +546.0 ps at SS | setup +514.9 ps at SS | setup +808.2 ps at SS |
+| hold at FF, 10 ps uncertainty | +11.5 ps (SS +32.7, TT +18.5) | +11.8 ps (SS +32.2, TT +19.2); +113.8 ps through the four spares | +11.7 ps (SS +35.8, TT +20.3) |
+| port budgets from the mean clock arrival | met; port registers 8.4 ps from the mean | met; port registers 6.5 ps from the mean | met; port registers 8.6 ps from the mean |
+| slew: data 100 ps and clock paths 50 ps from release 4.0, 120 ps and 60 ps before | 88.2 ps data, 41.9 ps on the clock trees at SS (sign-off's parasitics) | 87.9 ps data, 41.0 ps on the clock trees at SS (sign-off's parasitics) | 113.4 ps data, 50.3 ps on the clock trees at SS (sign-off's parasitics) |
+| about 50,000 placed cells; releases 3.0 to 4.2: at most 52,500 | 51,184 placed cells, 1,174 of them spares (39,372 synthesized) | 50,518 placed cells, 1,174 of them spares, 4 of those in use | 51,595 placed cells, 1,174 of them spares (40,148 synthesized) |
+| cell area without fill and taps; releases 3.0 to 4.2: at most 7,846.49 µm² | 7,836.2 µm² | 7,790.5 µm² | 7,633.6 µm² |
+| power on the bench's workload; from release 4.0: at most 36.4 mW at 1.2 GHz, release 3.0: 30.5 mW at 1.0 GHz | 33.31 mW, 18.80 mW of it in the macros (estimate) | 33.20 mW, 18.80 mW of it in the macros (estimate) | 29.73 mW, 15.91 mW of it in the macros (estimate) |
+| multiplier issue interval, 170 cycles at 2 elements (340 element-cycles) | 166 cycles (332) for p and n, in 41,673 cycles at 832 ps; 310 and 121 cycles at one and three elements (`make elements`) | 166 cycles (332) for p and n, in 41,020 cycles at 832 ps | 166 cycles (332) for p and n |
 | scalar multiplication within 1.5 M cycles | 1,162,941 cycles | 1,162,941 cycles | 1,162,941 cycles |
-| KEY_EXCHANGE within 5 ms | 3,567,009 cycles (2.97 ms) | 3,567,009 cycles (2.97 ms) | 3,567,009 cycles (3.57 ms) |
+| KEY_EXCHANGE within 5 ms | 3,568,204 cycles from the request's last DWORD to the response's last DWORD (2.97 ms), in the long run `long_key_exchange` | 3,567,009 cycles from the issue counts (2.97 ms) | 3,567,009 cycles from the issue counts (3.57 ms) |
 | ladder step, at most 3,400 cycles | 2,847 cycles | 2,847 cycles | 2,847 cycles |
-| no register of the trace keeps a secret after a request | erasure check 814 of 814 on the patched copy, fm_wdata zero after every reset that met a word of d, k or k_e; scan dumps after a core reset that meets d in fm_wdata and after DEBUG_ENTER 117 of 117 each, also at full length | erasure run 182 of 182; scan dumps after a core reset and after DEBUG_ENTER 116 of 116 each, also at full length; key register and slice read zero after both | erasure run 182 of 182; scan dumps after a core reset and after DEBUG_ENTER 116 of 116 each, also at full length; key register and slice read zero after both |
+| no register of the trace keeps a secret after a request | erasure check 814 of 814, fm_wdata zero after every reset that met a word of d, k or k_e; scan dumps after a core reset that meets d in fm_wdata and after DEBUG_ENTER 117 of 117 each, also at full length | erasure check 814 of 814 on the patched copy; scan dumps after a core reset that meets d in fm_wdata and after DEBUG_ENTER 117 of 117 each, also at full length | erasure run 182 of 182; scan dumps after a core reset and after DEBUG_ENTER 116 of 116 each, also at full length; key register and slice read zero after both |
 | no multiplier register over 24 loads | 22 at most | 22 at most | 22 at most |
-| multiplier stage slacks within 80 ps | 57.1 ps spread (st1 183.8 to st5 240.9 ps) | 57.1 ps spread (st1 183.8 to st5 240.9 ps) | 56.2 ps spread (st1 346.9 to st5 403.1 ps) |
-| SLVT at most 32% of cells | 0.9% | 0.9% | 0.5% |
-| starting utilization 54% | 53.2% over the frozen L (release 4.0's placement) | 53.2% over the frozen L (63.3% as laid out) | 53.7% over the frozen L (62.5% as laid out) |
-| L outline, 1.6:1 box, fixed at RTL freeze | release 4.0's base layers, pins, pin order, outline, clock tree and M8 and M9 grid, 0 changes in the frozen check against release 4.0's final DEF | release 3.0's pins, pin order and outline, 0 changes in the frozen check against release 2.0's final DEF | release 2.1's pins, pin order and outline, 0 changes in the frozen check against release 2.0's final DEF |
+| multiplier stage slacks within 80 ps | 55.2 ps spread (st1 197.2 to st5 252.4 ps) | 57.1 ps spread (st1 183.8 to st5 240.9 ps) | 56.2 ps spread (st1 346.9 to st5 403.1 ps) |
+| SLVT at most 32% of cells | 1.5% | 0.9% | 0.5% |
+| starting utilization 54% | 53.3% over the frozen L (63.5% as laid out) | 53.2% over the frozen L (release 4.0's placement) | 53.7% over the frozen L (62.5% as laid out) |
+| L outline, 1.6:1 box, fixed at RTL freeze | release 4.0's pins, pin order and outline, 0 changes in the frozen check against release 2.0's final DEF | release 4.0's base layers, pins, pin order, outline, clock tree and M8 and M9 grid, 0 changes in the frozen check against release 4.0's final DEF | release 2.1's pins, pin order and outline, 0 changes in the frozen check against release 2.0's final DEF |
 | routing on M1 to M7, M8 and M9 for power | met; no router violation, no DRC marker beyond a stock block's | met; no router violation, no DRC marker beyond a stock block's | met; no router violation, no DRC marker beyond a stock block's |
 | static IR drop 3% per rail; per SRAM 1.8 mW from release 4.0, 1.5 mW before | 1.00% VDD, 0.95% VSS (estimate) | 1.00% VDD, 0.95% VSS (estimate) | 2.53% VSS, 1.89% VDD (estimate) |
-| coverage 90% of lines and branches | 98.1% of lines, 96.3% of branches, on the patched RTL | 98.1% of lines, 96.3% of branches | 98.1% of lines, 96.3% of branches |
-| mutants 85% and 70% caught | 26 of 30 (86.7%), 19 of 20 in control logic (95%), drawn on the patched RTL | 26 of 30 (86.7%), 19 of 20 in control logic (95%), drawn on the head's RTL | 26 of 30 (86.7%), 19 of 20 in control logic (95%), drawn on the head's RTL |
-| spare pool of about 2%, unused | 1,174 spares (2.3%), 4 used by the metal change, the rest at their planned places | 1,174 spares (2.3%), none used, at their planned places | 1,174 spares (2.3%), none used, at their planned places |
-| release 4.1: metal only, at most 0 cells added, removed, moved or resized, and no more nets rerouted than the change list changes | 0, 0, 0 and 0; 10 nets rerouted, the list's 10 | n/a | n/a |
-| sign-off at both corners, both modes | SIGNOFF PASS with --record and with --release, beside release 4.0's SIGNOFF PASS; every own check passed | SIGNOFF PASS with --record and with --release; every own check passed | SIGNOFF PASS with --record and with --release; every own check passed |
+| coverage 90% of lines and branches | 98.1% of lines, 96.3% of branches | 98.1% of lines, 96.3% of branches, on the patched RTL | 98.1% of lines, 96.3% of branches |
+| mutants 85% and 70% caught | 26 of 30 (86.7%), 19 of 20 in control logic (95%) | 26 of 30 (86.7%), 19 of 20 in control logic (95%), drawn on the patched RTL | 26 of 30 (86.7%), 19 of 20 in control logic (95%), drawn on the head's RTL |
+| spare pool of about 2%, unused | 1,174 spares (2.3%), none used, at their planned places | 1,174 spares (2.3%), 4 used by the metal change, the rest at their planned places | 1,174 spares (2.3%), none used, at their planned places |
+| release 4.1: metal only, at most 0 cells added, removed, moved or resized, and no more nets rerouted than the change list changes | n/a | 0, 0, 0 and 0; 10 nets rerouted, the list's 10 | n/a |
+| sign-off at both corners, both modes | SIGNOFF PASS with --release; the run with --record failed on faults only, which the release run then passed after two fixes; every own check passed, `formal` when run again | SIGNOFF PASS with --record and with --release, beside release 4.0's SIGNOFF PASS; every own check passed | SIGNOFF PASS with --record and with --release; every own check passed |
 
 ## Status
 
-Release 4.1 is signed off and released, and release 4.0 still rebuilds and signs off at the
-head. The RTL of `rtl/` is release 2.1's, unchanged since then, and release 4.1's RTL is that
-with `eco/rtl.patch`. `tb/pending` is empty. The outline is 207.468 x 129.600 um, which the
-specification's limits hold as a goal.
+Release 4.2 is signed off and released. The RTL of `rtl/` is release 4.2's, which has release
+4.1's function with the digest intake mended. `tb/pending` is empty, and there is no
+`signoff/pending` row. The outline is 207.468 x 129.600 um, which the specification's limits
+hold as a goal.
 
 Open or thin, as the records say:
 
+- Setup at SS is +5.6 ps, on `sha_dig_valid` into the digest's clock gates, against +19.8 ps in
+  releases 4.0 and 4.1 on the same path; the new layout put a second buffer on the port's net.
+  The margin rests on the flow's ECO stage, which took the worst setup from -7.5 to +5.5 ps in
+  the flow's own timing. Hold at FF is +11.5 ps against the flow's 10 ps in hand (run 023).
+- Cell area is 10.3 µm² under its goal of 7,846.49 µm², and the placed cells 1,316 under 52,500.
+  The same RTL written with the port's valid in the last gate of the digest's enable gave +20.8
+  ps of setup in the flow but 53,919 placed cells, over the goal, and was not kept (run 023).
+- The mean register arrival of `clk` at SS is 192.2 ps, 4.9 ps later than release 4.1's, so the
+  parent must take release 4.2's timing views and align its registers again (integration notes,
+  "Changes from release 4.1").
 - A core reset during a KEY_EXCHANGE's DHE message can leave a word of the shared secret in the
   control's `feed_data` or the assembler's `pass_data`, which have no reset, until a later
-  KEY_EXCHANGE; the review of release 4.1 found it (design review H1), release 4.1 does not
-  change it, and no test covers it. The parent keeps scan locked after such a reset
-  (integration notes, "Changes from release 4.0").
-- The key clear's half of release 4.1's change never acts on a reachable state, since
+  KEY_EXCHANGE; the review of release 4.1 found it (design review H1), no release changes it,
+  and no test covers it. The parent keeps scan locked after such a reset (integration notes,
+  "Changes from release 4.0").
+- The key clear's half of the fm_wdata erasure never acts on a reachable state, since
   DEBUG_ENTER is taken only when fm_wdata already reads zero (design review H5).
-- Release 4.0's cell area is 56 µm² under its goal of 7,846.49 µm², its placed cells 1,982
-  under 52,500, and its starting utilization 53.2% against 54%, within the check's one point
-  by 0.2. Gates on the control unit or the point multiplier as well would take the netlist
-  to about 52.7%, below the check's bound; the mailbox would leave about 53.0% (run 021).
-- The grade's setup margin rests on the ECO: before it, the key input's skid registers still
-  missed by a few picoseconds in every trial, and the ECO's setup repair closes them with SLVT
-  cells. Hold at FF is +11.8 ps against the flow's 10 ps in hand.
-- The clock tree is 18.6 ps shorter at SS than release 3.0's (mean register arrival of `clk`
-  187.3 ps against 205.9 ps), so the parent must take release 4.0's timing views and align its
-  registers again. A neighbour left at release 3.0's alignment would leave the link inputs
-  1.2 ps of their setup at SS (integration notes, "Changes from release 3.0").
+- Starting utilization is 53.3% against 54%, within the check's one point by 0.3.
 - Every sign-off run of the bench is at 832 ps. `reset_min`, `transcript` and `debug` come
-  within 4.1% of 50,000 cycles there (`transcript` within 863), because each run loads the block
-  through the 250 MHz ring (verification document, "Bench runs at the grade clock").
+  within 4.1% of 50,000 cycles there, because each run loads the block through the 250 MHz ring
+  (verification document, "Bench runs at the grade clock").
 - Sign-off takes twelve bench runs at most, and every run stays within 50,000 cycles, so
-  `resets` runs in two parts and the erasure run, in five parts, and `key_edges` run only in the
-  project's erasure check, which sign-off's gate-level repeat does not reach (verification
-  document, "Sign-off testbench").
+  `resets` runs in two parts and the erasure run, in five parts, `key_edges` and the fm_wdata
+  runs run only in the project's erasure check, which sign-off's gate-level repeat does not
+  reach (verification document, "Sign-off testbench"). The scan dumps stand in for it on the
+  final netlist.
+- The simulator models no metastability, so the top-level bench never gives the node the 8
+  cycles of a core reset that the minimum allows for; only the ring unit test at 416 ps does.
+  `reset_min` in sign-off runs with `+power_on=both` alone, and the core and ring variants run
+  in `make reset-random`.
+- The digest cases check that the lock job ends and the signed response is bit-exact, but not
+  the value of the blocks' digest from a one-beat message, which only a KEY_EXCHANGE_RSP would
+  show. No top-level run sends a misframed digest; the transcript store's unit bench does.
+- `addsub_ports` and `addsub_pairing`, the proofs behind mutant 97, hold at two elements only:
+  at three the multiplier can hold both read ports in an addition's first READ cycle. Sign-off
+  builds and draws its mutants at two elements. The datapath proof `addsub_operands_datapath`
+  covers the new checks at one, two and three elements.
+- `make elements` runs seven of the bench's runs at one and three elements (verification
+  document, "Other element counts"); at one element five of them pass 50,000 cycles.
 - The datapath keeps the cut program's words until the CLEAR after a core reset ends, and scan
   must stay locked while a key is loaded outside the debug state (interface document,
   "Erasure").
@@ -194,8 +215,7 @@ Open or thin, as the records say:
   checked.
 - Four mutants of the over-all draw survive the bench (26 of 30 caught), and one control
   mutant. All five are settled by proofs (`make formal`). For two of them the proofs assume
-  what only assertions in the RTL hold, which every bench run exercises but nothing proves
-  (`doc/verification.rst`).
+  what only assertions in the RTL hold (`doc/verification.rst`).
 - The Liberty views read input hold about 7 to 16 ps better than flat timing
   (`doc/integration.rst`, read-back).
 - An abort waits for a running point-multiply program to end, up to about 1.03 ms at 1.2 GHz.
@@ -206,61 +226,55 @@ The test command is
 
     make ci
 
-`.ci/run` calls it on a clean clone. It makes release 4.1's patched copies, then runs the
-function checks followed by the flow beside the short checks, and prints each group's log in
-turn; on a clean clone of 0e2b528 with an empty HOME it took 14 min 49 s. Every check runs in CI, in `make signoff` or in `make release`; the
-times below are those of CI on a clean clone of 2580db7 with an empty HOME, and the release run's
-(run 022):
+`.ci/run` calls it on a clean clone. It runs the function checks followed by the flow, beside
+the short checks and the erasure group, and prints each group's log in turn; on a clean clone of
+638a7c8 with an empty HOME it took 26 min 8 s. Every check runs in CI, in `make signoff` or in
+`make release`; the times below are those of that CI run, and the release run's (run 023):
 
 | check | where | time |
 |---|---|---|
-| the sign-off command's lock, design, bench, coverage and mutant checks (`make function`), and the same on release 4.1's patched copies (`make eco-function`) | CI | 161 s, 185 s |
-| the reference model's checks (`make model`) | CI | 10 s |
-| the datapath's unit test (`make unit-pmul`) | CI | 123 s |
-| the proofs that settle surviving mutants, on `rtl/` and on the patched RTL (`make formal`, `eco-formal`), and those of the add/subtract unit's operand checks at 1, 2 and 3 elements | CI, signoff | 64 s, 55 s before the latter; 11 min 38 s by hand at 9040097 |
-| the bench's reset runs from random and unknown start states (`make reset-random`) | CI | 41 s |
-| the bench's datapath and control runs on builds with one and three multiplier elements (`make elements`) | CI | 216 s by hand at 9040097, on three threads |
-| the register trace against the interface document's table (`make secret-list`) | CI, signoff | 3 s |
+| the sign-off command's lock, design, bench, coverage and mutant checks (`make function`) | CI | 517 s |
+| the reference model's checks (`make model`) | CI | 39 s |
+| the datapath's unit test (`make unit-pmul`) | CI | 449 s |
+| the proofs that settle surviving mutants and those of the add/subtract unit's operand checks at one, two and three elements (`make formal`) | CI, signoff | 947 s |
+| the bench's reset runs from random and unknown start states (`make reset-random`) | CI | 132 s |
+| the register trace against the interface document's table (`make secret-list`) | CI, signoff | under 1 s |
 | the scan dump's 64-bit run search on its planted dump (`make scan-dump-planted`) | CI, signoff | 1 s |
-| the erasure check on the patched copies: the erasure run's five parts, `key_edges` and the fm_wdata runs with the register checks (`make eco-erasure`) | CI, signoff | 586 s |
-| synthesis and layout through detailed placement, with the stage checks (`make place`) | CI | 15 s |
-| the spare-cell plan written again and compared (`make spare-plan`) | CI | 2 s |
-| an abstract of the placed database and its check (`make check-abstract`) | CI | 1 s |
-| equivalence of the placed netlist with the RTL (`make equivalence`) | CI | 8 s |
-| the sign-off command's early check on the placed DEF (`make signoff-early`) | CI | 44 s |
-| floorplan, scan and starting-utilization checks (`make check-floorplan`, `final-floorplan`, `eco-final-floorplan`) | CI, signoff | 5 s |
-| multiplier fanout and stage spread (`make check-multiplier`, `final-multiplier`, `eco-final-multiplier`) | CI, signoff | 14 s |
-| SLVT share (`make check-slvt`, `final-slvt`, `eco-final-slvt`) | CI, signoff | under 1 s |
-| four-state reset check (`make xprop`, `final-xprop`, `eco-final-xprop`) | CI, signoff | 2 s |
-| release 4.0's layout to GDS (`make layout`) | CI, signoff | 49 s |
-| release 4.1's change list found again in release 4.0's netlist (`make metal-change`) | CI, signoff | 4 s |
-| release 4.1's layout (`make eco-layout`) and its connection check (`make eco-final-connections`) | CI, signoff | 22 s, 3 s |
-| release 2.0's final DEF from a30e585, for release 4.0's frozen check | signoff | see run 022 |
-| the sign-off command's whole run on release 4.0 and on release 4.1 (`make signoff-run`, `eco-signoff-run`) | signoff | see run 022 |
-| scan shift through every chain (`make final-scan`, `eco-final-scan`) | signoff | see run 022 |
-| clock slew at every pin of both trees (`make final-clock-slew`, `eco-final-clock-slew`) | signoff | see run 022 |
-| spare cells against their plan (`make final-spares`, `eco-final-spares`) | signoff | see run 022 |
-| the erasure check on `tb/` and `rtl/` (`make erasure`) | signoff | see run 022 |
-| scan dumps after a core reset that meets d in fm_wdata and after DEBUG_ENTER (`make final-scan-dump`, `eco-final-scan-dump`) | signoff | see run 022 |
-| the release bars on release 4.1 (`signoff run --release`) | release | see run 022 |
-| full-length scan dumps with the vault's key (`make eco-final-scan-dump-vault`) | release | see run 022 |
-| the hand-off set with the Liberty read-back, pin table, GDS notch check and manifest (`make handoff`) | release | see run 022 |
-| release 4.0's views against release 4.1's (`make compare-views-4.0`) | release | see run 022 |
-| the GDS built a second time and compared (`make gds-repeat`) | release | see run 022 |
+| the bench's datapath and control runs on builds with one and three multiplier elements (`make elements`) | CI, signoff | 448 s |
+| the erasure check: the erasure run's five parts, `key_edges` and the fm_wdata runs with the register checks (`make erasure`) | CI, signoff | 431 s |
+| synthesis and layout through detailed placement, with the stage checks (`make place`) | CI | 60 s |
+| the spare-cell plan written again and compared (`make spare-plan`) | CI | 12 s |
+| an abstract of the placed database and its check (`make check-abstract`) | CI | 5 s |
+| equivalence of the placed netlist with the RTL (`make equivalence`) | CI | 38 s |
+| the sign-off command's early check on the placed DEF (`make signoff-early`) | CI | 239 s |
+| floorplan, scan and starting-utilization checks (`make check-floorplan`, `final-floorplan`) | CI, signoff | 29 s |
+| multiplier fanout and stage spread (`make check-multiplier`, `final-multiplier`) | CI, signoff | 75 s |
+| SLVT share (`make check-slvt`, `final-slvt`) | CI, signoff | under 1 s |
+| four-state reset check (`make xprop`, `final-xprop`) | CI, signoff | 7 s |
+| the layout to GDS (`make layout`) | CI, signoff | 346 s |
+| release 2.0's final DEF from a30e585, for the frozen check | signoff | see run 023 |
+| the sign-off command's whole run (`make signoff-run`) | signoff | see run 023 |
+| scan shift through every chain (`make final-scan`) | signoff | see run 023 |
+| clock slew at every pin of both trees (`make final-clock-slew`) | signoff | see run 023 |
+| spare cells against their plan (`make final-spares`) | signoff | see run 023 |
+| scan dumps after a core reset that meets d in fm_wdata and after DEBUG_ENTER (`make final-scan-dump`) | signoff | see run 023 |
+| the release bars (`signoff run --release`) | release | see run 023 |
+| full-length scan dumps with the vault's key (`make final-scan-dump-vault`) | release | see run 023 |
+| the hand-off set with the Liberty read-back, pin table, GDS notch check and manifest (`make handoff`) | release | see run 023 |
+| release 2.0's views against this release's (`make compare-views`) | release | see run 023 |
+| the GDS built a second time and compared (`make gds-repeat`) | release | see run 023 |
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | release 2.0's final DEF for release 4.0's frozen check, release 4.0's layout and release 4.1's metal change to GDS, then the sign-off command on both configurations beside every own check of the table; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make release` | after `make signoff` on the same build: release 4.1's release bars into `build/signoff/release`, its full-length scan dumps, its hand-off set in `build/eco/views`, release 4.0's views in `build/views` beside it and its repeated GDS |
-| `make release-4.0` | release 4.0's release bars, scan dumps, hand-off set in `build/views`, release 2.0's views beside it and its repeated GDS |
-| `make eco-sources`, `make eco-synth` | the patched copies of the RTL and bench in `build/eco`, and their synthesis |
-| `make eco-layout-picture` | `doc/layout.png` from release 4.1's final layout, with the spares that its change uses marked |
-| `make cell-account` | after `make signoff`: release 4.0's final layout's cells, area and power by kind of cell, and the registers' clock-pin power |
+| `make signoff` | release 2.0's final DEF for the frozen check and the layout to GDS, then the sign-off command beside every own check of the table; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make release` | after `make signoff` on the same build: the release bars into `build/signoff/release`, the full-length scan dumps, the hand-off set in `build/views`, release 2.0's views beside it and the repeated GDS |
+| `make erasure-signing` | the fm_wdata run that cuts a signed MEASUREMENTS, alone, which the planted fault `erasure_release_4_0` must fail |
+| `make cell-account` | after `make signoff`: the final layout's cells, area and power by kind of cell, and the registers' clock-pin power |
 | `make release-2.0`, `make views-2.0` | release 2.0's final layout and its views, built from a30e585 in a worktree at `build/release_2_0` |
-| `make views` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC of release 4.0 in `build/views/`, with the abstract checked |
-| `make layout-picture` | `doc/layout.png` from release 4.0's final layout, with the spare cells marked |
+| `make views` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC in `build/views/`, with the abstract checked |
+| `make layout-picture` | `doc/layout.png` from the final layout, with the spare cells marked |
 | `make path-table` | setup endpoints by class at SS in the functional mode on the final layout and its own extraction, into `build/path_table.rst`; `LAYOUT_DEF`, `SPEF`, `LIBERTY_DIR` (a sign-off run folder) and `CONSTRAINTS` time another layout as it stands |
 | `make path-table-synth` | the same table for the synthesized netlist, with ideal clocks and no wires |
 | `make test-long` | full-length runs against the model: KEY_EXCHANGE, signed MEASUREMENTS (one with the vault key taken in the first cycle after a reset), every scenario and every datapath vector |
