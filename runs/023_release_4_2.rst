@@ -236,6 +236,16 @@ GDS notch check on 43 layers and the manifest), release 2.0's views beside
 it, whose abstract LEF is the same file, and the GDS written a second time
 with the same SHA-256 (a865c8a7...), all in 4,617 s.
 
+A whole ``make signoff`` without ``--record``, in a fresh clone of c86f151,
+then rebuilt the same final DEF and passed 13 of its 14 steps in 4,111 s:
+every own check (``erasure`` in 378 s, ``formal`` 29 of 29 in 421 s,
+``elements`` 16 of 16) and every check of the sign-off command with
+``faults`` 8 of 8, but ``record``, which found the new figure
+``bench_clear_cycles`` missing from that commit's ``runs/signoff.csv``
+(``fail listed: 1 figures are not in runs/signoff.csv``). The file that the
+first run renewed, with that figure, is committed with this record, and
+the release bars passed ``record`` against it.
+
 CI (``.ci/run``, empty HOME) passed 20 of 20 steps on a clean clone of
 638a7c8 in 1,568 s, the function group in 519 s, the erasure group in 879
 s and the short group with ``make formal`` in 947 s.
