@@ -70,7 +70,9 @@ build, one fault's expected line lacked a space, and one proof had no answer wit
 on the loaded machine. After the two fixes (638a7c8, c86f151), `make release` in the same
 clone ran `signoff run --release` with SIGNOFF PASS (faults 8 of 8), the full-length scan dumps (117 of 117 each), the hand-off set with its checks (the abstract LEF
 the same file as release 2.0's) and a second GDS with the same SHA-256 (a865c8a7...), and
-`make formal` passed 29 of 29 when run again (run 023). Setup is +5.6 ps at SS and hold +11.5
+`make formal` passed 29 of 29 when run again. A whole `make signoff` at c86f151 in a fresh
+clone then passed every step but the record check, which missed the new figure
+`bench_clear_cycles` that `runs/signoff.csv` now holds (run 023). Setup is +5.6 ps at SS and hold +11.5
 ps at FF, with 51,184 placed cells of 7,836.2 µm² and 33.31 mW.
 
 ## Earlier releases
