@@ -14,7 +14,7 @@ from . import p384
 from . import requests as rq
 from .links import doe_words, value_beats
 from .microprogram import FieldMemory, ListingEngine, Machine, multiply
-from .scenario import Scenario, test_store
+from .scenario import Scenario, measurement_block, test_chain, test_store
 from .spdm import CERT_WORDS, LOG_WORDS, CertStore, words_of
 
 DEBUG_STEP = 383
@@ -188,6 +188,39 @@ def store_invalid():
     scenario = Scenario(seed=15)
     store = test_store()
     store.meas_count += 1
+    scenario.load_store(store)
+    scenario.lock()
+    scenario.vault_key(VAULT_KEY)
+    for message in rq.vca():
+        scenario.exchange(message)
+    for message in (rq.get_digests(), rq.get_certificate(0, 16), rq.get_measurements(0), rq.key_exchange(bad_point())):
+        scenario.exchange(message)
+    return scenario
+
+
+def store_start():
+    """Where the measurement blocks may start, at the edges of LOCK's layout rules.
+
+    With no blocks the layout is valid whatever MEAS_WORD holds, here word 0 inside the chain. With
+    blocks from word floor(C / 8), the chain's last word, when C is not a multiple of 8, the layout is
+    invalid: the blocks must start at or after word ceil(C / 8).
+    """
+    scenario = Scenario(seed=18)
+    chain = test_chain(1)
+    assert len(chain) % 8 != 0
+    store = CertStore(chain, [], meas_word=0)
+    assert store.layout_valid()
+    scenario.load_store(store)
+    scenario.lock()
+    for message in rq.vca():
+        scenario.exchange(message)
+    for message in (rq.get_digests(), rq.get_certificate(len(chain) - 16, 16), rq.get_measurements(0)):
+        scenario.exchange(message)
+
+    scenario.core_reset()
+    blocks = [measurement_block(index, 1) for index in (1, 2, 3)]
+    store = CertStore(chain, blocks, meas_word=len(chain) // 8)
+    assert not store.layout_valid() and store.blocks() is not None
     scenario.load_store(store)
     scenario.lock()
     scenario.vault_key(VAULT_KEY)
@@ -578,6 +611,7 @@ def bench_files():
         "errors": errors(),
         "store_not_ready": store_not_ready(),
         "store_invalid": store_invalid(),
+        "store_start": store_start(),
         "key_vault": key_vault(),
         "store_full": store_full(),
         "transcript_full": transcript_fill(0),

@@ -322,6 +322,14 @@ class Certificates(unittest.TestCase):
         store.meas_word += 1
         self.assertFalse(store.layout_valid())
 
+    def test_blocks_start_after_the_chain(self):
+        chain = test_store().chain()
+        self.assertNotEqual(len(chain) % 8, 0)
+        self.assertTrue(spdm.CertStore(chain, [], meas_word=0).layout_valid())
+        blocks = test_store().blocks()
+        self.assertTrue(spdm.CertStore(chain, blocks, meas_word=spdm.words_of(len(chain))).layout_valid())
+        self.assertFalse(spdm.CertStore(chain, blocks, meas_word=len(chain) // 8).layout_valid())
+
     def test_digest_and_portions(self):
         store = test_store()
         unit = responder(store=store)
