@@ -141,6 +141,13 @@ patch = "tests/faults/addsub_check_release_4_1.patch"
 command = "make elements"
 says = "FAIL  3 elements"
 
+# the layout check's start rule applied to layouts without measurement blocks in place of those
+# with them: part 1 of the bench's resets run, which plays store_start, must fail
+[[fault]]
+patch = "tests/faults/layout_start_rule.patch"
+command = "bash tb/run.sh resets"
+says = "BENCH FAIL: resets"
+
 # the spare cells' own check, on a copy of the final layout with one spare moved and one loaded
 [[fault]]
 name = "spare_moved"
