@@ -140,7 +140,9 @@ PASS`` or ``BENCH FAIL``.
        after it, and two ring reads back to back while ``rst_n`` is held,
        the first answered abandoned and the second busy (two parts). A
        signed MEASUREMENTS in the debug state after an aborted one, with its
-       digest from the cycle after its message, matches the model bit for bit
+       digest from the cycle after its message, matches the model bit for bit.
+       LOCK takes a layout with no blocks and MEAS_WORD inside the chain, and
+       refuses one whose blocks start in the chain's last word
    * - ``transcript``
      - the log at exactly the 3,784-byte tail and one word more, and L1/L2 of every
        length modulo 8
@@ -194,6 +196,29 @@ taken in the six cycles after the message. A message of one beat comes
 only from a lock whose measurement blocks total eight bytes or less, which
 the layout check accepts because it reads only sizes and indices. Every
 other message that the block sends is longer than eight bytes.
+
+The layout check at LOCK (protocol chapter, "Certificate store") shows at
+the ports in the store's HASH messages and in the answers to the requests
+that need the store. The scenario ``store_invalid`` (``transcript``) has
+blocks that do not end at MEAS_BYTES. ``store_full``, which only the long
+runs play (``make test-long``), has CHAIN_BYTES at 6,144 and one byte over.
+``store_start`` (part 1 of ``resets``) tests the rule on where the blocks
+start from both sides. A layout with no blocks and MEAS_WORD 0, inside the
+chain, must be locked, hashed and served, since the rule holds only with
+blocks. After a core reset, the three blocks of the model's test store from
+word floor(C / 8), the word that holds the chain's last two bytes, must be
+refused. Every other layout of the bench that meets the other rules puts
+MEAS_WORD at word ceil(C / 8), with blocks or without, so a decoder that
+applies the rule when MEAS_BYTES is 0 in place of when it is not behaves
+the same in every other run. It fails part 1 of ``resets`` at its watchdog,
+still waiting for the chain's HASH message, and the sign-off configuration
+plants it as the fault ``tests/faults/layout_start_rule.patch``. Copies of the decoder with the
+rule removed, and with it applied to every layout, also fail that run
+(commit 4e0e1f5). The first answers GET_DIGESTS with DIGESTS where ERROR
+Unspecified is due. No run of the bench sends a layout with CHAIN_BYTES under
+53, MEAS_BYTES over 1,016, MEAS_COUNT over 254, only one of MEAS_BYTES and
+MEAS_COUNT at 0, or blocks that end past word 767, and only the model's own
+tests refuse such layouts.
 
 The runs that sign-off executes are the ``bench`` entry of ``design.json``.
 Twelve is the most that sign-off takes, so new checks go into the run whose
@@ -256,7 +281,7 @@ cases, and every case keeps its requests and checks.
    * - run
      - cases
    * - ``resets +part=1``
-     - the scenarios ``chain_lengths`` and ``abort``, with a signed
+     - the scenarios ``chain_lengths``, ``store_start`` and ``abort``, with a signed
        MEASUREMENTS of the bench's own aborted before the last exchange of
        ``abort``
    * - ``resets +part=2``
@@ -348,9 +373,9 @@ checks, measured in the same way on a build without C++ optimization.
      - 7,191 (14.4%)
      - 50,000
    * - ``resets +part=1``
-     - 31,055
-     - 33,690
-     - 16,310 (32.6%)
+     - 39,455
+     - 43,493
+     - 6,507 (13.0%)
      - 50,000
    * - ``resets +part=2``
      - 30,419
@@ -421,13 +446,14 @@ checks, measured in the same way on a build without C++ optimization.
 The row of ``key_edges`` was measured in the same way on release 4.0's RTL
 with release 4.1's bench, the row of ``reset_min`` on the bench of commit
 995a96e, whose core resets last nine periods of ``+period_ns``, and the
-rows of ``links`` and ``resets +part=1`` on the RTL and bench of commit
-e57c3f7.
+row of ``links`` on the RTL and bench of commit e57c3f7, and the row of
+``resets +part=1`` on those of commit 4e0e1f5, which added ``store_start``.
 
 Note that ``reset_min``, ``transcript`` and ``debug`` come within 4.1% of the
 50,000-cycle bound at 832 ps, and part 1 of ``erasure`` within 8%, so a
 change that lengthens a ring transfer would take them over it. The whole
-runs without ``+part`` take as long as before, 66,144 and 181,617 cycles. A run added to ``design.json`` gets its row here,
+runs without ``+part`` take 76,461 cycles (``resets``, commit 4e0e1f5) and
+181,617 cycles. A run added to ``design.json`` gets its row here,
 measured in the same way.
 
 Other element counts

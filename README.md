@@ -199,6 +199,11 @@ Open or thin, as the records say:
 - The digest cases check that the lock job ends and the signed response is bit-exact, but not
   the value of the blocks' digest from a one-beat message, which only a KEY_EXCHANGE_RSP would
   show. No top-level run sends a misframed digest; the transcript store's unit bench does.
+- LOCK's rule on where the measurement blocks start is shown at the ports from both sides by the
+  scenario `store_start` in part 1 of `resets`, now 43,493 cycles at 832 ps, and the planted fault
+  `layout_start_rule` fails it. No run of the bench sends a layout with CHAIN_BYTES under 53,
+  MEAS_BYTES over 1,016, MEAS_COUNT over 254, only one of the two at 0, or blocks past word 767;
+  only the model's tests refuse those (verification document, "Sign-off testbench").
 - `addsub_ports` and `addsub_pairing`, the proofs behind mutant 97, hold at two elements only:
   at three the multiplier can hold both read ports in an addition's first READ cycle. Sign-off
   builds and draws its mutants at two elements. The datapath proof `addsub_operands_datapath`
