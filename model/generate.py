@@ -184,10 +184,8 @@ def store_not_ready():
     return scenario
 
 
-def store_invalid():
-    scenario = Scenario(seed=15)
-    store = test_store()
-    store.meas_count += 1
+def refused_store(scenario, store):
+    """LOCK with a layout that must be refused, then the requests that need the store."""
     scenario.load_store(store)
     scenario.lock()
     scenario.vault_key(VAULT_KEY)
@@ -195,6 +193,13 @@ def store_invalid():
         scenario.exchange(message)
     for message in (rq.get_digests(), rq.get_certificate(0, 16), rq.get_measurements(0), rq.key_exchange(bad_point())):
         scenario.exchange(message)
+
+
+def store_invalid():
+    scenario = Scenario(seed=15)
+    store = test_store()
+    store.meas_count += 1
+    refused_store(scenario, store)
     return scenario
 
 
@@ -221,13 +226,7 @@ def store_start():
     blocks = [measurement_block(index, 1) for index in (1, 2, 3)]
     store = CertStore(chain, blocks, meas_word=len(chain) // 8)
     assert not store.layout_valid() and store.blocks() is not None
-    scenario.load_store(store)
-    scenario.lock()
-    scenario.vault_key(VAULT_KEY)
-    for message in rq.vca():
-        scenario.exchange(message)
-    for message in (rq.get_digests(), rq.get_certificate(0, 16), rq.get_measurements(0), rq.key_exchange(bad_point())):
-        scenario.exchange(message)
+    refused_store(scenario, store)
     return scenario
 
 
