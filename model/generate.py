@@ -14,7 +14,7 @@ from . import p384
 from . import requests as rq
 from .links import doe_words, value_beats
 from .microprogram import FieldMemory, ListingEngine, Machine, multiply
-from .scenario import Scenario, measurement_block, test_chain, test_store
+from .scenario import Scenario, test_store
 from .spdm import CERT_WORDS, LOG_WORDS, CertStore, words_of
 
 DEBUG_STEP = 383
@@ -211,7 +211,7 @@ def store_start():
     invalid: the blocks must start at or after word ceil(C / 8).
     """
     scenario = Scenario(seed=18)
-    chain = test_chain(1)
+    chain = test_store().chain()
     assert len(chain) % 8 != 0
     store = CertStore(chain, [], meas_word=0)
     assert store.layout_valid()
@@ -223,8 +223,7 @@ def store_start():
         scenario.exchange(message)
 
     scenario.core_reset()
-    blocks = [measurement_block(index, 1) for index in (1, 2, 3)]
-    store = CertStore(chain, blocks, meas_word=len(chain) // 8)
+    store = CertStore(chain, test_store().blocks(), meas_word=len(chain) // 8)
     assert not store.layout_valid() and store.blocks() is not None
     refused_store(scenario, store)
     return scenario
