@@ -56,3 +56,4 @@ element_count,synthesis at 3 multiplier elements,n/a,n/a,n/a,n/a,n/a,n/a,element
 023_layout_l1,"release 4.2's RTL (b544b68) through the whole flow, final DEF daa9cd35... (kept; trial sign-off: SIGNOFF PASS)",+5.6,0,+11.5,0,0,7836.2,023_release_4_2.rst
 023_trial_l2,"l1 with the digest's enable written with the port's valid in its last gate; final DEF (not kept: 53,919 placed cells); flow timing",+20.8,0,+12.2,n/a,n/a,7806.3,023_release_4_2.rst
 023_release_4_2,"release 4.2 from a clean clone: make signoff with --record at 066d89d (SIGNOFF FAIL on two fault time-outs and one fault line; formal timed out), make release at c86f151 (--release: SIGNOFF PASS)",+5.6,0,+11.5,0,0,7836.2,023_release_4_2.rst
+024_layout_start_rule,"release 4.2's RTL with the bench's store_start in part 1 of resets: make signoff with --record in a clean clone of 981ac27 (SIGNOFF PASS, faults 9 of 9, final DEF daa9cd35... as released)",+5.6,0,+11.5,0,0,7836.2,024_layout_start_rule.rst
