@@ -211,7 +211,8 @@ def store_start():
     invalid: the blocks must start at or after word ceil(C / 8).
     """
     scenario = Scenario(seed=18)
-    chain = test_store().chain()
+    test = test_store()
+    chain = test.chain()
     assert len(chain) % 8 != 0
     store = CertStore(chain, [], meas_word=0)
     assert store.layout_valid()
@@ -223,7 +224,7 @@ def store_start():
         scenario.exchange(message)
 
     scenario.core_reset()
-    store = CertStore(chain, test_store().blocks(), meas_word=len(chain) // 8)
+    store = CertStore(chain, test.blocks(), meas_word=len(chain) // 8)
     assert not store.layout_valid() and store.blocks() is not None
     refused_store(scenario, store)
     return scenario

@@ -323,10 +323,11 @@ class Certificates(unittest.TestCase):
         self.assertFalse(store.layout_valid())
 
     def test_blocks_start_after_the_chain(self):
-        chain = test_store().chain()
+        store = test_store()
+        chain = store.chain()
+        blocks = store.blocks()
         self.assertNotEqual(len(chain) % 8, 0)
         self.assertTrue(spdm.CertStore(chain, [], meas_word=0).layout_valid())
-        blocks = test_store().blocks()
         self.assertTrue(spdm.CertStore(chain, blocks, meas_word=spdm.words_of(len(chain))).layout_valid())
         self.assertFalse(spdm.CertStore(chain, blocks, meas_word=len(chain) // 8).layout_valid())
 
