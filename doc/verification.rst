@@ -212,9 +212,9 @@ MEAS_WORD at word ceil(C / 8), with blocks or without, so a decoder that
 applies the rule when MEAS_BYTES is 0 in place of when it is not behaves
 the same in every other run. It fails part 1 of ``resets`` at its watchdog,
 still waiting for the chain's HASH message, and the sign-off configuration
-plants it as the fault ``tests/faults/layout_start_rule.patch``. Copies of the decoder with the
-rule removed, and with it applied to every layout, also fail that run
-(commit 4e0e1f5). The first answers GET_DIGESTS with DIGESTS where ERROR
+plants it as the fault ``tests/faults/layout_start_rule.patch``. Copies of
+the decoder with the rule removed, and with it applied to every layout, also
+fail that run (commit 4e0e1f5). The first answers GET_DIGESTS with DIGESTS where ERROR
 Unspecified is due. No run of the bench sends a layout with CHAIN_BYTES under
 53, MEAS_BYTES over 1,016, MEAS_COUNT over 254, only one of MEAS_BYTES and
 MEAS_COUNT at 0, or blocks that end past word 767, and only the model's own

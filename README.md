@@ -202,9 +202,10 @@ Open or thin, as the records say:
 - LOCK's rule on where the measurement blocks start is shown at the ports from both sides by the
   scenario `store_start` in part 1 of `resets`, now 43,493 cycles at 832 ps, and the planted fault
   `layout_start_rule` fails it. A whole `make signoff` at 981ac27, in a clean clone, gave SIGNOFF
-  PASS with faults 9 of 9 and release 4.2's final DEF (run 024). No run of the bench sends a layout with CHAIN_BYTES under 53,
-  MEAS_BYTES over 1,016, MEAS_COUNT over 254, only one of the two at 0, or blocks past word 767;
-  only the model's tests refuse those (verification document, "Sign-off testbench").
+  PASS with faults 9 of 9 and release 4.2's final DEF (run 024). No run of the bench sends a
+  layout with CHAIN_BYTES under 53, MEAS_BYTES over 1,016, MEAS_COUNT over 254, only one of the
+  two at 0, or blocks past word 767; only the model's tests refuse those (verification document,
+  "Sign-off testbench").
 - `addsub_ports` and `addsub_pairing`, the proofs behind mutant 97, hold at two elements only:
   at three the multiplier can hold both read ports in an addition's first READ cycle. Sign-off
   builds and draws its mutants at two elements. The datapath proof `addsub_operands_datapath`
